@@ -1,0 +1,319 @@
+Interface specification
+=======================
+
+The snapshot cycler keeps market-by-price books of 128 instruments, 32 levels a side, and streams snapshots of them while level updates keep arriving. This page gives everything that can be seen at the block's ports and registers. A testbench that checks only what is written here checks the block.
+
+Ports
+-----
+
+All ports are single-ended and active high unless the name ends in ``_n``. Every transfer interface is sampled on the rising edge of its clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 12 48
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 851 ps
+   * - ``axi_clk``
+     - in
+     - 1
+     -
+     - register clock, 1702 ps, rising edges aligned with every other ``clk`` rising edge
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, asserted low
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - async
+     - register-domain reset, asserted low
+   * - ``upd_valid``
+     - in
+     - 1
+     - ``clk``
+     - an update is offered
+   * - ``upd_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block takes the offered update; driven from a register
+   * - ``upd_data``
+     - in
+     - 128
+     - ``clk``
+     - update word
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``, ``s_axi_r*``
+     - 
+     - 
+     - ``axi_clk``
+     - AXI4-Lite slave: ``awaddr[11:0]``, ``wdata[31:0]``, ``wstrb[3:0]``, ``bresp[1:0]``, ``araddr[11:0]``, ``rdata[31:0]``, ``rresp[1:0]`` with their valid and ready. There are no ``prot`` signals.
+   * - ``snap_valid``
+     - out
+     - 1
+     - ``clk``
+     - a snapshot beat is offered
+   * - ``snap_ready``
+     - in
+     - 1
+     - ``clk``
+     - the consumer takes the beat
+   * - ``snap_data``
+     - out
+     - 512
+     - ``clk``
+     - beat payload
+   * - ``snap_kind``
+     - out
+     - 2
+     - ``clk``
+     - 0 header, 1 data, 2 trailer, 3 abort
+   * - ``snap_side``
+     - out
+     - 1
+     - ``clk``
+     - side of a data beat (0 bid, 1 ask), 0 on other beats
+   * - ``snap_count``
+     - out
+     - 4
+     - ``clk``
+     - records in a data beat (1 to 8), 0 on other beats
+   * - ``snap_last``
+     - out
+     - 1
+     - ``clk``
+     - last beat of a snapshot
+   * - ``oe_in``
+     - in
+     - 576
+     - ``clk``
+     - pass-through bus, west edge
+   * - ``oe_out``
+     - out
+     - 576
+     - ``clk``
+     - pass-through bus, east edge
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - scan shift enable; 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - 
+     - test mode; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - 
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - 
+     - scan chain outputs; 0 in the RTL, connected when the chains are stitched
+
+In functional mode ``scan_en`` and ``test_mode`` must be 0 and ``scan_in`` is ignored.
+
+Ingest
+------
+
+The update word is laid out as follows. Bits 127 to 85 are reserved and ignored.
+
+=================  ==========  ====================================
+field              bits        meaning
+=================  ==========  ====================================
+``sequence``       84:53       sequence number of the update
+``order_count``    52:37       orders at the level
+``quantity``       36:13       quantity at the level, 0 empties it
+``level``          12:8        level 0 to 31, 0 is the best
+``side``           7           0 bid, 1 ask
+``instrument``     6:0         instrument 0 to 127
+=================  ==========  ====================================
+
+An update is transferred in a cycle in which ``upd_valid`` and ``upd_ready`` are both high. ``upd_valid`` and ``upd_data`` may change in any cycle. An update sets one level of one side of one instrument to its quantity and order count, replacing what was there. Updates of one instrument must carry increasing sequence numbers in arrival order. Updates of different instruments are independent.
+
+``upd_ready`` is high in every cycle of normal operation. It is low while the core is in reset or in its init sweep, and in the two cases of back-pressure below. Neither depends on the snapshot stream.
+
+* A bank that receives updates to different words in back-to-back cycles needs two cycles for each. When one bank's pending queue is full, ingest is held until the bank has a free entry. Updates that alternate between the two levels of one word, or repeat one level, never hold ingest.
+* An instrument whose queue overflows during its rewalk holds ingest, as described under overflow, for at most eight cycles.
+
+Each accepted update is written to its bank or to its instrument's delta queue within six cycles when there is no contention. This bound is internal and is held by an assertion.
+
+Snapshot stream
+---------------
+
+Beats are transferred in a cycle in which ``snap_valid`` and ``snap_ready`` are both high. Once ``snap_valid`` is high, the beat and ``snap_valid`` hold until it is taken. ``snap_ready`` may change in any cycle.
+
+A snapshot of instrument ``j`` is a header beat, then data beats, and in the trailer revision a trailer beat. The last beat has ``snap_last`` set. Data beats carry the non-empty levels of the bid side first and then of the ask side. Each side is read as four blocks of eight levels (0 to 7, 8 to 15, 16 to 23 and 24 to 31), and each block that holds at least one non-empty level gives exactly one data beat. A data beat holds the block's non-empty levels in ascending level order, record 0 first, and ``snap_count`` gives their number. Record slots above ``snap_count`` are zero. A level is empty when its quantity is 0. A book with no non-empty level sends only its header, marked last, in the base revision.
+
+Header beat (``snap_kind`` 0):
+
+=================  ==========  ===================================================
+field              bits        meaning
+=================  ==========  ===================================================
+``instrument``     6:0         instrument walked
+``sequence``       39:8        sequence number of the book that the snapshot shows
+``price_base``     63:40       price base used for every record
+``rewalk``         64          this walk repeats one that overflowed
+all others                     zero
+=================  ==========  ===================================================
+
+Data record ``r`` (``snap_kind`` 1) occupies ``snap_data[64*r+63:64*r]``:
+
+=================  ==========  ====================================
+field              bits        meaning
+=================  ==========  ====================================
+``order_count``    63:48       as last written
+``quantity``       47:24       as last written, never 0
+``price``          23:0        bid level ``L``: ``price_base - L``; ask level ``L``: ``price_base + 1 + L``, modulo 2^24
+=================  ==========  ====================================
+
+Abort beat (``snap_kind`` 3): ``snap_data[6:0]`` is the instrument, every other bit is zero, ``snap_count`` and ``snap_side`` are zero and ``snap_last`` is set. An abort beat always follows the header of the same snapshot and ends it.
+
+Trailer beat (``snap_kind`` 2, trailer revision only), marked last:
+
+=====================  ==========  ===================================================
+field                  bits        meaning
+=====================  ==========  ===================================================
+``bid_quantity``       31:0        sum of the quantities of the non-empty bid levels sent
+``ask_quantity``       63:32       the same for the ask side
+``bid_levels``         71:64       number of non-empty bid levels sent
+``ask_levels``         79:72       number of non-empty ask levels sent
+``first_sequence``     111:80      sequence number of the first delta that the drain applied
+``last_sequence``      143:112     sequence number of the last delta that the drain applied
+``none_queued``        144         no delta was queued during the walk; both sequences are 0
+all others                         zero
+=====================  ==========  ===================================================
+
+Content of a snapshot
+~~~~~~~~~~~~~~~~~~~~~
+
+The header's ``sequence`` is the sequence number ``S`` of the last update of ``j`` that was accepted before the freeze, or 0 if none has been accepted since the core reset. A complete snapshot (one that ends without an abort) shows exactly the book of ``j`` after every update of ``j`` with a sequence number up to ``S`` has been applied, in arrival order, to the book as the core reset left it (every level empty). No later update of ``j`` is visible in it.
+
+Every update is applied to the book exactly once, in arrival order for each instrument, whether it went straight to the book or through the delta queue. A later snapshot therefore never shows an older state of a level than an earlier one.
+
+Walk schedule
+~~~~~~~~~~~~~
+
+While ``CTRL.enable`` is set, instruments are walked back to back in schedule order: ``first``, ``first + stride``, and so on while the number is at most ``last``, then ``first`` again. A stride of 0 is taken as 1. If ``first`` is greater than ``last``, only ``first`` is walked. A write to ``SCHEDULE`` takes effect at the next walk to start, which is the new ``first``. Clearing ``enable`` lets the snapshot whose header has been sent finish, and no new one starts.
+
+A walk that overflows is repeated with ``rewalk`` set. After an abort beat of ``j``, the next header is that of ``j`` with ``rewalk`` set. If that rewalk is aborted as well, the walker goes on with the next scheduled instrument and repeats ``j`` after it, again with ``rewalk`` set, so that a hot instrument never stops the schedule. An overflow before the header has been sent sends nothing, and ``j`` is then walked with ``rewalk`` set in its normal place. Every header without ``rewalk`` is the next scheduled instrument.
+
+The walker does not start an instrument whose previous walk has not finished draining. It waits for that drain, which takes at most 18 cycles, and then walks it.
+
+Overflow
+~~~~~~~~
+
+From its freeze until its drain ends, each update of ``j`` is held in ``j``'s delta queue of eight entries. An update that finds the queue full is an overflow. It is kept, not lost, and is applied to the book in arrival order after the eight queued deltas. After an overflow the snapshot is cut: if its header has been sent and its last data beat has not, the next beat is an abort beat, and if the header has not been sent, nothing is sent. If the last data beat has already been sent the snapshot is complete and no abort follows. ``j`` is then drained and walked again as described above.
+
+An update of ``j`` that would overflow during a rewalk whose header has been sent holds ingest instead, while ``snap_ready`` is high, until the rewalk's last block has been read (at most eight cycles). If ``snap_ready`` is low in such a cycle the rewalk is aborted instead, so back-pressure on the snapshot stream never holds ingest.
+
+Registers
+---------
+
+The AXI4-Lite slave has a 12-bit byte address and 32-bit registers at word addresses. It accepts one write (address and data in either order, or together) and one read at a time, and answers each before it accepts the next of its kind. Reads of unmapped addresses return 0 with OKAY, and writes to read-only or unmapped addresses are ignored with OKAY. ``wstrb`` enables each byte lane of a writable register. A read and a write that meet on one register are answered in a free order: the read returns the old or the new value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 14 52
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - see fields
+     - [31:16] 0x5343, [15:8] ``LANES``, [7:0] revision (0 base, 1 trailer)
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``enable``: walk the schedule
+   * - 0x008
+     - ``SCHEDULE``
+     - RW
+     - 0x0001_7F00
+     - [6:0] ``first``, [14:8] ``last``, [22:16] ``stride``
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0
+     - [0] ``core_ready``: the core is out of reset and its init sweep, [1] ``walking``: a walk is in progress
+   * - 0x010
+     - ``SNAPSHOTS``
+     - RO
+     - 0
+     - snapshots completed, counting from the core reset, modulo 2^32
+   * - 0x014
+     - ``ABORTS``
+     - RO
+     - 0
+     - abort beats sent
+   * - 0x018
+     - ``OVERFLOWS``
+     - RO
+     - 0
+     - updates that found a full queue
+   * - 0x020
+     - ``PB_INDEX``
+     - RW
+     - 0
+     - [6:0] instrument addressed by ``PB_DATA``
+   * - 0x024
+     - ``PB_DATA``
+     - RW
+     - undefined
+     - [23:0] price base of instrument ``PB_INDEX``, held in the core
+
+Bits not listed read as 0. The counters and ``STATUS`` belong to the core and follow the core reset. ``CTRL``, ``SCHEDULE`` and ``PB_INDEX`` belong to the register domain and follow ``axi_rst_n``.
+
+A write to ``PB_DATA`` is handed to the core and answered once the core has stored the price base, with OKAY. The core stores it within 64 ``clk`` cycles. If it cannot (the sequence memory's write port was busy for the whole time), the write is answered with SLVERR and the price base is unchanged, so that software can retry. A write or read of ``PB_DATA`` while the core is in reset or its init sweep is answered with SLVERR, and the price base is unchanged or the data is 0. Price bases are not set by any reset, so software must write the price base of every instrument before it is walked. A walk that meets a price-base write of its instrument uses the old or the new base, in a free order, and uses that one base for the header and every record.
+
+Resets
+------
+
+Both resets are asserted asynchronously and may be released at any time. Each passes through a two-stage synchronizer in its own domain, and that domain's registers are then reset synchronously. Both clocks must run while either reset is asserted.
+
+``rst_n`` must be held low for at least 8 ``clk`` cycles and ``axi_rst_n`` for at least 8 ``axi_clk`` cycles. Two cycles cover the synchronizer, one the distribution stage, and the rest let a price-base access in flight between the domains be answered or dropped whole.
+
+A reset of the core alone cuts any snapshot in flight, so the next beat after it is a header, and empties every delta queue and freeze. The core then runs its init sweep for 256 ``clk`` cycles, which empties every level of every book and zeroes every sequence number, leaving the price bases. ``upd_ready`` and ``snap_valid`` are low from the first cycle that the synchronized reset reaches the core until the sweep ends. ``STATUS.core_ready`` is 1 from the end of the sweep. ``CTRL`` and ``SCHEDULE`` are kept, so walking resumes at ``first`` after the sweep if ``enable`` is set.
+
+A reset of the register domain alone returns ``CTRL``, ``SCHEDULE`` and ``PB_INDEX`` to their reset values, so the walker finishes the snapshot whose header has been sent and stops. An instrument frozen for a walk that will not now happen is drained without any beat. A price-base write that the core had already taken completes in the core, and one that it had not is dropped. While the register domain is in reset every ready and valid output of the AXI4-Lite slave is low.
+
+Both resets together give both effects. No port accepts a transfer while the logic behind it is in reset or in the init sweep.
+
+Pass-through
+------------
+
+``oe_out`` equals ``oe_in`` delayed by exactly two ``clk`` cycles, in every mode and through every reset. The two register stages have no reset.
+
+Requests that meet
+------------------
+
+=============================================  =====================================================================
+meeting                                        outcome
+=============================================  =====================================================================
+two updates of one level or one word           both applied in arrival order; any cycle spacing
+update of a frozen instrument                  queued, left out of the snapshot, applied after the walk in order
+update of an instrument that is draining       queued behind the drain, applied in arrival order
+drain against ingest in one bank               the drained delta enters the bank engine first
+walker against an update of ``j`` in flight    the update is in the snapshot if it was accepted before the freeze
+price-base write against a walk of ``j``       old or new base, one base for the whole snapshot (free order)
+price-base write against price-base read       free order
+``SCHEDULE`` write against the walker          takes effect at the next walk to start
+AXI read against write of one register         free order
+=============================================  =====================================================================
