@@ -6,6 +6,8 @@ module snap_packer #(
     input  logic                        reset,
     input  logic                        scan_en,
 
+    input  logic                        desc_valid,
+
     input  logic                        pipe_valid,
     input  logic [1:0]                  pipe_kind,
     input  logic [6:0]                  pipe_instrument,
