@@ -35,4 +35,302 @@ module snap_packer #(
     output logic                        abort_sent
 );
 
+    localparam logic [1:0] KIND_HEADER = 2'd0;
+    localparam logic [1:0] KIND_DATA = 2'd1;
+    localparam logic [1:0] KIND_ABORT = 2'd3;
+
+    // A descriptor holds a credit from its issue until its beat leaves the
+    // port. Six cover the round trip of issue, three pipeline stages, the
+    // held beat and the output register, so a ready consumer sees no bubble.
+    localparam int CREDITS = 6;
+    localparam int STORE_DEPTH = CREDITS - 2;
+    localparam int POINTER_BITS = $clog2(STORE_DEPTH);
+    localparam int COUNT_BITS = $clog2(STORE_DEPTH + 1);
+    localparam int CREDIT_BITS = $clog2(CREDITS + 1);
+
+    typedef struct packed {
+        logic [1:0]   kind;
+        logic         side;
+        logic [3:0]   count;
+        logic [511:0] data;
+    } beat_t;
+
+    // level order: level o of the block sits in lane 2 * (o[2:1] ^ swap) + o[0]
+    logic [1:0]  swap;
+    logic [7:0]  level_nonempty;
+
+    assign swap = {pipe_side, 1'b0} ^ pipe_rotation;
+
+    always_comb begin
+        for (int level = 0; level < 8; level++) begin
+            level_nonempty[level] = lane_nonempty[{2'(level / 2) ^ swap, 1'(level % 2)}];
+        end
+    end
+
+    // compaction: slot r takes the r-th non-empty level, picked straight from its lane
+    logic [7:0][3:0] levels_before;
+    logic [7:0][7:0] pick;
+    logic [3:0]      record_count;
+
+    always_comb begin
+        logic [3:0] running;
+        running = 4'd0;
+        for (int level = 0; level < 8; level++) begin
+            levels_before[level] = running;
+            running = running + 4'(level_nonempty[level]);
+        end
+        record_count = running;
+    end
+
+    always_comb begin
+        pick = '0;
+        for (int slot = 0; slot < 8; slot++) begin
+            for (int lane = 0; lane < 8; lane++) begin
+                pick[slot][lane] = lane_nonempty[lane]
+                                   && levels_before[{2'(lane / 2) ^ swap, 1'(lane % 2)}] == 4'(slot);
+            end
+        end
+    end
+
+    logic [7:0][63:0] slot_record;
+
+    always_comb begin
+        slot_record = '0;
+        for (int slot = 0; slot < 8; slot++) begin
+            for (int lane = 0; lane < 8; lane++) begin
+                slot_record[slot] = slot_record[slot] | ({64{pick[slot][lane]}} & lane_record[lane]);
+            end
+        end
+    end
+
+    // beat built from the descriptor at the packer input
+    logic  is_header;
+    logic  is_read;
+    logic  is_abort;
+    logic  has_data;
+    logic  new_beat;
+    logic  read_ends_empty;
+    logic  new_beat_final;
+    beat_t incoming;
+
+    assign is_header = pipe_valid && pipe_kind == KIND_HEADER;
+    assign is_read = pipe_valid && pipe_kind == KIND_DATA;
+    assign is_abort = pipe_valid && pipe_kind == KIND_ABORT;
+    assign has_data = record_count != 4'd0;
+    assign new_beat = is_header || is_abort || (is_read && has_data);
+    assign read_ends_empty = is_read && pipe_last && !has_data;
+    assign new_beat_final = is_abort || (is_read && pipe_last);
+
+    always_comb begin
+        incoming.kind = pipe_kind;
+        incoming.side = 1'b0;
+        incoming.count = 4'd0;
+        incoming.data = '0;
+        if (is_read) begin
+            incoming.side = pipe_side;
+            incoming.count = record_count;
+            incoming.data = slot_record;
+        end else if (is_abort) begin
+            incoming.data[6:0] = pipe_instrument;
+        end else begin
+            incoming.data[6:0] = pipe_instrument;
+            incoming.data[39:8] = pipe_sequence;
+            incoming.data[63:40] = pipe_price_base;
+            incoming.data[64] = pipe_rewalk;
+        end
+    end
+
+    // The newest beat is held until the next beat or the end of its
+    // snapshot shows whether it is the last one.
+    logic  held_valid;
+    logic  held_final;
+    beat_t held;
+    logic  push;
+    logic  push_last;
+    logic  output_full;
+
+    assign push = held_valid && (new_beat || read_ends_empty || (held_final && !output_full));
+    assign push_last = held_final || read_ends_empty;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            held_valid <= 1'b0;
+            held_final <= 1'b0;
+        end else if (new_beat) begin
+            held_valid <= 1'b1;
+            held_final <= new_beat_final;
+        end else if (push) begin
+            held_valid <= 1'b0;
+            held_final <= 1'b0;
+        end
+    end
+
+    logic held_clk;
+
+    clock_gate u_held_gate (
+        .clk       (clk),
+        .enable    (new_beat),
+        .scan_en   (scan_en),
+        .gated_clk (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+        held <= incoming;
+    end
+
+    // output register in front of a small circular store
+    logic                            out_valid;
+    logic [1:0]                      out_kind;
+    logic                            out_side;
+    logic [3:0]                      out_count;
+    logic                            out_last;
+    logic [511:0]                    out_data;
+    beat_t                           out_next;
+    logic [STORE_DEPTH-1:0]          store_last;
+    beat_t [STORE_DEPTH-1:0]         store;
+    logic [POINTER_BITS-1:0]         store_head;
+    logic [POINTER_BITS-1:0]         store_tail;
+    logic [COUNT_BITS-1:0]           store_count;
+    logic                            store_empty;
+    logic                            pop;
+    logic                            out_free;
+    logic                            out_load;
+    logic                            store_write;
+    logic                            store_read;
+
+    assign snap_valid = out_valid && !reset;
+    assign pop = snap_valid && snap_ready;
+    assign store_empty = store_count == '0;
+    assign output_full = out_valid && store_count == COUNT_BITS'(STORE_DEPTH);
+    assign out_free = !out_valid || pop;
+    assign out_load = out_free && (!store_empty || push);
+    assign store_read = out_free && !store_empty;
+    assign store_write = push && !(out_free && store_empty);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            out_valid <= 1'b0;
+        end else if (out_load) begin
+            out_valid <= 1'b1;
+        end else if (pop) begin
+            out_valid <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            store_head <= '0;
+            store_tail <= '0;
+            store_count <= '0;
+        end else begin
+            if (store_read) begin
+                store_head <= store_head + POINTER_BITS'(1);
+            end
+            if (store_write) begin
+                store_tail <= store_tail + POINTER_BITS'(1);
+            end
+            store_count <= store_count + COUNT_BITS'(store_write) - COUNT_BITS'(store_read);
+        end
+    end
+
+    // last flags travel beside the gated payload registers
+    always_ff @(posedge clk) begin
+        if (store_write) begin
+            store_last[store_tail] <= push_last;
+        end
+    end
+
+    assign out_next = store_empty ? held : store[store_head];
+
+    // beat qualifiers are reset so that they are never unknown at the port
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            out_kind <= KIND_HEADER;
+            out_side <= 1'b0;
+            out_count <= 4'd0;
+            out_last <= 1'b0;
+        end else if (out_load) begin
+            out_kind <= out_next.kind;
+            out_side <= out_next.side;
+            out_count <= out_next.count;
+            out_last <= store_empty ? push_last : store_last[store_head];
+        end
+    end
+
+    logic out_clk;
+
+    clock_gate u_out_gate (
+        .clk       (clk),
+        .enable    (out_load),
+        .scan_en   (scan_en),
+        .gated_clk (out_clk)
+    );
+
+    always_ff @(posedge out_clk) begin
+        out_data <= out_next.data;
+    end
+
+    for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_store
+        logic entry_clk;
+        logic entry_write;
+
+        assign entry_write = store_write && store_tail == POINTER_BITS'(entry);
+
+        clock_gate u_entry_gate (
+            .clk       (clk),
+            .enable    (entry_write),
+            .scan_en   (scan_en),
+            .gated_clk (entry_clk)
+        );
+
+        beat_t payload;
+
+        always_ff @(posedge entry_clk) begin
+            payload <= held;
+        end
+
+        assign store[entry] = payload;
+    end
+
+    assign snap_data = out_data;
+    assign snap_kind = out_kind;
+    assign snap_side = out_side;
+    assign snap_count = out_count;
+    assign snap_last = out_last;
+
+    // credits: a descriptor without a beat returns its own at once
+    logic [CREDIT_BITS-1:0] credits_used;
+    logic [CREDIT_BITS-1:0] credits_next;
+    logic                   read_without_beat;
+
+    assign read_without_beat = is_read && !has_data;
+    assign credits_next = credits_used + CREDIT_BITS'(desc_valid) - CREDIT_BITS'(pop) - CREDIT_BITS'(read_without_beat);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            credits_used <= '0;
+            pack_ready <= 1'b0;
+        end else begin
+            credits_used <= credits_next;
+            pack_ready <= credits_next < CREDIT_BITS'(CREDITS);
+        end
+    end
+
+    // status for the walker and the counters
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            stream_stalled <= 1'b0;
+            snap_done <= 1'b0;
+            abort_sent <= 1'b0;
+        end else begin
+            stream_stalled <= snap_valid && !snap_ready;
+            snap_done <= pop && out_last && out_kind != KIND_ABORT;
+            abort_sent <= pop && out_kind == KIND_ABORT;
+        end
+    end
+
+    assert property (@(posedge clk) disable iff (reset) desc_valid |-> pack_ready);
+    assert property (@(posedge clk) disable iff (reset) !(store_write && store_count == COUNT_BITS'(STORE_DEPTH)));
+    assert property (@(posedge clk) disable iff (reset) read_ends_empty |-> held_valid);
+
 endmodule
