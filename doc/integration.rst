@@ -46,10 +46,10 @@ Resets
 reset           minimum length        effect at the ports
 ==============  ====================  ==========================================================
 ``rst_n``       8 ``clk`` cycles      ``upd_ready`` and ``snap_valid`` low from the synchronized
-                                      reset until the 256-cycle init sweep ends; price-base
+                                      reset until the 256-cycle init sweep ends, and price-base
                                       accesses answered with SLVERR
-``axi_rst_n``   8 ``axi_clk`` cycles  every AXI4-Lite ready and valid output low; the walk
-                                      stops after the snapshot in progress
+``axi_rst_n``   8 ``axi_clk`` cycles  every AXI4-Lite ready and valid output low, and the walk
+                                      stopped after the snapshot in progress
 ==============  ====================  ==========================================================
 
 Each minimum covers the sampling of the asynchronous edge, the two synchronizer stages, one distribution stage and the price-base handshake between the domains. The derivation is in the Snapshot cycler specification, section Clocks and resets. The pass-through has no reset and runs through both resets.

@@ -73,7 +73,7 @@ Resets
 
 A reset of the core alone cuts any snapshot in flight, so the next beat after it is a header. It empties every delta queue and freeze slot, the pending queues and the parked sequence write, and then runs the init sweep. A reset of the register domain alone returns ``CTRL``, ``SCHEDULE`` and ``PB_INDEX`` to their reset values, so the walker finishes the snapshot whose header has gone out and stops. An instrument already frozen for a walk that will now not happen is drained without any beat. Both resets together give both effects. No port accepts a transfer while the logic behind it is in reset or in the init sweep.
 
-The price-base window is a four-phase handshake between the two domains. The register domain raises its request with index and data and holds it until it sees the acknowledgement. The core holds the acknowledgement, with its error flag and read data, until it sees the request fall. The register domain starts no new request until it sees the acknowledgement fall. A change in the register domain is seen by the core at the next ``clk`` edge, and a change in the core is seen by the register domain at the next ``axi_clk`` edge. A reset of either side alone therefore never pairs a new request with an old acknowledgement. A request that the core had taken completes in the core, and one that it had not taken is dropped.
+The price-base window is a four-phase handshake between the two domains. The register domain raises its request with index and data and holds it until it sees the acknowledgement. The core holds the acknowledgement, with its error flag and read data, until it sees the request fall. The register domain starts no new request until it sees the acknowledgement fall. A change in the register domain is seen by the core at the next ``clk`` edge, and a change in the core is seen by the register domain at the next ``axi_clk`` edge. A reset of either side alone therefore cannot pair a new request with an old acknowledgement. A request that the core had taken completes in the core, and one that it had not taken is dropped.
 
 Each reset's minimum length covers the sampling of its asynchronous edge, the synchronizer, the distribution stage and the handshake. The handshake term keeps a domain in reset until the other domain has seen the reset and withdrawn its side, so that the domain leaves reset with the handshake idle and an access in the first cycle after the reset is served normally.
 
@@ -144,8 +144,8 @@ stage    action
 =======  ==================================================================================
 A0       update accepted into the port register
 A1       steer: freeze lookup, sequence write, book or queue decision
-A2       queue-bound: written to its delta memory; book-bound: dispatched into the bank
-         engine's pending queue
+A2       a queue-bound update is written to its delta memory, and a book-bound one is
+         dispatched into its bank engine's pending queue
 A3       bank engine reads the word
 A4       bank engine writes the merged word, the untouched half taken from the read data
 =======  ==================================================================================
@@ -198,7 +198,7 @@ One bank's update rate
    Updates to one word merge, so a bank takes an update of the same word in every cycle. Updates to different words of one bank take two cycles each, a read and a write. A run of them at one a cycle fills the four-entry pending queue, and ingest is then held until the bank retires an entry, so ingest falls to one update every two cycles for as long as the run lasts. While the walker reads the bank's group the bank retires nothing unless it takes cycles from the walker.
 
 Walk schedule on one group
-   With a schedule that keeps one group busy (one instrument, or a stride of 4) the walker reads that group in eight of nine cycles. A bank engine whose pending queue is full takes two cycles from the walker. Every full engine of the group takes the same two cycles, and after them the walker issues at least one read before the next such pair. A snapshot therefore takes at most 1 + 8 x 3 = 25 cycles while ingest is not held, and each bank of the group retires at least one entry every three cycles.
+   With a schedule that keeps one group busy (one instrument, or a stride of 4) the walker reads that group in eight of nine cycles. A bank engine whose pending queue is full takes two cycles from the walker. Every full engine of the group takes the same two cycles, and after them the walker issues at least one read before the next such pair. A snapshot therefore takes at most 1 + 8 x 3 = 25 cycles while the stream accepts, and each bank of the group retires at least one entry every three cycles.
 
 Drain length
    A drained delta enters its bank engine ahead of ingest but behind the entries already pending there, and the bank retires an entry in two cycles unless it holds both halves of a word. Deltas of one instrument merge by word like any update. The drain therefore ends within two cycles for every distinct word that its deltas hit in one bank and every entry already ahead of them, less the four entries that the pending queue absorbs. With nine deltas (eight slots and the spill entry) on distinct words of one bank behind a full queue, the last delta enters its engine 2 x (9 + 4 - 4) = 18 cycles after the drain starts. A queue of deltas spread over banks with free entries drains in at most eight cycles, at two pops a cycle. The Microarchitecture document derives the exact figure with the pipeline's own cycles.
