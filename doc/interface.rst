@@ -215,7 +215,7 @@ The walker does not start an instrument whose previous walk has not finished dra
 Overflow
 ~~~~~~~~
 
-From its freeze until its drain ends, each update of ``j`` is held in ``j``'s delta queue of eight entries. An update that finds the queue full is an overflow. It is kept, not lost, and is applied to the book in arrival order after the eight queued deltas. After an overflow the snapshot is cut: if its header has been sent and its last data beat has not, the next beat is an abort beat, and if the header has not been sent, nothing is sent. If the last data beat has already been sent the snapshot is complete and no abort follows. ``j`` is then drained and walked again as described above.
+From its freeze until its drain ends, each update of ``j`` is held in ``j``'s delta queue of eight entries. An update that finds the queue full is an overflow. It is kept, not lost, and is applied to the book in arrival order after the eight queued deltas. After an overflow the snapshot is cut. If the walker has issued the header but not yet read the last block, the snapshot ends with an abort beat after the beats already read. If the header has not been issued, nothing is sent. If the last block has already been read, the snapshot is complete and no abort follows. An overflow of a rewalk whose last block has been read therefore never aborts it either. ``j`` is then drained and walked again as described above.
 
 An update of ``j`` that would overflow during a rewalk whose header has been sent holds ingest instead, while ``snap_ready`` is high, until the rewalk's last block has been read (at most eight cycles). If ``snap_ready`` is low in such a cycle the rewalk is aborted instead, so back-pressure on the snapshot stream never holds ingest.
 
