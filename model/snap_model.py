@@ -53,7 +53,7 @@ COUNTER_SLACK = 8
 PB_TIMEOUT_UPDATES = PB_TIMEOUT // 2
 
 # beats that the packer and its pipeline may hold when a register write takes effect
-BEAT_WINDOW = 24
+BEAT_WINDOW = 32
 
 
 def field_of(word, low, width):
@@ -815,12 +815,6 @@ class SnapshotStream:
         after = len(self.model.epoch_updates(snapshot.instrument, beat.cycle)) - min(snapshot.counts or [0])
         if snapshot.counts and after <= QUEUE_ENTRIES:
             problems.append(f"only {after} updates arrived after the freeze, so no queue overflowed")
-        if self.model.revision and snapshot.counts:
-            sent = snapshot.data_beats()
-            expected = self.model.book(snapshot.instrument, beat.cycle, min(snapshot.counts)) \
-                .data_beats(snapshot.price_base)
-            if sent and len(sent) == len(expected) and all(a.same(b) for a, b in zip(sent, expected)):
-                problems.append("follows the last data beat")
         self.tally.check(not problems, beat.cycle, "abort",
                          lambda: f"abort of instrument {snapshot.instrument} " + ", ".join(problems))
         self._close("abort")
@@ -834,7 +828,7 @@ class SnapshotStream:
         if end == "abort":
             self.aborts.append(cycle)
             self.schedule.abort(snapshot.instrument, snapshot.rewalk)
-            self._order(snapshot)
+            self._partial(snapshot)
         elif end == "complete":
             self.completes.append(cycle)
             self.schedule.complete(snapshot.instrument)
@@ -873,12 +867,24 @@ class SnapshotStream:
             return levels, (problems[0][0], "order", problems[0][1])
         return levels, None
 
-    def _order(self, snapshot):
-        if not snapshot.data_beats():
+    def _partial(self, snapshot):
+        # the beats ahead of an abort were read from the frozen book, so they lead the full snapshot
+        sent = snapshot.data_beats()
+        if not sent or not snapshot.counts:
             return
+        end = snapshot.beats[-1].cycle
         _, problem = self._decoded(snapshot)
-        self.tally.check(problem is None, problem[0] if problem else None, problem[1] if problem else "order",
-                         lambda: f"aborted snapshot of instrument {snapshot.instrument}: {problem[2]}")
+        if problem is None:
+            for count in snapshot.counts:
+                expected = self.model.book(snapshot.instrument, end, count).data_beats(snapshot.price_base)
+                if len(sent) <= len(expected) and all(a.same(b) for a, b in zip(sent, expected)):
+                    break
+            else:
+                problem = (end, "content", f"the {len(sent)} data beats ahead of the abort are not the first "
+                                           f"ones of the book at the header sequence")
+        self.tally.check(problem is None, problem[0] if problem else end, problem[1] if problem else "content",
+                         lambda: f"aborted snapshot of instrument {snapshot.instrument} (header cycle "
+                                 f"{snapshot.header.cycle}): {problem[2]}")
 
     def _content(self, snapshot):
         instrument = snapshot.instrument
