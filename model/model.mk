@@ -11,8 +11,8 @@ model-test:
 	$(PYTHON) -c 'import pytest' 2>/dev/null || $(PYTHON) -m pip install -q -r tests/requirements.txt
 	$(PYTHON) -m pytest -q tests/test_model.py
 
-# SIM_BENCH_RUN comes from tools/tools.mk: the command that builds and runs the top-level testbench,
-# with plusargs appended. Without it the target fails, because a check that cannot run is no pass.
+# the bench command is SIM_BENCH_RUN from tools/tools.mk, which takes plusargs after it; the target
+# fails without it, because a check that cannot run is no pass
 model-check:
 	@test -n '$(SIM_BENCH_RUN)' || { echo 'model-check: SIM_BENCH_RUN is not set (tools/tools.mk)' >&2; exit 1; }
 	mkdir -p $(MODEL_LOG_DIR)

@@ -35,7 +35,7 @@ WRITABLE_FIELDS = {CTRL: 0x1, SCHEDULE: 0x7F7F7F, PB_INDEX: 0x7F, PB_DATA: PRICE
 RESET_VALUES = {CTRL: 0, SCHEDULE: 0x00017F00, PB_INDEX: 0}
 
 # reset and handshake margins in clk cycles
-# These bound what the log can show, not the design's exact latency: a synchronized reset reaches
+# these bound what the log can show, not the design's exact latency: a synchronized reset reaches
 # its domain within CORE_REACH (AXI_REACH for axi_clk) cycles of the assert, and the init sweep
 # ends no earlier than SWEEP_CYCLES and no later than SWEEP_CYCLES + SWEEP_SLACK after the release.
 CORE_REACH = 4
@@ -248,7 +248,7 @@ UNKNOWN = Masked(0, 0)
 
 
 class Timeline:
-    # Each state starts at a time known only to lie in [earliest, latest], in the order added, so a
+    # each state starts at a time known only to lie in [earliest, latest], in the order added, so a
     # sample taken somewhere in [low, high] may see every state whose span can overlap that window.
     def __init__(self, initial):
         self.states = [(-math.inf, -math.inf, initial)]
@@ -281,7 +281,6 @@ class ConfigEvent:
     last: int
     stride: int
     restart: bool
-    register_reset: bool = False
 
 
 class SnapModel:
@@ -315,7 +314,7 @@ class SnapModel:
             self.bases[instrument].add(self.last_write + 1, released + PB_TIMEOUT, UNKNOWN)
         for address, value in RESET_VALUES.items():
             self.registers[address].add(asserted, asserted + AXI_REACH, Masked(value, WORD_MASK))
-        self._config_event(asserted, asserted + AXI_REACH, restart=True, register_reset=True)
+        self._config_event(asserted, asserted + AXI_REACH, restart=True)
         self.last_write = max(self.last_write, released)
         self.last_read = max(self.last_read, released)
 
@@ -353,12 +352,12 @@ class SnapModel:
         self.reads.append((cycle, address, data, response, low))
         return low
 
-    def _config_event(self, earliest, latest, restart, register_reset=False):
+    def _config_event(self, earliest, latest, restart):
         control = self.registers[CTRL].current.value
         schedule = self.registers[SCHEDULE].current.value
         self.config_events.append(ConfigEvent(earliest, latest, control & 1, field_of(schedule, 0, 7),
                                               field_of(schedule, 8, 7), field_of(schedule, 16, 7),
-                                              restart, register_reset))
+                                              restart))
 
     # books
     def epoch(self, cycle):
