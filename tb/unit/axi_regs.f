@@ -1,0 +1,2 @@
+tb/unit/axi_regs_tb.sv
+rtl/axi_regs.sv
