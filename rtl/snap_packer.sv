@@ -40,7 +40,7 @@ module snap_packer #(
     localparam logic [1:0] KIND_ABORT = 2'd3;
 
     // A descriptor holds a credit from its issue until its beat leaves the
-    // port. Six cover the round trip of issue, three pipeline stages, the
+    // port. Six cover the round trip through the three pipeline stages, the
     // held beat and the output register, so a ready consumer sees no bubble.
     localparam int CREDITS = 6;
     localparam int STORE_DEPTH = CREDITS - 2;
@@ -56,52 +56,59 @@ module snap_packer #(
     } beat_t;
 
     // level order: level o of the block sits in lane 2 * (o[2:1] ^ swap) + o[0]
-    logic [1:0]  swap;
-    logic [7:0]  level_nonempty;
+    logic [1:0] swap;
 
     assign swap = {pipe_side, 1'b0} ^ pipe_rotation;
 
-    always_comb begin
-        for (int level = 0; level < 8; level++) begin
-            level_nonempty[level] = lane_nonempty[{2'(level / 2) ^ swap, 1'(level % 2)}];
-        end
-    end
-
-    // compaction: slot r takes the r-th non-empty level, picked straight from its lane
-    logic [7:0][3:0] levels_before;
-    logic [7:0][7:0] pick;
-    logic [3:0]      record_count;
+    // Slot r takes the r-th non-empty level, picked straight from its lane.
+    // The picks are formed for all four swaps from the empty flags alone and
+    // the swap selects one set last, so the counting never waits for it.
+    logic [3:0][7:0][7:0] pick_by_swap;
+    logic [7:0][7:0]      pick;
+    logic [3:0]           record_count;
 
     always_comb begin
-        logic [3:0] running;
-        running = 4'd0;
-        for (int level = 0; level < 8; level++) begin
-            levels_before[level] = running;
-            running = running + 4'(level_nonempty[level]);
-        end
-        record_count = running;
-    end
-
-    always_comb begin
-        pick = '0;
-        for (int slot = 0; slot < 8; slot++) begin
-            for (int lane = 0; lane < 8; lane++) begin
-                pick[slot][lane] = lane_nonempty[lane]
-                                   && levels_before[{2'(lane / 2) ^ swap, 1'(lane % 2)}] == 4'(slot);
+        for (int variant = 0; variant < 4; variant++) begin
+            logic [7:0]      level_nonempty;
+            logic [7:0][7:0] slot_before;
+            logic [7:0]      running;
+            for (int level = 0; level < 8; level++) begin
+                level_nonempty[level] = lane_nonempty[{2'(level / 2) ^ 2'(variant), 1'(level % 2)}];
+            end
+            // one-hot slot of each level, shifted past every non-empty level below it
+            running = 8'd1;
+            for (int level = 0; level < 8; level++) begin
+                slot_before[level] = running;
+                running = level_nonempty[level] ? running << 1 : running;
+            end
+            for (int slot = 0; slot < 8; slot++) begin
+                for (int lane = 0; lane < 8; lane++) begin
+                    pick_by_swap[variant][slot][lane] = lane_nonempty[lane]
+                        && slot_before[{2'(lane / 2) ^ 2'(variant), 1'(lane % 2)}][slot];
+                end
             end
         end
     end
 
-    logic [7:0][63:0] slot_record;
+    assign pick = pick_by_swap[swap];
 
     always_comb begin
-        slot_record = '0;
-        for (int slot = 0; slot < 8; slot++) begin
-            for (int lane = 0; lane < 8; lane++) begin
-                slot_record[slot] = slot_record[slot] | ({64{pick[slot][lane]}} & lane_record[lane]);
-            end
+        record_count = 4'd0;
+        for (int lane = 0; lane < 8; lane++) begin
+            record_count = record_count + 4'(lane_nonempty[lane]);
         end
     end
+
+    // The held beat keeps the lane records as they came with their pick
+    // matrix, and is compacted on its way to the output store. That keeps
+    // the wide select out of the stage that counts the non-empty levels.
+    typedef struct packed {
+        logic [1:0]       kind;
+        logic [3:0]       count;
+        logic             side;
+        logic [7:0][7:0]  pick;
+        logic [511:0]     data;
+    } held_t;
 
     // beat built from the descriptor at the packer input
     logic  is_header;
@@ -111,12 +118,12 @@ module snap_packer #(
     logic  new_beat;
     logic  read_ends_empty;
     logic  new_beat_final;
-    beat_t incoming;
+    held_t incoming;
 
     assign is_header = pipe_valid && pipe_kind == KIND_HEADER;
     assign is_read = pipe_valid && pipe_kind == KIND_DATA;
     assign is_abort = pipe_valid && pipe_kind == KIND_ABORT;
-    assign has_data = record_count != 4'd0;
+    assign has_data = |lane_nonempty;
     assign new_beat = is_header || is_abort || (is_read && has_data);
     assign read_ends_empty = is_read && pipe_last && !has_data;
     assign new_beat_final = is_abort || (is_read && pipe_last);
@@ -126,10 +133,14 @@ module snap_packer #(
         incoming.side = 1'b0;
         incoming.count = 4'd0;
         incoming.data = '0;
+        for (int slot = 0; slot < 8; slot++) begin
+            incoming.pick[slot] = 8'(1) << slot;
+        end
         if (is_read) begin
             incoming.side = pipe_side;
             incoming.count = record_count;
-            incoming.data = slot_record;
+            incoming.pick = pick;
+            incoming.data = lane_record;
         end else if (is_abort) begin
             incoming.data[6:0] = pipe_instrument;
         end else begin
@@ -144,7 +155,7 @@ module snap_packer #(
     // snapshot shows whether it is the last one.
     logic  held_valid;
     logic  held_final;
-    beat_t held;
+    held_t held;
     logic  push;
     logic  push_last;
     logic  output_full;
@@ -178,6 +189,22 @@ module snap_packer #(
         held <= incoming;
     end
 
+    // compaction: slot r takes the lane that its pick row names, or zero
+    beat_t compacted;
+
+    always_comb begin
+        compacted.kind = held.kind;
+        compacted.side = held.side;
+        compacted.count = held.count;
+        compacted.data = '0;
+        for (int slot = 0; slot < 8; slot++) begin
+            for (int lane = 0; lane < 8; lane++) begin
+                compacted.data[64 * slot +: 64] = compacted.data[64 * slot +: 64]
+                                                  | ({64{held.pick[slot][lane]}} & held.data[64 * lane +: 64]);
+            end
+        end
+    end
+
     // output register in front of a small circular store
     logic                            out_valid;
     logic [1:0]                      out_kind;
@@ -207,6 +234,26 @@ module snap_packer #(
     assign store_read = out_free && !store_empty;
     assign store_write = push && !(out_free && store_empty);
 
+    // next count for a beat taken or not, so that snap_ready only selects
+    logic [1:0][COUNT_BITS-1:0] count_after;
+
+    always_comb begin
+        for (int taken = 0; taken < 2; taken++) begin
+            logic free;
+            logic read;
+            logic write;
+            free = !out_valid || taken != 0;
+            read = free && !store_empty;
+            write = push && !(free && store_empty);
+            count_after[taken] = store_count;
+            if (write && !read) begin
+                count_after[taken] = store_count + COUNT_BITS'(1);
+            end else if (read && !write) begin
+                count_after[taken] = store_count - COUNT_BITS'(1);
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (reset) begin
             out_valid <= 1'b0;
@@ -229,7 +276,7 @@ module snap_packer #(
             if (store_write) begin
                 store_tail <= store_tail + POINTER_BITS'(1);
             end
-            store_count <= store_count + COUNT_BITS'(store_write) - COUNT_BITS'(store_read);
+            store_count <= count_after[pop];
         end
     end
 
@@ -240,7 +287,7 @@ module snap_packer #(
         end
     end
 
-    assign out_next = store_empty ? held : store[store_head];
+    assign out_next = store_empty ? compacted : store[store_head];
 
     // beat qualifiers are reset so that they are never unknown at the port
     always_ff @(posedge clk) begin
@@ -286,7 +333,7 @@ module snap_packer #(
         beat_t payload;
 
         always_ff @(posedge entry_clk) begin
-            payload <= held;
+            payload <= compacted;
         end
 
         assign store[entry] = payload;
@@ -299,20 +346,24 @@ module snap_packer #(
     assign snap_last = out_last;
 
     // credits: a descriptor without a beat returns its own at once
+    // and a beat taken at the port returns one late in the cycle
     logic [CREDIT_BITS-1:0] credits_used;
-    logic [CREDIT_BITS-1:0] credits_next;
+    logic [CREDIT_BITS-1:0] credits_held;
     logic                   read_without_beat;
 
     assign read_without_beat = is_read && !has_data;
-    assign credits_next = credits_used + CREDIT_BITS'(desc_valid) - CREDIT_BITS'(pop) - CREDIT_BITS'(read_without_beat);
+    assign credits_held = credits_used + CREDIT_BITS'(desc_valid) - CREDIT_BITS'(read_without_beat);
 
     always_ff @(posedge clk) begin
         if (reset) begin
             credits_used <= '0;
             pack_ready <= 1'b0;
+        end else if (pop) begin
+            credits_used <= credits_held - CREDIT_BITS'(1);
+            pack_ready <= credits_held <= CREDIT_BITS'(CREDITS);
         end else begin
-            credits_used <= credits_next;
-            pack_ready <= credits_next < CREDIT_BITS'(CREDITS);
+            credits_used <= credits_held;
+            pack_ready <= credits_held < CREDIT_BITS'(CREDITS);
         end
     end
 
