@@ -1,0 +1,273 @@
+module drain (
+    input  logic                clk,
+    input  logic                reset,
+
+    input  logic [2:0][1:0]     slot_state,
+    input  logic [2:0][6:0]     slot_instrument,
+
+    input  logic [2:0][3:0]     queue_count,
+    input  logic [2:0][3:0]     read_position,
+    input  logic [2:0]          spill_valid,
+    input  logic [2:0][3:0]     spill_position,
+    input  logic [2:0][45:0]    spill_delta,
+    input  logic                staged_valid,
+    input  logic [2:0]          staged_memory,
+    input  logic [6:0]          staged_instrument,
+    input  logic [45:0]         staged_delta,
+    input  logic                last_valid,
+    input  logic [2:0]          last_memory,
+    input  logic [6:0]          last_instrument,
+    input  logic [45:0]         last_delta,
+
+    output logic [7:0]          queue_read_enable,
+    output logic [6:0]          queue_read_address,
+    input  logic [7:0][63:0]    queue_read_data,
+
+    input  logic                port_valid,
+    input  logic [6:0]          port_instrument,
+
+    output logic                pop_valid,
+    output logic [1:0]          pop_slot,
+    output logic [1:0]          pop_count,
+    output logic                pop_spill,
+    output logic [2:0]          retire,
+
+    output logic [15:0]         engine_a_valid,
+    output logic [7:0]          engine_a_address,
+    output logic [1:0]          engine_a_halves,
+    output logic [79:0]         engine_a_data,
+    output logic [15:0]         engine_b_valid,
+    output logic [7:0]          engine_b_address,
+    output logic [1:0]          engine_b_halves,
+    output logic [79:0]         engine_b_data,
+    output logic                drain_commit,
+    input  logic [15:0]         engine_room,
+    output logic [15:0]         engine_blocked,
+
+    input  logic [6:0]          check_instrument,
+    output logic                drain_holds
+);
+
+    localparam logic [1:0] FREE = 2'd0;
+    localparam logic [1:0] DRAIN = 2'd3;
+
+    // slot popped in this cycle, chosen and prefetched in the cycle before
+    logic       current_valid;
+    logic [1:0] current_slot;
+    logic [6:0] instrument;
+    logic [3:0] first_position;
+    logic [3:0] second_position;
+    logic [3:0] available;
+
+    assign instrument = slot_instrument[current_slot];
+    assign first_position = read_position[current_slot];
+    assign second_position = first_position + 4'd1;
+    assign available = queue_count[current_slot];
+
+    // output buffer: stage 0 goes to the engines, stage 1 takes pops while stage 0 waits
+    logic        stage0_valid;
+    logic [1:0]  stage0_deltas;
+    logic [1:0][45:0] stage0_delta;
+    logic [6:0]  stage0_instrument;
+    logic        stage1_valid;
+    logic [1:0]  stage1_deltas;
+    logic [1:0][45:0] stage1_delta;
+    logic [6:0]  stage1_instrument;
+
+    logic can_pop;
+
+    assign can_pop = current_valid && slot_state[current_slot] == DRAIN && !stage1_valid;
+    assign pop_count = !can_pop ? 2'd0 : (available >= 4'd2 ? 2'd2 : available[1:0]);
+    assign pop_valid = pop_count != 2'd0;
+    assign pop_slot = current_slot;
+
+    // delta at a position: spill register, write stage, last write, or the memory
+    logic [1:0][45:0] popped;
+    logic [1:0]       spill_hit;
+
+    always_comb begin
+        for (int n = 0; n < 2; n++) begin
+            logic [3:0] position;
+            logic [2:0] memory;
+            position = (n == 0) ? first_position : second_position;
+            memory = position[2:0];
+            spill_hit[n] = spill_valid[current_slot] && spill_position[current_slot] == position;
+            if (spill_hit[n]) begin
+                popped[n] = spill_delta[current_slot];
+            end else if (staged_valid && staged_memory == memory && staged_instrument == instrument) begin
+                popped[n] = staged_delta;
+            end else if (last_valid && last_memory == memory && last_instrument == instrument) begin
+                popped[n] = last_delta;
+            end else begin
+                popped[n] = queue_read_data[memory][45:0];
+            end
+        end
+    end
+
+    assign pop_spill = (pop_count != 2'd0 && spill_hit[0]) || (pop_count == 2'd2 && spill_hit[1]);
+
+    // unfreeze once the last delta has left the queue; later updates follow it to the book
+    logic [2:0][3:0] count_after;
+
+    always_comb begin
+        for (int t = 0; t < 3; t++) begin
+            count_after[t] = queue_count[t] - ((pop_slot == 2'(t)) ? 4'(pop_count) : 4'd0);
+            retire[t] = slot_state[t] == DRAIN && count_after[t] == 4'd0;
+        end
+    end
+
+    // next slot: one about to overflow, a full one, the current one, then the lowest
+    logic [2:0] likely;
+    logic [2:0] eligible;
+    logic [2:0] full;
+    logic       next_valid;
+    logic [1:0] next_slot;
+
+    always_comb begin
+        for (int t = 0; t < 3; t++) begin
+            likely[t] = slot_state[t] != FREE && slot_state[t] != DRAIN && queue_count[t] == 4'd8
+                     && !spill_valid[t] && port_valid && port_instrument == slot_instrument[t];
+            eligible[t] = slot_state[t] == DRAIN && count_after[t] != 4'd0;
+            full[t] = eligible[t] && count_after[t] >= 4'd8;
+        end
+    end
+
+    always_comb begin
+        next_valid = 1'b1;
+        next_slot = current_slot;
+        if (|likely) begin
+            next_slot = likely[0] ? 2'd0 : (likely[1] ? 2'd1 : 2'd2);
+        end else if (|full) begin
+            next_slot = full[0] ? 2'd0 : (full[1] ? 2'd1 : 2'd2);
+        end else if (current_valid && eligible[current_slot]) begin
+            next_slot = current_slot;
+        end else if (|eligible) begin
+            next_slot = eligible[0] ? 2'd0 : (eligible[1] ? 2'd1 : 2'd2);
+        end else begin
+            next_valid = 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            current_valid <= 1'b0;
+            current_slot <= 2'd0;
+        end else begin
+            current_valid <= next_valid;
+            current_slot <= next_slot;
+        end
+    end
+
+    // prefetch of the next two positions; a read of the word being written is left out
+    logic [2:0] next_memory;
+    logic [6:0] next_instrument;
+
+    assign next_memory = read_position[next_slot][2:0] + ((next_slot == current_slot) ? 3'(pop_count) : 3'd0);
+    assign next_instrument = slot_instrument[next_slot];
+    assign queue_read_address = next_instrument;
+
+    always_comb begin
+        for (int m = 0; m < 8; m++) begin
+            queue_read_enable[m] = next_valid && (3'(m) == next_memory || 3'(m) == next_memory + 3'd1)
+                                && !(staged_valid && staged_memory == 3'(m) && staged_instrument == next_instrument);
+        end
+    end
+
+    // output buffer
+    logic stage0_go;
+
+    assign stage0_go = stage0_valid && drain_commit;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            stage0_valid <= 1'b0;
+            stage1_valid <= 1'b0;
+        end else if (!stage0_valid || stage0_go) begin
+            stage0_valid <= stage1_valid || pop_valid;
+            stage1_valid <= stage1_valid && pop_valid;
+        end else begin
+            stage1_valid <= stage1_valid || pop_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if ((!stage0_valid || stage0_go) && stage1_valid) begin
+            stage0_deltas <= stage1_deltas;
+            stage0_delta <= stage1_delta;
+            stage0_instrument <= stage1_instrument;
+        end else if (!stage0_valid || stage0_go) begin
+            stage0_deltas <= {pop_count == 2'd2, 1'b1};
+            stage0_delta <= popped;
+            stage0_instrument <= instrument;
+        end
+        if (pop_valid && !((!stage0_valid || stage0_go) && !stage1_valid)) begin
+            stage1_deltas <= {pop_count == 2'd2, 1'b1};
+            stage1_delta <= popped;
+            stage1_instrument <= instrument;
+        end
+    end
+
+    // engine targets of a buffered pair; a pair on one word becomes one entry
+    function automatic logic [1:0] position_of(input logic [1:0] level_pair, input logic side, input logic [1:0] rotation);
+        position_of = level_pair ^ {side, 1'b0} ^ rotation;
+    endfunction
+
+    logic [1:0] a_position;
+    logic [1:0] b_position;
+    logic [7:0] a_address;
+    logic [7:0] b_address;
+    logic       a_half;
+    logic       b_half;
+    logic       same_word;
+    logic [3:0] a_engine;
+    logic [3:0] b_engine;
+
+    assign a_position = position_of(stage0_delta[0][43:42], stage0_delta[0][40], stage0_instrument[3:2]);
+    assign b_position = position_of(stage0_delta[1][43:42], stage0_delta[1][40], stage0_instrument[3:2]);
+    assign a_address = {stage0_instrument[6:2], stage0_delta[0][40], stage0_delta[0][45:44]};
+    assign b_address = {stage0_instrument[6:2], stage0_delta[1][40], stage0_delta[1][45:44]};
+    assign a_half = stage0_delta[0][41];
+    assign b_half = stage0_delta[1][41];
+    assign same_word = stage0_deltas[1] && a_position == b_position && a_address == b_address;
+    assign a_engine = {stage0_instrument[1:0], a_position};
+    assign b_engine = {stage0_instrument[1:0], b_position};
+
+    always_comb begin
+        engine_a_address = a_address;
+        engine_a_halves = a_half ? 2'b10 : 2'b01;
+        engine_a_data = {2{stage0_delta[0][39:0]}};
+        if (same_word) begin
+            engine_a_halves = engine_a_halves | (b_half ? 2'b10 : 2'b01);
+            engine_a_data[40*b_half +: 40] = stage0_delta[1][39:0];
+        end
+        engine_b_address = b_address;
+        engine_b_halves = b_half ? 2'b10 : 2'b01;
+        engine_b_data = {2{stage0_delta[1][39:0]}};
+    end
+
+    always_comb begin
+        for (int e = 0; e < 16; e++) begin
+            engine_a_valid[e] = stage0_valid && stage0_deltas[0] && a_engine == 4'(e);
+            engine_b_valid[e] = stage0_valid && stage0_deltas[1] && !same_word && b_engine == 4'(e);
+        end
+    end
+
+    assign drain_commit = stage0_valid && &engine_room;
+
+    // ingest waits behind deltas still in stage 1
+    logic [3:0] c_engine;
+    logic [3:0] d_engine;
+
+    assign c_engine = {stage1_instrument[1:0], position_of(stage1_delta[0][43:42], stage1_delta[0][40], stage1_instrument[3:2])};
+    assign d_engine = {stage1_instrument[1:0], position_of(stage1_delta[1][43:42], stage1_delta[1][40], stage1_instrument[3:2])};
+
+    always_comb begin
+        for (int e = 0; e < 16; e++) begin
+            engine_blocked[e] = stage1_valid && (c_engine == 4'(e) || (stage1_deltas[1] && d_engine == 4'(e)));
+        end
+    end
+
+    assign drain_holds = (stage0_valid && stage0_instrument == check_instrument)
+                      || (stage1_valid && stage1_instrument == check_instrument);
+
+endmodule

@@ -1,0 +1,492 @@
+module walk_ctrl (
+    input  logic             clk,
+    input  logic             reset,
+    input  logic             core_ready,
+
+    input  logic             cfg_enable,
+    input  logic [6:0]       cfg_first,
+    input  logic [6:0]       cfg_last,
+    input  logic [6:0]       cfg_stride,
+    input  logic             cfg_generation,
+
+    input  logic             pack_ready,
+
+    output logic [2:0][1:0]  slot_state,
+    output logic [2:0][6:0]  slot_instrument,
+    output logic [2:0]       slot_rewalk,
+    output logic             freeze_pulse,
+    output logic [1:0]       freeze_slot,
+    output logic [6:0]       freeze_instrument,
+    input  logic [2:0]       overflow,
+    input  logic [2:0]       retire,
+
+    output logic             sequence_read,
+    output logic [6:0]       sequence_read_instrument,
+    input  logic [31:0]      read_sequence,
+    input  logic [23:0]      read_base,
+    input  logic             parked_hit,
+    input  logic [31:0]      parked_sequence,
+    input  logic             sequence_write,
+    input  logic [6:0]       sequence_instrument,
+    input  logic [31:0]      sequence_value,
+
+    output logic [6:0]       check_instrument,
+    input  logic             dispatch_holds,
+    input  logic             drain_holds,
+    input  logic [15:0]      engine_holds,
+    input  logic [15:0]      engine_request,
+
+    output logic [3:0]       walk_hold,
+    output logic [3:0]       walk_read,
+    output logic [7:0]       walk_address,
+
+    output logic             desc_valid,
+    output logic [1:0]       desc_kind,
+    output logic [6:0]       desc_instrument,
+    output logic [31:0]      desc_sequence,
+    output logic [23:0]      desc_price_base,
+    output logic             desc_rewalk,
+    output logic             desc_side,
+    output logic [1:0]       desc_block,
+    output logic             desc_last,
+    output logic [1:0]       desc_rotation,
+
+    output logic             walking
+);
+
+    localparam logic [1:0] FREE = 2'd0;
+    localparam logic [1:0] FROZEN = 2'd1;
+    localparam logic [1:0] WALKING = 2'd2;
+    localparam logic [1:0] DRAIN = 2'd3;
+
+    localparam logic [1:0] NEXT_NONE = 2'd0;
+    localparam logic [1:0] NEXT_FIRST = 2'd1;
+    localparam logic [1:0] NEXT_SNOOP = 2'd2;
+    localparam logic [1:0] NEXT_FROZEN = 2'd3;
+
+    localparam logic [1:0] KIND_HEADER = 2'd0;
+    localparam logic [1:0] KIND_READ = 2'd1;
+    localparam logic [1:0] KIND_ABORT = 2'd3;
+
+    // schedule
+    logic [6:0] pointer;
+    logic       generation_seen;
+    logic       restart;
+    logic       run;
+    logic [6:0] stride;
+    logic [7:0] stepped;
+    logic [6:0] successor;
+
+    assign run = cfg_enable && core_ready;
+    assign restart = !cfg_enable || cfg_generation != generation_seen;
+    assign stride = (cfg_stride == 7'd0) ? 7'd1 : cfg_stride;
+    assign stepped = {1'b0, pointer} + {1'b0, stride};
+    assign successor = (stepped > {1'b0, cfg_last}) ? cfg_first : stepped[6:0];
+
+    // pending rewalks, front first; a deferred one waits for another header
+    logic [1:0]      pending_valid;
+    logic [1:0][6:0] pending_instrument;
+    logic [1:0]      pending_sched;
+    logic [1:0]      pending_defer;
+
+    logic       candidate_rewalk;
+    logic [6:0] candidate;
+    logic       candidate_sched;
+
+    assign candidate_rewalk = pending_valid[0] && !pending_defer[0];
+    assign candidate = candidate_rewalk ? pending_instrument[0] : pointer;
+    assign candidate_sched = candidate_rewalk ? pending_sched[0] : 1'b1;
+
+    // walk being set up or frozen ahead of its header
+    logic [1:0]  next_phase;
+    logic [6:0]  next_instrument;
+    logic        next_rewalk;
+    logic        next_sched;
+    logic [1:0]  next_slot;
+    logic [31:0] next_sequence;
+    logic [23:0] next_base;
+    logic        next_checked;
+    logic        snoop_hit;
+    logic [31:0] snoop_sequence;
+
+    // walk whose header has been issued
+    logic        current_valid;
+    logic [1:0]  current_slot;
+    logic [6:0]  current_instrument;
+    logic        current_rewalk;
+    logic [31:0] current_sequence;
+    logic [23:0] current_base;
+    logic [3:0]  current_index;
+    logic        current_checked;
+    logic        abort_pending;
+
+    // slots
+    logic [2:0] slot_busy;
+    logic       free_found;
+    logic [1:0] free_slot;
+    logic       candidate_busy;
+
+    always_comb begin
+        for (int t = 0; t < 3; t++) begin
+            slot_busy[t] = slot_state[t] != FREE || (freeze_pulse && freeze_slot == 2'(t));
+        end
+        free_found = !(&slot_busy);
+        free_slot = !slot_busy[0] ? 2'd0 : (!slot_busy[1] ? 2'd1 : 2'd2);
+        candidate_busy = freeze_pulse && freeze_instrument == candidate;
+        for (int t = 0; t < 3; t++) begin
+            if (slot_state[t] != FREE && slot_instrument[t] == candidate) begin
+                candidate_busy = 1'b1;
+            end
+        end
+    end
+
+    // checks before the first read: no book-bound update of the walked instrument
+    // left in the dispatch stage, the drain buffer or its group's engines
+    logic       check_current;
+    logic       check_active;
+    logic [1:0] check_group;
+    logic       check_pass;
+
+    assign check_current = current_valid && !current_checked;
+    assign check_instrument = check_current ? current_instrument : next_instrument;
+    assign check_group = check_instrument[1:0];
+    assign check_active = check_current || (next_phase == NEXT_FROZEN && !freeze_pulse && !next_checked);
+    assign check_pass = check_active && !dispatch_holds && !drain_holds && !(|engine_holds[4*check_group +: 4]);
+
+    // descriptor issue
+    logic [3:0] hold_before;
+    logic [1:0] current_group;
+    logic       header_go;
+    logic       read_go;
+    logic       abort_go;
+    logic       last_read;
+
+    assign current_group = current_instrument[1:0];
+    assign header_go = next_phase == NEXT_FROZEN && !freeze_pulse && !current_valid && pack_ready && run && !restart;
+    assign read_go = current_valid && !abort_pending && current_index < 4'd8 && current_checked
+                  && walk_hold[current_group] && hold_before[current_group] && pack_ready;
+    assign abort_go = current_valid && abort_pending && pack_ready;
+    assign last_read = read_go && current_index == 4'd7;
+
+    assign desc_valid = header_go || read_go || abort_go;
+    assign desc_kind = header_go ? KIND_HEADER : (abort_go ? KIND_ABORT : KIND_READ);
+    assign desc_instrument = header_go ? next_instrument : current_instrument;
+    assign desc_sequence = header_go ? next_sequence : current_sequence;
+    assign desc_price_base = header_go ? next_base : current_base;
+    assign desc_rewalk = header_go ? next_rewalk : current_rewalk;
+    assign desc_side = read_go && current_index[2];
+    assign desc_block = read_go ? current_index[1:0] : 2'd0;
+    assign desc_last = last_read;
+    assign desc_rotation = desc_instrument[3:2];
+
+    always_comb begin
+        for (int g = 0; g < 4; g++) begin
+            walk_read[g] = read_go && current_group == 2'(g);
+        end
+    end
+
+    assign walk_address = {current_instrument[6:2], current_index[2:0]};
+
+    // overflow of the walk ahead of its header, or of the walk being read
+    logic next_overflow;
+    logic current_overflow;
+    logic abort_now;
+    logic cancel_next;
+    logic orphan_next;
+
+    assign next_overflow = next_phase == NEXT_FROZEN && !freeze_pulse && |(overflow & (3'b001 << next_slot));
+    assign current_overflow = current_valid && !abort_pending && |(overflow & (3'b001 << current_slot));
+    assign abort_now = (current_overflow && !last_read) || (next_overflow && header_go);
+    assign cancel_next = next_overflow && !header_go;
+    assign orphan_next = restart || (current_overflow && !last_read && !current_rewalk);
+
+    // setup of the next walk: sequence read, snoop, freeze
+    logic setup_start;
+    logic freeze_go;
+
+    assign setup_start = next_phase == NEXT_NONE && run && !restart && free_found && !candidate_busy && pack_ready
+                      && (!current_valid || (!abort_pending && current_index >= 4'd2));
+    assign freeze_go = (next_phase == NEXT_FIRST || next_phase == NEXT_SNOOP) && run && !restart && pack_ready
+                    && free_found && !orphan_next;
+    assign sequence_read = setup_start;
+    assign sequence_read_instrument = candidate;
+
+    logic snoop_now;
+
+    assign snoop_now = sequence_write && sequence_instrument == next_instrument;
+
+    always_ff @(posedge clk) begin
+        if (setup_start) begin
+            next_instrument <= candidate;
+            next_rewalk <= candidate_rewalk;
+            next_sched <= candidate_sched;
+            snoop_hit <= (sequence_write && sequence_instrument == candidate) || parked_hit;
+            snoop_sequence <= (sequence_write && sequence_instrument == candidate) ? sequence_value : parked_sequence;
+        end
+        if (next_phase == NEXT_FIRST) begin
+            next_base <= read_base;
+            if (snoop_now) begin
+                next_sequence <= sequence_value;
+            end else if (snoop_hit) begin
+                next_sequence <= snoop_sequence;
+            end else begin
+                next_sequence <= read_sequence;
+            end
+        end else if (next_phase == NEXT_SNOOP && snoop_now) begin
+            next_sequence <= sequence_value;
+        end
+        if (freeze_go) begin
+            next_slot <= free_slot;
+            freeze_slot <= free_slot;
+            freeze_instrument <= next_instrument;
+        end
+        if (header_go) begin
+            current_slot <= next_slot;
+            current_instrument <= next_instrument;
+            current_rewalk <= next_rewalk;
+            current_sequence <= next_sequence;
+            current_base <= next_base;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            next_phase <= NEXT_NONE;
+            next_checked <= 1'b0;
+            freeze_pulse <= 1'b0;
+        end else begin
+            freeze_pulse <= freeze_go;
+            if (header_go) begin
+                next_phase <= NEXT_NONE;
+            end else if (cancel_next || orphan_next) begin
+                next_phase <= NEXT_NONE;
+            end else if (setup_start) begin
+                next_phase <= NEXT_FIRST;
+            end else if (freeze_go) begin
+                next_phase <= NEXT_FROZEN;
+            end else if (next_phase == NEXT_FIRST) begin
+                next_phase <= NEXT_SNOOP;
+            end
+            if (freeze_go) begin
+                next_checked <= 1'b0;
+            end else if (check_pass && !check_current) begin
+                next_checked <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            current_valid <= 1'b0;
+            current_index <= 4'd0;
+            current_checked <= 1'b0;
+            abort_pending <= 1'b0;
+        end else begin
+            if (header_go) begin
+                current_valid <= 1'b1;
+                current_index <= 4'd0;
+                current_checked <= next_checked || check_pass;
+                abort_pending <= next_overflow;
+            end else begin
+                if (last_read || abort_go) begin
+                    current_valid <= 1'b0;
+                end
+                if (read_go) begin
+                    current_index <= current_index + 4'd1;
+                end
+                if (check_pass && check_current) begin
+                    current_checked <= 1'b1;
+                end
+                if (abort_go) begin
+                    abort_pending <= 1'b0;
+                end else if (abort_now) begin
+                    abort_pending <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // slot states
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            slot_state <= '0;
+            slot_rewalk <= '0;
+        end else begin
+            for (int t = 0; t < 3; t++) begin
+                if (retire[t]) begin
+                    slot_state[t] <= FREE;
+                end
+            end
+            if (freeze_pulse) begin
+                slot_state[freeze_slot] <= (cancel_next || orphan_next) ? DRAIN : FROZEN;
+                slot_rewalk[freeze_slot] <= next_rewalk;
+            end else if (next_phase == NEXT_FROZEN && !header_go && (cancel_next || orphan_next)) begin
+                slot_state[next_slot] <= DRAIN;
+            end else if (header_go) begin
+                slot_state[next_slot] <= abort_now ? DRAIN : WALKING;
+            end
+            if (current_valid && (last_read || abort_now)) begin
+                slot_state[current_slot] <= DRAIN;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (freeze_pulse) begin
+            slot_instrument[freeze_slot] <= freeze_instrument;
+        end
+    end
+
+    // schedule pointer and pending rewalks
+    logic        queue_front;
+    logic        queue_back;
+    logic [6:0]  queued_instrument;
+    logic        queued_sched;
+    logic        queued_defer;
+    logic        pop_front;
+    logic        clear_defer;
+
+    always_comb begin
+        queue_front = 1'b0;
+        queue_back = 1'b0;
+        queued_instrument = next_instrument;
+        queued_sched = next_sched;
+        queued_defer = next_rewalk;
+        if (header_go && next_overflow) begin
+            queued_sched = 1'b0;
+            queue_front = !next_rewalk;
+            queue_back = next_rewalk;
+        end else if (cancel_next) begin
+            queue_front = !next_rewalk;
+            queue_back = next_rewalk;
+        end else if (current_overflow && !last_read) begin
+            queued_instrument = current_instrument;
+            queued_sched = 1'b0;
+            queued_defer = current_rewalk;
+            queue_front = !current_rewalk;
+            queue_back = current_rewalk;
+        end
+    end
+
+    assign pop_front = header_go && next_rewalk;
+    assign clear_defer = header_go && !next_rewalk;
+
+    logic [1:0]      popped_valid;
+    logic [1:0]      popped_defer;
+    logic [1:0][6:0] popped_instrument;
+    logic [1:0]      popped_sched;
+    logic [1:0]      queued_valid;
+    logic [1:0]      queued_defers;
+    logic [1:0][6:0] queued_instruments;
+    logic [1:0]      queued_scheds;
+
+    always_comb begin
+        popped_valid = pending_valid;
+        popped_defer = pending_defer;
+        popped_instrument = pending_instrument;
+        popped_sched = pending_sched;
+        if (pop_front) begin
+            popped_valid = {1'b0, pending_valid[1]};
+            popped_defer = {1'b0, pending_defer[1]};
+            popped_instrument[0] = pending_instrument[1];
+            popped_sched[0] = pending_sched[1];
+        end else if (clear_defer) begin
+            popped_defer = '0;
+        end
+        queued_valid = popped_valid;
+        queued_defers = popped_defer;
+        queued_instruments = popped_instrument;
+        queued_scheds = popped_sched;
+        if (queue_front) begin
+            queued_valid = {popped_valid[0], 1'b1};
+            queued_defers = {popped_defer[0], queued_defer};
+            queued_instruments = {popped_instrument[0], queued_instrument};
+            queued_scheds = {popped_sched[0], queued_sched};
+        end else if (queue_back && !popped_valid[0]) begin
+            queued_valid[0] = 1'b1;
+            queued_defers[0] = queued_defer;
+            queued_instruments[0] = queued_instrument;
+            queued_scheds[0] = queued_sched;
+        end else if (queue_back) begin
+            queued_valid[1] = 1'b1;
+            queued_defers[1] = queued_defer;
+            queued_instruments[1] = queued_instrument;
+            queued_scheds[1] = queued_sched;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            pending_valid <= '0;
+            pending_defer <= '0;
+        end else begin
+            pending_valid <= queued_valid;
+            pending_defer <= queued_defers;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        pending_instrument <= queued_instruments;
+        pending_sched <= queued_scheds;
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            pointer <= 7'd0;
+            generation_seen <= 1'b0;
+        end else begin
+            generation_seen <= cfg_generation;
+            if (restart) begin
+                pointer <= cfg_first;
+            end else if (header_go && next_sched) begin
+                pointer <= successor;
+            end
+        end
+    end
+
+    // group holds: the walker owns a group from one cycle before its first read,
+    // and gives an engine with a full queue two cycles, once between reads
+    logic [3:0] hold_want;
+    logic [3:0] yield_start;
+    logic [3:0] yield_second;
+    logic [3:0] yield_recent;
+    logic [3:0] group_request;
+    logic       current_needs;
+    logic       next_needs;
+
+    assign current_needs = current_valid && !abort_pending && !abort_now && (current_checked || (check_pass && check_current))
+                        && (current_index + 4'(read_go)) < 4'd8;
+    assign next_needs = next_phase == NEXT_FROZEN && !freeze_pulse && (next_checked || (check_pass && !check_current))
+                     && !current_needs && !cancel_next && !orphan_next;
+
+    always_comb begin
+        for (int g = 0; g < 4; g++) begin
+            group_request[g] = |engine_request[4*g +: 4];
+            hold_want[g] = (current_needs && current_group == 2'(g)) || (next_needs && next_instrument[1:0] == 2'(g));
+            yield_start[g] = walk_hold[g] && group_request[g] && !yield_recent[g] && !yield_second[g];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            walk_hold <= '0;
+            hold_before <= '0;
+            yield_second <= '0;
+            yield_recent <= '0;
+        end else begin
+            hold_before <= walk_hold;
+            for (int g = 0; g < 4; g++) begin
+                walk_hold[g] <= hold_want[g] && !yield_start[g] && !yield_second[g];
+                yield_second[g] <= yield_start[g];
+                if (yield_start[g]) begin
+                    yield_recent[g] <= 1'b1;
+                end else if (walk_read[g] || !hold_want[g]) begin
+                    yield_recent[g] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    assign walking = current_valid || next_phase == NEXT_FROZEN;
+
+endmodule
