@@ -1,0 +1,153 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench, ``snap_cycler_tb`` in ``tb/snap_cycler_tb.sv``, written from the interface specification alone. It instantiates ``snap_cycler`` once as ``dut`` with its default parameters (eight lanes, base revision), drives every input and judges every output. It never looks inside the design, uses no DPI and writes no files. Its scoreboard, ``snap_cycler_checker`` in ``tb/snap_cycler_checker.sv``, watches the same ports and holds a reference model of the block built from the interface specification. Each run is selected by plusargs and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and a fatal error after the errors it found. The sign-off command builds the bench with Verilator (``--binary --timing``) and runs every entry of the bench's plusargs list in ``design.json``. The bench also runs in a four-state simulator.
+
+Structure
+---------
+
+The clocks come from one loop on one time base. ``clk`` takes its period from ``+period_ns`` (0.851 ns when absent) and ``axi_clk`` rises with every other rising edge of ``clk``. Every input is driven from the rising edge of ``clk`` with nonblocking assignments, and every output is sampled on that edge, so a handshake is counted in the cycle in which both its valid and ready are seen high.
+
+The bench has four drivers, each with its own random number generator seeded from ``+seed``, so a run repeats exactly in every simulator.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - driver
+     - behaviour
+   * - ingest
+     - Offers directed updates first, each held until accepted, then random traffic. Random traffic has a rate, an instrument range and stride, a level range, a share of zero quantities, and an optional hot instrument that takes exactly one offer in N with one of six level patterns (best four levels of both sides, the R1 cycle bid 0, ask 0, bid 1, ask 1, the two levels of one word, the best eight levels, the eight words of one bank, any level). Sequence numbers increase over all updates, so that a header sequence selects a prefix of every instrument's updates. Reserved bits are random.
+   * - snapshot consumer
+     - ``snap_ready`` always high, random with a given percentage, high one cycle in N, or held low.
+   * - register master
+     - One ring of write requests and one of reads. Address and data go together, address first or data first with a gap, and ``bready`` and ``rready`` can be held low for a number of cycles. Up to two requests of a kind can be presented, to check that the slave answers one before it accepts the next. The master drops everything while ``axi_rst_n`` is low.
+   * - pass-through and scan
+     - New random ``oe_in`` and ``scan_in`` words every cycle. ``scan_en`` and ``test_mode`` stay 0.
+
+Resets are driven from a ``clk`` edge: ``rst_n`` for a given number of ``clk`` cycles and ``axi_rst_n`` for a given number of ``axi_clk`` cycles, so that every reset of the minimum length is sampled low exactly 8 times in its own domain. Every run starts with both resets low from time 0, and every bench variable has an initial value, so a run may start from any state of the design.
+
+Reference model
+---------------
+
+The checker keeps, per instrument, the list of accepted updates since the last core reset and a book as of the last header, the price bases written through the registers, the register contents, the walk schedule and the snapshot in progress. At a header of instrument ``j`` with sequence ``S`` it applies the updates of ``j`` up to ``S`` to the model book and derives the exact beats of the snapshot with the header's price base. It then compares every data beat with them. A difference is reported when the snapshot ends complete. A snapshot that ends with an abort beat is held only to the format rules, because the specification defines the content of complete snapshots only.
+
+The freeze point is internal, so the bench bounds the header sequence from both sides. ``S`` must be 0 or the sequence of an accepted update of ``j``, never lower than the sequence of the previous header of ``j``, and never that of an update accepted in or after the cycle in which the header was first offered. When traffic stops, two more complete snapshots of every walked instrument must follow, and the last must show its last accepted update (the settling walk that ends every run).
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - interface
+     - checked in every run
+   * - ingest
+     - ``upd_ready`` is low from the fifth ``clk`` edge after ``rst_n`` falls until 256 cycles after it rises, and high again within 288. It is never unknown once the core runs. An offered update is never held for more than 64 cycles (10 where only the rewalk rule can hold it). Where a run offers only traffic that the specification never holds, ``upd_ready`` must be high in every cycle.
+   * - stream, handshake
+     - ``snap_valid`` is low during the core reset and the init sweep. Once high, the beat and ``snap_valid`` hold until the beat is taken, except when the core reset cuts it. No field of a taken beat is unknown.
+   * - stream, beats
+     - Header fields and zero bits. Data beats have a count of 1 to 8, zero records above the count and no zero quantity. Each record's price maps to a level of the header's price base, one block per beat, levels ascending within a beat, bid blocks before ask blocks and ascending. ``snap_last`` is on the last data beat of a complete snapshot and on the header of an empty book. An abort beat comes only inside a snapshot, carries its instrument and only zero bits otherwise, and is marked last. No beat has kind 2 in the base revision, and the first beat after a core reset is a header.
+   * - stream, content
+     - A complete snapshot equals the model book at its header sequence (see Reference model).
+   * - walk schedule
+     - Every header without ``rewalk`` is the next scheduled instrument (first, first plus stride while at most last, a stride of 0 taken as 1, only first when first exceeds last). After the abort of a walk the next header is its rewalk. After an aborted rewalk the next header is another scheduled instrument and the one after it is the rewalk. A rewalk in the normal place or right after a complete snapshot of the same instrument needs at least nine updates of it since its walk before last. A SCHEDULE write takes effect at the next walk to start, and a walk already started under the old or an intermediate schedule may show first. No header follows the clearing of ``enable``, by a write or by the register reset, except the walks already started. After a core reset walking resumes at first.
+   * - rewalk
+     - A rewalk is not aborted while ``snap_ready`` stayed high from 64 cycles before its header was offered until the abort.
+   * - price bases
+     - A header carries the base last written for its instrument, the previous one for the two headers after a write, or either of the two after a write cut by a reset, which a later read of ``PB_DATA`` resolves. Records use the header's base. ``PB_DATA`` reads return the stored base.
+   * - registers
+     - Reset values, writable fields with unlisted bits reading 0, byte strobes, ignored writes to read-only and unmapped addresses, 0 from unmapped reads, OKAY everywhere except at ``PB_DATA``, and ``ID`` 0x5343_0800. One write and one read at a time, each answered before the next of its kind is accepted. Responses hold until taken. Every access is answered within 96 ``clk`` cycles. Every ready and valid output is low from the fifth ``axi_clk`` edge of the register reset until it is released. A read that meets a write of its register returns the old or the new value.
+   * - price-base window
+     - SLVERR with read data 0 when the core is in reset or its sweep for the whole access, OKAY when it runs for the whole access, either across the boundary. A write answered SLVERR leaves the base unchanged, and one answered OKAY stores it. A write with the core running may only be answered SLVERR after 64 cycles during which the ingest port accepted an update in nearly every cycle.
+   * - counters and status
+     - ``SNAPSHOTS`` and ``ABORTS`` lie between what the stream showed eight cycles before the read and at its answer, and equal it at rest. ``OVERFLOWS`` is at least ``ABORTS`` and at most the updates accepted since the core reset. ``STATUS.core_ready`` is 0 through the reset and sweep and 1 otherwise, and ``STATUS.walking`` is 0 at rest (200 cycles after ``enable`` fell, 100 after the last beat). Reads of the counters across a core reset are not judged.
+   * - pass-through
+     - ``oe_out`` equals ``oe_in`` of two cycles earlier in every cycle from the third, through both resets.
+
+Runs
+----
+
+Every run also settles: it stops the traffic, walks its instruments again and checks that the last snapshot of each shows its last update. The cycle counts are those of the runs on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 16 18
+
+   * - run
+     - stimulus
+     - own checks
+     - covers
+   * - ``+test=workload +seed=1``
+     - Price bases of all 128 instruments written, the book of 42 filled, then about 12,000 cycles of one update a cycle: uniform over all instruments and levels with 12% zero quantities, and every third update on the best four levels of instrument 5. All instruments walked back to back, ``snap_ready`` high, a price-base write and two register reads every 1,000 cycles. About 18,000 cycles.
+     - Ingest never held. Prints ``FIGURE ingest_cycles``, ``FIGURE ingest_accepted`` (they must be equal) and ``FIGURE snapshot_cycles``, the longest complete full-book snapshot from its header to its last data beat.
+     - R1, R11, throughput, activity for power
+   * - ``+test=bank_rate +seed=2``
+     - The walker holds group 1 (schedule 9 to 125, stride 4) while every update goes to instrument 5, first in the R1 cycle bid 0, ask 0, bid 1, ask 1, then on its best four levels. Instrument 5 is walked afterwards.
+     - Ingest never held.
+     - R1
+   * - ``+test=freeze_window +seed=3``
+     - Instruments 64 to 79 walked under one update a cycle, every second one on instrument 70.
+     - No abort and no rewalk.
+     - R3
+   * - ``+test=drain +seed=4``
+     - Schedule of instrument 60 alone, every update on it (best eight levels, then one word, then any level), then a schedule of 58 and 60.
+     - At least three complete snapshots of 60. The next snapshot starts within 40 cycles of the last one while ``snap_ready`` is high (the drain bound of 18 cycles, the freeze lead and the read pipeline).
+     - R2
+   * - ``+test=drain_edges +seed=5``
+     - Schedule of 12 (full book) and 13. Six updates of 13 on two levels of one word and on the ask side, one level written three times and once emptied, started at each of 24 offsets after the header of 13 and 18 offsets after the header of 12.
+     - Same 40-cycle bound. Content catches a drained delta that lands after a newer update.
+     - R5
+   * - ``+test=overflow +seed=6``
+     - Schedule 16 to 19 with full books ahead of 18. Fourteen updates of 18, mostly on one level with rising quantities, at each of 18 offsets after the header of 17, the last four with random back-pressure. Then every update on 18 with ``snap_ready`` high.
+     - At least one abort. Rewalk holds last at most 10 cycles, rewalks occur and complete. Counters at rest.
+     - R4, S1 (the ninth update reaches the book in order), abort and rewalk rules
+   * - ``+test=schedule +seed=7``
+     - Schedules (0, 63, 1), (10, 40, 7), (20, 25, 0), (50, 30, 3), (120, 127, 3), (77, 77, 1), (125, 127, 5) and (0, 127, 127) rewritten while walking. One-instrument and two-instrument schedules under traffic. ``enable`` cleared and set at random points. The schedule rewritten from (30, 31) to (40, 41) at each of 10 offsets after the header of 30, with every third update on 31. Then ten random phases of schedule, traffic, hot instrument, back-pressure, price-base writes, register reads and resets.
+     - 40-cycle bound for the short schedules, ``STATUS.walking`` after a stop.
+     - R6, R8 (schedule rewrite between freeze and header)
+   * - ``+test=resets +seed=8``
+     - Walking with traffic and random back-pressure. Three core resets alone (8 to 19 cycles, after one and after two SCHEDULE writes) and three register resets alone (8 to 11 ``axi_clk`` cycles) at random points of a snapshot, each followed by register accesses from the first cycle after release while an update stays offered. Register reset at each of 10 offsets after the header of 8 in a schedule of 8 and 9. Both resets together.
+     - Registers back to their reset values, walking stops and resumes.
+     - reset of each domain alone and an access right after it, R8 (register reset between freeze and header)
+   * - ``+test=reset_transfer +seed=9 +verilator+rand+reset+2 +verilator+seed+9``
+     - Both resets at their minimum length (8 ``clk`` and 8 ``axi_clk`` cycles) from a random start state. Then a price-base write whose length L is measured, and for every offset from 0 to L + 1 cycles a write cut by both resets, by the core reset alone and by the register reset alone, each at minimum length. Each base is read back, and the instruments are walked with traffic at the end. About 10,000 cycles.
+     - Read-back old or new as the response allows.
+     - resets at minimum length, together and alone, in each cycle of a transfer between the clocks
+   * - ``+test=backpressure +seed=10``
+     - Schedule 40 and 41 with every update on one word of 40 until it is rewalked, then ``snap_ready`` held low for 1,000 cycles. Then ``snap_ready`` high one cycle in four with instruments 32 to 39 under one update a cycle, every third on 33. Then random back-pressure.
+     - Ingest high in every cycle of the stall after the first four. Every instrument walked, and every one but the hot one completes a snapshot.
+     - R9, S5
+   * - ``+test=review +seed=11``
+     - Schedule 20 and 21 while every second update goes to the eight words of one bank of 21 and the rest to other instruments of its group. A price-base write of 23 and five updates of it at each of 22 offsets after its header, across its sequence read. Eight updates of 19 on the eight words of one bank, then six more, at each of 14 offsets after the header of 18.
+     - Header base old or new and one base for every record.
+     - S2, S3, S4
+   * - ``+test=axi +seed=12``
+     - Every register and eight unmapped addresses: reset values, all-ones writes, byte strobes, writes to read-only addresses, the three channel orders with gaps and held responses, two queued requests of each kind, price-base writes with strobes, a read and a write of one register at once, price-base accesses during a core reset and its sweep, and three pairs of back-to-back price-base writes under one update a cycle.
+     - Exact reset values, SLVERR during the reset and sweep, counters 0 after it, ``STATUS.walking`` seen 1 while walking, ingest never held during the writes.
+     - S3, S6, register behaviour
+
+The trailer revision is built with ``REVISION`` set to 1, which this testbench cannot select, because the design must stand with its default parameters. R10 is therefore not covered here.
+
+Transaction log
+---------------
+
+With ``+log`` the checker prints one line per accepted update (``LOG UPD``), accepted beat (``LOG BEAT``), write and read response (``LOG AXIW``, ``LOG AXIR``) and reset pulse (``LOG RST``, with the first ``clk`` edge at which the reset was sampled low and the first at which it was sampled high), and ``LOG END`` at the end. Cycles count rising edges of ``clk`` from time 0. The reference model in ``model/`` reads such a log and judges it on its own, which gives a second, independent check of every run.
+
+Not checked
+-----------
+
+The following are not checked by this testbench.
+
+* The exact freeze point, and with it the exact header sequence. Only the bounds above are checked.
+* The content of a snapshot that ends with an abort beat, beyond the format rules.
+* The exact value of ``OVERFLOWS``, which depends on the internal freeze point, and the wrap of the counters at 2^32.
+* ``STATUS.walking`` during a walk, beyond being seen 1 at least once.
+* The six-cycle bound from acceptance to the bank or queue write, which is internal and held by an assertion in the design.
+* Unaligned register addresses, which the specification does not define.
+* ``scan_out``, which the stitched netlist drives, and scan shift, which has its own simulation.
+* Eight lanes only, and the base revision only.
+* Sequence numbers that wrap at 2^32, which the specification forbids within one instrument.
+
+Open misses are listed in ``tb/pending``.

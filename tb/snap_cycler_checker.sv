@@ -1,0 +1,1223 @@
+module snap_cycler_checker (
+    input logic         clk,
+    input logic         axi_clk,
+    input logic         rst_n,
+    input logic         axi_rst_n,
+    input logic         upd_valid,
+    input logic         upd_ready,
+    input logic [127:0] upd_data,
+    input logic [11:0]  s_axi_awaddr,
+    input logic         s_axi_awvalid,
+    input logic         s_axi_awready,
+    input logic [31:0]  s_axi_wdata,
+    input logic [3:0]   s_axi_wstrb,
+    input logic         s_axi_wvalid,
+    input logic         s_axi_wready,
+    input logic [1:0]   s_axi_bresp,
+    input logic         s_axi_bvalid,
+    input logic         s_axi_bready,
+    input logic [11:0]  s_axi_araddr,
+    input logic         s_axi_arvalid,
+    input logic         s_axi_arready,
+    input logic [31:0]  s_axi_rdata,
+    input logic [1:0]   s_axi_rresp,
+    input logic         s_axi_rvalid,
+    input logic         s_axi_rready,
+    input logic         snap_valid,
+    input logic         snap_ready,
+    input logic [511:0] snap_data,
+    input logic [1:0]   snap_kind,
+    input logic         snap_side,
+    input logic [3:0]   snap_count,
+    input logic         snap_last,
+    input logic [575:0] oe_in,
+    input logic [575:0] oe_out
+);
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // edges from a reset's assertion until the block must be quiet (two synchronizer
+  // stages, one distribution stage, then the registered outputs)
+  localparam int RESET_ACT = 5;
+  localparam int SWEEP = 256;
+  localparam int LOG_N = 131072;
+  localparam int PB_TIMEOUT = 64;
+  localparam int AXI_BOUND = PB_TIMEOUT + 32;
+  localparam logic [31:0] ID_VALUE = 32'h5343_0800;
+
+  localparam logic [9:0] A_ID = 10'h000;
+  localparam logic [9:0] A_CTRL = 10'h001;
+  localparam logic [9:0] A_SCHEDULE = 10'h002;
+  localparam logic [9:0] A_STATUS = 10'h003;
+  localparam logic [9:0] A_SNAPSHOTS = 10'h004;
+  localparam logic [9:0] A_ABORTS = 10'h005;
+  localparam logic [9:0] A_OVERFLOWS = 10'h006;
+  localparam logic [9:0] A_PB_INDEX = 10'h008;
+  localparam logic [9:0] A_PB_DATA = 10'h009;
+
+  // controls set by the testbench
+  bit log_on = 1'b0;
+  bit exp_full_ingest = 1'b0;
+  bit exp_no_abort = 1'b0;
+  bit exp_stall_ingest = 1'b0;
+  int gap_bound = 0;
+  int hold_bound = 64;
+  bit meas_on = 1'b0;
+
+  // results read by the testbench
+  int unsigned errors = 0;
+  longint unsigned cycle = 0;
+  longint unsigned ingest_cycles = 0;
+  longint unsigned ingest_accepted = 0;
+  int full_max = 0;
+  int full_count = 0;
+  int hdr_count_pub = 0;
+  int hdr_instr_pub = 0;
+  bit hdr_rewalk_pub = 1'b0;
+  bit core_up_pub = 1'b0;
+  int aborts_pub = 0;
+  int rewalks_pub = 0;
+  int snaps_pub = 0;
+  int complete_pub [0:127];
+  int headers_pub [0:127];
+  logic [31:0] last_s_pub [0:127];
+  logic [31:0] last_acc_pub [0:127];
+
+  // error report
+  task automatic err(input string msg);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR cycle %0d: %s", cycle, msg);
+    if (errors == 40)
+      $display("ERROR further errors are counted but not printed");
+  endtask
+
+  // reset tracking
+  int core_low = 0;
+  int core_rel = 0;
+  int core_state = 0;
+  bit core_quiet = 1'b0;
+  longint unsigned core_assert_cycle = 0;
+  longint unsigned core_up_cycle = 0;
+  int axi_low = 0;
+  int axi_state = 0;
+  bit axi_raw_low = 1'b0;
+  longint unsigned axi_assert_cycle = 0;
+  bit axi_edge = 1'b0;
+
+  // reference model: accepted updates by instrument, and books as of the last header
+  logic [31:0] log_seq [0:LOG_N-1];
+  logic [45:0] log_rec [0:LOG_N-1];
+  int log_next [0:LOG_N-1];
+  int log_n = 0;
+  int head [0:127];
+  int tail [0:127];
+  logic [39:0] book [0:8191];
+  logic [31:0] last_s [0:127];
+  logic [31:0] last_acc [0:127];
+  int acc_total [0:127];
+  int cnt_hdr [0:127];
+  int cnt_hdr_prev [0:127];
+  logic [31:0] global_last_seq = 32'd0;
+  longint unsigned acc_global = 0;
+  longint unsigned acc_since_reset = 0;
+  bit pub_dirty = 1'b1;
+
+  // price bases
+  logic [23:0] pb_val [0:127];
+  logic [23:0] pb_alt [0:127];
+  bit pb_known [0:127];
+  int pb_alt_cnt [0:127];
+  bit pb_ambig [0:127];
+  bit pb_infl = 1'b0;
+  int pb_infl_idx = 0;
+  logic [23:0] pb_infl_val = 24'd0;
+  bit pb_infl_known = 1'b0;
+
+  // snapshot in progress
+  bit in_snap = 1'b0;
+  int snap_instr = 0;
+  logic [31:0] snap_seq = 32'd0;
+  logic [23:0] snap_base = 24'd0;
+  bit snap_rewalk = 1'b0;
+  longint unsigned hdr_cycle = 0;
+  longint unsigned hdr_offer_cycle = 0;
+  int data_idx = 0;
+  int last_key = -1;
+  bit content_bad = 1'b0;
+  string content_msg = "";
+  logic [511:0] exp_data [0:7];
+  bit exp_side [0:7];
+  int exp_cnt [0:7];
+  int exp_n = 0;
+  bit snap_end_valid = 1'b0;
+  longint unsigned snap_end_cycle = 0;
+  int last_snap_instr = -1;
+  bit last_snap_complete = 1'b0;
+  bit gap_reported = 1'b0;
+
+  // stream handshake state
+  bit prev_stalled = 1'b0;
+  logic [520:0] prev_beat = '0;
+  longint unsigned offer_cycle = 0;
+  logic [31:0] offer_limit = 32'd0;
+  int ready_low_run = 0;
+  longint unsigned ready_low_cycle = 0;
+  int hold_streak = 0;
+  int snaps_done = 0;
+  int aborts_done = 0;
+  int snaps_hist [0:31];
+  int aborts_hist [0:31];
+
+  // walk schedule model
+  bit reg_en = 1'b0;
+  logic [6:0] reg_first = 7'd0;
+  logic [6:0] reg_last = 7'd127;
+  logic [6:0] reg_stride = 7'd1;
+  logic [6:0] reg_pbi = 7'd0;
+  logic [6:0] w_first = 7'd0;
+  logic [6:0] w_last = 7'd127;
+  logic [6:0] w_stride = 7'd1;
+  int ptr = 0;
+  bit ptr_valid = 1'b1;
+  bit pend_v = 1'b0;
+  logic [6:0] pend_first = 7'd0;
+  logic [6:0] pend_last = 7'd0;
+  logic [6:0] pend_stride = 7'd0;
+  int pend_grace = 0;
+  bit pend2_v = 1'b0;
+  logic [6:0] pend2_first = 7'd0;
+  logic [6:0] pend2_last = 7'd0;
+  logic [6:0] pend2_stride = 7'd0;
+  bit amb_first = 1'b0;
+  bit resume_v = 1'b0;
+  bit stop_active = 1'b1;
+  int stop_grace = 0;
+  bit due_v = 1'b0;
+  int due_instr = 0;
+  bit after_v = 1'b0;
+  int after_instr = 0;
+  bit after_seen = 1'b0;
+  bit oblig_soft = 1'b0;
+
+  // register access state
+  bit aw_open = 1'b0;
+  bit w_open = 1'b0;
+  logic [11:0] aw_addr = 12'd0;
+  logic [31:0] w_data = 32'd0;
+  logic [3:0] w_strb = 4'd0;
+  longint unsigned wr_issue_cycle = 0;
+  bit wr_issued = 1'b0;
+  bit wr_up_all = 1'b0;
+  bit wr_down_all = 1'b0;
+  longint unsigned wr_acc_start = 0;
+  bit ar_open = 1'b0;
+  logic [11:0] ar_addr = 12'd0;
+  longint unsigned ar_cycle = 0;
+  bit rd_up_all = 1'b0;
+  bit rd_down_all = 1'b0;
+  bit rd_core_reset = 1'b0;
+  longint unsigned core_act_cycle = 0;
+  int rd_snaps_min = 0;
+  int rd_aborts_min = 0;
+  bit b_stall = 1'b0;
+  logic [1:0] b_prev = 2'd0;
+  bit r_stall = 1'b0;
+  logic [33:0] r_prev = '0;
+  logic [31:0] reg_old [0:15];
+  longint unsigned reg_change [0:15];
+  bit en_dropped = 1'b0;
+  longint unsigned en_off_cycle = 0;
+
+  // pass-through history
+  logic [575:0] oe_h1 = '0;
+  logic [575:0] oe_h2 = '0;
+  int oe_fill = 0;
+
+  initial begin
+    for (int j = 0; j < 128; j++) begin
+      head[j] = -1;
+      tail[j] = -1;
+      last_s[j] = 32'd0;
+      last_acc[j] = 32'd0;
+      acc_total[j] = 0;
+      cnt_hdr[j] = 0;
+      cnt_hdr_prev[j] = 0;
+      pb_val[j] = 24'd0;
+      pb_alt[j] = 24'd0;
+      pb_known[j] = 1'b0;
+      pb_alt_cnt[j] = 0;
+      pb_ambig[j] = 1'b0;
+      complete_pub[j] = 0;
+      headers_pub[j] = 0;
+      last_s_pub[j] = 32'd0;
+      last_acc_pub[j] = 32'd0;
+    end
+    for (int k = 0; k < 8192; k++)
+      book[k] = 40'd0;
+    for (int k = 0; k < 32; k++) begin
+      snaps_hist[k] = 0;
+      aborts_hist[k] = 0;
+    end
+    for (int k = 0; k < 16; k++) begin
+      reg_old[k] = 32'd0;
+      reg_change[k] = 0;
+    end
+    for (int k = 0; k < 8; k++) begin
+      exp_data[k] = '0;
+      exp_side[k] = 1'b0;
+      exp_cnt[k] = 0;
+    end
+  end
+
+  // schedule arithmetic
+  function automatic int sched_step(input int x, input logic [6:0] first, input logic [6:0] last,
+                                    input logic [6:0] stride);
+    int step;
+    step = (stride == 7'd0) ? 1 : int'(stride);
+    if (first > last)
+      return int'(first);
+    if (x + step > int'(last))
+      return int'(first);
+    return x + step;
+  endfunction
+
+  function automatic int grace_now();
+    return (ready_low_cycle + 32 >= cycle) ? 16 : 2;
+  endfunction
+
+  // core reset takes effect
+  task automatic core_reset_acts();
+    core_state = 1;
+    core_act_cycle = cycle;
+    for (int j = 0; j < 128; j++) begin
+      head[j] = -1;
+      tail[j] = -1;
+      last_s[j] = 32'd0;
+      last_acc[j] = 32'd0;
+      acc_total[j] = 0;
+      cnt_hdr[j] = 0;
+      cnt_hdr_prev[j] = 0;
+    end
+    for (int k = 0; k < 8192; k++)
+      book[k] = 40'd0;
+    in_snap = 1'b0;
+    snap_end_valid = 1'b0;
+    last_snap_instr = -1;
+    due_v = 1'b0;
+    after_v = 1'b0;
+    snaps_done = 0;
+    aborts_done = 0;
+    acc_since_reset = 0;
+    if (pend_v) begin
+      w_first = pend_first;
+      w_last = pend_last;
+      w_stride = pend_stride;
+      pend_v = 1'b0;
+    end
+    pend2_v = 1'b0;
+    ptr = int'(w_first);
+    ptr_valid = 1'b1;
+    resume_v = 1'b0;
+    stop_grace = 0;
+    pub_dirty = 1'b1;
+  endtask
+
+  // register domain reset takes effect
+  task automatic axi_reset_acts();
+    axi_state = 1;
+    if (reg_en) begin
+      stop_active = 1'b1;
+      stop_grace = grace_now();
+      en_off_cycle = cycle;
+    end
+    reg_en = 1'b0;
+    reg_first = 7'd0;
+    reg_last = 7'd127;
+    reg_stride = 7'd1;
+    reg_pbi = 7'd0;
+    pend_v = 1'b1;
+    pend_first = 7'd0;
+    pend_last = 7'd127;
+    pend_stride = 7'd1;
+    pend_grace = grace_now();
+    oblig_soft = 1'b1;
+    if (aw_open && w_open && aw_addr[11:2] == A_PB_DATA && pb_infl) begin
+      // a price-base write cut by the reset completes or is dropped whole
+      if (pb_infl_known) begin
+        pb_alt[pb_infl_idx] = pb_infl_val;
+        pb_ambig[pb_infl_idx] = 1'b1;
+      end else
+        pb_known[pb_infl_idx] = 1'b0;
+    end
+    pb_infl = 1'b0;
+    aw_open = 1'b0;
+    w_open = 1'b0;
+    wr_issued = 1'b0;
+    ar_open = 1'b0;
+    b_stall = 1'b0;
+    r_stall = 1'b0;
+    for (int k = 0; k < 16; k++)
+      reg_change[k] = cycle;
+  endtask
+
+  task automatic track_resets();
+    if (rst_n !== 1'b1) begin
+      if (core_low == 0)
+        core_assert_cycle = cycle;
+      core_low++;
+      core_rel = 0;
+      if (core_low == RESET_ACT)
+        core_reset_acts();
+    end else begin
+      if (core_low > 0) begin
+        if (log_on)
+          $display("LOG RST core %0d %0d", core_assert_cycle, cycle);
+        core_low = 0;
+        core_rel = 0;
+      end
+      if (core_state == 1) begin
+        core_rel++;
+        if (core_rel > SWEEP && upd_ready === 1'b1) begin
+          core_state = 2;
+          core_up_cycle = cycle;
+        end else if (core_rel == SWEEP + 33) begin
+          err("upd_ready still low 288 cycles after the core reset was released");
+          core_state = 2;
+          core_up_cycle = cycle;
+        end
+      end
+    end
+    core_quiet = (core_low >= RESET_ACT) || (core_state == 1 && core_rel <= SWEEP);
+
+    if (axi_rst_n !== 1'b1) begin
+      if (!axi_raw_low)
+        axi_assert_cycle = cycle;
+      axi_raw_low = 1'b1;
+    end else if (axi_raw_low) begin
+      axi_raw_low = 1'b0;
+      if (log_on)
+        $display("LOG RST axi %0d %0d", axi_assert_cycle, cycle);
+    end
+    if (axi_edge) begin
+      if (axi_rst_n !== 1'b1) begin
+        axi_low++;
+        if (axi_low == RESET_ACT)
+          axi_reset_acts();
+      end else begin
+        if (axi_low > 0 && axi_state == 1)
+          axi_state = 3;
+        else if (axi_state == 3)
+          axi_state = 2;
+        axi_low = 0;
+      end
+    end
+  endtask
+
+  // pass-through: two register stages, no reset
+  task automatic check_pass();
+    if (oe_fill >= 2 && oe_out !== oe_h2)
+      err("oe_out differs from oe_in two cycles earlier");
+    oe_h2 = oe_h1;
+    oe_h1 = oe_in;
+    if (oe_fill < 2)
+      oe_fill++;
+  endtask
+
+  // accepted updates
+  task automatic record_update(input logic [127:0] d);
+    int j;
+    int idx;
+    j = int'(d[6:0]);
+    if (log_n >= LOG_N) begin
+      err("testbench update log is full");
+      return;
+    end
+    idx = log_n;
+    log_n++;
+    log_seq[idx] = d[84:53];
+    log_rec[idx] = {d[7], d[12:8], d[52:37], d[36:13]};
+    log_next[idx] = -1;
+    if (tail[j] >= 0)
+      log_next[tail[j]] = idx;
+    else
+      head[j] = idx;
+    tail[j] = idx;
+    if (acc_total[j] > 0 && d[84:53] <= last_acc[j])
+      err($sformatf("testbench sent instrument %0d a sequence number that does not increase", j));
+    last_acc[j] = d[84:53];
+    acc_total[j]++;
+    acc_since_reset++;
+    acc_global++;
+    global_last_seq = d[84:53];
+    pub_dirty = 1'b1;
+  endtask
+
+  task automatic check_ingest();
+    bit acc;
+    acc = (upd_valid === 1'b1) && (upd_ready === 1'b1);
+    if (core_state != 0 && core_quiet && upd_ready !== 1'b0)
+      err("upd_ready is not low during the core reset or init sweep");
+    if (core_state == 2 && core_low == 0 && $isunknown(upd_ready))
+      err("upd_ready is unknown");
+    if (meas_on) begin
+      if (upd_valid === 1'b1)
+        ingest_cycles++;
+      if (acc)
+        ingest_accepted++;
+    end
+    if (exp_full_ingest && core_state == 2 && core_low == 0 && upd_ready !== 1'b1)
+      err("ingest held where the traffic allows no back-pressure");
+    if (core_state == 2 && core_low == 0 && upd_valid === 1'b1 && upd_ready !== 1'b1)
+      hold_streak++;
+    else
+      hold_streak = 0;
+    if (hold_streak == hold_bound + 1)
+      err($sformatf("ingest held for more than %0d cycles", hold_bound));
+    if (exp_stall_ingest && core_state == 2 && core_low == 0 && ready_low_run >= 4
+        && upd_ready !== 1'b1)
+      err("ingest held while the snapshot stream is stalled");
+    if (acc && core_state == 2) begin
+      record_update(upd_data);
+      if (log_on)
+        $display("LOG UPD %0d %032h", cycle, upd_data);
+    end
+  endtask
+
+  // apply the updates of j up to s to its book
+  task automatic fold(input int j, input logic [31:0] s, input logic [31:0] limit);
+    bit applied;
+    logic [31:0] last;
+    int idx;
+    logic [45:0] r;
+    applied = 1'b0;
+    last = 32'd0;
+    if (s > limit && s != last_s[j])
+      err($sformatf("header of %0d carries sequence %0d, which was not accepted before the header",
+                    j, s));
+    while (head[j] >= 0 && log_seq[head[j]] <= s) begin
+      idx = head[j];
+      r = log_rec[idx];
+      book[(j << 6) | (int'(r[45]) << 5) | int'(r[44:40])] = r[39:0];
+      applied = 1'b1;
+      last = log_seq[idx];
+      head[j] = log_next[idx];
+    end
+    if (head[j] < 0)
+      tail[j] = -1;
+    if (applied && last != s)
+      err($sformatf("header of %0d carries sequence %0d, which is no accepted update of it (last below is %0d)",
+                    j, s, last));
+    if (!applied && s != last_s[j])
+      err($sformatf("header of %0d carries sequence %0d, expected %0d (no update of it in between)",
+                    j, s, last_s[j]));
+    last_s[j] = s;
+  endtask
+
+  task automatic build_expected(input int j, input logic [23:0] base);
+    logic [511:0] w;
+    logic [39:0] e;
+    logic [23:0] price;
+    int n;
+    int level;
+    exp_n = 0;
+    for (int s = 0; s < 2; s++) begin
+      for (int b = 0; b < 4; b++) begin
+        w = '0;
+        n = 0;
+        for (int o = 0; o < 8; o++) begin
+          level = b * 8 + o;
+          e = book[(j << 6) | (s << 5) | level];
+          if (e[23:0] != 24'd0) begin
+            price = (s == 1) ? base + 24'(level) + 24'd1 : base - 24'(level);
+            w[64*n +: 64] = {e[39:24], e[23:0], price};
+            n++;
+          end
+        end
+        if (n > 0) begin
+          exp_data[exp_n] = w;
+          exp_side[exp_n] = (s == 1);
+          exp_cnt[exp_n] = n;
+          exp_n++;
+        end
+      end
+    end
+  endtask
+
+  function automatic bit base_allowed(input int j, input logic [23:0] b);
+    if (b == pb_val[j])
+      return 1'b1;
+    if ((pb_alt_cnt[j] > 0 || pb_ambig[j]) && b == pb_alt[j])
+      return 1'b1;
+    if (pb_infl && pb_infl_known && pb_infl_idx == j && b == pb_infl_val)
+      return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit base_read_allowed(input int j, input logic [23:0] b);
+    if (b == pb_val[j])
+      return 1'b1;
+    if (pb_ambig[j] && b == pb_alt[j])
+      return 1'b1;
+    if (pb_infl && pb_infl_known && pb_infl_idx == j && b == pb_infl_val)
+      return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit overflow_plausible(input int j);
+    return (acc_total[j] - cnt_hdr_prev[j]) >= 9;
+  endfunction
+
+  // schedule place of a header
+  task automatic sched_match(input int j);
+    if (pend_v) begin
+      if (j == int'(pend_first)) begin
+        // an old walk of the same instrument may still be ahead of the new first
+        amb_first = pend_grace > 0 && ptr_valid && j == ptr;
+        w_first = pend_first;
+        w_last = pend_last;
+        w_stride = pend_stride;
+        pend_v = 1'b0;
+        pend2_v = 1'b0;
+        resume_v = 1'b0;
+        ptr = sched_step(j, w_first, w_last, w_stride);
+        ptr_valid = 1'b1;
+        return;
+      end
+      if (pend2_v && j == int'(pend2_first)) begin
+        w_first = pend2_first;
+        w_last = pend2_last;
+        w_stride = pend2_stride;
+        pend2_v = 1'b0;
+        ptr = sched_step(j, w_first, w_last, w_stride);
+        ptr_valid = 1'b1;
+        return;
+      end
+      if (pend_grace > 0 && ptr_valid && j == ptr) begin
+        pend_grace--;
+        ptr = sched_step(j, w_first, w_last, w_stride);
+        return;
+      end
+      err($sformatf("header of %0d: the rewritten schedule starts at %0d", j, pend_first));
+      w_first = pend_first;
+      w_last = pend_last;
+      w_stride = pend_stride;
+      pend_v = 1'b0;
+      pend2_v = 1'b0;
+      ptr = sched_step(j, w_first, w_last, w_stride);
+      return;
+    end
+    if (resume_v) begin
+      resume_v = 1'b0;
+      if (j == int'(w_first) || (ptr_valid && j == ptr)) begin
+        ptr = sched_step(j, w_first, w_last, w_stride);
+        ptr_valid = 1'b1;
+        return;
+      end
+      err($sformatf("header of %0d after enable: expected %0d or %0d", j, w_first, ptr));
+      ptr = sched_step(j, w_first, w_last, w_stride);
+      return;
+    end
+    if (!ptr_valid) begin
+      ptr = sched_step(j, w_first, w_last, w_stride);
+      ptr_valid = 1'b1;
+      return;
+    end
+    if (amb_first) begin
+      amb_first = 1'b0;
+      if (j == int'(w_first) && j != ptr) begin
+        ptr = sched_step(j, w_first, w_last, w_stride);
+        return;
+      end
+    end
+    if (j != ptr)
+      err($sformatf("schedule order: header of %0d where %0d is next", j, ptr));
+    ptr = sched_step(j, w_first, w_last, w_stride);
+  endtask
+
+  task automatic check_schedule(input int j, input bit rw);
+    if (stop_active) begin
+      if (stop_grace == 0)
+        err($sformatf("header of %0d after walking was disabled", j));
+      else
+        stop_grace--;
+    end
+    if (exp_no_abort && rw)
+      err($sformatf("rewalk of %0d where no overflow is expected", j));
+    if (due_v) begin
+      due_v = 1'b0;
+      if (j == due_instr && rw)
+        return;
+      if (!oblig_soft) begin
+        err($sformatf("header of %0d (rewalk %0d) follows the abort of %0d, whose rewalk must come next",
+                      j, rw, due_instr));
+        return;
+      end
+    end
+    if (after_v && after_seen) begin
+      after_v = 1'b0;
+      if (j == after_instr && rw)
+        return;
+      if (!oblig_soft) begin
+        err($sformatf("header of %0d: the rewalk of %0d was due after one other snapshot",
+                      j, after_instr));
+        return;
+      end
+    end
+    // buffered beats after a stall separate a header from its walk, so the count is only
+    // judged with the stream running
+    if (rw && !overflow_plausible(j) && ready_low_cycle + 128 < offer_cycle)
+      err($sformatf("rewalk of %0d without nine updates of it since its earlier walk", j));
+    if (rw && last_snap_instr == j && last_snap_complete && !(pend_v && j == int'(pend_first))
+        && !(ptr_valid && j == ptr && !pend_v && !resume_v))
+      return;
+    sched_match(j);
+    if (after_v) begin
+      if (j == after_instr) begin
+        if (rw)
+          after_v = 1'b0;
+      end else
+        after_seen = 1'b1;
+    end
+  endtask
+
+  // beats
+  task automatic process_header();
+    int j;
+    logic [31:0] s;
+    logic [23:0] b;
+    bit rw;
+    j = int'(snap_data[6:0]);
+    s = snap_data[39:8];
+    b = snap_data[63:40];
+    rw = snap_data[64];
+    if (in_snap)
+      err($sformatf("header of %0d while the snapshot of %0d has not ended", j, snap_instr));
+    if (snap_data[511:65] != '0 || snap_data[7] != 1'b0 || snap_side != 1'b0 || snap_count != 4'd0)
+      err($sformatf("header of %0d has nonzero reserved fields", j));
+    check_schedule(j, rw);
+    if (!pb_known[j])
+      err($sformatf("instrument %0d walked before its price base was written", j));
+    else if (!base_allowed(j, b))
+      err($sformatf("header of %0d carries price base %06h, written %06h", j, b, pb_val[j]));
+    if (pb_alt_cnt[j] > 0)
+      pb_alt_cnt[j]--;
+    fold(j, s, offer_limit);
+    build_expected(j, b);
+    cnt_hdr_prev[j] = cnt_hdr[j];
+    cnt_hdr[j] = acc_total[j];
+    in_snap = 1'b1;
+    snap_instr = j;
+    snap_seq = s;
+    snap_base = b;
+    snap_rewalk = rw;
+    hdr_cycle = cycle;
+    hdr_offer_cycle = offer_cycle;
+    data_idx = 0;
+    last_key = -1;
+    content_bad = 1'b0;
+    content_msg = "";
+    hdr_count_pub <= hdr_count_pub + 1;
+    hdr_instr_pub <= j;
+    hdr_rewalk_pub <= rw;
+    if (rw)
+      rewalks_pub <= rewalks_pub + 1;
+    headers_pub[j] <= headers_pub[j] + 1;
+    pub_dirty = 1'b1;
+    if (snap_last)
+      finish_snapshot(1'b1);
+  endtask
+
+  task automatic finish_snapshot(input bit complete);
+    int cycles;
+    if (complete) begin
+      if (content_bad)
+        err($sformatf("snapshot of %0d (sequence %0d): %s", snap_instr, snap_seq, content_msg));
+      else if (data_idx != exp_n)
+        err($sformatf("snapshot of %0d (sequence %0d) ended after %0d of %0d data beats",
+                      snap_instr, snap_seq, data_idx, exp_n));
+      snaps_done++;
+      complete_pub[snap_instr] <= complete_pub[snap_instr] + 1;
+      if (exp_n == 8 && data_idx == 8 && !content_bad) begin
+        cycles = int'(cycle - hdr_cycle) + 1;
+        full_count++;
+        if (cycles > full_max)
+          full_max = cycles;
+      end
+    end
+    in_snap = 1'b0;
+    snap_end_valid = 1'b1;
+    snap_end_cycle = cycle;
+    gap_reported = 1'b0;
+    last_snap_instr = snap_instr;
+    last_snap_complete = complete;
+  endtask
+
+  function automatic string record_text(input logic [63:0] r);
+    return $sformatf("{orders %0d, quantity %0d, price %06h}", r[63:48], r[47:24], r[23:0]);
+  endfunction
+
+  task automatic process_data();
+    int cnt;
+    int blk;
+    int prev_level;
+    int key;
+    logic [63:0] rec;
+    logic [23:0] diff;
+    int level;
+    if (!in_snap) begin
+      err("data beat outside a snapshot");
+      return;
+    end
+    cnt = int'(snap_count);
+    if (cnt < 1 || cnt > 8)
+      err($sformatf("data beat of %0d with count %0d", snap_instr, cnt));
+    blk = -1;
+    prev_level = -1;
+    for (int r = 0; r < 8; r++) begin
+      rec = snap_data[64*r +: 64];
+      if (r >= cnt) begin
+        if (rec != 64'd0)
+          err($sformatf("data beat of %0d: record %0d above the count is not zero", snap_instr, r));
+      end else begin
+        if (rec[47:24] == 24'd0)
+          err($sformatf("data beat of %0d: record %0d has quantity 0", snap_instr, r));
+        diff = snap_side ? rec[23:0] - snap_base - 24'd1 : snap_base - rec[23:0];
+        if (diff > 24'd31)
+          err($sformatf("data beat of %0d: price %06h is no level of base %06h", snap_instr,
+                        rec[23:0], snap_base));
+        else begin
+          level = int'(diff);
+          if (blk < 0)
+            blk = level / 8;
+          else if (level / 8 != blk)
+            err($sformatf("data beat of %0d holds levels of two blocks", snap_instr));
+          if (level <= prev_level)
+            err($sformatf("data beat of %0d: levels not in ascending order", snap_instr));
+          prev_level = level;
+        end
+      end
+    end
+    if (blk >= 0) begin
+      key = int'(snap_side) * 4 + blk;
+      if (key <= last_key)
+        err($sformatf("data beat of %0d (side %0d, block %0d) out of order", snap_instr, snap_side, blk));
+      last_key = key;
+    end
+    if (!content_bad) begin
+      if (data_idx >= exp_n) begin
+        content_bad = 1'b1;
+        content_msg = $sformatf("data beat %0d where the book gives %0d", data_idx + 1, exp_n);
+      end else if (snap_side != exp_side[data_idx] || cnt != exp_cnt[data_idx]
+                   || snap_data != exp_data[data_idx]) begin
+        content_bad = 1'b1;
+        content_msg = $sformatf("data beat %0d: side %0d count %0d, expected side %0d count %0d",
+                                data_idx + 1, snap_side, cnt, exp_side[data_idx], exp_cnt[data_idx]);
+        for (int r = 0; r < 8; r++) begin
+          if (snap_data[64*r +: 64] != exp_data[data_idx][64*r +: 64]) begin
+            content_msg = {content_msg, $sformatf("; record %0d is %s, expected %s", r,
+                           record_text(snap_data[64*r +: 64]),
+                           record_text(exp_data[data_idx][64*r +: 64]))};
+            break;
+          end
+        end
+      end
+    end
+    data_idx++;
+    if (snap_last)
+      finish_snapshot(1'b1);
+  endtask
+
+  task automatic process_abort();
+    if (!in_snap) begin
+      err($sformatf("abort beat of %0d without a snapshot in progress", int'(snap_data[6:0])));
+      return;
+    end
+    if (int'(snap_data[6:0]) != snap_instr || snap_data[511:7] != '0 || snap_count != 4'd0
+        || snap_side != 1'b0)
+      err($sformatf("abort beat in the snapshot of %0d has wrong fields", snap_instr));
+    if (!snap_last)
+      err($sformatf("abort beat of %0d without snap_last", snap_instr));
+    if (exp_no_abort)
+      err($sformatf("abort of %0d where no overflow is expected", snap_instr));
+    if (snap_rewalk && ready_low_cycle + 64 < hdr_offer_cycle)
+      err($sformatf("rewalk of %0d aborted although snap_ready stayed high", snap_instr));
+    aborts_done++;
+    if (!snap_rewalk) begin
+      due_v = 1'b1;
+      due_instr = snap_instr;
+    end else begin
+      after_v = 1'b1;
+      after_instr = snap_instr;
+      after_seen = 1'b0;
+    end
+    oblig_soft = 1'b0;
+    finish_snapshot(1'b0);
+  endtask
+
+  task automatic process_beat();
+    if ($isunknown({snap_kind, snap_side, snap_count, snap_last}) || $isunknown(snap_data)) begin
+      err("snapshot beat with unknown bits");
+      return;
+    end
+    if (log_on)
+      $display("LOG BEAT %0d %0d %0d %0d %0d %0128h", cycle, snap_kind, snap_side, snap_count,
+               snap_last, snap_data);
+    case (snap_kind)
+      2'd0: process_header();
+      2'd1: process_data();
+      2'd3: process_abort();
+      default: err("trailer beat from the base revision");
+    endcase
+  endtask
+
+  task automatic check_stream();
+    bit first_offer;
+    logic [520:0] beat;
+    beat = {snap_data, snap_kind, snap_side, snap_count, snap_last};
+    if (prev_stalled && core_low == 0 && core_state == 2) begin
+      if (snap_valid !== 1'b1)
+        err("snap_valid dropped before the beat was taken");
+      else if (beat !== prev_beat)
+        err("snapshot beat changed while snap_ready was low");
+    end
+    if (core_state != 0 && core_quiet && snap_valid !== 1'b0)
+      err("snap_valid is not low during the core reset or init sweep");
+    if (core_state == 2 && core_low == 0 && $isunknown(snap_valid))
+      err("snap_valid is unknown");
+    first_offer = (snap_valid === 1'b1) && !prev_stalled;
+    if (first_offer) begin
+      offer_cycle = cycle;
+      offer_limit = global_last_seq;
+      if (!in_snap && gap_bound > 0 && snap_end_valid && ready_low_cycle < snap_end_cycle
+          && cycle - snap_end_cycle > longint'(gap_bound) && core_state == 2 && !gap_reported)
+        err($sformatf("next snapshot began %0d cycles after the last one ended", cycle - snap_end_cycle));
+    end
+    if (gap_bound > 0 && !in_snap && snap_valid !== 1'b1 && snap_end_valid && core_state == 2
+        && core_low == 0 && reg_en && !stop_active && ready_low_cycle < snap_end_cycle
+        && cycle - snap_end_cycle > longint'(gap_bound) && !gap_reported) begin
+      err($sformatf("no snapshot within %0d cycles of the last one", gap_bound));
+      gap_reported = 1'b1;
+    end
+    if (snap_valid === 1'b1 && snap_ready === 1'b1 && core_state == 2)
+      process_beat();
+    prev_stalled = (snap_valid === 1'b1) && (snap_ready !== 1'b1);
+    prev_beat = beat;
+    if (snap_ready !== 1'b1) begin
+      ready_low_run++;
+      ready_low_cycle = cycle;
+    end else
+      ready_low_run = 0;
+  endtask
+
+  // registers
+  function automatic logic [31:0] reg_value(input logic [9:0] word);
+    case (word)
+      A_CTRL: return {31'd0, reg_en};
+      A_SCHEDULE: return {9'd0, reg_stride, 1'b0, reg_last, 1'b0, reg_first};
+      A_PB_INDEX: return {25'd0, reg_pbi};
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] merge(input logic [31:0] old, input logic [31:0] d,
+                                        input logic [3:0] strb);
+    logic [31:0] r;
+    r = old;
+    for (int k = 0; k < 4; k++)
+      if (strb[k])
+        r[8*k +: 8] = d[8*k +: 8];
+    return r;
+  endfunction
+
+  task automatic note_change(input logic [9:0] word, input logic [31:0] old);
+    reg_old[word[3:0]] = old;
+    reg_change[word[3:0]] = cycle;
+  endtask
+
+  task automatic apply_write(input logic [1:0] resp);
+    logic [9:0] word;
+    logic [31:0] v;
+    bit new_en;
+    word = aw_addr[11:2];
+    if (resp != 2'b00 && resp != 2'b10)
+      err($sformatf("write to %03h answered with response %0d", aw_addr, resp));
+    if (word != A_PB_DATA && resp != 2'b00)
+      err($sformatf("write to %03h answered with SLVERR", aw_addr));
+    case (word)
+      A_CTRL: begin
+        note_change(word, reg_value(word));
+        new_en = w_strb[0] ? w_data[0] : reg_en;
+        if (reg_en && !new_en) begin
+          stop_active = 1'b1;
+          stop_grace = grace_now();
+              en_off_cycle = cycle;
+        end
+        if (!reg_en && new_en) begin
+          stop_active = 1'b0;
+          resume_v = 1'b1;
+          oblig_soft = 1'b1;
+        end
+        reg_en = new_en;
+      end
+      A_SCHEDULE: begin
+        note_change(word, reg_value(word));
+        v = merge(reg_value(word), w_data, w_strb);
+        reg_first = v[6:0];
+        reg_last = v[14:8];
+        reg_stride = v[22:16];
+        // a walk may start under a schedule that is rewritten before it shows
+        pend2_v = pend_v;
+        pend2_first = pend_first;
+        pend2_last = pend_last;
+        pend2_stride = pend_stride;
+        pend_v = 1'b1;
+        pend_first = reg_first;
+        pend_last = reg_last;
+        pend_stride = reg_stride;
+        pend_grace = reg_en ? grace_now() : 0;
+        oblig_soft = 1'b1;
+      end
+      A_PB_INDEX: begin
+        note_change(word, reg_value(word));
+        v = merge(reg_value(word), w_data, w_strb);
+        reg_pbi = v[6:0];
+      end
+      A_PB_DATA: begin
+        if (resp == 2'b00) begin
+          if (wr_down_all)
+            err("price-base write answered OKAY while the core was in reset");
+          if (pb_infl_known) begin
+            pb_alt[pb_infl_idx] = pb_val[pb_infl_idx];
+            pb_alt_cnt[pb_infl_idx] = pb_known[pb_infl_idx] ? 2 : 0;
+            pb_val[pb_infl_idx] = pb_infl_val;
+            pb_known[pb_infl_idx] = 1'b1;
+            pb_ambig[pb_infl_idx] = 1'b0;
+          end else
+            pb_known[pb_infl_idx] = 1'b0;
+        end else if (resp == 2'b10) begin
+          if (wr_up_all && !(cycle - wr_issue_cycle >= PB_TIMEOUT
+                                 && acc_global - wr_acc_start + 8 >= cycle - wr_issue_cycle))
+            err("price-base write answered SLVERR with the core running and its port free");
+        end
+        pb_infl = 1'b0;
+      end
+      default: ;
+    endcase
+    if (log_on)
+      $display("LOG AXIW %0d %03h %08h %01h %0d", cycle, aw_addr, w_data, w_strb, resp);
+  endtask
+
+  function automatic bit changed_near(input logic [9:0] word);
+    return reg_change[word[3:0]] >= ar_cycle;
+  endfunction
+
+  task automatic check_read(input logic [31:0] d, input logic [1:0] resp);
+    logic [9:0] word;
+    logic [31:0] cur;
+    bit pending_same;
+    word = ar_addr[11:2];
+    if (resp != 2'b00 && resp != 2'b10)
+      err($sformatf("read of %03h answered with response %0d", ar_addr, resp));
+    if (word != A_PB_DATA && resp != 2'b00)
+      err($sformatf("read of %03h answered with SLVERR", ar_addr));
+    pending_same = aw_open && w_open && aw_addr[11:2] == word;
+    case (word)
+      A_ID:
+        if (d != ID_VALUE)
+          err($sformatf("ID reads %08h, expected %08h", d, ID_VALUE));
+      A_CTRL, A_SCHEDULE, A_PB_INDEX: begin
+        cur = reg_value(word);
+        if (d != cur && !(changed_near(word) && d == reg_old[word[3:0]])
+            && !(pending_same && d == (merge(cur, w_data, w_strb) & reg_mask(word))))
+          err($sformatf("register %03h reads %08h, expected %08h", ar_addr, d, cur));
+      end
+      A_STATUS: begin
+        if (d[31:2] != 30'd0)
+          err($sformatf("STATUS reads %08h with unlisted bits set", d));
+        if (rd_down_all && d[0] != 1'b0)
+          err("STATUS.core_ready is 1 during the core reset or init sweep");
+        if (rd_up_all && d[0] != 1'b1)
+          err("STATUS.core_ready is 0 with the core running");
+        if (!reg_en && en_dropped && en_off_cycle + 200 < ar_cycle && !in_snap
+            && snap_end_cycle + 100 < ar_cycle && d[1] != 1'b0)
+          err("STATUS.walking is 1 long after walking was disabled");
+      end
+      A_SNAPSHOTS:
+        if (!rd_core_reset && (int'(d) < rd_snaps_min || int'(d) > snaps_done))
+          err($sformatf("SNAPSHOTS reads %0d, the stream gave %0d to %0d", d, rd_snaps_min, snaps_done));
+      A_ABORTS:
+        if (!rd_core_reset && (int'(d) < rd_aborts_min || int'(d) > aborts_done))
+          err($sformatf("ABORTS reads %0d, the stream gave %0d to %0d", d, rd_aborts_min, aborts_done));
+      A_OVERFLOWS:
+        if (!rd_core_reset && (longint'(d) < longint'(rd_aborts_min) || longint'(d) > longint'(acc_since_reset)))
+          err($sformatf("OVERFLOWS reads %0d with %0d aborts and %0d updates", d, rd_aborts_min,
+                        acc_since_reset));
+      A_PB_DATA: begin
+        if (resp == 2'b10) begin
+          if (d != 32'd0)
+            err("price-base read answered SLVERR with nonzero data");
+          if (rd_up_all)
+            err("price-base read answered SLVERR with the core running");
+        end else begin
+          if (rd_down_all)
+            err("price-base read answered OKAY while the core was in reset");
+          if (d[31:24] != 8'd0)
+            err($sformatf("PB_DATA reads %08h with unlisted bits set", d));
+          if (pb_known[reg_pbi] && !rd_core_reset) begin
+            if (!base_read_allowed(int'(reg_pbi), d[23:0])) begin
+              err($sformatf("PB_DATA of %0d reads %06h, written %06h", reg_pbi, d[23:0], pb_val[reg_pbi]));
+              pb_val[reg_pbi] = d[23:0];
+            end else if (pb_ambig[reg_pbi]) begin
+              pb_val[reg_pbi] = d[23:0];
+              pb_ambig[reg_pbi] = 1'b0;
+              pb_alt_cnt[reg_pbi] = 2;
+            end
+          end
+        end
+      end
+      default:
+        if (d != 32'd0)
+          err($sformatf("unmapped address %03h reads %08h", ar_addr, d));
+    endcase
+    if (log_on)
+      $display("LOG AXIR %0d %03h %08h %0d", cycle, ar_addr, d, resp);
+  endtask
+
+  function automatic logic [31:0] reg_mask(input logic [9:0] word);
+    case (word)
+      A_CTRL: return 32'h0000_0001;
+      A_SCHEDULE: return 32'h007F_7F7F;
+      A_PB_INDEX: return 32'h0000_007F;
+      default: return 32'd0;
+    endcase
+  endfunction
+
+  task automatic check_axi();
+    bit core_up;
+    bit up_margin;
+    bit down_margin;
+    core_up = (core_state == 2 && core_low == 0);
+    up_margin = core_up && (cycle - core_up_cycle > 8);
+    down_margin = core_quiet && !(core_state == 1 && core_rel > SWEEP - 8);
+    if (axi_low >= RESET_ACT) begin
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_bvalid !== 1'b0
+          || s_axi_arready !== 1'b0 || s_axi_rvalid !== 1'b0)
+        err("AXI ready or valid output is not low during the register reset");
+      return;
+    end
+    if (axi_state == 0 || axi_state == 1)
+      return;
+    if (axi_low == 0
+        && $isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
+      err("AXI ready or valid output is unknown");
+    if (axi_low == 0 && b_stall && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== b_prev))
+      err("write response changed before it was taken");
+    if (axi_low == 0 && r_stall && (s_axi_rvalid !== 1'b1 || {s_axi_rdata, s_axi_rresp} !== r_prev))
+      err("read response changed before it was taken");
+
+    if (wr_issued) begin
+      wr_up_all = wr_up_all && up_margin;
+      wr_down_all = wr_down_all && down_margin;
+    end
+    if (ar_open) begin
+      rd_up_all = rd_up_all && up_margin;
+      rd_down_all = rd_down_all && down_margin;
+      if (core_low > 0 || core_state == 1)
+        rd_core_reset = 1'b1;
+    end
+
+    if (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1) begin
+      if (!(aw_open && w_open))
+        err("write response without a complete write");
+      else
+        apply_write(s_axi_bresp);
+      aw_open = 1'b0;
+      w_open = 1'b0;
+      wr_issued = 1'b0;
+    end
+    if (s_axi_rvalid === 1'b1 && s_axi_rready === 1'b1) begin
+      if (!ar_open)
+        err("read response without a read");
+      else
+        check_read(s_axi_rdata, s_axi_rresp);
+      ar_open = 1'b0;
+    end
+
+    if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) begin
+      if (aw_open)
+        err("second write address accepted before the first write was answered");
+      aw_open = 1'b1;
+      aw_addr = s_axi_awaddr;
+    end
+    if (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1) begin
+      if (w_open)
+        err("second write data accepted before the first write was answered");
+      w_open = 1'b1;
+      w_data = s_axi_wdata;
+      w_strb = s_axi_wstrb;
+    end
+    if (aw_open && w_open && !wr_issued) begin
+      wr_issued = 1'b1;
+      wr_issue_cycle = cycle;
+      wr_up_all = up_margin;
+      wr_down_all = down_margin;
+      wr_acc_start = acc_global;
+      if (aw_addr[11:2] == A_PB_DATA) begin
+        pb_infl = 1'b1;
+        pb_infl_idx = int'(reg_pbi);
+        pb_infl_known = pb_known[reg_pbi] || w_strb[2:0] == 3'b111;
+        pb_infl_val = merge({8'd0, pb_val[reg_pbi]}, w_data, w_strb) & 32'h00FF_FFFF;
+      end
+    end
+    if (s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1) begin
+      if (ar_open)
+        err("second read address accepted before the first read was answered");
+      ar_open = 1'b1;
+      ar_addr = s_axi_araddr;
+      ar_cycle = cycle;
+      rd_up_all = up_margin;
+      rd_down_all = down_margin;
+      rd_core_reset = (core_state == 1 || core_low > 0 || cycle - core_act_cycle < 40);
+      rd_snaps_min = snaps_hist[(cycle - 8) % 32];
+      rd_aborts_min = aborts_hist[(cycle - 8) % 32];
+    end
+    if (wr_issued && cycle - wr_issue_cycle == AXI_BOUND)
+      err($sformatf("write to %03h not answered within %0d cycles", aw_addr, AXI_BOUND));
+    if (ar_open && cycle - ar_cycle == AXI_BOUND)
+      err($sformatf("read of %03h not answered within %0d cycles", ar_addr, AXI_BOUND));
+
+    b_stall = (s_axi_bvalid === 1'b1) && (s_axi_bready !== 1'b1);
+    b_prev = s_axi_bresp;
+    r_stall = (s_axi_rvalid === 1'b1) && (s_axi_rready !== 1'b1);
+    r_prev = {s_axi_rdata, s_axi_rresp};
+  endtask
+
+  always @(posedge clk) begin
+    cycle++;
+    axi_edge = (axi_clk === 1'b1);
+    track_resets();
+    check_pass();
+    check_stream();
+    check_ingest();
+    if (axi_edge)
+      check_axi();
+    if (!reg_en && en_off_cycle != 0)
+      en_dropped = 1'b1;
+    else if (reg_en)
+      en_dropped = 1'b0;
+    snaps_hist[cycle % 32] = snaps_done;
+    aborts_hist[cycle % 32] = aborts_done;
+    aborts_pub <= aborts_done;
+    snaps_pub <= snaps_done;
+    core_up_pub <= (core_state == 2 && core_low == 0);
+    if (pub_dirty) begin
+      for (int j = 0; j < 128; j++) begin
+        last_s_pub[j] <= last_s[j];
+        last_acc_pub[j] <= last_acc[j];
+      end
+      pub_dirty = 1'b0;
+    end
+  end
+
+endmodule

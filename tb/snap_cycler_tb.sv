@@ -1,0 +1,1679 @@
+module snap_cycler_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam logic [11:0] R_ID = 12'h000;
+  localparam logic [11:0] R_CTRL = 12'h004;
+  localparam logic [11:0] R_SCHEDULE = 12'h008;
+  localparam logic [11:0] R_STATUS = 12'h00C;
+  localparam logic [11:0] R_SNAPSHOTS = 12'h010;
+  localparam logic [11:0] R_ABORTS = 12'h014;
+  localparam logic [11:0] R_OVERFLOWS = 12'h018;
+  localparam logic [11:0] R_PB_INDEX = 12'h020;
+  localparam logic [11:0] R_PB_DATA = 12'h024;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // clocks
+  real period_ns = 0.851;
+  real high_ns = 0.426;
+  real low_ns = 0.425;
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  bit axi_phase = 1'b0;
+
+  // ports
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  logic upd_valid = 1'b0;
+  logic upd_ready;
+  logic [127:0] upd_data = '0;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [11:0] s_axi_araddr = '0;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic snap_valid;
+  logic snap_ready = 1'b0;
+  logic [511:0] snap_data;
+  logic [1:0] snap_kind;
+  logic snap_side;
+  logic [3:0] snap_count;
+  logic snap_last;
+  logic [575:0] oe_in = '0;
+  logic [575:0] oe_out;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  snap_cycler dut (
+    .clk           (clk),
+    .axi_clk       (axi_clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .upd_valid     (upd_valid),
+    .upd_ready     (upd_ready),
+    .upd_data      (upd_data),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .snap_valid    (snap_valid),
+    .snap_ready    (snap_ready),
+    .snap_data     (snap_data),
+    .snap_kind     (snap_kind),
+    .snap_side     (snap_side),
+    .snap_count    (snap_count),
+    .snap_last     (snap_last),
+    .oe_in         (oe_in),
+    .oe_out        (oe_out),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  snap_cycler_checker chk (
+    .clk           (clk),
+    .axi_clk       (axi_clk),
+    .rst_n         (rst_n),
+    .axi_rst_n     (axi_rst_n),
+    .upd_valid     (upd_valid),
+    .upd_ready     (upd_ready),
+    .upd_data      (upd_data),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .snap_valid    (snap_valid),
+    .snap_ready    (snap_ready),
+    .snap_data     (snap_data),
+    .snap_kind     (snap_kind),
+    .snap_side     (snap_side),
+    .snap_count    (snap_count),
+    .snap_last     (snap_last),
+    .oe_in         (oe_in),
+    .oe_out        (oe_out)
+  );
+
+  // the axi_clk edge is set before the clk edge, so a process woken by clk sees which edge this is
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.851;
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      axi_clk = !axi_phase;
+      clk = 1'b1;
+      axi_phase = !axi_phase;
+      #(high_ns);
+      clk = 1'b0;
+      #(low_ns);
+    end
+  end
+
+  // random numbers, one generator for each process
+  function automatic logic [63:0] xs_next(input logic [63:0] s);
+    logic [63:0] x;
+    x = s;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 7);
+    x = x ^ (x << 17);
+    return x;
+  endfunction
+
+  logic [63:0] rng_test = 64'h0123_4567_89AB_CDEF;
+  logic [63:0] rng_traffic = 64'h1357_9BDF_0246_8ACE;
+  logic [63:0] rng_ready = 64'h0F1E_2D3C_4B5A_6978;
+  logic [63:0] rng_oe = 64'h7766_5544_3322_1100;
+
+  function automatic int unsigned urand(input int unsigned n);
+    rng_test = xs_next(rng_test);
+    return (n == 0) ? 0 : int'(rng_test[63:32] % n);
+  endfunction
+
+  function automatic int unsigned trand(input int unsigned n);
+    rng_traffic = xs_next(rng_traffic);
+    return (n == 0) ? 0 : int'(rng_traffic[63:32] % n);
+  endfunction
+
+  // run state
+  string test = "";
+  int seed = 1;
+  int max_cycles = 30000;
+  int tb_errors = 0;
+
+  task automatic tb_err(input string msg);
+    tb_errors++;
+    $display("ERROR cycle %0d: %s", chk.cycle, msg);
+  endtask
+
+  task automatic cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // pass-through and scan inputs
+  always @(posedge clk) begin : pass_driver
+    logic [575:0] v;
+    for (int k = 0; k < 9; k++) begin
+      rng_oe = xs_next(rng_oe);
+      v[64*k +: 64] = rng_oe;
+    end
+    oe_in <= v;
+    scan_in <= rng_oe[15:0];
+  end
+
+  // snapshot consumer: 0 always ready, 1 random percent, 2 one cycle in ready_every, 3 held low
+  int ready_mode = 0;
+  int ready_pct = 100;
+  int ready_every = 4;
+  int ready_phase = 0;
+
+  always @(posedge clk) begin : ready_driver
+    rng_ready = xs_next(rng_ready);
+    ready_phase = (ready_phase + 1) % ((ready_every > 0) ? ready_every : 1);
+    case (ready_mode)
+      0: snap_ready <= 1'b1;
+      1: snap_ready <= (rng_ready[63:32] % 100) < ready_pct;
+      2: snap_ready <= (ready_phase == 0);
+      default: snap_ready <= 1'b0;
+    endcase
+  end
+
+  task automatic set_ready(input int mode, input int pct);
+    ready_mode <= mode;
+    ready_pct <= pct;
+  endtask
+
+  // ingest traffic
+  //   hot kinds: 0 levels 0 to 3 of both sides, 1 bid 0, ask 0, bid 1, ask 1 in turn,
+  //   2 the two levels of one bid word, 3 levels 0 to 7 of both sides,
+  //   4 the eight words of bank position 0, 5 any level
+  bit tr_on = 1'b0;
+  int tr_rate = 100;
+  int tr_lo = 0;
+  int tr_hi = 127;
+  int tr_step = 1;
+  int tr_levels = 32;
+  int tr_zero = 12;
+  int tr_keep_full = -1;
+  int tr_hot = -1;
+  int tr_hot_every = 0;
+  int tr_hot_kind = 0;
+  logic [31:0] seq_next = 32'd1;
+  int unsigned offer_n = 0;
+  int hot_turn = 0;
+  logic [52:0] dir_mem [0:1023];
+  int dir_wr = 0;
+  int dir_shadow = 0;
+  int dir_rd = 0;
+  int dir_rd_pub = 0;
+  bit offer_dir = 1'b0;
+
+  function automatic logic [127:0] upd_word(input int instr, input int side, input int level,
+                                            input logic [23:0] qty, input logic [15:0] orders,
+                                            input logic [31:0] seq);
+    logic [42:0] reserved;
+    rng_traffic = xs_next(rng_traffic);
+    reserved = rng_traffic[42:0];
+    return {reserved, seq, orders, qty, 5'(level), 1'(side), 7'(instr)};
+  endfunction
+
+  function automatic logic [23:0] rand_qty();
+    rng_traffic = xs_next(rng_traffic);
+    return (rng_traffic[63:40] == 24'd0) ? 24'd1 : rng_traffic[63:40];
+  endfunction
+
+  function automatic logic [52:0] gen_update();
+    int instr;
+    int side;
+    int level;
+    int n;
+    int rot;
+    int w;
+    logic [23:0] qty;
+    logic [15:0] orders;
+    qty = rand_qty();
+    orders = 16'(trand(65536));
+    offer_n++;
+    if (tr_hot >= 0 && tr_hot_every > 0 && (offer_n % tr_hot_every) == 0) begin
+      instr = tr_hot;
+      hot_turn++;
+      case (tr_hot_kind)
+        0: begin
+          side = trand(2);
+          level = trand(4);
+        end
+        1: begin
+          side = hot_turn % 2;
+          level = (hot_turn / 2) % 2;
+        end
+        2: begin
+          side = 0;
+          level = hot_turn % 2;
+        end
+        3: begin
+          side = trand(2);
+          level = trand(8);
+        end
+        4: begin
+          rot = (instr >> 2) & 3;
+          w = hot_turn % 8;
+          side = w / 4;
+          level = ((w % 4) << 3) | ((rot ^ (side << 1)) << 1) | trand(2);
+        end
+        default: begin
+          side = trand(2);
+          level = trand(32);
+        end
+      endcase
+    end else begin
+      n = (tr_hi - tr_lo) / ((tr_step > 0) ? tr_step : 1) + 1;
+      instr = tr_lo + tr_step * trand(n);
+      if (instr == tr_hot && n > 1)
+        instr = (instr + tr_step > tr_hi) ? tr_lo : instr + tr_step;
+      side = trand(2);
+      level = trand(tr_levels);
+      if (instr != tr_keep_full && trand(100) < tr_zero)
+        qty = 24'd0;
+    end
+    return {7'(instr), 1'(side), 5'(level), qty, orders};
+  endfunction
+
+  always @(posedge clk) begin : ingest_driver
+    bit taken;
+    logic [52:0] u;
+    taken = (upd_valid === 1'b1) && (upd_ready === 1'b1);
+    if (taken && offer_dir)
+      dir_rd++;
+    if (upd_valid !== 1'b1 || taken) begin
+      if (dir_rd != dir_wr) begin
+        u = dir_mem[dir_rd % 1024];
+        upd_data <= upd_word(int'(u[52:46]), int'(u[45]), int'(u[44:40]), u[39:16], u[15:0], seq_next);
+        seq_next = seq_next + 32'd1;
+        upd_valid <= 1'b1;
+        offer_dir = 1'b1;
+      end else if (tr_on && trand(100) < tr_rate) begin
+        u = gen_update();
+        upd_data <= upd_word(int'(u[52:46]), int'(u[45]), int'(u[44:40]), u[39:16], u[15:0], seq_next);
+        seq_next = seq_next + 32'd1;
+        upd_valid <= 1'b1;
+        offer_dir = 1'b0;
+      end else begin
+        upd_valid <= 1'b0;
+        offer_dir = 1'b0;
+      end
+    end else if (!offer_dir && !tr_on) begin
+      upd_valid <= 1'b0;
+    end
+    dir_rd_pub <= dir_rd;
+  end
+
+  task automatic traffic(input int rate, input int lo, input int hi, input int step, input int levels,
+                         input int zero_pct);
+    tr_rate <= rate;
+    tr_lo <= lo;
+    tr_hi <= hi;
+    tr_step <= step;
+    tr_levels <= levels;
+    tr_zero <= zero_pct;
+    tr_on <= (rate > 0);
+  endtask
+
+  task automatic hot(input int instr, input int every, input int kind);
+    tr_hot <= instr;
+    tr_hot_every <= every;
+    tr_hot_kind <= kind;
+  endtask
+
+  task automatic traffic_off();
+    tr_on <= 1'b0;
+    tr_hot <= -1;
+    tr_hot_every <= 0;
+  endtask
+
+  task automatic send(input int instr, input int side, input int level, input logic [23:0] qty,
+                      input logic [15:0] orders);
+    while (dir_shadow - dir_rd_pub >= 1000)
+      @(posedge clk);
+    dir_mem[dir_shadow % 1024] = {7'(instr), 1'(side), 5'(level), qty, orders};
+    dir_shadow++;
+    dir_wr <= dir_shadow;
+  endtask
+
+  task automatic wait_sent();
+    int t;
+    t = 0;
+    while (dir_rd_pub != dir_shadow) begin
+      @(posedge clk);
+      t++;
+      if (t == 4000) begin
+        tb_err("directed updates not accepted within 4000 cycles");
+        return;
+      end
+    end
+  endtask
+
+  // register master: one request ring for writes and one for reads
+  logic [11:0] wq_addr [0:7];
+  logic [31:0] wq_data [0:7];
+  logic [3:0] wq_strb [0:7];
+  int wq_order [0:7];
+  int wq_gap [0:7];
+  int wq_delay [0:7];
+  logic [1:0] wq_resp [0:7];
+  bit wq_cut [0:7];
+  int wq_wr = 0;
+  int wq_shadow = 0;
+  int w_issue = 0;
+  int w_done = 0;
+  int w_done_pub = 0;
+  int w_outstanding = 1;
+  bit w_busy = 1'b0;
+  bit w_aw_sent = 1'b0;
+  bit w_w_sent = 1'b0;
+  bit w_aw_up = 1'b0;
+  bit w_w_up = 1'b0;
+  int w_gap_left = 0;
+  int b_seen = 0;
+
+  logic [11:0] rq_addr [0:7];
+  int rq_delay [0:7];
+  logic [31:0] rq_data [0:7];
+  logic [1:0] rq_resp [0:7];
+  bit rq_cut [0:7];
+  int rq_wr = 0;
+  int rq_shadow = 0;
+  int r_issue = 0;
+  int r_done = 0;
+  int r_done_pub = 0;
+  int r_outstanding = 1;
+  bit r_busy = 1'b0;
+  int r_seen = 0;
+
+  initial begin
+    for (int k = 0; k < 8; k++) begin
+      wq_addr[k] = '0;
+      wq_data[k] = '0;
+      wq_strb[k] = '0;
+      wq_order[k] = 0;
+      wq_gap[k] = 0;
+      wq_delay[k] = 0;
+      wq_resp[k] = '0;
+      wq_cut[k] = 1'b0;
+      rq_addr[k] = '0;
+      rq_delay[k] = 0;
+      rq_data[k] = '0;
+      rq_resp[k] = '0;
+      rq_cut[k] = 1'b0;
+    end
+    for (int k = 0; k < 1024; k++)
+      dir_mem[k] = '0;
+  end
+
+  always @(posedge clk) begin : axi_write_master
+    int k;
+    if (axi_clk === 1'b1) begin
+      if (axi_rst_n !== 1'b1) begin
+        s_axi_awvalid <= 1'b0;
+        s_axi_wvalid <= 1'b0;
+        s_axi_bready <= 1'b0;
+        w_busy = 1'b0;
+        while (w_done < w_issue) begin
+          wq_cut[w_done % 8] = 1'b1;
+          w_done++;
+        end
+        b_seen = 0;
+      end else begin
+        if (s_axi_bvalid === 1'b1 && w_done < w_issue) begin
+          if (s_axi_bready === 1'b1) begin
+            wq_resp[w_done % 8] = s_axi_bresp;
+            wq_cut[w_done % 8] = 1'b0;
+            w_done++;
+            b_seen = 0;
+          end else
+            b_seen++;
+        end
+        if (w_busy) begin
+          k = (w_issue - 1) % 8;
+          if (w_aw_up && s_axi_awready === 1'b1) begin
+            s_axi_awvalid <= 1'b0;
+            w_aw_up = 1'b0;
+            w_aw_sent = 1'b1;
+          end
+          if (w_w_up && s_axi_wready === 1'b1) begin
+            s_axi_wvalid <= 1'b0;
+            w_w_up = 1'b0;
+            w_w_sent = 1'b1;
+          end
+          if (w_aw_sent && !w_w_sent && !w_w_up) begin
+            if (w_gap_left == 0) begin
+              s_axi_wvalid <= 1'b1;
+              w_w_up = 1'b1;
+            end else
+              w_gap_left--;
+          end
+          if (w_w_sent && !w_aw_sent && !w_aw_up) begin
+            if (w_gap_left == 0) begin
+              s_axi_awvalid <= 1'b1;
+              w_aw_up = 1'b1;
+            end else
+              w_gap_left--;
+          end
+          if (w_aw_sent && w_w_sent)
+            w_busy = 1'b0;
+        end
+        if (!w_busy && w_issue != wq_wr && (w_issue - w_done) < w_outstanding) begin
+          k = w_issue % 8;
+          w_issue++;
+          w_busy = 1'b1;
+          w_aw_sent = 1'b0;
+          w_w_sent = 1'b0;
+          w_gap_left = wq_gap[k];
+          s_axi_awaddr <= wq_addr[k];
+          s_axi_wdata <= wq_data[k];
+          s_axi_wstrb <= wq_strb[k];
+          w_aw_up = (wq_order[k] != 2);
+          w_w_up = (wq_order[k] != 1);
+          s_axi_awvalid <= w_aw_up;
+          s_axi_wvalid <= w_w_up;
+        end
+        if (w_done < w_issue)
+          s_axi_bready <= (b_seen >= wq_delay[w_done % 8]);
+        else
+          s_axi_bready <= 1'b1;
+      end
+      w_done_pub <= w_done;
+    end
+  end
+
+  always @(posedge clk) begin : axi_read_master
+    int k;
+    if (axi_clk === 1'b1) begin
+      if (axi_rst_n !== 1'b1) begin
+        s_axi_arvalid <= 1'b0;
+        s_axi_rready <= 1'b0;
+        r_busy = 1'b0;
+        while (r_done < r_issue) begin
+          rq_cut[r_done % 8] = 1'b1;
+          r_done++;
+        end
+        r_seen = 0;
+      end else begin
+        if (s_axi_rvalid === 1'b1 && r_done < r_issue) begin
+          if (s_axi_rready === 1'b1) begin
+            rq_data[r_done % 8] = s_axi_rdata;
+            rq_resp[r_done % 8] = s_axi_rresp;
+            rq_cut[r_done % 8] = 1'b0;
+            r_done++;
+            r_seen = 0;
+          end else
+            r_seen++;
+        end
+        if (r_busy && s_axi_arready === 1'b1) begin
+          s_axi_arvalid <= 1'b0;
+          r_busy = 1'b0;
+        end
+        if (!r_busy && r_issue != rq_wr && (r_issue - r_done) < r_outstanding) begin
+          k = r_issue % 8;
+          r_issue++;
+          r_busy = 1'b1;
+          s_axi_araddr <= rq_addr[k];
+          s_axi_arvalid <= 1'b1;
+        end
+        if (r_done < r_issue)
+          s_axi_rready <= (r_seen >= rq_delay[r_done % 8]);
+        else
+          s_axi_rready <= 1'b1;
+      end
+      r_done_pub <= r_done;
+    end
+  end
+
+  task automatic axi_w_start(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                             input int order, input int gap, input int delay, output int id);
+    int k;
+    while (wq_shadow - w_done_pub >= 6)
+      @(posedge clk);
+    k = wq_shadow % 8;
+    wq_addr[k] = addr;
+    wq_data[k] = data;
+    wq_strb[k] = strb;
+    wq_order[k] = order;
+    wq_gap[k] = gap;
+    wq_delay[k] = delay;
+    id = wq_shadow;
+    wq_shadow++;
+    wq_wr <= wq_shadow;
+  endtask
+
+  task automatic axi_w_wait(input int id, output logic [1:0] resp, output bit cut);
+    int t;
+    t = 0;
+    while (w_done_pub <= id) begin
+      @(posedge clk);
+      t++;
+      if (t == 3000) begin
+        tb_err("register write not answered within 3000 cycles");
+        resp = 2'bxx;
+        cut = 1'b1;
+        return;
+      end
+    end
+    resp = wq_resp[id % 8];
+    cut = wq_cut[id % 8];
+  endtask
+
+  task automatic axi_r_start(input logic [11:0] addr, input int delay, output int id);
+    int k;
+    while (rq_shadow - r_done_pub >= 6)
+      @(posedge clk);
+    k = rq_shadow % 8;
+    rq_addr[k] = addr;
+    rq_delay[k] = delay;
+    id = rq_shadow;
+    rq_shadow++;
+    rq_wr <= rq_shadow;
+  endtask
+
+  task automatic axi_r_wait(input int id, output logic [31:0] data, output logic [1:0] resp,
+                            output bit cut);
+    int t;
+    t = 0;
+    while (r_done_pub <= id) begin
+      @(posedge clk);
+      t++;
+      if (t == 3000) begin
+        tb_err("register read not answered within 3000 cycles");
+        data = 'x;
+        resp = 2'bxx;
+        cut = 1'b1;
+        return;
+      end
+    end
+    data = rq_data[id % 8];
+    resp = rq_resp[id % 8];
+    cut = rq_cut[id % 8];
+  endtask
+
+  task automatic axi_write_full(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                                input int order, input int gap, input int delay, output logic [1:0] resp);
+    int id;
+    bit cut;
+    axi_w_start(addr, data, strb, order, gap, delay, id);
+    axi_w_wait(id, resp, cut);
+  endtask
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    axi_write_full(addr, data, 4'hF, 0, 0, 0, resp);
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    int id;
+    bit cut;
+    axi_r_start(addr, 0, id);
+    axi_r_wait(id, data, resp, cut);
+  endtask
+
+  task automatic axi_peek(input logic [11:0] addr);
+    logic [31:0] data;
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+  endtask
+
+  // resets, asserted right after a clk edge
+  task automatic core_reset(input int len);
+    @(posedge clk);
+    rst_n <= 1'b0;
+    repeat (len) @(posedge clk);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic axi_reset(input int axi_cycles);
+    @(posedge clk);
+    axi_rst_n <= 1'b0;
+    repeat (2 * axi_cycles) @(posedge clk);
+    axi_rst_n <= 1'b1;
+  endtask
+
+  task automatic both_resets(input int len, input int axi_cycles);
+    fork
+      core_reset(len);
+      axi_reset(axi_cycles);
+    join
+  endtask
+
+  task automatic wait_core_up();
+    int t;
+    t = 0;
+    cycles(2);
+    while (!chk.core_up_pub) begin
+      @(posedge clk);
+      t++;
+      if (t == 1000) begin
+        tb_err("core not ready 1000 cycles after its reset");
+        return;
+      end
+    end
+  endtask
+
+  // common register sequences
+  task automatic set_schedule(input int first, input int last, input int stride);
+    axi_write(R_SCHEDULE, {9'd0, 7'(stride), 1'b0, 7'(last), 1'b0, 7'(first)});
+  endtask
+
+  task automatic set_enable(input bit en);
+    axi_write(R_CTRL, {31'd0, en});
+  endtask
+
+  logic [23:0] base_used [0:127];
+
+  function automatic logic [23:0] pick_base(input int j);
+    logic [23:0] b;
+    b = 24'(urand(32'h0100_0000));
+    // bases near both ends make the prices wrap
+    if (j % 16 == 3)
+      b = 24'(urand(32));
+    else if (j % 16 == 12)
+      b = 24'hFF_FFFF - 24'(urand(32));
+    return b;
+  endfunction
+
+  task automatic write_base(input int j, input logic [23:0] b);
+    logic [1:0] resp;
+    axi_write(R_PB_INDEX, 32'(j));
+    axi_write_full(R_PB_DATA, {8'(urand(256)), b}, 4'hF, 0, 0, 0, resp);
+    if (resp == OKAY)
+      base_used[j] = b;
+  endtask
+
+  task automatic write_bases(input int lo, input int hi, input int step);
+    for (int j = lo; j <= hi; j += step)
+      write_base(j, pick_base(j));
+  endtask
+
+  task automatic fill_book(input int j);
+    for (int s = 0; s < 2; s++)
+      for (int level = 0; level < 32; level++)
+        send(j, s, level, 24'(urand(32'h00FF_FFFF) + 1), 16'(urand(65536)));
+    wait_sent();
+  endtask
+
+  task automatic wait_header(input int j, input int timeout, output bit seen);
+    int t;
+    int count;
+    seen = 1'b0;
+    count = chk.hdr_count_pub;
+    for (t = 0; t < timeout; t++) begin
+      @(posedge clk);
+      if (chk.hdr_count_pub != count) begin
+        count = chk.hdr_count_pub;
+        if (chk.hdr_instr_pub == j) begin
+          seen = 1'b1;
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic need_header(input int j, input int timeout);
+    bit seen;
+    wait_header(j, timeout, seen);
+    if (!seen)
+      tb_err($sformatf("no header of %0d within %0d cycles", j, timeout));
+  endtask
+
+  task automatic wait_complete(input int j, input int n, input int timeout);
+    int start;
+    start = chk.complete_pub[j];
+    for (int t = 0; t < timeout; t++) begin
+      @(posedge clk);
+      if (chk.complete_pub[j] >= start + n)
+        return;
+    end
+    tb_err($sformatf("no complete snapshot of %0d within %0d cycles", j, timeout));
+  endtask
+
+  // stop traffic, walk the set twice and check that each last snapshot shows every update
+  task automatic settle(input int lo, input int hi, input int step);
+    int start [0:127];
+    int t;
+    int n;
+    bit done;
+    traffic_off();
+    wait_sent();
+    set_ready(0, 100);
+    cycles(4);
+    set_schedule(lo, hi, step);
+    set_enable(1'b1);
+    n = 0;
+    for (int j = lo; j <= hi; j += step) begin
+      start[j] = chk.complete_pub[j];
+      n++;
+    end
+    done = 1'b0;
+    for (t = 0; t < 60 * n + 400 && !done; t++) begin
+      @(posedge clk);
+      done = 1'b1;
+      for (int j = lo; j <= hi; j += step)
+        if (chk.complete_pub[j] < start[j] + 2)
+          done = 1'b0;
+    end
+    if (!done)
+      tb_err("settling walk did not give two complete snapshots of every instrument");
+    for (int j = lo; j <= hi; j += step)
+      if (chk.last_s_pub[j] != chk.last_acc_pub[j])
+        tb_err($sformatf("instrument %0d: last snapshot shows sequence %0d, last accepted update %0d",
+                         j, chk.last_s_pub[j], chk.last_acc_pub[j]));
+    set_enable(1'b0);
+    cycles(60);
+  endtask
+
+  task automatic start_run(input int core_len, input int axi_cycles);
+    fork
+      begin
+        repeat (core_len) @(posedge clk);
+        rst_n <= 1'b1;
+      end
+      begin
+        repeat (2 * axi_cycles) @(posedge clk);
+        axi_rst_n <= 1'b1;
+      end
+    join
+    set_ready(0, 100);
+    wait_core_up();
+    cycles(4);
+  endtask
+
+  task automatic read_expect(input logic [11:0] addr, input logic [31:0] expect_data, input string what);
+    logic [31:0] d;
+    logic [1:0] resp;
+    axi_read(addr, d, resp);
+    if (d !== expect_data || resp !== OKAY)
+      tb_err($sformatf("%s: %03h reads %08h (response %0d), expected %08h", what, addr, d, resp,
+                       expect_data));
+  endtask
+
+  task automatic quiesce();
+    traffic_off();
+    wait_sent();
+    set_enable(1'b0);
+    cycles(120);
+  endtask
+
+  // counters at rest equal what the stream showed
+  task automatic check_counters();
+    logic [31:0] d;
+    logic [1:0] resp;
+    axi_read(R_SNAPSHOTS, d, resp);
+    if (int'(d) != chk.snaps_done)
+      tb_err($sformatf("SNAPSHOTS reads %0d at rest, %0d complete snapshots were sent", d, chk.snaps_done));
+    axi_read(R_ABORTS, d, resp);
+    if (int'(d) != chk.aborts_done)
+      tb_err($sformatf("ABORTS reads %0d at rest, %0d abort beats were sent", d, chk.aborts_done));
+    axi_read(R_OVERFLOWS, d, resp);
+    if (int'(d) < chk.aborts_done)
+      tb_err($sformatf("OVERFLOWS reads %0d below %0d aborts", d, chk.aborts_done));
+  endtask
+
+  // level of word w (0 to 7) of bank position k for instrument j, half h
+  function automatic int bank_level(input int j, input int k, input int w, input int h);
+    int side;
+    side = w / 4;
+    return ((w % 4) << 3) | ((k ^ (side << 1) ^ ((j >> 2) & 3)) << 1) | h;
+  endfunction
+
+  task automatic wait_any_header(input int timeout);
+    int count;
+    count = chk.hdr_count_pub;
+    for (int t = 0; t < timeout; t++) begin
+      @(posedge clk);
+      if (chk.hdr_count_pub != count)
+        return;
+    end
+    tb_err($sformatf("no header within %0d cycles", timeout));
+  endtask
+
+  // sustained workload: uniform updates at one a cycle, a hot instrument with a third of them,
+  // every instrument walked, price bases written as it runs
+  task automatic run_workload();
+    int full_inst;
+    int hot_inst;
+    int j;
+    max_cycles = 26000;
+    full_inst = 42;
+    hot_inst = 5;
+    start_run(16, 8);
+    write_bases(0, 127, 1);
+    fill_book(full_inst);
+    set_schedule(0, 127, 1);
+    set_enable(1'b1);
+    tr_keep_full <= full_inst;
+    traffic(100, 0, 127, 1, 32, 12);
+    hot(hot_inst, 3, 0);
+    chk.meas_on <= 1'b1;
+    chk.exp_full_ingest <= 1'b1;
+    for (int k = 0; k < 12; k++) begin
+      cycles(1000);
+      j = urand(128);
+      write_base(j, pick_base(j));
+      axi_peek(R_STATUS);
+      axi_peek(R_SNAPSHOTS);
+    end
+    chk.meas_on <= 1'b0;
+    chk.exp_full_ingest <= 1'b0;
+    cycles(2);
+    $display("FIGURE ingest_cycles %0d", chk.ingest_cycles);
+    $display("FIGURE ingest_accepted %0d", chk.ingest_accepted);
+    if (chk.full_count == 0)
+      tb_err("no complete snapshot of a full book was seen");
+    else
+      $display("FIGURE snapshot_cycles %0d", chk.full_max);
+    if (chk.ingest_accepted != chk.ingest_cycles)
+      tb_err($sformatf("ingest accepted %0d of %0d offered updates", chk.ingest_accepted,
+                       chk.ingest_cycles));
+    tr_keep_full <= -1;
+    settle(0, 127, 1);
+  endtask
+
+  // registers, strobes, channel orders, price bases and the core reset seen from the bus
+  task automatic run_axi();
+    logic [31:0] d;
+    logic [1:0] resp;
+    logic [1:0] resp2;
+    logic [11:0] unmapped [0:7];
+    logic [11:0] read_only [0:4];
+    int id;
+    int id2;
+    bit cut;
+    int walking_seen;
+    int a;
+    int b;
+    max_cycles = 14000;
+    unmapped = '{12'h01C, 12'h028, 12'h02C, 12'h040, 12'h100, 12'h404, 12'h800, 12'hFFC};
+    read_only = '{R_ID, R_STATUS, R_SNAPSHOTS, R_ABORTS, R_OVERFLOWS};
+    start_run(16, 8);
+
+    // reset values
+    read_expect(R_ID, 32'h5343_0800, "ID");
+    read_expect(R_CTRL, 32'd0, "CTRL after reset");
+    read_expect(R_SCHEDULE, 32'h0001_7F00, "SCHEDULE after reset");
+    read_expect(R_STATUS, 32'd1, "STATUS after the init sweep");
+    read_expect(R_SNAPSHOTS, 32'd0, "SNAPSHOTS after reset");
+    read_expect(R_ABORTS, 32'd0, "ABORTS after reset");
+    read_expect(R_OVERFLOWS, 32'd0, "OVERFLOWS after reset");
+    read_expect(R_PB_INDEX, 32'd0, "PB_INDEX after reset");
+    for (int k = 0; k < 8; k++)
+      read_expect(unmapped[k], 32'd0, "unmapped address");
+
+    // writable bits and byte strobes
+    axi_write(R_CTRL, 32'hFFFF_FFFE);
+    read_expect(R_CTRL, 32'd0, "CTRL after writing its unlisted bits");
+    axi_write(R_SCHEDULE, 32'hFFFF_FFFF);
+    read_expect(R_SCHEDULE, 32'h007F_7F7F, "SCHEDULE after writing ones");
+    axi_write(R_PB_INDEX, 32'hFFFF_FFFF);
+    read_expect(R_PB_INDEX, 32'h0000_007F, "PB_INDEX after writing ones");
+    axi_write(R_SCHEDULE, 32'd0);
+    axi_write_full(R_SCHEDULE, 32'h4433_2211, 4'b0001, 0, 0, 0, resp);
+    read_expect(R_SCHEDULE, 32'h0000_0011, "SCHEDULE after byte 0");
+    axi_write_full(R_SCHEDULE, 32'h4433_2211, 4'b0010, 0, 0, 0, resp);
+    read_expect(R_SCHEDULE, 32'h0000_2211, "SCHEDULE after byte 1");
+    axi_write_full(R_SCHEDULE, 32'h4433_2211, 4'b0100, 0, 0, 0, resp);
+    read_expect(R_SCHEDULE, 32'h0033_2211, "SCHEDULE after byte 2");
+    axi_write_full(R_SCHEDULE, 32'hFFFF_FFFF, 4'b1000, 0, 0, 0, resp);
+    axi_write_full(R_SCHEDULE, 32'hFFFF_FFFF, 4'b0000, 0, 0, 0, resp);
+    read_expect(R_SCHEDULE, 32'h0033_2211, "SCHEDULE after byte 3 and no byte");
+    axi_write_full(R_SCHEDULE, 32'hFFFF_FFFF, 4'b0101, 0, 0, 0, resp);
+    read_expect(R_SCHEDULE, 32'h007F_227F, "SCHEDULE after bytes 0 and 2");
+    axi_write_full(R_CTRL, 32'h0000_0001, 4'b1110, 0, 0, 0, resp);
+    read_expect(R_CTRL, 32'd0, "CTRL after a write without byte 0");
+    axi_write_full(R_PB_INDEX, 32'h0000_0011, 4'b0000, 0, 0, 0, resp);
+    read_expect(R_PB_INDEX, 32'h0000_007F, "PB_INDEX after a write without strobes");
+
+    // read-only and unmapped writes are ignored
+    for (int k = 0; k < 5; k++) begin
+      axi_write(read_only[k], 32'hFFFF_FFFF);
+      axi_peek(read_only[k]);
+    end
+    for (int k = 0; k < 8; k++) begin
+      axi_write(unmapped[k], 32'hFFFF_FFFF);
+      read_expect(unmapped[k], 32'd0, "unmapped address after a write");
+    end
+
+    // address and data in either order, and responses held back
+    for (int order = 0; order < 3; order++)
+      for (int gap = 0; gap < 3; gap++)
+        for (int delay = 0; delay < 3; delay += 2) begin
+          axi_write_full(R_SCHEDULE, urand(32'hFFFF_FFFF), 4'hF, order, gap, delay, resp);
+          axi_r_start(R_SCHEDULE, delay + gap, id);
+          axi_r_wait(id, d, resp, cut);
+        end
+
+    // two requests queued by the master: the second waits for the first response
+    w_outstanding <= 2;
+    r_outstanding <= 2;
+    cycles(2);
+    axi_w_start(R_PB_INDEX, 32'd5, 4'hF, 0, 0, 6, id);
+    axi_w_start(R_PB_INDEX, 32'd9, 4'hF, 1, 1, 0, id2);
+    axi_w_wait(id, resp, cut);
+    axi_w_wait(id2, resp, cut);
+    read_expect(R_PB_INDEX, 32'd9, "PB_INDEX after two queued writes");
+    axi_r_start(R_SCHEDULE, 6, id);
+    axi_r_start(R_ID, 0, id2);
+    axi_r_wait(id, d, resp, cut);
+    axi_r_wait(id2, d, resp, cut);
+    w_outstanding <= 1;
+    r_outstanding <= 1;
+    cycles(2);
+
+    // price bases, with byte strobes
+    write_bases(0, 15, 1);
+    for (int k = 0; k < 16; k += 5) begin
+      axi_write(R_PB_INDEX, 32'(k));
+      axi_peek(R_PB_DATA);
+    end
+    axi_write(R_PB_INDEX, 32'd3);
+    axi_write_full(R_PB_DATA, 32'hAABB_CCDD, 4'b0001, 0, 0, 0, resp);
+    axi_peek(R_PB_DATA);
+    axi_write_full(R_PB_DATA, 32'h1122_3344, 4'b0010, 2, 1, 0, resp);
+    axi_peek(R_PB_DATA);
+    axi_write_full(R_PB_DATA, 32'h5566_7788, 4'b0100, 1, 2, 1, resp);
+    axi_peek(R_PB_DATA);
+    axi_write_full(R_PB_DATA, 32'hFFFF_FFFF, 4'b1000, 0, 0, 0, resp);
+    axi_peek(R_PB_DATA);
+    axi_write_full(R_PB_DATA, 32'h0000_0000, 4'b0110, 0, 0, 0, resp);
+    axi_peek(R_PB_DATA);
+
+    // walks use the written bases, and STATUS shows them
+    set_schedule(0, 15, 1);
+    traffic(60, 0, 15, 1, 32, 10);
+    set_enable(1'b1);
+    walking_seen = 0;
+    for (int k = 0; k < 8; k++) begin
+      cycles(40);
+      axi_read(R_STATUS, d, resp);
+      if (d[1])
+        walking_seen++;
+    end
+    if (walking_seen == 0)
+      tb_err("STATUS.walking never read 1 while walking");
+
+    // a read and a write of one register at once
+    fork
+      set_schedule(0, 7, 1);
+      axi_peek(R_SCHEDULE);
+    join
+    axi_write(R_PB_INDEX, 32'd6);
+    fork
+      axi_write(R_PB_DATA, {8'd0, pick_base(6)});
+      begin
+        cycles(2);
+        axi_peek(R_PB_DATA);
+      end
+    join
+    cycles(200);
+    quiesce();
+    axi_peek(R_STATUS);
+    check_counters();
+    read_expect(R_ABORTS, 32'd0, "ABORTS without overflow traffic");
+    read_expect(R_OVERFLOWS, 32'd0, "OVERFLOWS without overflow traffic");
+
+    // price-base access during the core reset and its init sweep
+    fork
+      core_reset(40);
+      begin
+        cycles(12);
+        axi_write(R_PB_INDEX, 32'd2);
+        axi_write_full(R_PB_DATA, 32'h00AB_CDEF, 4'hF, 0, 0, 0, resp);
+        if (resp !== SLVERR)
+          tb_err("price-base write during the core reset not answered SLVERR");
+        axi_read(R_PB_DATA, d, resp);
+        if (resp !== SLVERR || d !== 32'd0)
+          tb_err("price-base read during the core reset not answered SLVERR with 0");
+        axi_peek(R_STATUS);
+      end
+    join
+    axi_write_full(R_PB_DATA, 32'h0012_3456, 4'hF, 0, 0, 0, resp);
+    if (resp !== SLVERR)
+      tb_err("price-base write during the init sweep not answered SLVERR");
+    axi_peek(R_STATUS);
+    axi_peek(R_CTRL);
+    axi_peek(R_SCHEDULE);
+    wait_core_up();
+    cycles(10);
+    axi_peek(R_PB_DATA);
+    read_expect(R_SNAPSHOTS, 32'd0, "SNAPSHOTS after the core reset");
+    read_expect(R_ABORTS, 32'd0, "ABORTS after the core reset");
+    read_expect(R_OVERFLOWS, 32'd0, "OVERFLOWS after the core reset");
+
+    // two price-base writes back to back under continuous ingest
+    traffic(100, 0, 127, 1, 32, 10);
+    chk.exp_full_ingest <= 1'b1;
+    cycles(60);
+    for (int k = 0; k < 3; k++) begin
+      a = urand(16);
+      b = (a + 1 + urand(15)) % 16;
+      axi_write(R_PB_INDEX, 32'(a));
+      axi_write_full(R_PB_DATA, {8'd0, pick_base(a)}, 4'hF, 0, 0, 0, resp);
+      axi_write(R_PB_INDEX, 32'(b));
+      axi_write_full(R_PB_DATA, {8'd0, pick_base(b)}, 4'hF, 0, 0, 0, resp2);
+      $display("price-base writes under continuous ingest answered %0d and %0d", resp, resp2);
+      cycles(150);
+    end
+    chk.exp_full_ingest <= 1'b0;
+    traffic_off();
+    wait_sent();
+    for (int k = 0; k < 16; k++) begin
+      axi_write(R_PB_INDEX, 32'(k));
+      axi_peek(R_PB_DATA);
+    end
+    settle(0, 15, 1);
+  endtask
+
+  // eight updates of j to the eight words of bank position k, then more while it drains
+  task automatic bank_burst(input int j, input int k, input int extra);
+    for (int w = 0; w < 8; w++)
+      send(j, w / 4, bank_level(j, k, w, w % 2), 24'(urand(32'h00FF_FFFF) + 1), 16'(w));
+    for (int e = 0; e < extra; e++)
+      send(j, e % 2, bank_level(j, k, e % 8, 1), 24'(urand(32'h00FF_FFFF) + 1), 16'(100 + e));
+  endtask
+
+  // overflow, abort and rewalk
+  task automatic run_overflow();
+    int rewalks_before;
+    int n0;
+    max_cycles = 16000;
+    start_run(16, 8);
+    write_bases(16, 19, 1);
+    set_schedule(16, 19, 1);
+    set_enable(1'b1);
+
+    // a burst on 18 at each offset from the header of 17, the same level updated throughout;
+    // 16 and 17 keep full books so that their headers leave as soon as they are read
+    fill_book(16);
+    fill_book(17);
+    tr_keep_full <= 16;
+    traffic(30, 16, 16, 1, 32, 0);
+    for (int d = 0; d < 18; d++) begin
+      set_ready(d >= 14 ? 1 : 0, 50);
+      need_header(17, 600);
+      cycles(d);
+      for (int k = 0; k < 14; k++) begin
+        if (k % 3 == 2)
+          send(18, 1, k % 5, 24'(urand(32'h00FF_FFFF) + 1), 16'(k));
+        else
+          send(18, 0, 3, 24'(1000 + 16 * d + k), 16'(k));
+      end
+      wait_sent();
+      wait_complete(18, 1, 800);
+    end
+    if (chk.aborts_done == 0)
+      tb_err("bursts of fourteen updates produced no abort");
+
+    // continuous traffic on 18: the rewalk holds ingest briefly and completes
+    set_ready(0, 100);
+    tr_keep_full <= -1;
+    chk.hold_bound <= 10;
+    traffic(100, 16, 17, 1, 32, 10);
+    hot(18, 1, 2);
+    rewalks_before = chk.rewalks_pub;
+    n0 = chk.complete_pub[18];
+    cycles(800);
+    if (chk.complete_pub[18] - n0 < 2)
+      tb_err("instrument 18 under continuous traffic gave fewer than two complete snapshots");
+    if (chk.rewalks_pub == rewalks_before)
+      tb_err("instrument 18 under continuous traffic was never rewalked");
+    traffic_off();
+    wait_sent();
+    cycles(100);
+    chk.hold_bound <= 64;
+    quiesce();
+    check_counters();
+    settle(16, 19, 1);
+  endtask
+
+  // each reset alone in mid-traffic, and an access right after it
+  task automatic run_resets();
+    max_cycles = 16000;
+    start_run(16, 8);
+    write_bases(0, 31, 1);
+    set_schedule(5, 31, 2);
+    set_enable(1'b1);
+    traffic(80, 0, 31, 1, 32, 12);
+    hot(7, 4, 0);
+    set_ready(1, 70);
+    cycles(500);
+
+    // core reset alone at a few points of a snapshot, after one and after two schedule writes
+    for (int k = 0; k < 3; k++) begin
+      if (k == 1)
+        set_schedule(5, 31, 2);
+      wait_any_header(400);
+      cycles(urand(12));
+      core_reset(8 + urand(12));
+      axi_peek(R_STATUS);
+      axi_peek(R_PB_DATA);
+      wait_core_up();
+      axi_peek(R_SNAPSHOTS);
+      axi_peek(R_CTRL);
+      cycles(300);
+    end
+
+    // register reset alone: the walker finishes its snapshot and stops
+    for (int k = 0; k < 3; k++) begin
+      wait_any_header(400);
+      cycles(urand(12));
+      axi_reset(8 + urand(4));
+      set_schedule(5, 31, 2);
+      axi_peek(R_CTRL);
+      axi_peek(R_PB_INDEX);
+      cycles(300);
+      axi_peek(R_STATUS);
+      set_enable(1'b1);
+      cycles(300);
+    end
+
+    // register reset between the freeze of 9 and its header
+    set_ready(0, 100);
+    set_schedule(8, 9, 1);
+    traffic(60, 0, 31, 1, 32, 12);
+    hot(9, 3, 0);
+    for (int d = 0; d < 10; d++) begin
+      need_header(8, 400);
+      cycles(d);
+      axi_reset(8);
+      cycles(30);
+      set_schedule(8, 9, 1);
+      set_enable(1'b1);
+    end
+
+    // both resets together in mid-traffic
+    set_schedule(0, 31, 1);
+    set_ready(1, 70);
+    wait_any_header(400);
+    cycles(5);
+    both_resets(12, 10);
+    wait_core_up();
+    set_schedule(0, 31, 1);
+    set_enable(1'b1);
+    cycles(400);
+    settle(0, 31, 1);
+  endtask
+
+  // resets at their minimum length from a random start, and in each cycle of a price-base write
+  task automatic run_reset_transfer();
+    int lat;
+    longint unsigned t0;
+    int x;
+    int id;
+    bit cut;
+    logic [1:0] resp;
+    max_cycles = 24000;
+    start_run(8, 8);
+    write_bases(0, 47, 1);
+    set_schedule(0, 7, 1);
+    set_enable(1'b1);
+    traffic(60, 0, 7, 1, 32, 10);
+    cycles(300);
+    quiesce();
+
+    axi_write(R_PB_INDEX, 32'd0);
+    t0 = chk.cycle;
+    axi_write_full(R_PB_DATA, {8'd0, pick_base(0)}, 4'hF, 0, 0, 0, resp);
+    lat = int'(chk.cycle - t0);
+    $display("price-base write: %0d cycles from request to response", lat);
+
+    for (int o = 0; o <= lat + 1; o++) begin
+      for (int v = 0; v < 3; v++) begin
+        x = 8 + (o * 3 + v) % 40;
+        axi_write(R_PB_INDEX, 32'(x));
+        axi_w_start(R_PB_DATA, {8'd0, base_used[x] ^ 24'(1 + urand(32'h00FF_FFFE))}, 4'hF, 0, 0, 0, id);
+        cycles(o);
+        case (v)
+          0: both_resets(8, 8);
+          1: core_reset(8);
+          default: axi_reset(8);
+        endcase
+        axi_w_wait(id, resp, cut);
+        if (v != 2)
+          wait_core_up();
+        cycles(4);
+        axi_write(R_PB_INDEX, 32'(x));
+        axi_peek(R_PB_DATA);
+      end
+    end
+
+    set_schedule(8, 47, 1);
+    set_enable(1'b1);
+    traffic(60, 8, 47, 1, 32, 10);
+    cycles(800);
+    settle(8, 47, 1);
+  endtask
+
+  // back-pressure on the snapshot stream
+  task automatic run_backpressure();
+    int c0 [0:127];
+    int h0 [0:127];
+    bit seen;
+    int count;
+    max_cycles = 12000;
+    start_run(16, 8);
+    write_bases(32, 41, 1);
+
+    // a long stall during a rewalk leaves ingest running
+    set_schedule(40, 41, 1);
+    set_enable(1'b1);
+    chk.hold_bound <= 10;
+    traffic(100, 41, 41, 1, 32, 10);
+    hot(40, 1, 2);
+    seen = 1'b0;
+    count = chk.hdr_count_pub;
+    for (int t = 0; t < 3000 && !seen; t++) begin
+      @(posedge clk);
+      if (chk.hdr_count_pub != count) begin
+        count = chk.hdr_count_pub;
+        seen = (chk.hdr_instr_pub == 40) && chk.hdr_rewalk_pub;
+      end
+    end
+    if (!seen)
+      tb_err("no rewalk of 40 with every update on it");
+    set_ready(3, 0);
+    chk.exp_stall_ingest <= 1'b1;
+    cycles(1000);
+    chk.exp_stall_ingest <= 1'b0;
+    set_ready(0, 100);
+    cycles(300);
+    traffic_off();
+    wait_sent();
+    cycles(50);
+    chk.hold_bound <= 64;
+
+    // slow consumer, ready one cycle in four, with a hot instrument
+    set_schedule(32, 39, 1);
+    traffic(100, 32, 39, 1, 32, 8);
+    hot(33, 3, 0);
+    ready_every <= 4;
+    set_ready(2, 0);
+    for (int j = 32; j < 40; j++) begin
+      c0[j] = chk.complete_pub[j];
+      h0[j] = chk.headers_pub[j];
+    end
+    cycles(3000);
+    for (int j = 32; j < 40; j++) begin
+      if (chk.headers_pub[j] == h0[j])
+        tb_err($sformatf("slow consumer: instrument %0d was not walked", j));
+      if (j != 33 && chk.complete_pub[j] == c0[j])
+        tb_err($sformatf("slow consumer: no complete snapshot of %0d", j));
+    end
+    $display("slow consumer: hot instrument 33 gave %0d complete snapshots in %0d walks",
+             chk.complete_pub[33] - c0[33], chk.headers_pub[33] - h0[33]);
+
+    // random back-pressure
+    set_ready(1, 50);
+    hot(33, 4, 3);
+    cycles(1500);
+    settle(32, 41, 1);
+  endtask
+
+  // six updates of j around its drain, one level updated three times
+  task automatic drain_burst(input int j, input int tag);
+    send(j, 0, 4, 24'(100 * tag + 1), 16'(tag));
+    send(j, 0, 5, 24'(100 * tag + 2), 16'(tag));
+    send(j, 1, 0, 24'(100 * tag + 3), 16'(tag));
+    send(j, 0, 4, 24'(100 * tag + 4), 16'(tag));
+    send(j, 0, 5, 24'd0, 16'(tag));
+    send(j, 0, 4, 24'(100 * tag + 6), 16'(tag));
+  endtask
+
+  // every update on the best levels of 5 while the walker holds its group
+  task automatic run_bank_rate();
+    max_cycles = 10000;
+    start_run(16, 8);
+    write_base(5, pick_base(5));
+    write_bases(9, 125, 4);
+    set_schedule(9, 125, 4);
+    set_enable(1'b1);
+    traffic(100, 9, 125, 4, 32, 10);
+    hot(5, 1, 1);
+    chk.meas_on <= 1'b1;
+    chk.exp_full_ingest <= 1'b1;
+    cycles(1500);
+    hot(5, 1, 0);
+    cycles(800);
+    chk.exp_full_ingest <= 1'b0;
+    chk.meas_on <= 1'b0;
+    cycles(2);
+    $display("hot instrument at full rate: %0d of %0d updates accepted", chk.ingest_accepted,
+             chk.ingest_cycles);
+    traffic_off();
+    wait_sent();
+    settle(5, 5, 1);
+    settle(9, 125, 4);
+  endtask
+
+  // half of all updates on 70: its walks see no overflow
+  task automatic run_freeze_window();
+    max_cycles = 8000;
+    start_run(16, 8);
+    write_bases(64, 79, 1);
+    set_schedule(64, 79, 1);
+    set_enable(1'b1);
+    traffic(100, 64, 79, 1, 32, 10);
+    hot(70, 2, 0);
+    chk.exp_no_abort <= 1'b1;
+    cycles(2500);
+    traffic_off();
+    wait_sent();
+    cycles(100);
+    chk.exp_no_abort <= 1'b0;
+    settle(64, 79, 1);
+  endtask
+
+  // all traffic on the instrument being walked and drained: it unfreezes and is walked again
+  task automatic run_drain();
+    int n0;
+    max_cycles = 8000;
+    start_run(16, 8);
+    write_bases(48, 63, 1);
+    set_schedule(60, 60, 1);
+    set_enable(1'b1);
+    chk.gap_bound <= 40;
+    traffic(100, 60, 60, 1, 8, 5);
+    hot(60, 1, 3);
+    n0 = chk.complete_pub[60];
+    cycles(1500);
+    if (chk.complete_pub[60] - n0 < 3)
+      tb_err("all traffic on 60: fewer than three complete snapshots of it");
+    hot(60, 1, 2);
+    cycles(800);
+    set_schedule(58, 60, 2);
+    hot(60, 1, 5);
+    cycles(800);
+    traffic_off();
+    wait_sent();
+    cycles(60);
+    chk.gap_bound <= 0;
+    settle(48, 63, 1);
+  endtask
+
+  // updates of 13 in each cycle around the start and end of its drain
+  task automatic run_drain_edges();
+    max_cycles = 8000;
+    start_run(16, 8);
+    write_bases(12, 13, 1);
+    fill_book(12);
+    set_schedule(12, 13, 1);
+    set_enable(1'b1);
+    chk.gap_bound <= 40;
+    for (int d = 0; d < 24; d++) begin
+      need_header(13, 300);
+      cycles(d);
+      drain_burst(13, d + 1);
+      wait_sent();
+      wait_complete(13, 1, 400);
+    end
+    for (int d = 0; d < 18; d++) begin
+      need_header(12, 300);
+      cycles(d);
+      drain_burst(13, d + 30);
+      wait_sent();
+      wait_complete(13, 1, 400);
+    end
+    chk.gap_bound <= 0;
+    settle(12, 13, 1);
+  endtask
+
+  // schedule order, one- and two-instrument schedules, rewrites, enable, then random phases
+  task automatic run_schedule();
+    int first;
+    int last;
+    int j;
+    max_cycles = 20000;
+    start_run(16, 8);
+    write_bases(0, 63, 1);
+    write_base(77, pick_base(77));
+    write_bases(120, 127, 1);
+    traffic(40, 0, 63, 1, 32, 10);
+    set_schedule(0, 63, 1);
+    set_enable(1'b1);
+    cycles(700);
+    set_schedule(10, 40, 7);
+    cycles(300);
+    set_schedule(20, 25, 0);
+    cycles(200);
+    set_schedule(50, 30, 3);
+    cycles(150);
+    set_schedule(120, 127, 3);
+    cycles(200);
+    set_schedule(77, 77, 1);
+    cycles(150);
+    set_schedule(125, 127, 5);
+    cycles(150);
+    set_schedule(0, 127, 127);
+    cycles(150);
+
+    // one- and two-instrument schedules under traffic
+    chk.gap_bound <= 40;
+    set_schedule(50, 50, 1);
+    traffic(100, 48, 55, 1, 32, 10);
+    hot(50, 3, 3);
+    cycles(1000);
+    set_schedule(5, 6, 1);
+    traffic(70, 5, 6, 1, 32, 10);
+    hot(-1, 0, 0);
+    cycles(1000);
+    chk.gap_bound <= 0;
+
+    // enable cleared at random points
+    traffic(40, 0, 63, 1, 32, 10);
+    set_schedule(0, 63, 1);
+    for (int k = 0; k < 4; k++) begin
+      cycles(urand(40));
+      set_enable(1'b0);
+      cycles(260);
+      axi_peek(R_STATUS);
+      set_enable(1'b1);
+      cycles(150);
+    end
+
+    // schedule rewritten between the freeze of 31 and its header
+    set_schedule(30, 31, 1);
+    traffic(60, 0, 29, 1, 32, 10);
+    hot(31, 3, 0);
+    for (int d = 0; d < 10; d++) begin
+      need_header(30, 300);
+      cycles(d);
+      set_schedule(40, 41, 1);
+      cycles(60);
+      set_schedule(30, 31, 1);
+    end
+
+    // random phases of traffic, schedules, back-pressure, register accesses and resets
+    for (int phase = 0; phase < 10; phase++) begin
+      first = urand(64);
+      last = first + urand(12);
+      if (last > 63)
+        last = 63;
+      set_schedule(first, last, urand(4));
+      set_enable(1'b1);
+      traffic(30 + urand(71), 0, 63, 1, 1 + urand(32), urand(30));
+      if (urand(2) == 1)
+        hot(first + urand(last - first + 1), 2 + urand(6), urand(6));
+      else
+        hot(-1, 0, 0);
+      ready_every <= 2 + urand(4);
+      set_ready(urand(3), 30 + urand(70));
+      cycles(150 + urand(200));
+      case (urand(8))
+        0, 1: begin
+          j = urand(64);
+          write_base(j, pick_base(j));
+        end
+        2: begin
+          axi_peek(R_STATUS);
+          axi_peek(R_SNAPSHOTS);
+          axi_peek(R_ABORTS);
+          axi_peek(R_OVERFLOWS);
+        end
+        3: begin
+          core_reset(8 + urand(8));
+          wait_core_up();
+        end
+        4: axi_reset(8 + urand(4));
+        5: begin
+          set_enable(1'b0);
+          cycles(urand(100));
+        end
+        default: ;
+      endcase
+      cycles(150 + urand(200));
+    end
+    settle(0, 63, 1);
+  endtask
+
+  // a stalled bank ahead of a freeze, a price-base write at the sequence read, and the deltas
+  // of one instrument on the words of one bank
+  task automatic run_review();
+    int id;
+    bit cut;
+    logic [1:0] resp;
+    max_cycles = 12000;
+    start_run(16, 8);
+    write_bases(16, 31, 1);
+
+    // 20 and 21 walked while a bank of 21 takes different words in back-to-back cycles
+    set_schedule(20, 21, 1);
+    set_enable(1'b1);
+    traffic(100, 17, 29, 4, 32, 0);
+    hot(21, 2, 4);
+    cycles(1500);
+    traffic_off();
+    wait_sent();
+
+    // a price-base write and updates of 23 timed across its sequence read
+    fill_book(22);
+    set_schedule(22, 23, 1);
+    axi_write(R_PB_INDEX, 32'd23);
+    for (int d = 0; d < 22; d++) begin
+      need_header(23, 300);
+      cycles(d);
+      axi_w_start(R_PB_DATA, {8'd0, pick_base(23)}, 4'hF, 0, 0, 0, id);
+      for (int k = 0; k < 5; k++)
+        send(23, k % 2, 6 + (k % 3), 24'(500 * d + k + 1), 16'(k));
+      axi_w_wait(id, resp, cut);
+      wait_sent();
+      wait_complete(23, 2, 400);
+    end
+    axi_peek(R_PB_DATA);
+
+    // eight deltas in the eight words of one bank of 19, then more during the drain
+    fill_book(18);
+    set_schedule(16, 19, 1);
+    for (int d = 0; d < 14; d++) begin
+      need_header(18, 600);
+      cycles(d);
+      bank_burst(19, 1, 6);
+      wait_sent();
+      wait_complete(19, 1, 800);
+    end
+    settle(16, 31, 1);
+  endtask
+
+  // watchdog
+  always @(posedge clk) begin
+    if (chk.cycle == longint'(max_cycles)) begin
+      $display("ERROR cycle %0d: watchdog, test %s did not finish", chk.cycle, test);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  initial begin
+    for (int j = 0; j < 128; j++)
+      base_used[j] = 24'd0;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if ($test$plusargs("log"))
+      chk.log_on = 1'b1;
+    rng_test = rng_test ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    rng_traffic = rng_traffic ^ (64'(seed) * 64'hC2B2_AE3D_27D4_EB4F);
+    rng_ready = rng_ready ^ (64'(seed) * 64'h1656_67B1_9E37_79F9);
+    rng_oe = rng_oe ^ (64'(seed) * 64'h85EB_CA77_C2B2_AE63);
+    seq_next = 32'(urand(32'h4000_0000)) + 32'd1;
+    case (test)
+      "workload": run_workload();
+      "bank_rate": run_bank_rate();
+      "freeze_window": run_freeze_window();
+      "drain": run_drain();
+      "drain_edges": run_drain_edges();
+      "overflow": run_overflow();
+      "schedule": run_schedule();
+      "resets": run_resets();
+      "reset_transfer": run_reset_transfer();
+      "backpressure": run_backpressure();
+      "review": run_review();
+      "axi": run_axi();
+      default: tb_err($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    int total;
+    cycles(20);
+    if (chk.log_on)
+      $display("LOG END %0d", chk.cycle);
+    $display("FIGURE cycles %0d", chk.cycle);
+    total = int'(chk.errors) + tb_errors;
+    if (total == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL: %0d errors", total);
+      $fatal(1, "test %s failed", test);
+    end
+    $finish;
+  endtask
+
+endmodule
