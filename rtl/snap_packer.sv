@@ -380,8 +380,9 @@ module snap_packer #(
         end
     end
 
-    assert property (@(posedge clk) disable iff (reset) desc_valid |-> pack_ready);
-    assert property (@(posedge clk) disable iff (reset) !(store_write && store_count == COUNT_BITS'(STORE_DEPTH)));
-    assert property (@(posedge clk) disable iff (reset) read_ends_empty |-> held_valid);
+    // checks are off until the synchronized reset is known, which takes its first edges
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) desc_valid |-> pack_ready);
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) !(store_write && store_count == COUNT_BITS'(STORE_DEPTH)));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) read_ends_empty |-> held_valid);
 
 endmodule
