@@ -1,0 +1,66 @@
+# Four-state reset check.
+
+ifndef TOOLS_MK
+include tools/tools.mk
+endif
+include tools/sim.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+CHECKS_DIR = build/checks
+XCHECK_DIR = $(CHECKS_DIR)/xcheck
+
+CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODELS = $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+              OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v) $(CELL_MODEL_DIR)/empty.v
+MACRO_MODELS = $(abspath tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v)
+design_files := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# The kit has Verilog models of its RVT cells alone, so a netlist is simulated from a copy that gives every LVT
+# and SLVT cell its RVT name.
+rvt_copy = sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(1) > $(2)
+
+# run a check in its own folder: it passes on exit 0 with its pass line and no fail line
+# $(call check_run,WORD,FOLDER,COMMAND)
+check_run = (cd $(2) && $(3)) > $(2)/run.log 2>&1; status=$$?; \
+    grep -E '^$(1) ' $(2)/run.log | grep -v -E '^$(1) (PASS|FAIL)' | tail -n 20; \
+    if [ $$status -ne 0 ] || ! grep -q -x '$(1) PASS' $(2)/run.log || grep -q '^$(1) FAIL' $(2)/run.log; then \
+        tail -n 5 $(2)/run.log; echo "$(1) failed, see $(2)/run.log"; exit 1; \
+    fi; echo "$(1) passed ($(2))"
+
+# a bad input must fail with the given lines: $(call check_fails,WORD,FOLDER,COMMAND,PATTERN,FAIL_PATTERN)
+check_fails = (cd $(2) && $(3)) > $(2)/run.log 2>&1; status=$$?; \
+    grep -E '$(4)' $(2)/run.log | head -n 3; grep '^$(1) FAIL' $(2)/run.log; \
+    if [ $$status -eq 0 ] || ! grep -q -E '$(4)' $(2)/run.log || ! grep -q -E '^$(1) FAIL$(5)' $(2)/run.log; then \
+        echo "$(1) did not fail as expected on the bad input, see $(2)/run.log"; exit 1; \
+    fi; echo "$(1) failed on the bad input, as it must ($(2))"
+
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-bad
+
+xcheck: xcheck-rtl xcheck-netlist
+
+# RTL with the macros' simulation models
+xcheck-rtl:
+	@rm -rf $(XCHECK_DIR)/rtl && mkdir -p $(XCHECK_DIR)/rtl
+	@$(call check_run,XCHECK,$(XCHECK_DIR)/rtl,$(call sim_fourstate_cmd,xcheck_tb,$(abspath tests/xcheck/xcheck_tb.sv) \
+	    $(addprefix $(CURDIR)/,$(design_files)) $(MACRO_MODELS),$(CELL_MODELS)))
+
+# synthesized netlist with the kit's cell models; XCHECK_NETLIST names another netlist and skips synthesis
+XCHECK_NETLIST ?=
+xcheck_netlist = $(or $(XCHECK_NETLIST),build/synth/snap_cycler.v)
+
+xcheck-netlist: $(if $(XCHECK_NETLIST),,synth)
+	@rm -rf $(XCHECK_DIR)/netlist && mkdir -p $(XCHECK_DIR)/netlist
+	@test -s $(xcheck_netlist) || { echo "XCHECK no netlist $(xcheck_netlist)"; exit 1; }
+	@$(call rvt_copy,$(xcheck_netlist),$(XCHECK_DIR)/netlist/snap_cycler.v)
+	@$(call check_run,XCHECK,$(XCHECK_DIR)/netlist,$(call sim_gate_cmd,xcheck_tb,$(abspath tests/xcheck/xcheck_tb.sv) \
+	    snap_cycler.v $(MACRO_MODELS),$(CELL_MODELS)))
+
+# the RTL with one register's reset removed must fail
+xcheck-bad:
+	@rm -rf $(XCHECK_DIR)/bad && mkdir -p $(XCHECK_DIR)/bad
+	@cp -r rtl $(XCHECK_DIR)/bad/rtl
+	@patch -s -p1 -d $(XCHECK_DIR)/bad < tests/cases/xcheck_upd_port_no_reset.patch
+	@$(call check_fails,XCHECK,$(XCHECK_DIR)/bad,$(call sim_fourstate_cmd,xcheck_tb,$(abspath tests/xcheck/xcheck_tb.sv) \
+	    $(design_files) $(MACRO_MODELS),$(CELL_MODELS)),^XCHECK upd_ready is x)
