@@ -1,4 +1,4 @@
-# Four-state reset check.
+# Four-state reset check and scan flush.
 
 ifndef TOOLS_MK
 include tools/tools.mk
@@ -10,6 +10,7 @@ PYTHON ?= python3
 
 CHECKS_DIR = build/checks
 XCHECK_DIR = $(CHECKS_DIR)/xcheck
+SCAN_DIR = $(CHECKS_DIR)/scan
 
 CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS = $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
@@ -36,7 +37,7 @@ check_fails = (cd $(2) && $(3)) > $(2)/run.log 2>&1; status=$$?; \
         echo "$(1) did not fail as expected on the bad input, see $(2)/run.log"; exit 1; \
     fi; echo "$(1) failed on the bad input, as it must ($(2))"
 
-.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-bad
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-bad scan-flush scan-flush-bad
 
 xcheck: xcheck-rtl xcheck-netlist
 
@@ -64,3 +65,39 @@ xcheck-bad:
 	@patch -s -p1 -d $(XCHECK_DIR)/bad < tests/cases/xcheck_upd_port_no_reset.patch
 	@$(call check_fails,XCHECK,$(XCHECK_DIR)/bad,$(call sim_fourstate_cmd,xcheck_tb,$(abspath tests/xcheck/xcheck_tb.sv) \
 	    $(design_files) $(MACRO_MODELS),$(CELL_MODELS)),^XCHECK upd_ready is x)
+
+# stitched netlist written from the newest database of placement or later, or from SCAN_DB, with the chain
+# description that the stitch leaves beside it
+SCAN_DB ?=
+SCAN_RESULTS = $(or $(FLOW_RESULTS),build/flow/orfs/results/asap7/snap_cycler/base)
+SCAN_STAGES = 6_final 5_route 4_cts 3_place
+
+scan-flush: $(if $(SCAN_DB),,place)
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)/flush
+	@db='$(SCAN_DB)'; \
+	if [ -z "$$db" ]; then db=$$(ls -t $(addprefix $(SCAN_RESULTS)/,$(addsuffix .odb,$(SCAN_STAGES))) 2>/dev/null | head -n 1); fi; \
+	test -s "$$db" || { echo "SCAN no stitched database '$$db' (placement results in $(SCAN_RESULTS))"; exit 1; }; \
+	chains=$$(dirname $$db)/scan_chains.txt; \
+	test -s $$chains || { echo "SCAN no chain description $$chains"; exit 1; }; \
+	echo "SCAN database $$db"; \
+	SCAN_DB=$$db SCAN_NETLIST=$(SCAN_DIR)/stitched.v $(PNR_EXE) -exit -no_init tests/scan/write_netlist.tcl \
+	    > $(SCAN_DIR)/write_netlist.log 2>&1 && test -s $(SCAN_DIR)/stitched.v \
+	    || { tail -n 5 $(SCAN_DIR)/write_netlist.log; echo "SCAN no netlist written"; exit 1; }; \
+	cp $$chains $(SCAN_DIR)/scan_chains.txt
+	@$(PYTHON) tests/scan/chain_plusargs.py --chains $(SCAN_DIR)/scan_chains.txt --netlist $(SCAN_DIR)/stitched.v \
+	    --out $(SCAN_DIR)/chains.f > $(SCAN_DIR)/chains.log || { cat $(SCAN_DIR)/chains.log; exit 1; }
+	@tail -n 1 $(SCAN_DIR)/chains.log
+	@$(call rvt_copy,$(SCAN_DIR)/stitched.v,$(SCAN_DIR)/flush/snap_cycler.v)
+	@$(call check_run,SCAN,$(SCAN_DIR)/flush,$(call sim_gate_cmd,scan_flush_tb,$(abspath tests/scan/scan_flush_tb.sv) \
+	    snap_cycler.v $(MACRO_MODELS),$(CELL_MODELS)) $$(cat ../chains.f))
+
+# the same netlist with one scan input left open must fail on that chain alone
+SCAN_CUT_CHAIN = 5
+SCAN_CUT_POSITION = 100
+
+scan-flush-bad: scan-flush
+	@rm -rf $(SCAN_DIR)/bad && mkdir -p $(SCAN_DIR)/bad
+	@$(PYTHON) tests/scan/cut_chain.py --chains $(SCAN_DIR)/scan_chains.txt --netlist $(SCAN_DIR)/flush/snap_cycler.v \
+	    --chain $(SCAN_CUT_CHAIN) --position $(SCAN_CUT_POSITION) --out $(SCAN_DIR)/bad/snap_cycler.v
+	@$(call check_fails,SCAN,$(SCAN_DIR)/bad,$(call sim_gate_cmd,scan_flush_tb,$(abspath tests/scan/scan_flush_tb.sv) \
+	    snap_cycler.v $(MACRO_MODELS),$(CELL_MODELS)) $$(cat ../chains.f),^SCAN chain $(SCAN_CUT_CHAIN): .* bits wrong, 1 of 16 chains)
