@@ -5,6 +5,7 @@ module xcheck_tb;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int AXI_RESET_CYCLES = 8;
   localparam int SETTLE_CYCLES = 4;
+  localparam int SWEEP_CYCLES = 256;
   localparam int IDLE_CYCLES = 64;
   localparam int LIMIT_CYCLES = 600;
   localparam int REPORT_LIMIT = 20;
@@ -179,6 +180,7 @@ module xcheck_tb;
   // the window ends some idle cycles after the init sweep, which upd_ready marks
   initial begin
     wait (ready_cycle >= 0 || core_cycle >= LIMIT_CYCLES);
+    wait (core_release >= 0 && core_cycle >= core_release + SWEEP_CYCLES);
     repeat (IDLE_CYCLES) @(posedge clk);
     @(negedge clk);
     #0.1;
