@@ -81,7 +81,7 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - covers
    * - ``+test=workload +seed=1``
      - Price bases of all 128 instruments written, the book of 42 filled, then about 12,000 cycles of one update a cycle: uniform over all instruments and levels with 12% zero quantities, and every third update on the best four levels of instrument 5. All instruments walked back to back, ``snap_ready`` high, a price-base write and two register reads every 1,000 cycles. About 18,000 cycles.
-     - Ingest never held. Prints ``FIGURE ingest_cycles``, ``FIGURE ingest_accepted`` (they must be equal) and ``FIGURE snapshot_cycles``, the longest complete full-book snapshot from its header to its last data beat.
+     - Ingest never held. Prints ``FIGURE ingest_cycles``, ``FIGURE ingest_accepted`` (they must be equal) and ``FIGURE snapshot_cycles``, the longest complete full-book snapshot from its header to its last data beat. ``FIGURE load_start_ns`` and ``FIGURE load_end_ns`` bound the sustained phase, the window for power.
      - R1, R11, throughput, activity for power
    * - ``+test=bank_rate +seed=2``
      - The walker holds group 1 (schedule 9 to 125, stride 4) while every update goes to instrument 5, first in the R1 cycle bid 0, ask 0, bid 1, ask 1, then on its best four levels. Instrument 5 is walked afterwards.

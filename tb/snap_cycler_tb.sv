@@ -880,6 +880,8 @@ module snap_cycler_tb;
     int full_inst;
     int hot_inst;
     int j;
+    realtime load_start;
+    realtime load_end;
     max_cycles = 26000;
     full_inst = 42;
     hot_inst = 5;
@@ -893,6 +895,7 @@ module snap_cycler_tb;
     hot(hot_inst, 3, 0);
     chk.meas_on <= 1'b1;
     chk.exp_full_ingest <= 1'b1;
+    load_start = $realtime;
     for (int k = 0; k < 12; k++) begin
       cycles(1000);
       j = urand(128);
@@ -902,7 +905,10 @@ module snap_cycler_tb;
     end
     chk.meas_on <= 1'b0;
     chk.exp_full_ingest <= 1'b0;
+    load_end = $realtime;
     cycles(2);
+    $display("FIGURE load_start_ns %0d", longint'(load_start));
+    $display("FIGURE load_end_ns %0d", longint'(load_end));
     $display("FIGURE ingest_cycles %0d", chk.ingest_cycles);
     $display("FIGURE ingest_accepted %0d", chk.ingest_accepted);
     if (chk.full_count == 0)
