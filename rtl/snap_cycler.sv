@@ -185,6 +185,7 @@ module snap_cycler #(
     logic [1:0]       freeze_slot;
     logic [6:0]       freeze_instrument;
     logic [2:0]       overflow;
+    logic             ingest_held;
     logic [2:0]       retire;
     logic             sequence_read;
     logic [6:0]       sequence_read_instrument;
@@ -234,6 +235,7 @@ module snap_cycler #(
         .freeze_slot              (freeze_slot),
         .freeze_instrument        (freeze_instrument),
         .overflow                 (overflow),
+        .ingest_held              (ingest_held),
         .retire                   (retire),
         .sequence_read            (sequence_read),
         .sequence_read_instrument (sequence_read_instrument),
@@ -342,6 +344,7 @@ module snap_cycler #(
         .push_instrument     (push_instrument),
         .push_delta          (push_delta),
         .overflow            (overflow),
+        .ingest_held         (ingest_held),
         .dispatch_valid      (dispatch_valid),
         .dispatch_engine     (dispatch_engine),
         .dispatch_address    (dispatch_address),

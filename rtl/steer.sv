@@ -34,6 +34,7 @@ module steer (
     output logic [45:0]      push_delta,
 
     output logic [2:0]       overflow,
+    output logic             ingest_held,
 
     output logic             dispatch_valid,
     output logic [3:0]       dispatch_engine,
@@ -123,6 +124,7 @@ module steer (
     assign queue_stall = !to_book && !to_memory && !to_spill;
     assign fire = port_valid && !skid_full && !queue_stall;
     assign port_take = fire;
+    assign ingest_held = port_valid && rewalk_hold;
 
     // sequence write of every accepted update
     assign sequence_write = fire;

@@ -18,6 +18,7 @@ module walk_ctrl (
     output logic [1:0]       freeze_slot,
     output logic [6:0]       freeze_instrument,
     input  logic [2:0]       overflow,
+    input  logic             ingest_held,
     input  logic [2:0]       retire,
 
     output logic             sequence_read,
@@ -445,7 +446,8 @@ module walk_ctrl (
     end
 
     // group holds: the walker owns a group from one cycle before its first read,
-    // and gives an engine with a full queue two cycles, once between reads
+    // and gives an engine with a full queue two cycles, once between reads, but
+    // none while ingest waits for a rewalk's last read
     logic [3:0] hold_want;
     logic [3:0] yield_start;
     logic [3:0] yield_second;
@@ -463,7 +465,7 @@ module walk_ctrl (
         for (int g = 0; g < 4; g++) begin
             group_request[g] = |engine_request[4*g +: 4];
             hold_want[g] = (current_needs && current_group == 2'(g)) || (next_needs && next_instrument[1:0] == 2'(g));
-            yield_start[g] = walk_hold[g] && group_request[g] && !yield_recent[g] && !yield_second[g];
+            yield_start[g] = walk_hold[g] && group_request[g] && !yield_recent[g] && !yield_second[g] && !ingest_held;
         end
     end
 

@@ -8,9 +8,9 @@ CORE_BENCHES = bank_engine
 CORE_SEEDS = 1 2 3
 VERILATOR ?= verilator
 
-.PHONY: core core-lint core-fourstate core-verilator
+.PHONY: core core-lint core-fourstate core-verilator core-top
 
-core: core-lint core-fourstate core-verilator
+core: core-lint core-fourstate core-verilator core-top
 
 core-lint:
 	$(VERILATOR) --lint-only --quiet -Wall tb/unit/core.vlt --top-module snap_cycler \
@@ -44,4 +44,22 @@ core-verilator:
 	    grep -q "^UNIT PASS $$bench" $(CORE_OUT)/$$bench/verilator/run.log \
 	        || { tail -20 $(CORE_OUT)/$$bench/verilator/run.log; exit 1; }; \
 	    echo "$$bench Verilator passed"; \
+	done
+
+# whole block under random traffic; the reference model judges each log
+CORE_SCENARIOS = 0 1 2 3
+
+core-top:
+	@set -e; for scenario in $(CORE_SCENARIOS); do \
+	    mkdir -p $(CORE_OUT)/core/scenario_$$scenario; \
+	    files=$$(sed "s|^|$(CURDIR)/|" tb/unit/core.f); \
+	    ( $(call unit_sim_cmd,core_tb,$$files,$(CORE_OUT)/core/scenario_$$scenario,$$scenario) +scenario=$$scenario ) \
+	        > $(CORE_OUT)/core/scenario_$$scenario/run.log 2>&1 \
+	        || { tail -20 $(CORE_OUT)/core/scenario_$$scenario/run.log; exit 1; }; \
+	    grep -q "^UNIT PASS core" $(CORE_OUT)/core/scenario_$$scenario/run.log \
+	        || { tail -20 $(CORE_OUT)/core/scenario_$$scenario/run.log; exit 1; }; \
+	    python3 model/check_log.py $(CORE_OUT)/core/scenario_$$scenario/run.log \
+	        > $(CORE_OUT)/core/scenario_$$scenario/check.log 2>&1 \
+	        || { tail -20 $(CORE_OUT)/core/scenario_$$scenario/check.log; exit 1; }; \
+	    echo "core scenario $$scenario: $$(tail -1 $(CORE_OUT)/core/scenario_$$scenario/check.log)"; \
 	done
