@@ -347,19 +347,27 @@ module walk_ctrl (
     logic        pop_front;
     logic        clear_defer;
 
+    // an abort of a walk queues its rewalk: first for a normal walk, after the next
+    // scheduled walk for a rewalk; a walk cancelled before its header was never seen
+    // outside, so a cancelled rewalk simply stays pending and a cancelled normal walk
+    // takes its own place again unless its instrument already owes a rewalk
+    logic        queue_if_absent;
+
     always_comb begin
         queue_front = 1'b0;
         queue_back = 1'b0;
+        queue_if_absent = 1'b0;
         queued_instrument = next_instrument;
         queued_sched = next_sched;
-        queued_defer = next_rewalk;
+        queued_defer = 1'b0;
         if (header_go && next_overflow) begin
             queued_sched = 1'b0;
+            queued_defer = next_rewalk;
             queue_front = !next_rewalk;
             queue_back = next_rewalk;
         end else if (cancel_next) begin
             queue_front = !next_rewalk;
-            queue_back = next_rewalk;
+            queue_if_absent = 1'b1;
         end else if (current_overflow && !last_read) begin
             queued_instrument = current_instrument;
             queued_sched = 1'b0;
@@ -370,7 +378,7 @@ module walk_ctrl (
     end
 
     assign pop_front = header_go && next_rewalk;
-    assign clear_defer = header_go && !next_rewalk;
+    assign clear_defer = header_go && next_sched;
 
     logic [1:0]      popped_valid;
     logic [1:0]      popped_defer;
@@ -380,6 +388,10 @@ module walk_ctrl (
     logic [1:0]      queued_defers;
     logic [1:0][6:0] queued_instruments;
     logic [1:0]      queued_scheds;
+    logic            merged_sched;
+    logic [1:0]      match_pending;
+    logic            insert_front;
+    logic            insert_back;
 
     always_comb begin
         popped_valid = pending_valid;
@@ -391,28 +403,53 @@ module walk_ctrl (
             popped_defer = {1'b0, pending_defer[1]};
             popped_instrument[0] = pending_instrument[1];
             popped_sched[0] = pending_sched[1];
-        end else if (clear_defer) begin
+        end
+        if (clear_defer) begin
             popped_defer = '0;
         end
         queued_valid = popped_valid;
         queued_defers = popped_defer;
         queued_instruments = popped_instrument;
         queued_scheds = popped_sched;
-        if (queue_front) begin
-            queued_valid = {popped_valid[0], 1'b1};
-            queued_defers = {popped_defer[0], queued_defer};
-            queued_instruments = {popped_instrument[0], queued_instrument};
-            queued_scheds = {popped_sched[0], queued_sched};
-        end else if (queue_back && !popped_valid[0]) begin
+
+        // one rewalk covers every abort of the same instrument still waiting, and the
+        // older entry decides whether it takes a scheduled place
+        match_pending[0] = popped_valid[0] && popped_instrument[0] == queued_instrument;
+        match_pending[1] = popped_valid[1] && popped_instrument[1] == queued_instrument;
+        merged_sched = queued_sched;
+        if (match_pending[1]) begin
+            merged_sched = popped_sched[1];
+        end
+        if (match_pending[0]) begin
+            merged_sched = popped_sched[0];
+        end
+        insert_front = queue_front && !(queue_if_absent && |match_pending);
+        insert_back = queue_back && !(|match_pending);
+        if (insert_front && match_pending[1]) begin
+            queued_valid[1] = 1'b0;
+        end
+        if (insert_front && match_pending[0]) begin
+            queued_valid = {1'b0, queued_valid[1]};
+            queued_defers[0] = popped_defer[1];
+            queued_instruments[0] = popped_instrument[1];
+            queued_scheds[0] = popped_sched[1];
+        end
+
+        if (insert_front) begin
+            queued_valid = {queued_valid[0], 1'b1};
+            queued_defers = {queued_defers[0], queued_defer};
+            queued_instruments = {queued_instruments[0], queued_instrument};
+            queued_scheds = {queued_scheds[0], merged_sched};
+        end else if (insert_back && !queued_valid[0]) begin
             queued_valid[0] = 1'b1;
             queued_defers[0] = queued_defer;
             queued_instruments[0] = queued_instrument;
-            queued_scheds[0] = queued_sched;
-        end else if (queue_back) begin
+            queued_scheds[0] = merged_sched;
+        end else if (insert_back) begin
             queued_valid[1] = 1'b1;
             queued_defers[1] = queued_defer;
             queued_instruments[1] = queued_instrument;
-            queued_scheds[1] = queued_sched;
+            queued_scheds[1] = merged_sched;
         end
     end
 

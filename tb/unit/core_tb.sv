@@ -112,6 +112,8 @@ module core_tb;
     int traffic_cycles;
     int idle_share;
     int word_spread;
+    int one_bank;
+    int hot_pair;
     int updates_offered = 0;
     int updates_taken = 0;
     int beats = 0;
@@ -205,9 +207,13 @@ module core_tb;
         logic [23:0] quantity;
         logic [15:0] orders;
         if (($urandom % 100) < hot_share) begin
-            instrument = 7'(hot);
+            instrument = 7'(hot + ((hot_pair != 0) ? $urandom % 2 : 0));
             side = 1'($urandom);
             level = 5'($urandom % 2);
+            // eight words of one bank: both sides land on one bank position
+            if (one_bank != 0) begin
+                level = {2'($urandom), side, 1'b0, 1'($urandom)};
+            end
         end else begin
             instrument = 7'($urandom % 128);
             side = 1'($urandom);
@@ -242,16 +248,104 @@ module core_tb;
         upd_valid = 0;
     endtask
 
+    // stream back-pressure, in long bursts for the pair scenario
     initial begin
         forever begin
             @(posedge clk);
             #0.5;
-            snap_ready = ($urandom % 100) >= stall_share;
+            if (scenario == 9 && stall_share != 0) begin
+                snap_ready = 1;
+                repeat ($urandom % 40) @(posedge clk);
+                #0.5;
+                snap_ready = 0;
+                repeat (10 + $urandom % 50) @(posedge clk);
+            end else begin
+                snap_ready = ($urandom % 100) >= stall_share;
+            end
         end
     end
 
     logic [31:0] status;
     logic [31:0] counter;
+
+    task automatic core_reset();
+        int start;
+        @(posedge clk);
+        #0.5;
+        rst_n = 0;
+        start = cycle;
+        repeat (8 + $urandom % 4) @(posedge clk);
+        #0.5;
+        rst_n = 1;
+        $display("LOG RST core %0d %0d", start, cycle);
+    endtask
+
+    task automatic register_reset();
+        int start;
+        @(posedge axi_clk);
+        #0.5;
+        axi_rst_n = 0;
+        start = cycle;
+        repeat (8 + $urandom % 3) @(posedge axi_clk);
+        #0.5;
+        axi_rst_n = 1;
+        $display("LOG RST axi %0d %0d", start, cycle);
+    endtask
+
+    // register-side traffic of each scenario, running beside ingest
+    task automatic register_traffic();
+        logic [31:0] value;
+        int end_cycle;
+        end_cycle = cycle + traffic_cycles;
+        while (cycle < end_cycle - 400) begin
+            case (scenario)
+                4: begin
+                    repeat (200 + $urandom % 400) @(posedge axi_clk);
+                    case ($urandom % 3)
+                        0: core_reset();
+                        1: begin
+                            register_reset();
+                            axi_read(12'h00c, value);
+                            axi_write(12'h004, 32'd1);
+                        end
+                        default: begin
+                            fork
+                                core_reset();
+                                register_reset();
+                            join
+                            axi_write(12'h004, 32'd1);
+                        end
+                    endcase
+                    axi_write(12'h020, 32'($urandom % 128));
+                    axi_read(12'h024, value);
+                end
+                5: begin
+                    repeat ($urandom % 150) @(posedge axi_clk);
+                    if ($urandom % 4 == 0) begin
+                        axi_write(12'h004, 32'd0);
+                        repeat ($urandom % 40) @(posedge axi_clk);
+                        axi_write(12'h004, 32'd1);
+                    end else begin
+                        axi_write(12'h008, {9'b0, 7'($urandom % 4), 1'b0, 7'($urandom % 128), 1'b0, 7'($urandom % 128)});
+                    end
+                end
+                6: begin
+                    axi_write(12'h020, 32'($urandom % 128));
+                    axi_write(12'h024, 32'($urandom));
+                    axi_read(12'h024, value);
+                end
+                default: begin
+                    repeat ($urandom % 300) @(posedge axi_clk);
+                    axi_write(12'h020, 32'($urandom % 128));
+                    axi_write(12'h024, 32'($urandom));
+                end
+            endcase
+        end
+        if (scenario == 5) begin
+            axi_write(12'h008, 32'h0001_7f00);
+            axi_write(12'h004, 32'd1);
+        end
+    endtask
 
     initial begin
         if (!$value$plusargs("scenario=%d", scenario)) begin
@@ -263,6 +357,8 @@ module core_tb;
         traffic_cycles = 6000;
         idle_share = 0;
         word_spread = 32;
+        one_bank = 0;
+        hot_pair = 0;
         case (scenario)
             1: begin
                 hot_share = 60;
@@ -275,6 +371,30 @@ module core_tb;
                 hot_share = 0;
                 word_spread = 8;
                 stall_share = 50;
+            end
+            4: begin
+                stall_share = 10;
+            end
+            5: begin
+                hot_share = 40;
+                stall_share = 10;
+            end
+            6: begin
+                hot_share = 0;
+            end
+            7: begin
+                hot_share = 100;
+                stall_share = 40;
+            end
+            9: begin
+                hot_share = 100;
+                hot_pair = 1;
+                stall_share = 50;
+            end
+            8: begin
+                hot_share = 70;
+                one_bank = 1;
+                stall_share = 20;
             end
             default: begin
             end
@@ -306,20 +426,20 @@ module core_tb;
             axi_write(12'h020, 32'(i));
             axi_write(12'h024, 32'h0080_0000 + 32'(i * 1000));
         end
-        if (scenario == 2) begin
+        if (scenario == 2 || scenario == 7) begin
             axi_write(12'h008, {9'b0, 7'd1, 1'b0, 7'(hot), 1'b0, 7'(hot)});
+        end
+        if (scenario == 9) begin
+            axi_write(12'h008, {9'b0, 7'd1, 1'b0, 7'(hot + 1), 1'b0, 7'(hot)});
+        end
+        if (scenario == 8) begin
+            axi_write(12'h008, {9'b0, 7'd4, 1'b0, 7'd125, 1'b0, 7'd1});
         end
         axi_write(12'h004, 32'd1);
 
         fork
             drive_ingest(traffic_cycles);
-            begin
-                repeat (traffic_cycles / 300) begin
-                    repeat ($urandom % 300) @(posedge axi_clk);
-                    axi_write(12'h020, 32'($urandom % 128));
-                    axi_write(12'h024, 32'($urandom));
-                end
-            end
+            register_traffic();
         join
 
         // quiet ingest, then let every instrument be walked once more
