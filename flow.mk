@@ -1,0 +1,122 @@
+# Physical flow of the snapshot cycler: synthesis, floorplan, placement, clock tree, routing and GDS.
+# Every stage is redone only when the content of its inputs changes (flow/stamp.py).
+
+ifndef TOOLS_MK
+include tools/tools.mk
+endif
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+THREADS ?= 8
+
+SYNTH_DIR = build/synth
+FLOW_DIR = build/flow
+FLOW_RESULTS = $(FLOW_DIR)/orfs/results/asap7/snap_cycler/base
+FLOW_REPORTS = $(FLOW_DIR)/orfs/reports/asap7/snap_cycler/base
+FLOW_LOGS = $(FLOW_DIR)/orfs/logs/asap7/snap_cycler/base
+FLOW_STAMPS = $(FLOW_DIR)/stamps
+FLOW_NETLIST = $(SYNTH_DIR)/snap_cycler.v
+FLOW_FLOORPLAN_DIR = $(FLOW_DIR)/floorplan
+
+# design sources from design.json
+FLOW_TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['top'])" 2>/dev/null)
+FLOW_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+FLOW_INCLUDES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json')).get('inc') or []))" 2>/dev/null)
+ifneq ($(FLOW_SHELL),)
+FLOW_TOP = snap_cycler
+FLOW_RTL = $(FLOW_SHELL)/shell.sv
+export FLOW_BANK_MAP = $(FLOW_SHELL)/bank_map.json
+endif
+
+# cells that placement and repair must not add
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+
+STAMP = $(PYTHON) flow/stamp.py
+ORFS = env PROJECT_ROOT=$(CURDIR) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
+       FLOW_FLOORPLAN_DIR=$(abspath $(FLOW_FLOORPLAN_DIR)) \
+       $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(abspath $(FLOW_DIR)/orfs) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
+       DONT_USE_CELLS='$(FLOW_DONT_USE)'
+FLOW_SETTINGS = --set THREADS=$(THREADS) DONT_USE='$(FLOW_DONT_USE)'
+write_def = FLOW_DB=$(1) $(PNR_EXE) -exit -no_init flow/write_def.tcl
+
+.PHONY: synth floorplan place cts route gds flow picture flow-checks vt-share check-floorplan timing-triage \
+        clock-skew eco flow-clean
+
+# synthesis at the slow corner
+synth:
+	@mkdir -p $(SYNTH_DIR)
+	@$(STAMP) $(FLOW_STAMPS)/synth --in $(FLOW_RTL) $(SYNTH_SCRIPT) tools/tools.mk constraints/func.sdc \
+	    --set TOP=$(FLOW_TOP) $(FLOW_SETTINGS) --out $(FLOW_NETLIST) -- \
+	    sh -c "$(call synth_env,$(SYNTH_DIR)) $(call SYNTH_CMD,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	           && cp $(SYNTH_DIR)/synth.v $(FLOW_NETLIST) && tail -12 $(SYNTH_DIR)/synth.log"
+	@$(PYTHON) flow/vt_share.py $(FLOW_NETLIST)
+
+vt-share: synth
+	$(PYTHON) flow/vt_share.py $(FLOW_NETLIST)
+
+# floorplan: outline, macros, pins, scan swap, taps and power grid
+floorplan: synth
+	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
+	@$(STAMP) $(FLOW_STAMPS)/floorplan --in $(FLOW_NETLIST) flow/floorplan.py flow/floorplan.json \
+	    $(wildcard flow/bank_map.json flow/regfile_map.json) flow/config.mk flow/scan_swap.tcl flow/tapcell.tcl \
+	    flow/pdn.tcl constraints/func.sdc $(FLOW_SETTINGS) --out $(FLOW_RESULTS)/2_floorplan.odb -- \
+	    sh -c "$(PYTHON) flow/floorplan.py generate --netlist $(FLOW_NETLIST) --out $(FLOW_FLOORPLAN_DIR) \
+	           && cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc \
+	           && $(ORFS) do-1_synth do-floorplan && $(call write_def,$(FLOW_RESULTS)/2_floorplan)"
+
+# placement, with the scan chains stitched after global placement and setup repaired on ideal clocks
+place: floorplan
+	@$(STAMP) $(FLOW_STAMPS)/place --in $(FLOW_RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl \
+	    $(FLOW_SETTINGS) --out $(FLOW_RESULTS)/3_place.odb -- \
+	    sh -c "$(ORFS) do-place do-3_6_place_repair_timing \
+	           && cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb \
+	           && $(call write_def,$(FLOW_RESULTS)/3_place)"
+
+# clock trees, the macros hung on the register tree, the crossing balanced, then timing repair
+cts: place
+	@$(STAMP) $(FLOW_STAMPS)/cts --in $(FLOW_RESULTS)/3_place.odb flow/config.mk flow/cts_pre.tcl \
+	    flow/cts_post.tcl flow/clock_skew.tcl constraints/func.sdc $(FLOW_SETTINGS) \
+	    --out $(FLOW_RESULTS)/4_cts.odb -- \
+	    sh -c "$(ORFS) do-cts && $(call write_def,$(FLOW_RESULTS)/4_cts)"
+
+# global and detailed routing on M2 to M7, with antenna repair after each
+route: cts
+	@$(STAMP) $(FLOW_STAMPS)/route --in $(FLOW_RESULTS)/4_cts.odb flow/config.mk $(FLOW_SETTINGS) \
+	    --out $(FLOW_RESULTS)/5_route.odb -- \
+	    sh -c "$(ORFS) do-route && $(call write_def,$(FLOW_RESULTS)/5_route)"
+
+# timing ECO on the routed database; the finished layout is built from its result
+FLOW_ECO_RESULTS = $(FLOW_DIR)/orfs/results/asap7/snap_cycler/eco
+eco: route
+	@$(STAMP) $(FLOW_STAMPS)/eco --in $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/config.mk $(FLOW_SETTINGS) \
+	    --out $(FLOW_ECO_RESULTS)/5_route.odb -- \
+	    sh -c "$(ORFS) FLOW_ECO_RESULTS=$(abspath $(FLOW_ECO_RESULTS)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	           RUN_LOG_NAME_STEM=5_4_eco run && $(call write_def,$(FLOW_ECO_RESULTS)/5_route)"
+
+# final report, GDS merged by KLayout, picture
+gds: eco
+	@$(STAMP) $(FLOW_STAMPS)/gds --in $(FLOW_ECO_RESULTS)/5_route.odb flow/config.mk flow/final_pre.tcl \
+	    $(FLOW_SETTINGS) --out $(FLOW_ECO_RESULTS)/6_final.gds -- \
+	    sh -c "$(ORFS) FLOW_VARIANT=eco do-finish do-gds && $(call write_def,$(FLOW_ECO_RESULTS)/6_final)"
+
+picture: gds
+	FLOW_DEF=$(FLOW_ECO_RESULTS)/6_final.def FLOW_PNG=$(FLOW_DIR)/snap_cycler.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/picture.tcl
+
+flow: gds picture check-floorplan
+
+# checks on the placed design
+check-floorplan: place
+	$(PYTHON) flow/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --chains $(FLOW_RESULTS)/scan_chains.txt \
+	    --netlist $(FLOW_NETLIST) --json $(FLOW_REPORTS)/check_floorplan.json
+
+FLOW_TIMING_LIBS = $(SYNTH_LIBS)
+timing-triage: place
+	FLOW_LIBS='$(FLOW_TIMING_LIBS)' FLOW_DB=$(FLOW_RESULTS)/3_place FLOW_SDC=constraints/func.sdc \
+	    FLOW_REPORT=$(FLOW_REPORTS)/placed_paths.rpt $(PNR_EXE) -exit -no_init flow/report_timing.tcl
+	$(PYTHON) flow/timing_triage.py $(FLOW_REPORTS)/placed_paths.rpt
+
+flow-clean:
+	rm -rf $(FLOW_DIR)/orfs $(FLOW_STAMPS) $(FLOW_FLOORPLAN_DIR) $(SYNTH_DIR)
+

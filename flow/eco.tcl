@@ -1,0 +1,86 @@
+# timing ECO on the routed database, with parasitics extracted from its wires
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+proc worst_slack {side} {
+    with_output_to_variable text { report_worst_slack -$side -digits 2 }
+    if {![regexp {worst slack \S+ (-?[\d.]+)} $text -> slack]} { error "eco: no $side slack in: $text" }
+    return $slack
+}
+
+proc eco_figures {label} {
+    with_output_to_variable text { report_tns -digits 1 }
+    regexp {tns \S+ (-?[\d.]+)} $text -> total
+    puts "eco $label: setup [worst_slack max] ps, total $total ps, hold [worst_slack min] ps"
+}
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_figures "before"
+
+# cells as routed, held in place while repair adds and resizes
+set routed {}
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# only failing checks are repaired, so the rest of the routed layout stays as it is
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+set repairs {}
+if {[worst_slack max] < 0} { lappend repairs -setup }
+if {[worst_slack min] < $::env(HOLD_SLACK_MARGIN)} { lappend repairs -hold }
+if {[llength $repairs]} {
+    repair_timing {*}$repairs -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+        -repair_tns $::env(TNS_END_PERCENT) -skip_pin_swap -verbose
+}
+
+# place new cells around fixed old ones
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [lindex [dict get $routed $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# wires of every net whose pins changed or moved are routed again
+set changed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+    }
+}
+dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+set added [llength [lmap inst [$block getInsts] { expr {[dict exists $routed [$inst getName]] ? [continue] : 1} }]]
+puts "eco: repairs {$repairs}, $added cells added, [dict size $changed] nets rerouted"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_figures "after"
+
+file mkdir $::env(FLOW_ECO_RESULTS)
+write_db $::env(FLOW_ECO_RESULTS)/5_route.odb
+write_sdc $::env(FLOW_ECO_RESULTS)/5_route.sdc
