@@ -104,7 +104,7 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - At least one abort. Rewalk holds last at most 10 cycles, rewalks occur and complete. Counters at rest.
      - R4, S1 (the ninth update reaches the book in order), abort and rewalk rules
    * - ``+test=schedule +seed=7``
-     - Schedules (0, 63, 1), (10, 40, 7), (20, 25, 0), (50, 30, 3), (120, 127, 3), (77, 77, 1), (125, 127, 5) and (0, 127, 127) rewritten while walking. One-instrument and two-instrument schedules under traffic. ``enable`` cleared and set at random points. The schedule rewritten from (30, 31) to (40, 41) at each of 10 offsets after the header of 30, with every third update on 31. Then ten random phases of schedule, traffic, hot instrument, back-pressure, price-base writes, register reads and resets.
+     - Schedules (0, 31, 1), (3, 31, 7), (20, 25, 0), (30, 20, 3), (120, 127, 3), (77, 77, 1), (125, 127, 5) and (0, 127, 127) rewritten while walking. One-instrument and two-instrument schedules under traffic. ``enable`` cleared and set at random points. The schedule rewritten from (30, 31) to (26, 27) at each of 10 offsets after the header of 30, with every third update on 31. Then six random phases of schedule, traffic, hot instrument, back-pressure, price-base writes, register reads and resets.
      - 40-cycle bound for the short schedules, ``STATUS.walking`` after a stop.
      - R6, R8 (schedule rewrite between freeze and header)
    * - ``+test=resets +seed=8``
@@ -112,7 +112,7 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - Registers back to their reset values, walking stops and resumes.
      - reset of each domain alone and an access right after it, R8 (register reset between freeze and header)
    * - ``+test=reset_transfer +seed=9 +verilator+rand+reset+2 +verilator+seed+9``
-     - Both resets at their minimum length (8 ``clk`` and 8 ``axi_clk`` cycles) from a random start state. Then a price-base write whose length L is measured, and for every offset from 0 to L + 1 cycles a write cut by both resets, by the core reset alone and by the register reset alone, each at minimum length. Each base is read back, and the instruments are walked with traffic at the end. About 10,000 cycles.
+     - Both resets at their minimum length (8 ``clk`` and 8 ``axi_clk`` cycles) from a random start state. Then a price-base write whose length L is measured, and for every offset from 0 to L + 1 cycles a write cut by both resets, by the core reset alone and by the register reset alone, each at minimum length. Each base is read back, and the instruments are walked with traffic at the end. About 11,000 cycles, most of them the 28 init sweeps that the offsets need.
      - Read-back old or new as the response allows.
      - resets at minimum length, together and alone, in each cycle of a transfer between the clocks
    * - ``+test=backpressure +seed=10``

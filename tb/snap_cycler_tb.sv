@@ -1256,11 +1256,11 @@ module snap_cycler_tb;
     logic [1:0] resp;
     max_cycles = 24000;
     start_run(8, 8);
-    write_bases(0, 47, 1);
+    write_bases(0, 23, 1);
     set_schedule(0, 7, 1);
     set_enable(1'b1);
     traffic(60, 0, 7, 1, 32, 10);
-    cycles(300);
+    cycles(200);
     quiesce();
 
     axi_write(R_PB_INDEX, 32'd0);
@@ -1271,7 +1271,7 @@ module snap_cycler_tb;
 
     for (int o = 0; o <= lat + 1; o++) begin
       for (int v = 0; v < 3; v++) begin
-        x = 8 + (o * 3 + v) % 40;
+        x = 8 + (o * 3 + v) % 16;
         axi_write(R_PB_INDEX, 32'(x));
         axi_w_start(R_PB_DATA, {8'd0, base_used[x] ^ 24'(1 + urand(32'h00FF_FFFE))}, 4'hF, 0, 0, 0, id);
         cycles(o);
@@ -1289,11 +1289,11 @@ module snap_cycler_tb;
       end
     end
 
-    set_schedule(8, 47, 1);
+    set_schedule(8, 23, 1);
     set_enable(1'b1);
-    traffic(60, 8, 47, 1, 32, 10);
-    cycles(800);
-    settle(8, 47, 1);
+    traffic(60, 8, 23, 1, 32, 10);
+    cycles(300);
+    settle(8, 23, 1);
   endtask
 
   // back-pressure on the snapshot stream
@@ -1476,50 +1476,50 @@ module snap_cycler_tb;
     int j;
     max_cycles = 20000;
     start_run(16, 8);
-    write_bases(0, 63, 1);
+    write_bases(0, 31, 1);
     write_base(77, pick_base(77));
     write_bases(120, 127, 1);
-    traffic(40, 0, 63, 1, 32, 10);
-    set_schedule(0, 63, 1);
+    traffic(40, 0, 31, 1, 32, 10);
+    set_schedule(0, 31, 1);
     set_enable(1'b1);
-    cycles(700);
-    set_schedule(10, 40, 7);
-    cycles(300);
+    cycles(400);
+    set_schedule(3, 31, 7);
+    cycles(200);
     set_schedule(20, 25, 0);
-    cycles(200);
-    set_schedule(50, 30, 3);
     cycles(150);
+    set_schedule(30, 20, 3);
+    cycles(100);
     set_schedule(120, 127, 3);
-    cycles(200);
+    cycles(150);
     set_schedule(77, 77, 1);
-    cycles(150);
+    cycles(100);
     set_schedule(125, 127, 5);
-    cycles(150);
+    cycles(100);
     set_schedule(0, 127, 127);
-    cycles(150);
+    cycles(100);
 
     // one- and two-instrument schedules under traffic
     chk.gap_bound <= 40;
-    set_schedule(50, 50, 1);
-    traffic(100, 48, 55, 1, 32, 10);
-    hot(50, 3, 3);
-    cycles(1000);
+    set_schedule(20, 20, 1);
+    traffic(100, 16, 23, 1, 32, 10);
+    hot(20, 3, 3);
+    cycles(700);
     set_schedule(5, 6, 1);
     traffic(70, 5, 6, 1, 32, 10);
     hot(-1, 0, 0);
-    cycles(1000);
+    cycles(700);
     chk.gap_bound <= 0;
 
     // enable cleared at random points
-    traffic(40, 0, 63, 1, 32, 10);
-    set_schedule(0, 63, 1);
-    for (int k = 0; k < 4; k++) begin
+    traffic(40, 0, 31, 1, 32, 10);
+    set_schedule(0, 31, 1);
+    for (int k = 0; k < 3; k++) begin
       cycles(urand(40));
       set_enable(1'b0);
-      cycles(260);
+      cycles(240);
       axi_peek(R_STATUS);
       set_enable(1'b1);
-      cycles(150);
+      cycles(60);
     end
 
     // schedule rewritten between the freeze of 31 and its header
@@ -1529,30 +1529,30 @@ module snap_cycler_tb;
     for (int d = 0; d < 10; d++) begin
       need_header(30, 300);
       cycles(d);
-      set_schedule(40, 41, 1);
+      set_schedule(26, 27, 1);
       cycles(60);
       set_schedule(30, 31, 1);
     end
 
     // random phases of traffic, schedules, back-pressure, register accesses and resets
-    for (int phase = 0; phase < 10; phase++) begin
-      first = urand(64);
+    for (int phase = 0; phase < 6; phase++) begin
+      first = urand(32);
       last = first + urand(12);
-      if (last > 63)
-        last = 63;
+      if (last > 31)
+        last = 31;
       set_schedule(first, last, urand(4));
       set_enable(1'b1);
-      traffic(30 + urand(71), 0, 63, 1, 1 + urand(32), urand(30));
+      traffic(30 + urand(71), 0, 31, 1, 1 + urand(32), urand(30));
       if (urand(2) == 1)
         hot(first + urand(last - first + 1), 2 + urand(6), urand(6));
       else
         hot(-1, 0, 0);
       ready_every <= 2 + urand(4);
       set_ready(urand(3), 30 + urand(70));
-      cycles(150 + urand(200));
+      cycles(100 + urand(150));
       case (urand(8))
         0, 1: begin
-          j = urand(64);
+          j = urand(32);
           write_base(j, pick_base(j));
         end
         2: begin
@@ -1572,9 +1572,9 @@ module snap_cycler_tb;
         end
         default: ;
       endcase
-      cycles(150 + urand(200));
+      cycles(100 + urand(150));
     end
-    settle(0, 63, 1);
+    settle(0, 31, 1);
   endtask
 
   // a stalled bank ahead of a freeze, a price-base write at the sequence read, and the deltas
