@@ -29,6 +29,7 @@ module bank_engine (
     input  logic [4:0]   check_instrument,
     output logic         holds_instrument,
     output logic         request,
+    output logic         busy,
 
     output logic         bank_enable,
     output logic         bank_write,
@@ -59,6 +60,7 @@ module bank_engine (
     assign write_only = !sweep_active && !writing && head_valid && head_full && !walk_read;
     assign start_read = !sweep_active && !writing && head_valid && !head_full && !walk_hold;
     assign complete = writing || write_only;
+    assign busy = writing;
 
     // a full head may be written in this cycle, so it takes no merge
     logic [DEPTH-1:0] mergeable;

@@ -85,7 +85,10 @@ module delta_queue (
     // write stage, and the write of the cycle before for the drain's forwarding
     logic [2:0] push_memory;
 
-    assign push_memory = (freeze_pulse && freeze_slot == push_slot) ? 3'd0 : write_position[push_slot][2:0];
+    logic [2:0] push_position;
+
+    assign push_position = push_slot[1] ? write_position[2][2:0] : (push_slot[0] ? write_position[1][2:0] : write_position[0][2:0]);
+    assign push_memory = (freeze_pulse && freeze_slot == push_slot) ? 3'd0 : push_position;
 
     always_ff @(posedge clk) begin
         if (reset) begin

@@ -31,6 +31,7 @@ module drain (
     output logic [1:0]          pop_count,
     output logic                pop_spill,
     output logic [2:0]          retire,
+    output logic                drain_stalled,
 
     output logic [15:0]         engine_a_valid,
     output logic [7:0]          engine_a_address,
@@ -59,10 +60,10 @@ module drain (
     logic [3:0] second_position;
     logic [3:0] available;
 
-    assign instrument = slot_instrument[current_slot];
-    assign first_position = read_position[current_slot];
+    assign instrument = (current_slot[1] ? slot_instrument[2] : (current_slot[0] ? slot_instrument[1] : slot_instrument[0]));
+    assign first_position = (current_slot[1] ? read_position[2] : (current_slot[0] ? read_position[1] : read_position[0]));
     assign second_position = first_position + 4'd1;
-    assign available = queue_count[current_slot];
+    assign available = (current_slot[1] ? queue_count[2] : (current_slot[0] ? queue_count[1] : queue_count[0]));
 
     // output buffer: stage 0 goes to the engines, stage 1 takes pops while stage 0 waits
     logic        stage0_valid;
@@ -74,9 +75,18 @@ module drain (
     logic [1:0][45:0] stage1_delta;
     logic [6:0]  stage1_instrument;
 
-    logic can_pop;
+    logic        can_pop;
+    logic [1:0]  current_state;
+    logic        current_spill;
+    logic [3:0]  current_spill_position;
+    logic [45:0] current_spill_delta;
 
-    assign can_pop = current_valid && slot_state[current_slot] == DRAIN && !stage1_valid;
+    assign current_state = (current_slot[1] ? slot_state[2] : (current_slot[0] ? slot_state[1] : slot_state[0]));
+    assign current_spill = (current_slot[1] ? spill_valid[2] : (current_slot[0] ? spill_valid[1] : spill_valid[0]));
+    assign current_spill_position = (current_slot[1] ? spill_position[2] : (current_slot[0] ? spill_position[1] : spill_position[0]));
+    assign current_spill_delta = (current_slot[1] ? spill_delta[2] : (current_slot[0] ? spill_delta[1] : spill_delta[0]));
+    assign can_pop = current_valid && current_state == DRAIN && !stage1_valid;
+    assign drain_stalled = stage1_valid;
     assign pop_count = !can_pop ? 2'd0 : (available >= 4'd2 ? 2'd2 : available[1:0]);
     assign pop_valid = pop_count != 2'd0;
     assign pop_slot = current_slot;
@@ -91,9 +101,9 @@ module drain (
             logic [2:0] memory;
             position = (n == 0) ? first_position : second_position;
             memory = position[2:0];
-            spill_hit[n] = spill_valid[current_slot] && spill_position[current_slot] == position;
+            spill_hit[n] = current_spill && current_spill_position == position;
             if (spill_hit[n]) begin
-                popped[n] = spill_delta[current_slot];
+                popped[n] = current_spill_delta;
             end else if (staged_valid && staged_memory == memory && staged_instrument == instrument) begin
                 popped[n] = staged_delta;
             end else if (last_valid && last_memory == memory && last_instrument == instrument) begin
@@ -139,7 +149,7 @@ module drain (
             next_slot = likely[0] ? 2'd0 : (likely[1] ? 2'd1 : 2'd2);
         end else if (|full) begin
             next_slot = full[0] ? 2'd0 : (full[1] ? 2'd1 : 2'd2);
-        end else if (current_valid && eligible[current_slot]) begin
+        end else if (current_valid && (current_slot[1] ? eligible[2] : (current_slot[0] ? eligible[1] : eligible[0]))) begin
             next_slot = current_slot;
         end else if (|eligible) begin
             next_slot = eligible[0] ? 2'd0 : (eligible[1] ? 2'd1 : 2'd2);
@@ -162,8 +172,11 @@ module drain (
     logic [2:0] next_memory;
     logic [6:0] next_instrument;
 
-    assign next_memory = read_position[next_slot][2:0] + ((next_slot == current_slot) ? 3'(pop_count) : 3'd0);
-    assign next_instrument = slot_instrument[next_slot];
+    logic [2:0] next_read_position;
+
+    assign next_read_position = next_slot[1] ? read_position[2][2:0] : (next_slot[0] ? read_position[1][2:0] : read_position[0][2:0]);
+    assign next_memory = next_read_position + ((next_slot == current_slot) ? 3'(pop_count) : 3'd0);
+    assign next_instrument = (next_slot[1] ? slot_instrument[2] : (next_slot[0] ? slot_instrument[1] : slot_instrument[0]));
     assign queue_read_address = next_instrument;
 
     always_comb begin

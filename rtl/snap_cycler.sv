@@ -201,6 +201,7 @@ module snap_cycler #(
     logic             drain_holds;
     logic [15:0]      engine_holds;
     logic [15:0]      engine_request;
+    logic [15:0]      engine_busy;
     logic [3:0]       walk_hold;
     logic [3:0]       walk_read;
     logic [7:0]       walk_address;
@@ -251,6 +252,7 @@ module snap_cycler #(
         .drain_holds              (drain_holds),
         .engine_holds             (engine_holds),
         .engine_request           (engine_request),
+        .engine_busy              (engine_busy),
         .walk_hold                (walk_hold),
         .walk_read                (walk_read),
         .walk_address             (walk_address),
@@ -303,6 +305,7 @@ module snap_cycler #(
     logic [1:0]       pop_slot;
     logic [1:0]       pop_count;
     logic             pop_spill;
+    logic             drain_stalled;
     logic             push_valid;
     logic             push_spill;
     logic [1:0]       push_slot;
@@ -333,6 +336,7 @@ module snap_cycler #(
         .pop_slot            (pop_slot),
         .pop_count           (pop_count),
         .pop_spill           (pop_spill),
+        .drain_stalled       (drain_stalled),
         .pack_ready          (pack_ready),
         .stream_stalled      (stream_stalled),
         .sequence_write      (sequence_write),
@@ -532,6 +536,7 @@ module snap_cycler #(
         .pop_count          (pop_count),
         .pop_spill          (pop_spill),
         .retire             (retire),
+        .drain_stalled      (drain_stalled),
         .engine_a_valid     (drain_a_valid),
         .engine_a_address   (drain_a_address),
         .engine_a_halves    (drain_a_halves),
@@ -591,6 +596,7 @@ module snap_cycler #(
             .check_instrument (check_instrument[6:2]),
             .holds_instrument (engine_holds[e]),
             .request          (engine_request[e]),
+            .busy             (engine_busy[e]),
             .bank_enable      (bank_enable[e]),
             .bank_write       (bank_write[e]),
             .bank_address     (bank_address[e]),

@@ -19,6 +19,7 @@ module steer (
     input  logic [1:0]       pop_slot,
     input  logic [1:0]       pop_count,
     input  logic             pop_spill,
+    input  logic             drain_stalled,
 
     input  logic             pack_ready,
     input  logic             stream_stalled,
@@ -101,9 +102,9 @@ module steer (
     logic       draining;
 
     assign pops = (pop_valid && pop_slot == slot) ? 4'(pop_count) : 4'd0;
-    assign count_after = new_match ? 4'd0 : queue_count[slot] - pops;
-    assign spill_after = !new_match && spill_valid[slot] && !(pop_valid && pop_spill && pop_slot == slot);
-    assign state = new_match ? 2'd1 : slot_state[slot];
+    assign count_after = new_match ? 4'd0 : (slot[1] ? queue_count[2] : (slot[0] ? queue_count[1] : queue_count[0])) - pops;
+    assign spill_after = !new_match && (slot[1] ? spill_valid[2] : (slot[0] ? spill_valid[1] : spill_valid[0])) && !(pop_valid && pop_spill && pop_slot == slot);
+    assign state = new_match ? 2'd1 : (slot[1] ? slot_state[2] : (slot[0] ? slot_state[1] : slot_state[0]));
     assign draining = state == DRAIN;
 
     // decision
@@ -119,9 +120,10 @@ module steer (
     assign to_book = !frozen || (draining && count_after == 4'd0);
     assign to_memory = !to_book && count_after <= 4'd7;
     assign spill_case = !to_book && count_after == 4'd8 && !spill_after;
-    assign rewalk_hold = spill_case && state == WALKING && slot_rewalk[slot] && pack_ready && !stream_stalled;
+    assign rewalk_hold = spill_case && state == WALKING && (slot[1] ? slot_rewalk[2] : (slot[0] ? slot_rewalk[1] : slot_rewalk[0])) && pack_ready && !stream_stalled;
     assign to_spill = spill_case && !rewalk_hold;
-    assign queue_stall = !to_book && !to_memory && !to_spill;
+    // a draining queue only grows while the drain runs, so that it always empties
+    assign queue_stall = (!to_book && !to_memory && !to_spill) || (!to_book && draining && drain_stalled);
     assign fire = port_valid && !skid_full && !queue_stall;
     assign port_take = fire;
     assign ingest_held = port_valid && rewalk_hold;

@@ -36,6 +36,7 @@ module walk_ctrl (
     input  logic             drain_holds,
     input  logic [15:0]      engine_holds,
     input  logic [15:0]      engine_request,
+    input  logic [15:0]      engine_busy,
 
     output logic [3:0]       walk_hold,
     output logic [3:0]       walk_read,
@@ -155,7 +156,6 @@ module walk_ctrl (
     assign check_pass = check_active && !dispatch_holds && !drain_holds && !(|engine_holds[4*check_group +: 4]);
 
     // descriptor issue
-    logic [3:0] hold_before;
     logic [1:0] current_group;
     logic       header_go;
     logic       read_go;
@@ -164,8 +164,9 @@ module walk_ctrl (
 
     assign current_group = current_instrument[1:0];
     assign header_go = next_phase == NEXT_FROZEN && !freeze_pulse && !current_valid && pack_ready && run && !restart;
+    // an engine that started a read-modify-write before the hold writes in this cycle
     assign read_go = current_valid && !abort_pending && current_index < 4'd8 && current_checked
-                  && walk_hold[current_group] && hold_before[current_group] && pack_ready;
+                  && walk_hold[current_group] && !(|engine_busy[4*current_group +: 4]) && pack_ready;
     assign abort_go = current_valid && abort_pending && pack_ready;
     assign last_read = read_go && current_index == 4'd7;
 
@@ -407,6 +408,7 @@ module walk_ctrl (
         if (clear_defer) begin
             popped_defer = '0;
         end
+
         queued_valid = popped_valid;
         queued_defers = popped_defer;
         queued_instruments = popped_instrument;
@@ -482,9 +484,10 @@ module walk_ctrl (
         end
     end
 
-    // group holds: the walker owns a group from one cycle before its first read,
-    // and gives an engine with a full queue two cycles, once between reads, but
-    // none while ingest waits for a rewalk's last read
+    // group holds: the walker owns a group from one cycle before its first read and
+    // lets it go while the packer is full, so that a stalled stream never stops the
+    // engines; it gives an engine with a full queue two cycles, once between reads,
+    // but none while ingest waits for a rewalk's last read
     logic [3:0] hold_want;
     logic [3:0] yield_start;
     logic [3:0] yield_second;
@@ -509,13 +512,11 @@ module walk_ctrl (
     always_ff @(posedge clk) begin
         if (reset) begin
             walk_hold <= '0;
-            hold_before <= '0;
             yield_second <= '0;
             yield_recent <= '0;
         end else begin
-            hold_before <= walk_hold;
             for (int g = 0; g < 4; g++) begin
-                walk_hold[g] <= hold_want[g] && !yield_start[g] && !yield_second[g];
+                walk_hold[g] <= hold_want[g] && pack_ready && !yield_start[g] && !yield_second[g];
                 yield_second[g] <= yield_start[g];
                 if (yield_start[g]) begin
                     yield_recent[g] <= 1'b1;

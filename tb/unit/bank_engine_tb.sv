@@ -24,6 +24,7 @@ module bank_engine_tb;
     logic         ingest_accept;
     logic         holds_instrument;
     logic         request;
+    logic         busy;
     logic         bank_enable;
     logic         bank_write;
     logic [7:0]   bank_address;
@@ -58,6 +59,7 @@ module bank_engine_tb;
         .check_instrument (5'd3),
         .holds_instrument (holds_instrument),
         .request          (request),
+        .busy             (busy),
         .bank_enable      (bank_enable),
         .bank_write       (bank_write),
         .bank_address     (bank_address),
@@ -78,7 +80,6 @@ module bank_engine_tb;
     int errors = 0;
     int accepted = 0;
     int held_cycles = 0;
-    int hold_before = 0;
     int words;
     int pattern;
 
@@ -118,7 +119,7 @@ module bank_engine_tb;
         end else begin
             walk_hold = traffic != 0 && ($urandom % 4 == 0);
         end
-        walk_read = walk_hold && hold_before != 0 && ($urandom % 2 == 0);
+        walk_read = walk_hold && !busy && ($urandom % 2 == 0);
         walk_address = 8'($urandom);
         #0.1;
         drain_commit = drain_room && (drain_a_valid || drain_b_valid);
@@ -140,7 +141,6 @@ module bank_engine_tb;
             $error("engine wrote while the walker read");
             errors++;
         end
-        hold_before = walk_hold;
     endtask
 
     task automatic run(input int word_count, input int hold_pattern);
@@ -158,7 +158,6 @@ module bank_engine_tb;
         ingest_valid = 0;
         accepted = 0;
         held_cycles = 0;
-        hold_before = 0;
         for (int a = 0; a < 256; a++) begin
             golden[a][0] = '0;
             golden[a][1] = '0;

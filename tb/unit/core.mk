@@ -50,16 +50,16 @@ core-verilator:
 CORE_SCENARIOS = 0 1 2 3 4 5 6 7 8 9
 
 core-top:
-	@set -e; for scenario in $(CORE_SCENARIOS); do \
-	    mkdir -p $(CORE_OUT)/core/scenario_$$scenario; \
+	@failed=0; for scenario in $(CORE_SCENARIOS); do \
+	    out=$(CORE_OUT)/core/scenario_$$scenario; mkdir -p $$out; \
 	    files=$$(sed "s|^|$(CURDIR)/|" tb/unit/core.f); \
-	    ( $(call unit_sim_cmd,core_tb,$$files,$(CORE_OUT)/core/scenario_$$scenario,$$scenario) +scenario=$$scenario ) \
-	        > $(CORE_OUT)/core/scenario_$$scenario/run.log 2>&1 \
-	        || { tail -20 $(CORE_OUT)/core/scenario_$$scenario/run.log; exit 1; }; \
-	    grep -q "^UNIT PASS core" $(CORE_OUT)/core/scenario_$$scenario/run.log \
-	        || { tail -20 $(CORE_OUT)/core/scenario_$$scenario/run.log; exit 1; }; \
-	    python3 model/check_log.py $(CORE_OUT)/core/scenario_$$scenario/run.log \
-	        > $(CORE_OUT)/core/scenario_$$scenario/check.log 2>&1 \
-	        || { tail -20 $(CORE_OUT)/core/scenario_$$scenario/check.log; exit 1; }; \
-	    echo "core scenario $$scenario: $$(tail -1 $(CORE_OUT)/core/scenario_$$scenario/check.log)"; \
-	done
+	    if ! ( $(call unit_sim_cmd,core_tb,$$files,$$out,$$scenario) +scenario=$$scenario ) > $$out/run.log 2>&1 \
+	        || ! grep -q "^UNIT PASS core" $$out/run.log; then \
+	        tail -20 $$out/run.log; failed=1; continue; \
+	    fi; \
+	    if ! python3 model/check_log.py $$out/run.log > $$out/check.log 2>&1; then \
+	        grep -v "^cycle .*passed" $$out/check.log | tail -6; failed=1; \
+	    fi; \
+	    echo "core scenario $$scenario: $$(tail -1 $$out/check.log)"; \
+	done; \
+	exit $$failed

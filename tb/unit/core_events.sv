@@ -18,6 +18,11 @@ module core_events;
     int rewalk_deferred = 0;
     int check_waits = 0;
     int engine_merges = 0;
+    int drain_start [3];
+    int drain_longest = 0;
+    int settle_longest = 0;
+    int settle_instrument = -1;
+    int settle_start = 0;
 
     always @(posedge core_tb.clk) begin
         if (!core_tb.dut.core_reset) begin
@@ -47,6 +52,29 @@ module core_events;
             orphaned += core_tb.dut.u_walk_ctrl.next_phase == 2'd3 && core_tb.dut.u_walk_ctrl.orphan_next;
             rewalk_deferred += core_tb.dut.u_walk_ctrl.queue_back;
             check_waits += core_tb.dut.u_walk_ctrl.check_active && !core_tb.dut.u_walk_ctrl.check_pass;
+            for (int t = 0; t < 3; t++) begin
+                if (core_tb.dut.slot_state[t] != 2'd3) begin
+                    drain_start[t] = core_tb.cycle + 1;
+                end else if (core_tb.dut.retire[t]) begin
+                    if (core_tb.cycle - drain_start[t] + 1 > drain_longest) begin
+                        drain_longest = core_tb.cycle - drain_start[t] + 1;
+                    end
+                    if (settle_instrument < 0) begin
+                        settle_instrument = core_tb.dut.slot_instrument[t];
+                        settle_start = drain_start[t];
+                    end
+                end
+            end
+            // the last delta of a retired slot is inside its engine once the drain buffer holds none
+            if (settle_instrument >= 0) begin
+                if (!(core_tb.dut.u_drain.stage0_valid && core_tb.dut.u_drain.stage0_instrument == settle_instrument)
+                    && !(core_tb.dut.u_drain.stage1_valid && core_tb.dut.u_drain.stage1_instrument == settle_instrument)) begin
+                    if (core_tb.cycle - settle_start > settle_longest) begin
+                        settle_longest = core_tb.cycle - settle_start;
+                    end
+                    settle_instrument = -1;
+                end
+            end
             engine_merges += $countones(core_tb.dut.ingest_accept) != 0 && core_tb.dut.g_engine[0].u_engine.c_hit;
         end
     end
@@ -58,6 +86,7 @@ module core_events;
                  forward_staged, forward_last, book_behind_drain, stage1_used, drain_refused, yields);
         $display("EVENTS cancel_before_header %0d abort_in_walk %0d orphaned %0d rewalk_deferred %0d check_waits %0d engine0_merges %0d",
                  cancel_before_header, abort_in_walk, orphaned, rewalk_deferred, check_waits, engine_merges);
+        $display("EVENTS drain_longest %0d last_delta_in_engine %0d", drain_longest, settle_longest);
     end
 
 endmodule
