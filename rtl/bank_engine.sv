@@ -17,7 +17,6 @@ module bank_engine (
     input  logic [7:0]   drain_b_address,
     input  logic [1:0]   drain_b_halves,
     input  logic [79:0]  drain_b_data,
-    input  logic         drain_commit,
     output logic         drain_room,
 
     input  logic         ingest_valid,
@@ -102,7 +101,8 @@ module bank_engine (
     assign c_with_b = drain_b_valid && ingest_address == drain_b_address;
     assign c_new = ingest_valid && !c_hit && !c_with_a && !c_with_b;
 
-    // room, drained deltas first
+    // room, drained deltas first; the engine takes the drain's part alone, without
+    // waiting for the other engines
     logic [2:0] free;
     logic [2:0] drain_needed;
     logic       drain_inputs;
@@ -113,9 +113,9 @@ module bank_engine (
     assign drain_needed = 3'(a_new) + 3'(b_new);
     assign drain_inputs = drain_a_valid || drain_b_valid;
     assign drain_room = drain_needed <= free;
-    assign drain_apply = drain_inputs && drain_commit;
+    assign drain_apply = drain_inputs && drain_room;
     assign total_needed = (drain_apply ? drain_needed : 3'd0) + 3'(c_new);
-    assign ingest_accept = ingest_valid && (!drain_inputs || drain_commit) && total_needed <= free;
+    assign ingest_accept = ingest_valid && (!drain_inputs || drain_room) && total_needed <= free;
 
     // entry positions of new allocations
     logic [1:0] tail;
@@ -216,7 +216,7 @@ module bank_engine (
             head <= head + 2'(complete);
             count <= count - 3'(complete) + allocations;
             writing <= start_read;
-            request <= (count - 3'(complete) + allocations == 3'(DEPTH)) || (drain_inputs && !drain_room) || (ingest_valid && !ingest_accept);
+            request <= count == 3'(DEPTH) || (drain_inputs && !drain_room) || (ingest_valid && !ingest_accept);
         end
     end
 

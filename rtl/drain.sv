@@ -41,7 +41,6 @@ module drain (
     output logic [7:0]          engine_b_address,
     output logic [1:0]          engine_b_halves,
     output logic [79:0]         engine_b_data,
-    output logic                drain_commit,
     input  logic [15:0]         engine_room,
     output logic [15:0]         engine_blocked,
 
@@ -65,15 +64,20 @@ module drain (
     assign second_position = first_position + 4'd1;
     assign available = (current_slot[1] ? queue_count[2] : (current_slot[0] ? queue_count[1] : queue_count[0]));
 
-    // output buffer: stage 0 goes to the engines, stage 1 takes pops while stage 0 waits
-    logic        stage0_valid;
-    logic [1:0]  stage0_deltas;
+    // output buffer: stage 0 goes to the engines, stage 1 takes pops while stage 0 waits;
+    // bank position and word address are decoded as a stage is loaded
+    logic [1:0]       stage0_valid;
     logic [1:0][45:0] stage0_delta;
-    logic [6:0]  stage0_instrument;
-    logic        stage1_valid;
-    logic [1:0]  stage1_deltas;
+    logic [1:0][1:0]  stage0_position;
+    logic [1:0][7:0]  stage0_address;
+    logic             stage0_same;
+    logic [6:0]       stage0_instrument;
+    logic [1:0]       stage1_valid;
     logic [1:0][45:0] stage1_delta;
-    logic [6:0]  stage1_instrument;
+    logic [1:0][1:0]  stage1_position;
+    logic [1:0][7:0]  stage1_address;
+    logic             stage1_same;
+    logic [6:0]       stage1_instrument;
 
     logic        can_pop;
     logic [1:0]  current_state;
@@ -85,8 +89,8 @@ module drain (
     assign current_spill = (current_slot[1] ? spill_valid[2] : (current_slot[0] ? spill_valid[1] : spill_valid[0]));
     assign current_spill_position = (current_slot[1] ? spill_position[2] : (current_slot[0] ? spill_position[1] : spill_position[0]));
     assign current_spill_delta = (current_slot[1] ? spill_delta[2] : (current_slot[0] ? spill_delta[1] : spill_delta[0]));
-    assign can_pop = current_valid && current_state == DRAIN && !stage1_valid;
-    assign drain_stalled = stage1_valid;
+    assign can_pop = current_valid && current_state == DRAIN && !(|stage1_valid);
+    assign drain_stalled = |stage1_valid;
     assign pop_count = !can_pop ? 2'd0 : (available >= 4'd2 ? 2'd2 : available[1:0]);
     assign pop_valid = pop_count != 2'd0;
     assign pop_slot = current_slot;
@@ -186,101 +190,109 @@ module drain (
         end
     end
 
-    // output buffer
-    logic stage0_go;
+    // decode of the popped pair; a pair on one word becomes one entry
+    logic [1:0][1:0] popped_position;
+    logic [1:0][7:0] popped_address;
+    logic            popped_same;
 
-    assign stage0_go = stage0_valid && drain_commit;
+    always_comb begin
+        for (int n = 0; n < 2; n++) begin
+            popped_position[n] = popped[n][43:42] ^ {popped[n][40], 1'b0} ^ instrument[3:2];
+            popped_address[n] = {instrument[6:2], popped[n][40], popped[n][45:44]};
+        end
+    end
+
+    assign popped_same = pop_count == 2'd2 && popped_position[0] == popped_position[1] && popped_address[0] == popped_address[1];
+
+    // each engine takes its part when it has room, and the rest waits in stage 0
+    logic [3:0] a_engine;
+    logic [3:0] b_engine;
+    logic       a_delivered;
+    logic       b_delivered;
+    logic [1:0] stage0_left;
+    logic       stage0_free;
+
+    assign a_engine = {stage0_instrument[1:0], stage0_position[0]};
+    assign b_engine = {stage0_instrument[1:0], stage0_position[1]};
+    assign a_delivered = stage0_valid[0] && engine_room[a_engine];
+    assign b_delivered = stage0_valid[1] && (stage0_same ? engine_room[a_engine] : engine_room[b_engine]);
+    assign stage0_left = stage0_valid & ~{b_delivered, a_delivered};
+    assign stage0_free = stage0_left == 2'b00;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            stage0_valid <= 1'b0;
-            stage1_valid <= 1'b0;
-        end else if (!stage0_valid || stage0_go) begin
-            stage0_valid <= stage1_valid || pop_valid;
-            stage1_valid <= stage1_valid && pop_valid;
+            stage0_valid <= 2'b00;
+            stage1_valid <= 2'b00;
+        end else if (stage0_free) begin
+            stage0_valid <= (|stage1_valid) ? stage1_valid : {pop_count == 2'd2, pop_valid};
+            stage1_valid <= (|stage1_valid) ? {pop_count == 2'd2, pop_valid} : 2'b00;
         end else begin
-            stage1_valid <= stage1_valid || pop_valid;
+            stage0_valid <= stage0_left;
+            if (pop_valid) begin
+                stage1_valid <= {pop_count == 2'd2, 1'b1};
+            end
         end
     end
 
     always_ff @(posedge clk) begin
-        if ((!stage0_valid || stage0_go) && stage1_valid) begin
-            stage0_deltas <= stage1_deltas;
+        if (stage0_free && |stage1_valid) begin
             stage0_delta <= stage1_delta;
+            stage0_position <= stage1_position;
+            stage0_address <= stage1_address;
+            stage0_same <= stage1_same;
             stage0_instrument <= stage1_instrument;
-        end else if (!stage0_valid || stage0_go) begin
-            stage0_deltas <= {pop_count == 2'd2, 1'b1};
+        end else if (stage0_free) begin
             stage0_delta <= popped;
+            stage0_position <= popped_position;
+            stage0_address <= popped_address;
+            stage0_same <= popped_same;
             stage0_instrument <= instrument;
         end
-        if (pop_valid && !((!stage0_valid || stage0_go) && !stage1_valid)) begin
-            stage1_deltas <= {pop_count == 2'd2, 1'b1};
+        if (pop_valid && !(stage0_free && !(|stage1_valid))) begin
             stage1_delta <= popped;
+            stage1_position <= popped_position;
+            stage1_address <= popped_address;
+            stage1_same <= popped_same;
             stage1_instrument <= instrument;
         end
     end
 
-    // engine targets of a buffered pair; a pair on one word becomes one entry
-    function automatic logic [1:0] position_of(input logic [1:0] level_pair, input logic side, input logic [1:0] rotation);
-        position_of = level_pair ^ {side, 1'b0} ^ rotation;
-    endfunction
+    // engine entries of stage 0
+    logic a_half;
+    logic b_half;
 
-    logic [1:0] a_position;
-    logic [1:0] b_position;
-    logic [7:0] a_address;
-    logic [7:0] b_address;
-    logic       a_half;
-    logic       b_half;
-    logic       same_word;
-    logic [3:0] a_engine;
-    logic [3:0] b_engine;
-
-    assign a_position = position_of(stage0_delta[0][43:42], stage0_delta[0][40], stage0_instrument[3:2]);
-    assign b_position = position_of(stage0_delta[1][43:42], stage0_delta[1][40], stage0_instrument[3:2]);
-    assign a_address = {stage0_instrument[6:2], stage0_delta[0][40], stage0_delta[0][45:44]};
-    assign b_address = {stage0_instrument[6:2], stage0_delta[1][40], stage0_delta[1][45:44]};
     assign a_half = stage0_delta[0][41];
     assign b_half = stage0_delta[1][41];
-    assign same_word = stage0_deltas[1] && a_position == b_position && a_address == b_address;
-    assign a_engine = {stage0_instrument[1:0], a_position};
-    assign b_engine = {stage0_instrument[1:0], b_position};
 
     always_comb begin
-        engine_a_address = a_address;
+        engine_a_address = stage0_address[0];
         engine_a_halves = a_half ? 2'b10 : 2'b01;
         engine_a_data = {2{stage0_delta[0][39:0]}};
-        if (same_word) begin
+        if (stage0_same && stage0_valid[1]) begin
             engine_a_halves = engine_a_halves | (b_half ? 2'b10 : 2'b01);
             engine_a_data[40*b_half +: 40] = stage0_delta[1][39:0];
         end
-        engine_b_address = b_address;
+        engine_b_address = stage0_address[1];
         engine_b_halves = b_half ? 2'b10 : 2'b01;
         engine_b_data = {2{stage0_delta[1][39:0]}};
     end
 
     always_comb begin
         for (int e = 0; e < 16; e++) begin
-            engine_a_valid[e] = stage0_valid && stage0_deltas[0] && a_engine == 4'(e);
-            engine_b_valid[e] = stage0_valid && stage0_deltas[1] && !same_word && b_engine == 4'(e);
+            engine_a_valid[e] = stage0_valid[0] && a_engine == 4'(e);
+            engine_b_valid[e] = stage0_valid[1] && !stage0_same && b_engine == 4'(e);
         end
     end
-
-    assign drain_commit = stage0_valid && &engine_room;
 
     // ingest waits behind deltas still in stage 1
-    logic [3:0] c_engine;
-    logic [3:0] d_engine;
-
-    assign c_engine = {stage1_instrument[1:0], position_of(stage1_delta[0][43:42], stage1_delta[0][40], stage1_instrument[3:2])};
-    assign d_engine = {stage1_instrument[1:0], position_of(stage1_delta[1][43:42], stage1_delta[1][40], stage1_instrument[3:2])};
-
     always_comb begin
         for (int e = 0; e < 16; e++) begin
-            engine_blocked[e] = stage1_valid && (c_engine == 4'(e) || (stage1_deltas[1] && d_engine == 4'(e)));
+            engine_blocked[e] = (stage1_valid[0] && {stage1_instrument[1:0], stage1_position[0]} == 4'(e))
+                             || (stage1_valid[1] && {stage1_instrument[1:0], stage1_position[1]} == 4'(e));
         end
     end
 
-    assign drain_holds = (stage0_valid && stage0_instrument == check_instrument)
-                      || (stage1_valid && stage1_instrument == check_instrument);
+    assign drain_holds = (|stage0_valid && stage0_instrument == check_instrument)
+                      || (|stage1_valid && stage1_instrument == check_instrument);
 
 endmodule

@@ -16,6 +16,9 @@ module seq_base_mem (
     output logic [23:0] read_base,
     output logic        parked_hit,
     output logic [31:0] parked_sequence,
+    output logic        staged_write,
+    output logic [6:0]  staged_instrument,
+    output logic [31:0] staged_sequence,
 
     input  logic        pb_req,
     input  logic        pb_write,
@@ -121,6 +124,20 @@ module seq_base_mem (
         end
     end
 
+    // the steer's sequence write is registered and goes to the port in the next cycle
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            staged_write <= 1'b0;
+        end else begin
+            staged_write <= sequence_write;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        staged_instrument <= sequence_instrument;
+        staged_sequence <= sequence_value;
+    end
+
     // write port; an address being read is never written in the same cycle, so a
     // colliding sequence write is parked and a colliding price-base write waits
     logic        parked_valid;
@@ -134,8 +151,8 @@ module seq_base_mem (
     logic        write_parked;
     logic        park;
 
-    assign parked_live = parked_valid && !(sequence_write && sequence_instrument == parked_instrument);
-    assign sequence_blocked = read_enable && sequence_instrument == read_address;
+    assign parked_live = parked_valid && !(staged_write && staged_instrument == parked_instrument);
+    assign sequence_blocked = read_enable && staged_instrument == read_address;
     assign parked_blocked = read_enable && parked_instrument == read_address;
     assign base_wanted = access_state == WRITE;
     assign base_blocked = read_enable && access_index == read_address;
@@ -147,7 +164,7 @@ module seq_base_mem (
         park = 1'b0;
         if (sweep_active) begin
             park = 1'b0;
-        end else if (sequence_write) begin
+        end else if (staged_write) begin
             if (sequence_blocked) begin
                 park = 1'b1;
                 if (parked_live) begin
@@ -180,8 +197,8 @@ module seq_base_mem (
 
     always_ff @(posedge clk) begin
         if (park) begin
-            parked_instrument <= sequence_instrument;
-            parked_sequence <= sequence_value;
+            parked_instrument <= staged_instrument;
+            parked_sequence <= staged_sequence;
         end
     end
 
@@ -194,8 +211,8 @@ module seq_base_mem (
 
     always_comb begin
         write_enable = 1'b1;
-        write_address = sequence_instrument;
-        write_data = {32'b0, sequence_value};
+        write_address = staged_instrument;
+        write_data = {32'b0, staged_sequence};
         write_mask = {32'b0, 32'hffff_ffff};
         if (sweep_active) begin
             write_enable = !sweep_address[7];

@@ -193,6 +193,9 @@ module snap_cycler #(
     logic [23:0]      read_base;
     logic             parked_hit;
     logic [31:0]      parked_sequence;
+    logic             staged_write;
+    logic [6:0]       staged_sequence_instrument;
+    logic [31:0]      staged_sequence;
     logic             sequence_write;
     logic [6:0]       sequence_instrument;
     logic [31:0]      sequence_value;
@@ -244,9 +247,9 @@ module snap_cycler #(
         .read_base                (read_base),
         .parked_hit               (parked_hit),
         .parked_sequence          (parked_sequence),
-        .sequence_write           (sequence_write),
-        .sequence_instrument      (sequence_instrument),
-        .sequence_value           (sequence_value),
+        .staged_write             (staged_write),
+        .staged_instrument        (staged_sequence_instrument),
+        .staged_sequence          (staged_sequence),
         .check_instrument         (check_instrument),
         .dispatch_holds           (dispatch_holds),
         .drain_holds              (drain_holds),
@@ -285,6 +288,9 @@ module snap_cycler #(
         .read_base           (read_base),
         .parked_hit          (parked_hit),
         .parked_sequence     (parked_sequence),
+        .staged_write        (staged_write),
+        .staged_instrument   (staged_sequence_instrument),
+        .staged_sequence     (staged_sequence),
         .pb_req              (pb_req),
         .pb_write            (pb_write),
         .pb_index            (pb_index),
@@ -504,7 +510,6 @@ module snap_cycler #(
     logic [7:0]  drain_b_address;
     logic [1:0]  drain_b_halves;
     logic [79:0] drain_b_data;
-    logic        drain_commit;
     logic [15:0] drain_room;
     logic [15:0] drain_blocked;
 
@@ -545,7 +550,6 @@ module snap_cycler #(
         .engine_b_address   (drain_b_address),
         .engine_b_halves    (drain_b_halves),
         .engine_b_data      (drain_b_data),
-        .drain_commit       (drain_commit),
         .engine_room        (drain_room),
         .engine_blocked     (drain_blocked),
         .check_instrument   (check_instrument),
@@ -586,7 +590,6 @@ module snap_cycler #(
             .drain_b_address  (drain_b_address),
             .drain_b_halves   (drain_b_halves),
             .drain_b_data     (drain_b_data),
-            .drain_commit     (drain_commit),
             .drain_room       (drain_room[e]),
             .ingest_valid     (ingest_valid[e]),
             .ingest_address   (dispatch_address),

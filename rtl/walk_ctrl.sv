@@ -27,9 +27,9 @@ module walk_ctrl (
     input  logic [23:0]      read_base,
     input  logic             parked_hit,
     input  logic [31:0]      parked_sequence,
-    input  logic             sequence_write,
-    input  logic [6:0]       sequence_instrument,
-    input  logic [31:0]      sequence_value,
+    input  logic             staged_write,
+    input  logic [6:0]       staged_instrument,
+    input  logic [31:0]      staged_sequence,
 
     output logic [6:0]       check_instrument,
     input  logic             dispatch_holds,
@@ -61,10 +61,11 @@ module walk_ctrl (
     localparam logic [1:0] WALKING = 2'd2;
     localparam logic [1:0] DRAIN = 2'd3;
 
-    localparam logic [1:0] NEXT_NONE = 2'd0;
-    localparam logic [1:0] NEXT_FIRST = 2'd1;
-    localparam logic [1:0] NEXT_SNOOP = 2'd2;
-    localparam logic [1:0] NEXT_FROZEN = 2'd3;
+    localparam logic [2:0] NEXT_NONE = 3'd0;
+    localparam logic [2:0] NEXT_READ = 3'd1;
+    localparam logic [2:0] NEXT_FIRST = 3'd2;
+    localparam logic [2:0] NEXT_SNOOP = 3'd3;
+    localparam logic [2:0] NEXT_FROZEN = 3'd4;
 
     localparam logic [1:0] KIND_HEADER = 2'd0;
     localparam logic [1:0] KIND_READ = 2'd1;
@@ -100,7 +101,7 @@ module walk_ctrl (
     assign candidate_sched = candidate_rewalk ? pending_sched[0] : 1'b1;
 
     // walk being set up or frozen ahead of its header
-    logic [1:0]  next_phase;
+    logic [2:0]  next_phase;
     logic [6:0]  next_instrument;
     logic        next_rewalk;
     logic        next_sched;
@@ -207,35 +208,39 @@ module walk_ctrl (
     logic freeze_go;
 
     assign setup_start = next_phase == NEXT_NONE && run && !restart && free_found && !candidate_busy && pack_ready
-                      && (!current_valid || (!abort_pending && current_index >= 4'd2));
+                      && (!current_valid || (!abort_pending && current_index >= 4'd1));
     assign freeze_go = (next_phase == NEXT_FIRST || next_phase == NEXT_SNOOP) && run && !restart && pack_ready
                     && free_found && !orphan_next;
-    assign sequence_read = setup_start;
-    assign sequence_read_instrument = candidate;
+    assign sequence_read = next_phase == NEXT_READ;
+    assign sequence_read_instrument = next_instrument;
 
+    // the sequence write stage holds the update steered in the cycle before, so the
+    // snoop runs from the read up to the freeze cycle itself
     logic snoop_now;
 
-    assign snoop_now = sequence_write && sequence_instrument == next_instrument;
+    assign snoop_now = staged_write && staged_instrument == next_instrument;
 
     always_ff @(posedge clk) begin
         if (setup_start) begin
             next_instrument <= candidate;
             next_rewalk <= candidate_rewalk;
             next_sched <= candidate_sched;
-            snoop_hit <= (sequence_write && sequence_instrument == candidate) || parked_hit;
-            snoop_sequence <= (sequence_write && sequence_instrument == candidate) ? sequence_value : parked_sequence;
+        end
+        if (next_phase == NEXT_READ) begin
+            snoop_hit <= snoop_now || parked_hit;
+            snoop_sequence <= snoop_now ? staged_sequence : parked_sequence;
         end
         if (next_phase == NEXT_FIRST) begin
             next_base <= read_base;
             if (snoop_now) begin
-                next_sequence <= sequence_value;
+                next_sequence <= staged_sequence;
             end else if (snoop_hit) begin
                 next_sequence <= snoop_sequence;
             end else begin
                 next_sequence <= read_sequence;
             end
-        end else if (next_phase == NEXT_SNOOP && snoop_now) begin
-            next_sequence <= sequence_value;
+        end else if ((next_phase == NEXT_SNOOP || freeze_pulse) && snoop_now) begin
+            next_sequence <= staged_sequence;
         end
         if (freeze_go) begin
             next_slot <= free_slot;
@@ -263,6 +268,8 @@ module walk_ctrl (
             end else if (cancel_next || orphan_next) begin
                 next_phase <= NEXT_NONE;
             end else if (setup_start) begin
+                next_phase <= NEXT_READ;
+            end else if (next_phase == NEXT_READ) begin
                 next_phase <= NEXT_FIRST;
             end else if (freeze_go) begin
                 next_phase <= NEXT_FROZEN;

@@ -49,7 +49,6 @@ module bank_engine_tb;
         .drain_b_address  (drain_b_address),
         .drain_b_halves   (drain_b_halves),
         .drain_b_data     (drain_b_data),
-        .drain_commit     (drain_commit),
         .drain_room       (drain_room),
         .ingest_valid     (ingest_valid),
         .ingest_address   (ingest_address),

@@ -44,8 +44,8 @@ module core_events;
                 end
             end
             book_behind_drain += core_tb.dut.port_take && core_tb.dut.u_steer.frozen && core_tb.dut.u_steer.to_book;
-            stage1_used += core_tb.dut.u_drain.stage1_valid;
-            drain_refused += core_tb.dut.u_drain.stage0_valid && !core_tb.dut.drain_commit;
+            stage1_used += |core_tb.dut.u_drain.stage1_valid;
+            drain_refused += core_tb.dut.u_drain.stage0_left != 2'b00;
             yields += $countones(core_tb.dut.u_walk_ctrl.yield_start);
             cancel_before_header += core_tb.dut.u_walk_ctrl.cancel_next;
             abort_in_walk += core_tb.dut.u_walk_ctrl.current_overflow && !core_tb.dut.u_walk_ctrl.last_read;
@@ -67,8 +67,8 @@ module core_events;
             end
             // the last delta of a retired slot is inside its engine once the drain buffer holds none
             if (settle_instrument >= 0) begin
-                if (!(core_tb.dut.u_drain.stage0_valid && core_tb.dut.u_drain.stage0_instrument == settle_instrument)
-                    && !(core_tb.dut.u_drain.stage1_valid && core_tb.dut.u_drain.stage1_instrument == settle_instrument)) begin
+                if (!(|core_tb.dut.u_drain.stage0_valid && core_tb.dut.u_drain.stage0_instrument == settle_instrument)
+                    && !(|core_tb.dut.u_drain.stage1_valid && core_tb.dut.u_drain.stage1_instrument == settle_instrument)) begin
                     if (core_tb.cycle - settle_start > settle_longest) begin
                         settle_longest = core_tb.cycle - settle_start;
                     end
