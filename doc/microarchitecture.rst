@@ -38,9 +38,9 @@ An update passes five stages. Every stage boundary is a register, and the only c
      - 0 of 20,971
      - 2, 1
    * - 4
-     - core and register resets in mid-traffic
+     - core and register resets in mid-traffic, price-base writes cut by a core reset
      - 4399
-     - 0 of 15,535
+     - 0 of 16,080
      - 6, 7
    * - 5
      - schedule writes and ``enable`` toggles

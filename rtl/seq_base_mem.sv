@@ -68,12 +68,10 @@ module seq_base_mem (
             access_state <= IDLE;
             access_dropped <= 1'b0;
             access_timer <= 6'd0;
-            pb_ack <= 1'b0;
-            pb_error <= 1'b0;
         end else begin
             case (access_state)
                 IDLE: begin
-                    if (pb_req && core_ready && !sweep_active) begin
+                    if (pb_req && !pb_ack && core_ready && !sweep_active) begin
                         access_state <= pb_write ? WRITE : READ;
                         access_dropped <= 1'b0;
                         access_timer <= 6'd0;
@@ -90,7 +88,6 @@ module seq_base_mem (
                 ANSWER: begin
                     if (!pb_req) begin
                         access_state <= IDLE;
-                        pb_ack <= 1'b0;
                     end
                 end
                 default: begin
@@ -102,14 +99,25 @@ module seq_base_mem (
 
             // an access whose request fell while it ran completes without an answer
             if (access_done) begin
-                if (access_dropped || !pb_req) begin
-                    access_state <= IDLE;
-                end else begin
-                    access_state <= ANSWER;
-                    pb_ack <= 1'b1;
-                    pb_error <= access_failed;
-                end
+                access_state <= (access_dropped || !pb_req) ? IDLE : ANSWER;
             end
+        end
+    end
+
+    // the answer is given with the access, even in the cycle that a core reset starts,
+    // and held until the request falls, so a stored base is never answered with an error
+    logic answer;
+
+    assign answer = access_done && !access_dropped && pb_req;
+
+    always_ff @(posedge clk) begin
+        if (!pb_req) begin
+            pb_ack <= 1'b0;
+        end else if (answer) begin
+            pb_ack <= 1'b1;
+        end
+        if (answer) begin
+            pb_error <= access_failed;
         end
     end
 

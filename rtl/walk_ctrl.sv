@@ -479,8 +479,8 @@ module walk_ctrl (
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            pointer <= 7'd0;
-            generation_seen <= 1'b0;
+            pointer <= cfg_first;
+            generation_seen <= cfg_generation;
         end else begin
             generation_seen <= cfg_generation;
             if (restart) begin

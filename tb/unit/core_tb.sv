@@ -301,11 +301,25 @@ module core_tb;
             case (scenario)
                 4: begin
                     repeat (200 + $urandom % 400) @(posedge axi_clk);
-                    case ($urandom % 3)
+                    case ($urandom % 4)
                         0: core_reset();
+                        3: begin
+                            // a price-base write cut by a core reset at any point
+                            axi_write(12'h020, 32'($urandom % 128));
+                            fork
+                                axi_write(12'h024, 32'($urandom));
+                                begin
+                                    repeat ($urandom % 12) @(posedge clk);
+                                    core_reset();
+                                end
+                            join
+                            repeat (300) @(posedge clk);
+                            axi_read(12'h024, value);
+                        end
                         1: begin
                             register_reset();
                             axi_read(12'h00c, value);
+                            axi_write(12'h008, {9'b0, 7'd1, 1'b0, 7'd120, 1'b0, 7'd3});
                             axi_write(12'h004, 32'd1);
                         end
                         default: begin
@@ -313,6 +327,7 @@ module core_tb;
                                 core_reset();
                                 register_reset();
                             join
+                            axi_write(12'h008, {9'b0, 7'd1, 1'b0, 7'd120, 1'b0, 7'd3});
                             axi_write(12'h004, 32'd1);
                         end
                     endcase
@@ -428,6 +443,10 @@ module core_tb;
         end
         if (scenario == 2 || scenario == 7) begin
             axi_write(12'h008, {9'b0, 7'd1, 1'b0, 7'(hot), 1'b0, 7'(hot)});
+        end
+        if (scenario == 4) begin
+            axi_write(12'h008, {9'b0, 7'd1, 1'b0, 7'd120, 1'b0, 7'd2});
+            axi_write(12'h008, {9'b0, 7'd1, 1'b0, 7'd120, 1'b0, 7'd3});
         end
         if (scenario == 9) begin
             axi_write(12'h008, {9'b0, 7'd1, 1'b0, 7'(hot + 1), 1'b0, 7'(hot)});
