@@ -50,13 +50,25 @@
   "bench": {
     "top": "snap_cycler_tb",
     "files": [
+      "tb/snap_cycler_checker.sv",
       "tb/snap_cycler_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=bank_rate +seed=2",
+      "+test=freeze_window +seed=3",
+      "+test=drain +seed=4",
+      "+test=drain_edges +seed=5",
+      "+test=overflow +seed=6",
+      "+test=schedule +seed=7",
+      "+test=resets +seed=8",
+      "+test=reset_transfer +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=backpressure +seed=10",
+      "+test=review +seed=11",
+      "+test=axi +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -45,7 +45,9 @@ module drain (
     output logic [15:0]         engine_blocked,
 
     input  logic [6:0]          check_instrument,
-    output logic                drain_holds
+    output logic                drain_holds,
+    output logic [6:0]          order_instrument,
+    input  logic                dispatch_holds_order
 );
 
     localparam logic [1:0] FREE = 2'd0;
@@ -80,6 +82,7 @@ module drain (
     logic [6:0]       stage1_instrument;
 
     logic        can_pop;
+    logic        order_wait;
     logic [1:0]  current_state;
     logic        current_spill;
     logic [3:0]  current_spill_position;
@@ -89,7 +92,7 @@ module drain (
     assign current_spill = (current_slot[1] ? spill_valid[2] : (current_slot[0] ? spill_valid[1] : spill_valid[0]));
     assign current_spill_position = (current_slot[1] ? spill_position[2] : (current_slot[0] ? spill_position[1] : spill_position[0]));
     assign current_spill_delta = (current_slot[1] ? spill_delta[2] : (current_slot[0] ? spill_delta[1] : spill_delta[0]));
-    assign can_pop = current_valid && current_state == DRAIN && !(|stage1_valid);
+    assign can_pop = current_valid && current_state == DRAIN && !(|stage1_valid) && !order_wait;
     assign drain_stalled = |stage1_valid;
     assign pop_count = !can_pop ? 2'd0 : (available >= 4'd2 ? 2'd2 : available[1:0]);
     assign pop_valid = pop_count != 2'd0;
@@ -166,9 +169,11 @@ module drain (
         if (reset) begin
             current_valid <= 1'b0;
             current_slot <= 2'd0;
+            order_wait <= 1'b0;
         end else begin
             current_valid <= next_valid;
             current_slot <= next_slot;
+            order_wait <= dispatch_holds_order;
         end
     end
 
@@ -182,6 +187,11 @@ module drain (
     assign next_memory = next_read_position + ((next_slot == current_slot) ? 3'(pop_count) : 3'd0);
     assign next_instrument = (next_slot[1] ? slot_instrument[2] : (next_slot[0] ? slot_instrument[1] : slot_instrument[0]));
     assign queue_read_address = next_instrument;
+
+    // a walk dropped or aborted before its reads drains at once, so an older book-bound
+    // update of the instrument may still wait ahead of its engine; no new one can join it
+    // while the instrument is frozen, so a check one cycle ahead is enough
+    assign order_instrument = next_instrument;
 
     always_comb begin
         for (int m = 0; m < 8; m++) begin

@@ -323,6 +323,8 @@ module snap_cycler #(
     logic             dispatch_half;
     logic [39:0]      dispatch_data;
     logic             dispatch_accept;
+    logic [6:0]       order_instrument;
+    logic             dispatch_holds_order;
 
     steer u_steer (
         .clk                 (clk),
@@ -362,7 +364,9 @@ module snap_cycler #(
         .dispatch_data       (dispatch_data),
         .dispatch_accept     (dispatch_accept),
         .check_instrument    (check_instrument),
-        .dispatch_holds      (dispatch_holds)
+        .dispatch_holds      (dispatch_holds),
+        .drain_instrument    (order_instrument),
+        .dispatch_holds_drained (dispatch_holds_order)
     );
 
     // delta queue
@@ -553,7 +557,9 @@ module snap_cycler #(
         .engine_room        (drain_room),
         .engine_blocked     (drain_blocked),
         .check_instrument   (check_instrument),
-        .drain_holds        (drain_holds)
+        .drain_holds        (drain_holds),
+        .order_instrument   (order_instrument),
+        .dispatch_holds_order (dispatch_holds_order)
     );
 
     // bank engines, engine g*4+k serves group g at bank position k

@@ -45,7 +45,9 @@ module steer (
     input  logic             dispatch_accept,
 
     input  logic [6:0]       check_instrument,
-    output logic             dispatch_holds
+    output logic             dispatch_holds,
+    input  logic [6:0]       drain_instrument,
+    output logic             dispatch_holds_drained
 );
 
     localparam logic [1:0] FREE = 2'd0;
@@ -214,5 +216,7 @@ module steer (
     // book-bound updates still ahead of the engines
     assign dispatch_holds = (head_valid && {head_address[7:3], head_engine[3:2]} == check_instrument)
                          || (skid_valid && {skid_address[7:3], skid_engine[3:2]} == check_instrument);
+    assign dispatch_holds_drained = (head_valid && {head_address[7:3], head_engine[3:2]} == drain_instrument)
+                                 || (skid_valid && {skid_address[7:3], skid_engine[3:2]} == drain_instrument);
 
 endmodule

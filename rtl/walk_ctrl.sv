@@ -462,8 +462,9 @@ module walk_ctrl (
         end
     end
 
+    // a restart of the schedule also drops the rewalks still waiting
     always_ff @(posedge clk) begin
-        if (reset) begin
+        if (reset || restart) begin
             pending_valid <= '0;
             pending_defer <= '0;
         end else begin

@@ -47,7 +47,7 @@ core-verilator:
 	done
 
 # whole block under random traffic; the reference model judges each log
-CORE_SCENARIOS = 0 1 2 3 4 5 6 7 8 9
+CORE_SCENARIOS = 0 1 2 3 4 5 6 7 8 9 10
 
 core-top:
 	@failed=0; for scenario in $(CORE_SCENARIOS); do \

@@ -18,6 +18,7 @@ module core_events;
     int rewalk_deferred = 0;
     int check_waits = 0;
     int engine_merges = 0;
+    int order_waits = 0;
     int drain_start [3];
     int drain_longest = 0;
     int settle_longest = 0;
@@ -75,6 +76,7 @@ module core_events;
                     settle_instrument = -1;
                 end
             end
+            order_waits += core_tb.dut.u_drain.order_wait && core_tb.dut.u_drain.current_valid && core_tb.dut.u_drain.current_state == 2'd3;
             engine_merges += $countones(core_tb.dut.ingest_accept) != 0 && core_tb.dut.g_engine[0].u_engine.c_hit;
         end
     end
@@ -86,7 +88,7 @@ module core_events;
                  forward_staged, forward_last, book_behind_drain, stage1_used, drain_refused, yields);
         $display("EVENTS cancel_before_header %0d abort_in_walk %0d orphaned %0d rewalk_deferred %0d check_waits %0d engine0_merges %0d",
                  cancel_before_header, abort_in_walk, orphaned, rewalk_deferred, check_waits, engine_merges);
-        $display("EVENTS drain_longest %0d last_delta_in_engine %0d", drain_longest, settle_longest);
+        $display("EVENTS drain_longest %0d last_delta_in_engine %0d order_waits %0d", drain_longest, settle_longest, order_waits);
     end
 
 endmodule

@@ -334,6 +334,12 @@ module core_tb;
                     axi_write(12'h020, 32'($urandom % 128));
                     axi_read(12'h024, value);
                 end
+                10: begin
+                    repeat ($urandom % 30) @(posedge axi_clk);
+                    axi_write(12'h004, 32'd0);
+                    repeat ($urandom % 6) @(posedge axi_clk);
+                    axi_write(12'h004, 32'd1);
+                end
                 5: begin
                     repeat ($urandom % 150) @(posedge axi_clk);
                     if ($urandom % 4 == 0) begin
@@ -406,6 +412,11 @@ module core_tb;
                 hot_pair = 1;
                 stall_share = 50;
             end
+            10: begin
+                hot_share = 80;
+                one_bank = 1;
+                stall_share = 30;
+            end
             8: begin
                 hot_share = 70;
                 one_bank = 1;
@@ -451,7 +462,7 @@ module core_tb;
         if (scenario == 9) begin
             axi_write(12'h008, {9'b0, 7'd1, 1'b0, 7'(hot + 1), 1'b0, 7'(hot)});
         end
-        if (scenario == 8) begin
+        if (scenario == 8 || scenario == 10) begin
             axi_write(12'h008, {9'b0, 7'd4, 1'b0, 7'd125, 1'b0, 7'd1});
         end
         axi_write(12'h004, 32'd1);
