@@ -96,7 +96,7 @@ Findings
      - not shown at model size, see below
      - The first read also waits until no book-bound update of ``j`` is in A2.
    * - drain bound (``FAULT`` 4)
-     - With deltas to different words of one bank, the drain exceeds the plan's bound (two cycles at model depth).
+     - With deltas to different words of one bank, the drain exceeds the earlier bound of one cycle per two deltas (two cycles at model depth).
      - pipeline model (46,437 states)
      - The bound is stated per distinct word. The model holds it to six cycles.
    * - aborted rewalk (``FAULT`` 5)
