@@ -208,14 +208,14 @@ Walk schedule
 
 While ``CTRL.enable`` is set, instruments are walked back to back in schedule order: ``first``, ``first + stride``, and so on while the number is at most ``last``, then ``first`` again. A stride of 0 is taken as 1. If ``first`` is greater than ``last``, only ``first`` is walked. A write to ``SCHEDULE`` takes effect at the next walk to start, which is the new ``first``. Clearing ``enable`` lets the snapshot whose header has been sent finish, and no new one starts.
 
-A walk that overflows is repeated with ``rewalk`` set. After an abort beat of ``j``, the next header is that of ``j`` with ``rewalk`` set. If that rewalk is aborted as well, the walker goes on with the next scheduled instrument and repeats ``j`` after it, again with ``rewalk`` set, so that a hot instrument never stops the schedule. An overflow before the header has been sent sends nothing, and ``j`` is then walked with ``rewalk`` set in its normal place. Every header without ``rewalk`` is the next scheduled instrument.
+A walk that overflows before its last block has been read is repeated with ``rewalk`` set. After an abort beat of ``j``, the next walk to start is that of ``j`` with ``rewalk`` set. The walk of the next scheduled instrument may already be prepared when the abort comes, and its header then goes out first. If that rewalk is aborted as well, the walker goes on with the next scheduled instrument and repeats ``j`` after it, again with ``rewalk`` set, so that a hot instrument never stops the schedule. An overflow before the header has been sent sends nothing, and ``j`` is then walked with ``rewalk`` set in its normal place. Every header without ``rewalk`` is the next scheduled instrument.
 
 The walker does not start an instrument whose previous walk has not finished draining. It waits for that drain, which takes at most 18 cycles, and then walks it.
 
 Overflow
 ~~~~~~~~
 
-From its freeze until its drain ends, each update of ``j`` is held in ``j``'s delta queue of eight entries. An update that finds the queue full is an overflow. It is kept, not lost, and is applied to the book in arrival order after the eight queued deltas. After an overflow the snapshot is cut. If the walker has issued the header but not yet read the last block, the snapshot ends with an abort beat after the beats already read. If the header has not been issued, nothing is sent. If the last block has already been read, the snapshot is complete and no abort follows. An overflow of a rewalk whose last block has been read therefore never aborts it either. ``j`` is then drained and walked again as described above.
+From its freeze until its drain ends, each update of ``j`` is held in ``j``'s delta queue of eight entries. An update that finds the queue full is an overflow. It is kept, not lost, and is applied to the book in arrival order after the eight queued deltas. After an overflow the snapshot is cut. If the walker has issued the header but not yet read the last block, the snapshot ends with an abort beat after the beats already read. If the header has not been issued, nothing is sent. If the last block has already been read, the snapshot is complete, no abort follows and the instrument is not walked again out of turn. ``j`` is then drained, and walked again as described above unless its snapshot was complete.
 
 An update of ``j`` that would overflow during a rewalk whose header has been sent holds ingest instead, while ``snap_ready`` is high, until the rewalk's last block has been read (at most eight cycles). If ``snap_ready`` is low in such a cycle the rewalk is aborted instead, so back-pressure on the snapshot stream never holds ingest.
 
