@@ -8,7 +8,238 @@ Update pipeline
 
 An update passes five stages. Every stage boundary is a register, and the only combinational decision of note is the steer decision in A1.
 
-=====  =======================================.. list-table::
+=====  ===============================================  ==============================================================
+stage  registers at its start                           action
+=====  ===============================================  ==============================================================
+A0     port register (head of the two-entry skid)       update held for the steer
+A1     none                                             steer decision, sequence write staged, dispatch or push
+A2     dispatch head and skid, queue write stage,       book update enters its engine's pending queue, delta written
+       sequence write stage, spill register             to its memory, sequence written or parked
+A3     engine entry                                     engine reads the word
+A4     engine write cycle                               engine writes the merged word
+=====  ===============================================  ==============================================================
+
+Acceptance to bank write takes five cycles and acceptance to queue write three when nothing waits. ``upd_ready`` is registered and falls when the port holds two updates, which happens only while the steer stalls. The port register also drops ``upd_ready`` in the first cycle of a core reset, because it takes the synchronizer's output one stage ahead of the distributed reset.
+
+The book dispatch has a head register and one skid register. The steer stalls when the skid is full, which is a registered condition, so a full bank costs ingest at most one cycle more than the bank itself needs. Two assertions in ``bank_engine`` hold the bound of the last two stages: an update inserted into an empty pending queue with the walker away from the group starts its access in the next cycle and is written one cycle later.
+
+Steer decision
+~~~~~~~~~~~~~~
+
+The steer compares the update's instrument with the three freeze slots and with the freeze that the walker sets in the same cycle. For a match it takes the slot's state and its queue count after the drain's pops of this cycle. The outcome is one of the following.
+
+===========================================================  ========================================
+condition                                                    outcome
+===========================================================  ========================================
+instrument in no slot                                        book dispatch
+slot draining, no entry left after this cycle's pops         book dispatch, behind the drained deltas
+fewer than eight entries left                                push to the delta memory
+eight entries, spill register free, no rewalk hold           push to the spill register (overflow)
+eight entries during a rewalk after its header, stream       hold (rewalk hold)
+accepting
+nine entries, or a draining slot whose drain waits for a     hold
+full engine
+===========================================================  ========================================
+
+Every update that leaves A1 writes its sequence number, so the sequence word of an instrument always holds its last accepted update. A queued delta is ``{level, side, order_count, quantity}`` in the low 46 bits of a queue word.
+
+Freeze slots
+------------
+
+Three slots each hold one instrument in one state. Slots are allocated only by the walker and freed only by the drain.
+
+==========  ==============================================  ==================================================
+state       meaning                                         left by
+==========  ==============================================  ==================================================
+free        no instrument                                   freeze (to frozen, or to draining when the walk is
+                                                            abandoned in the freeze cycle)
+frozen      frozen for a walk whose header is not issued    header (walking), overflow or abandoned walk
+                                                            (draining)
+walking     header issued, reads outstanding                last read or abort (draining)
+draining    queue replayed by the drain                     last entry popped (free)
+==========  ==============================================  ==================================================
+
+Each slot has a read and a write position counted modulo 16, so that the count ``write - read`` runs from 0 to 9. Position ``p`` of an instrument's queue lives in memory ``p mod 8`` at the instrument's address. The freeze sets both positions to 0. The ninth entry is the one whose memory slot still holds the entry eight positions older. It is kept in the slot's spill register together with its position, and the drain takes it from there.
+
+Bank engine
+-----------
+
+Each engine keeps a pending queue of four entries in allocation order. An entry holds a word address, a valid flag for each half and the two 40-bit level values. Up to three inputs arrive in one cycle, in this order: two drained entries and one dispatched update. Each input merges into a pending entry of the same word, or into the entry that an earlier input of the same cycle allocates, or allocates the next free entry. A later value of a half replaces the earlier one. The head entry takes no merge in its write cycle, and a head that holds both halves takes none, since it may be written in that cycle.
+
+The engine takes the drained entries when it has room for those that allocate, and the dispatched update only when the drained entries of the cycle have been taken and room remains. It takes its part of a drained pair on its own room, without waiting for the other engines. The bank port is served in this order.
+
+==============================================  ==========================================================
+condition                                       access
+==============================================  ==========================================================
+init sweep                                      write zero at the sweep address
+walker read of the group                        read at the walker's address
+second cycle of a read-modify-write             write the entry's halves over the read data
+head entry holds both halves                    write without a read
+head entry holds one half, group not held       read (read-modify-write starts)
+==============================================  ==========================================================
+
+A read-modify-write starts only while the walker does not hold the group, and the walker does not read a group while one of its engines is in the write cycle, so the read data is always used in the cycle after the read. The engine raises its request to the walker when its queue is full or an input found no room.
+
+Drain
+-----
+
+The drain serves one slot in a cycle and pops up to two entries of it. It chooses the slot for the next cycle in this order: a frozen or walking slot whose instrument is at the port with eight entries and a free spill register (the overflow that is about to happen), a draining slot with eight or nine entries, the slot it already serves, and then the lowest-numbered draining slot. It reads the next two positions of the chosen slot one cycle ahead, so the pops of a cycle use data that is already present. The data of a position comes from the first of these that holds it.
+
+=============================================  ===============================================
+source                                         reason
+=============================================  ===============================================
+spill register of the slot                     ninth entry, never in a memory
+queue write stage (A2 of the cycle)            delta pushed one cycle earlier, written now
+write of the cycle before                      its memory was written as it was read
+memory read data                               older entries
+=============================================  ===============================================
+
+The drain pops a slot only when the dispatch stage holds no book-bound update of its instrument. A walk that is dropped before its header, or aborted before its first read, drains without the walker's check, and an older update of the instrument may then still wait ahead of a full engine. No new book-bound update of a frozen or draining instrument can enter the dispatch stage, so the check is registered one cycle ahead.
+
+A memory is never read at the address it writes in the same cycle. The drain drops that read and takes the data from the write of the cycle before. A forwarded write always carries the entry being popped, because a push goes to memory only when the entry eight positions older has been popped.
+
+Popped pairs go into a two-stage buffer. They are decoded to bank position and word when the buffer is loaded, and a pair on one word becomes one entry. Stage 0 offers its entries to the engines, and each engine takes its part when it has room. While stage 1 is full the drain pops nothing, the engines that stage 1 will reach take no dispatched updates, and pushes to a draining queue wait.
+
+The slot is freed in the cycle in which its last entry is popped. An update of the instrument that meets that pop goes to the book dispatch, and it reaches its engine in the same cycle as the last drained deltas, behind them. Later updates go to the book in the same way. While drained deltas of the instrument are still in the buffer, the engine rules above keep them ahead of any dispatched update.
+
+Drain length
+~~~~~~~~~~~~
+
+Cycle 0 is the first cycle in which the slot is draining. The drain chooses it in cycle 0 when no other slot comes first and pops in cycle 1. The first pair reaches its engines at the end of cycle 2 if they have room.
+
+With room in the engines the drain pops two entries a cycle and at most one update a cycle is pushed, so the count falls by at least one in every cycle. A full queue of nine entries is empty after at most nine pops. The slot is then free at the end of cycle 9 and its last delta is in its engine at the end of cycle 10.
+
+When the deltas share one bank, the engine is the limit. An instrument has 16 levels in 8 words of a bank, so nine deltas allocate at most nine entries (the ninth only when its word was written in between). Behind ``E`` pending entries the last of ``A`` allocating deltas needs the ``(E + A - 4)``-th retirement of the engine. The engine retires an entry every two cycles while the walker reads another group, and every three cycles while the walker reads the same group, because the walker gives a full engine two cycles and then issues one read. With ``E = 4`` and ``A = 9`` the last delta is in its engine by the end of cycle 2 + 2 x 9 = 20, or 2 + 3 x 9 = 29 while the walker reads the group. Updates pushed during the drain add to ``A``. A push waits while the drain waits for a full engine, so each pop cycle admits at most one more delta, and a queue of nine entries admits at most nine more.
+
+The interface specification's "at most 18 cycles" holds for queues spread over banks with room. It does not hold for these one-bank cases. The longest drains in the block runs are given under Verification below.
+
+Sequence memory
+---------------
+
+Each word of the sequence memory holds ``{8'b0, price_base[23:0], sequence[31:0]}`` for one instrument. The steer's sequence write is registered at the end of A1 and reaches the write port in A2. The port takes at most one write a cycle, chosen in this order.
+
+==================================================================  ============================================
+situation                                                           write
+==================================================================  ============================================
+init sweep (first 128 cycles)                                       zero sequence field, price base kept
+sequence write on the address being read                            parked; the parked write goes in if it has
+                                                                    another address, else the price-base write
+sequence write, register empty, price-base write waiting            price base; the sequence write is parked
+sequence write otherwise                                            sequence; a parked write of the same address
+                                                                    is dropped
+no sequence write, parked write not on the read address             parked write
+otherwise                                                           waiting price-base write, unless it is on the
+                                                                    read address
+==================================================================  ============================================
+
+The read port serves the walker first and the register window otherwise. No address is read while it is written. The walker takes the parked register and the write stage into account through the snoop described under Walker.
+
+A price-base access is taken when the request is high, the acknowledgement is low, the core is ready and no access runs. A write waits at most 64 cycles for the port and is then answered with the error flag and the price base unchanged. A read waits for a cycle without a walker read. The answer is given with the access, also in the cycle in which a core reset starts, and it is held until the request falls whatever the core reset does, so a stored base is never answered with an error. When the request falls while the access runs (a register-domain reset), the access completes without an answer, and the core takes the next request only after that.
+
+Walker
+------
+
+The walker keeps two walks: the next one, which is set up and frozen ahead of its header, and the current one, whose header is issued. A walk of instrument ``j`` runs as follows.
+
+#. Setup is decided when a slot is free, ``j`` is in no slot, the stream accepts and the current walk has issued its first read. The candidate is the front pending rewalk, or else the schedule pointer.
+#. In the next cycle ``T`` the walker reads ``j``'s sequence word. It takes the parked register and the write stage as they are in ``T``.
+#. In ``T + 1`` the read data arrives. The header's sequence is the write stage's value if it holds ``j``, else the snooped value, else the read data. The price base is the read data's.
+#. The freeze is decided in ``T + 1`` or later, while the stream accepts, and takes effect in the next cycle ``F``. Until ``F`` every sequence write of ``j`` in the write stage replaces the header's sequence, which covers updates steered up to ``F - 1``.
+#. From ``F + 1`` the walker checks that no book-bound update of ``j`` remains in the dispatch stage, the drain buffer or an engine of its group. Updates in the port and steer stages at ``F`` are queued by then, so they need no check.
+#. When the check has passed and the current walk ends its reads, the walker holds the group. It issues the header when the current walk is done, and then one read of four words a cycle, bid blocks 0 to 3 then ask blocks 0 to 3.
+
+The cycle table shows two back-to-back snapshots with ``j'`` in another group than ``j`` and no waiting.
+
+=====  ===========================  =============================================================
+cycle  descriptor                   next walk (``j'``)
+=====  ===========================  =============================================================
+R      read ``j`` bid block 0
+R+1    read ``j`` bid block 1       setup decided
+R+2    read ``j`` bid block 2       sequence read (``T``)
+R+3    read ``j`` bid block 3       read data, snoop, freeze decided
+R+4    read ``j`` ask block 0       freeze (``F``); the last book-bound update of ``j'`` is in A2
+                                    and enters its engine
+R+5    read ``j`` ask block 1       engine reads the word
+R+6    read ``j`` ask block 2       engine writes it
+R+7    read ``j`` ask block 3       check passes, group hold set
+R+8    header ``j'``                ``j`` draining (cycle 0 of its drain)
+R+9    read ``j'`` bid block 0      first read, five cycles after the freeze
+=====  ===========================  =============================================================
+
+A snapshot therefore takes nine cycles when the stream accepts. The walker holds a group from the cycle before its first read. It lets the group go while the packer has no room, so that a stalled stream never stops the engines. When an engine of the held group requests, the walker releases the group for two cycles and issues at least one read before it releases it again, except while ingest waits for a rewalk's last read.
+
+Overflow, abort and rewalk
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An overflow of the next walk before its header cancels it. Nothing is sent, and the slot drains. An overflow of the current walk between its header and its last read aborts it. The walker issues an abort descriptor when the packer has room and sends no further read, and the slot drains at once. An overflow after the last read only moves the slot ahead in the drain's choice.
+
+Pending rewalks stand in a list of two entries, each with a flag that defers it behind the next scheduled walk. An aborted normal walk puts its rewalk at the front. An aborted rewalk puts its rewalk at the back, deferred. A walk cancelled before its header was never seen at the ports, so a cancelled rewalk stays pending as it was, and a cancelled normal walk takes its own place again with the ``rewalk`` flag unless its instrument already owes a rewalk. One entry covers every abort of the same instrument. The header of a walk that takes a scheduled place clears the deferral. A normal walk advances the schedule pointer, and so does a rewalk that took a scheduled place.
+
+Schedule
+~~~~~~~~
+
+The pointer is set to ``first`` while ``enable`` is clear, when the schedule is written, and by a core reset. After a walk the next instrument is the pointer plus the stride (a stride of 0 counts as 1), or ``first`` when that passes ``last``. A frozen walk whose header has not been issued is abandoned, drained and not answered with any beat when ``enable`` clears or the schedule is written. The current walk always finishes. A pending rewalk owed after an abort beat survives the restart. One left by a walk cancelled before its header is dropped, because that walk was never seen at the ports and its rewalk would take a scheduled place that the restart has moved.
+
+Resets
+------
+
+Every core register takes the distributed core reset synchronously, and one cycle of it clears the update pipeline, the slots, the queue positions, the spill and parked registers, the drain buffer, the engines' queues and the walker. The price-base acknowledgement is the exception: it follows the request as described under Sequence memory, and the register-domain reset clears the request. The init sweep then runs for 256 cycles, with the engines writing zero to every word and the sequence memory zeroing the sequence fields in its first 128 cycles. ``core_ready`` rises at the end of the sweep and ``upd_ready`` one cycle later.
+
+The core's own logic therefore needs ``rst_n`` low across one ``clk`` edge after the synchronizer, since the sweep keeps ``core_ready`` low long enough for the register domain to see it. A register-domain reset of one ``axi_clk`` cycle keeps the request low across two ``clk`` edges, which is enough for the core to drop or complete the access it holds. The minimum lengths of the specification's Resets section (8 ``clk`` cycles and 8 ``axi_clk`` cycles) include these terms with margin.
+
+Design review findings
+----------------------
+
+The findings of the design review are handled as follows in the RTL.
+
+====  ==========================================================================================================
+id    handling
+====  ==========================================================================================================
+R1    Bank position rotated by side and ``i[3:2]`` in the steer and the drain. Entries merge by word, and an entry
+      with both halves is written without a read.
+R2    Two pops a cycle. An update that meets the last pop goes to the book and reaches its engine behind the last
+      drained deltas. A push to a draining queue waits while the drain waits for a full engine, so the queue
+      empties.
+R3    Freeze in ``F``, first read in ``F + 5`` (cycle table).
+R4    Abort drains the slot to empty and frees it. The rewalk is a fresh walk with its own sequence read and freeze.
+R5    Forwarding of the write stage and of the write of the cycle before. The slot is freed at the last pop, and
+      the engine order (drained entries first, dispatched updates refused while drained deltas for that engine
+      wait) keeps the last deltas ahead of later updates.
+R6    Setup requires that the instrument is in no slot.
+R8    A frozen walk without header is abandoned and drained on an ``enable`` clear, a schedule write or an abort
+      of the current normal walk. Abort descriptors are issued only for a walk whose header was issued.
+R9    Freeze only while the packer has room. The rewalk hold applies only while the packer has room and the stream
+      was not stalled in the cycle before, and an overflow otherwise aborts the rewalk.
+R11   One parked register with snoop, price-base write in a cycle with an update when the register is empty.
+S1    Spill register per slot, drained from the register. Forwarding is correct by the push rule above. The drain
+      takes an overflowing slot in the cycle after the overflow.
+S2    Check of the dispatch stage, the drain buffer and the engines of the group before the group hold. The drain
+      also waits for the dispatch stage when a walk is dropped or aborted before its reads.
+S3    No read of an address being written. A colliding sequence write is parked, the parked write goes in when it
+      has another address, and a colliding price-base write waits.
+S4    Drain length derived above. An overflow after the last read raises the slot in the drain's choice and sends
+      no abort.
+S5    Aborted rewalk deferred behind the next scheduled walk.
+S6    Price-base write answered with the error flag after 64 cycles without the port.
+====  ==========================================================================================================
+
+Open points
+~~~~~~~~~~~
+
+* The steer does not yet record the sequence numbers of the first and last queued delta of each frozen instrument. Only the trailer revision needs them.
+* Under continuous ingest the parked register empties only when a later update of the same instrument supersedes it or a read meets it. A second price-base write within that time is answered with the error flag after 64 cycles. Block scenario 0 gives 5 such answers in 6,000 cycles.
+* The drain length with deltas in one bank exceeds the 18 cycles that the interface specification gives for the walker's wait (see Drain length).
+
+Verification of the units
+-------------------------
+
+``make -f tb/unit/core.mk core`` lints the whole RTL with Verilator (``-Wall``, waivers in ``tb/unit/core.vlt`` for unused bits only) and runs the unit benches.
+
+``tb/unit/bank_engine_tb.sv`` drives one engine and its bank model with random drained pairs, dispatched updates, walker holds and walker reads over 2, 3, 6 and 12 words, and compares every word of the bank with a model of all accepted updates in order. It runs in the four-state simulator from three seeds and once in Verilator. Two altered copies of the engine (ingest data written to the wrong half, merges into an entry in its write cycle) were seen to fail it.
+
+``tb/unit/core_tb.sv`` drives the whole block and prints the transaction log, which the reference model in ``model/`` judges. ``tb/unit/core_events.sv`` counts the hazards that a run reaches. The same bench built with Verilator gives the same outcome on all eleven scenarios. The block's own testbench passes all its runs on this RTL. The eleven scenarios and their results, from ``make -f tb/unit/core.mk core-top`` in the four-state simulator with the seed equal to the scenario number, are the following. The longest drain is counted from the first draining cycle to the slot's release and to the last delta's entry into its engine.
+
+.. list-table::
    :header-rows: 1
    :widths: 8 44 10 14 16
 
@@ -39,7 +270,7 @@ An update passes five stages. Every stage boundary is a register, and the only c
      - 2, 1
    * - 4
      - core and register resets in mid-traffic, price-base writes cut by a core reset
-     - 4399
+     - 4666
      - 0 of 16,080
      - 6, 7
    * - 5
@@ -65,7 +296,12 @@ An update passes five stages. Every stage boundary is a register, and the only c
    * - 9
      - two scheduled instruments take all traffic, long stalls
      - 5975
-     - 1 of 17,888
+     - 1 of 17,887
      - 14, 15
+   * - 10
+     - 80 % on eight words of one bank, ``enable`` toggled every few cycles, 30 % stalls
+     - 3954
+     - 0 of 15,569
+     - 24, 28
 
-The updates not accepted are the rewalk holds of scenarios 2 and 7, the reset and sweep time of scenario 4, and the full bank of scenario 8. Scenario 9 fails the reference model's rewalk count: a rewalk owed by an aborted rewalk follows a complete walk of the same instrument, and the model expects every rewalk to cover nine updates since the instrument's previous walk. This is a listed miss. The trailer revision and scan are not exercised by these benches.
+The updates not accepted are the rewalk holds of scenarios 2 and 7, the reset and sweep time of scenario 4, and the full bank of scenarios 8 and 10. Scenario 9 fails the reference model's rewalk count: a rewalk owed by an aborted rewalk follows a complete walk of the same instrument, and the model expects every rewalk to cover nine updates since the instrument's previous walk. This is a listed miss. The trailer revision and scan are not exercised by these benches.

@@ -416,6 +416,19 @@ module walk_ctrl (
             popped_defer = '0;
         end
 
+        // a restart of the schedule keeps the rewalks owed after an abort beat, and drops
+        // those of walks cancelled before their header, which were never seen outside and
+        // would take a scheduled place that the restart has moved
+        if (restart && popped_valid[1] && popped_sched[1]) begin
+            popped_valid[1] = 1'b0;
+        end
+        if (restart && popped_valid[0] && popped_sched[0]) begin
+            popped_valid = {1'b0, popped_valid[1]};
+            popped_defer[0] = popped_defer[1];
+            popped_instrument[0] = popped_instrument[1];
+            popped_sched[0] = popped_sched[1];
+        end
+
         queued_valid = popped_valid;
         queued_defers = popped_defer;
         queued_instruments = popped_instrument;
@@ -462,9 +475,8 @@ module walk_ctrl (
         end
     end
 
-    // a restart of the schedule also drops the rewalks still waiting
     always_ff @(posedge clk) begin
-        if (reset || restart) begin
+        if (reset) begin
             pending_valid <= '0;
             pending_defer <= '0;
         end else begin
