@@ -61,7 +61,7 @@ module drain (
     logic [3:0] second_position;
     logic [3:0] available;
 
-    assign instrument = (current_slot[1] ? slot_instrument[2] : (current_slot[0] ? slot_instrument[1] : slot_instrument[0]));
+
     assign first_position = (current_slot[1] ? read_position[2] : (current_slot[0] ? read_position[1] : read_position[0]));
     assign second_position = first_position + 4'd1;
     assign available = (current_slot[1] ? queue_count[2] : (current_slot[0] ? queue_count[1] : queue_count[0]));
@@ -192,6 +192,11 @@ module drain (
     // update of the instrument may still wait ahead of its engine; no new one can join it
     // while the instrument is frozen, so a check one cycle ahead is enough
     assign order_instrument = next_instrument;
+
+    // the slot's instrument cannot change while it is served, so it is kept from the prefetch
+    always_ff @(posedge clk) begin
+        instrument <= next_instrument;
+    end
 
     always_comb begin
         for (int m = 0; m < 8; m++) begin

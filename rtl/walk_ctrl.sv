@@ -91,6 +91,13 @@ module walk_ctrl (
     logic [1:0][6:0] pending_instrument;
     logic [1:0]      pending_sched;
     logic [1:0]      pending_defer;
+    logic        op_valid;
+    logic        op_front;
+    logic        op_back;
+    logic        op_if_absent;
+    logic [6:0]  op_instrument;
+    logic        op_sched;
+    logic        op_defer;
 
     logic       candidate_rewalk;
     logic [6:0] candidate;
@@ -207,7 +214,7 @@ module walk_ctrl (
     logic setup_start;
     logic freeze_go;
 
-    assign setup_start = next_phase == NEXT_NONE && run && !restart && free_found && !candidate_busy && pack_ready
+    assign setup_start = next_phase == NEXT_NONE && run && !restart && !op_valid && free_found && !candidate_busy && pack_ready
                       && (!current_valid || (!abort_pending && current_index >= 4'd1));
     assign freeze_go = (next_phase == NEXT_FIRST || next_phase == NEXT_SNOOP) && run && !restart && pack_ready
                     && free_found && !orphan_next;
@@ -385,6 +392,27 @@ module walk_ctrl (
         end
     end
 
+    // the list takes the operation in the next cycle, and no setup starts until it has
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            op_valid <= 1'b0;
+            op_front <= 1'b0;
+            op_back <= 1'b0;
+        end else begin
+            op_valid <= queue_front || queue_back;
+            op_front <= queue_front;
+            op_back <= queue_back;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        op_if_absent <= queue_if_absent;
+        op_instrument <= queued_instrument;
+        op_sched <= queued_sched;
+        op_defer <= queued_defer;
+    end
+
     assign pop_front = header_go && next_rewalk;
     assign clear_defer = header_go && next_sched;
 
@@ -436,17 +464,17 @@ module walk_ctrl (
 
         // one rewalk covers every abort of the same instrument still waiting, and the
         // older entry decides whether it takes a scheduled place
-        match_pending[0] = popped_valid[0] && popped_instrument[0] == queued_instrument;
-        match_pending[1] = popped_valid[1] && popped_instrument[1] == queued_instrument;
-        merged_sched = queued_sched;
+        match_pending[0] = popped_valid[0] && popped_instrument[0] == op_instrument;
+        match_pending[1] = popped_valid[1] && popped_instrument[1] == op_instrument;
+        merged_sched = op_sched;
         if (match_pending[1]) begin
             merged_sched = popped_sched[1];
         end
         if (match_pending[0]) begin
             merged_sched = popped_sched[0];
         end
-        insert_front = queue_front && !(queue_if_absent && |match_pending);
-        insert_back = queue_back && !(|match_pending);
+        insert_front = op_front && !(op_if_absent && |match_pending) && !(restart && op_sched);
+        insert_back = op_back && !(|match_pending);
         if (insert_front && match_pending[1]) begin
             queued_valid[1] = 1'b0;
         end
@@ -459,18 +487,18 @@ module walk_ctrl (
 
         if (insert_front) begin
             queued_valid = {queued_valid[0], 1'b1};
-            queued_defers = {queued_defers[0], queued_defer};
-            queued_instruments = {queued_instruments[0], queued_instrument};
+            queued_defers = {queued_defers[0], op_defer};
+            queued_instruments = {queued_instruments[0], op_instrument};
             queued_scheds = {queued_scheds[0], merged_sched};
         end else if (insert_back && !queued_valid[0]) begin
             queued_valid[0] = 1'b1;
-            queued_defers[0] = queued_defer;
-            queued_instruments[0] = queued_instrument;
+            queued_defers[0] = op_defer;
+            queued_instruments[0] = op_instrument;
             queued_scheds[0] = merged_sched;
         end else if (insert_back) begin
             queued_valid[1] = 1'b1;
-            queued_defers[1] = queued_defer;
-            queued_instruments[1] = queued_instrument;
+            queued_defers[1] = op_defer;
+            queued_instruments[1] = op_instrument;
             queued_scheds[1] = merged_sched;
         end
     end
