@@ -173,7 +173,7 @@ Overflow, abort and rewalk
 
 An overflow of the next walk before its header cancels it. Nothing is sent, and the slot drains. An overflow of the current walk between its header and its last read aborts it. The walker issues an abort descriptor when the packer has room and sends no further read, and the slot drains at once. An overflow after the last read only moves the slot ahead in the drain's choice.
 
-Pending rewalks stand in a list of two entries, each with a flag that defers it behind the next scheduled walk. An aborted normal walk puts its rewalk at the front. An aborted rewalk puts its rewalk at the back, deferred. A walk cancelled before its header was never seen at the ports, so a cancelled rewalk stays pending as it was, and a cancelled normal walk takes its own place again with the ``rewalk`` flag unless its instrument already owes a rewalk. One entry covers every abort of the same instrument. The header of a walk that takes a scheduled place clears the deferral. A normal walk advances the schedule pointer, and so does a rewalk that took a scheduled place.
+Pending rewalks stand in a list of two entries, each with a flag that defers it behind the next scheduled walk. An aborted normal walk puts its rewalk at the front. An aborted rewalk puts its rewalk at the back, deferred. A walk cancelled before its header was never seen at the ports, so a cancelled rewalk stays pending as it was, and a cancelled normal walk takes its own place again with the ``rewalk`` flag unless its instrument already owes a rewalk. One entry covers every abort of the same instrument. The list takes an operation in the cycle after its overflow, to keep the steer decision off the list's logic, and no setup starts in that cycle. The header of a walk that takes a scheduled place clears the deferral. A normal walk advances the schedule pointer, and so does a rewalk that took a scheduled place.
 
 Schedule
 ~~~~~~~~
