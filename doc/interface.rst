@@ -210,7 +210,7 @@ While ``CTRL.enable`` is set, instruments are walked back to back in schedule or
 
 A walk that overflows before its last block has been read is repeated with ``rewalk`` set. After an abort beat of ``j``, the next walk to start is that of ``j`` with ``rewalk`` set. The walk of the next scheduled instrument may already be prepared when the abort comes, and its header then goes out first. If that rewalk is aborted as well, the walker goes on with the next scheduled instrument and repeats ``j`` after it, again with ``rewalk`` set, so that a hot instrument never stops the schedule. An overflow before the header has been sent sends nothing, and ``j`` is then walked with ``rewalk`` set in its normal place. Every header without ``rewalk`` is the next scheduled instrument.
 
-The walker does not start an instrument whose previous walk has not finished draining. It waits for that drain, which takes at most 18 cycles, and then walks it.
+The walker does not start an instrument whose previous walk has not finished draining. It waits for that drain and then walks it. A drain ends within 10 cycles when its banks have room, and within 32 cycles when all its deltas fall on one bank whose pending queue is full while the walker reads the same group.
 
 Overflow
 ~~~~~~~~
