@@ -1,0 +1,33 @@
+# Only exit 0 of eqcheck passes (exit 1 for equiv-bad). A missing input, a refusal, a time-out or an undecided
+# proof (exit 2) fails the target.
+
+EQUIV_DIR = build/equiv
+EQUIV_THREADS ?= 4
+EQUIV_WALL_S ?= 1800
+EQUIV_MEMORY_GB ?= 16
+
+# the last layout of the flow: final, routed, then placed
+EQUIV_DBS = $(FLOW_ECO_RESULTS)/6_final.odb $(FLOW_ECO_RESULTS)/5_route.odb \
+            $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/3_place.odb
+
+# functional mode only: the chains are stitched in the layout, so their outputs are compared nowhere
+EQUIV_HOLD = --constant scan_en=0 --constant test_mode=0
+EQUIV_SCAN_OUTPUTS = --remove-port scan_out
+
+EQUIV = SYNTH_EXE='$(SYNTH_EXE)' PNR_EXE='$(PNR_EXE)' EQUIV_EXE='$(EQUIV_EXE)' SYNTH_LIBS='$(SYNTH_LIBS)' \
+        $(PYTHON) tools/equiv.py --stages $(SYNTH_DIR)/stages $(EQUIV_HOLD) \
+        --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --memory $(EQUIV_MEMORY_GB)
+
+.PHONY: equiv equiv-synth equiv-bad
+
+# placed or routed netlist against the RTL, after the flow
+equiv:
+	@$(EQUIV) --run $(EQUIV_DIR)/layout --db $(EQUIV_DBS) $(EQUIV_SCAN_OUTPUTS)
+
+# synthesized netlist against the RTL, scan outputs included (tied low in both)
+equiv-synth:
+	@$(EQUIV) --run $(EQUIV_DIR)/synth --netlist $(FLOW_NETLIST)
+
+# the check must fail on the layout netlist with the A1 and B inputs of one AO21 gate swapped
+equiv-bad:
+	@$(EQUIV) --run $(EQUIV_DIR)/bad --db $(EQUIV_DBS) $(EQUIV_SCAN_OUTPUTS) --mutate --expect differ
