@@ -285,7 +285,10 @@ module drain (
         engine_a_data = {2{stage0_delta[0][39:0]}};
         if (stage0_same && stage0_valid[1]) begin
             engine_a_halves = engine_a_halves | (b_half ? 2'b10 : 2'b01);
-            engine_a_data[40*b_half +: 40] = stage0_delta[1][39:0];
+            if (b_half)
+                engine_a_data[79:40] = stage0_delta[1][39:0];
+            else
+                engine_a_data[39:0] = stage0_delta[1][39:0];
         end
         engine_b_address = stage0_address[1];
         engine_b_halves = b_half ? 2'b10 : 2'b01;
