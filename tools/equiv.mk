@@ -7,10 +7,11 @@ EQUIV_WALL_S ?= 1800
 EQUIV_MEMORY_GB ?= 16
 
 # the last layout of the flow: final, routed, then placed
-EQUIV_DBS = $(FLOW_ECO_RESULTS)/6_final.odb $(FLOW_ECO_RESULTS)/5_route.odb \
-            $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/3_place.odb
+# The ECO variant is left out because it can be older than a newer route of the base variant. Check it by
+# naming it (EQUIV_DBS=$(FLOW_ECO_RESULTS)/6_final.odb).
+EQUIV_DBS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/3_place.odb
 
-# functional mode only: the chains are stitched in the layout, so their outputs are compared nowhere
+# functional mode, with the stitched chain outputs left out of the layout netlist and the reference
 EQUIV_HOLD = --constant scan_en=0 --constant test_mode=0
 EQUIV_SCAN_OUTPUTS = --remove-port scan_out
 
