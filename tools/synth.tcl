@@ -28,6 +28,11 @@ if {$::env(SYNTH_CLOCK_GATING)} {
     set_clock_gating -cells $::env(SYNTH_CLOCK_GATE)
 }
 
+# a build kept by module serves only to count cells by unit
+if {[info exists ::env(SYNTH_BY_MODULE)]} {
+    set_keep_hierarchy -all
+}
+
 # sources
 set macro_models {}
 foreach file $::env(SYNTH_FILES) {
