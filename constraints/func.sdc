@@ -14,10 +14,14 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # test controls held in functional mode
-# The flow leaves scan_en free (SCAN_EN_FREE) so that shift paths get hold repair with the functional clocks.
 set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(SCAN_EN_FREE)]} {
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # The layout flow leaves scan_en free, so that the shift paths get hold repair at these clocks. scan_en
+    # only changes between shift and capture at the tester's 5 ns, which shift mode times, so its setup at
+    # 851 ps is not checked here; sign-off holds it at 0 in this mode.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # port electrical environment
@@ -72,9 +76,9 @@ set_output_delay {*}$axi_outside -max 340 [get_ports {scan_out[15]}]
 set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[15]}]
 
 # asynchronous resets
-# rst_n and axi_rst_n are asserted at any time and enter only two-stage synchronizers, whose first stage may go
-# metastable by design. A max delay bounds the wire from each port to its synchronizer, so that assertion
-# reaches both stages within one clk period, and hold is not checked because the arrival is asynchronous.
+# rst_n and axi_rst_n change at any time and enter only two-stage synchronizers, whose first stage may go
+# metastable by design. A max delay bounds the path from each port to its synchronizer, so that the reset
+# latency counted in the specification holds, and hold is not checked because the arrival is asynchronous.
 set_max_delay 425 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 

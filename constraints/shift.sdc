@@ -21,7 +21,7 @@ set_load 5 [all_outputs]
 # port budgets on clk
 set outside [at_mean_arrival clk]
 
-set clk_inputs [get_ports {upd_valid upd_data[*] snap_ready oe_in[*] scan_en test_mode scan_in[0] scan_in[1]
+set clk_inputs [get_ports {rst_n upd_valid upd_data[*] snap_ready oe_in[*] scan_en test_mode scan_in[0] scan_in[1]
     scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
     scan_in[12] scan_in[13] scan_in[14]}]
 set clk_outputs [get_ports {upd_ready snap_valid snap_data[*] snap_kind[*] snap_side snap_count[*] snap_last
@@ -35,7 +35,7 @@ set_output_delay {*}$outside -min 0 $clk_outputs
 # port budgets on axi_clk
 set axi_outside [at_mean_arrival axi_clk]
 
-set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready
+set axi_inputs [get_ports {axi_rst_n s_axi_awvalid s_axi_awaddr[*] s_axi_wvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_bready
     s_axi_arvalid s_axi_araddr[*] s_axi_rready scan_in[15]}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp[*] s_axi_arready s_axi_rvalid
     s_axi_rdata[*] s_axi_rresp[*] scan_out[15]}]
@@ -44,11 +44,9 @@ set_input_delay {*}$axi_outside -min 0 $axi_inputs
 set_output_delay {*}$axi_outside -max 1000 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
-# asynchronous resets
-# As in functional mode: the resets enter only two-stage synchronizers, so the wire to them is bounded and hold
-# is not checked on an asynchronous arrival.
-set_max_delay 425 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
-set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+# resets
+# With test_mode high the synchronizers are bypassed and the tester drives both resets like any other
+# input of their domain, so they carry the port budget here instead of a bound as asynchronous inputs.
 
 # on-chip variation
 # The macros have only typical Liberty views, so they take twice the standard cells' derate.
