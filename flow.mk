@@ -22,11 +22,6 @@ FLOW_FLOORPLAN_DIR = $(FLOW_DIR)/floorplan
 FLOW_TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['top'])" 2>/dev/null)
 FLOW_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 FLOW_INCLUDES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json')).get('inc') or []))" 2>/dev/null)
-ifneq ($(FLOW_SHELL),)
-FLOW_TOP = snap_cycler
-FLOW_RTL = $(FLOW_SHELL)/shell.sv
-export FLOW_BANK_MAP = $(FLOW_SHELL)/bank_map.json
-endif
 
 # cells that placement and repair must not add
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
@@ -36,12 +31,12 @@ ORFS = env PROJECT_ROOT=$(CURDIR) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
        FLOW_FLOORPLAN_DIR=$(abspath $(FLOW_FLOORPLAN_DIR)) \
        $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(abspath $(FLOW_DIR)/orfs) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
-       DONT_USE_CELLS='$(FLOW_DONT_USE)'
-FLOW_SETTINGS = --set THREADS=$(THREADS) DONT_USE='$(FLOW_DONT_USE)'
+       DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_ARGS='$(PNR_CTS_ARGS)' ECO_REPAIR_TCL=$(PNR_ECO_REPAIR)
+FLOW_SETTINGS = --set THREADS=$(THREADS) DONT_USE='$(FLOW_DONT_USE)' CTS='$(PNR_CTS_ARGS)'
 write_def = FLOW_DB=$(1) $(PNR_EXE) -exit -no_init flow/write_def.tcl
 
-.PHONY: synth floorplan place cts route gds flow picture flow-checks vt-share check-floorplan timing-triage \
-        clock-skew eco flow-clean
+.PHONY: synth synth-by-module floorplan place cts route eco gds flow flow-ci picture vt-share check-floorplan \
+        timing-triage flow-clean
 
 # synthesis at the slow corner
 synth:
@@ -51,6 +46,13 @@ synth:
 	    sh -c "$(call synth_env,$(SYNTH_DIR)) $(call SYNTH_CMD,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 \
 	           && cp $(SYNTH_DIR)/synth.v $(FLOW_NETLIST) && tail -12 $(SYNTH_DIR)/synth.log"
 	@$(PYTHON) flow/vt_share.py $(FLOW_NETLIST)
+
+# the same synthesis kept by module, for the cell count of each unit
+synth-by-module:
+	@mkdir -p $(SYNTH_DIR)/by_module
+	$(call synth_env,$(SYNTH_DIR)/by_module) SYNTH_BY_MODULE=1 $(call SYNTH_CMD,$(SYNTH_DIR)/by_module) \
+	    > $(SYNTH_DIR)/by_module/synth.log 2>&1
+	@grep -A40 "=== snap_cycler ===" $(SYNTH_DIR)/by_module/cell_usage.rpt | head -40
 
 vt-share: synth
 	$(PYTHON) flow/vt_share.py $(FLOW_NETLIST)
@@ -76,7 +78,7 @@ place: floorplan
 # clock trees, the macros hung on the register tree, the crossing balanced, then timing repair
 cts: place
 	@$(STAMP) $(FLOW_STAMPS)/cts --in $(FLOW_RESULTS)/3_place.odb flow/config.mk flow/cts_pre.tcl \
-	    flow/cts_post.tcl flow/clock_skew.tcl constraints/func.sdc $(FLOW_SETTINGS) \
+	    flow/cts_post.tcl flow/clock_skew.tcl flow/scan_reorder.tcl constraints/func.sdc $(FLOW_SETTINGS) \
 	    --out $(FLOW_RESULTS)/4_cts.odb -- \
 	    sh -c "$(ORFS) do-cts && $(call write_def,$(FLOW_RESULTS)/4_cts)"
 
@@ -89,26 +91,39 @@ route: cts
 # timing ECO on the routed database; the finished layout is built from its result
 FLOW_ECO_RESULTS = $(FLOW_DIR)/orfs/results/asap7/snap_cycler/eco
 eco: route
-	@$(STAMP) $(FLOW_STAMPS)/eco --in $(FLOW_RESULTS)/5_route.odb flow/eco.tcl flow/config.mk $(FLOW_SETTINGS) \
+	@$(STAMP) $(FLOW_STAMPS)/eco --in $(FLOW_RESULTS)/5_route.odb flow/eco.tcl $(PNR_ECO_REPAIR) flow/config.mk \
+	    $(FLOW_SETTINGS) \
 	    --out $(FLOW_ECO_RESULTS)/5_route.odb -- \
 	    sh -c "$(ORFS) FLOW_ECO_RESULTS=$(abspath $(FLOW_ECO_RESULTS)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	           RUN_LOG_NAME_STEM=5_4_eco run && $(call write_def,$(FLOW_ECO_RESULTS)/5_route)"
+	           RUN_LOG_NAME_STEM=5_4_eco run && $(call write_def,$(FLOW_ECO_RESULTS)/5_route) \
+	           && cp $(FLOW_RESULTS)/scan_chains.txt $(FLOW_ECO_RESULTS)/scan_chains.txt"
 
-# final report, GDS merged by KLayout, picture
+# final report, GDS merged by KLayout, and the hand-off views of the layout
+FLOW_FINAL = $(FLOW_DIR)/final
 gds: eco
 	@$(STAMP) $(FLOW_STAMPS)/gds --in $(FLOW_ECO_RESULTS)/5_route.odb flow/config.mk flow/final_pre.tcl \
 	    $(FLOW_SETTINGS) --out $(FLOW_ECO_RESULTS)/6_final.gds -- \
 	    sh -c "$(ORFS) FLOW_VARIANT=eco do-finish do-gds && $(call write_def,$(FLOW_ECO_RESULTS)/6_final)"
+	@mkdir -p $(FLOW_FINAL)
+	@for view in def gds v sdc spef; do \
+	    cp $(FLOW_ECO_RESULTS)/6_final.$$view $(FLOW_FINAL)/snap_cycler.$$view; done
+	@cp $(FLOW_ECO_RESULTS)/6_final.odb $(FLOW_FINAL)/snap_cycler.odb
 
 picture: gds
-	FLOW_DEF=$(FLOW_ECO_RESULTS)/6_final.def FLOW_PNG=$(FLOW_DIR)/snap_cycler.png QT_QPA_PLATFORM=offscreen \
+	FLOW_DEF=$(FLOW_FINAL)/snap_cycler.def FLOW_PNG=$(FLOW_FINAL)/snap_cycler.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl
 
 flow: gds picture check-floorplan
+	$(PYTHON) flow/timing_triage.py $(FLOW_DIR)/orfs/reports/asap7/snap_cycler/base/routed_paths.rpt
+
+# continuous integration: the whole flow through detailed routing and the checks on its placement
+PLACED_DEF = $(FLOW_RESULTS)/3_place.def
+flow-ci: route check-floorplan
+	$(PYTHON) flow/vt_share.py $(FLOW_RESULTS)/5_route.def
 
 # checks on the placed design
 check-floorplan: place
-	$(PYTHON) flow/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --chains $(FLOW_RESULTS)/scan_chains.txt \
+	$(PYTHON) flow/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --chains $(FLOW_RESULTS)/scan_chains_place.txt \
 	    --netlist $(FLOW_NETLIST) --json $(FLOW_REPORTS)/check_floorplan.json
 
 FLOW_TIMING_LIBS = $(SYNTH_LIBS)

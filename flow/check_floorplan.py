@@ -23,7 +23,7 @@ import floorplan  # noqa: E402
 LIMIT_UTILIZATION = 0.57
 CHAINS = 16
 CHAIN_CLOCKS = {**{index: "clk" for index in range(15)}, 15: "axi_clk"}
-SYNCHRONIZER_FIRST = r"(reset|sync).*(stage1|sync_q\[0\]|meta)"
+SYNCHRONIZER_FIRST = r"reset_sync\.first_stage"
 SCAN_EN_MAX_FANOUT = 64
 SIGNAL_LAYERS = ("M2", "M7")
 

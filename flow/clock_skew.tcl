@@ -2,7 +2,7 @@
 
 proc clock_pin_of {register} {
     foreach pin [get_pins -of_objects $register -filter "direction == input"] {
-        if {[sta::is_clock $pin] || [regexp {/CLK$} [get_full_name $pin]]} { return $pin }
+        if {[regexp {/(CLK|clk|rclk)$} [get_full_name $pin]]} { return $pin }
     }
     return ""
 }
@@ -14,6 +14,14 @@ proc pin_latency {pin corner} {
         return [expr {($early + $late) / 2.0}]
     }
     return ""
+}
+
+proc macros_of {clock} {
+    set found {}
+    foreach register [all_registers -clock $clock -edge_triggered -cells] {
+        if {[regexp {^fake} [get_property [get_lib_cells -of_objects $register] name]]} { lappend found $register }
+    }
+    return $found
 }
 
 proc registers_of {clock} {
@@ -71,6 +79,10 @@ proc clock_report {corners} {
         foreach corner $corners {
             dict set result tree $clock $corner [latency_figures $names $corner]
         }
+    }
+    set names [lmap macro [macros_of clk] { get_full_name $macro }]
+    foreach corner $corners {
+        dict set result tree macros $corner [latency_figures $names $corner]
     }
     foreach {from to} {clk axi_clk axi_clk clk} {
         lassign [crossing_registers $from $to] launched captured

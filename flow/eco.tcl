@@ -16,7 +16,16 @@ proc eco_figures {label} {
     puts "eco $label: setup [worst_slack max] ps, total $total ps, hold [worst_slack min] ps"
 }
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# parasitics from the routed wires, read back for every corner
+proc annotate_wires {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+    }
+}
+
+annotate_wires 5_4_eco_before
 eco_figures "before"
 
 # cells as routed, held in place while repair adds and resizes
@@ -33,8 +42,7 @@ set repairs {}
 if {[worst_slack max] < 0} { lappend repairs -setup }
 if {[worst_slack min] < $::env(HOLD_SLACK_MARGIN)} { lappend repairs -hold }
 if {[llength $repairs]} {
-    repair_timing {*}$repairs -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
-        -repair_tns $::env(TNS_END_PERCENT) -skip_pin_swap -verbose
+    source $::env(ECO_REPAIR_TCL)
 }
 
 # place new cells around fixed old ones
@@ -78,8 +86,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+annotate_wires 5_4_eco_after
 eco_figures "after"
+report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -digits 1 \
+    > $::env(REPORTS_DIR)/routed_paths.rpt
+report_checks -path_delay min -group_path_count 2000 -endpoint_path_count 1 -digits 1 \
+    > $::env(REPORTS_DIR)/routed_hold_paths.rpt
 
 file mkdir $::env(FLOW_ECO_RESULTS)
 write_db $::env(FLOW_ECO_RESULTS)/5_route.odb

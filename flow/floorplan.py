@@ -247,10 +247,11 @@ def size_outline(settings, base_area, base_count):
     target = sizing["utilization"]
     step = 1
     while True:
-        die = (OUTLINE_STEP[0] * step, OUTLINE_STEP[1] * step)
+        die = (round(OUTLINE_STEP[0] * step, 3), round(OUTLINE_STEP[1] * step, 3))
         if die[1] > BANK_SIZE[1] * 2:
             figures = outline_figures(settings, die)
-            if final_area / figures["row_area_um2"] <= target and not check_arrangement(figures, settings):
+            rows = figures["row_area_um2"]
+            if rows > 0 and final_area / rows <= target and not check_arrangement(figures, settings):
                 break
         step += 1
     figures["final_cell_area_um2"] = final_area
@@ -406,7 +407,7 @@ def command_size(args):
     if args.write:
         if settings.get("frozen"):
             sys.exit("floorplan: the outline is frozen; clear 'frozen' in floorplan.json to size it again")
-        settings["die_um"] = figures["die_um"]
+        settings["die_um"] = [round(value, 3) for value in figures["die_um"]]
         settings["sizing"]["base_cell_area_um2"] = round(base_area, 3)
         settings["sizing"]["base_instances"] = base_count
         SETTINGS.write_text(json.dumps(settings, indent=2) + "\n")

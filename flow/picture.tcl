@@ -8,12 +8,9 @@ read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(FLOW_DEF)
 
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-if {[info exists ::env(FLOW_PICTURE_LAYERS)]} {
-    gui::set_display_controls "Layers/*" visible false
-    foreach layer $::env(FLOW_PICTURE_LAYERS) {
-        gui::set_display_controls "Layers/$layer" visible true
-    }
-}
-save_image -resolution 0.1 $::env(FLOW_PNG)
+# supply straps and the mesh above M7 hide the rest
+save_image -resolution 0.35 \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Layers/M8 false} -display_option {Layers/M9 false} \
+    -display_option {Layers/V7 false} -display_option {Layers/V8 false} \
+    $::env(FLOW_PNG)

@@ -3,8 +3,13 @@ foreach lib $::env(FLOW_LIBS) {
     read_liberty $lib
 }
 read_db $::env(FLOW_DB).odb
-read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# after the tree the constraints take their port budgets from the propagated clocks
+if {[info exists ::env(FLOW_PROPAGATED)]} {
+    set ::clock_tree_built 1
+}
+read_sdc $::env(FLOW_SDC)
 if {[info exists ::env(FLOW_PROPAGATED)]} {
     set_propagated_clock [all_clocks]
 }

@@ -7,6 +7,9 @@ set block [ord::get_db_block]
 set strip [expr {[ord::microns_to_dbu 10.8]}]
 set chains {clk 15 axi_clk 1}
 
+# a chain must not end on the first stage of a synchronizer, whose input is asynchronous in functional mode
+set synchronizer_first {reset_sync\.first_stage}
+
 proc stitch_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
@@ -69,6 +72,9 @@ dict for {clock count} $chains {
     for {set chain 0} {$chain < $count} {incr chain} {
         set first [expr {$chain * $total / $count}]
         set last [expr {($chain + 1) * $total / $count - 1}]
+        if {[regexp $synchronizer_first [lindex $members $last 2]]} {
+            set members [lreplace $members [expr {$last - 1}] $last [lindex $members $last] [lindex $members [expr {$last - 1}]]]
+        }
         set scan_in [port_net $block "scan_in\[$index\]"]
         set previous [$scan_in getNet]
         set length 0
@@ -120,4 +126,5 @@ while {$removed} {
 
 close $order
 close $report
+file copy -force $::env(RESULTS_DIR)/scan_chains.txt $::env(RESULTS_DIR)/scan_chains_place.txt
 puts "scan stitch: [llength [concat {*}[dict values $flops]]] flops in $index chains"
