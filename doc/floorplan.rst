@@ -1,0 +1,147 @@
+Floorplan
+=========
+
+The snapshot cycler is a flat block of 25 macros and the standard cells around them. Sixteen book banks stand
+in two tiers along the north and south edges, the nine register files in two columns along the west and east
+edges, and the logic fills the channels between the banks and the band between the tiers. Every size and place
+below is computed by ``flow/floorplan.py`` from the settings in ``flow/floorplan.json`` and the synthesized
+netlist, which it searches for the macros by master name and for the ports by prefix.
+
+Outline
+-------
+
+The outline is a rectangle of exactly 1.25:1, wider than tall. Rows are 0.27 um high and sites 0.054 um wide,
+so a die that keeps whole rows and sites at that ratio is a multiple of 1.35 by 1.08 um. The core lies 1.08 um
+(four rows, twenty sites) inside the die on every side.
+
+Utilization is the synthesized standard-cell area, with every flip-flop counted as the scan flip-flop that
+replaces it, over the usable row area. The usable rows are the core less the macros, their keep-outs and the
+row pieces that are too short to hold a well tap. The outline is sized for the trailer revision, which is
+expected to add about 6,000 instances to the base. Until that revision exists its area is taken as
+
+.. code-block:: text
+
+   trailer area = base area x (1 + 6000 / base instance count)
+
+The outline is the smallest multiple of 1.35 by 1.08 um whose usable rows hold the trailer area at 57% or
+less, and whose channels and band leave rows of at least 14 um. ``floorplan.py size`` performs the search and
+``--write`` records the result in ``flow/floorplan.json``. The outline is frozen at RTL freeze by setting
+``frozen`` there, after which the search refuses to write, so that both revisions share one outline.
+
+=====================================  ============  ====================================
+figure                                 value         source
+=====================================  ============  ====================================
+die                                    247.05 x 197.64 um
+core                                   244.89 x 195.48 um
+core area                              47,871 um2
+macros                                 25,000 um2    16 x 1,404.48 + 9 x 280.90
+keep-outs beyond the macros            5,048 um2
+row pieces under 14 um                 701 um2
+usable rows                            17,122 um2
+base standard cells, scan included     8,516 um2     46,406 cells
+trailer estimate                       9,618 um2
+base utilization                       49.7%
+trailer utilization                    56.2%
+=====================================  ============  ====================================
+
+The figures come from the synthesis of the RTL as of the run recorded in ``runs/floorplan.rst``. The outline
+is not frozen yet. The next smaller outline, 245.70 x 196.56 um, would hold the trailer estimate at over 57%.
+
+Macros
+------
+
+The banks (``fakeram_256x128``, 16.72 x 84.00 um) stand upright, eight in each tier, flush with the north and
+south core edges. Their pins all lie on one vertical edge on M4. They are placed in mirrored pairs, so that
+the pins of both banks of a pair face a shared vertical channel. The left bank of each pair is mirrored about
+the vertical axis (``MY``) and the right bank is not (``R0``). Channel ``k`` serves bank position ``k``. Its
+north pair holds groups 0 (left) and 1 (right) and its south pair groups 2 and 3. The backs of neighbouring
+pairs face each other 0.1 um apart, since no pin needs room there and rows between them would be too short to
+use.
+
+Banks are matched to slots by their instance names (``u_bank_g<group>_k<position>``, by the patterns in
+``flow/floorplan.json``). Where the names match no pattern the generator reads ``flow/bank_map.json``, an
+explicit map of instance name to group and position, and fails if neither gives all sixteen slots.
+
+The register files (``fakeregfile_128x64``, 8.36 x 33.60 um) stand in a column on each side edge, with their
+pins facing inward. The west column holds delta queues 0 and 1, the sequence memory, and delta queues 2
+and 3, from north to south. The east column holds delta queues 4 to 7. Both stacks are centred on the band,
+beside the drain, and the sequence memory sits at the band's height, nearest the steer. The sequence memory is
+found by its name (``seq``) and each queue by the last number of its name.
+
+Every macro edge is snapped to the site grid, and its height to the M4 track pitch of 0.048 um so that the
+M4 pins lie on tracks. Each macro is then moved left, by less than one M5 pitch, until an M5 track runs 8 nm
+inside its pin centres. With a track exactly on a pin centre the router drops a via onto the pin, and the
+metal patch it adds on M4 reaches the macro's own M4 supply straps. On the first routed run with unaligned
+macros this gave 1,253 spacing and short markers at the east register-file column, and none after the
+alignment.
+
+Channels, band and keep-outs
+----------------------------
+
+The keep-out around every macro is 2 um, as narrow as the tap rule and pin access allow. Rows are cut at the
+keep-outs, and the row pieces that remain under 14 um are removed before the taps go in, because a piece that
+short gets no well tap. This removes the pockets above and below the east column and between stacked register
+files.
+
+The width left between the side columns and the tiers is shared equally by the four channels:
+
+.. code-block:: text
+
+   channel = (core width - 2 x (8.36 + 2 x 2) - 8 x 16.72) / 4
+
+The band is the height between the tiers, the core height less 2 x 84 um. At the outline above each channel is
+21.32 um between bank edges, with 17.32 um of rows, and the band is 27.46 um high, with 23.46 um of rows.
+The gap between a side column and the nearest bank is the two keep-outs alone.
+
+Pins
+----
+
+All 1,948 signal pins are placed by ``flow/floorplan.py`` at fixed places, so that both revisions, whose ports
+are the same, get the same pins.
+
+=======  =====  ==========================================================================  =================
+edge     layer  ports                                                                       pitch
+=======  =====  ==========================================================================  =================
+north    M5     ``upd_*`` and ``s_axi_*`` at the centre; clocks, resets, ``scan_en``,      0.192 um
+                ``test_mode``, ``scan_in`` and ``scan_out`` 4 um to the west of them
+south    M5     ``snap_*``, spread over the edge less 4 um at each end                      0.432 um or more
+west     M6     ``oe_in``, spread over the height less 4 um at each end                     0.320 um or more
+east     M6     ``oe_out``, on the same tracks as ``oe_in``                                 as west
+=======  =====  ==========================================================================  =================
+
+North and south pins stand on M5, which crosses the banks freely, and east and west pins on M6, the
+horizontal layer above the register-file columns. Bit ``i`` of ``oe_in`` and of ``oe_out`` share one M6 track,
+so the pass-through crosses the block in straight lines.
+
+Power grid
+----------
+
+The macros block M1 to M4, and signals use M2 to M7. The grid is written in ``flow/pdn.tcl``.
+
+================  ======  ==========  ==========  ==================================================
+layer             role    width (um)  pitch (um)  joins
+================  ======  ==========  ==========  ==================================================
+M1, M2            rails   0.018       0.54        every row
+M5                straps  0.12        5.4         the M2 rails, through a stack of vias
+M8                mesh    1.6         21.6        the M5 straps of cells and macros, by V5 to V7
+M9                mesh    1.6         21.6        M8; its straps are the block's supply pins
+M5 over macros    straps  0.12        2.7         the macros' M4 supply pins
+================  ======  ==========  ==========  ==================================================
+
+Each strap layer carries VDD and VSS in turn. The stacks from M5 to M8 are cut at a pitch of 0.078 um,
+because the default V6 arrays break the via spacing rule, and the M8 to M9 vias at 0.114 um. The macro grid
+keeps its straps within each macro and the keep-out around it, so the core's M5 straps stop 2 um from every
+macro. No M6 or M7 straps are drawn, which leaves those layers to the signals that cross the banks.
+
+The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report. Before that
+report ``flow/final_pre.tcl`` sets them to the extraction rules' 8.4e-3 and 8.9e-3 ohm per square.
+
+Checks
+------
+
+``flow/check_floorplan.py`` holds the placed layout and the flow's settings to this plan: the outline and
+its ratio, the trailer utilization estimate over the rows of the layout, cells and rows clear of the
+keep-outs, no row under 14 um, every bank facing a partner across a channel of at least 18 um, every register
+file in a side column facing inward, every pin on its edge and layer with ingest and AXI at the north centre
+and the snapshot stream spread along the south, the supply pins on M9, the sixteen scan chains and the
+buffered scan enable, and the signal layers M2 to M7. It runs from ``make check-floorplan``.

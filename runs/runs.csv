@@ -1,0 +1,8 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,instances,note
+synth-01,2026-12-22,30a5e06,synthesis,-164,,,,,7245,48749,first synthesis of the RTL; estimate of layout; SLVT 16.1%
+floorplan-01,2026-12-22,30a5e06,floorplan,,,,,,8682,48724,outline 247.05 x 197.64 um; trailer estimate 56.9% and base 50.7% of 17122 um2 of rows
+place-01,2026-12-22,6e85d1b,placement,-57.2,-1567.0,22.8,,,,57643,after placement repair; -169.9 and -13452 before it; slow corner with scan
+cts-01,2026-12-22,c0a2029,clock tree,,,,,,,,9988 hold buffers; root delay removed again by setup repair
+cts-02,2026-12-22,bd536ab,clock tree,-133.7,-1774.1,1.6,,,,63183,root delay kept; chains reordered by leaf; 2828 hold buffers
+route-01,2026-12-22,bd536ab,route,-138.8,-842.5,,462,0,,,global route figures; IR 15.8% on the first grid
+route-02,2026-12-22,a1739d2,route,-55.1,-586.6,10.1,1786,0,9874,61994,tree held to 30 ps; extracted both corners after the ECO; IR 1.52% VDD and 1.94% VSS
