@@ -52,7 +52,7 @@ Checks
    * - stream, content
      - A complete snapshot equals the model book at its header sequence (see Reference model).
    * - walk schedule
-     - Every header without ``rewalk`` is the next scheduled instrument (first, first plus stride while at most last, a stride of 0 taken as 1, only first when first exceeds last). After the abort of a walk the next header is its rewalk. After an aborted rewalk the next header is another scheduled instrument and the one after it is the rewalk. A rewalk in the normal place or right after a complete snapshot of the same instrument needs at least nine updates of it since its walk before last. A SCHEDULE write takes effect at the next walk to start, and a walk already started under the old or an intermediate schedule may show first. No header follows the clearing of ``enable``, by a write or by the register reset, except the walks already started. After a core reset walking resumes at first.
+     - Every header without ``rewalk`` is the next scheduled instrument (first, first plus stride while at most last, a stride of 0 taken as 1, only first when first exceeds last). After the abort of a walk the next header is its rewalk, or the next scheduled walk, which may already have been prepared, and then the rewalk. After an aborted rewalk the next header is another scheduled instrument and the one after it is the rewalk. A rewalk in the normal place needs at least nine updates of it since its walk before last, and no rewalk follows a complete snapshot out of turn. A SCHEDULE write takes effect at the next walk to start, and a walk already started under the old or an intermediate schedule may show first. No header follows the clearing of ``enable``, by a write or by the register reset, except the walks already started. After a core reset walking resumes at first.
    * - rewalk
      - A rewalk is not aborted while ``snap_ready`` stayed high from 64 cycles before its header was offered until the abort.
    * - price bases

@@ -475,8 +475,10 @@ class WalkState:
     last: int
     stride: int
     pointer: int | None = None
+    # owed rewalks as (instrument, deferred, passed): passed once a scheduled walk went ahead of it
     due: tuple = ()
-    complete: int | None = None
+    # the next header may be the scheduled walk that was prepared when the abort came
+    prepared: bool = False
 
     def scheduled(self):
         return self.first if self.pointer is None else self.pointer
@@ -506,9 +508,9 @@ class Schedule:
                              last=event.last, stride=event.stride)
         states = []
         if event.restart:
-            states.append(replace(configured, pointer=None, complete=None))
+            states.append(replace(configured, pointer=None))
         elif event.enable and not state.enable:
-            states.append(replace(configured, pointer=None, complete=None))
+            states.append(replace(configured, pointer=None))
             states.append(configured)
         else:
             states.append(configured)
@@ -537,31 +539,32 @@ class Schedule:
         return forced, max(forced, possible)
 
     @staticmethod
+    def _may_go_ahead(state, immediate):
+        return not immediate or (state.prepared and not any(entry[2] for entry in immediate))
+
+    @staticmethod
     def _walk(state, instrument, rewalk):
         if not state.enable:
             return []
         immediate = [entry for entry in state.due if not entry[1]]
-        if immediate:
-            if not rewalk:
-                return []
-            return [replace(state, due=tuple(entry for entry in state.due if entry != due), complete=None)
-                    for due in immediate if due[0] == instrument]
         walks = []
-        if instrument == state.scheduled():
-            due = tuple((entry[0], False) for entry in state.due)
-            walks.append(replace(state, pointer=state.following(instrument), due=due, complete=None))
-        if rewalk and state.complete == instrument:
-            walks.append(replace(state, complete=None))
+        if rewalk:
+            walks += [replace(state, due=tuple(entry for entry in state.due if entry != due), prepared=False)
+                      for due in immediate if due[0] == instrument]
+        if instrument == state.scheduled() and Schedule._may_go_ahead(state, immediate):
+            due = tuple((entry[0], False, True) for entry in state.due)
+            walks.append(replace(state, pointer=state.following(instrument), due=due, prepared=False))
         return walks
 
     @staticmethod
     def _expected(state):
         if not state.enable:
             return "none (enable is clear)"
-        immediate = [entry[0] for entry in state.due if not entry[1]]
-        if immediate:
-            return " or ".join(f"{instrument} with rewalk" for instrument in immediate)
-        return str(state.scheduled())
+        immediate = [entry for entry in state.due if not entry[1]]
+        expected = [f"{entry[0]} with rewalk" for entry in immediate]
+        if Schedule._may_go_ahead(state, immediate):
+            expected.append(str(state.scheduled()))
+        return " or ".join(expected)
 
     def header(self, cycle, instrument, rewalk):
         forced, possible = self._bounds(cycle)
@@ -579,21 +582,18 @@ class Schedule:
             self.states = results
             return None
         expected = sorted({self._expected(state) for state in tried})
-        self.states = {replace(state, pointer=state.following(instrument), due=(), complete=None)
+        self.states = {replace(state, pointer=state.following(instrument), due=(), prepared=False)
                        for state in tried}
         return " or ".join(expected)
 
     def abort(self, instrument, rewalk):
-        self.states = {replace(state, due=state.due + ((instrument, bool(rewalk)),), complete=None)
+        self.states = {replace(state, due=state.due + ((instrument, bool(rewalk), False),), prepared=not rewalk)
                        for state in self.states}
-
-    def complete(self, instrument):
-        self.states = {replace(state, complete=instrument) for state in self.states}
 
     def core_reset(self, released):
         forced = sum(1 for event in self.events if event.latest <= released + SWEEP_CYCLES)
         states = self._advance(self.states, forced) if forced else self.states
-        self.states = {replace(state, pointer=None, due=(), complete=None) for state in states}
+        self.states = {replace(state, pointer=None, due=(), prepared=False) for state in states}
 
 
 @dataclass
@@ -830,7 +830,6 @@ class SnapshotStream:
             self._partial(snapshot)
         elif end == "complete":
             self.completes.append(cycle)
-            self.schedule.complete(snapshot.instrument)
             self._content(snapshot)
             if snapshot.beats[-1].kind == TRAILER:
                 self._trailer_content(snapshot)

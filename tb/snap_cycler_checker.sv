@@ -152,8 +152,6 @@ module snap_cycler_checker (
   int exp_n = 0;
   bit snap_end_valid = 1'b0;
   longint unsigned snap_end_cycle = 0;
-  int last_snap_instr = -1;
-  bit last_snap_complete = 1'b0;
   bit gap_reported = 1'b0;
 
   // stream handshake state
@@ -193,8 +191,11 @@ module snap_cycler_checker (
   bit resume_v = 1'b0;
   bit stop_active = 1'b1;
   int stop_grace = 0;
-  bit due_v = 1'b0;
-  int due_instr = 0;
+  // rewalks owed after aborts of normal walks; the first header after an abort may instead be
+  // the scheduled walk that was already prepared, once for each owed rewalk
+  int due_instr [$];
+  bit due_passed [$];
+  bit due_grace = 1'b0;
   bit after_v = 1'b0;
   int after_instr = 0;
   bit after_seen = 1'b0;
@@ -303,8 +304,9 @@ module snap_cycler_checker (
       book[k] = 40'd0;
     in_snap = 1'b0;
     snap_end_valid = 1'b0;
-    last_snap_instr = -1;
-    due_v = 1'b0;
+    due_instr.delete();
+    due_passed.delete();
+    due_grace = 1'b0;
     after_v = 1'b0;
     snaps_done = 0;
     aborts_done = 0;
@@ -636,6 +638,7 @@ module snap_cycler_checker (
   endtask
 
   task automatic check_schedule(input int j, input bit rw);
+    bit prepared;
     if (stop_active) begin
       if (stop_grace == 0)
         err($sformatf("header of %0d after walking was disabled", j));
@@ -644,17 +647,35 @@ module snap_cycler_checker (
     end
     if (exp_no_abort && rw)
       err($sformatf("rewalk of %0d where no overflow is expected", j));
-    if (due_v) begin
-      due_v = 1'b0;
-      if (j == due_instr && rw)
-        return;
-      if (!oblig_soft) begin
-        err($sformatf("header of %0d (rewalk %0d) follows the abort of %0d, whose rewalk must come next",
-                      j, rw, due_instr));
-        return;
+    prepared = 1'b0;
+    if (due_instr.size() != 0) begin
+      for (int n = 0; n < due_instr.size(); n++) begin
+        if (rw && j == due_instr[n]) begin
+          due_instr.delete(n);
+          due_passed.delete(n);
+          due_grace = 1'b0;
+          return;
+        end
       end
+      if (due_grace && !(1'b1 inside {due_passed}) && !(after_v && after_seen)) begin
+        prepared = 1'b1;
+        foreach (due_passed[n])
+          due_passed[n] = 1'b1;
+      end else begin
+        if (!oblig_soft) begin
+          err($sformatf("header of %0d (rewalk %0d) follows the abort of %0d, whose rewalk must come next",
+                        j, rw, due_instr[0]));
+          due_instr.delete();
+          due_passed.delete();
+          due_grace = 1'b0;
+          return;
+        end
+        due_instr.delete();
+        due_passed.delete();
+      end
+      due_grace = 1'b0;
     end
-    if (after_v && after_seen) begin
+    if (after_v && after_seen && !prepared) begin
       after_v = 1'b0;
       if (j == after_instr && rw)
         return;
@@ -668,9 +689,6 @@ module snap_cycler_checker (
     // judged with the stream running
     if (rw && !overflow_plausible(j) && ready_low_cycle + 128 < offer_cycle)
       err($sformatf("rewalk of %0d without nine updates of it since its earlier walk", j));
-    if (rw && last_snap_instr == j && last_snap_complete && !(pend_v && j == int'(pend_first))
-        && !(ptr_valid && j == ptr && !pend_v && !resume_v))
-      return;
     sched_match(j);
     if (after_v) begin
       if (j == after_instr) begin
@@ -749,8 +767,6 @@ module snap_cycler_checker (
     snap_end_valid = 1'b1;
     snap_end_cycle = cycle;
     gap_reported = 1'b0;
-    last_snap_instr = snap_instr;
-    last_snap_complete = complete;
   endtask
 
   function automatic string record_text(input logic [63:0] r);
@@ -844,8 +860,9 @@ module snap_cycler_checker (
       err($sformatf("rewalk of %0d aborted although snap_ready stayed high", snap_instr));
     aborts_done++;
     if (!snap_rewalk) begin
-      due_v = 1'b1;
-      due_instr = snap_instr;
+      due_instr.push_back(snap_instr);
+      due_passed.push_back(1'b0);
+      due_grace = 1'b1;
     end else begin
       after_v = 1'b1;
       after_instr = snap_instr;

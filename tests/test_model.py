@@ -211,17 +211,50 @@ def test_header_after_enable_clears_fails():
     assert any("enable is clear" in violation.text for violation in tally.violations)
 
 
-def test_rewalk_after_complete_snapshot_with_late_overflow():
-    lines = preamble() + [empty_walk(380, 5)]
-    lines += [update_line(381 + index, 5, ASK, 1, 5 + index, 1, 11 + index) for index in range(9)]
+def walk_of_five(cycle, rewalk=1):
     book = Book()
     for index in range(9):
         book.apply(Update(0, 5, ASK, 1, 5 + index, 1, 11 + index))
-    beats = [header_beat(5, 19, 0x1000, 1)] + book.data_beats(0x1000)
+    beats = [header_beat(5, 19, 0x1000, rewalk)] + book.data_beats(0x1000)
     beats[-1] = replace(beats[-1], last=1)
-    lines += [beat_line(400 + index, beat) for index, beat in enumerate(beats)] + [empty_walk(410, 6)]
-    tally, _ = checks_failed(lines + ["LOG END 500"])
-    assert tally.failed == 0, [str(violation) for violation in tally.violations]
+    return [beat_line(cycle + index, beat) for index, beat in enumerate(beats)]
+
+
+def test_no_rewalk_after_complete_snapshot_with_late_overflow():
+    lines = preamble() + [empty_walk(380, 5)]
+    lines += [update_line(381 + index, 5, ASK, 1, 5 + index, 1, 11 + index) for index in range(9)]
+    lines += walk_of_five(400) + [empty_walk(410, 6)]
+    tally, failed = checks_failed(lines + ["LOG END 500"])
+    assert failed == {"schedule"}, [str(violation) for violation in tally.violations]
+
+
+# after an abort of 5, the walk of 6 may already be prepared and go first, but only that one
+def aborted_five(cycle):
+    lines = [beat_line(cycle, header_beat(5, 0, 0x1000))]
+    lines += [update_line(cycle + 1 + index, 5, ASK, 1, 5 + index, 1, 11 + index) for index in range(9)]
+    return lines + [beat_line(cycle + 12, abort_beat(5))]
+
+
+@pytest.mark.parametrize("order, ok", [
+    (("rewalk", 6, 5), True),
+    ((6, "rewalk", 5), True),
+    ((6, 5, "rewalk"), False),
+    ((6, 6, "rewalk"), False),
+])
+def test_rewalk_after_abort_may_follow_one_prepared_walk(order, ok):
+    lines = preamble() + aborted_five(380)
+    for index, walk in enumerate(order):
+        cycle = 400 + 10 * index
+        if walk == 6:
+            lines.append(empty_walk(cycle, 6))
+        else:
+            lines += walk_of_five(cycle, int(walk == "rewalk"))
+    tally, failed = checks_failed(lines + ["LOG END 500"])
+    if ok:
+        assert tally.failed == 0, [str(violation) for violation in tally.violations]
+    else:
+        first = tally.violations[0]
+        assert (first.cycle, first.check) == (410, "schedule"), [str(violation) for violation in tally.violations]
 
 
 def test_counter_range_restarts_at_core_reset():
