@@ -429,16 +429,18 @@ class SnapModel:
 
     def counter_range(self, cycles, low, high):
         low -= COUNTER_SLACK
-        asserts = [asserted for asserted, _ in self.core_resets]
+        # an event up to CORE_REACH cycles after the assert can still come before the synchronized
+        # reset reaches the counters, which then clear it, and none comes between that and the sweep's end
+        clears = [asserted + CORE_REACH for asserted, _ in self.core_resets]
 
         def count_at(time):
-            starts = [asserted for asserted in asserts if asserted <= time]
+            starts = [clear for clear in clears if clear <= time]
             start = max(starts) if starts else -math.inf
             return bisect.bisect_right(cycles, time) - bisect.bisect_right(cycles, start)
 
-        inside = [asserted for asserted in asserts if low <= asserted <= high]
+        inside = [clear for clear in clears if low <= clear <= high]
         if inside:
-            return 0, max([count_at(high)] + [count_at(asserted - 1) for asserted in inside])
+            return 0, max([count_at(high)] + [count_at(clear - 1) for clear in inside])
         return count_at(low), count_at(high)
 
     # snapshots

@@ -267,6 +267,16 @@ def test_counter_range_restarts_at_core_reset():
     assert model.counter_range(events, 900, 950) == (1, 1)
 
 
+def test_counter_cleared_by_reset_that_reaches_the_core_later():
+    model = SnapModel()
+    model.reset("core", 0, 20)
+    model.reset("core", 500, 510)
+    # a snapshot that ends two cycles after the assert is counted and then cleared
+    events = [300, 502]
+    assert model.counter_range(events, 700, 720) == (0, 0)
+    assert model.counter_range(events + [800], 900, 950) == (1, 1)
+
+
 def test_schedule_state_set_is_deduplicated():
     schedule = Schedule([])
     schedule.states = {WalkState(0, 1, 5, 6, 1)}
