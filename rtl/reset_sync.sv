@@ -13,7 +13,8 @@ module reset_sync (
         second_stage <= first_stage;
     end
 
-    // test mode takes the pin straight through so that scan capture controls the reset
-    assign reset = test_mode ? !reset_n_async : second_stage;
+    // test mode adds the pin so that scan capture controls the reset. This is an AND-OR and not a mux, because
+    // synthesis builds the mux with a consensus term that keeps the raw pin on a path in functional mode.
+    assign reset = second_stage | (test_mode & !reset_n_async);
 
 endmodule
