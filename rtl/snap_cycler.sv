@@ -1,6 +1,10 @@
 module snap_cycler #(
     parameter int LANES = 8,
+`ifdef SNAP_CYCLER_TRAILER
+    parameter int REVISION = 1
+`else
     parameter int REVISION = 0
+`endif
 ) (
     input  logic         clk,
     input  logic         axi_clk,
@@ -772,6 +776,13 @@ module snap_cycler #(
     logic [LANES-1:0]       lane_nonempty;
     logic                   snapshot_done;
     logic                   abort_sent;
+    logic                   packer_ready;
+    logic [26:0]            lane_quantity;
+    logic                   snapshot_end;
+    logic                   range_ready;
+    logic                   range_none;
+    logic [31:0]            range_first;
+    logic [31:0]            range_last;
 
     walk_datapath #(
         .LANES (LANES)
@@ -822,7 +833,7 @@ module snap_cycler #(
         .pipe_rotation   (pipe_rotation),
         .lane_record     (lane_record),
         .lane_nonempty   (lane_nonempty),
-        .pack_ready      (pack_ready),
+        .pack_ready      (packer_ready),
         .snap_valid      (snap_valid),
         .snap_ready      (snap_ready),
         .snap_data       (snap_data),
@@ -832,8 +843,53 @@ module snap_cycler #(
         .snap_last       (snap_last),
         .stream_stalled  (stream_stalled),
         .snap_done       (snapshot_done),
-        .abort_sent      (abort_sent)
+        .abort_sent      (abort_sent),
+        .lane_quantity   (lane_quantity),
+        .snapshot_end    (snapshot_end),
+        .range_ready     (range_ready),
+        .range_none      (range_none),
+        .range_first     (range_first),
+        .range_last      (range_last)
     );
+
+    // trailer revision: lane totals, drain range and the walker's record limit
+    if (REVISION == 0) begin : g_base
+        assign pack_ready = packer_ready;
+        assign lane_quantity = '0;
+        assign range_ready = 1'b0;
+        assign range_none = 1'b0;
+        assign range_first = '0;
+        assign range_last = '0;
+    end else begin : g_trailer
+        snap_trailer #(
+            .LANES   (LANES),
+            .RECORDS (3)
+        ) u_snap_trailer (
+            .clk             (clk),
+            .reset           (core_reset),
+            .freeze_pulse    (freeze_pulse),
+            .freeze_slot     (freeze_slot),
+            .push_valid      (push_valid),
+            .push_slot       (push_slot),
+            .push_sequence   (sequence_value),
+            .slot_state      (slot_state),
+            .slot_instrument (slot_instrument),
+            .desc_valid      (desc_valid),
+            .desc_kind       (desc_kind),
+            .pack_ready      (packer_ready),
+            .walk_ready      (pack_ready),
+            .pipe_valid      (pipe_valid),
+            .pipe_kind       (pipe_kind),
+            .pipe_instrument (pipe_instrument),
+            .lane_record     (lane_record),
+            .lane_quantity   (lane_quantity),
+            .snapshot_end    (snapshot_end),
+            .range_ready     (range_ready),
+            .range_none      (range_none),
+            .range_first     (range_first),
+            .range_last      (range_last)
+        );
+    end
 
     // counters
     event_counters u_event_counters (

@@ -32,18 +32,30 @@ module snap_packer #(
 
     output logic                        stream_stalled,
     output logic                        snap_done,
-    output logic                        abort_sent
+    output logic                        abort_sent,
+
+    input  logic [26:0]                 lane_quantity,
+    output logic                        snapshot_end,
+    input  logic                        range_ready,
+    input  logic                        range_none,
+    input  logic [31:0]                 range_first,
+    input  logic [31:0]                 range_last
 );
 
     localparam logic [1:0] KIND_HEADER = 2'd0;
     localparam logic [1:0] KIND_DATA = 2'd1;
+    localparam logic [1:0] KIND_TRAILER = 2'd2;
     localparam logic [1:0] KIND_ABORT = 2'd3;
 
     // A descriptor holds a credit from its issue until its beat leaves the
     // port. Six cover the round trip through the three pipeline stages, the
     // held beat and the output register, so a ready consumer sees no bubble.
-    localparam int CREDITS = 6;
-    localparam int STORE_DEPTH = CREDITS - 2;
+    // A trailer holds no credit but can keep the output register, so its store
+    // takes one beat more, and TRAILER_BUFFER more credits let the walker run
+    // on while a trailer waits for its drain.
+    localparam int TRAILER_BUFFER = 4;
+    localparam int CREDITS = REVISION == 0 ? 6 : 6 + TRAILER_BUFFER;
+    localparam int STORE_DEPTH = REVISION == 0 ? CREDITS - 2 : CREDITS - 1;
     localparam int POINTER_BITS = $clog2(STORE_DEPTH);
     localparam int COUNT_BITS = $clog2(STORE_DEPTH + 1);
     localparam int CREDIT_BITS = $clog2(CREDITS + 1);
@@ -213,6 +225,7 @@ module snap_packer #(
     logic                            out_last;
     logic [511:0]                    out_data;
     beat_t                           out_next;
+    logic                            out_next_last;
     logic [STORE_DEPTH-1:0]          store_last;
     beat_t [STORE_DEPTH-1:0]         store;
     logic [POINTER_BITS-1:0]         store_head;
@@ -221,18 +234,34 @@ module snap_packer #(
     logic                            store_empty;
     logic                            pop;
     logic                            out_free;
+    logic                            beat_free;
+    logic                            beat_load;
     logic                            out_load;
     logic                            store_write;
     logic                            store_read;
+
+    // trailer revision: a trailer follows the beat that ends a complete snapshot
+    logic                            trailer_due;
+    logic                            trailer_load;
+    logic                            out_trailer;
+    logic [511:0]                    trailer_data;
+    logic [26:0]                     held_quantity;
+    logic [STORE_DEPTH-1:0][26:0]    store_quantity;
+
+    function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
+        return pointer == POINTER_BITS'(STORE_DEPTH - 1) ? '0 : pointer + POINTER_BITS'(1);
+    endfunction
 
     assign snap_valid = out_valid && !reset;
     assign pop = snap_valid && snap_ready;
     assign store_empty = store_count == '0;
     assign output_full = out_valid && store_count == COUNT_BITS'(STORE_DEPTH);
     assign out_free = !out_valid || pop;
-    assign out_load = out_free && (!store_empty || push);
-    assign store_read = out_free && !store_empty;
-    assign store_write = push && !(out_free && store_empty);
+    assign beat_free = out_free && !trailer_due;
+    assign beat_load = beat_free && (!store_empty || push);
+    assign out_load = beat_load || trailer_load;
+    assign store_read = beat_free && !store_empty;
+    assign store_write = push && !(beat_free && store_empty);
 
     // next count for a beat taken or not, so that snap_ready only selects
     logic [1:0][COUNT_BITS-1:0] count_after;
@@ -242,7 +271,7 @@ module snap_packer #(
             logic free;
             logic read;
             logic write;
-            free = !out_valid || taken != 0;
+            free = (!out_valid || taken != 0) && !trailer_due;
             read = free && !store_empty;
             write = push && !(free && store_empty);
             count_after[taken] = store_count;
@@ -271,10 +300,10 @@ module snap_packer #(
             store_count <= '0;
         end else begin
             if (store_read) begin
-                store_head <= store_head + POINTER_BITS'(1);
+                store_head <= advance(store_head);
             end
             if (store_write) begin
-                store_tail <= store_tail + POINTER_BITS'(1);
+                store_tail <= advance(store_tail);
             end
             store_count <= count_after[pop];
         end
@@ -288,6 +317,7 @@ module snap_packer #(
     end
 
     assign out_next = store_empty ? compacted : store[store_head];
+    assign out_next_last = store_empty ? push_last : store_last[store_head];
 
     // beat qualifiers are reset so that they are never unknown at the port
     always_ff @(posedge clk) begin
@@ -296,11 +326,16 @@ module snap_packer #(
             out_side <= 1'b0;
             out_count <= 4'd0;
             out_last <= 1'b0;
+        end else if (out_load && trailer_due) begin
+            out_kind <= KIND_TRAILER;
+            out_side <= 1'b0;
+            out_count <= 4'd0;
+            out_last <= 1'b1;
         end else if (out_load) begin
             out_kind <= out_next.kind;
             out_side <= out_next.side;
             out_count <= out_next.count;
-            out_last <= store_empty ? push_last : store_last[store_head];
+            out_last <= out_next_last && (REVISION == 0 || out_next.kind == KIND_ABORT);
         end
     end
 
@@ -314,7 +349,7 @@ module snap_packer #(
     );
 
     always_ff @(posedge out_clk) begin
-        out_data <= out_next.data;
+        out_data <= trailer_due ? trailer_data : out_next.data;
     end
 
     for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_store
@@ -337,6 +372,19 @@ module snap_packer #(
         end
 
         assign store[entry] = payload;
+
+        // trailer revision: the sum of the beat's quantities
+        if (REVISION == 0) begin : g_no_quantity
+            assign store_quantity[entry] = '0;
+        end else begin : g_quantity
+            logic [26:0] quantity;
+
+            always_ff @(posedge entry_clk) begin
+                quantity <= held_quantity;
+            end
+
+            assign store_quantity[entry] = quantity;
+        end
     end
 
     assign snap_data = out_data;
@@ -345,20 +393,102 @@ module snap_packer #(
     assign snap_count = out_count;
     assign snap_last = out_last;
 
+    if (REVISION == 0) begin : g_no_trailer
+        assign trailer_due = 1'b0;
+        assign trailer_load = 1'b0;
+        assign out_trailer = 1'b0;
+        assign trailer_data = '0;
+        assign snapshot_end = 1'b0;
+        assign held_quantity = '0;
+    end else begin : g_trailer
+        // each beat carries the sum of its lanes' quantities beside its payload
+        logic [26:0] out_next_quantity;
+
+        always_ff @(posedge held_clk) begin
+            held_quantity <= is_read ? lane_quantity : 27'd0;
+        end
+
+        assign out_next_quantity = store_empty ? held_quantity : store_quantity[store_head];
+
+        // side totals over the data beats sent, cleared by the header
+        logic [31:0] bid_quantity;
+        logic [31:0] ask_quantity;
+        logic [7:0]  bid_levels;
+        logic [7:0]  ask_levels;
+
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                bid_quantity <= '0;
+                ask_quantity <= '0;
+                bid_levels <= '0;
+                ask_levels <= '0;
+            end else if (beat_load && out_next.kind == KIND_HEADER) begin
+                bid_quantity <= '0;
+                ask_quantity <= '0;
+                bid_levels <= '0;
+                ask_levels <= '0;
+            end else if (beat_load && out_next.kind == KIND_DATA) begin
+                if (out_next.side) begin
+                    ask_quantity <= ask_quantity + 32'(out_next_quantity);
+                    ask_levels <= ask_levels + 8'(out_next.count);
+                end else begin
+                    bid_quantity <= bid_quantity + 32'(out_next_quantity);
+                    bid_levels <= bid_levels + 8'(out_next.count);
+                end
+            end
+        end
+
+        // The trailer waits in trailer_due until the drain of its snapshot has ended.
+        // While it waits only the trailer can load, so trailer_due selects the
+        // output data and snap_ready stays on the load enables alone.
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                trailer_due <= 1'b0;
+                out_trailer <= 1'b0;
+                snapshot_end <= 1'b0;
+            end else begin
+                if (trailer_load) begin
+                    trailer_due <= 1'b0;
+                end else if (beat_load && out_next_last && out_next.kind != KIND_ABORT) begin
+                    trailer_due <= 1'b1;
+                end
+                if (out_load) begin
+                    out_trailer <= trailer_due;
+                end
+                snapshot_end <= trailer_load || (beat_load && out_next.kind == KIND_ABORT);
+            end
+        end
+
+        assign trailer_load = trailer_due && out_free && range_ready;
+
+        always_comb begin
+            trailer_data = '0;
+            trailer_data[31:0] = bid_quantity;
+            trailer_data[63:32] = ask_quantity;
+            trailer_data[71:64] = bid_levels;
+            trailer_data[79:72] = ask_levels;
+            trailer_data[111:80] = range_first;
+            trailer_data[143:112] = range_last;
+            trailer_data[144] = range_none;
+        end
+    end
+
     // credits: a descriptor without a beat returns its own at once
     // and a beat taken at the port returns one late in the cycle
     logic [CREDIT_BITS-1:0] credits_used;
     logic [CREDIT_BITS-1:0] credits_held;
     logic                   read_without_beat;
+    logic                   credit_back;
 
     assign read_without_beat = is_read && !has_data;
     assign credits_held = credits_used + CREDIT_BITS'(desc_valid) - CREDIT_BITS'(read_without_beat);
+    assign credit_back = pop && !out_trailer;
 
     always_ff @(posedge clk) begin
         if (reset) begin
             credits_used <= '0;
             pack_ready <= 1'b0;
-        end else if (pop) begin
+        end else if (credit_back) begin
             credits_used <= credits_held - CREDIT_BITS'(1);
             pack_ready <= credits_held <= CREDIT_BITS'(CREDITS);
         end else begin
