@@ -1,0 +1,96 @@
+{
+  "top": "snap_cycler",
+  "files": [
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/book_bank.sv",
+    "rtl/queue_ram.sv",
+    "rtl/oe_pass.sv",
+    "rtl/axi_regs.sv",
+    "rtl/walk_mux.sv",
+    "rtl/walk_lane.sv",
+    "rtl/walk_datapath.sv",
+    "rtl/snap_packer.sv",
+    "rtl/init_sweep.sv",
+    "rtl/event_counters.sv",
+    "rtl/upd_port.sv",
+    "rtl/steer.sv",
+    "rtl/delta_queue.sv",
+    "rtl/drain.sv",
+    "rtl/bank_engine.sv",
+    "rtl/seq_base_mem.sv",
+    "rtl/walk_ctrl.sv",
+    "rtl/snap_trailer.sv",
+    "rtl/snap_cycler.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.851,
+      "target_ns": 0.851
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.702,
+      "target_ns": 1.702
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "trailer_tb",
+    "files": [
+      "tests/trailer/trailer_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=full +seed=2",
+      "+test=fulldrain +seed=3",
+      "+test=hot +seed=4",
+      "+test=empty +seed=5",
+      "+test=stalls +seed=6",
+      "+test=overflow +seed=7",
+      "+test=onebank +seed=8",
+      "+test=single +seed=9"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/snap_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "ingest_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "defines": [
+    "SNAP_CYCLER_TRAILER"
+  ]
+}
