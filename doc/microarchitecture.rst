@@ -187,6 +187,75 @@ Every core register takes the distributed core reset synchronously, and one cycl
 
 The core's own logic therefore needs ``rst_n`` low across one ``clk`` edge after the synchronizer, since the sweep keeps ``core_ready`` low long enough for the register domain to see it. A register-domain reset of one ``axi_clk`` cycle keeps the request low across two ``clk`` edges, which is enough for the core to drop or complete the access it holds. The minimum lengths of the specification's Resets section (8 ``clk`` cycles and 8 ``axi_clk`` cycles) include these terms with margin.
 
+Trailer revision
+----------------
+
+The trailer revision (``REVISION`` = 1, chosen by the design macro ``SNAP_CYCLER_TRAILER``) adds the unit ``snap_trailer`` and a trailer path in the packer's output stage. The base revision elaborates neither, and its RTL was proved equal to the base netlist synthesized before the revision was added.
+
+Content
+~~~~~~~
+
+``snap_trailer`` adds the quantities of the eight lanes (a 27-bit sum; an empty lane holds quantity 0), and the packer keeps that sum beside each beat in its held register and its store. The side totals and level counts are added when a data beat enters the output register, and a header clears them. They therefore cover exactly the beats sent, in stream order, however many snapshots wait behind them.
+
+For each freeze slot, ``snap_trailer`` keeps the sequence numbers of the first and last delta pushed since the slot's freeze. A delta carries no sequence number, so the value is the steer's sequence write of the same cycle, and a push in the freeze cycle is the first of the new walk. Every pushed delta is popped before the slot is freed, and an update that meets the last pop goes to the book, so the pair is the range that the drain applied. When a header enters the packer, a record is bound to the slot that holds its instrument. The record takes the slot's range in the first cycle that the slot reads free, which comes before any new freeze of that slot. ``none_queued`` is set when nothing was pushed between the freeze and the release, including pushes during the drain.
+
+Order of beats
+~~~~~~~~~~~~~~
+
+The beat that ends a complete snapshot (its last data beat, or the header of an empty book) leaves without ``snap_last``. The output register then loads nothing but the trailer, and loads it once that beat has been taken and the oldest record holds its range. Abort beats end their snapshot as in the base revision and have no trailer. While the trailer waits, ``trailer_due`` selects the output data, so ``snap_ready`` still drives only load enables.
+
+A header takes one of three records when it is issued and returns it when its trailer or abort beat enters the output register. The walker sees the packer as full while all three are taken, which bounds the records without a check on the descriptor kinds in flight.
+
+=========================  ============  ================
+item                       base          trailer revision
+=========================  ============  ================
+credits                    6             10
+store beats                4             9
+records                                  3
+=========================  ============  ================
+
+A trailer holds no credit, but it can keep the output register while it waits, so the store holds every beat that owns a credit except the held one (credits less one, against credits less two in the base).
+
+Buffer and drain wait
+~~~~~~~~~~~~~~~~~~~~~
+
+Let the walker issue the last read of a snapshot in cycle ``R``. With an idle stream its beat is on the port in ``R + 5``. A drain whose engines have room frees the slot by the end of drain cycle 9, which is ``R + 10``, the record holds the range in ``R + 12`` and the trailer is on the port in ``R + 13``.
+
+With the stream busy the output runs behind the walker. Ten credits are in flight and one beat in ten (the trailer) returns none, so the last data beat reaches the port about 10 x 10 / 9, or 11 cycles after its read, and the trailer of a full queue drained with room waits at most one cycle. The four beats beyond the base's credits therefore cover the drain with room in a busy stream, at the cost of the trailer beat itself plus at most one cycle. After an idle stream the same drain keeps the port idle for up to 7 cycles. The walker goes on meanwhile, because the next snapshot's nine descriptors fit in the credits.
+
+A drain on one saturated bank ends within 32 cycles of its start (Interface specification, Walk schedule), so its trailer is on the port by about ``R + 35``. In a busy stream the port is then idle for up to about 23 cycles beyond the trailer beat, and the walker stops once its ten credits are used. A buffer for that case would take 23 more beats of 546 bits, so it is left to the credits.
+
+The directed testbench ``tests/trailer/trailer_tb.sv`` (configuration ``signoff/snap_cycler_trailer.toml``) gave these figures at commit b9dbc80. The period is counted between headers of consecutive full books, and the wait from the beat that ends a snapshot to its trailer.
+
+=====================  =================  ================  =================
+run                    full-book period   longest period    longest trailer
+                       (mean, cycles)     (cycles)          wait (cycles)
+=====================  =================  ================  =================
+full, seed 2           10.00              10                1
+fulldrain, seed 3      10.00              10                1
+hot, seed 4                                                 4
+stalls, seed 6         24.00              28                10
+onebank, seed 8                                             12
+single, seed 9         23.72              27                8
+=====================  =================  ================  =================
+
+The runs did not reach a saturated one-bank drain, so the 23-cycle figure above is derived and not measured.
+
+Size
+~~~~
+
+Synthesis of both revisions with the flow's settings, without scan, at commit 4f17937:
+
+==========================  ==========  ================  ===========
+figure                      base        trailer revision  difference
+==========================  ==========  ================  ===========
+standard cells              46,652      52,868            +6,216
+registers                   12,825      16,193            +3,368
+standard-cell area (um2)    7,601       8,998             +1,397
+==========================  ==========  ================  ===========
+
+The store's five added beats and the quantity beside each beat account for about 2,840 of the added registers. With the base's scan overhead per register (8,682 um2 with scan against 7,601 without), the trailer revision comes to about 10,360 um2 with scan, 60.5% of the 17,122 um2 of usable rows, against the 57% that the outline was sized for. This is an estimate from the synthesized netlist, before placement.
+
 Design review findings
 ----------------------
 
@@ -226,14 +295,13 @@ S6    Price-base write answered with the error flag after 64 cycles without the 
 Open points
 ~~~~~~~~~~~
 
-* The steer does not yet record the sequence numbers of the first and last queued delta of each frozen instrument. Only the trailer revision needs them.
 * Under continuous ingest the parked register empties only when a later update of the same instrument supersedes it or a read meets it. A second price-base write within that time is answered with the error flag after 64 cycles. Block scenario 0 gives 5 such answers in 6,000 cycles.
 * The drain length with deltas in one bank exceeds the 18 cycles that the interface specification gives for the walker's wait (see Drain length).
 
 Verification of the units
 -------------------------
 
-``make -f tb/unit/core.mk core`` lints the whole RTL with Verilator (``-Wall``, waivers in ``tb/unit/core.vlt`` for unused bits only) and runs the unit benches.
+``make -f tb/unit/core.mk core`` lints the whole RTL with Verilator (``-Wall``, waivers in ``tb/unit/core.vlt`` for unused bits and for the trailer revision's signals, which the base revision leaves unused) and runs the unit benches.
 
 ``tb/unit/bank_engine_tb.sv`` drives one engine and its bank model with random drained pairs, dispatched updates, walker holds and walker reads over 2, 3, 6 and 12 words, and compares every word of the bank with a model of all accepted updates in order. It runs in the four-state simulator from three seeds and once in Verilator. Two altered copies of the engine (ingest data written to the wrong half, merges into an entry in its write cycle) were seen to fail it.
 
