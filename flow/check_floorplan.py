@@ -109,7 +109,7 @@ def check_utilization(checks, layout, netlist, settings):
     areas = floorplan.read_cell_areas(liberty_files())
     instances = floorplan.read_instances(netlist)
     base_area, base_count = floorplan.standard_cell_area(instances, areas)
-    final_area = base_area * (1 + settings["sizing"]["trailer_instances"] / base_count)
+    final_area = base_area * settings["sizing"]["trailer_area_ratio"]
     base = base_area / row_area
     final = final_area / row_area
     print(f"utilization: rows {row_area:.0f} um2, base cells {base_area:.0f} um2 ({100 * base:.1f}%), "

@@ -243,7 +243,7 @@ def check_arrangement(figures, settings):
 
 def size_outline(settings, base_area, base_count):
     sizing = settings["sizing"]
-    final_area = base_area * (1 + sizing["trailer_instances"] / base_count)
+    final_area = base_area * sizing["trailer_area_ratio"]
     target = sizing["utilization"]
     step = 1
     while True:
