@@ -339,24 +339,32 @@ module snap_packer #(
         end
     end
 
+    // The gates open on what could load and snap_ready only selects the data. A gate enable behind snap_ready
+    // would meet the early clock of the gate cell and miss setup by about 50 ps.
     logic out_clk;
+    logic out_gate_enable;
+
+    assign out_gate_enable = !store_empty || push || trailer_due;
 
     clock_gate u_out_gate (
         .clk       (clk),
-        .enable    (out_load),
+        .enable    (out_gate_enable),
         .scan_en   (scan_en),
         .gated_clk (out_clk)
     );
 
     always_ff @(posedge out_clk) begin
-        out_data <= trailer_due ? trailer_data : out_next.data;
+        if (out_load) begin
+            out_data <= trailer_due ? trailer_data : out_next.data;
+        end
     end
 
     for (genvar entry = 0; entry < STORE_DEPTH; entry++) begin : g_store
         logic entry_clk;
         logic entry_write;
 
-        assign entry_write = store_write && store_tail == POINTER_BITS'(entry);
+        // a beat that goes straight to the output is also written to the free tail entry, which nothing reads
+        assign entry_write = push && store_tail == POINTER_BITS'(entry);
 
         clock_gate u_entry_gate (
             .clk       (clk),
