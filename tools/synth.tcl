@@ -44,6 +44,7 @@ foreach file $::env(SYNTH_FILES) {
 }
 set read_args [list -top $top]
 foreach dir $::env(SYNTH_INCLUDES) { lappend read_args -include $dir }
+foreach name $::env(SYNTH_DEFINES) { lappend read_args -define $name }
 foreach macro $macro_models { lappend read_args -blackbox $macro }
 read_rtl {*}$read_args {*}$::env(SYNTH_FILES)
 
