@@ -9,8 +9,17 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 THREADS ?= 8
 
+# revision: base (design.json) or trailer, which shares the outline, pins and macro placement
+REVISION ?= base
+ifeq ($(REVISION),trailer)
+DESIGN_JSON = designs/snap_cycler_trailer.json
+SYNTH_DIR = build/trailer/synth
+FLOW_DIR = build/trailer/flow
+else
+DESIGN_JSON = design.json
 SYNTH_DIR = build/synth
 FLOW_DIR = build/flow
+endif
 FLOW_RESULTS = $(FLOW_DIR)/orfs/results/asap7/snap_cycler/base
 FLOW_REPORTS = $(FLOW_DIR)/orfs/reports/asap7/snap_cycler/base
 FLOW_LOGS = $(FLOW_DIR)/orfs/logs/asap7/snap_cycler/base
@@ -19,9 +28,11 @@ FLOW_NETLIST = $(SYNTH_DIR)/snap_cycler.v
 FLOW_FLOORPLAN_DIR = $(FLOW_DIR)/floorplan
 
 # design sources from design.json
-FLOW_TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('design.json'))['top'])" 2>/dev/null)
-FLOW_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
-FLOW_INCLUDES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json')).get('inc') or []))" 2>/dev/null)
+design_key = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)')).get('$(1)') or []))" 2>/dev/null)
+FLOW_TOP := $(shell $(PYTHON) -c "import json; print(json.load(open('$(DESIGN_JSON)'))['top'])" 2>/dev/null)
+FLOW_RTL := $(call design_key,files)
+FLOW_INCLUDES := $(call design_key,inc)
+FLOW_DEFINES := $(call design_key,defines)
 
 # cells that placement and repair must not add
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
@@ -35,14 +46,15 @@ ORFS = env PROJECT_ROOT=$(CURDIR) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
 FLOW_SETTINGS = --set THREADS=$(THREADS) DONT_USE='$(FLOW_DONT_USE)' CTS='$(PNR_CTS_ARGS)'
 write_def = FLOW_DB=$(1) $(PNR_EXE) -exit -no_init flow/write_def.tcl
 
-.PHONY: synth synth-by-module floorplan place cts route eco gds flow flow-ci picture vt-share check-floorplan \
+.PHONY: synth synth-by-module outline floorplan place cts route eco gds flow flow-ci picture vt-share check-floorplan \
         timing-triage flow-clean
 
 # synthesis at the slow corner
 synth:
+	@test -n "$(FLOW_TOP)" || { echo "synth: design.json gives no top module and file list"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	@$(STAMP) $(FLOW_STAMPS)/synth --in $(FLOW_RTL) $(SYNTH_SCRIPT) tools/tools.mk constraints/func.sdc \
-	    --set TOP=$(FLOW_TOP) $(FLOW_SETTINGS) --out $(FLOW_NETLIST) -- \
+	    --set TOP=$(FLOW_TOP) DEFINES='$(FLOW_DEFINES)' $(FLOW_SETTINGS) --out $(FLOW_NETLIST) -- \
 	    sh -c "$(call synth_env,$(SYNTH_DIR)) $(call SYNTH_CMD,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 \
 	           && cp $(SYNTH_DIR)/synth.v $(FLOW_NETLIST) && tail -12 $(SYNTH_DIR)/synth.log"
 	@$(PYTHON) flow/vt_share.py $(FLOW_NETLIST)
@@ -53,6 +65,13 @@ synth-by-module:
 	$(call synth_env,$(SYNTH_DIR)/by_module) SYNTH_BY_MODULE=1 $(call SYNTH_CMD,$(SYNTH_DIR)/by_module) \
 	    > $(SYNTH_DIR)/by_module/synth.log 2>&1
 	@grep -A40 "=== snap_cycler ===" $(SYNTH_DIR)/by_module/cell_usage.rpt | head -40
+
+# outline from the synthesis of both revisions; OUTLINE_WRITE=1 records it in flow/floorplan.json
+outline:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth REVISION=base
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) synth REVISION=trailer
+	$(PYTHON) flow/floorplan.py size --netlist build/synth/snap_cycler.v \
+	    --trailer-netlist build/trailer/synth/snap_cycler.v --liberty $(SYNTH_LIBS) $(if $(OUTLINE_WRITE),--write)
 
 vt-share: synth
 	$(PYTHON) flow/vt_share.py $(FLOW_NETLIST)

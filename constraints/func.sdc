@@ -14,14 +14,12 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # test controls held in functional mode
+# The layout flow reads this file with FLOW_TEST_PATHS set: scan_en is then left free and the resets get a
+# clocked input, so that hold repair also covers the shift paths and the reset inputs that shift mode times.
+set flow_test_paths [info exists ::env(FLOW_TEST_PATHS)]
 set_case_analysis 0 [get_ports test_mode]
-if {![info exists ::env(SCAN_EN_FREE)]} {
+if {!$flow_test_paths} {
     set_case_analysis 0 [get_ports scan_en]
-} else {
-    # The layout flow leaves scan_en free, so that the shift paths get hold repair at these clocks. scan_en
-    # only changes between shift and capture at the tester's 5 ns, which shift mode times, so its setup at
-    # 851 ps is not checked here; sign-off holds it at 0 in this mode.
-    set_false_path -setup -from [get_ports scan_en]
 }
 
 # port electrical environment
@@ -80,7 +78,15 @@ set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[15]}]
 # metastable by design. A max delay bounds the path from each port to its synchronizer, so that the reset
 # latency counted in the specification holds, and hold is not checked because the arrival is asynchronous.
 set_max_delay 425 -ignore_clock_latency -from [get_ports {rst_n axi_rst_n}]
-set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+if {!$flow_test_paths} {
+    set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
+} else {
+    # The layout flow pads the reset inputs for the hold that shift mode checks on them, and does not time
+    # scan_en's setup at 851 ps: it only changes between shift and capture at the tester's 5 ns.
+    set_input_delay {*}$outside -min 0 [get_ports rst_n]
+    set_input_delay {*}$axi_outside -min 0 [get_ports axi_rst_n]
+    set_false_path -setup -from [get_ports scan_en]
+}
 
 # on-chip variation
 # The macros have only typical Liberty views, so they take twice the standard cells' derate.

@@ -10,7 +10,7 @@ export FLOW_VARIANT ?= base
 export SYNTH_NETLIST_FILES = $(FLOW_NETLIST)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
 export FLOW_SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
-export SCAN_EN_FREE = 1
+export FLOW_TEST_PATHS = 1
 
 # libraries: three flavours, the slow corner for repair and the fast one for hold
 export ASAP7_USE_VT = RVT LVT SLVT
@@ -28,6 +28,10 @@ include $(FLOW_FLOORPLAN_DIR)/floorplan.mk
 export FOOTPRINT_TCL = $(FLOW_FLOORPLAN_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_FLOORPLAN_DIR)/macros.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+
+# The platform's macro halo of 10 um also keeps cells off the fixed macros, which emptied 6 um of every
+# channel's rows; the rows already stop at the 2 um keep-out.
+export MACRO_PLACE_HALO = 2 2
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/pdn.tcl
 export MIN_ROUTING_LAYER = M2

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Outline, macro and pin placement of the snapshot cycler.
 
-  floorplan.py size --netlist N [--write]     outline from a synthesized netlist
+  floorplan.py size --netlist N [--trailer-netlist T] [--write]   outline from synthesized netlists
   floorplan.py generate --netlist N --out DIR  Tcl for the flow, from the frozen settings
 """
 
@@ -241,9 +241,9 @@ def check_arrangement(figures, settings):
     return problems
 
 
-def size_outline(settings, base_area, base_count):
+def size_outline(settings, base_area, ratio):
     sizing = settings["sizing"]
-    final_area = base_area * sizing["trailer_area_ratio"]
+    final_area = base_area * ratio
     target = sizing["utilization"]
     step = 1
     while True:
@@ -397,17 +397,22 @@ def match_regfiles(instances, settings):
 def command_size(args):
     settings = load_settings()
     areas = read_cell_areas(args.liberty)
-    instances = read_instances(args.netlist)
-    base_area, base_count = standard_cell_area(instances, areas)
-    figures = size_outline(settings, base_area, base_count)
+    base_area, base_count = standard_cell_area(read_instances(args.netlist), areas)
+    ratio = settings["sizing"]["trailer_area_ratio"]
+    if args.trailer_netlist:
+        trailer_area, _ = standard_cell_area(read_instances(args.trailer_netlist), areas)
+        ratio = trailer_area / base_area
+    figures = size_outline(settings, base_area, ratio)
     figures["base_cell_area_um2"] = base_area
     figures["base_instances"] = base_count
+    figures["trailer_area_ratio"] = ratio
     for key, value in figures.items():
-        print(f"{key:24} {value if not isinstance(value, float) else round(value, 3)}")
+        print(f"{key:24} {value if not isinstance(value, float) else round(value, 4)}")
     if args.write:
         if settings.get("frozen"):
             sys.exit("floorplan: the outline is frozen; clear 'frozen' in floorplan.json to size it again")
         settings["die_um"] = [round(value, 3) for value in figures["die_um"]]
+        settings["sizing"]["trailer_area_ratio"] = round(ratio, 4)
         settings["sizing"]["base_cell_area_um2"] = round(base_area, 3)
         settings["sizing"]["base_instances"] = base_count
         SETTINGS.write_text(json.dumps(settings, indent=2) + "\n")
@@ -468,6 +473,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     size = commands.add_parser("size")
     size.add_argument("--netlist", required=True)
+    size.add_argument("--trailer-netlist")
     size.add_argument("--liberty", nargs="+", required=True)
     size.add_argument("--write", action="store_true")
     generate = commands.add_parser("generate")
