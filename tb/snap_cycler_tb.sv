@@ -1371,9 +1371,88 @@ module snap_cycler_tb;
     send(j, 0, 4, 24'(100 * tag + 6), 16'(tag));
   endtask
 
+  // one word of j at full rate, its two levels in turn or one level repeated
+  task automatic word_burst(input int j, input int k, input int w, input int n, input bit repeat_level);
+    int h;
+    h = urand(2);
+    for (int e = 0; e < n; e++)
+      send(j, w / 4, bank_level(j, k, w, repeat_level ? h : (h + e) % 2), 24'(urand(32'h00FF_FFFF) + 1),
+           16'(e));
+    wait_sent();
+  endtask
+
+  // every bank takes bursts on its words at full rate, first with the walker stopped and a pause
+  // that empties the engine between words, then while the walker holds the bank's group, where
+  // the pending queue keeps an entry of an earlier word, so each bank then sees one word only;
+  // a walk of the instrument after each pass shows the last value of every level
+  task automatic bank_words();
+    int h;
+    int words [0:7];
+    int x;
+    int t;
+    write_bases(64, 79, 1);
+    for (int g = 0; g < 4; g++) begin
+      h = 64 + g;
+      for (int held = 0; held < 2; held++) begin
+        if (held == 1) begin
+          set_schedule(72 + g, 76 + g, 4);
+          set_enable(1'b1);
+          cycles(40);
+        end
+        chk.exp_full_ingest <= 1'b1;
+        for (int k = 0; k < 4; k++) begin
+          for (int w = 0; w < 8; w++)
+            words[w] = w;
+          for (int w = 7; w > 0; w--) begin
+            x = urand(w + 1);
+            t = words[w];
+            words[w] = words[x];
+            words[x] = t;
+          end
+          for (int b = 0; b < 4; b++) begin
+            word_burst(h, k, words[held == 1 ? 0 : b], 2 + urand(14), b == 3);
+            cycles(held == 1 ? urand(4) : 8);
+          end
+        end
+        chk.exp_full_ingest <= 1'b0;
+        settle(h, h, 1);
+      end
+    end
+  endtask
+
+  // one update on word a of bank k, then three on word b: the entry of b fills while the engine
+  // writes a and is written in the cycle it becomes the head, which is when the fourth update
+  // arrives; each burst advances the engine's queue by three entries, so four bursts put every
+  // entry in that place
+  task automatic head_bursts(input int j);
+    int words [0:7];
+    int x;
+    int t;
+    for (int round = 0; round < 4; round++) begin
+      for (int w = 0; w < 8; w++)
+        words[w] = w;
+      for (int w = 7; w > 0; w--) begin
+        x = urand(w + 1);
+        t = words[w];
+        words[w] = words[x];
+        words[x] = t;
+      end
+      for (int k = 0; k < 4; k++) begin
+        x = urand(2);
+        send(j, words[2 * k] / 4, bank_level(j, k, words[2 * k], urand(2)), 24'(urand(32'h00FF_FFFF) + 1),
+             16'(round));
+        for (int e = 0; e < 3; e++)
+          send(j, words[2 * k + 1] / 4, bank_level(j, k, words[2 * k + 1], (e == 2) ? urand(2) : (x + e) % 2),
+               24'(urand(32'h00FF_FFFF) + 1), 16'(round));
+        wait_sent();
+        cycles(8);
+      end
+    end
+  endtask
+
   // every update on the best levels of 5 while the walker holds its group
   task automatic run_bank_rate();
-    max_cycles = 10000;
+    max_cycles = 20000;
     start_run(16, 8);
     write_base(5, pick_base(5));
     write_bases(9, 125, 4);
@@ -1395,6 +1474,19 @@ module snap_cycler_tb;
     wait_sent();
     settle(5, 5, 1);
     settle(9, 125, 4);
+    bank_words();
+
+    // a merge into the head entry in its write cycle would be lost; two walks of each instrument
+    // show the last value of every level
+    write_bases(96, 99, 1);
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int g = 0; g < 4; g++) begin
+        if (pass == 1)
+          send(96 + g, 0, 0, 24'(urand(32'h00FF_FFFF) + 1), 16'd0);
+        head_bursts(96 + g);
+      end
+      settle(96, 99, 1);
+    end
   endtask
 
   // half of all updates on 70: its walks see no overflow
@@ -1442,9 +1534,89 @@ module snap_cycler_tb;
     settle(48, 63, 1);
   endtask
 
+  // updates of j on bank k that the drain delivers in given orders; the other updates fall on
+  // bank k + 1, so that the engine of bank k sees one input of each drained pair
+  //   0: upper then lower half of one word, first in each pair
+  //   1: the same, second in each pair
+  //   2: one level twice in every three updates, so that the last drained pair and the update
+  //      that meets the last pop can fall on it
+  //   3: pairs of one word already pending and one new word, so that the engine's queue fills
+  //      one entry a pair while the walker reads its group, and the last pair finds it full
+  //   4: the eight words of the bank and then six more on the same words
+  task automatic bank_pattern(input int j, input int k, input int kind, input int tag);
+    int words [0:7];
+    int x;
+    int t;
+    int h;
+    int n;
+    for (int w = 0; w < 8; w++)
+      words[w] = w;
+    for (int w = 7; w > 0; w--) begin
+      x = urand(w + 1);
+      t = words[w];
+      words[w] = words[x];
+      words[x] = t;
+    end
+    h = urand(2);
+    case (kind)
+      0, 1:
+        for (int e = 0; e < 4; e++)
+          if ((e % 2 == 1) == (kind == 1))
+            send(j, words[0] / 4, bank_level(j, k, words[0], (e < 2) ? 1 : 0), 24'(100 * tag + e + 1),
+                 16'(tag));
+          else
+            send(j, e % 2, bank_level(j, (k + 1) % 4, urand(8), urand(2)), 24'(100 * tag + e + 1), 16'(tag));
+      2: begin
+        n = 6 + urand(10);
+        for (int e = 0; e < n; e++)
+          if (e % 3 == 0)
+            send(j, e % 2, bank_level(j, (k + 1) % 4, urand(8), urand(2)), 24'(100 * tag + e + 1), 16'(tag));
+          else
+            send(j, words[0] / 4, bank_level(j, k, words[0], h), 24'(100 * tag + e + 1), 16'(tag));
+      end
+      3:
+        for (int e = 0; e < 8; e++) begin
+          x = (e < 2) ? e : ((e % 2 == 0) ? e / 2 - 1 : e / 2 + 1);
+          send(j, words[x] / 4, bank_level(j, k, words[x], h), 24'(100 * tag + e + 1), 16'(tag));
+        end
+      default:
+        bank_burst(j, k, 6);
+    endcase
+    wait_sent();
+  endtask
+
+  // every bank: each pattern queued during the walk of j, sent after the header of the other
+  // instrument of its group, whose walk ends as j is frozen, so that j's drain meets that walk's
+  // reads of the group; the four rounds of a pattern that allocates one entry use every entry of
+  // the engine
+  task automatic drain_merges();
+    int j;
+    int tag;
+    int rounds [0:4];
+    int delay [0:4];
+    rounds = '{4, 4, 4, 4, 2};
+    delay = '{2, 2, 8, 2, 2};
+    tag = 1;
+    for (int g = 0; g < 4; g++) begin
+      j = 100 + g;
+      set_schedule(j, j + 4, 4);
+      set_enable(1'b1);
+      for (int k = 0; k < 4; k++)
+        for (int kind = 0; kind < 5; kind++)
+          for (int r = 0; r < rounds[kind]; r++) begin
+            need_header(j + 4, 300);
+            cycles(delay[kind] + urand(kind == 2 ? 10 : 5));
+            bank_pattern(j, k, kind, tag);
+            tag++;
+          end
+      need_header(j, 300);
+      need_header(j, 300);
+    end
+  endtask
+
   // updates of 13 in each cycle around the start and end of its drain
   task automatic run_drain_edges();
-    max_cycles = 8000;
+    max_cycles = 20000;
     start_run(16, 8);
     write_bases(12, 13, 1);
     fill_book(12);
@@ -1467,6 +1639,11 @@ module snap_cycler_tb;
     end
     chk.gap_bound <= 0;
     settle(12, 13, 1);
+    write_bases(100, 107, 1);
+    for (int g = 104; g < 108; g++)
+      fill_book(g);
+    drain_merges();
+    settle(100, 107, 1);
   endtask
 
   // schedule order, one- and two-instrument schedules, rewrites, enable, then random phases
