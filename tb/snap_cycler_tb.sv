@@ -1156,6 +1156,23 @@ module snap_cycler_tb;
     if (chk.aborts_done == 0)
       tb_err("bursts of fourteen updates produced no abort");
 
+    // the same bursts while 16 drains eight deltas on one of its banks, so that the walk of 18 is
+    // set up while two other slots are taken and overflows in the third
+    set_ready(0, 100);
+    for (int d = 0; d < 12; d++) begin
+      need_header(16, 600);
+      bank_burst(16, d % 4, 0);
+      cycles(urand(6));
+      for (int k = 0; k < 14; k++) begin
+        if (k % 3 == 2)
+          send(18, 1, k % 5, 24'(urand(32'h00FF_FFFF) + 1), 16'(k));
+        else
+          send(18, 0, 3, 24'(2000 + 16 * d + k), 16'(k));
+      end
+      wait_sent();
+      wait_complete(18, 1, 800);
+    end
+
     // continuous traffic on 18: the rewalk holds ingest briefly and completes
     set_ready(0, 100);
     tr_keep_full <= -1;
