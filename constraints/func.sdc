@@ -14,12 +14,12 @@ set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # test controls held in functional mode
-# The layout flow reads this file with FLOW_TEST_PATHS set: scan_en is then left free and the resets get a
-# clocked input, so that hold repair also covers the shift paths and the reset inputs that shift mode times.
+# The layout flow reads this file with FLOW_TEST_PATHS set: scan_en and test_mode are then left free and the
+# resets get a clocked input, so that hold repair also covers the shift paths and the resets' test bypass,
+# which shift mode times.
 set flow_test_paths [info exists ::env(FLOW_TEST_PATHS)]
-set_case_analysis 0 [get_ports test_mode]
 if {!$flow_test_paths} {
-    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 
 # port electrical environment

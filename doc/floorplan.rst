@@ -16,36 +16,36 @@ so a die that keeps whole rows and sites at that ratio is a multiple of 1.35 by 
 
 Utilization is the synthesized standard-cell area, with every flip-flop counted as the scan flip-flop that
 replaces it, over the usable row area. The usable rows are the core less the macros, their keep-outs and the
-row pieces that are too short to hold a well tap. The outline is sized for the trailer revision, which is
-expected to add about 6,000 instances to the base. Until that revision exists its area is taken as
-
-.. code-block:: text
-
-   trailer area = base area x (1 + 6000 / base instance count)
+row pieces that are too short to hold a well tap. The outline is sized for the trailer revision. Its area is
+taken from its own synthesis where that exists, else as the base area times the ratio recorded in
+``flow/floorplan.json``.
 
 The outline is the smallest multiple of 1.35 by 1.08 um whose usable rows hold the trailer area at 57% or
-less, and whose channels and band leave rows of at least 14 um. ``floorplan.py size`` performs the search and
-``--write`` records the result in ``flow/floorplan.json``. The outline is frozen at RTL freeze by setting
-``frozen`` there, after which the search refuses to write, so that both revisions share one outline.
+less, and whose channels and band leave rows of at least 14 um. ``make outline`` synthesizes both revisions
+and runs the search (``flow/floorplan.py size``), and ``OUTLINE_WRITE=1`` records the result. The outline is
+frozen at RTL freeze by setting ``frozen`` in ``flow/floorplan.json``, after which the search refuses to
+write, so that both revisions share one outline.
 
-=====================================  ============  ====================================
-figure                                 value         source
-=====================================  ============  ====================================
-die                                    247.05 x 197.64 um
-core                                   244.89 x 195.48 um
-core area                              47,871 um2
-macros                                 25,000 um2    16 x 1,404.48 + 9 x 280.90
-keep-outs beyond the macros            5,048 um2
-row pieces under 14 um                 701 um2
-usable rows                            17,122 um2
-base standard cells, scan included     8,516 um2     46,406 cells
-trailer estimate                       9,618 um2
-base utilization                       49.7%
-trailer utilization                    56.2%
-=====================================  ============  ====================================
+=====================================  ================  ====================================
+figure                                 value             source
+=====================================  ================  ====================================
+die                                    249.75 x 199.80 um
+core                                   247.59 x 197.64 um
+core area                              48,934 um2
+macros                                 25,000 um2        16 x 1,404.48 + 9 x 280.90
+keep-outs beyond the macros            5,050 um2
+row pieces under 14 um                 763 um2
+usable rows                            18,121 um2
+base standard cells, scan included     8,516 um2         46,406 cells
+trailer standard cells, scan included  10,195 um2        52,772 cells
+base utilization                       47.0%
+trailer utilization                    56.3%
+=====================================  ================  ====================================
 
-The figures come from the synthesis of the RTL as of the run recorded in ``runs/floorplan.rst``. The outline
-is not frozen yet. The next smaller outline, 245.70 x 196.56 um, would hold the trailer estimate at over 57%.
+The cell figures come from the synthesis of both revisions recorded in ``runs/floorplan-01.rst``. The
+trailer revision is 1.197 times the base in area, far more than the 6,000 instances first assumed, because
+most of what it adds is registers. The next smaller outline, 248.40 x 198.72 um, has 17,620 um2 of rows and
+would hold the trailer revision at 57.9%. The outline is not frozen yet.
 
 Macros
 ------
@@ -83,6 +83,10 @@ keep-outs, and the row pieces that remain under 14 um are removed before the tap
 short gets no well tap. This removes the pockets above and below the east column and between stacked register
 files.
 
+The macros are fixed before placement, and the macro placer's halo, which also keeps cells off fixed macros,
+is set to the same 2 um. The platform's halo of 10 um had kept cells up to 6 um from the banks, which emptied
+a third of every channel's rows and packed the rest to 85%.
+
 The width left between the side columns and the tiers is shared equally by the four channels:
 
 .. code-block:: text
@@ -90,7 +94,7 @@ The width left between the side columns and the tiers is shared equally by the f
    channel = (core width - 2 x (8.36 + 2 x 2) - 8 x 16.72) / 4
 
 The band is the height between the tiers, the core height less 2 x 84 um. At the outline above each channel is
-21.32 um between bank edges, with 17.32 um of rows, and the band is 27.46 um high, with 23.46 um of rows.
+21.94 um between bank edges, with 17.94 um of rows, and the band is 29.62 um high, with 25.62 um of rows.
 The gap between a side column and the nearest bank is the two keep-outs alone.
 
 Pins

@@ -116,20 +116,19 @@ proc print_clock_report {report} {
     return [join $lines "\n"]
 }
 
-# mean latency of clk less that of axi_clk over the crossing registers of both directions
+# how much later clk reaches its crossing registers than axi_clk does: the midpoint of the launch and capture
+# means of each clock, so that a delay at one root leaves the two directions equally far from zero
 proc crossing_gap {report corner} {
-    set clk_sum 0.0
-    set clk_count 0
-    set axi_sum 0.0
-    set axi_count 0
-    foreach {pair clk_side axi_side} {clk>axi_clk launch capture axi_clk>clk capture launch} {
-        lassign [dict get $report crossing $pair $corner $clk_side] count low mean high
-        set clk_sum [expr {$clk_sum + $count * $mean}]
-        incr clk_count $count
-        lassign [dict get $report crossing $pair $corner $axi_side] count low mean high
-        set axi_sum [expr {$axi_sum + $count * $mean}]
-        incr axi_count $count
+    set means {}
+    foreach {pair clock_side} {clk>axi_clk launch axi_clk>clk capture} {
+        lassign [dict get $report crossing $pair $corner $clock_side] count low mean high
+        if {!$count} { error "clock skew: no crossing registers found" }
+        dict lappend means clk $mean
     }
-    if {!$clk_count || !$axi_count} { error "clock skew: no crossing registers found" }
-    expr {$clk_sum / $clk_count - $axi_sum / $axi_count}
+    foreach {pair clock_side} {clk>axi_clk capture axi_clk>clk launch} {
+        lassign [dict get $report crossing $pair $corner $clock_side] count low mean high
+        if {!$count} { error "clock skew: no crossing registers found" }
+        dict lappend means axi_clk $mean
+    }
+    expr {([tcl::mathop::+ {*}[dict get $means clk]] - [tcl::mathop::+ {*}[dict get $means axi_clk]]) / 2.0}
 }

@@ -27,6 +27,32 @@ that the macro arrangement allows is 236.25 x 189.00 um, with 13,168 um2 of usab
 eight steps. The RTL of commit a1739d2 (46,406 cells, 8,516 um2) gives the same outline at 56.2% and 49.7%.
 The outline is not frozen.
 
+Sizing from both revisions
+--------------------------
+
+Once the trailer revision synthesized (commit 5de5904, ``make synth REVISION=trailer``), its area replaced the
+estimate. Commit 35e4d69 had recorded the ratio of the two revisions' areas before the scan swap (1.184); with
+the scan swap counted the ratio is 1.197:
+
+.. code-block:: text
+
+   die_um                   [249.75, 199.8]
+   row_area_um2             18121.333
+   channel_um               21.944
+   band_um                  29.616
+   final_cell_area_um2      10194.6276
+   final_utilization        0.5626
+   base_utilization         0.47
+   base_cell_area_um2       8516.455
+   trailer_area_ratio       1.1971
+
+=========================  ==================  ==========  ==========  =========
+sizing                     outline (um)        rows (um2)  trailer     base
+=========================  ==================  ==========  ==========  =========
+6,000-instance estimate    247.05 x 197.64     17,122      56.9%       50.7%
+trailer synthesized        249.75 x 199.80     18,121      56.3%       47.0%
+=========================  ==================  ==========  ==========  =========
+
 The arrangement differs from the plan's own arithmetic in one place. The plan keeps 4 um between the backs of
 neighbouring bank pairs. The backs carry no pins, and rows in a gap that narrow would get no tap, so the backs
 stand 0.1 um apart and the width goes to the channels.
