@@ -95,7 +95,13 @@ dict for {clock count} $chains {
 
         # the scan output replaces the constant that the RTL drives it with
         set scan_out [$block findBTerm "scan_out\[$index\]"]
-        if {[$scan_out getNet] ne "NULL"} { $scan_out disconnect }
+        set constant [$scan_out getNet]
+        if {$constant ne "NULL"} {
+            $scan_out disconnect
+            # The constant net can keep the port's name, and a netlist written from the layout would then join
+            # it to the port again, so it is renamed.
+            if {[$constant getName] eq [$scan_out getName]} { $constant rename "scan_out_constant_$index" }
+        }
         $scan_out connect $previous
         puts $report [format "chain %2d  %-8s %5d flops  %s ... %s" $index $clock $length \
             [[lindex $members $first 3] getName] [[lindex $members $last 3] getName]]
