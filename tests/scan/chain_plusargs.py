@@ -14,11 +14,11 @@ CHAINS = 16
 SCAN_FLOP = re.compile(r"^\s*(SDFH\w+)\s+(\\\S+|\S+)\s*\(")
 
 
-def odb_name(verilog_name):
-    """Name of an instance as the database spells it."""
-    if verilog_name.startswith("\\"):
-        return re.sub(r"([\[\]])", r"\\\1", verilog_name[1:])
-    return verilog_name
+def plain_name(name):
+    """Instance name without Verilog's escape and without the database's escapes of brackets."""
+    if name.startswith("\\"):
+        name = name[1:]
+    return re.sub(r"\\([\[\]])", r"\1", name)
 
 
 def read_description(path):
@@ -31,7 +31,7 @@ def read_description(path):
                 continue
             if len(fields) != 3 or not fields[0].isdigit() or not fields[1].isdigit():
                 sys.exit(f"{path}:{number}: cannot read '{line.rstrip()}'")
-            chain, position, name = int(fields[0]), int(fields[1]), fields[2]
+            chain, position, name = int(fields[0]), int(fields[1]), plain_name(fields[2])
             if name in seen:
                 sys.exit(f"{path}:{number}: {name} stands in two places")
             seen.add(name)
@@ -50,7 +50,7 @@ def read_scan_flops(path):
         for line in handle:
             match = SCAN_FLOP.match(line)
             if match:
-                flops.add(odb_name(match.group(2)))
+                flops.add(plain_name(match.group(2)))
     return flops
 
 
