@@ -272,9 +272,9 @@ def through_buffers(layout, masters, net):
         driver = next(((unescape(i), p) for i, p in layout.nets.get(net, [])
                        if i != "PIN" and masters.get(layout.components.get(unescape(i), ("",))[0], {})
                        .get("pins", {}).get(p) == "OUTPUT"), None)
-        if driver is None or not re.match(r"(BUF|HB|INV)", layout.components[driver[0]][0]):
+        if driver is None or not re.match(r"(BUF|HB|INV|CKINV)", layout.components[driver[0]][0]):
             break
-        inverted ^= layout.components[driver[0]][0].startswith("INV")
+        inverted ^= layout.components[driver[0]][0].startswith(("INV", "CKINV"))
         net = layout.net_of.get((driver[0], "A"))
     return None if inverted else net
 
