@@ -143,7 +143,7 @@ flow-ci: route check-floorplan
 # checks on the placed design
 check-floorplan: place
 	$(PYTHON) flow/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --chains $(FLOW_RESULTS)/scan_chains_place.txt \
-	    --netlist $(FLOW_NETLIST) --json $(FLOW_REPORTS)/check_floorplan.json
+	    --netlist $(FLOW_NETLIST) --revision $(REVISION) --json $(FLOW_REPORTS)/check_floorplan.json
 
 FLOW_TIMING_LIBS = $(SYNTH_LIBS)
 timing-triage: place

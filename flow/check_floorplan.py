@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Holds a placed (or later) layout and the flow's settings to the floorplan and scan targets.
 
-  check_floorplan.py --def PLACED.def --chains scan_chains.txt --netlist SYNTH.v
+  check_floorplan.py --def PLACED.def --chains scan_chains.txt --netlist SYNTH.v [--revision trailer]
 
 Checked: utilization of the usable rows, macro keep-outs, pin sides and layers, macro orientation toward the
 channels and the inner side, the sixteen scan chains, the buffered scan enable, and the routing layers.
@@ -104,16 +104,20 @@ class Checks:
             print(f"FAIL {message}")
 
 
-def check_utilization(checks, layout, netlist, settings):
+def check_utilization(checks, layout, netlist, settings, revision):
     row_area = sum(width * floorplan.SITE[1] for _, _, width in layout.rows)
     areas = floorplan.read_cell_areas(liberty_files())
     instances = floorplan.read_instances(netlist)
     base_area, base_count = floorplan.standard_cell_area(instances, areas)
-    final_area = base_area * settings["sizing"]["trailer_area_ratio"]
+    if revision == "trailer":
+        final_area = base_area
+        base_area = final_area / settings["sizing"]["trailer_area_ratio"]
+    else:
+        final_area = base_area * settings["sizing"]["trailer_area_ratio"]
     base = base_area / row_area
     final = final_area / row_area
     print(f"utilization: rows {row_area:.0f} um2, base cells {base_area:.0f} um2 ({100 * base:.1f}%), "
-          f"trailer estimate {final_area:.0f} um2 ({100 * final:.1f}%)")
+          f"trailer {'cells' if revision == 'trailer' else 'estimate'} {final_area:.0f} um2 ({100 * final:.1f}%)")
     checks.expect(final <= LIMIT_UTILIZATION + 0.005,
                   f"trailer utilization {100 * final:.1f}% over {100 * LIMIT_UTILIZATION:.0f}%")
     checks.expect(base <= final, "base utilization above the trailer estimate")
@@ -345,6 +349,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--json")
+    parser.add_argument("--revision", choices=["base", "trailer"], default="base")
     args = parser.parse_args()
 
     settings = floorplan.load_settings()
@@ -357,7 +362,7 @@ def main():
     unknown = sorted({master for master, *_ in layout.components.values() if master not in masters})
     checks.expect(not unknown, f"masters without LEF: {unknown[:5]}")
 
-    figures = check_utilization(checks, layout, args.netlist, settings)
+    figures = check_utilization(checks, layout, args.netlist, settings, args.revision)
     boxes = macro_boxes(layout, masters)
     check_keepouts(checks, layout, masters, boxes, settings["keepout_um"])
     check_macros(checks, layout, boxes, settings)
