@@ -9,4 +9,4 @@ route-02,2026-12-22,a1739d2,route,-55.1,-586.6,10.1,1786,0,9874,61994,tree held 
 route-03,2026-12-22,5de5904,route,2.5,0.0,10.2,2281,0,9934,62713,packer gates off snap_ready; macro halo 2 um; outline 249.75 x 199.80; sign-off setup +10.6 and shift hold -23.4 ps
 signoff-01,2026-12-23,a1739d2,sign-off,-51.2,-365.9,-47.2,,437,9874,61994,route-02 layout; structure crossings equiv rtl slack drc mutants failed; power and ir not run
 route-04,2026-12-22,20e374a,route,0.3,0.0,10.5,2930,0,10029,63917,test bypass repaired; sign-off slack passes all modes and corners: setup +14.7 and hold +8.5 ps
-trailer-01,2026-12-22,1ca1b7c,route,-40.1,-285.5,10.4,,0,12038,74510,trailer revision in the same outline, pins and macro places; AXI stride into the walker pointer misses
+trailer-01,2026-12-22,1ca1b7c,route,-40.1,-285.5,10.4,4354,0,12038,74510,trailer revision in the same outline and pin and macro places; AXI stride into the walker pointer misses
