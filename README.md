@@ -4,29 +4,31 @@ The snapshot cycler is one block of an exchange market-data gateway chip. It kee
 
 ![layout](runs/layout.png)
 
-The layout picture is the routed base revision of run `route-02` (banks in two tiers at the north and south edges, register files in the side columns, logic in the four channels and the central band).
+The layout picture is the routed base revision of run `route-04` (banks in two tiers at the north and south edges, register files in the side columns, logic in the four channels and the central band).
 
-**Status: not signed off.** The base revision is routed to GDS; the first whole sign-off run (`signoff-01`) ended SIGNOFF FAIL, and every failing item stands in `signoff/pending` with its figure. The trailer revision's RTL is written and synthesized, not laid out.
+**Status: not signed off.** The base revision is routed to GDS and meets sign-off timing in every mode and corner (`route-04`); the open items stand in `signoff/pending` with their figures. The trailer revision's RTL is written, tested by its own directed bench and synthesized, not laid out.
+
+**RTL freeze:** declared at commit `97ce4b7` with `LANES = 8` and the outline frozen at 249.75 x 199.80 um (core 247.59 x 197.64 um). Any RTL change from here needs a reason from a report, a review or a failing test, written in its commit.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 851 ps, slack >= 0 | -51 ps (17 endpoints, snap_ready into the packer's output gate; fixed in the RTL since) | signoff-01 |
-| hold at FF, functional | slack >= 0 | met | signoff-01 |
-| hold, scan shift | slack >= 0 | -47 ps at SS on the `axi_rst_n` synchronizer input | signoff-01 |
+| core clock, setup at SS with 5% OCV, extracted | 851 ps, slack >= 0 | +14.7 ps | route-04, sign-off slack check |
+| hold at every corner, both modes | slack >= 0 | +8.5 ps | route-04, sign-off slack check |
+| clk / axi_clk crossing skew | within 30 ps | 18.3 ps slow, 5.1 ps fast | route-04 |
 | ingest rate in the sustained workload | 1 update a cycle | 12,493 of 12,493 offered updates accepted | bench, test=workload |
 | full-book snapshot, header to last data beat | 9 cycles (LANES = 8) | 9 cycles | bench, test=workload |
 | update acceptance to bank or queue write | at most 6 cycles | 5 cycles to bank, 3 to queue; held by an assertion | microarchitecture |
-| SLVT share | at most 35% of cells | 16.1% | synth-01 |
-| starting utilization, trailer revision / base | 57% / near 53% of usable rows | 55.6% / 47.0% of 18,121 um2 (outline 249.75 x 199.80 um) | outline sizing, see runs/floorplan-01.rst |
-| static IR drop per rail | 2% | 1.52% VDD, 1.94% VSS (flow's analysis, typical macro power; sign-off's figure not yet run) | route-02 |
-| router DRC | none | 0 markers from the router's check | route-02 |
-| kit DRC deck | no class beyond a stock block's | 2 rules (M6.W.2, V7.M7.EN.1) from the power grid's via stacks | signoff-01 |
-| LVS, routing, placement, grid, macros, electrical, gate-level simulation, coverage | pass | pass | signoff-01 |
-| mutants | 85% of 30, 70% of 20 in control | below the bar; see `signoff/pending` | signoff-01 |
+| SLVT share | at most 35% of cells | 15.6% | route-04 |
+| starting utilization, trailer revision / base | 57% / near 53% of usable rows | 55.9% (estimate from synthesis) / 47.2% of 18,081 um2 | check_floorplan in CI |
+| static IR drop per rail | 2% | 1.32% and 1.10% (workload activity, 2.5 and 1.2 mW per macro) | signoff-02 |
+| router DRC | none | 0 markers | route-04 |
+| kit DRC deck | no class beyond a stock block's | 2 rules (M6.W.2, V7.M7.EN.1) at the power grid's via stacks | signoff-01 |
+| crossings, routing, power, LVS, placement, grid, macros, electrical, gate-level simulation, coverage | pass | pass | signoff-01, signoff-02 |
+| mutants, all modules / control logic | 85% of 30 / 70% of 20 | 80% (24 of 30) / pass | CI |
 
-The figures come from commit `5de5904` and earlier, as each run record in `runs/` says. Figures that depend on the macros' timing or power rest on the kit's typical-only macro views and are estimates.
+`signoff-01` is the whole sign-off on `route-02`; `signoff-02` is a partial run on `route-04` (structure, crossings, drc, power, ir, routing, equivalence). Figures that depend on the macros' timing or power rest on the kit's typical-only macro views and are estimates. The trailer revision's utilization rests on its synthesized area scaled by the base's scan overhead. Details, failures and what was not run are in `runs/`.
 
 ## Building
 
