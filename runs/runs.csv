@@ -10,3 +10,4 @@ route-03,2026-12-22,5de5904,route,2.5,0.0,10.2,2281,0,9934,62713,packer gates of
 signoff-01,2026-12-23,a1739d2,sign-off,-51.2,-365.9,-47.2,,437,9874,61994,route-02 layout; structure crossings equiv rtl slack drc mutants failed; power and ir not run
 route-04,2026-12-22,20e374a,route,0.3,0.0,10.5,2930,0,10029,63917,test bypass repaired; sign-off slack passes all modes and corners: setup +14.7 and hold +8.5 ps
 trailer-01,2026-12-22,1ca1b7c,route,-40.1,-285.5,10.4,4354,0,12038,74510,trailer revision in the same outline and pin and macro places; AXI stride into the walker pointer misses
+signoff-02,2026-12-23,20e374a,sign-off (partial),14.7,0.0,8.5,,500,10029,63917,route-04 layout; crossings routing power ir pass; IR 1.32% and 1.10%; structure equiv drc failed
