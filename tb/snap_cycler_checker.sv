@@ -39,6 +39,9 @@ module snap_cycler_checker (
   // edges from a reset's assertion until the block must be quiet (two synchronizer
   // stages, one distribution stage, then the registered outputs)
   localparam int RESET_ACT = 5;
+  // the slave's ready and valid outputs are gated by the distributed reset itself, so they are
+  // low from the edge after the two synchronizer stages and the distribution stage
+  localparam int AXI_QUIET = 4;
   localparam int SWEEP = 256;
   localparam int LOG_N = 131072;
   localparam int PB_TIMEOUT = 64;
@@ -1117,7 +1120,7 @@ module snap_cycler_checker (
     core_up = (core_state == 2 && core_low == 0);
     up_margin = core_up && (cycle - core_up_cycle > 8);
     down_margin = core_quiet && !(core_state == 1 && core_rel > SWEEP - 8);
-    if (axi_low >= RESET_ACT) begin
+    if (axi_low >= AXI_QUIET) begin
       if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_bvalid !== 1'b0
           || s_axi_arready !== 1'b0 || s_axi_rvalid !== 1'b0)
         err("AXI ready or valid output is not low during the register reset");

@@ -1555,17 +1555,23 @@ module snap_cycler_tb;
   // bank k + 1, so that the engine of bank k sees one input of each drained pair
   //   0: upper then lower half of one word, first in each pair
   //   1: the same, second in each pair
-  //   2: one level twice in every three updates, so that the last drained pair and the update
-  //      that meets the last pop can fall on it
+  //   2: one level three times in every four updates, sent as the drain starts, so that in half
+  //      the cycles of the drain's end an update of that level meets a last drained pair whose
+  //      second delta is on that level and whose engine holds the level from the pair before
   //   3: pairs of one word already pending and one new word, so that the engine's queue fills
   //      one entry a pair while the walker reads its group, and the last pair finds it full
   //   4: the eight words of the bank and then six more on the same words
-  task automatic bank_pattern(input int j, input int k, input int kind, input int tag);
+  //   5: as 2 with the level first in each drained pair
+  //   7: twelve different levels, sent as the drain starts, so that the drain pops deltas pushed
+  //      in the cycle before and each of them is the last value of its level
+  //   6: seven words of the bank, which fill its engine and hold the drain's output buffer, and
+  //      one level of bank k + 1 in the last drained pair, then an update of that level after the
+  //      last pop, which waits behind the drained one
+  task automatic bank_pattern(input int j, input int k, input int kind, input int round, input int tag);
     int words [0:7];
     int x;
     int t;
     int h;
-    int n;
     for (int w = 0; w < 8; w++)
       words[w] = w;
     for (int w = 7; w > 0; w--) begin
@@ -1579,25 +1585,44 @@ module snap_cycler_tb;
       0, 1:
         for (int e = 0; e < 4; e++)
           if ((e % 2 == 1) == (kind == 1))
-            send(j, words[0] / 4, bank_level(j, k, words[0], (e < 2) ? 1 : 0), 24'(100 * tag + e + 1),
-                 16'(tag));
-          else
-            send(j, e % 2, bank_level(j, (k + 1) % 4, urand(8), urand(2)), 24'(100 * tag + e + 1), 16'(tag));
-      2: begin
-        n = 6 + urand(10);
-        for (int e = 0; e < n; e++)
-          if (e % 3 == 0)
-            send(j, e % 2, bank_level(j, (k + 1) % 4, urand(8), urand(2)), 24'(100 * tag + e + 1), 16'(tag));
-          else
+            send(j, words[0] / 4, bank_level(j, k, words[0], ((e < 2) == (round < 4)) ? 1 : 0),
+                 24'(100 * tag + e + 1), 16'(tag));
+          else begin
+            x = urand(8);
+            send(j, x / 4, bank_level(j, (k + 1) % 4, x, urand(2)), 24'(100 * tag + e + 1), 16'(tag));
+          end
+      2, 5:
+        for (int e = 0; e < 12; e++)
+          if (e % 4 == ((kind == 2) ? 0 : 1) || e == 11) begin
+            x = urand(8);
+            send(j, x / 4, bank_level(j, (k + 1) % 4, x, urand(2)), 24'(100 * tag + e + 1), 16'(tag));
+          end else
             send(j, words[0] / 4, bank_level(j, k, words[0], h), 24'(100 * tag + e + 1), 16'(tag));
-      end
       3:
         for (int e = 0; e < 8; e++) begin
           x = (e < 2) ? e : ((e % 2 == 0) ? e / 2 - 1 : e / 2 + 1);
           send(j, words[x] / 4, bank_level(j, k, words[x], h), 24'(100 * tag + e + 1), 16'(tag));
         end
-      default:
+      4:
         bank_burst(j, k, 6);
+      7:
+        for (int e = 0; e < 12; e++) begin
+          x = (e < 8) ? e : e - 8;
+          send(j, words[x] / 4, bank_level(j, (e < 8) ? k : (k + 1) % 4, words[x], (e < 8) ? h : 1 - h),
+               24'(100 * tag + e + 1), 16'(tag));
+        end
+      default: begin
+        x = urand(8);
+        h = urand(2);
+        for (int e = 0; e < 8; e++)
+          if (e == 7 - round % 2)
+            send(j, x / 4, bank_level(j, (k + 1) % 4, x, h), 24'(100 * tag + e + 1), 16'(tag));
+          else
+            send(j, words[e] / 4, bank_level(j, k, words[e], urand(2)), 24'(100 * tag + e + 1), 16'(tag));
+        wait_sent();
+        cycles(5 + round % 2);
+        send(j, x / 4, bank_level(j, (k + 1) % 4, x, h), 24'(100 * tag + 9), 16'(tag));
+      end
     endcase
     wait_sent();
   endtask
@@ -1609,21 +1634,26 @@ module snap_cycler_tb;
   task automatic drain_merges();
     int j;
     int tag;
-    int rounds [0:4];
-    int delay [0:4];
-    rounds = '{4, 4, 4, 4, 2};
-    delay = '{2, 2, 8, 2, 2};
+    int rounds [0:7];
+    int delay [0:7];
+    rounds = '{8, 8, 4, 4, 2, 4, 4, 4};
+    delay = '{2, 2, 5, 2, 2, 5, 2, 6};
     tag = 1;
     for (int g = 0; g < 4; g++) begin
       j = 100 + g;
       set_schedule(j, j + 4, 4);
       set_enable(1'b1);
       for (int k = 0; k < 4; k++)
-        for (int kind = 0; kind < 5; kind++)
+        for (int kind = 0; kind < 8; kind++)
           for (int r = 0; r < rounds[kind]; r++) begin
             need_header(j + 4, 300);
-            cycles(delay[kind] + urand(kind == 2 ? 10 : 5));
-            bank_pattern(j, k, kind, tag);
+            case (kind)
+              2, 5: cycles(delay[kind] + r % 4);
+              6: cycles(delay[kind]);
+              7: cycles(delay[kind] + r % 3);
+              default: cycles(delay[kind] + urand(5));
+            endcase
+            bank_pattern(j, k, kind, r, tag);
             tag++;
           end
       need_header(j, 300);
@@ -1633,7 +1663,7 @@ module snap_cycler_tb;
 
   // updates of 13 in each cycle around the start and end of its drain
   task automatic run_drain_edges();
-    max_cycles = 20000;
+    max_cycles = 40000;
     start_run(16, 8);
     write_bases(12, 13, 1);
     fill_book(12);
