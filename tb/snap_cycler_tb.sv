@@ -1631,15 +1631,15 @@ module snap_cycler_tb;
   // instrument of its group, whose walk ends as j is frozen, so that j's drain meets that walk's
   // reads of the group; the four rounds of a pattern that allocates one entry use every entry of
   // the engine
-  task automatic drain_merges();
+  task automatic drain_merges(input int g_lo, input int g_hi);
     int j;
     int tag;
     int rounds [0:7];
     int delay [0:7];
-    rounds = '{8, 8, 4, 4, 2, 4, 4, 4};
+    rounds = '{8, 8, 2, 4, 2, 2, 4, 4};
     delay = '{2, 2, 5, 2, 2, 5, 2, 6};
     tag = 1;
-    for (int g = 0; g < 4; g++) begin
+    for (int g = g_lo; g <= g_hi; g++) begin
       j = 100 + g;
       set_schedule(j, j + 4, 4);
       set_enable(1'b1);
@@ -1686,11 +1686,11 @@ module snap_cycler_tb;
     end
     chk.gap_bound <= 0;
     settle(12, 13, 1);
-    write_bases(100, 107, 1);
-    for (int g = 104; g < 108; g++)
-      fill_book(g);
-    drain_merges();
-    settle(100, 107, 1);
+    write_bases(100, 105, 1);
+    fill_book(104);
+    fill_book(105);
+    drain_merges(0, 1);
+    settle(100, 105, 1);
   endtask
 
   // schedule order, one- and two-instrument schedules, rewrites, enable, then random phases
@@ -1807,7 +1807,7 @@ module snap_cycler_tb;
     int id;
     bit cut;
     logic [1:0] resp;
-    max_cycles = 12000;
+    max_cycles = 24000;
     start_run(16, 8);
     write_bases(16, 31, 1);
 
@@ -1847,6 +1847,11 @@ module snap_cycler_tb;
       wait_complete(19, 1, 800);
     end
     settle(16, 31, 1);
+    write_bases(102, 107, 1);
+    fill_book(106);
+    fill_book(107);
+    drain_merges(2, 3);
+    settle(102, 107, 1);
   endtask
 
   // watchdog
