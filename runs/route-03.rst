@@ -7,14 +7,9 @@ changed since ``route-02``:
 
 - The RTL opens the packer's clock gates on what could load and lets ``snap_ready`` select the data only, so
   the port no longer drives a gate's enable.
-- The macro placer's halo is 2 um. The stock 10 um had made the placer keep cells up to 6 um off the banks:
-
-  .. code-block:: text
-
-     [WARNING MPL-0106] Wires would crowd the die, so cells keep off the fixed macros by their halos, up to
-     6.1 um, and fill 85.0 % of the free rows instead of 48.6 %.
-
-  That warning no longer appears.
+- The macro placer's halo is 2 um. With the stock 10 um the placer warned that it kept cells up to 6.1 um off
+  the fixed macros and filled 85% of the free rows instead of 48.6% (``tools/logs/route-03.txt``). That
+  warning no longer appears.
 - The outline is 249.75 x 199.80 um, sized from both revisions' synthesis.
 
 Results

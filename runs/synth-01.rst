@@ -7,12 +7,12 @@ as written and clock gating on ``ICGx1_ASAP7_75t_R``.
 
 .. code-block:: text
 
-   Note: [FLOW-040] 48749 cells, 12746 of them registers, area 32244.3; the clock of 851 ps is missed by
-   164 ps, by an estimate of the layout (wires, clock tree, buffers at the ports)
-   Note: [FLOW-046] the latest path runs from u_walk_datapath.lane_stage[5]$_DFF_P_/QN to
-   u_walk_datapath.g_lane[3].u_lane.record[22]$_DFF_P_/D
-   Note: [SEQ-011] module snap_cycler: 1187 clock gates for 6513 bits
    vt_share: 48724 cells  SLVT 7857  LVT 5054  RVT 35813  SLVT 16.1% (limit 35%)
+
+Synthesis reported 48,749 cells, 12,746 of them registers, and 32,244.3 um2, and estimated from a model of
+the layout that the 851 ps clock was missed by 164 ps, on a path from the walker datapath's lane stage to a
+lane record. It gated 6,513 register bits with 1,187 clock gates. The tool's own lines are kept with the
+tools (``tools/logs/synth-01.txt``).
 
 The area includes the 25 macros (24,999.7 um2), so the standard cells took 7,245 um2 before the scan swap
 and 8,682 um2 after it.
@@ -66,5 +66,5 @@ A missing netlist ends it with an error as well. The routed layout of run ``rout
 Not checked here
 ----------------
 
-The slack above is gatesyn's estimate of the layout, not a timing of one. The clock was later met by the
+The slack above is the synthesis tool's estimate of the layout, not a timing of one. The clock was later met by the
 estimate after the RTL shortened the walker and engine paths (46,431 cells, met with 1 ps to spare).
