@@ -471,7 +471,9 @@ module snap_cycler_checker (
       if (acc)
         ingest_accepted++;
     end
-    if (exp_full_ingest && core_state == 2 && core_low == 0 && upd_ready !== 1'b1)
+    // a register of the core sees the synchronized reset at the third edge that samples rst_n low
+    // at the earliest, so the port runs as before up to that edge
+    if (exp_full_ingest && core_state == 2 && core_low <= 3 && upd_ready !== 1'b1)
       err("ingest held where the traffic allows no back-pressure");
     if (core_state == 2 && core_low == 0 && upd_valid === 1'b1 && upd_ready !== 1'b1)
       hold_streak++;
@@ -895,7 +897,7 @@ module snap_cycler_checker (
     bit first_offer;
     logic [520:0] beat;
     beat = {snap_data, snap_kind, snap_side, snap_count, snap_last};
-    if (prev_stalled && core_low == 0 && core_state == 2) begin
+    if (prev_stalled && core_low <= 3 && core_state == 2) begin
       if (snap_valid !== 1'b1)
         err("snap_valid dropped before the beat was taken");
       else if (beat !== prev_beat)

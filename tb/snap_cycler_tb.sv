@@ -1504,6 +1504,19 @@ module snap_cycler_tb;
       end
       settle(96, 99, 1);
     end
+
+    // a core reset during one-word traffic: ingest runs until the synchronized reset arrives
+    chk.exp_full_ingest <= 1'b1;
+    fork
+      word_burst(64, 0, 3, 40, 1'b0);
+      begin
+        cycles(20);
+        core_reset(8);
+      end
+    join
+    chk.exp_full_ingest <= 1'b0;
+    wait_core_up();
+    settle(64, 64, 1);
   endtask
 
   // half of all updates on 70: its walks see no overflow
