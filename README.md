@@ -26,7 +26,7 @@ The layout picture is the routed base revision of run `route-04` (banks in two t
 | router DRC | none | 0 markers | route-04 |
 | kit DRC deck | no class beyond a stock block's | 2 rules (M6.W.2, V7.M7.EN.1) at the power grid's via stacks | signoff-01 |
 | crossings, routing, power, LVS, placement, grid, macros, electrical, gate-level simulation, coverage | pass | pass | signoff-01, signoff-02 |
-| mutants, all modules / control logic | 85% of 30 / 70% of 20 | 80% (24 of 30) / pass | CI |
+| mutants, all modules / control logic | 85% of 30 / 70% of 20 | 83% (25 of 30) / pass | CI at commit 6759d76 |
 
 `signoff-01` is the whole sign-off on `route-02`; `signoff-02` is a partial run on `route-04` (structure, crossings, drc, power, ir, routing, equivalence). Figures that depend on the macros' timing or power rest on the kit's typical-only macro views and are estimates. The trailer revision's utilization rests on its synthesized area scaled by the base's scan overhead. Details, failures and what was not run are in `runs/`.
 
