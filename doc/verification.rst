@@ -44,9 +44,9 @@ Checks
    * - interface
      - checked in every run
    * - ingest
-     - ``upd_ready`` is low from the fifth ``clk`` edge after ``rst_n`` falls until 256 cycles after it rises, and high again within 288. It is never unknown once the core runs. An offered update is never held for more than 64 cycles (10 where only the rewalk rule can hold it). Where a run offers only traffic that the specification never holds, ``upd_ready`` must be high in every cycle.
+     - ``upd_ready`` is low from the fifth ``clk`` edge after ``rst_n`` falls until 256 cycles after it rises, and high again within 288. It is never unknown once the core runs. An offered update is never held for more than 64 cycles (10 where only the rewalk rule can hold it). Where a run offers only traffic that the specification never holds, ``upd_ready`` must be high in every cycle, also up to the third ``clk`` edge that samples ``rst_n`` low, since no register sees the synchronized reset before it.
    * - stream, handshake
-     - ``snap_valid`` is low during the core reset and the init sweep. Once high, the beat and ``snap_valid`` hold until the beat is taken, except when the core reset cuts it. No field of a taken beat is unknown.
+     - ``snap_valid`` is low during the core reset and the init sweep. Once high, the beat and ``snap_valid`` hold until the beat is taken, except when the core reset cuts it, which it does after the third ``clk`` edge that samples ``rst_n`` low at the earliest. No field of a taken beat is unknown.
    * - stream, beats
      - Header fields and zero bits. Data beats have a count of 1 to 8, zero records above the count and no zero quantity. Each record's price maps to a level of the header's price base, one block per beat, levels ascending within a beat, bid blocks before ask blocks and ascending. ``snap_last`` is on the last data beat of a complete snapshot and on the header of an empty book. An abort beat comes only inside a snapshot, carries its instrument and only zero bits otherwise, and is marked last. No beat has kind 2 in the base revision, and the first beat after a core reset is a header.
    * - stream, content
@@ -58,7 +58,7 @@ Checks
    * - price bases
      - A header carries the base last written for its instrument, the previous one for the two headers after a write, or either of the two after a write cut by a reset, which a later read of ``PB_DATA`` resolves. Records use the header's base. ``PB_DATA`` reads return the stored base.
    * - registers
-     - Reset values, writable fields with unlisted bits reading 0, byte strobes, ignored writes to read-only and unmapped addresses, 0 from unmapped reads, OKAY everywhere except at ``PB_DATA``, and ``ID`` 0x5343_0800. One write and one read at a time, each answered before the next of its kind is accepted. Responses hold until taken. Every access is answered within 96 ``clk`` cycles. Every ready and valid output is low from the fifth ``axi_clk`` edge of the register reset until it is released. A read that meets a write of its register returns the old or the new value.
+     - Reset values, writable fields with unlisted bits reading 0, byte strobes, ignored writes to read-only and unmapped addresses, 0 from unmapped reads, OKAY everywhere except at ``PB_DATA``, and ``ID`` 0x5343_0800. One write and one read at a time, each answered before the next of its kind is accepted. Responses hold until taken. Every access is answered within 96 ``clk`` cycles. Every ready and valid output is low from the fourth ``axi_clk`` edge of the register reset, after the two synchronizer stages and the distribution stage, until it is released. A read that meets a write of its register returns the old or the new value.
    * - price-base window
      - SLVERR with read data 0 when the core is in reset or its sweep for the whole access, OKAY when it runs for the whole access, either across the boundary. A write answered SLVERR leaves the base unchanged, and one answered OKAY stores it. A write with the core running may only be answered SLVERR after 64 cycles during which the ingest port accepted an update in nearly every cycle.
    * - counters and status
@@ -84,9 +84,9 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - Ingest never held. Prints ``FIGURE ingest_cycles``, ``FIGURE ingest_accepted`` (they must be equal) and ``FIGURE snapshot_cycles``, the longest complete full-book snapshot from its header to its last data beat. ``FIGURE load_start_ns`` and ``FIGURE load_end_ns`` bound the sustained phase, the window for power.
      - R1, R11, throughput, activity for power
    * - ``+test=bank_rate +seed=2``
-     - The walker holds group 1 (schedule 9 to 125, stride 4) while every update goes to instrument 5, first in the R1 cycle bid 0, ask 0, bid 1, ask 1, then on its best four levels. Instrument 5 is walked afterwards.
-     - Ingest never held.
-     - R1
+     - The walker holds group 1 (schedule 9 to 125, stride 4) while every update goes to instrument 5, first in the R1 cycle bid 0, ask 0, bid 1, ask 1, then on its best four levels. Instrument 5 is walked afterwards. Then every bank of instruments 64 to 67 takes bursts of 2 to 15 updates at full rate on one word, its two levels in turn or one level repeated, first with the walker stopped and a pause between words, then while the walker holds the bank's group, when each bank keeps to one word. A walk of the instrument follows each pass. Then every bank of instruments 96 to 99 takes one update on a word and three on another, in four rounds, and each instrument is walked twice.
+     - Ingest never held in the one-word bursts. Content catches an update merged into a pending entry in the cycle that writes it: the four rounds put every entry of each bank engine at the head that is written as the fourth update arrives.
+     - R1, bank engines
    * - ``+test=freeze_window +seed=3``
      - Instruments 64 to 79 walked under one update a cycle, every second one on instrument 70.
      - No abort and no rewalk.
@@ -96,11 +96,11 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - At least three complete snapshots of 60. The next snapshot starts within 40 cycles of the last one while ``snap_ready`` is high (the drain bound of 18 cycles, the freeze lead and the read pipeline).
      - R2
    * - ``+test=drain_edges +seed=5``
-     - Schedule of 12 (full book) and 13. Six updates of 13 on two levels of one word and on the ask side, one level written three times and once emptied, started at each of 24 offsets after the header of 13 and 18 offsets after the header of 12.
-     - Same 40-cycle bound. Content catches a drained delta that lands after a newer update.
-     - R5
+     - Schedule of 12 (full book) and 13. Six updates of 13 on two levels of one word and on the ask side, one level written three times and once emptied, started at each of 24 offsets after the header of 13 and 18 offsets after the header of 12. Then the drained-pattern sweep (below) on every bank of instruments 100 and 101, each walked in turn with a full book of its group (104, 105).
+     - Same 40-cycle bound during the offsets. Content catches a drained delta that lands after a newer update.
+     - R5, drain and bank engines
    * - ``+test=overflow +seed=6``
-     - Schedule 16 to 19 with full books ahead of 18. Fourteen updates of 18, mostly on one level with rising quantities, at each of 18 offsets after the header of 17, the last four with random back-pressure. Then every update on 18 with ``snap_ready`` high.
+     - Schedule 16 to 19 with full books ahead of 18. Fourteen updates of 18, mostly on one level with rising quantities, at each of 18 offsets after the header of 17, the last four with random back-pressure. The same bursts 12 times more while 16 drains eight deltas on one of its banks, so that the walk of 18 is frozen while two other slots are taken and overflows in the third. Then every update on 18 with ``snap_ready`` high.
      - At least one abort. Rewalk holds last at most 10 cycles, rewalks occur and complete. Counters at rest.
      - R4, S1 (the ninth update reaches the book in order), abort and rewalk rules
    * - ``+test=schedule +seed=7``
@@ -120,7 +120,7 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - Ingest high in every cycle of the stall after the first four. Every instrument walked, and every one but the hot one completes a snapshot.
      - R9, S5
    * - ``+test=review +seed=11``
-     - Schedule 20 and 21 while every second update goes to the eight words of one bank of 21 and the rest to other instruments of its group. A price-base write of 23 and five updates of it at each of 22 offsets after its header, across its sequence read. Eight updates of 19 on the eight words of one bank, then six more, at each of 14 offsets after the header of 18.
+     - Schedule 20 and 21 while every second update goes to the eight words of one bank of 21 and the rest to other instruments of its group. A price-base write of 23 and five updates of it at each of 22 offsets after its header, across its sequence read. Eight updates of 19 on the eight words of one bank, then six more, at each of 14 offsets after the header of 18. Then the drained-pattern sweep on every bank of instruments 102 and 103, walked in turn with 106 and 107.
      - Header base old or new and one base for every record.
      - S2, S3, S4
    * - ``+test=axi +seed=12``
@@ -128,12 +128,120 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - Exact reset values, SLVERR during the reset and sweep, counters 0 after it, ``STATUS.walking`` seen 1 while walking, ingest never held during the writes.
      - S3, S6, register behaviour
 
+Drained-pattern sweep
+~~~~~~~~~~~~~~~~~~~~~
+
+The sweep walks an instrument ``j`` of one group in turn with a full book of the same group, so that ``j`` drains while the walker reads that group. Each pattern is sent after the header of the other instrument, which puts it in the walk of ``j`` that follows, and ``j``'s next walk shows the result. The other updates of a pattern fall on the next bank, so that the engine of bank ``k`` sees one delta of each drained pair. Every bank of the group takes every pattern.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 64 24
+
+   * - pattern
+     - updates of ``j`` on bank ``k``
+     - rounds
+   * - 0, 1
+     - Two halves of one word, upper first in four rounds and lower first in four, as the first (0) or second (1) delta of each drained pair. Each round allocates one entry, so the rounds merge into every entry of the engine.
+     - 8 each
+   * - 2, 5
+     - One level in three of every four updates, 12 updates sent as the drain starts, so that an update of that level meets the last pop behind a drained pair whose second (2) or first (5) delta is on that level. The last update is on the next bank.
+     - 2 each
+   * - 3
+     - Pairs of one pending word and one new word, so that the pending queue fills one entry a pair while the walker reads the group and the last pair finds it full.
+     - 4
+   * - 4
+     - The eight words of the bank, then six more on the same words.
+     - 2
+   * - 6
+     - Seven words, which fill the engine and hold the drain's second buffer stage, and one level of the next bank in the last drained pair, then an update of that level after the last pop, which must wait behind the buffered delta.
+     - 4
+   * - 7
+     - Twelve different levels sent as the drain starts, so that the drain pops deltas written in the cycle before, each the last value of its level.
+     - 4
+
 The trailer revision is built with ``REVISION`` set to 1, which this testbench cannot select, because the design must stand with its default parameters. R10 is therefore not covered here.
 
 Transaction log
 ---------------
 
 With ``+log`` the checker prints one line per accepted update (``LOG UPD``), accepted beat (``LOG BEAT``), write and read response (``LOG AXIW``, ``LOG AXIR``) and reset pulse (``LOG RST``, with the first ``clk`` edge at which the reset was sampled low and the first at which it was sampled high), and ``LOG END`` at the end. Cycles count rising edges of ``clk`` from time 0. The reference model in ``model/`` reads such a log and judges it on its own, which gives a second, independent check of every run.
+
+Mutation check
+--------------
+
+The sign-off command draws 30 mutants over the RTL and 20 in control logic, and a mutant counts as caught when a run fails or hangs. The rates below come from ``signoff run signoff/snap_cycler.toml --only bench,coverage,mutants``, with the default draw and with ``--seed 2``, on the RTL and testbench of the same commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - testbench
+     - seed 1, all
+     - seed 1, control
+     - seed 2, all
+     - seed 2, control
+   * - before the bank, drain and reset-timing tests
+     - 23 of 30
+     - 12 of 20
+     - 23 of 30
+     - 15 of 20
+   * - with them
+     - SEED1ALL
+     - SEED1CTL
+     - SEED2ALL
+     - SEED2CTL
+
+The bars are 85 % of all mutants and 70 % of control mutants, so the first bar is not met. The survivors of both draws are the following. A mutant is called equivalent here when no input sequence at the ports can change an output, by the argument given, which the sign-off command's own proof did not complete.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 56
+
+   * - draw, number
+     - change
+     - why no run fails
+   * - 1, 10
+     - ``seq_base_mem``: an answered price-base access returns to idle instead of the answer state
+     - Equivalent. The answer sets the acknowledgement in the same cycle, and idle starts an access only while the acknowledgement is low, so idle waits for the request to fall exactly as the answer state does. The index and data that idle captures meanwhile are captured again in the cycle that starts the next access.
+   * - 1, 14
+     - write clock of delta-queue memory 3 inverted
+     - Equivalent in the RTL. The write lands half a cycle earlier with the same address and data, and only a read of that address in the same cycle could see it, which the drain never enables: it takes that data from the write of the cycle before.
+   * - 1, 24 and 105 (2, none)
+     - the walker checks the next walk also in its freeze cycle
+     - Equivalent. Every update of the instrument steered from the freeze cycle on goes to its queue, so the book-bound updates that the check looks for can only leave the dispatch stage, the drain buffer and the engines after the freeze. A check that passes in the freeze cycle passes in the next one, where the design starts it, and every decision that uses the check is the same.
+   * - 1, 104
+     - a bank engine counts a drained input in every cycle
+     - Equivalent. With no drained input nothing is needed, so the room signal is high and the engine's acceptance of a dispatched update and its request are unchanged. Only an assertion term differs.
+   * - 1, 21 and 93
+     - a bank engine's dispatched update does not merge into one entry
+     - Costs throughput only. The update takes another entry, which is written after the older one, so the book is right. Traffic on one word uses at most one more entry and never fills the queue (the one-word bursts of the bank_rate run, with the walker away and holding the group), and traffic on several words may hold ingest under the specification.
+   * - 1, 28
+     - the walker asks for the next walk's group one cycle after its check passes
+     - Costs one cycle between a header and its first data beat when the check passes late. The specification gives no beat timing.
+   * - 1, 91
+     - a bank engine's second drained input does not merge into pending entries
+     - A miss. The drained delta takes another entry and the book is right, except when an update of the same level meets the last pop in the same cycle and merges into the older entry, which is then written first. Patterns 2 and 5 of the sweep reach that cycle in some entries of every engine, but not with the mutated engine's queue in that state.
+   * - 2, 97
+     - a bank engine's first drained input does not merge into entry 0
+     - A miss, as 91.
+   * - 2, 0
+     - the price-base write port compares only two state bits
+     - Equivalent. The state that the third bit would tell apart from the write state is never reached.
+   * - 2, 2
+     - one bit of the write stage forced when it supplies the first position of a drained pair
+     - Equivalent. The first position popped is never the delta pushed in the cycle before: a push to a draining queue that the pops empty goes to the book instead.
+   * - 2, 18
+     - register-domain reset: the test-mode reset term inverted
+     - Shows only with ``test_mode`` high, which the specification allows only in test mode and gives no function at the ports.
+   * - 2, 25
+     - a bank engine asks for one more free entry for drained inputs
+     - Costs throughput only: drains into that engine wait longer, and nothing is lost or reordered.
+   * - 2, 29
+     - a bank engine's head pointer resets to 1
+     - Equivalent. The queue starts one entry further on with no entry valid, and every use of the head is relative to it.
+   * - 2, 107
+     - the freeze slot's instrument is written in every cycle
+     - Equivalent. The slot last frozen is written again with the instrument it already holds.
 
 Not checked
 -----------
@@ -149,5 +257,8 @@ The following are not checked by this testbench.
 * ``scan_out``, which the stitched netlist drives, and scan shift, which has its own simulation.
 * Eight lanes only, and the base revision only.
 * Sequence numbers that wrap at 2^32, which the specification forbids within one instrument.
+* Beat timing within a snapshot and the drain bounds of the specification, which the ports show only added to the walker's own setup time. Only the 40-cycle bound between snapshots is checked.
+* Holds of ingest under traffic on several words of one bank, which the specification allows whenever a pending queue is full.
+* Test mode, whose function the specification does not give at the ports.
 
-Open misses are listed in ``tb/pending``.
+Open items are listed in ``signoff/pending``.
