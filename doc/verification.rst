@@ -169,7 +169,7 @@ With ``+log`` the checker prints one line per accepted update (``LOG UPD``), acc
 Mutation check
 --------------
 
-The sign-off command draws 30 mutants over the RTL and 20 in control logic, and a mutant counts as caught when a run fails or hangs. The rates below come from ``signoff run signoff/snap_cycler.toml --only bench,coverage,mutants``, with the default draw and with ``--seed 2``, on the RTL and testbench of the same commit.
+The sign-off command draws 30 mutants over the RTL and 20 in control logic, and a mutant counts as caught when a run fails or hangs. The rates below come from ``signoff run signoff/snap_cycler.toml --only bench,coverage,mutants``, with the default draw and with ``--seed 2``. The earlier testbench was judged on the RTL of its own commit for seed 1 and on the current RTL for seed 2, where the draws differ in one mutant.
 
 .. list-table::
    :header-rows: 1
@@ -186,10 +186,10 @@ The sign-off command draws 30 mutants over the RTL and 20 in control logic, and 
      - 23 of 30
      - 15 of 20
    * - with them
-     - SEED1ALL
-     - SEED1CTL
-     - SEED2ALL
-     - SEED2CTL
+     - 25 of 30
+     - 16 of 20
+     - 25 of 30
+     - 18 of 20
 
 The bars are 85 % of all mutants and 70 % of control mutants, so the first bar is not met. The survivors of both draws are the following. A mutant is called equivalent here when no input sequence at the ports can change an output, by the argument given, which the sign-off command's own proof did not complete.
 
@@ -206,7 +206,7 @@ The bars are 85 % of all mutants and 70 % of control mutants, so the first bar i
    * - 1, 14
      - write clock of delta-queue memory 3 inverted
      - Equivalent in the RTL. The write lands half a cycle earlier with the same address and data, and only a read of that address in the same cycle could see it, which the drain never enables: it takes that data from the write of the cycle before.
-   * - 1, 24 and 105 (2, none)
+   * - 1, 24 and 105
      - the walker checks the next walk also in its freeze cycle
      - Equivalent. Every update of the instrument steered from the freeze cycle on goes to its queue, so the book-bound updates that the check looks for can only leave the dispatch stage, the drain buffer and the engines after the freeze. A check that passes in the freeze cycle passes in the next one, where the design starts it, and every decision that uses the check is the same.
    * - 1, 104
