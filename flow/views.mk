@@ -1,0 +1,45 @@
+# Abstract and timing views of the routed block in the final folder, for the chip. Included by flow.mk.
+# FLOW_FINAL=DIR on the command line makes the views of an existing final folder without the layout stages.
+
+VIEWS_CORNERS = SS TT FF
+VIEWS_VT = RVT LVT SLVT
+VIEWS_CLOCKS = clk axi_clk
+VIEWS_TOP = snap_cycler
+VIEWS_LAYOUT = $(if $(filter command line,$(origin FLOW_FINAL)),,gds)
+VIEWS_WORK = $(dir $(patsubst %/,%,$(FLOW_FINAL)))views
+VIEWS_CHECK = $(PYTHON) flow/check_views.py --top $(VIEWS_TOP) $(addprefix --clock ,$(VIEWS_CLOCKS))
+
+# cell libraries of one corner; the macros have typical views only, which serve every corner as in the flow
+views_libs = $(foreach vt,$(VIEWS_VT),\
+                 $(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,$(subst _SS_,_$(1)_,$(subst %,$(vt),$(ASAP7_LIB_GROUPS))))) \
+             $(foreach macro,$(SYNTH_MACROS),$(ASAP7_LIB_DIR)/$(macro).lib)
+
+# run one session of flow/views.tcl: $(call views_session,NAME,ENVIRONMENT)
+views_session = start=$$(date +%s); \
+    env $(2) $(PNR_EXE) -exit -no_init -threads 1 flow/views.tcl > $(VIEWS_WORK)/$(1).log 2>&1 \
+    || { tail -n 5 $(VIEWS_WORK)/$(1).log; echo "views: $(1) failed, see $(VIEWS_WORK)/$(1).log"; exit 1; }; \
+    echo "views: $(1) written in $$(( $$(date +%s) - start )) s"
+
+.PHONY: views views-lef $(addprefix views-,$(VIEWS_CORNERS))
+
+views: views-lef $(addprefix views-,$(VIEWS_CORNERS))
+	@$(VIEWS_CHECK) --netlist $(FLOW_FINAL)/$(VIEWS_TOP).v --lef $(FLOW_FINAL)/$(VIEWS_TOP).lef \
+	    $(foreach corner,$(VIEWS_CORNERS),--liberty $(corner)=$(FLOW_FINAL)/$(VIEWS_TOP)_$(corner).lib \
+	    --sdc $(corner)=$(VIEWS_WORK)/$(VIEWS_TOP)_$(corner).sdc) > $(VIEWS_WORK)/check.log 2>&1; \
+	    status=$$?; cat $(VIEWS_WORK)/check.log; exit $$status
+
+views-lef: $(VIEWS_LAYOUT)
+	@mkdir -p $(VIEWS_WORK)
+	@$(STAMP) $(VIEWS_WORK)/stamps/lef --in $(FLOW_FINAL)/$(VIEWS_TOP).odb flow/views.tcl \
+	    --out $(FLOW_FINAL)/$(VIEWS_TOP).lef -- \
+	    sh -c '$(call views_session,lef,VIEWS_DB=$(FLOW_FINAL)/$(VIEWS_TOP).odb VIEWS_LEF=$(FLOW_FINAL)/$(VIEWS_TOP).lef)'
+
+$(addprefix views-,$(VIEWS_CORNERS)): views-%: $(VIEWS_LAYOUT)
+	@mkdir -p $(VIEWS_WORK)
+	@$(STAMP) $(VIEWS_WORK)/stamps/$* --in $(FLOW_FINAL)/$(VIEWS_TOP).odb $(FLOW_FINAL)/$(VIEWS_TOP).spef \
+	    flow/views.tcl constraints/views.sdc constraints/func.sdc --set LIBS='$(call views_libs,$*)' \
+	    --out $(FLOW_FINAL)/$(VIEWS_TOP)_$*.lib $(VIEWS_WORK)/$(VIEWS_TOP)_$*.sdc -- \
+	    sh -c '$(call views_session,$*,VIEWS_CORNER=$* VIEWS_LIBS="$(call views_libs,$*)" \
+	        VIEWS_DB=$(FLOW_FINAL)/$(VIEWS_TOP).odb VIEWS_SPEF=$(FLOW_FINAL)/$(VIEWS_TOP).spef \
+	        VIEWS_SDC=constraints/views.sdc VIEWS_WRITTEN_SDC=$(VIEWS_WORK)/$(VIEWS_TOP)_$*.sdc \
+	        VIEWS_LIB=$(FLOW_FINAL)/$(VIEWS_TOP)_$*.lib)'
