@@ -20,7 +20,7 @@ views_session = start=$$(date +%s); \
     || { tail -n 5 $(VIEWS_WORK)/$(1).log; echo "views: $(1) failed, see $(VIEWS_WORK)/$(1).log"; exit 1; }; \
     echo "views: $(1) written in $$(( $$(date +%s) - start )) s"
 
-.PHONY: views views-lef $(addprefix views-,$(VIEWS_CORNERS))
+.PHONY: views views-lef $(addprefix views-,$(VIEWS_CORNERS)) views-bad
 
 views: views-lef $(addprefix views-,$(VIEWS_CORNERS))
 	@$(VIEWS_CHECK) --netlist $(FLOW_FINAL)/$(VIEWS_TOP).v --lef $(FLOW_FINAL)/$(VIEWS_TOP).lef \
@@ -43,3 +43,21 @@ $(addprefix views-,$(VIEWS_CORNERS)): views-%: $(VIEWS_LAYOUT)
 	        VIEWS_DB=$(FLOW_FINAL)/$(VIEWS_TOP).odb VIEWS_SPEF=$(FLOW_FINAL)/$(VIEWS_TOP).spef \
 	        VIEWS_SDC=constraints/views.sdc VIEWS_WRITTEN_SDC=$(VIEWS_WORK)/$(VIEWS_TOP)_$*.sdc \
 	        VIEWS_LIB=$(FLOW_FINAL)/$(VIEWS_TOP)_$*.lib)'
+
+# the check must fail on an abstract without one pin, on a view with a line it cannot read, and on a missing view
+VIEWS_BAD = $(VIEWS_WORK)/bad
+views_bad_run = $(VIEWS_CHECK) --netlist $(FLOW_FINAL)/$(VIEWS_TOP).v $(2) > $(VIEWS_BAD)/$(1).log 2>&1; \
+    if [ $$? -eq 0 ] || ! grep -q -E '^VIEWS FAIL $(3)' $(VIEWS_BAD)/$(1).log; then \
+        cat $(VIEWS_BAD)/$(1).log; echo "views: the check did not fail as expected on $(1)"; exit 1; fi; \
+    grep '^VIEWS FAIL' $(VIEWS_BAD)/$(1).log; echo "views: the check failed on $(1), as it must"
+
+views-bad: views
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@sed -f tests/cases/views_lef_pin_removed.sed $(FLOW_FINAL)/$(VIEWS_TOP).lef > $(VIEWS_BAD)/$(VIEWS_TOP).lef
+	@sed -f tests/cases/views_lib_unreadable.sed $(FLOW_FINAL)/$(VIEWS_TOP)_SS.lib > $(VIEWS_BAD)/$(VIEWS_TOP)_SS.lib
+	@$(call views_bad_run,pin_removed,--lef $(VIEWS_BAD)/$(VIEWS_TOP).lef \
+	    --liberty SS=$(FLOW_FINAL)/$(VIEWS_TOP)_SS.lib,abstract: netlist port s_axi_rdata\[7\] has no pin$$)
+	@$(call views_bad_run,unreadable,--lef $(FLOW_FINAL)/$(VIEWS_TOP).lef \
+	    --liberty SS=$(VIEWS_BAD)/$(VIEWS_TOP)_SS.lib,SS Liberty: line [0-9]+: .area. is followed by)
+	@$(call views_bad_run,missing,--lef $(FLOW_FINAL)/$(VIEWS_TOP).lef \
+	    --liberty SS=$(VIEWS_BAD)/$(VIEWS_TOP)_XX.lib,SS Liberty: no file)
