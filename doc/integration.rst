@@ -102,3 +102,26 @@ SDC             the block's constraints for both modes, by clock and interface
 ==============  ===========================================================================
 
 The kit's macro Liberty views are typical-only. Sign-off derates those instances by 10%, but every timing and power figure that depends on them, in the block's Liberty view and in the reports, is an estimate.
+
+Abstract and timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views`` writes the abstract and the timing views of the finished layout into the final folder, beside the other views, and checks them against the routed netlist. The check fails unless the abstract and every Liberty view have exactly the netlist's ports as pins, and every Liberty view has setup or hold arcs to each clock and arcs from it. The views are made from the final routed database and its extracted parasitics, each in a session of its own. ``FLOW_FINAL=DIR`` on the command line makes them from an existing final folder without the layout stages.
+
+======================  ======  ==============================================================
+file                    corner  contents
+======================  ======  ==============================================================
+``snap_cycler.lef``     all     outline of 249.75 x 199.80 um as a ``BLOCK``, the 1,948 signal
+                                pins (M5 on the north and south edges, M6 on the west and east
+                                edges), ``VDD`` and ``VSS`` on their M9 straps, and every layer
+                                from M1 to M9 obstructed over the whole outline
+``snap_cycler_SS.lib``  SS      library ``snap_cycler_SS``, 0.63 V and 100 C
+``snap_cycler_TT.lib``  TT      library ``snap_cycler_TT``, 0.70 V and 25 C
+``snap_cycler_FF.lib``  FF      library ``snap_cycler_FF``, 0.77 V and 0 C
+======================  ======  ==============================================================
+
+Each Liberty view holds one cell, ``snap_cycler``, timed in functional mode. It gives the setup and hold arcs of the inputs against ``clk`` or ``axi_clk``, the clock-to-output arcs, the insertion delay of each clock tree, the minimum period and pulse width of each clock, and pin capacitances that include the wire to the first cell. The tables are indexed by input transition and output load, so the chip's own drivers and loads are timed at the chip. The views are written from the functional constraints with the ports undriven, so that no driving cell is counted into their arcs. ``scan_en`` and ``test_mode`` are held at 0 and have no arc, nor do the 56 input bits that the block never reads. The resets have a setup arc from their 425 ps bound and no hold arc. Shift mode has no timing view.
+
+The kit's extraction rules hold one RC corner, so the one SPEF of the layout serves all three corners. The setup and hold arcs include the block's own on-chip variation derates (5%, and 10% on the macros). The clock-to-output and clock tree arcs are written without derates, so the chip's cell derate applies to them as to its own cells. On the ``route-04`` layout, an SS view written with every derate at 1.0 had the same delay arcs as the delivered one, and a setup requirement of -347.6 ps in place of -318.5 ps on ``oe_in[0]`` at zero transition.
+
+The macros have typical-only Liberty views, which every corner uses, as the flow and sign-off do. Every arc and minimum period that a path through a macro sets therefore rests on typical macro timing, and is an estimate at SS and FF.
