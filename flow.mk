@@ -132,7 +132,7 @@ picture: gds
 	FLOW_DEF=$(FLOW_FINAL)/snap_cycler.def FLOW_PNG=$(FLOW_FINAL)/snap_cycler.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl
 
-flow: gds picture check-floorplan
+flow: gds picture check-floorplan views
 	$(PYTHON) flow/timing_triage.py $(FLOW_DIR)/orfs/reports/asap7/snap_cycler/base/routed_paths.rpt
 
 # continuous integration: the whole flow through detailed routing and the checks on its placement
@@ -154,3 +154,4 @@ timing-triage: place
 flow-clean:
 	rm -rf $(FLOW_DIR)/orfs $(FLOW_STAMPS) $(FLOW_FLOORPLAN_DIR) $(SYNTH_DIR)
 
+include flow/views.mk

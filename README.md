@@ -37,7 +37,8 @@ The project needs the `signoff` command (the sign-off of record), OpenROAD-flow-
 | command | what it does |
 |---|---|
 | `make ci` | the test command: function checks (bench, coverage, mutants, goals), model tests, four-state reset check, the flow at full size through detailed routing, early sign-off on the placed DEF, floorplan, scan-flush and equivalence checks |
-| `make flow` | synthesis, floorplan, placement, clock trees, routing, ECO, GDS and the hand-off views in `build/flow/final/` (DEF, GDS, netlist, SDC, SPEF, database) |
+| `make flow` | synthesis, floorplan, placement, clock trees, routing, ECO, GDS and the hand-off views in `build/flow/final/` (DEF, GDS, netlist, SDC, SPEF, database, abstract LEF and Liberty models) |
+| `make views` | the abstract LEF and Liberty timing models at SS, TT and FF (functional mode) of the routed block in `build/flow/final/`, checked against the routed netlist; `FLOW_FINAL=DIR` makes them from an existing final folder |
 | `make signoff` | the layout, then the whole sign-off of the base revision |
 | `make signoff-trailer` | the trailer revision's function checks |
 | `make model` | the Murphi protocol and pipeline models (outside CI; needs the `rumur` package) |
