@@ -1437,6 +1437,50 @@ module snap_cycler_tb;
     end
   endtask
 
+  // bank k of group g holds three single-level words while the walker reads the group, takes a
+  // fourth word that fills its pending queue, and then that word at one a cycle, which merges
+  // and never holds ingest; a lone update ahead of every round moves the queue by one entry, so
+  // over four rounds the fourth word takes every entry of the engine
+  task automatic full_queue_word(input int h, input int g);
+    int words [0:7];
+    int x;
+    int t;
+    int side;
+    int level;
+    set_schedule(72 + g, 76 + g, 4);
+    for (int k = 0; k < 4; k++)
+      for (int round = 0; round < 4; round++) begin
+        x = urand(8);
+        send(h, x / 4, bank_level(h, k, x, urand(2)), 24'(urand(32'h00FF_FFFF) + 1), 16'(round));
+        wait_sent();
+        cycles(8);
+        for (int w = 0; w < 8; w++)
+          words[w] = w;
+        for (int w = 7; w > 0; w--) begin
+          x = urand(w + 1);
+          t = words[w];
+          words[w] = words[x];
+          words[x] = t;
+        end
+        set_enable(1'b1);
+        wait_any_header(200);
+        cycles(2);
+        chk.exp_full_ingest <= 1'b1;
+        for (int n = 0; n < 3; n++)
+          send(h, words[n] / 4, bank_level(h, k, words[n], urand(2)), 24'(urand(32'h00FF_FFFF) + 1), 16'(n));
+        side = words[3] / 4;
+        level = bank_level(h, k, words[3], urand(2));
+        for (int e = 0; e < 8; e++)
+          send(h, side, (round % 2 == 1) ? level : level ^ (e % 2), 24'(urand(32'h00FF_FFFF) + 1), 16'(10 + e));
+        wait_sent();
+        cycles(4);
+        chk.exp_full_ingest <= 1'b0;
+        set_enable(1'b0);
+        cycles(30);
+      end
+    settle(h, h, 1);
+  endtask
+
   // one update on word a of bank k, then three on word b: the entry of b fills while the engine
   // writes a and is written in the cycle it becomes the head, which is when the fourth update
   // arrives; each burst advances the engine's queue by three entries, so four bursts put every
@@ -1492,6 +1536,9 @@ module snap_cycler_tb;
     settle(5, 5, 1);
     settle(9, 125, 4);
     bank_words();
+    write_bases(80, 83, 1);
+    for (int g = 0; g < 4; g++)
+      full_queue_word(80 + g, g);
 
     // a merge into the head entry in its write cycle would be lost; two walks of each instrument
     // show the last value of every level
