@@ -1721,6 +1721,52 @@ module snap_cycler_tb;
     end
   endtask
 
+  // the last drained pair of j meets an update of its level: four deltas of j queued in its walk
+  // put one level of bank k in both pairs of the drain, first (a) or second (b) in each pair,
+  // and one more update of that level is sent at each offset across the drain's end, so that in
+  // one offset it meets the last pop and must land after the drained value; four rounds at each
+  // offset move the engine's queue by one entry each, so the level's entry takes every place
+  task automatic last_pop_meets(input int g, input int d_lo, input int d_hi);
+    int j;
+    int p;
+    int x;
+    int w;
+    int h;
+    int tag;
+    j = 100 + g;
+    p = j + 4;
+    tag = 1;
+    set_enable(1'b0);
+    cycles(40);
+    fill_book(j);
+    set_schedule(j, p, 4);
+    set_enable(1'b1);
+    for (int k = 0; k < 4; k++)
+      for (int second = 0; second < 2; second++)
+        for (int d = d_lo; d <= d_hi; d++)
+          for (int r = 0; r < 4; r++) begin
+            w = urand(8);
+            h = urand(2);
+            need_header(p, 300);
+            need_header(p, 300);
+            cycles(2);
+            for (int e = 0; e < 4; e++)
+              if ((e % 2 == 1) == (second == 1))
+                send(j, w / 4, bank_level(j, k, w, h), 24'(1000 * tag + e + 1), 16'(tag));
+              else begin
+                x = urand(8);
+                send(j, x / 4, bank_level(j, (k + 1) % 4, x, urand(2)), 24'(1000 * tag + e + 1), 16'(tag));
+              end
+            wait_sent();
+            cycles(d);
+            send(j, w / 4, bank_level(j, k, w, h), 24'(1000 * tag + 9), 16'(tag));
+            wait_sent();
+            tag++;
+          end
+    need_header(j, 300);
+    need_header(j, 300);
+  endtask
+
   // updates of 13 in each cycle around the start and end of its drain
   task automatic run_drain_edges();
     max_cycles = 40000;
@@ -1750,6 +1796,8 @@ module snap_cycler_tb;
     fill_book(104);
     fill_book(105);
     drain_merges(0, 1);
+    last_pop_meets(0, 3, 7);
+    last_pop_meets(1, 3, 7);
     settle(100, 105, 1);
   endtask
 
@@ -1867,7 +1915,7 @@ module snap_cycler_tb;
     int id;
     bit cut;
     logic [1:0] resp;
-    max_cycles = 24000;
+    max_cycles = 40000;
     start_run(16, 8);
     write_bases(16, 31, 1);
 
@@ -1911,6 +1959,8 @@ module snap_cycler_tb;
     fill_book(106);
     fill_book(107);
     drain_merges(2, 3);
+    last_pop_meets(2, 3, 7);
+    last_pop_meets(3, 3, 7);
     settle(102, 107, 1);
   endtask
 
