@@ -1260,7 +1260,16 @@ module snap_cycler_tb;
     set_schedule(0, 31, 1);
     set_enable(1'b1);
     cycles(400);
+
+    // test mode with scan_en low only bypasses the reset synchronizers, so with both resets high
+    // the block runs as before; no reset is applied in it, because the bypass moves its timing
+    test_mode <= 1'b1;
+    cycles(200);
+    read_expect(R_SCHEDULE, 32'h0001_1F00, "SCHEDULE in test mode");
+    axi_peek(R_STATUS);
+    axi_peek(R_SNAPSHOTS);
     settle(0, 31, 1);
+    test_mode <= 1'b0;
   endtask
 
   // resets at their minimum length from a random start, and in each cycle of a price-base write
