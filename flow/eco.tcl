@@ -2,6 +2,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
+
 set_propagated_clock [all_clocks]
 
 proc worst_slack {side} {
@@ -26,6 +27,18 @@ proc annotate_wires {name} {
 }
 
 annotate_wires 5_4_eco_before
+
+# port budgets on the routed tree
+# The written SDC keeps the reference pins of the port budgets as the tree step chose them, and hold on the
+# input ports then read 10 to 13 ps better at the fast corner than at sign-off. The constraints are read again
+# once the wires are extracted, so that the mean clock arrival is measured on them, and the wires are read
+# again after the constraints' loads.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
 eco_figures "before"
 
 # cells as routed, held in place while repair adds and resizes
