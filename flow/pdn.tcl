@@ -26,13 +26,17 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macros: M5 straps over each macro reach its M4 supply pins and join the core grid's M6 straps above them
-# The register files are narrow and drew the deepest drop on a coarser grid, so their straps are closer.
 define_pdn_grid -name banks -macro -cells {fakeram_256x128} -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 
+# With only the core's M7 straps above them, the east column's register files dropped 2.1% (the core's M6 carried
+# their current up to 8 um sideways), so each register file has M7 straps of its own that join the M8 mesh directly.
 define_pdn_grid -name regfiles -macro -cells {fakeregfile_128x64} -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid regfiles -layer M7 -width 0.544 -spacing 0.096 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid regfiles -layers {M4 M5}
 add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid regfiles -layers {M7 M8} -cut_pitch 0.078
