@@ -122,20 +122,28 @@ Power grid
 
 The macros block M1 to M4, and signals use M2 to M7. The grid is written in ``flow/pdn.tcl``.
 
-================  ======  ==========  ==========  ==================================================
-layer             role    width (um)  pitch (um)  joins
-================  ======  ==========  ==========  ==================================================
-M1, M2            rails   0.018       0.54        every row
-M5                straps  0.12        5.4         the M2 rails, through a stack of vias
-M8                mesh    1.6         21.6        the M5 straps of cells and macros, by V5 to V7
-M9                mesh    1.6         21.6        M8; its straps are the block's supply pins
-M5 over macros    straps  0.12        2.7         the macros' M4 supply pins
-================  ======  ==========  ==========  ==================================================
+=====================  ======  ==========  ==========  ==================================================
+layer                  role    width (um)  pitch (um)  joins
+=====================  ======  ==========  ==========  ==================================================
+M1, M2                 rails   0.018       0.54        every row
+M5                     straps  0.12        5.4         the M2 rails, through a stack of vias
+M6                     straps  0.288       10.8        M5 where they cross, under the M8 straps
+M7                     straps  0.544       10.8        M6 and M8 where they cross, under the M9 straps
+M8                     mesh    1.6         10.8        M7
+M9                     mesh    1.6         10.8        M8; its straps are the block's supply pins
+M5 over macros         straps  0.12        2.7         the macros' M4 supply pins, and M6 above
+M7 over register files straps  0.544       2.7         M6 below and M8 above
+=====================  ======  ==========  ==========  ==================================================
 
-Each strap layer carries VDD and VSS in turn. The stacks from M5 to M8 are cut at a pitch of 0.078 um,
-because the default V6 arrays break the via spacing rule, and the M8 to M9 vias at 0.114 um. The macro grid
-keeps its straps within each macro and the keep-out around it, so the core's M5 straps stop 2 um from every
-macro. No M6 or M7 straps are drawn, which leaves those layers to the signals that cross the banks.
+The pitch is that of one net's straps, and VDD and VSS alternate within it. The deck allows M6 no wider than
+640 nm across its direction, so M5 cannot join the 1.6 um M8 straps through a plain via stack. The M6 and M7
+straps carry the current between them instead. V6 and V7 are cut at a pitch of 0.078 um, because the default
+arrays break the via spacing rules, and V8 at 0.114 um. The macro grid keeps its straps within each macro and
+the keep-out around it, so the core's M5 straps stop 2 um from every macro. The register files stand in
+narrow columns at the east and west edges, where the core's M7 straps alone left up to 8 um of M6 between a
+register file's M5 straps and the mesh, and the east column dropped 2.1% (run ``route-05``). Their own M7
+straps at 2.7 um brought the worst drop back to the standard cells. The M6 and M7 straps take about 7% and
+12% of those layers' tracks.
 
 The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report. Before that
 report ``flow/final_pre.tcl`` sets them to the extraction rules' 8.4e-3 and 8.9e-3 ohm per square.

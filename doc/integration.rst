@@ -81,7 +81,7 @@ Scan uses ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``. 
 Power
 -----
 
-The supply pins are the block's M9 straps, ``VDD`` and ``VSS``. The block's own grid runs on M8 and M9 and reaches the macros through via stacks. The macros draw 50.8 mW together (2.5 mW for each of the 16 banks and 1.2 mW for each of the 9 register files).
+The supply pins are the block's M9 straps, ``VDD`` and ``VSS``. The block's own grid runs on M8 and M9 and reaches the cells and macros through M7, M6 and M5 straps. The macros draw 50.8 mW together (2.5 mW for each of the 16 banks and 1.2 mW for each of the 9 register files).
 
 The block is signed off with a static drop within 2% on each rail, counted from its own M9 pins. In the chip the drops of the chip's grid and of the block add, so the chip's budget for the drop to these pins is its own limit less the block's figure, which the release's IR report gives.
 

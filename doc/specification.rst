@@ -306,7 +306,7 @@ The north and south wires cross the banks on M5 and M7, which the macros leave f
 Power
 -----
 
-The macros block M1 to M4. Signal routing uses M2 to M7. M8 and M9 carry a mesh over the whole core, which reaches the macros' M4 supply pins through via stacks, and the block's supply pins are its M9 straps. Static drop is within 2% on each rail with 2.5 mW for each bank and 1.2 mW for each register file, 50.8 mW for the macros together, and the standard cells at the activity of the sustained workload.
+The macros block M1 to M4. Signal routing uses M2 to M7. M8 and M9 carry a mesh over the whole core, which reaches the macros' M4 supply pins through M7, M6 and M5 straps, and the block's supply pins are its M9 straps. Static drop is within 2% on each rail with 2.5 mW for each bank and 1.2 mW for each register file, 50.8 mW for the macros together, and the standard cells at the activity of the sustained workload.
 
 The 2% is counted from the block's own M9 pins. In the chip the drop of the chip's grid to those pins adds to it, so the chip's share is its own limit less the block's measured drop.
 
