@@ -44,7 +44,7 @@ Checks
    * - interface
      - checked in every run
    * - ingest
-     - ``upd_ready`` is low from the fifth ``clk`` edge after ``rst_n`` falls until 256 cycles after it rises, and high again within 288. It is never unknown once the core runs. An offered update is never held for more than 64 cycles (10 where only the rewalk rule can hold it). Where a run offers only traffic that the specification never holds, ``upd_ready`` must be high in every cycle, also up to the third ``clk`` edge that samples ``rst_n`` low, since no register sees the synchronized reset before it.
+     - ``upd_ready`` is low from the fifth ``clk`` edge after ``rst_n`` falls until 256 cycles after it rises, and high again within 288. It is never unknown once the core runs. An offered update is never held for more than 64 cycles (10 where only the rewalk rule can hold it). Where a run offers only traffic that the specification never holds, ``upd_ready`` must be high in every cycle. That traffic includes updates of a word that a full pending queue already holds, since they merge into its entry. In such a run it is also high up to the third ``clk`` edge that samples ``rst_n`` low, since no register sees the synchronized reset before it.
    * - stream, handshake
      - ``snap_valid`` is low during the core reset and the init sweep. Once high, the beat and ``snap_valid`` hold until the beat is taken, except when the core reset cuts it, which it does after the third ``clk`` edge that samples ``rst_n`` low at the earliest. No field of a taken beat is unknown.
    * - stream, beats
@@ -84,8 +84,8 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - Ingest never held. Prints ``FIGURE ingest_cycles``, ``FIGURE ingest_accepted`` (they must be equal) and ``FIGURE snapshot_cycles``, the longest complete full-book snapshot from its header to its last data beat. ``FIGURE load_start_ns`` and ``FIGURE load_end_ns`` bound the sustained phase, the window for power.
      - R1, R11, throughput, activity for power
    * - ``+test=bank_rate +seed=2``
-     - The walker holds group 1 (schedule 9 to 125, stride 4) while every update goes to instrument 5, first in the R1 cycle bid 0, ask 0, bid 1, ask 1, then on its best four levels. Instrument 5 is walked afterwards. Then every bank of instruments 64 to 67 takes bursts of 2 to 15 updates at full rate on one word, its two levels in turn or one level repeated, first with the walker stopped and a pause between words, then while the walker holds the bank's group, when each bank keeps to one word. A walk of the instrument follows each pass. Then every bank of instruments 96 to 99 takes one update on a word and three on another, in four rounds, and each instrument is walked twice.
-     - Ingest never held in the one-word bursts. Content catches an update merged into a pending entry in the cycle that writes it: the four rounds put every entry of each bank engine at the head that is written as the fourth update arrives.
+     - The walker holds group 1 (schedule 9 to 125, stride 4) while every update goes to instrument 5, first in the R1 cycle bid 0, ask 0, bid 1, ask 1, then on its best four levels. Instrument 5 is walked afterwards. Then every bank of instruments 64 to 67 takes bursts of 2 to 15 updates at full rate on one word, its two levels in turn or one level repeated, first with the walker stopped and a pause between words, then while the walker holds the bank's group, when each bank keeps to one word. A walk of the instrument follows each pass. Then every bank of instruments 80 to 83, one bank at a time, takes three updates on three words while the walker holds the bank's group (schedule ``72 + g`` and ``76 + g``, stride 4), an update on a fourth word, which fills its pending queue, and eight more on that word at full rate, its two levels in turn or one level repeated. Each of the four rounds a bank follows one lone update on the bank with the walker stopped. Then every bank of instruments 96 to 99 takes one update on a word and three on another, in four rounds, and each instrument is walked twice.
+     - Ingest never held in the one-word bursts, nor in the fourth-word runs, where every update after the first merges into the queued word. The lone update moves the engine's queue by one entry, so the fourth word takes every entry of every engine. Content catches an update merged into a pending entry in the cycle that writes it: the four rounds put every entry of each bank engine at the head that is written as the fourth update arrives.
      - R1, bank engines
    * - ``+test=freeze_window +seed=3``
      - Instruments 64 to 79 walked under one update a cycle, every second one on instrument 70.
@@ -96,8 +96,8 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - At least three complete snapshots of 60. The next snapshot starts within 40 cycles of the last one while ``snap_ready`` is high (the drain bound of 18 cycles, the freeze lead and the read pipeline).
      - R2
    * - ``+test=drain_edges +seed=5``
-     - Schedule of 12 (full book) and 13. Six updates of 13 on two levels of one word and on the ask side, one level written three times and once emptied, started at each of 24 offsets after the header of 13 and 18 offsets after the header of 12. Then the drained-pattern sweep (below) on every bank of instruments 100 and 101, each walked in turn with a full book of its group (104, 105).
-     - Same 40-cycle bound during the offsets. Content catches a drained delta that lands after a newer update.
+     - Schedule of 12 (full book) and 13. Six updates of 13 on two levels of one word and on the ask side, one level written three times and once emptied, started at each of 24 offsets after the header of 13 and 18 offsets after the header of 12. Then the drained-pattern sweep and the last-pop meeting (below) on every bank of instruments 100 and 101, each walked in turn with a full book of its group (104, 105). About 24,000 cycles.
+     - Same 40-cycle bound during the offsets. Content catches a drained delta that lands after a newer update, also when the newer update meets the drain's last pair.
      - R5, drain and bank engines
    * - ``+test=overflow +seed=6``
      - Schedule 16 to 19 with full books ahead of 18. Fourteen updates of 18, mostly on one level with rising quantities, at each of 18 offsets after the header of 17, the last four with random back-pressure. The same bursts 12 times more while 16 drains eight deltas on one of its banks, so that the walk of 18 is frozen while two other slots are taken and overflows in the third. Then every update on 18 with ``snap_ready`` high.
@@ -108,9 +108,9 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - 40-cycle bound for the short schedules, ``STATUS.walking`` after a stop.
      - R6, R8 (schedule rewrite between freeze and header)
    * - ``+test=resets +seed=8``
-     - Walking with traffic and random back-pressure. Three core resets alone (8 to 19 cycles, after one and after two SCHEDULE writes) and three register resets alone (8 to 11 ``axi_clk`` cycles) at random points of a snapshot, each followed by register accesses from the first cycle after release while an update stays offered. Register reset at each of 10 offsets after the header of 8 in a schedule of 8 and 9. Both resets together.
-     - Registers back to their reset values, walking stops and resumes.
-     - reset of each domain alone and an access right after it, R8 (register reset between freeze and header)
+     - Walking with traffic and random back-pressure. Three core resets alone (8 to 19 cycles, after one and after two SCHEDULE writes) and three register resets alone (8 to 11 ``axi_clk`` cycles) at random points of a snapshot, each followed by register accesses from the first cycle after release while an update stays offered. Register reset at each of 10 offsets after the header of 8 in a schedule of 8 and 9. Both resets together. Then ``test_mode`` high with ``scan_en`` low and both resets high, with traffic, register reads and the settling walk.
+     - Registers back to their reset values, walking stops and resumes. In test mode the registers answer and the block walks as in functional mode, since test mode only bypasses the reset synchronizers. No reset is applied in test mode, because the bypass changes its timing.
+     - reset of each domain alone and an access right after it, R8 (register reset between freeze and header), test mode with both resets released
    * - ``+test=reset_transfer +seed=9 +verilator+rand+reset+2 +verilator+seed+9``
      - Both resets at their minimum length (8 ``clk`` and 8 ``axi_clk`` cycles) from a random start state. Then a price-base write whose length L is measured, and for every offset from 0 to L + 1 cycles a write cut by both resets, by the core reset alone and by the register reset alone, each at minimum length. Each base is read back, and the instruments are walked with traffic at the end. About 11,000 cycles, most of them the 28 init sweeps that the offsets need.
      - Read-back old or new as the response allows.
@@ -120,7 +120,7 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - Ingest high in every cycle of the stall after the first four. Every instrument walked, and every one but the hot one completes a snapshot.
      - R9, S5
    * - ``+test=review +seed=11``
-     - Schedule 20 and 21 while every second update goes to the eight words of one bank of 21 and the rest to other instruments of its group. A price-base write of 23 and five updates of it at each of 22 offsets after its header, across its sequence read. Eight updates of 19 on the eight words of one bank, then six more, at each of 14 offsets after the header of 18. Then the drained-pattern sweep on every bank of instruments 102 and 103, walked in turn with 106 and 107.
+     - Schedule 20 and 21 while every second update goes to the eight words of one bank of 21 and the rest to other instruments of its group. A price-base write of 23 and five updates of it at each of 22 offsets after its header, across its sequence read. Eight updates of 19 on the eight words of one bank, then six more, at each of 14 offsets after the header of 18. Then the drained-pattern sweep and the last-pop meeting on every bank of instruments 102 and 103, walked in turn with 106 and 107. About 27,000 cycles.
      - Header base old or new and one base for every record.
      - S2, S3, S4
    * - ``+test=axi +seed=12``
@@ -159,6 +159,11 @@ The sweep walks an instrument ``j`` of one group in turn with a full book of the
      - Twelve different levels sent as the drain starts, so that the drain pops deltas written in the cycle before, each the last value of its level.
      - 4
 
+Last-pop meeting
+~~~~~~~~~~~~~~~~
+
+The interface specification applies every update of an instrument in arrival order, also one that arrives as the drain of its queue ends and goes straight to the book. The meeting fills the book of ``j`` and walks it in turn with the full book of another instrument of its group, so that every snapshot has nine beats and the stream timing repeats from round to round. Each round waits for two headers of the other instrument and then sends four updates of ``j``, which go to the queue of the next walk of ``j``. Two of them are on one level of bank ``k``, as the first delta of each drained pair or as the second, and the other two are on bank ``k + 1``. A fifth update of the same level follows at one of five offsets across the end of that walk's drain, and at one of them it meets the last pair. At that offset every round leaves one entry in the engine of bank ``k``, so its four rounds put the level's entry in each of the four places. The next walk of ``j`` must show the fifth update. Each bank takes both orders, five offsets and four rounds, 40 rounds a bank.
+
 The trailer revision is built with ``REVISION`` set to 1, which this testbench cannot select, because the design must stand with its default parameters. R10 is therefore not covered here.
 
 Transaction log
@@ -169,7 +174,7 @@ With ``+log`` the checker prints one line per accepted update (``LOG UPD``), acc
 Mutation check
 --------------
 
-The sign-off command draws 30 mutants over the RTL and 20 in control logic, and a mutant counts as caught when a run fails or hangs. The rates below come from ``signoff run signoff/snap_cycler.toml --only bench,coverage,mutants``, with the default draw and with ``--seed 2``. The earlier testbench was judged on the RTL of its own commit for seed 1 and on the current RTL for seed 2, where the draws differ in one mutant.
+The sign-off command draws 30 mutants over the RTL and 20 in control logic, and a mutant counts as caught when a run fails or hangs. The rates below come from the sign-off command's mutation check, with the default draw and with ``--seed 2``. The first two rows were judged with ``--only bench,coverage,mutants``, the earlier testbench on the RTL of its own commit for seed 1 and on the current RTL for seed 2, where the draws differ in one mutant. The last row was judged with ``--only mutants`` at commit a211196, on the same RTL and the same draws.
 
 .. list-table::
    :header-rows: 1
@@ -190,8 +195,15 @@ The sign-off command draws 30 mutants over the RTL and 20 in control logic, and 
      - 16 of 20
      - 25 of 30
      - 18 of 20
+   * - with the fourth-word runs, the last-pop meeting and test mode
+     - 26 of 30
+     - 18 of 20
+     - 26 of 30
+     - 19 of 20
 
-The bars are 85 % of all mutants and 70 % of control mutants, so the first bar is not met. The survivors of both draws are the following. A mutant is called equivalent here when no input sequence at the ports can change an output, by the argument given, which the sign-off command's own proof did not complete.
+The bars are 85 % of all mutants and 70 % of control mutants, and both draws meet both. The fourth-word runs catch mutants 21 and 93 of the default draw, an update that no longer merges into one entry of an engine, because the engine then needs a new entry for every update of the fourth word and holds ingest. The last-pop meeting catches 91 of the default draw and 97 of the second, a drained delta that no longer merges into one entry, because the newer update then merges into the older entry, which is written first. Test mode catches 18 of the second draw, a reset bypass that holds the register domain in reset while its reset pin is high.
+
+The survivors of both draws are the following. A mutant is called equivalent here when no input sequence at the ports can change an output, by the argument given, which the sign-off command's own proof did not complete.
 
 .. list-table::
    :header-rows: 1
@@ -208,40 +220,30 @@ The bars are 85 % of all mutants and 70 % of control mutants, so the first bar i
      - Equivalent in the RTL. The write lands half a cycle earlier with the same address and data, and only a read of that address in the same cycle could see it, which the drain never enables: it takes that data from the write of the cycle before.
    * - 1, 24 and 105
      - the walker checks the next walk also in its freeze cycle
-     - Equivalent. Every update of the instrument steered from the freeze cycle on goes to its queue, so the book-bound updates that the check looks for can only leave the dispatch stage, the drain buffer and the engines after the freeze. A check that passes in the freeze cycle passes in the next one, where the design starts it, and every decision that uses the check is the same.
+     - Equivalent. Every update of the instrument steered from the freeze cycle on goes to its queue, so the book-bound updates that the check looks for can only leave the dispatch stage, the drain buffer and the engines after the freeze. A check that passes in the freeze cycle passes in the next one, where the design starts it, and every decision that uses the check is the same. Mutant 24 also marks the next walk checked before its freeze, which the freeze clears.
    * - 1, 104
      - a bank engine counts a drained input in every cycle
      - Equivalent. With no drained input nothing is needed, so the room signal is high and the engine's acceptance of a dispatched update and its request are unchanged. Only an assertion term differs.
-   * - 1, 21 and 93
-     - a bank engine's dispatched update does not merge into one entry
-     - Costs throughput only. The update takes another entry, which is written after the older one, so the book is right. Traffic on one word uses at most one more entry and never fills the queue (the one-word bursts of the bank_rate run, with the walker away and holding the group), and traffic on several words may hold ingest under the specification.
    * - 1, 28
-     - the walker asks for the next walk's group one cycle after its check passes
-     - Costs one cycle between a header and its first data beat when the check passes late. The specification gives no beat timing.
-   * - 1, 91
-     - a bank engine's second drained input does not merge into pending entries
-     - A miss. The drained delta takes another entry and the book is right, except when an update of the same level meets the last pop in the same cycle and merges into the older entry, which is then written first. Patterns 2 and 5 of the sweep reach that cycle in some entries of every engine, but not with the mutated engine's queue in that state.
-   * - 2, 97
-     - a bank engine's first drained input does not merge into entry 0
-     - A miss, as 91.
+     - the walker's group request for the next walk also takes the check of the current walk
+     - Equivalent. The request differs only while the current walk is unchecked and the next walk is frozen, which never happens: a walk issues no read before its check passes, and the next walk is set up only after the current walk's first read or with no current walk.
    * - 2, 0
      - the price-base write port compares only two state bits
      - Equivalent. The state that the third bit would tell apart from the write state is never reached.
    * - 2, 2
      - one bit of the write stage forced when it supplies the first position of a drained pair
      - Equivalent. The first position popped is never the delta pushed in the cycle before: a push to a draining queue that the pops empty goes to the book instead.
-   * - 2, 18
-     - register-domain reset: the test-mode reset term inverted
-     - Shows only with ``test_mode`` high, which the specification allows only in test mode and gives no function at the ports.
    * - 2, 25
      - a bank engine asks for one more free entry for drained inputs
-     - Costs throughput only: drains into that engine wait longer, and nothing is lost or reordered.
+     - Costs throughput only. A drained pair waits only where the engine is full or would be full after taking it, so the design's own queue is full at that time, and the specification allows ingest to be held while a pending queue is full.
    * - 2, 29
      - a bank engine's head pointer resets to 1
      - Equivalent. The queue starts one entry further on with no entry valid, and every use of the head is relative to it.
    * - 2, 107
      - the freeze slot's instrument is written in every cycle
      - Equivalent. The slot last frozen is written again with the instrument it already holds.
+
+Two of the new checks depend on timing that the ports do not show. The fourth-word runs need the walker to hold the group from the first of the three words until the last update of the fourth, and the last-pop meeting needs the update to meet the last pair in one of its five offsets. On the current RTL a probe inside the design saw every engine take the fourth word in each of its four entries, and the meeting in the middle offset of every round, in both orders and all four entries of every engine. A change of the walker's or the packer's timing by more than two cycles would move the meeting out of the window without any run failing. The fourth-word check also reads the interface specification's hold rule for a full pending queue as applying only to an update that needs an entry of its own, as the specification's merge rule implies.
 
 Not checked
 -----------
@@ -259,6 +261,7 @@ The following are not checked by this testbench.
 * Sequence numbers that wrap at 2^32, which the specification forbids within one instrument.
 * Beat timing within a snapshot and the drain bounds of the specification, which the ports show only added to the walker's own setup time. Only the 40-cycle bound between snapshots is checked.
 * Holds of ingest under traffic on several words of one bank, which the specification allows whenever a pending queue is full.
-* Test mode, whose function the specification does not give at the ports.
+* Test mode beyond running with both resets high, and any reset in test mode, whose timing the bypass changes.
+* Whether a fourth-word run fills the pending queue and whether the last-pop meeting takes place, which depend on timing inside the block (see Mutation check).
 
 Open items are listed in ``signoff/pending``.
