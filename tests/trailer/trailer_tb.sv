@@ -313,6 +313,66 @@ module trailer_tb;
     end
   endtask
 
+  // walk schedule as the registers hold it ([0] first, [1] last, [2] stride), and the one
+  // before the last CTRL or SCHEDULE write; an instrument of -1 is none
+  int schedule_now [3] = '{0, 127, 1};
+  int schedule_before [3] = '{0, 127, 1};
+  int next_scheduled = -1;
+  int late_scheduled = -1;
+  bit owes_rewalk [128];
+  int scheduled_headers = 0;
+  int late_headers = 0;
+  int owed_rewalks = 0;
+
+  function automatic int schedule_after(input int instrument, input int schedule [3]);
+    int stepped;
+    stepped = instrument + (schedule[2] == 0 ? 1 : schedule[2]);
+    return stepped > schedule[1] ? schedule[0] : stepped;
+  endfunction
+
+  // A rewalk owed after an abort beat takes no scheduled place. Any other header is the next
+  // scheduled instrument. After a CTRL or SCHEDULE write, walks that had already started may
+  // still leave the packer in the order of the schedule before it, up to the first header of
+  // the new one.
+  task automatic check_schedule(input int instrument, input bit rewalk);
+    if (rewalk && owes_rewalk[instrument]) begin
+      owes_rewalk[instrument] = 1'b0;
+      owed_rewalks++;
+    end else if (next_scheduled >= 0 && instrument == next_scheduled) begin
+      next_scheduled = schedule_after(instrument, schedule_now);
+      late_scheduled = -1;
+      scheduled_headers++;
+    end else if (late_scheduled >= 0 && instrument == late_scheduled) begin
+      late_scheduled = schedule_after(instrument, schedule_before);
+      late_headers++;
+    end else begin
+      fail($sformatf("header of %0d (rewalk %0d) where the schedule gives %0d", instrument, rewalk, next_scheduled));
+    end
+  endtask
+
+  // CTRL and SCHEDULE writes, with the schedule model taken over at the answer
+  task automatic write_schedule(input int first, input int last, input int stride);
+    axi_write(R_SCHEDULE, {9'd0, 7'(stride), 1'b0, 7'(last), 1'b0, 7'(first)});
+    schedule_before = schedule_now;
+    schedule_now = '{first, last, stride};
+    if (next_scheduled >= 0) begin
+      late_scheduled = next_scheduled;
+      next_scheduled = first;
+    end
+  endtask
+
+  task automatic write_enable(input bit enable);
+    axi_write(R_CTRL, {31'd0, enable});
+    schedule_before = schedule_now;
+    if (!enable && next_scheduled >= 0) begin
+      late_scheduled = next_scheduled;
+      next_scheduled = -1;
+    end else if (enable && next_scheduled < 0) begin
+      next_scheduled = schedule_now[0];
+      late_scheduled = -1;
+    end
+  endtask
+
   // snapshot checker
   bit in_snapshot = 1'b0;
   int snap_instrument;
@@ -352,6 +412,7 @@ module trailer_tb;
       fail("header with stray bits");
     if (snap_last)
       fail("header marked last in the trailer revision");
+    check_schedule(snap_instrument, snap_data[64]);
     book_at(snap_instrument, snap_sequence);
     expect_side.delete();
     expect_block.delete();
@@ -468,7 +529,10 @@ module trailer_tb;
         later.push_back(by_instrument[snap_instrument][k]);
 
     // The freeze and the drain's end are not seen at the ports, and a header can wait in the
-    // packer until its snapshot ends, so the range is checked for order only.
+    // packer until its snapshot ends, so the range is checked for order only. A delta counts as
+    // pushed during the drain only when the last data beat comes from the walk's last read (ask
+    // block 3) and the delta was accepted no earlier than that beat, which leaves the port at
+    // least five cycles after the read.
     if (none) begin
       none_queued++;
       if (first_sequence != 0 || last_sequence != 0)
@@ -494,7 +558,8 @@ module trailer_tb;
       fail("trailer names an update accepted after it");
     if (u_cycle[later[0]] < last_data_cycle)
       queued_walk++;
-    if (u_cycle[later[last_k]] > last_data_cycle)
+    if (expect_side.size() > 0 && expect_side[expect_side.size() - 1] == 1 && expect_block[expect_block.size() - 1] == 3
+        && u_cycle[later[last_k]] >= last_data_cycle)
       queued_drain++;
   endtask
 
@@ -503,6 +568,7 @@ module trailer_tb;
       fail("abort outside a snapshot");
     if (int'(snap_data[6:0]) != snap_instrument || snap_data[511:7] != '0 || !snap_last)
       fail("abort beat fields wrong");
+    owes_rewalk[snap_instrument] = 1'b1;
     in_snapshot = 1'b0;
     previous_header_cycle = -1;
     aborts++;
@@ -544,6 +610,7 @@ module trailer_tb;
   int min_full = 0;
   int schedule_first = 0;
   int schedule_last = 15;
+  bit rewrite_schedule = 1'b0;
 
   initial begin
     logic [31:0] data;
@@ -598,9 +665,12 @@ module trailer_tb;
         schedule_last = 9;
       end
       "empty": begin
-        // eight instruments never get an update
+        // eight instruments never get an update; the schedule is rewritten while walking, each
+        // new first outside the schedule before it, and enable is cleared and set again
         first_instrument = 0;
         last_instrument = 7;
+        schedule_first = 8;
+        rewrite_schedule = 1'b1;
         rate = 30;
         min_empty = 8;
         min_none = 4;
@@ -666,10 +736,25 @@ module trailer_tb;
         @(posedge clk);
     end
 
-    axi_write(R_SCHEDULE, {8'd0, 8'd1, 8'(schedule_last), 8'(schedule_first)});
-    axi_write(R_CTRL, 32'd1);
+    write_schedule(schedule_first, schedule_last, 1);
+    write_enable(1'b1);
     traffic_on = 1'b1;
     $display("FIGURE load_start_ns %0d", int'($realtime));
+    if (rewrite_schedule) begin
+      int schedules [8][3] = '{'{0, 15, 3}, '{1, 14, 4}, '{2, 15, 0}, '{1, 0, 2}, '{4, 15, 4}, '{0, 15, 15},
+                               '{3, 15, 127}, '{5, 14, 3}};
+      foreach (schedules[k]) begin
+        repeat (100 + trand(200)) @(posedge clk);
+        write_schedule(schedules[k][0], schedules[k][1], schedules[k][2]);
+        if (k % 3 == 2) begin
+          repeat (20 + trand(60)) @(posedge clk);
+          write_enable(1'b0);
+          repeat (40 + trand(40)) @(posedge clk);
+          write_enable(1'b1);
+        end
+      end
+      repeat (300) @(posedge clk);
+    end
     while (trailers + aborts < target) begin
       @(posedge clk);
       if (test == "hot" && trand(400) == 0)
@@ -677,7 +762,7 @@ module trailer_tb;
     end
     traffic_on = 1'b0;
     $display("FIGURE load_end_ns %0d", int'($realtime));
-    axi_write(R_CTRL, 32'd0);
+    write_enable(1'b0);
     repeat (200) @(posedge clk);
     ready_pct = 100;
     repeat (100) @(posedge clk);
@@ -700,6 +785,9 @@ module trailer_tb;
     $display("FIGURE queued_during_walk %0d", queued_walk);
     $display("FIGURE queued_during_drain %0d", queued_drain);
     $display("FIGURE trailer_wait_max %0d", trailer_wait_max);
+    $display("FIGURE scheduled_headers %0d", scheduled_headers);
+    $display("FIGURE late_headers %0d", late_headers);
+    $display("FIGURE owed_rewalks %0d", owed_rewalks);
     if (period_count > 0)
     begin
       $display("FIGURE full_book_period_x100 %0d", period_sum * 100 / period_count);
