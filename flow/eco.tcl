@@ -50,6 +50,31 @@ foreach inst [$block getInsts] {
 # only failing checks are repaired, so the rest of the routed layout stays as it is
 remove_fillers
 global_route -start_incremental
+
+# input port buffers
+# Timing repair can move a load onto an input port to gain its budget, as it did on snap_ready. Every
+# input that reaches more than one cell, or one gate that is no buffer, inverter or flop, gets a buffer again.
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in {clk axi_clk}} continue
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB|INV|SDF|DFF)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    set name [string map {[ _ ] _} [$bterm getName]]
+    set buffer [odb::dbInst_create $block $port_buffer "port_buffer_$name"]
+    set inner [odb::dbNet_create $block "port_net_$name"]
+    foreach load $loads {
+        $load disconnect
+        $load connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "eco: port buffer on [$bterm getName] for [llength $loads] loads"
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set repairs {}
 if {[worst_slack max] < 0} { lappend repairs -setup }

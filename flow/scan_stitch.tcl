@@ -102,7 +102,15 @@ dict for {clock count} $chains {
             # it to the port again, so it is renamed.
             if {[$constant getName] eq [$scan_out getName]} { $constant rename "scan_out_constant_$index" }
         }
-        $scan_out connect $previous
+
+        # a buffer of its own drives the port, as at every other output, since the last flop also feeds logic
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
+        set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $port_net
+        $scan_out connect $port_net
+        $buffer setLocation {*}[[lindex $members $last 3] getLocation]
+        $buffer setPlacementStatus PLACED
         puts $report [format "chain %2d  %-8s %5d flops  %s ... %s" $index $clock $length \
             [[lindex $members $first 3] getName] [[lindex $members $last 3] getName]]
         incr index
