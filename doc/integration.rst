@@ -76,7 +76,7 @@ Budgets count from the mean clock arrival at the block's port registers, which l
 Scan
 ----
 
-Scan uses ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``. In functional mode ``scan_en`` and ``test_mode`` must be held at 0. In shift mode both are 1 and both clocks run at 5 ns. Sixteen chains stitch every flip-flop. Chains 0 to 14 are in the ``clk`` domain and chain 15 in the ``axi_clk`` domain, and no chain mixes the two. The scan ports have 1.0 ns of input and output delay at 5 ns. The macros are not on the chains. In ``test_mode`` the reset synchronizers pass their pins straight through, so the tester controls both resets.
+Scan uses ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``. In functional mode ``scan_en`` and ``test_mode`` must be held at 0. In shift mode both are 1 and both clocks run at 5 ns. Sixteen chains stitch every flip-flop. Chains 0 to 14 are in the ``clk`` domain and chain 15 in the ``axi_clk`` domain, and no chain mixes the two. The scan ports have 1.0 ns of input and output delay at 5 ns. The macros are not on the chains. Each ``scan_out`` bit is driven by a buffer from the last flip-flop of its chain. In ``test_mode`` the reset synchronizers pass their pins straight through, so the tester controls both resets.
 
 Power
 -----
