@@ -80,11 +80,36 @@ module walk_ctrl (
     logic [7:0] stepped;
     logic [6:0] successor;
 
+`ifdef SNAP_CYCLER_TRAILER
+    // the schedule registers are taken into this domain first, so that the restart and the
+    // pointer arithmetic have a whole clk cycle; a CTRL or SCHEDULE write reaches the walker
+    // one cycle later than in the base revision
+    logic       schedule_enable;
+    logic [6:0] schedule_first;
+    logic [6:0] schedule_last;
+    logic [6:0] schedule_stride;
+    logic       schedule_generation;
+
+    always_ff @(posedge clk) begin
+        schedule_enable <= cfg_enable;
+        schedule_first <= cfg_first;
+        schedule_last <= cfg_last;
+        schedule_stride <= (cfg_stride == 7'd0) ? 7'd1 : cfg_stride;
+        schedule_generation <= cfg_generation;
+    end
+
+    assign run = schedule_enable && core_ready;
+    assign restart = !schedule_enable || schedule_generation != generation_seen;
+    assign stride = schedule_stride;
+    assign stepped = {1'b0, pointer} + {1'b0, stride};
+    assign successor = (stepped > {1'b0, schedule_last}) ? schedule_first : stepped[6:0];
+`else
     assign run = cfg_enable && core_ready;
     assign restart = !cfg_enable || cfg_generation != generation_seen;
     assign stride = (cfg_stride == 7'd0) ? 7'd1 : cfg_stride;
     assign stepped = {1'b0, pointer} + {1'b0, stride};
     assign successor = (stepped > {1'b0, cfg_last}) ? cfg_first : stepped[6:0];
+`endif
 
     // pending rewalks, front first; a deferred one waits for another header
     logic [1:0]      pending_valid;
@@ -518,6 +543,21 @@ module walk_ctrl (
         pending_sched <= queued_scheds;
     end
 
+`ifdef SNAP_CYCLER_TRAILER
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            pointer <= schedule_first;
+            generation_seen <= schedule_generation;
+        end else begin
+            generation_seen <= schedule_generation;
+            if (restart) begin
+                pointer <= schedule_first;
+            end else if (header_go && next_sched) begin
+                pointer <= successor;
+            end
+        end
+    end
+`else
     always_ff @(posedge clk) begin
         if (reset) begin
             pointer <= cfg_first;
@@ -531,6 +571,7 @@ module walk_ctrl (
             end
         end
     end
+`endif
 
     // group holds: the walker owns a group from one cycle before its first read and
     // lets it go while the packer is full, so that a stalled stream never stops the
