@@ -190,7 +190,7 @@ The core's own logic therefore needs ``rst_n`` low across one ``clk`` edge after
 Trailer revision
 ----------------
 
-The trailer revision (``REVISION`` = 1, chosen by the design macro ``SNAP_CYCLER_TRAILER``) adds the unit ``snap_trailer`` and a trailer path in the packer's output stage. The base revision elaborates neither, and its RTL was proved equal to the base netlist synthesized before the revision was added.
+The trailer revision (``REVISION`` = 1, chosen by the design macro ``SNAP_CYCLER_TRAILER``) adds the unit ``snap_trailer``, a trailer path in the packer's output stage and a register stage for the schedule in the walker. The base revision elaborates none of them. Its RTL was proved equal to the base netlist synthesized before the revision was added, and the base netlist synthesized with the schedule stage in the RTL (commit 5ed27b2) is identical to the one before it.
 
 Content
 ~~~~~~~
@@ -225,21 +225,31 @@ With the stream busy the output runs behind the walker. Ten credits are in fligh
 
 A drain on one saturated bank ends within 32 cycles of its start (Interface specification, Walk schedule), so its trailer is on the port by about ``R + 35``. In a busy stream the port is then idle for up to about 23 cycles beyond the trailer beat, and the walker stops once its ten credits are used. A buffer for that case would take 23 more beats of 546 bits, so it is left to the credits.
 
-The directed testbench ``tests/trailer/trailer_tb.sv`` (configuration ``signoff/snap_cycler_trailer.toml``) gave these figures at commit b9dbc80. The period is counted between headers of consecutive full books, and the wait from the beat that ends a snapshot to its trailer.
+The directed testbench ``tests/trailer/trailer_tb.sv`` (configuration ``signoff/snap_cycler_trailer.toml``) gave these figures at commit 5ed27b2. The period is counted between headers of consecutive full books, and the wait from the beat that ends a snapshot to its trailer. The last column counts the trailers whose range ends with a delta accepted no earlier than the snapshot's last data beat, where that beat carries ask block 3, the walk's last read, so that the delta was pushed during the drain.
 
-=====================  =================  ================  =================
-run                    full-book period   longest period    longest trailer
-                       (mean, cycles)     (cycles)          wait (cycles)
-=====================  =================  ================  =================
-full, seed 2           10.00              10                1
-fulldrain, seed 3      10.00              10                1
-hot, seed 4                                                 4
-stalls, seed 6         24.00              28                10
-onebank, seed 8                                             12
-single, seed 9         23.72              27                8
-=====================  =================  ================  =================
+=====================  =================  ================  =================  ==============
+run                    full-book period   longest period    longest trailer    pushed during
+                       (mean, cycles)     (cycles)          wait (cycles)      the drain
+=====================  =================  ================  =================  ==============
+full, seed 2           10.00              10                1                  0
+fulldrain, seed 3      10.00              10                1                  0
+hot, seed 4                                                 4                  0
+stalls, seed 6         22.58              32                13                 0
+overflow, seed 7                                            5                  4
+onebank, seed 8                                             11                 0
+single, seed 9         23.65              28                5                  30
+=====================  =================  ================  =================  ==============
 
 The runs did not reach a saturated one-bank drain, so the 23-cycle figure above is derived and not measured.
+
+Schedule registers
+~~~~~~~~~~~~~~~~~~
+
+The walker of the trailer revision reads ``CTRL.enable`` and the three ``SCHEDULE`` fields through one register stage in the ``clk`` domain, together with the toggle that marks a ``SCHEDULE`` write. The stride is stored with a stride of 0 already taken as 1. The restart and the pointer arithmetic therefore start at ``clk`` registers. In the base revision they start at the register slave's ``axi_clk`` flip-flops and must cross into ``clk`` within one ``clk`` period, and in the first layout of the trailer revision those paths missed setup by up to 40 ps (run ``trailer-01``). In run ``trailer-02`` the pointer met by 151 ps at sign-off.
+
+A ``CTRL`` or ``SCHEDULE`` write reaches the walker one ``clk`` cycle later than in the base revision. The slave's registers change two ``clk`` cycles before the edge at which the write's answer is taken, so the walker has restarted by the time the write completes, and a header issued in the added cycle belongs to a walk that had already started. The new fields arrive together and the restart holds back any header in the cycle in which they arrive, so a new stride is never applied before the pointer is set to ``first``. A ``SCHEDULE`` write therefore still takes effect at the next walk to start, as the interface specification requires.
+
+The testbench checks every header against the schedule. A rewalk owed after an abort beat takes no scheduled place, and after a ``CTRL`` or ``SCHEDULE`` write the walks already started may still leave in the order of the schedule before it. Its empty run rewrites the schedule eight times while walking (strides of 0, 3, 4, 15 and 127, one group, and ``first`` above ``last``) and clears and sets ``enable`` twice.
 
 Size
 ~~~~
