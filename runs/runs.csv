@@ -11,3 +11,4 @@ signoff-01,2026-12-23,a1739d2,sign-off,-51.2,-365.9,-47.2,,437,9874,61994,route-
 route-04,2026-12-22,20e374a,route,0.3,0.0,10.5,2930,0,10029,63917,test bypass repaired; sign-off slack passes all modes and corners: setup +14.7 and hold +8.5 ps
 trailer-01,2026-12-22,1ca1b7c,route,-40.1,-285.5,10.4,4354,0,12038,74510,trailer revision in the same outline and pin and macro places; AXI stride into the walker pointer misses
 signoff-02,2026-12-23,20e374a,sign-off (partial),14.7,0.0,8.5,,500,10029,63917,route-04 layout; crossings routing power ir pass; IR 1.32% and 1.10%; structure equiv drc failed
+trailer-02,2026-12-23,5ed27b2,route,-39.3,-565.3,10.2,1537,0,12193,75354,schedule registers taken into clk so no walker endpoint fails; sign-off setup -32.4 ps on queue read enables and ports and hold +9.9 ps
