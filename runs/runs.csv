@@ -12,3 +12,6 @@ route-04,2026-12-22,20e374a,route,0.3,0.0,10.5,2930,0,10029,63917,test bypass re
 trailer-01,2026-12-22,1ca1b7c,route,-40.1,-285.5,10.4,4354,0,12038,74510,trailer revision in the same outline and pin and macro places; AXI stride into the walker pointer misses
 signoff-02,2026-12-23,20e374a,sign-off (partial),14.7,0.0,8.5,,500,10029,63917,route-04 layout; crossings routing power ir pass; IR 1.32% and 1.10%; structure equiv drc failed
 trailer-02,2026-12-23,5ed27b2,route,-39.3,-565.3,10.2,1537,0,12193,75354,schedule registers taken into clk so no walker endpoint fails; sign-off setup -32.4 ps on queue read enables and ports and hold +9.9 ps
+route-05,2026-12-23,9f325cb,route,1.1,0.0,10.5,1289,0,10245,64296,grid with M6 and M7 straps in place of via stacks and M7 straps over the register files; ECO reads the port budgets on the routed tree; sign-off setup +12.9 and hold +10.3 ps
+signoff-03,2026-12-23,2c60fb8,sign-off,12.9,0.0,10.3,,0,10078,64296,route-05 layout; whole run FAIL with 25 checks passed; mutants (stale pending row) clocks (port skew 55.3 ps at SS) electrical (2 unbuffered ports) failed
+route-06,2026-12-23,c79d15d,route,0.9,0.0,10.4,657,0,10196,63953,scan outputs and snap_ready buffered; partial sign-off passes slack (setup +2.6 and hold +10.2 ps) electrical drc lvs ir routing structure equiv

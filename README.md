@@ -4,31 +4,32 @@ The snapshot cycler is one block of an exchange market-data gateway chip. It kee
 
 ![layout](runs/layout.png)
 
-The layout picture is the routed base revision of run `route-04` (banks in two tiers at the north and south edges, register files in the side columns, logic in the four channels and the central band).
+The layout picture is the routed base revision of run `route-06` (banks in two tiers at the north and south edges, register files in the side columns, logic in the four channels and the central band; signal wiring on M2 to M7 shown, supply straps hidden).
 
-**Status: not signed off.** The base revision is routed to GDS and meets sign-off timing in every mode and corner (`route-04`); the open items stand in `signoff/pending` with their figures. The trailer revision's RTL is written, tested by its own directed bench and synthesized, not laid out.
+**Status: not signed off.** The whole sign-off of the base revision ran to a verdict on the layout of `route-05` (`signoff-03`, SIGNOFF FAIL, 25 checks passed). Its three failures were the mutant row of the pending list, which the bench had outgrown (26 of 30 caught), two ports without a buffer of their own, which the flow now buffers (`route-06` passes the electrical check), and the clock check's port skew at SS, which stays open in `signoff/pending`. The trailer revision is laid out in the same outline (`trailer-02`) and misses setup at SS by 32.4 ps.
 
-**RTL freeze:** declared at commit `97ce4b7` with `LANES = 8` and the outline frozen at 249.75 x 199.80 um (core 247.59 x 197.64 um). Any RTL change from here needs a reason from a report, a review or a failing test, written in its commit.
+**RTL freeze:** declared at commit `97ce4b7` with `LANES = 8` and the outline frozen at 249.75 x 199.80 um (core 247.59 x 197.64 um). Any RTL change from here needs a reason from a report, a review or a failing test, written in its commit. Since the freeze only the trailer revision's walker has changed (commit `5ed27b2`, for the setup miss of `trailer-01`); the base revision's synthesized netlist is unchanged.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 851 ps, slack >= 0 | +14.7 ps | route-04, sign-off slack check |
-| hold at every corner, both modes | slack >= 0 | +8.5 ps | route-04, sign-off slack check |
-| clk / axi_clk crossing skew | within 30 ps | 18.3 ps slow, 5.1 ps fast | route-04 |
-| ingest rate in the sustained workload | 1 update a cycle | 12,493 of 12,493 offered updates accepted | bench, test=workload |
-| full-book snapshot, header to last data beat | 9 cycles (LANES = 8) | 9 cycles | bench, test=workload |
+| core clock, setup at SS with 5% OCV, extracted | 851 ps, slack >= 0 | +12.9 ps / +2.6 ps | signoff-03 (route-05) / route-06, sign-off slack check |
+| hold at every corner, both modes | slack >= 0 | +10.3 ps / +10.2 ps | signoff-03 / route-06 |
+| clk / axi_clk crossing skew (means, own script) | within 30 ps | 15.5 ps / 15.0 ps, every pair within 27 ps in route-06 | route-05 / route-06 |
+| port registers within 5% of the period of the mean clock arrival | 42.55 ps | 55.3 ps at SS (70 of 1,891 over); 39.9 ps TT, 32.6 ps FF | signoff-03, open |
+| ingest rate in the sustained workload | 1 update a cycle | 12,493 of 12,493 offered updates accepted | signoff-03, bench |
+| full-book snapshot, header to last data beat | 9 cycles (LANES = 8) | 9 cycles | signoff-03, bench |
 | update acceptance to bank or queue write | at most 6 cycles | 5 cycles to bank, 3 to queue; held by an assertion | microarchitecture |
-| SLVT share | at most 35% of cells | 15.6% | route-04 |
-| starting utilization, trailer revision / base | 57% / near 53% of usable rows | 55.9% (estimate from synthesis) / 47.2% of 18,081 um2 | check_floorplan in CI |
-| static IR drop per rail | 2% | 1.32% and 1.10% (workload activity, 2.5 and 1.2 mW per macro) | signoff-02 |
-| router DRC | none | 0 markers | route-04 |
-| kit DRC deck | no class beyond a stock block's | 2 rules (M6.W.2, V7.M7.EN.1) at the power grid's via stacks | signoff-01 |
-| crossings, routing, power, LVS, placement, grid, macros, electrical, gate-level simulation, coverage | pass | pass | signoff-01, signoff-02 |
-| mutants, all modules / control logic | 85% of 30 / 70% of 20 | 83% (25 of 30) / pass | CI at commit 6759d76 |
+| SLVT share | at most 35% of cells | 18.9% / 16.7% | route-05 / route-06 |
+| starting utilization, trailer revision / base | 57% / near 53% of usable rows | 56.6% (trailer-02 synthesis) / 47.2% of 18,081 um2 | trailer-02, check_floorplan in CI |
+| static IR drop per rail | 2% | 1.27% and 1.00% / 1.47% and 1.02% | signoff-03 / route-06 |
+| kit DRC deck, LVS | no class beyond a stock block's | pass | signoff-03, route-06 |
+| router DRC | none | 0 markers | route-05, route-06 |
+| crossings, routing, power, placement, grid, macros, equivalence to RTL, gate-level simulation, coverage (97.1% lines, 97.5% branches) | pass | pass | signoff-03 |
+| mutants, all modules / control logic | 85% of 30 / 70% of 20 | 86.7% (26 of 30) / 90% (18 of 20) | signoff-03 |
 
-`signoff-01` is the whole sign-off on `route-02`; `signoff-02` is a partial run on `route-04` (structure, crossings, drc, power, ir, routing, equivalence). Figures that depend on the macros' timing or power rest on the kit's typical-only macro views and are estimates. The trailer revision's utilization rests on its synthesized area scaled by the base's scan overhead. Details, failures and what was not run are in `runs/`.
+`signoff-03` is the whole sign-off on `route-05`; `route-06` has partial sign-off runs only (slack, electrical, structure, equivalence, routing, power, drop, deck, LVS), so no whole-run verdict exists for the layout that `make flow` builds now. Figures that depend on the macros' timing or power rest on the kit's typical-only macro views and are estimates. Details, failures and what was not run are in `runs/`.
 
 ## Building
 
