@@ -164,7 +164,7 @@ Last-pop meeting
 
 The interface specification applies every update of an instrument in arrival order, also one that arrives as the drain of its queue ends and goes straight to the book. The meeting fills the book of ``j`` and walks it in turn with the full book of another instrument of its group, so that every snapshot has nine beats and the stream timing repeats from round to round. Each round waits for two headers of the other instrument and then sends four updates of ``j``, which go to the queue of the next walk of ``j``. Two of them are on one level of bank ``k``, as the first delta of each drained pair or as the second, and the other two are on bank ``k + 1``. A fifth update of the same level follows at one of five offsets across the end of that walk's drain, and at one of them it meets the last pair. At that offset every round leaves one entry in the engine of bank ``k``, so its four rounds put the level's entry in each of the four places. The next walk of ``j`` must show the fifth update. Each bank takes both orders, five offsets and four rounds, 40 rounds a bank.
 
-The trailer revision is built with ``REVISION`` set to 1, which this testbench cannot select, because the design must stand with its default parameters. R10 is therefore not covered here.
+The trailer revision is built with ``REVISION`` set to 1, which this testbench cannot select, because the design must stand with its default parameters. R10 is therefore not covered here. The trailer revision has a directed testbench of its own in ``tests/trailer``, run by ``make signoff-trailer``. It checks every header against the walk schedule, including schedule and enable writes during walks, and checks that each trailer counts the deltas pushed while its drain ran. It passed all its runs at commit 5ed27b2.
 
 Transaction log
 ---------------
