@@ -145,7 +145,7 @@ An update is transferred in a cycle in which ``upd_valid`` and ``upd_ready`` are
 
 ``upd_ready`` is high in every cycle of normal operation. It is low while the core is in reset or in its init sweep, and in the two cases of back-pressure below. Neither depends on the snapshot stream.
 
-* A bank that receives updates to different words in back-to-back cycles needs two cycles for each. When one bank's pending queue is full, ingest is held until the bank has a free entry. Updates that alternate between the two levels of one word, or repeat one level, never hold ingest.
+* A bank that receives updates to different words in back-to-back cycles needs two cycles for each. When one bank's pending queue is full, an update to a word that is not queued there is held until the bank has a free entry, and an update to a queued word merges into its entry and is taken. Updates that alternate between the two levels of one word, or repeat one level, never hold ingest.
 * An instrument whose queue overflows during its rewalk holds ingest, as described under overflow, for at most eight cycles.
 
 Each accepted update is written to its bank or to its instrument's delta queue within six cycles when there is no contention. This bound is internal and is held by an assertion.
