@@ -12,7 +12,7 @@ estimate_parasitics -placement
 # of the tree. The buffer is fed from the branch above the nearest register leaf whose clock arrives early
 # enough for the macro to be clocked about 20 ps before the registers' mean. The kit's SRAMs want about 50 ps
 # of hold on every input, which the early clock covers in part, and their read paths gain the time; an
-# earlier clock would take it from the register files' input paths. The kit's SRAMs want about
+# earlier clock would take it from the register files' input paths.
 proc tree_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return $iterm }
