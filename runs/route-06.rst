@@ -68,6 +68,10 @@ sign-off drop VDD, VSS         1.27%, 1.00%         1.47%, 1.02%
 kit DRC deck, LVS              pass                 pass
 =============================  ===================  ===================
 
+The clock check (``--only clocks``) was started on this layout, but its timing audit takes about two hours and
+had not ended when this record was written, so its port-skew verdict is missing. Its timing sessions put every
+``clk`` sink at SS between 426 and 483 ps, with a mean of 459 ps, against 497 to 582 ps in ``route-05``.
+
 Not run on this layout: the function checks (bench, coverage, mutants, gate-level simulation), which do not
-depend on it and passed in ``signoff-03``, and the clock, constraint, exception, crossing, macro, grid,
-placement and RTL-equivalence checks, so no whole-run verdict exists for it.
+depend on it and passed in ``signoff-03``, and the constraint, exception, crossing, macro, grid, placement and RTL-equivalence
+checks, so no whole-run verdict exists for it.
