@@ -68,6 +68,9 @@ sign-off drop VDD, VSS         1.27%, 1.00%         1.47%, 1.02%
 kit DRC deck, LVS              pass                 pass
 =============================  ===================  ===================
 
+After a comment-only change to the clock tree hook (commit 3388a44), ``make gds`` rebuilt the stages from the
+clock tree on; the final DEF and netlist came out byte-identical to this run's.
+
 The clock check (``--only clocks``) was started on this layout, but its timing audit takes about two hours and
 had not ended when this record was written, so its port-skew verdict is missing. Its timing sessions put every
 ``clk`` sink at SS between 426 and 483 ps, with a mean of 459 ps, against 497 to 582 ps in ``route-05``.
