@@ -857,6 +857,20 @@ module snap_cycler_tb;
   endtask
 
   // level of word w (0 to 7) of bank position k for instrument j, half h
+  // the eight words of a bank in random order
+  task automatic shuffle_words(output int words [0:7]);
+    int x;
+    int t;
+    for (int w = 0; w < 8; w++)
+      words[w] = w;
+    for (int w = 7; w > 0; w--) begin
+      x = urand(w + 1);
+      t = words[w];
+      words[w] = words[x];
+      words[x] = t;
+    end
+  endtask
+
   function automatic int bank_level(input int j, input int k, input int w, input int h);
     int side;
     side = w / 4;
@@ -1414,8 +1428,6 @@ module snap_cycler_tb;
   task automatic bank_words();
     int h;
     int words [0:7];
-    int x;
-    int t;
     write_bases(64, 79, 1);
     for (int g = 0; g < 4; g++) begin
       h = 64 + g;
@@ -1427,14 +1439,7 @@ module snap_cycler_tb;
         end
         chk.exp_full_ingest <= 1'b1;
         for (int k = 0; k < 4; k++) begin
-          for (int w = 0; w < 8; w++)
-            words[w] = w;
-          for (int w = 7; w > 0; w--) begin
-            x = urand(w + 1);
-            t = words[w];
-            words[w] = words[x];
-            words[x] = t;
-          end
+          shuffle_words(words);
           for (int b = 0; b < 4; b++) begin
             word_burst(h, k, words[held == 1 ? 0 : b], 2 + urand(14), b == 3);
             cycles(held == 1 ? urand(4) : 8);
@@ -1453,7 +1458,6 @@ module snap_cycler_tb;
   task automatic full_queue_word(input int h, input int g);
     int words [0:7];
     int x;
-    int t;
     int side;
     int level;
     set_schedule(72 + g, 76 + g, 4);
@@ -1463,14 +1467,7 @@ module snap_cycler_tb;
         send(h, x / 4, bank_level(h, k, x, urand(2)), 24'(urand(32'h00FF_FFFF) + 1), 16'(round));
         wait_sent();
         cycles(8);
-        for (int w = 0; w < 8; w++)
-          words[w] = w;
-        for (int w = 7; w > 0; w--) begin
-          x = urand(w + 1);
-          t = words[w];
-          words[w] = words[x];
-          words[x] = t;
-        end
+        shuffle_words(words);
         set_enable(1'b1);
         wait_any_header(200);
         cycles(2);
@@ -1497,16 +1494,8 @@ module snap_cycler_tb;
   task automatic head_bursts(input int j);
     int words [0:7];
     int x;
-    int t;
     for (int round = 0; round < 4; round++) begin
-      for (int w = 0; w < 8; w++)
-        words[w] = w;
-      for (int w = 7; w > 0; w--) begin
-        x = urand(w + 1);
-        t = words[w];
-        words[w] = words[x];
-        words[x] = t;
-      end
+      shuffle_words(words);
       for (int k = 0; k < 4; k++) begin
         x = urand(2);
         send(j, words[2 * k] / 4, bank_level(j, k, words[2 * k], urand(2)), 24'(urand(32'h00FF_FFFF) + 1),
@@ -1639,16 +1628,8 @@ module snap_cycler_tb;
   task automatic bank_pattern(input int j, input int k, input int kind, input int round, input int tag);
     int words [0:7];
     int x;
-    int t;
     int h;
-    for (int w = 0; w < 8; w++)
-      words[w] = w;
-    for (int w = 7; w > 0; w--) begin
-      x = urand(w + 1);
-      t = words[w];
-      words[w] = words[x];
-      words[x] = t;
-    end
+    shuffle_words(words);
     h = urand(2);
     case (kind)
       0, 1:
