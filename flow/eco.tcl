@@ -2,7 +2,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
-
 set_propagated_clock [all_clocks]
 
 proc worst_slack {side} {
@@ -18,12 +17,16 @@ proc eco_figures {label} {
 }
 
 # parasitics from the routed wires, read back for every corner
-proc annotate_wires {name} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/$name.spef
+proc read_wires {name} {
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
     }
+}
+
+proc annotate_wires {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    read_wires $name
 }
 
 annotate_wires 5_4_eco_before
@@ -36,9 +39,7 @@ annotate_wires 5_4_eco_before
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
-}
+read_wires 5_4_eco_before
 eco_figures "before"
 
 # cells as routed, held in place while repair adds and resizes
