@@ -1,7 +1,7 @@
 # Only exit 0 of eqcheck passes (exit 1 for equiv-bad). A missing input, a refusal, a time-out or an undecided
 # proof (exit 2) fails the target.
 
-EQUIV_DIR = build/equiv
+EQUIV_DIR = $(if $(filter trailer,$(REVISION)),build/trailer/equiv,build/equiv)
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 1800
 EQUIV_MEMORY_GB ?= 16
@@ -16,7 +16,7 @@ EQUIV_HOLD = --constant scan_en=0 --constant test_mode=0
 EQUIV_SCAN_OUTPUTS = --remove-port scan_out
 
 EQUIV = SYNTH_EXE='$(SYNTH_EXE)' PNR_EXE='$(PNR_EXE)' EQUIV_EXE='$(EQUIV_EXE)' SYNTH_LIBS='$(SYNTH_LIBS)' \
-        $(PYTHON) tools/equiv.py --stages $(SYNTH_DIR)/stages $(EQUIV_HOLD) \
+        $(PYTHON) tools/equiv.py --design $(DESIGN_JSON) --stages $(SYNTH_DIR)/stages $(EQUIV_HOLD) \
         --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --memory $(EQUIV_MEMORY_GB)
 
 .PHONY: equiv equiv-synth equiv-bad

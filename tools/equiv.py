@@ -1,4 +1,4 @@
-"""Runs eqcheck on one netlist of the flow against the RTL of design.json."""
+"""Runs eqcheck on one netlist of the flow against the RTL of a revision's design file."""
 
 import argparse
 import json
@@ -170,6 +170,13 @@ def main():
         command += ["--blackbox", macro]
     for port in args.remove_port:
         command += ["--remove-port", port]
+    # the revision's defines, as a first source, since the reference command takes no define option
+    defines = design.get("defines") or []
+    if defines:
+        define_file = os.path.join(work, "defines.sv")
+        with open(define_file, "w") as handle:
+            handle.writelines(f"`define {name}\n" for name in defines)
+        sources = [define_file] + sources
     command += ["-o", os.path.join(inputs, "ref.v"), "--findings", os.path.join(work, "ref.findings")] + sources
     if run(command, os.path.join(work, "ref.log")) != 0:
         fail(f"the reference was not written, see {work}/ref.log")
