@@ -155,3 +155,4 @@ flow-clean:
 	rm -rf $(FLOW_DIR)/orfs $(FLOW_STAMPS) $(FLOW_FLOORPLAN_DIR) $(SYNTH_DIR)
 
 include flow/views.mk
+include flow/handoff.mk

@@ -3,6 +3,10 @@
 
   check_views.py --top NAME --netlist FINAL.v --lef NAME.lef --clock CLK.. --liberty CORNER=FILE..
                  [--sdc CORNER=FILE..]
+                 [--match-lef OTHER.lef --def FINAL.def --match-def OTHER.def --macro MASTER..]
+
+With --match-lef, the abstract's outline and pins (name, direction, layer and shapes) and the places of the
+named macros in the DEF must equal the other revision's.
 
 Prints VIEWS PASS, or a VIEWS FAIL line for each fault and exits 1.
 """
@@ -147,7 +151,8 @@ def read_abstract(path, top):
             elif words[0] == "CLASS":
                 macro["class"] = " ".join(words[1:])
             elif words[0] == "PIN":
-                macro["pins"][words[1]] = {"direction": None, "use": "SIGNAL", "layers": set(), "shapes": 0}
+                macro["pins"][words[1]] = {"direction": None, "use": "SIGNAL", "layers": set(), "shapes": 0,
+                                           "geometry": [], "layer": None}
         elif kinds[:2] == ["MACRO", "PIN"]:
             pin = macro["pins"][stack[1][1]]
             if words[0] == "DIRECTION":
@@ -156,8 +161,17 @@ def read_abstract(path, top):
                 pin["use"] = words[1]
             elif words[0] == "LAYER" and kinds[-1] == "PORT":
                 pin["layers"].add(words[1])
+                pin["layer"] = words[1]
             elif words[0] in ("RECT", "POLYGON") and kinds[-1] == "PORT":
+                if pin["layer"] is None:
+                    raise ViewError(f"abstract: line {number}: pin {stack[1][1]} has a shape before any LAYER")
+                values = words[3:] if words[1:2] == ["MASK"] else words[1:]
+                try:
+                    corners = tuple(round(float(value), 4) for value in values)
+                except ValueError:
+                    raise ViewError(f"abstract: line {number}: {words[0]} not understood") from None
                 pin["shapes"] += 1
+                pin["geometry"].append((pin["layer"], words[0], corners))
     if top not in macros:
         raise ViewError(f"abstract: no MACRO {top} in {path}")
     return macros[top]
@@ -316,6 +330,48 @@ def read_timing_model(path, top, what):
     return pins, operating
 
 
+# placed design
+
+def read_macro_places(path, masters):
+    """{instance: (master, status, x, y, orientation)} of the instances of the given masters in a DEF."""
+    file = Path(path)
+    if not file.is_file() or file.stat().st_size == 0:
+        raise ViewError(f"layout: no file {path}")
+    units = None
+    section = None
+    with file.open() as lines:
+        for line in lines:
+            words = line.split()
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
+            elif words[:1] == ["COMPONENTS"]:
+                section = []
+            elif words[:2] == ["END", "COMPONENTS"]:
+                break
+            elif section is not None:
+                section.append(line)
+    if section is None:
+        raise ViewError(f"layout: no COMPONENTS in {path}")
+    if not units:
+        raise ViewError(f"layout: no UNITS DISTANCE MICRONS in {path}")
+    places = {}
+    for statement in " ".join(section).split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 3:
+            raise ViewError(f"layout: component '{statement.strip()[:60]}' not understood in {path}")
+        name, master = words[1], words[2]
+        if master not in masters:
+            continue
+        found = re.search(r"\+\s*(FIXED|PLACED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", statement)
+        if not found:
+            raise ViewError(f"layout: macro {name} has no place in {path}")
+        status, x, y, orientation = found.groups()
+        places[name] = (master, status, int(x) / units, int(y) / units, orientation)
+    return places
+
+
 # checks
 
 def compare(what, found, ports):
@@ -392,6 +448,45 @@ def check_constraints(corner, path):
     return faults
 
 
+def shapes_text(pin):
+    return ", ".join(f"{layer} {kind} {' '.join(f'{value:g}' for value in corners)}"
+                     for layer, kind, corners in sorted(pin["geometry"]))
+
+
+def check_revisions(lef, other_lef, layout, other_layout, top, masters):
+    faults = []
+    own, other = read_abstract(lef, top), read_abstract(other_lef, top)
+    if own["size"] != other["size"]:
+        faults.append(f"match: outline {own['size']} here, {other['size']} in {other_lef}")
+    for name in sorted(set(own["pins"]) - set(other["pins"])):
+        faults.append(f"match: pin {name} is not in {other_lef}")
+    for name in sorted(set(other["pins"]) - set(own["pins"])):
+        faults.append(f"match: pin {name} of {other_lef} is missing here")
+    for name in sorted(set(own["pins"]) & set(other["pins"])):
+        pin, reference = own["pins"][name], other["pins"][name]
+        if (pin["direction"], pin["use"]) != (reference["direction"], reference["use"]):
+            faults.append(f"match: pin {name} is {pin['direction']} {pin['use']}, "
+                          f"{reference['direction']} {reference['use']} in {other_lef}")
+        elif sorted(pin["geometry"]) != sorted(reference["geometry"]):
+            faults.append(f"match: pin {name} lies at {shapes_text(pin)}, in {other_lef} at {shapes_text(reference)}")
+
+    places, other_places = read_macro_places(layout, masters), read_macro_places(other_layout, masters)
+    if not places:
+        faults.append(f"match: no instance of {', '.join(masters)} in {layout}")
+    for name in sorted(set(places) - set(other_places)):
+        faults.append(f"match: macro {name} is not in {other_layout}")
+    for name in sorted(set(other_places) - set(places)):
+        faults.append(f"match: macro {name} of {other_layout} is missing here")
+    for name in sorted(set(places) & set(other_places)):
+        if places[name] != other_places[name]:
+            faults.append(f"match: macro {name} is {' '.join(map(str, places[name]))}, "
+                          f"in {other_layout} {' '.join(map(str, other_places[name]))}")
+    shapes = sum(pin["shapes"] for pin in own["pins"].values())
+    print(f"VIEWS match {other_lef} and {other_layout}: outline {own['size'][0]} x {own['size'][1]} um, "
+          f"{len(own['pins'])} pins with {shapes} shapes, {len(places)} macros compared")
+    return faults
+
+
 def pairs(values, option):
     found = {}
     for value in values:
@@ -410,7 +505,14 @@ def main():
     parser.add_argument("--clock", action="append", required=True)
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--sdc", action="append", default=[])
+    parser.add_argument("--match-lef")
+    parser.add_argument("--def", dest="layout")
+    parser.add_argument("--match-def")
+    parser.add_argument("--macro", action="append", default=[])
     options = parser.parse_args()
+    matching = [options.match_lef, options.layout, options.match_def, options.macro]
+    if any(matching) and not all(matching):
+        sys.exit("check_views: --match-lef, --def, --match-def and --macro go together")
     models = pairs(options.liberty, "--liberty")
     constraints = pairs(options.sdc, "--sdc")
 
@@ -427,6 +529,9 @@ def main():
             faults.append(f"Liberty: the corners {sorted(pin_sets)} differ in their pins")
         for corner, path in constraints.items():
             faults += check_constraints(corner, path)
+        if options.match_lef:
+            faults += check_revisions(options.lef, options.match_lef, options.layout, options.match_def,
+                                      options.top, options.macro)
     except ViewError as error:
         faults.append(str(error))
     except (OSError, UnicodeDecodeError, ValueError, IndexError, KeyError) as error:

@@ -9,6 +9,14 @@ VIEWS_LAYOUT = $(if $(filter command line,$(origin FLOW_FINAL)),,gds)
 VIEWS_WORK = $(dir $(patsubst %/,%,$(FLOW_FINAL)))views
 VIEWS_CHECK = $(PYTHON) flow/check_views.py --top $(VIEWS_TOP) $(addprefix --clock ,$(VIEWS_CLOCKS))
 
+# The trailer revision keeps the base's outline, pins and macro places, so its check compares its abstract and
+# macros with those in the base's final folder.
+ifeq ($(REVISION),trailer)
+VIEWS_MATCH ?= build/flow/final
+endif
+VIEWS_MATCH_ARGS = $(if $(VIEWS_MATCH),--match-lef $(VIEWS_MATCH)/$(VIEWS_TOP).lef --def $(FLOW_FINAL)/$(VIEWS_TOP).def \
+    --match-def $(VIEWS_MATCH)/$(VIEWS_TOP).def $(addprefix --macro ,$(SYNTH_MACROS)))
+
 # cell libraries of one corner; the macros have typical views only, which serve every corner as in the flow
 views_libs = $(foreach vt,$(VIEWS_VT),\
                  $(addprefix $(ASAP7_LIB_DIR)/asap7sc7p5t_,$(subst _SS_,_$(1)_,$(subst %,$(vt),$(ASAP7_LIB_GROUPS))))) \
@@ -20,12 +28,12 @@ views_session = start=$$(date +%s); \
     || { tail -n 5 $(VIEWS_WORK)/$(1).log; echo "views: $(1) failed, see $(VIEWS_WORK)/$(1).log"; exit 1; }; \
     echo "views: $(1) written in $$(( $$(date +%s) - start )) s"
 
-.PHONY: views views-lef $(addprefix views-,$(VIEWS_CORNERS)) views-bad
+.PHONY: views views-lef $(addprefix views-,$(VIEWS_CORNERS)) views-bad views-bad-match
 
 views: views-lef $(addprefix views-,$(VIEWS_CORNERS))
 	@$(VIEWS_CHECK) --netlist $(FLOW_FINAL)/$(VIEWS_TOP).v --lef $(FLOW_FINAL)/$(VIEWS_TOP).lef \
 	    $(foreach corner,$(VIEWS_CORNERS),--liberty $(corner)=$(FLOW_FINAL)/$(VIEWS_TOP)_$(corner).lib \
-	    --sdc $(corner)=$(VIEWS_WORK)/$(VIEWS_TOP)_$(corner).sdc) > $(VIEWS_WORK)/check.log 2>&1; \
+	    --sdc $(corner)=$(VIEWS_WORK)/$(VIEWS_TOP)_$(corner).sdc) $(VIEWS_MATCH_ARGS) > $(VIEWS_WORK)/check.log 2>&1; \
 	    status=$$?; cat $(VIEWS_WORK)/check.log; exit $$status
 
 views-lef: $(VIEWS_LAYOUT)
@@ -61,3 +69,16 @@ views-bad: views
 	    --liberty SS=$(VIEWS_BAD)/$(VIEWS_TOP)_SS.lib,SS Liberty: line [0-9]+: .area. is followed by)
 	@$(call views_bad_run,missing,--lef $(FLOW_FINAL)/$(VIEWS_TOP).lef \
 	    --liberty SS=$(VIEWS_BAD)/$(VIEWS_TOP)_XX.lib,SS Liberty: no file)
+
+# the trailer's check must fail on its abstract with one pin moved along the north edge
+views-bad-match: VIEWS_BAD = $(VIEWS_WORK)/bad_match
+views-bad-match: views
+	@test -n "$(VIEWS_MATCH)" || { echo "views-bad-match: compares two revisions, run it with REVISION=trailer"; exit 1; }
+	@rm -rf $(VIEWS_BAD) && mkdir -p $(VIEWS_BAD)
+	@awk -v pin='s_axi_rdata[7]' '$$1 == "PIN" && $$2 == pin { inside = 1 } \
+	    inside && $$1 == "RECT" { $$2 += 1.08; $$4 += 1.08 } $$1 == "END" && $$2 == pin { inside = 0 } { print }' \
+	    $(FLOW_FINAL)/$(VIEWS_TOP).lef > $(VIEWS_BAD)/$(VIEWS_TOP).lef
+	@! cmp -s $(FLOW_FINAL)/$(VIEWS_TOP).lef $(VIEWS_BAD)/$(VIEWS_TOP).lef \
+	    || { echo "views: s_axi_rdata[7] was not found in the abstract to move"; exit 1; }
+	@$(call views_bad_run,pin_moved,--lef $(VIEWS_BAD)/$(VIEWS_TOP).lef --liberty SS=$(FLOW_FINAL)/$(VIEWS_TOP)_SS.lib \
+	    $(VIEWS_MATCH_ARGS),match: pin s_axi_rdata\[7\] lies at M5 )

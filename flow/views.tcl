@@ -8,18 +8,22 @@ if {[info exists ::env(VIEWS_LEF)]} {
     exit
 }
 
+set corner $::env(VIEWS_CORNER)
+define_corners $corner
 foreach lib $::env(VIEWS_LIBS) {
-    read_liberty $lib
+    read_liberty -corner $corner $lib
 }
 read_db $::env(VIEWS_DB)
 
 # The kit's extraction rules hold one RC corner, so the flow's one SPEF serves every process corner.
-read_spef $::env(VIEWS_SPEF)
+read_spef -corner $corner $::env(VIEWS_SPEF)
 
 # port budgets from the routed trees
+# The output loads that the constraints set are timed only once the wires are read again.
 set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
+read_spef -corner $corner $::env(VIEWS_SPEF)
 write_sdc $::env(VIEWS_WRITTEN_SDC)
 
-write_timing_model -library_name snap_cycler_$::env(VIEWS_CORNER) $::env(VIEWS_LIB)
+write_timing_model -corner $corner -library_name snap_cycler_$corner $::env(VIEWS_LIB)
