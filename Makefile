@@ -11,23 +11,81 @@ include tools/equiv.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/snap_cycler.toml
+TRAILER_CONFIG := signoff/snap_cycler_trailer.toml
+
+# configuration of the revision that REVISION names, and the name of its sign-off folder
+revision_config = $(if $(filter trailer,$(REVISION)),$(TRAILER_CONFIG),$(CONFIG))
+revision_name = $(basename $(notdir $(revision_config)))
 
 .DEFAULT_GOAL := flow
-.PHONY: ci ci-function check-early signoff signoff-trailer
+.PHONY: ci ci-function ci-function-base ci-function-trailer ci-layout ci-layout-base ci-layout-trailer \
+        signoff-function check-early signoff signoff-revision signoff-trailer
 
-# every landing: function checks, the flow at full size through detailed routing, and the checks on its results
-ci: ci-function model-test xcheck-rtl flow-ci check-early scan-flush equiv
+# every landing: function checks and model tests, then both revisions' flows through detailed routing side by
+# side, each followed by the checks on its results
+# The two jobs of each pair run at once, so their thread counts add up: 8 and 4 of the machine's 15 cores.
+CI_THREADS_base = $(THREADS)
+CI_THREADS_trailer = 4
+CI_LOGS = build/ci
+ci_job = $(MAKE) -j1 --no-print-directory $(2) > $(CI_LOGS)/$(1).log 2>&1; status=$$?; \
+    tail -n 25 $(CI_LOGS)/$(1).log; echo "$(1): exit $$status, see $(CI_LOGS)/$(1).log"; exit $$status
+
+ci: ci-function model-test ci-layout
 
 ci-function:
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants,goals --out build/signoff/function
+	@mkdir -p $(CI_LOGS)
+	@$(MAKE) -j2 --no-print-directory ci-function-base ci-function-trailer
+
+# Goals are left to the runs that have the routed layout and the bench figures, because a goal whose figure
+# a run did not measure fails.
+ci-function-base ci-function-trailer: ci-function-%:
+	@$(call ci_job,function_$*,signoff-function REVISION=$* THREADS=$(CI_THREADS_$*))
+
+signoff-function:
+	$(SIGNOFF) run $(revision_config) -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/function$(if $(filter trailer,$(REVISION)),_trailer)
+
+ci-layout:
+	@mkdir -p $(CI_LOGS)
+	@$(MAKE) -j2 --no-print-directory ci-layout-base ci-layout-trailer
+
+ci-layout-base:
+	@$(call ci_job,layout_base,xcheck-rtl flow-ci check-early scan-flush equiv REVISION=base \
+	    THREADS=$(CI_THREADS_base))
+
+ci-layout-trailer:
+	@$(call ci_job,layout_trailer,xcheck-rtl flow-ci scan-flush REVISION=trailer THREADS=$(CI_THREADS_trailer))
 
 check-early: place
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(PLACED_DEF) --out build/signoff/early
+	$(SIGNOFF) run $(revision_config) -j $(THREADS) --early $(PLACED_DEF) \
+	    --out build/signoff/early$(if $(filter trailer,$(REVISION)),_trailer)
 
-# full sign-off of the base revision, outside CI
-signoff: flow
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out build/signoff/snap_cycler
+# both revisions from a clean checkout to GDS, their whole sign-off one after the other, and the own checks
+# Every step runs even when an earlier one failed, so that one run reports them all. Only SIGNOFF PASS passes
+# a sign-off step.
+SIGNOFF_SUMMARY = build/signoff/summary.txt
+SIGNOFF_CHECKS = xcheck-final scan-flush-final check-floorplan crossing vt-share-final
+signoff_step = $(MAKE) -j1 --no-print-directory $(2) && echo "pass  $(1)" >> $(SIGNOFF_SUMMARY) \
+    || echo "FAIL  $(1)" >> $(SIGNOFF_SUMMARY)
 
-# function checks of the trailer revision, whose layout is not built yet
+signoff:
+	@mkdir -p build/signoff && rm -f $(SIGNOFF_SUMMARY)
+	@$(call signoff_step,base layout,-k flow REVISION=base)
+	@$(call signoff_step,trailer layout,-k flow REVISION=trailer)
+	@$(call signoff_step,base sign-off,signoff-revision REVISION=base)
+	@$(call signoff_step,trailer sign-off,signoff-revision REVISION=trailer)
+	@for revision in base trailer; do for check in $(SIGNOFF_CHECKS); do \
+	    $(call signoff_step,$$revision $$check,$$check REVISION=$$revision); done; done
+	@$(call signoff_step,trailer macro-match,macro-match)
+	@echo "make signoff: steps"; cat $(SIGNOFF_SUMMARY)
+	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+
+signoff-revision:
+	@mkdir -p build/signoff
+	set -o pipefail; $(SIGNOFF) run $(revision_config) -j $(THREADS) --out build/signoff/$(revision_name) \
+	    | tee build/signoff/$(revision_name).log
+	@tail -n 1 build/signoff/$(revision_name).log | grep '^SIGNOFF PASS'
+
+# function checks of the trailer revision alone
 signoff-trailer:
-	$(SIGNOFF) run signoff/snap_cycler_trailer.toml -j $(THREADS) --only lock,design,bench --out build/signoff/trailer
+	$(SIGNOFF) run $(TRAILER_CONFIG) -j $(THREADS) --only lock,design,bench --out build/signoff/trailer

@@ -13,6 +13,11 @@ synth = "$synth_dir/snap_cycler.v"
 def = "$final_dir/snap_cycler.def"
 gds = "$final_dir/snap_cycler.gds"
 
+# the trailer revision keeps the base revision's outline and pins; macro places are held by an own check
+[frozen]
+start = "build/flow/final/snap_cycler.def"
+keep = ["pins", "pin_order", "outline"]
+
 [power]
 workload = "test=workload,seed=1"
 from_ns = "load_start_ns"

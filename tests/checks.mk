@@ -1,4 +1,4 @@
-# Four-state reset check and scan flush.
+# Four-state reset check, scan flush and the checks of a finished layout, for the revision that REVISION names
 
 ifndef TOOLS_MK
 include tools/tools.mk
@@ -8,7 +8,8 @@ include tools/sim.mk
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 
-CHECKS_DIR = build/checks
+REVISION ?= base
+CHECKS_DIR = $(if $(filter trailer,$(REVISION)),build/trailer/checks,build/checks)
 XCHECK_DIR = $(CHECKS_DIR)/xcheck
 SCAN_DIR = $(CHECKS_DIR)/scan
 
@@ -16,7 +17,9 @@ CELL_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS = $(addprefix $(CELL_MODEL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
               OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v) $(CELL_MODEL_DIR)/empty.v
 MACRO_MODELS = $(abspath tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v)
-design_files := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+design_json = $(or $(DESIGN_JSON),design.json)
+design_files := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(design_json)'))['files']))")
+design_defines := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(design_json)')).get('defines') or []))")
 
 # The kit has Verilog models of its RVT cells alone, so a netlist is simulated from a copy that gives every LVT
 # and SLVT cell its RVT name.
@@ -37,19 +40,21 @@ check_fails = (cd $(2) && $(3)) > $(2)/run.log 2>&1; status=$$?; \
         echo "$(1) did not fail as expected on the bad input, see $(2)/run.log"; exit 1; \
     fi; echo "$(1) failed on the bad input, as it must ($(2))"
 
-.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-bad scan-flush scan-flush-bad
+.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-bad xcheck-final scan-flush scan-flush-bad scan-flush-final \
+        crossing crossing-bad vt-share-final vt-share-bad macro-match macro-match-bad
 
 xcheck: xcheck-rtl xcheck-netlist
 
-# RTL with the macros' simulation models
+# RTL with the macros' simulation models; the design's defines go first as a source of their own
 xcheck-rtl:
 	@rm -rf $(XCHECK_DIR)/rtl && mkdir -p $(XCHECK_DIR)/rtl
+	@printf '$(foreach define,$(design_defines),`define $(define)\n)' > $(XCHECK_DIR)/rtl/defines.sv
 	@$(call check_run,XCHECK,$(XCHECK_DIR)/rtl,$(call sim_fourstate_cmd,xcheck_tb,$(abspath tests/xcheck/xcheck_tb.sv) \
-	    $(addprefix $(CURDIR)/,$(design_files)) $(MACRO_MODELS),$(CELL_MODELS)))
+	    defines.sv $(addprefix $(CURDIR)/,$(design_files)) $(MACRO_MODELS),$(CELL_MODELS)))
 
 # synthesized netlist with the kit's cell models; XCHECK_NETLIST names another netlist and skips synthesis
 XCHECK_NETLIST ?=
-xcheck_netlist = $(or $(XCHECK_NETLIST),build/synth/snap_cycler.v)
+xcheck_netlist = $(or $(XCHECK_NETLIST),$(or $(FLOW_NETLIST),build/synth/snap_cycler.v))
 
 xcheck-netlist: $(if $(XCHECK_NETLIST),,synth)
 	@rm -rf $(XCHECK_DIR)/netlist && mkdir -p $(XCHECK_DIR)/netlist
@@ -63,8 +68,9 @@ xcheck-bad:
 	@rm -rf $(XCHECK_DIR)/bad && mkdir -p $(XCHECK_DIR)/bad
 	@cp -r rtl $(XCHECK_DIR)/bad/rtl
 	@patch -s -p1 -d $(XCHECK_DIR)/bad < tests/cases/xcheck_upd_port_no_reset.patch
+	@printf '$(foreach define,$(design_defines),`define $(define)\n)' > $(XCHECK_DIR)/bad/defines.sv
 	@$(call check_fails,XCHECK,$(XCHECK_DIR)/bad,$(call sim_fourstate_cmd,xcheck_tb,$(abspath tests/xcheck/xcheck_tb.sv) \
-	    $(design_files) $(MACRO_MODELS),$(CELL_MODELS)),^XCHECK upd_ready is x)
+	    defines.sv $(design_files) $(MACRO_MODELS),$(CELL_MODELS)),^XCHECK upd_ready is x)
 
 # stitched netlist written from the newest database of placement or later, or from SCAN_DB, with the chain
 # description that the stitch leaves beside it
@@ -101,3 +107,61 @@ scan-flush-bad: scan-flush
 	    --chain $(SCAN_CUT_CHAIN) --position $(SCAN_CUT_POSITION) --out $(SCAN_DIR)/bad/snap_cycler.v
 	@$(call check_fails,SCAN,$(SCAN_DIR)/bad,$(call sim_gate_cmd,scan_flush_tb,$(abspath tests/scan/scan_flush_tb.sv) \
 	    snap_cycler.v $(MACRO_MODELS),$(CELL_MODELS)) $$(cat ../chains.f),^SCAN chain $(SCAN_CUT_CHAIN): .* bits wrong, 1 of 16 chains)
+
+# scan flush of the finished layout
+scan-flush-final:
+	@$(MAKE) --no-print-directory scan-flush SCAN_DB=$(FLOW_ECO_RESULTS)/6_final.odb
+
+# four-state check of the RTL and of the synthesized netlist that the layout was built from
+# The stitched netlist is left out, because there each scan_out shows its chain's last flop, which need not be
+# reset.
+xcheck-final:
+	@$(MAKE) --no-print-directory xcheck-rtl xcheck-netlist XCHECK_NETLIST=$(FLOW_NETLIST)
+
+# SLVT share of the finished layout; the four-cell netlist with two SLVT cells must fail
+vt-share-final:
+	@test -s $(FLOW_FINAL)/snap_cycler.def || { echo "vt_share: no finished layout $(FLOW_FINAL)/snap_cycler.def"; exit 1; }
+	$(PYTHON) flow/vt_share.py $(FLOW_FINAL)/snap_cycler.def
+
+comma = ,
+vt-share-bad:
+	@mkdir -p $(CHECKS_DIR)/vt_share
+	@$(call check_fails,vt_share:,$(CHECKS_DIR)/vt_share,$(PYTHON) $(CURDIR)/flow/vt_share.py \
+	    $(CURDIR)/tests/cases/vt_share_over.v,SLVT 50.0%,$(comma) SLVT share over the limit)
+
+# crossing balance of the finished layout at each corner: the mean clock arrival at the registers on either
+# side of each clk and axi_clk crossing
+CROSSING_DIR = $(CHECKS_DIR)/crossing
+CROSSING_LIMIT_PS = 30
+crossing_cmd = $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/check_crossing.tcl RUN_LOG_NAME_STEM=6_$(1) \
+    CROSSING_DB=6_final.odb CROSSING_SDC=6_final.sdc CROSSING_SPEF=$(abspath $(FLOW_ECO_RESULTS)/6_final.spef) \
+    CROSSING_LIMIT_PS=$(CROSSING_LIMIT_PS) CROSSING_EXTRA_SDC='$(2)' run
+
+crossing:
+	@rm -rf $(CROSSING_DIR)/final && mkdir -p $(CROSSING_DIR)/final
+	@$(call check_run,CROSSING,$(CROSSING_DIR)/final,$(call crossing_cmd,crossing,))
+
+# the same layout with axi_clk arriving 60 ps late at its port must fail
+crossing-bad:
+	@rm -rf $(CROSSING_DIR)/bad && mkdir -p $(CROSSING_DIR)/bad
+	@$(call check_fails,CROSSING,$(CROSSING_DIR)/bad,$(call crossing_cmd,crossing_bad,$(abspath \
+	    tests/cases/crossing_axi_clk_late.sdc)),^CROSSING .* beyond)
+
+# macros and supply pins of the trailer revision where the base revision has them; sign-off's frozen check
+# holds the signal pins and the outline
+MATCH_DIR = build/trailer/checks/match
+MATCH_START = build/flow/final/snap_cycler.def
+MATCH_FINAL = build/trailer/flow/final/snap_cycler.def
+MATCH_BAD_MACRO = u_bank_g1_k2.u_macro
+match_cmd = $(PYTHON) $(CURDIR)/flow/check_macro_match.py --start $(abspath $(MATCH_START)) --final $(1) \
+    $(addprefix --lef $(ASAP7_LEF_DIR)/,$(addsuffix .lef,$(SYNTH_MACROS)))
+
+macro-match:
+	@mkdir -p $(MATCH_DIR)
+	@$(call check_run,MATCH,$(MATCH_DIR),$(call match_cmd,$(abspath $(MATCH_FINAL))))
+
+# one bank moved by one site must fail
+macro-match-bad:
+	@rm -rf $(MATCH_DIR)/bad && mkdir -p $(MATCH_DIR)/bad
+	@$(PYTHON) tests/cases/macro_moved.py $(MATCH_FINAL) $(MATCH_DIR)/bad/snap_cycler.def $(MATCH_BAD_MACRO) 0.054
+	@$(call check_fails,MATCH,$(MATCH_DIR)/bad,$(call match_cmd,snap_cycler.def),^MATCH macro $(MATCH_BAD_MACRO) moved)

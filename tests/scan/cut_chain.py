@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from chain_plusargs import SCAN_FLOP, odb_name, read_description
+from chain_plusargs import SCAN_FLOP, plain_name, read_description
 
 
 def main():
@@ -28,7 +28,7 @@ def main():
         for line in source:
             match = SCAN_FLOP.match(line)
             if match:
-                inside = odb_name(match.group(2)) == target
+                inside = plain_name(match.group(2)) == target
             if inside and not cut and ".SI(" in line:
                 line = re.sub(r"\.SI\([^)]*\)", ".SI()", line)
                 cut = True
