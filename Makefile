@@ -64,7 +64,7 @@ check-early: place
 # Every step runs even when an earlier one failed, so that one run reports them all. Only SIGNOFF PASS passes
 # a sign-off step.
 SIGNOFF_SUMMARY = build/signoff/summary.txt
-SIGNOFF_CHECKS = xcheck-final scan-flush-final check-floorplan crossing vt-share-final
+SIGNOFF_CHECKS = xcheck-final scan-flush-final check-floorplan crossing vt-share-final check-clock-groups
 signoff_step = $(MAKE) -j1 --no-print-directory $(2) && echo "pass  $(1)" >> $(SIGNOFF_SUMMARY) \
     || echo "FAIL  $(1)" >> $(SIGNOFF_SUMMARY)
 

@@ -47,7 +47,7 @@ FLOW_SETTINGS = --set THREADS=$(THREADS) DONT_USE='$(FLOW_DONT_USE)' CTS='$(PNR_
 write_def = FLOW_DB=$(1) $(PNR_EXE) -exit -no_init flow/write_def.tcl
 
 .PHONY: synth synth-by-module outline floorplan place cts route eco gds flow flow-ci picture vt-share check-floorplan \
-        timing-triage flow-clean
+        timing-triage flow-clean clock-groups check-clock-groups check-clock-groups-bad
 
 # synthesis at the slow corner
 synth:
@@ -97,7 +97,9 @@ place: floorplan
 # clock trees, the macros hung on the register tree, the crossing balanced, then timing repair
 cts: place
 	@$(STAMP) $(FLOW_STAMPS)/cts --in $(FLOW_RESULTS)/3_place.odb flow/config.mk flow/cts_pre.tcl \
-	    flow/cts_post.tcl flow/clock_skew.tcl flow/scan_reorder.tcl constraints/func.sdc $(FLOW_SETTINGS) \
+	    flow/cts_post.tcl flow/clock_skew.tcl flow/clock_gate_split.tcl flow/macro_clock.tcl flow/clock_groups.tcl \
+	    flow/port_balance.tcl flow/scan_reorder.tcl \
+	    constraints/func.sdc $(FLOW_SETTINGS) \
 	    --out $(FLOW_RESULTS)/4_cts.odb -- \
 	    sh -c "$(ORFS) do-cts && $(call write_def,$(FLOW_RESULTS)/4_cts)"
 
@@ -111,6 +113,7 @@ route: cts
 FLOW_ECO_RESULTS = $(FLOW_DIR)/orfs/results/asap7/snap_cycler/eco
 eco: route
 	@$(STAMP) $(FLOW_STAMPS)/eco --in $(FLOW_RESULTS)/5_route.odb flow/eco.tcl $(PNR_ECO_REPAIR) flow/config.mk \
+	    flow/clock_skew.tcl flow/macro_clock.tcl flow/useful_skew.tcl \
 	    $(FLOW_SETTINGS) \
 	    --out $(FLOW_ECO_RESULTS)/5_route.odb -- \
 	    sh -c "$(ORFS) FLOW_ECO_RESULTS=$(abspath $(FLOW_ECO_RESULTS)) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
@@ -128,11 +131,32 @@ gds: eco
 	    cp $(FLOW_ECO_RESULTS)/6_final.$$view $(FLOW_FINAL)/snap_cycler.$$view; done
 	@cp $(FLOW_ECO_RESULTS)/6_final.odb $(FLOW_FINAL)/snap_cycler.odb
 
+# clock arrival by group of sinks on the finished layout
+clock-groups: gds
+	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/clock_groups_report.tcl RUN_LOG_NAME_STEM=6_clock_groups \
+	    CLOCK_GROUPS_DB=6_final.odb CLOCK_GROUPS_SDC=6_final.sdc CLOCK_GROUPS_SPEF=$(abspath $(FLOW_ECO_RESULTS)/6_final.spef) \
+	    CLOCK_GROUPS_REPORT=$(abspath $(FLOW_REPORTS)/clock_groups.rpt) run
+
+# the tree's aims on the finished layout: port registers near the mean, macros at their targets
+CLOCK_GROUPS_CHECK = $(PYTHON) flow/check_clock_groups.py --design $(DESIGN_JSON)
+check-clock-groups: clock-groups
+	$(CLOCK_GROUPS_CHECK) $(FLOW_REPORTS)/clock_groups.rpt
+
+# the check must fail on the report with one register file clocked 40 ps past its target
+check-clock-groups-bad: clock-groups
+	@mkdir -p $(FLOW_REPORTS)/bad
+	@awk '/^macro clock u_queue_m0.u_macro\/rclk/ { $$4 = sprintf("%.1f", $$7 + 40.0) } { print }' \
+	    $(FLOW_REPORTS)/clock_groups.rpt > $(FLOW_REPORTS)/bad/clock_groups.rpt
+	@if $(CLOCK_GROUPS_CHECK) $(FLOW_REPORTS)/bad/clock_groups.rpt > $(FLOW_REPORTS)/bad/check.log; then \
+	    cat $(FLOW_REPORTS)/bad/check.log; echo "check-clock-groups passed a register file 40 ps late"; exit 1; fi
+	@grep '^CLOCKS FAIL macro clock u_queue_m0.u_macro/rclk' $(FLOW_REPORTS)/bad/check.log \
+	    && echo "check-clock-groups failed on the bad report, as it must"
+
 picture: gds
 	FLOW_DEF=$(FLOW_FINAL)/snap_cycler.def FLOW_PNG=$(FLOW_FINAL)/snap_cycler.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl
 
-flow: gds picture check-floorplan views
+flow: gds picture check-floorplan views check-clock-groups
 	$(PYTHON) flow/timing_triage.py $(FLOW_DIR)/orfs/reports/asap7/snap_cycler/base/routed_paths.rpt
 
 # continuous integration: the whole flow through detailed routing and the checks on its placement

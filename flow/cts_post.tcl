@@ -1,4 +1,7 @@
 source $::env(PROJECT_ROOT)/flow/clock_skew.tcl
+source $::env(PROJECT_ROOT)/flow/macro_clock.tcl
+source $::env(PROJECT_ROOT)/flow/clock_groups.tcl
+source $::env(PROJECT_ROOT)/flow/port_balance.tcl
 set block [ord::get_db_block]
 
 # timing as the constraints give it after the tree: port budgets from the mean clock arrival
@@ -9,17 +12,8 @@ estimate_parasitics -placement
 
 # macros back on the register tree
 # Each macro clock pin gets a buffer of its own beside the pin, because its 25 fF would slow a whole branch
-# of the tree. The buffer is fed from the branch above the nearest register leaf whose clock arrives early
-# enough for the macro to be clocked about 20 ps before the registers' mean. The kit's SRAMs want about 50 ps
-# of hold on every input, which the early clock covers in part, and their read paths gain the time; an
-# earlier clock would take it from the register files' input paths.
-proc tree_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return NULL
-}
-
+# of the tree. The buffer is first fed from the branch above the nearest register leaf whose clock arrives
+# early enough, then moved up or down the tree until the macro meets its target (flow/macro_clock.tcl).
 proc net_reaches {net target} {
     for {set depth 0} {$depth < 64} {incr depth} {
         if {$net eq $target} { return 1 }
@@ -31,14 +25,6 @@ proc net_reaches {net target} {
         if {$net eq "NULL"} { return 0 }
     }
     return 0
-}
-
-proc net_arrival {net corner} {
-    set driver [tree_driver $net]
-    if {$driver eq "NULL"} { return 0.0 }
-    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
-    set arrival [pin_latency $pin $corner]
-    expr {$arrival eq "" ? 0.0 : $arrival}
 }
 
 # leaves: tree nets that clock registers
@@ -62,7 +48,6 @@ foreach net [$block getNets] {
 
 set corner [lindex [sta::scenes] 0]
 set mean [lindex [latency_figures [lmap register [registers_of clk] { get_full_name $register }] $corner] 2]
-set wanted [expr {$mean - 50.0}]
 set macro_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set index 0
 foreach entry $::macro_clock_pins {
@@ -84,6 +69,7 @@ foreach entry $::macro_clock_pins {
     if {$best eq ""} {
         error "clock tree: no leaf of $net_name for $inst_name/$pin_name"
     }
+    set wanted [expr {$mean + [dict get $::macro_clock_offset [[$inst getMaster] getName]] - 20.0}]
     while {[net_arrival $best $corner] > $wanted && $best ne $target} {
         set best [[[[tree_driver $best] getInst] findITerm A] getNet]
     }
@@ -101,30 +87,34 @@ foreach entry $::macro_clock_pins {
 global_connect
 estimate_parasitics -placement
 
-# The wire from the branch to the buffer costs more than the estimate allows, so each buffer whose macro is
-# still late moves to the branch above, pass by pass.
-set wanted [expr {$mean - 20.0}]
-for {set pass 0} {$pass < 6} {incr pass} {
-    set moved 0
-    for {set number 0} {$number < $index} {incr number} {
-        set buffer [$block findInst "macro_clock_buffer_$number"]
-        set latency [pin_latency [get_pins macro_clock_buffer_$number/Y] $corner]
-        set input [[$buffer findITerm A] getNet]
-        set driver [tree_driver $input]
-        if {$latency eq "" || $latency <= $wanted || $driver eq "NULL"} continue
-        set parent [[[$driver getInst] findITerm A] getNet]
-        if {$parent eq "NULL" || [$parent getSigType] ne "CLOCK"} continue
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $parent
-        incr moved
-    }
-    if {!$moved} break
+for {set round 0} {$round < 6} {incr round} {
+    if {![llength [retune_macro_clocks $corner $mean]]} break
     estimate_parasitics -placement
 }
+lassign [macro_clock_figures $corner $mean] misses figures
+puts $figures
 for {set number 0} {$number < $index} {incr number} {
     set_dont_touch [get_cells macro_clock_buffer_$number]
 }
-puts "clock tree: $index macro clock pins driven from branches ahead of the register leaves"
+puts "clock tree: $index macro clock pins hung on the register tree, $misses beyond [format %.0f $::macro_clock_tolerance] ps of their targets"
+
+# port registers near the mean
+set port_means {}
+foreach scene $::env(CORNERS) {
+    dict set port_means $scene [lindex [latency_figures [lmap register [registers_of clk] { get_full_name $register }] $scene] 2]
+}
+proc port_figures {label means} {
+    foreach scene $::env(CORNERS) {
+        lassign [group_latency [port_register_names] $scene] count low mean high
+        set all_mean [dict get $means $scene]
+        puts [format "clock tree: port registers %-6s %-5s %5d, %6.1f to %6.1f ps against the mean %6.1f (%+.1f, %+.1f)" \
+            $label $scene $count $low $high $all_mean [expr {$low - $all_mean}] [expr {$high - $all_mean}]]
+    }
+}
+port_figures before $port_means
+lassign [port_balance $corner $mean] tried kept
+puts "clock tree: $kept of $tried port registers moved to other leaves"
+port_figures after $port_means
 
 # delay at the earlier root
 # The tree builder balances each clock alone. Buffers at the root of the earlier clock bring the mean

@@ -14,3 +14,5 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts "clock tree: [llength $::macro_clock_pins] macro clock pins taken off the tree"
+
+source $::env(PROJECT_ROOT)/flow/clock_gate_split.tcl
