@@ -1,6 +1,9 @@
 # timing ECO on the routed database, with parasitics extracted from its wires
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+source $::env(PROJECT_ROOT)/flow/clock_skew.tcl
+source $::env(PROJECT_ROOT)/flow/macro_clock.tcl
+source $::env(PROJECT_ROOT)/flow/useful_skew.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
@@ -52,6 +55,52 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# hold chains on input ports
+# Hold repair before routing pads the inputs on estimated wires, against a reference register whose clock
+# is derated with no common-path credit, and pads again at global routing. On the routed wires some
+# chains hold 50 ps and more beyond the margin while their setup at the slow corner is short. Such a
+# chain's hold buffers are taken out here, and the repair below pads it again only as far as the
+# extracted wires need.
+set trimmed {}
+set chain_ends {}
+set chained_ports 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in {clk axi_clk rst_n axi_rst_n scan_en test_mode}} continue
+    set port [get_ports [$bterm getName]]
+    set setup [get_property $port slack_max]
+    set hold [get_property $port slack_min]
+    if {$setup eq "" || $hold eq "" || $setup eq "INF" || $hold eq "INF"} continue
+    if {$setup >= 15.0 && $hold < $::env(HOLD_SLACK_MARGIN) + 40.0} continue
+
+    # every hold buffer between the port and its first gates, through forks
+    set chain {}
+    set ends {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+                if {[string match hold* [$inst getName]]} { lappend chain [$inst getName] }
+                lappend nets [[$inst findITerm Y] getNet]
+            } else {
+                lappend ends [list [$inst getName] [[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    if {![llength $chain]} continue
+    lappend trimmed {*}$chain
+    lappend chain_ends {*}$ends
+    incr chained_ports
+}
+if {[llength $trimmed]} {
+    remove_buffers {*}$trimmed
+}
+puts "eco: [llength $trimmed] hold buffers taken off $chained_ports input ports"
+
 # input port buffers
 # Timing repair can move a load onto an input port to gain its budget, as it did on snap_ready. Every
 # input that reaches more than one cell, or one gate that is no buffer, inverter or flop, gets a buffer again.
@@ -76,6 +125,24 @@ foreach bterm [$block getBTerms] {
     $buffer setPlacementStatus PLACED
     puts "eco: port buffer on [$bterm getName] for [llength $loads] loads"
 }
+# macro clocks on the routed tree
+# The tree step hangs the macros on estimated wires. Measured on the extracted ones, a macro that misses its
+# target moves its clock buffer once more, before timing repair pads the hold that the move asks for.
+set slow [lindex $::env(CORNERS) 0]
+set mean [lindex [latency_figures [lmap register [registers_of clk] { get_full_name $register }] $slow] 2]
+lassign [macro_clock_figures $slow $mean] misses figures
+puts "eco: $misses macro clock pins beyond [format %.0f $::macro_clock_tolerance] ps of their targets before"
+foreach buffer [macro_clock_buffers] {
+    $buffer setDoNotTouch 0
+}
+set macro_nets [lsort -unique [retune_macro_clocks $slow $mean]]
+foreach buffer [macro_clock_buffers] {
+    $buffer setDoNotTouch 1
+}
+puts "eco: [llength $macro_nets] clock nets changed for the macros"
+
+set skew_nets [useful_skew $::env(HOLD_SLACK_MARGIN)]
+
 set_dont_use $::env(DONT_USE_CELLS)
 set repairs {}
 if {[worst_slack max] < 0} { lappend repairs -setup }
@@ -112,6 +179,14 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
     }
 }
+foreach net [concat $macro_nets $skew_nets] {
+    dict set changed [$net getName] $net
+}
+foreach end $chain_ends {
+    lassign $end inst_name pin_name
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    dict set changed [$net getName] $net
+}
 dict for {name net} $changed {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -127,6 +202,10 @@ check_placement
 
 annotate_wires 5_4_eco_after
 eco_figures "after"
+set mean [lindex [latency_figures [lmap register [registers_of clk] { get_full_name $register }] $slow] 2]
+lassign [macro_clock_figures $slow $mean] misses figures
+puts $figures
+puts "eco: $misses macro clock pins beyond [format %.0f $::macro_clock_tolerance] ps of their targets after"
 report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -digits 1 \
     > $::env(REPORTS_DIR)/routed_paths.rpt
 report_checks -path_delay min -group_path_count 2000 -endpoint_path_count 1 -digits 1 \
