@@ -125,6 +125,55 @@ foreach bterm [$block getBTerms] {
     $buffer setPlacementStatus PLACED
     puts "eco: port buffer on [$bterm getName] for [llength $loads] loads"
 }
+# crossing balance on the routed trees
+# The tree step balances the two clocks' crossing registers on estimated wires, and routing moves them apart
+# again by up to 20 ps. Where the extracted gap is over 15 ps, one delay buffer at the axi_clk root is taken
+# out or added, whichever leaves the smaller gap; each is worth about 30 ps at the slow corner.
+set gap [crossing_gap [clock_report {slow}] slow]
+puts "eco: crossing registers of clk lag those of axi_clk by [format %.1f $gap] ps"
+set root_delays {}
+foreach inst [$block getInsts] {
+    if {[string match axi_clk_root_delay* [$inst getName]]} { lappend root_delays $inst }
+}
+set root_net [[$block findBTerm axi_clk] getNet]
+set step 30.0
+if {[llength $root_delays]} {
+    set last [lindex $root_delays end]
+    set step [expr {[pin_latency [get_pins [$last getName]/Y] slow] - [pin_latency [get_pins [$last getName]/A] slow]}]
+}
+set crossing_nets {}
+if {$gap < -15.0 && [llength $root_delays] && abs($gap + $step) < abs($gap)} {
+    set last [lindex $root_delays end]
+    foreach inst $root_delays {
+        $inst setDoNotTouch 0
+    }
+    set input [[$last findITerm A] getNet]
+    set output [[$last findITerm Y] getNet]
+    $input setDoNotTouch 0
+    $output setDoNotTouch 0
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    foreach inst [lrange $root_delays 0 end-1] {
+        $inst setDoNotTouch 1
+    }
+    lappend crossing_nets $input
+    puts "eco: one axi_clk root delay buffer taken out"
+} elseif {$gap > 15.0 && abs($gap - $step) < abs($gap)} {
+    lassign [[$block findBTerm axi_clk] getFirstPinLocation] found px py
+    set added [insert_buffer -net [$root_net getName] -buffer_cell BUFx4_ASAP7_75t_R \
+        -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0 - 4.0}]] \
+        -buffer_name axi_clk_root_delay_eco -net_name axi_clk_root_delay_eco]
+    set added [$block findInst [get_full_name $added]]
+    [[$added findITerm Y] getNet] setSigType CLOCK
+    lappend crossing_nets $root_net [[$added findITerm Y] getNet]
+    puts "eco: one axi_clk root delay buffer added"
+}
+
 # macro clocks on the routed tree
 # The tree step hangs the macros on estimated wires. Measured on the extracted ones, a macro that misses its
 # target moves its clock buffer once more, before timing repair pads the hold that the move asks for.
@@ -179,7 +228,7 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
     }
 }
-foreach net [concat $macro_nets $skew_nets] {
+foreach net [concat $macro_nets $skew_nets $crossing_nets] {
     dict set changed [$net getName] $net
 }
 foreach end $chain_ends {
@@ -206,6 +255,7 @@ set mean [lindex [latency_figures [lmap register [registers_of clk] { get_full_n
 lassign [macro_clock_figures $slow $mean] misses figures
 puts $figures
 puts "eco: $misses macro clock pins beyond [format %.0f $::macro_clock_tolerance] ps of their targets after"
+puts [print_clock_report [clock_report {slow fast}]]
 report_checks -path_delay max -group_path_count 2000 -endpoint_path_count 1 -digits 1 \
     > $::env(REPORTS_DIR)/routed_paths.rpt
 report_checks -path_delay min -group_path_count 2000 -endpoint_path_count 1 -digits 1 \
