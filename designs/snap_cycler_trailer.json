@@ -49,23 +49,28 @@
     }
   ],
   "bench": {
-    "top": "trailer_tb",
+    "top": "snap_cycler_tb",
     "files": [
-      "tests/trailer/trailer_tb.sv"
+      "tb/snap_cycler_checker.sv",
+      "tests/trailer/trailer_tb.sv",
+      "tb/snap_cycler_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=full +seed=2",
-      "+test=fulldrain +seed=3",
-      "+test=hot +seed=4",
-      "+test=empty +seed=5",
-      "+test=stalls +seed=6",
-      "+test=overflow +seed=7",
-      "+test=onebank +seed=8",
-      "+test=single +seed=9"
+      "+test=bank_rate +seed=2 +trailer=full",
+      "+test=freeze_window +seed=3 +trailer=fulldrain",
+      "+test=drain +seed=4 +trailer=hot",
+      "+test=drain_edges +seed=5 +trailer=empty",
+      "+test=overflow +seed=6 +trailer=stalls",
+      "+test=schedule +seed=7 +trailer=overflow",
+      "+test=resets +seed=8 +trailer=onebank",
+      "+test=reset_transfer +seed=9 +verilator+rand+reset+2 +verilator+seed+9 +trailer=single",
+      "+test=backpressure +seed=10 +trailer=workload +trailer_seed=1",
+      "+test=review +seed=11",
+      "+test=axi +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -60,3 +60,8 @@ reason = "bits 127 to 85 of the update word are reserved and ignored"
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
 reason = "registers sit at word addresses and no register has a bit above 23, so the byte offset and the top byte lane are never read"
+
+# trailer beat: a full book's snapshot, header to trailer, one cycle longer than the base's header and eight data beats
+[[goal]]
+figure = "bench_trailer_snapshot_cycles"
+max = 10

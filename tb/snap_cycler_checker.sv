@@ -46,7 +46,11 @@ module snap_cycler_checker (
   localparam int LOG_N = 131072;
   localparam int PB_TIMEOUT = 64;
   localparam int AXI_BOUND = PB_TIMEOUT + 32;
+`ifdef SNAP_CYCLER_TRAILER
+  localparam logic [31:0] ID_VALUE = 32'h5343_0801;
+`else
   localparam logic [31:0] ID_VALUE = 32'h5343_0800;
+`endif
 
   localparam logic [9:0] A_ID = 10'h000;
   localparam logic [9:0] A_CTRL = 10'h001;
@@ -74,6 +78,7 @@ module snap_cycler_checker (
   longint unsigned ingest_accepted = 0;
   int full_max = 0;
   int full_count = 0;
+  int full_trailer_max = 0;
   int hdr_count_pub = 0;
   int hdr_instr_pub = 0;
   bit hdr_rewalk_pub = 1'b0;
@@ -122,6 +127,10 @@ module snap_cycler_checker (
   int cnt_hdr [0:127];
   int cnt_hdr_prev [0:127];
   logic [31:0] global_last_seq = 32'd0;
+`ifdef SNAP_CYCLER_TRAILER
+  longint unsigned log_cycle [0:LOG_N-1];
+  logic [31:0] drained_last [0:127];
+`endif
   longint unsigned acc_global = 0;
   longint unsigned acc_since_reset = 0;
   bit pub_dirty = 1'b1;
@@ -146,6 +155,7 @@ module snap_cycler_checker (
   longint unsigned hdr_cycle = 0;
   longint unsigned hdr_offer_cycle = 0;
   int data_idx = 0;
+  longint unsigned data_end_cycle = 0;
   int last_key = -1;
   bit content_bad = 1'b0;
   string content_msg = "";
@@ -254,6 +264,9 @@ module snap_cycler_checker (
       pb_ambig[j] = 1'b0;
       complete_pub[j] = 0;
       headers_pub[j] = 0;
+`ifdef SNAP_CYCLER_TRAILER
+      drained_last[j] = 32'd0;
+`endif
       last_s_pub[j] = 32'd0;
       last_acc_pub[j] = 32'd0;
     end
@@ -302,6 +315,9 @@ module snap_cycler_checker (
       acc_total[j] = 0;
       cnt_hdr[j] = 0;
       cnt_hdr_prev[j] = 0;
+`ifdef SNAP_CYCLER_TRAILER
+      drained_last[j] = 32'd0;
+`endif
     end
     for (int k = 0; k < 8192; k++)
       book[k] = 40'd0;
@@ -443,6 +459,9 @@ module snap_cycler_checker (
     log_seq[idx] = d[84:53];
     log_rec[idx] = {d[7], d[12:8], d[52:37], d[36:13]};
     log_next[idx] = -1;
+`ifdef SNAP_CYCLER_TRAILER
+    log_cycle[idx] = cycle;
+`endif
     if (tail[j] >= 0)
       log_next[tail[j]] = idx;
     else
@@ -696,9 +715,12 @@ module snap_cycler_checker (
       err($sformatf("rewalk of %0d without nine updates of it since its earlier walk", j));
     sched_match(j);
     if (after_v) begin
+      // the next scheduled walk may be that instrument itself, and its rewalk is still owed after it
       if (j == after_instr) begin
         if (rw)
           after_v = 1'b0;
+        else
+          after_seen = 1'b1;
       end else
         after_seen = 1'b1;
     end
@@ -725,6 +747,11 @@ module snap_cycler_checker (
       err($sformatf("header of %0d carries price base %06h, written %06h", j, b, pb_val[j]));
     if (pb_alt_cnt[j] > 0)
       pb_alt_cnt[j]--;
+`ifdef SNAP_CYCLER_TRAILER
+    if (s < drained_last[j])
+      err($sformatf("header of %0d carries sequence %0d, below %0d that its last trailer gave as drained",
+                    j, s, drained_last[j]));
+`endif
     fold(j, s, offer_limit);
     build_expected(j, b);
     cnt_hdr_prev[j] = cnt_hdr[j];
@@ -737,6 +764,7 @@ module snap_cycler_checker (
     hdr_cycle = cycle;
     hdr_offer_cycle = offer_cycle;
     data_idx = 0;
+    data_end_cycle = cycle;
     last_key = -1;
     content_bad = 1'b0;
     content_msg = "";
@@ -747,8 +775,13 @@ module snap_cycler_checker (
       rewalks_pub <= rewalks_pub + 1;
     headers_pub[j] <= headers_pub[j] + 1;
     pub_dirty = 1'b1;
+`ifdef SNAP_CYCLER_TRAILER
+    if (snap_last)
+      err($sformatf("header of %0d marked last, where the trailer ends every complete snapshot", j));
+`else
     if (snap_last)
       finish_snapshot(1'b1);
+`endif
   endtask
 
   task automatic finish_snapshot(input bit complete);
@@ -762,10 +795,13 @@ module snap_cycler_checker (
       snaps_done++;
       complete_pub[snap_instr] <= complete_pub[snap_instr] + 1;
       if (exp_n == 8 && data_idx == 8 && !content_bad) begin
-        cycles = int'(cycle - hdr_cycle) + 1;
+        cycles = int'(data_end_cycle - hdr_cycle) + 1;
         full_count++;
         if (cycles > full_max)
           full_max = cycles;
+        cycles = int'(cycle - hdr_cycle) + 1;
+        if (cycles > full_trailer_max)
+          full_trailer_max = cycles;
       end
     end
     in_snap = 1'b0;
@@ -845,9 +881,79 @@ module snap_cycler_checker (
       end
     end
     data_idx++;
+    data_end_cycle = cycle;
+`ifdef SNAP_CYCLER_TRAILER
+    if (snap_last)
+      err($sformatf("data beat of %0d marked last, where the trailer ends every complete snapshot", snap_instr));
+`else
     if (snap_last)
       finish_snapshot(1'b1);
+`endif
   endtask
+
+`ifdef SNAP_CYCLER_TRAILER
+  // the queued deltas are the updates of the instrument after its header sequence, in arrival
+  // order from the first, up to one accepted before the trailer
+  task automatic process_trailer();
+    int j;
+    int idx;
+    logic [39:0] e;
+    logic [31:0] quantity [0:1];
+    int levels [0:1];
+    logic [31:0] first_seq;
+    logic [31:0] last_seq;
+    if (!in_snap) begin
+      err("trailer beat without a snapshot in progress");
+      return;
+    end
+    j = snap_instr;
+    if (!snap_last || snap_count != 4'd0 || snap_side != 1'b0 || snap_data[511:145] != '0)
+      err($sformatf("trailer of %0d has wrong qualifiers or nonzero reserved bits", j));
+
+    // side totals of the book at the header sequence
+    for (int s = 0; s < 2; s++) begin
+      quantity[s] = 32'd0;
+      levels[s] = 0;
+      for (int level = 0; level < 32; level++) begin
+        e = book[(j << 6) | (s << 5) | level];
+        if (e[23:0] != 24'd0) begin
+          quantity[s] += 32'(e[23:0]);
+          levels[s]++;
+        end
+      end
+    end
+    if (snap_data[31:0] != quantity[0] || snap_data[63:32] != quantity[1])
+      err($sformatf("trailer of %0d gives quantities %0d and %0d, the book %0d and %0d", j, snap_data[31:0],
+                    snap_data[63:32], quantity[0], quantity[1]));
+    if (int'(snap_data[71:64]) != levels[0] || int'(snap_data[79:72]) != levels[1])
+      err($sformatf("trailer of %0d gives %0d and %0d levels, the book %0d and %0d", j, snap_data[71:64],
+                    snap_data[79:72], levels[0], levels[1]));
+
+    // drain range
+    first_seq = snap_data[111:80];
+    last_seq = snap_data[143:112];
+    idx = head[j];
+    if (snap_data[144]) begin
+      if (first_seq != 32'd0 || last_seq != 32'd0)
+        err($sformatf("trailer of %0d with none_queued gives sequences %0d and %0d", j, first_seq, last_seq));
+    end else if (idx < 0 || log_cycle[idx] >= cycle)
+      err($sformatf("trailer of %0d gives a drain from %0d, but no update of it followed sequence %0d",
+                    j, first_seq, snap_seq));
+    else if (log_seq[idx] != first_seq)
+      err($sformatf("trailer of %0d gives first_sequence %0d, the first update after sequence %0d is %0d",
+                    j, first_seq, snap_seq, log_seq[idx]));
+    else begin
+      while (idx >= 0 && log_cycle[idx] < cycle && log_seq[idx] != last_seq)
+        idx = log_next[idx];
+      if (idx < 0 || log_cycle[idx] >= cycle)
+        err($sformatf("trailer of %0d gives last_sequence %0d, no update of it from %0d up to the trailer",
+                      j, last_seq, first_seq));
+      else
+        drained_last[j] = last_seq;
+    end
+    finish_snapshot(1'b1);
+  endtask
+`endif
 
   task automatic process_abort();
     if (!in_snap) begin
@@ -889,7 +995,11 @@ module snap_cycler_checker (
       2'd0: process_header();
       2'd1: process_data();
       2'd3: process_abort();
+`ifdef SNAP_CYCLER_TRAILER
+      2'd2: process_trailer();
+`else
       default: err("trailer beat from the base revision");
+`endif
     endcase
   endtask
 

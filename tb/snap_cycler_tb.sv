@@ -59,33 +59,56 @@ module snap_cycler_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
+  // the trailer revision's directed runs take the inputs over once a base run has ended
+`ifdef SNAP_CYCLER_TRAILER
+  bit trailer_on = 1'b0;
+  logic trailer_rst_n;
+  logic trailer_axi_rst_n;
+  logic trailer_upd_valid;
+  logic [127:0] trailer_upd_data;
+  logic [11:0] trailer_s_axi_awaddr;
+  logic trailer_s_axi_awvalid;
+  logic [31:0] trailer_s_axi_wdata;
+  logic [3:0] trailer_s_axi_wstrb;
+  logic trailer_s_axi_wvalid;
+  logic trailer_s_axi_bready;
+  logic [11:0] trailer_s_axi_araddr;
+  logic trailer_s_axi_arvalid;
+  logic trailer_s_axi_rready;
+  logic trailer_snap_ready;
+  string trailer_test = "";
+  `define DUT_IN(name) (trailer_on ? trailer_``name : name)
+`else
+  `define DUT_IN(name) name
+`endif
+
   snap_cycler dut (
     .clk           (clk),
     .axi_clk       (axi_clk),
-    .rst_n         (rst_n),
-    .axi_rst_n     (axi_rst_n),
-    .upd_valid     (upd_valid),
+    .rst_n         (`DUT_IN(rst_n)),
+    .axi_rst_n     (`DUT_IN(axi_rst_n)),
+    .upd_valid     (`DUT_IN(upd_valid)),
     .upd_ready     (upd_ready),
-    .upd_data      (upd_data),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_awvalid (s_axi_awvalid),
+    .upd_data      (`DUT_IN(upd_data)),
+    .s_axi_awaddr  (`DUT_IN(s_axi_awaddr)),
+    .s_axi_awvalid (`DUT_IN(s_axi_awvalid)),
     .s_axi_awready (s_axi_awready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wdata   (`DUT_IN(s_axi_wdata)),
+    .s_axi_wstrb   (`DUT_IN(s_axi_wstrb)),
+    .s_axi_wvalid  (`DUT_IN(s_axi_wvalid)),
     .s_axi_wready  (s_axi_wready),
     .s_axi_bresp   (s_axi_bresp),
     .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_bready  (`DUT_IN(s_axi_bready)),
+    .s_axi_araddr  (`DUT_IN(s_axi_araddr)),
+    .s_axi_arvalid (`DUT_IN(s_axi_arvalid)),
     .s_axi_arready (s_axi_arready),
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
     .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
+    .s_axi_rready  (`DUT_IN(s_axi_rready)),
     .snap_valid    (snap_valid),
-    .snap_ready    (snap_ready),
+    .snap_ready    (`DUT_IN(snap_ready)),
     .snap_data     (snap_data),
     .snap_kind     (snap_kind),
     .snap_side     (snap_side),
@@ -102,30 +125,30 @@ module snap_cycler_tb;
   snap_cycler_checker chk (
     .clk           (clk),
     .axi_clk       (axi_clk),
-    .rst_n         (rst_n),
-    .axi_rst_n     (axi_rst_n),
-    .upd_valid     (upd_valid),
+    .rst_n         (`DUT_IN(rst_n)),
+    .axi_rst_n     (`DUT_IN(axi_rst_n)),
+    .upd_valid     (`DUT_IN(upd_valid)),
     .upd_ready     (upd_ready),
-    .upd_data      (upd_data),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_awvalid (s_axi_awvalid),
+    .upd_data      (`DUT_IN(upd_data)),
+    .s_axi_awaddr  (`DUT_IN(s_axi_awaddr)),
+    .s_axi_awvalid (`DUT_IN(s_axi_awvalid)),
     .s_axi_awready (s_axi_awready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wdata   (`DUT_IN(s_axi_wdata)),
+    .s_axi_wstrb   (`DUT_IN(s_axi_wstrb)),
+    .s_axi_wvalid  (`DUT_IN(s_axi_wvalid)),
     .s_axi_wready  (s_axi_wready),
     .s_axi_bresp   (s_axi_bresp),
     .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_bready  (`DUT_IN(s_axi_bready)),
+    .s_axi_araddr  (`DUT_IN(s_axi_araddr)),
+    .s_axi_arvalid (`DUT_IN(s_axi_arvalid)),
     .s_axi_arready (s_axi_arready),
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
     .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
+    .s_axi_rready  (`DUT_IN(s_axi_rready)),
     .snap_valid    (snap_valid),
-    .snap_ready    (snap_ready),
+    .snap_ready    (`DUT_IN(snap_ready)),
     .snap_data     (snap_data),
     .snap_kind     (snap_kind),
     .snap_side     (snap_side),
@@ -134,6 +157,43 @@ module snap_cycler_tb;
     .oe_in         (oe_in),
     .oe_out        (oe_out)
   );
+
+`ifdef SNAP_CYCLER_TRAILER
+  trailer_tb trailer (
+    .clk           (clk),
+    .axi_clk       (axi_clk),
+    .rst_n         (trailer_rst_n),
+    .axi_rst_n     (trailer_axi_rst_n),
+    .upd_valid     (trailer_upd_valid),
+    .upd_ready     (upd_ready),
+    .upd_data      (trailer_upd_data),
+    .s_axi_awaddr  (trailer_s_axi_awaddr),
+    .s_axi_awvalid (trailer_s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (trailer_s_axi_wdata),
+    .s_axi_wstrb   (trailer_s_axi_wstrb),
+    .s_axi_wvalid  (trailer_s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (trailer_s_axi_bready),
+    .s_axi_araddr  (trailer_s_axi_araddr),
+    .s_axi_arvalid (trailer_s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (trailer_s_axi_rready),
+    .snap_valid    (snap_valid),
+    .snap_ready    (trailer_snap_ready),
+    .snap_data     (snap_data),
+    .snap_kind     (snap_kind),
+    .snap_side     (snap_side),
+    .snap_count    (snap_count),
+    .snap_last     (snap_last)
+  );
+`endif
+`undef DUT_IN
 
   // the axi_clk edge is set before the clk edge, so a process woken by clk sees which edge this is
   initial begin
@@ -927,8 +987,12 @@ module snap_cycler_tb;
     $display("FIGURE ingest_accepted %0d", chk.ingest_accepted);
     if (chk.full_count == 0)
       tb_err("no complete snapshot of a full book was seen");
-    else
+    else begin
       $display("FIGURE snapshot_cycles %0d", chk.full_max);
+`ifdef SNAP_CYCLER_TRAILER
+      $display("FIGURE trailer_snapshot_cycles %0d", chk.full_trailer_max);
+`endif
+    end
     if (chk.ingest_accepted != chk.ingest_cycles)
       tb_err($sformatf("ingest accepted %0d of %0d offered updates", chk.ingest_accepted,
                        chk.ingest_cycles));
@@ -955,7 +1019,7 @@ module snap_cycler_tb;
     start_run(16, 8);
 
     // reset values
-    read_expect(R_ID, 32'h5343_0800, "ID");
+    read_expect(R_ID, chk.ID_VALUE, "ID");
     read_expect(R_CTRL, 32'd0, "CTRL after reset");
     read_expect(R_SCHEDULE, 32'h0001_7F00, "SCHEDULE after reset");
     read_expect(R_STATUS, 32'd1, "STATUS after the init sweep");
@@ -1992,8 +2056,25 @@ module snap_cycler_tb;
       "axi": run_axi();
       default: tb_err($sformatf("unknown test %s", test));
     endcase
+`ifdef SNAP_CYCLER_TRAILER
+    if ($value$plusargs("trailer=%s", trailer_test))
+      run_trailer();
+`endif
     finish_run();
   end
+
+`ifdef SNAP_CYCLER_TRAILER
+  // a directed trailer run after the base run, seeded by +trailer_seed or else by +seed
+  task automatic run_trailer();
+    int trailer_seed;
+    if (!$value$plusargs("trailer_seed=%d", trailer_seed))
+      trailer_seed = seed;
+    cycles(20);
+    max_cycles = int'(chk.cycle) + 42000;
+    trailer_on = 1'b1;
+    trailer.run(trailer_test, trailer_seed);
+  endtask
+`endif
 
   task automatic finish_run();
     int total;
@@ -2002,6 +2083,9 @@ module snap_cycler_tb;
       $display("LOG END %0d", chk.cycle);
     $display("FIGURE cycles %0d", chk.cycle);
     total = int'(chk.errors) + tb_errors;
+`ifdef SNAP_CYCLER_TRAILER
+    total += trailer.errors;
+`endif
     if (total == 0)
       $display("BENCH PASS");
     else begin

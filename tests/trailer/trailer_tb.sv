@@ -1,4 +1,36 @@
-module trailer_tb;
+module trailer_tb (
+    input  logic         clk,
+    input  logic         axi_clk,
+    output logic         rst_n,
+    output logic         axi_rst_n,
+    output logic         upd_valid,
+    input  logic         upd_ready,
+    output logic [127:0] upd_data,
+    output logic [11:0]  s_axi_awaddr,
+    output logic         s_axi_awvalid,
+    input  logic         s_axi_awready,
+    output logic [31:0]  s_axi_wdata,
+    output logic [3:0]   s_axi_wstrb,
+    output logic         s_axi_wvalid,
+    input  logic         s_axi_wready,
+    input  logic [1:0]   s_axi_bresp,
+    input  logic         s_axi_bvalid,
+    output logic         s_axi_bready,
+    output logic [11:0]  s_axi_araddr,
+    output logic         s_axi_arvalid,
+    input  logic         s_axi_arready,
+    input  logic [31:0]  s_axi_rdata,
+    input  logic [1:0]   s_axi_rresp,
+    input  logic         s_axi_rvalid,
+    output logic         s_axi_rready,
+    input  logic         snap_valid,
+    output logic         snap_ready,
+    input  logic [511:0] snap_data,
+    input  logic [1:0]   snap_kind,
+    input  logic         snap_side,
+    input  logic [3:0]   snap_count,
+    input  logic         snap_last
+);
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -8,108 +40,35 @@ module trailer_tb;
   localparam logic [11:0] R_STATUS = 12'h00C;
   localparam logic [11:0] R_SNAPSHOTS = 12'h010;
   localparam logic [11:0] R_ABORTS = 12'h014;
+  localparam logic [11:0] R_OVERFLOWS = 12'h018;
   localparam logic [11:0] R_PB_INDEX = 12'h020;
   localparam logic [11:0] R_PB_DATA = 12'h024;
   localparam int MAX_UPDATES = 40000;
 
-  // clocks; axi_clk is set before the clk edge that it shares
-  real period_ns = 0.851;
-  real high_ns;
-  logic clk = 1'b0;
-  logic axi_clk = 1'b0;
-  bit axi_phase = 1'b0;
+  // outputs stay idle until run starts a test
+  bit active = 1'b0;
+  bit finished = 1'b0;
   int cycle = 0;
 
   initial begin
-    if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 0.851;
-    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
-    forever begin
-      axi_clk = !axi_phase;
-      clk = 1'b1;
-      axi_phase = !axi_phase;
-      #(high_ns);
-      clk = 1'b0;
-      #(period_ns - high_ns);
-    end
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    upd_valid = 1'b0;
+    upd_data = '0;
+    s_axi_awaddr = '0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_araddr = '0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    snap_ready = 1'b0;
   end
 
   always @(posedge clk)
     cycle <= cycle + 1;
-
-  // ports
-  logic rst_n = 1'b0;
-  logic axi_rst_n = 1'b0;
-  logic upd_valid = 1'b0;
-  logic upd_ready;
-  logic [127:0] upd_data = '0;
-  logic [11:0] s_axi_awaddr = '0;
-  logic s_axi_awvalid = 1'b0;
-  logic s_axi_awready;
-  logic [31:0] s_axi_wdata = '0;
-  logic [3:0] s_axi_wstrb = '0;
-  logic s_axi_wvalid = 1'b0;
-  logic s_axi_wready;
-  logic [1:0] s_axi_bresp;
-  logic s_axi_bvalid;
-  logic s_axi_bready = 1'b0;
-  logic [11:0] s_axi_araddr = '0;
-  logic s_axi_arvalid = 1'b0;
-  logic s_axi_arready;
-  logic [31:0] s_axi_rdata;
-  logic [1:0] s_axi_rresp;
-  logic s_axi_rvalid;
-  logic s_axi_rready = 1'b0;
-  logic snap_valid;
-  logic snap_ready = 1'b0;
-  logic [511:0] snap_data;
-  logic [1:0] snap_kind;
-  logic snap_side;
-  logic [3:0] snap_count;
-  logic snap_last;
-  logic [575:0] oe_in = '0;
-  logic [575:0] oe_out;
-  logic [15:0] scan_out;
-
-  snap_cycler dut (
-    .clk           (clk),
-    .axi_clk       (axi_clk),
-    .rst_n         (rst_n),
-    .axi_rst_n     (axi_rst_n),
-    .upd_valid     (upd_valid),
-    .upd_ready     (upd_ready),
-    .upd_data      (upd_data),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
-    .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
-    .snap_valid    (snap_valid),
-    .snap_ready    (snap_ready),
-    .snap_data     (snap_data),
-    .snap_kind     (snap_kind),
-    .snap_side     (snap_side),
-    .snap_count    (snap_count),
-    .snap_last     (snap_last),
-    .oe_in         (oe_in),
-    .oe_out        (oe_out),
-    .scan_en       (1'b0),
-    .test_mode     (1'b0),
-    .scan_in       (16'd0),
-    .scan_out      (scan_out)
-  );
 
   // random numbers
   logic [63:0] rng_traffic = 64'h1357_9BDF_0246_8ACE;
@@ -185,8 +144,10 @@ module trailer_tb;
   int ready_pct = 100;
 
   always @(posedge clk) begin
-    rng_ready = xs_next(rng_ready);
-    snap_ready <= (rng_ready[63:32] % 100) < ready_pct;
+    if (active) begin
+      rng_ready = xs_next(rng_ready);
+      snap_ready <= (rng_ready[63:32] % 100) < ready_pct;
+    end
   end
 
   // traffic: rate percent of cycles, hot_pct of them on the hot instrument
@@ -575,7 +536,7 @@ module trailer_tb;
   endtask
 
   always @(posedge clk) begin
-    if (rst_n && snap_valid && snap_ready) begin
+    if (active && rst_n && snap_valid && snap_ready) begin
       if ($isunknown({snap_kind, snap_side, snap_count, snap_last, snap_data}))
         fail("beat with unknown bits");
       else
@@ -593,9 +554,9 @@ module trailer_tb;
   logic held_pending = 1'b0;
 
   always @(posedge clk) begin
-    if (held_pending && (snap_valid !== 1'b1 || {snap_data, snap_kind, snap_side, snap_count, snap_last} !== held_beat))
+    if (active && held_pending && (snap_valid !== 1'b1 || {snap_data, snap_kind, snap_side, snap_count, snap_last} !== held_beat))
       fail("beat changed before it was taken");
-    held_pending <= snap_valid && !snap_ready;
+    held_pending <= active && snap_valid && !snap_ready;
     held_beat <= {snap_data, snap_kind, snap_side, snap_count, snap_last};
   end
 
@@ -608,18 +569,16 @@ module trailer_tb;
   int min_empty = 0;
   int min_aborts = 0;
   int min_full = 0;
+  int max_period = 0;
   int schedule_first = 0;
   int schedule_last = 15;
   bit rewrite_schedule = 1'b0;
 
-  initial begin
+  task automatic run(input string name, input int seed);
     logic [31:0] data;
-    int seed;
-    void'($value$plusargs("test=%s", test));
-    if ($value$plusargs("seed=%d", seed)) begin
-      rng_traffic = rng_traffic ^ (64'(seed) << 17);
-      rng_ready = rng_ready ^ (64'(seed) << 29);
-    end
+    test = name;
+    rng_traffic = rng_traffic ^ (64'(seed) << 17);
+    rng_ready = rng_ready ^ (64'(seed) << 29);
     case (test)
       "full": begin
         // full books, ready stream, light traffic that empties nothing
@@ -628,6 +587,7 @@ module trailer_tb;
         hot = 3;
         hot_pct = 30;
         min_full = 40;
+        max_period = 10;
         min_queued_drain = 0;
       end
       "workload": begin
@@ -645,6 +605,7 @@ module trailer_tb;
         hot = 7;
         hot_pct = 40;
         min_full = 30;
+        max_period = 10;
         min_queued_drain = 0;
       end
       "hot": begin
@@ -700,20 +661,25 @@ module trailer_tb;
         ready_pct = 90;
         min_queued_drain = 0;
       end
-      default: ;
+      default:
+        fail($sformatf("unknown trailer run %s", test));
     endcase
 
     fork
       begin
         repeat (40000) @(posedge clk);
-        fail($sformatf("watchdog: %0d headers, %0d trailers, %0d aborts, %0d updates", headers, trailers, aborts,
-                       u_count));
-        $display("BENCH FAIL");
-        $finish;
+        if (!finished) begin
+          fail($sformatf("watchdog: %0d headers, %0d trailers, %0d aborts, %0d updates", headers, trailers,
+                         aborts, u_count));
+          $display("BENCH FAIL");
+          $finish;
+        end
       end
     join_none
 
-    repeat (12) @(posedge clk);
+    // both resets at their minimum length, from the state that the run before left
+    active = 1'b1;
+    repeat (16) @(posedge clk);
     rst_n <= 1'b1;
     axi_rst_n <= 1'b1;
     do begin
@@ -739,7 +705,6 @@ module trailer_tb;
     write_schedule(schedule_first, schedule_last, 1);
     write_enable(1'b1);
     traffic_on = 1'b1;
-    $display("FIGURE load_start_ns %0d", int'($realtime));
     if (rewrite_schedule) begin
       int schedules [8][3] = '{'{0, 15, 3}, '{1, 14, 4}, '{2, 15, 0}, '{1, 0, 2}, '{4, 15, 4}, '{0, 15, 15},
                                '{3, 15, 127}, '{5, 14, 3}};
@@ -761,7 +726,6 @@ module trailer_tb;
         burst_left = 6;
     end
     traffic_on = 1'b0;
-    $display("FIGURE load_end_ns %0d", int'($realtime));
     write_enable(1'b0);
     repeat (200) @(posedge clk);
     ready_pct = 100;
@@ -775,9 +739,12 @@ module trailer_tb;
     axi_read(R_ABORTS, data);
     if (data != 32'(aborts))
       fail($sformatf("ABORTS reads %0d after %0d abort beats", data, aborts));
+    axi_read(R_OVERFLOWS, data);
+    if (data < 32'(aborts) || data > 32'(u_count))
+      fail($sformatf("OVERFLOWS reads %0d after %0d abort beats and %0d updates", data, aborts, u_count));
 
-    $display("FIGURE ingest_cycles %0d", ingest_cycles);
-    $display("FIGURE ingest_accepted %0d", ingest_accepted);
+    $display("FIGURE trailer_ingest_cycles %0d", ingest_cycles);
+    $display("FIGURE trailer_ingest_accepted %0d", ingest_accepted);
     $display("FIGURE trailers %0d", trailers);
     $display("FIGURE aborts %0d", aborts);
     $display("FIGURE empty_books %0d", empty_books);
@@ -793,14 +760,13 @@ module trailer_tb;
       $display("FIGURE full_book_period_x100 %0d", period_sum * 100 / period_count);
       $display("FIGURE full_book_period_max %0d", period_max);
     end
+    // full books with the stream ready: header, eight data beats and the trailer
+    if (max_period > 0 && period_max > max_period)
+      fail($sformatf("full books every %0d cycles at most, expected %0d", period_max, max_period));
     if (queued_drain < min_queued_drain || queued_walk < min_queued_walk || none_queued < min_none
         || empty_books < min_empty || aborts < min_aborts || full_books < min_full)
       fail("the run did not reach the cases it is for");
-    if (errors == 0)
-      $display("BENCH PASS");
-    else
-      $display("BENCH FAIL");
-    $finish;
-  end
+    finished = 1'b1;
+  endtask
 
 endmodule
