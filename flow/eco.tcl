@@ -190,7 +190,7 @@ foreach buffer [macro_clock_buffers] {
 }
 puts "eco: [llength $macro_nets] clock nets changed for the macros"
 
-set skew_nets [useful_skew $::env(HOLD_SLACK_MARGIN)]
+set skew_nets [useful_skew $::env(HOLD_SLACK_MARGIN) 4.0 0]
 
 set_dont_use $::env(DONT_USE_CELLS)
 set repairs {}
@@ -251,6 +251,42 @@ check_placement
 
 annotate_wires 5_4_eco_after
 eco_figures "after"
+
+# a last look at the paths from input ports, on the extracted wires
+# Repair and routing can leave such an end short that was not short before them, such as a clock gate's
+# enable once the hold buffers are in again. The flow chooses one reference register for both corners and
+# sign-off one at each corner, and on route-09 they read 3.6 ps apart, so these ends are held to 8 ps.
+if {[llength [failing_setup_pins 8.0 1]]} {
+    set routed {}
+    foreach inst [$block getInsts] {
+        dict set routed [$inst getName] 1
+    }
+    remove_fillers
+    global_route -start_incremental
+    set late_nets [useful_skew $::env(HOLD_SLACK_MARGIN) 8.0 1]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $routed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach net $late_nets {
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_late_congestion.rpt
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_late_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    annotate_wires 5_4_eco_late
+    eco_figures "after useful skew"
+}
 set mean [lindex [latency_figures [lmap register [registers_of clk] { get_full_name $register }] $slow] 2]
 lassign [macro_clock_figures $slow $mean] misses figures
 puts $figures
