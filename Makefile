@@ -8,6 +8,7 @@ include model/model.mk
 include murphi/model.mk
 include tests/checks.mk
 include tools/equiv.mk
+include flow/drop_note.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/snap_cycler.toml

@@ -1,0 +1,1 @@
+0,/ports all/s/ spread *[0-9.]*$//
