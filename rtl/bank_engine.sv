@@ -109,7 +109,9 @@ module bank_engine (
     logic       drain_apply;
     logic [2:0] total_needed;
 
-    assign free = 3'(DEPTH) - count;
+    // The head being written leaves the queue in this cycle, so its entry counts as free: the new word takes
+    // the slot that the head clears, and the engine does not refuse a word in the cycle it writes its head.
+    assign free = 3'(DEPTH) - count + 3'(writing);
     assign drain_needed = 3'(a_new) + 3'(b_new);
     assign drain_inputs = drain_a_valid || drain_b_valid;
     assign drain_room = drain_needed <= free;
