@@ -3,8 +3,12 @@
 # 190 ps before the registers' mean and its enable path loses that time. Each such gate is copied once for
 # every group of about 24 nearby registers, so that the copies sit near their registers one buffer level
 # above them. The copies share the gate's inputs, and timing repair buffers the wider enable net.
+# A gate whose registers lie far apart, though few, gets a buffered subtree of its own and sits above it just
+# the same, so each copy also keeps its registers within a box of 24 um (half perimeter), which one gate
+# drives without buffers. Every gate, split or not, moves to the middle of its registers.
 set split_limit 32
 set split_group 24
+set split_reach 24000
 set block [ord::get_db_block]
 
 proc sink_location {iterm} {
@@ -65,6 +69,21 @@ proc place_groups {iterms count} {
     list $centers $members
 }
 
+# the widest group's half perimeter
+proc groups_reach {iterms members} {
+    set widest 0
+    foreach indices $members {
+        if {![llength $indices]} continue
+        set points [lmap index $indices { sink_location [lindex $iterms $index] }]
+        set xs [lmap point $points { lindex $point 0 }]
+        set ys [lmap point $points { lindex $point 1 }]
+        set reach [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+            [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set widest [expr {max($widest, $reach)}]
+    }
+    return $widest
+}
+
 set split 0
 set copies 0
 foreach inst [$block getInsts] {
@@ -72,10 +91,14 @@ foreach inst [$block getInsts] {
     set output [[$inst findITerm GCLK] getNet]
     if {$output eq "NULL"} continue
     set sinks [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $sinks] <= $split_limit} continue
+    if {![llength $sinks]} continue
 
-    set count [expr {int(ceil([llength $sinks] / double($split_group)))}]
-    lassign [place_groups $sinks $count] centers members
+    set count [expr {[llength $sinks] <= $split_limit ? 1 : int(ceil([llength $sinks] / double($split_group)))}]
+    while 1 {
+        lassign [place_groups $sinks $count] centers members
+        if {[groups_reach $sinks $members] <= $split_reach || $count >= [llength $sinks]} break
+        incr count
+    }
     set name [$inst getName]
     for {set group 0} {$group < $count} {incr group} {
         set indices [lindex $members $group]
@@ -103,8 +126,8 @@ foreach inst [$block getInsts] {
         $gate setLocation $cx $cy
         $gate setPlacementStatus PLACED
     }
-    incr split
+    if {$count > 1} { incr split }
 }
 global_connect
 detailed_placement
-puts "clock tree: $split clock gates over $split_limit registers split into $copies more copies"
+puts "clock tree: $split clock gates split into $copies more copies, by count over $split_limit registers or reach over [expr {$split_reach / 1000}] um"

@@ -256,14 +256,22 @@ eco_figures "after"
 # Repair and routing can leave such an end short that was not short before them, such as a clock gate's
 # enable once the hold buffers are in again. The flow chooses one reference register for both corners and
 # sign-off one at each corner, and on route-09 they read 3.6 ps apart, so these ends are held to 8 ps.
-if {[llength [failing_setup_pins 8.0 1]]} {
+# Hold that the repair above padded on estimated wires can read 11 ps less once routed (upd_data[73] of
+# trailer-09 went from 10.7 to -0.4 ps), and sign-off read 4 ps less hold than the flow on trailer-05, so
+# ends under 5 ps of hold are padded again here, on the extracted wires.
+set late_hold_margin 5.0
+if {[llength [failing_setup_pins 8.0 1]] || [worst_slack min] < $late_hold_margin} {
     set routed {}
     foreach inst [$block getInsts] {
-        dict set routed [$inst getName] 1
+        dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
     }
     remove_fillers
     global_route -start_incremental
     set late_nets [useful_skew $::env(HOLD_SLACK_MARGIN) 8.0 1]
+    if {[worst_slack min] < $late_hold_margin} {
+        set repairs -hold
+        source $::env(ECO_REPAIR_TCL)
+    }
     set locked {}
     foreach inst [$block getInsts] {
         if {[dict exists $routed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -275,7 +283,21 @@ if {[llength [failing_setup_pins 8.0 1]]} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+    set changed {}
     foreach net $late_nets {
+        dict set changed [$net getName] $net
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $routed $name] && [dict get $routed $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+        }
+    }
+    dict for {name net} $changed {
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_late_congestion.rpt
