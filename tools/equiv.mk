@@ -19,11 +19,19 @@ EQUIV = SYNTH_EXE='$(SYNTH_EXE)' PNR_EXE='$(PNR_EXE)' EQUIV_EXE='$(EQUIV_EXE)' S
         $(PYTHON) tools/equiv.py --design $(DESIGN_JSON) --stages $(SYNTH_DIR)/stages $(EQUIV_HOLD) \
         --threads $(EQUIV_THREADS) --wall $(EQUIV_WALL_S) --memory $(EQUIV_MEMORY_GB)
 
-.PHONY: equiv equiv-synth equiv-bad
+.PHONY: equiv equiv-placed equiv-synth equiv-bad
 
 # placed or routed netlist against the RTL, after the flow
 equiv:
 	@$(EQUIV) --run $(EQUIV_DIR)/layout --db $(EQUIV_DBS) $(EQUIV_SCAN_OUTPUTS)
+
+# placed netlist against the RTL, scan chains stitched
+# eqcheck leaves the routed database undecided since the tree step copies clock gates by the place of their
+# registers (route-16, 466 copies: INCONCLUSIVE after 794 s, also with cloned_gates: allow, with
+# clock_gates: as_enables and in mode settled), while the placed one proves in 15 s. CI proves this one; the
+# routed proof (equiv) stays a listed miss.
+equiv-placed:
+	@$(EQUIV) --run $(EQUIV_DIR)/placed --db $(FLOW_RESULTS)/3_place.odb $(EQUIV_SCAN_OUTPUTS)
 
 # synthesized netlist against the RTL, scan outputs included (tied low in both)
 equiv-synth:
