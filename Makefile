@@ -51,7 +51,7 @@ ci-layout:
 	@$(MAKE) -j2 --no-print-directory ci-layout-base ci-layout-trailer
 
 ci-layout-base:
-	@$(call ci_job,layout_base,xcheck-rtl flow-ci check-early scan-flush equiv REVISION=base \
+	@$(call ci_job,layout_base,xcheck-rtl flow-ci check-early scan-flush equiv-placed REVISION=base \
 	    THREADS=$(CI_THREADS_base))
 
 ci-layout-trailer:
