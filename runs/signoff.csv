@@ -5,17 +5,52 @@ snap_cycler,bench_ingest_cycles,12493
 snap_cycler,bench_load_end_ns,13118
 snap_cycler,bench_load_start_ns,2486
 snap_cycler,bench_snapshot_cycles,9
-snap_cycler,cell_area_um2,10078.1
+snap_cycler,cell_area_um2,10054.1
 snap_cycler,core_area_um2,44824.8
 snap_cycler,die_area_um2,49900.1
 snap_cycler,excepted_endpoints,8
 snap_cycler,exceptions,5
-snap_cycler,hold_slack_ns,0.010335
+snap_cycler,hold_slack_ns,0.007663
 snap_cycler,ingest_rate,1
 snap_cycler,max_delays_ns,0.425
 snap_cycler,period_ns,0.851
-snap_cycler,power_mw,194.834
-snap_cycler,setup_slack_ns,0.012914
-snap_cycler,synth_cells,46295
-snap_cycler,timed_endpoints,61884
-snap_cycler,wire_length_um,1.06484e+06
+snap_cycler,power_mw,196.86
+snap_cycler,setup_slack_ns,0.026005
+snap_cycler,synth_cells,46770
+snap_cycler,timed_endpoints,62816
+snap_cycler,wire_length_um,1.07701e+06
+snap_cycler-trailer,bench_aborts,0
+snap_cycler-trailer,bench_cycles,18087
+snap_cycler-trailer,bench_empty_books,0
+snap_cycler-trailer,bench_full_book_period_max,10
+snap_cycler-trailer,bench_full_book_period_x100,1000
+snap_cycler-trailer,bench_ingest_accepted,12507
+snap_cycler-trailer,bench_ingest_cycles,12507
+snap_cycler-trailer,bench_late_headers,1
+snap_cycler-trailer,bench_load_end_ns,13130
+snap_cycler-trailer,bench_load_start_ns,2486
+snap_cycler-trailer,bench_none_queued,58
+snap_cycler-trailer,bench_owed_rewalks,0
+snap_cycler-trailer,bench_queued_during_drain,0
+snap_cycler-trailer,bench_queued_during_walk,4
+snap_cycler-trailer,bench_scheduled_headers,61
+snap_cycler-trailer,bench_snapshot_cycles,9
+snap_cycler-trailer,bench_trailer_ingest_accepted,99
+snap_cycler-trailer,bench_trailer_ingest_cycles,99
+snap_cycler-trailer,bench_trailer_snapshot_cycles,10
+snap_cycler-trailer,bench_trailer_wait_max,1
+snap_cycler-trailer,bench_trailers,62
+snap_cycler-trailer,cell_area_um2,12076
+snap_cycler-trailer,core_area_um2,44824.8
+snap_cycler-trailer,die_area_um2,49900.1
+snap_cycler-trailer,excepted_endpoints,8
+snap_cycler-trailer,exceptions,5
+snap_cycler-trailer,hold_slack_ns,0.010391
+snap_cycler-trailer,ingest_rate,1
+snap_cycler-trailer,max_delays_ns,0.425
+snap_cycler-trailer,period_ns,0.851
+snap_cycler-trailer,power_mw,202.153
+snap_cycler-trailer,setup_slack_ns,0.010548
+snap_cycler-trailer,synth_cells,53395
+snap_cycler-trailer,timed_endpoints,77392
+snap_cycler-trailer,wire_length_um,1.1826e+06
