@@ -29,7 +29,7 @@ CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 SLACK_CLASSES = (("setup", "setup"), ("output_setup", "output setup"), ("hold", "hold"),
                  ("output_hold", "output hold"), ("min_period", "minimum period"), ("pulse_width", "pulse width"))
-CLOCK_GROUPS = ("ports north", "ports south", "ports west", "ports east", "ports all", "macros", "clock gates",
+CLOCK_GROUPS = ("ports north", "ports south", "ports west", "ports east", "ports all", "banks", "register files", "clock gates",
                 "other registers", "all registers")
 LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
 RESULTS = "orfs/logs/asap7/snap_cycler"
@@ -308,7 +308,7 @@ def layout_outline(layout):
 # clock arrival by group
 
 MACRO_CLOCK_LINE = re.compile(r"macro clock (\S+)\s+(-?[\d.]+) ps, target\s+(-?[\d.]+)$")
-TOLERANCE_LINE = re.compile(r"macro clock tolerance ([\d.]+) ps, (\d+) beyond it$")
+TOLERANCE_LINE = re.compile(r"macro clock aim ([\d.]+) ps, (\d+) beyond it$")
 CLOCK_LINE = re.compile(r"group (\S+)\s+(.+?)\s+(slow|fast)\s+(\d+) sinks\s+insertion\s+(-?[\d.]+) to\s+(-?[\d.]+) ps, "
                         r"mean\s+(-?[\d.]+), spread\s+(-?[\d.]+)$")
 
@@ -338,7 +338,7 @@ def read_clock_groups(path, what):
         groups[(clock, group, corner)] = (count, mean, spread, low, high)
     for clock in ("clk", "axi_clk"):
         for corner in ("slow", "fast"):
-            for group in ("ports all", "other registers", "all registers", "macros", "clock gates"):
+            for group in ("ports all", "other registers", "all registers", "banks", "register files", "clock gates"):
                 if (clock, group, corner) not in groups:
                     fail(f"{what} {path}: no line for {clock} {group} at the {corner} corner")
             ports = groups[(clock, "ports all", corner)][0]
@@ -561,7 +561,7 @@ def clock_section(base, trailer):
         macros, (tolerance, beyond) = found["macro clocks"]
         worst = max(abs(latency - target) for _, latency, target in macros)
         notes.append(f"In run ``{revision.run}`` the {len(macros)} macro clock pins lie within {worst:.1f} ps of "
-                     f"their targets, {beyond} of them beyond the tolerance of {tolerance:.1f} ps.")
+                     f"their targets, {beyond} of them beyond the flow's aim of {tolerance:.1f} ps (the clock group check allows 30 ps).")
     if notes:
         lines.append("\n" + " ".join(notes) + "\n")
     return "".join(lines) + "\n"
