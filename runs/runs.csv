@@ -15,3 +15,13 @@ trailer-02,2026-12-23,5ed27b2,route,-39.3,-565.3,10.2,1537,0,12193,75354,schedul
 route-05,2026-12-23,9f325cb,route,1.1,0.0,10.5,1289,0,10245,64296,grid with M6 and M7 straps in place of via stacks and M7 straps over the register files; ECO reads the port budgets on the routed tree; sign-off setup +12.9 and hold +10.3 ps
 signoff-03,2026-12-23,2c60fb8,sign-off,12.9,0.0,10.3,,0,10078,64296,route-05 layout; whole run FAIL with 25 checks passed; mutants (stale pending row) clocks (port skew 55.3 ps at SS) electrical (2 unbuffered ports) failed
 route-06,2026-12-23,c79d15d,route,0.9,0.0,10.4,657,0,10196,63953,scan outputs and snap_ready buffered; partial sign-off passes slack (setup +2.6 and hold +10.2 ps) electrical drc lvs ir routing structure equiv
+route-14,2026-12-23,4790fad,route,7.6,0.0,7.1,,0,,,clock gates over 32 registers split and ECO useful skew; partial sign-off setup +7.7 and hold +4.8 ps; no whole sign-off (see route-14.rst)
+trailer-05,2026-12-23,281c9d3,route,4.8,0.0,5.7,,0,,,trailer on the split-gate tree and trimmed input hold chains; partial sign-off setup +17.8 and hold +1.6 ps (see trailer-05.rst)
+route-15,2026-12-23,2a396d3,route,35.6,0.0,10.5,642,0,,,bank engine takes a word in the cycle it writes its head; flow of 2a396d3; superseded by route-16 (see trailer-10.rst)
+trailer-08,2026-12-23,2a396d3,route,-45.3,-272.8,4.7,745,0,,,bank engine fix moved placement; snap_ready into small far-spread clock gates -45.3 ps; trailer sum and queue read enables miss
+trailer-09,2026-12-23,49dc19f,route,12.2,0.0,-0.4,1515,0,,,gates copied until registers lie within 24 um; hold on upd_data[73] lost 11 ps from estimated to routed wires (flow before the last hold pass)
+route-16,2026-12-23,49dc19f,route,14.4,0.0,6.1,526,0,10054,63356,gates at their registers; final base layout; cells and macros without taps or fill
+trailer-10,2026-12-23,49dc19f,route,12.2,0.0,10.7,1515,0,12076,73781,ECO pads hold under 5 ps on extracted wires; final trailer layout; partial sign-off setup +10.5 and hold +10.4 ps
+signoff-06,2026-12-23,49dc19f,sign-off,26.0,0.0,7.7,,0,10054,63356,route-16 layout; SIGNOFF PASS with 28 checks passed; IR VDD 1.911%
+signoff-07,2026-12-23,d977926,sign-off,10.5,0.0,10.4,,0,12076,73781,trailer-10 layout; SIGNOFF OPEN on the pending mutant row alone (24 of 30); 28 checks passed
+synth-02,2026-12-23,2a396d3,synthesis (by module),,,,,,,,both revisions synthesized with module boundaries kept for the cell and area figures by unit of the drop note; not laid out
