@@ -22,30 +22,51 @@ taken from its own synthesis where that exists, else as the base area times the 
 
 The outline is the smallest multiple of 1.35 by 1.08 um whose usable rows hold the trailer area at 57% or
 less, and whose channels and band leave rows of at least 14 um. ``make outline`` synthesizes both revisions
-and runs the search (``flow/floorplan.py size``), and ``OUTLINE_WRITE=1`` records the result. The outline is
-frozen at RTL freeze by setting ``frozen`` in ``flow/floorplan.json``, after which the search refuses to
-write, so that both revisions share one outline.
+and runs the search (``flow/floorplan.py size``), and ``OUTLINE_WRITE=1`` records the result. Setting
+``frozen`` in ``flow/floorplan.json`` stops the search from writing, so that both revisions share one outline.
+The outline was sized in run ``floorplan-01`` and frozen at RTL freeze (commit 97ce4b7, ``LANES`` = 8).
 
-=====================================  ================  ====================================
-figure                                 value             source
-=====================================  ================  ====================================
-die                                    249.75 x 199.80 um
-core                                   247.59 x 197.64 um
-core area                              48,934 um2
-macros                                 25,000 um2        16 x 1,404.48 + 9 x 280.90
-keep-outs beyond the macros            5,050 um2
-row pieces under 14 um                 763 um2
-usable rows                            18,121 um2
-base standard cells, scan included     8,516 um2         46,406 cells
-trailer standard cells, scan included  10,195 um2        52,772 cells
-base utilization                       47.0%
-trailer utilization                    56.3%
-=====================================  ================  ====================================
+=====================================  =====================  ==============================================
+figure                                 value                  source
+=====================================  =====================  ==============================================
+die                                    249.75 x 199.80 um     ``floorplan-01``, frozen at RTL freeze
+core                                   247.59 x 197.64 um     ``floorplan-01``
+core area                              48,934 um2             ``floorplan-01``
+macros                                 25,000 um2             16 x 1,404.48 + 9 x 280.90
+usable rows                            18,081 um2             rows of the ``route-16`` and ``trailer-10`` layouts
+base standard cells, scan included     8,565 um2              ``route-16``
+trailer standard cells, scan included  10,216 um2             ``trailer-10``
+base utilization                       47.4%                  ``route-16``
+trailer utilization                    56.5%                  ``trailer-10``
+=====================================  =====================  ==============================================
 
-The cell figures come from the synthesis of both revisions recorded in ``runs/floorplan-01.rst``. The
-trailer revision is 1.197 times the base in area, far more than the 6,000 instances first assumed, because
-most of what it adds is registers. The next smaller outline, 248.40 x 198.72 um, has 17,620 um2 of rows and
-would hold the trailer revision at 57.9%. The outline is not frozen yet.
+Run ``route-16`` is the base revision's final layout and ``trailer-10`` the trailer revision's, both built by
+``make flow`` at commit 49dc19f. The utilizations are those that the floorplan check gave on the two layouts
+as placed. It counts the synthesized netlist that each layout was made from, as described above, so the
+buffers that the clock tree and the ECO add later are not in it, over the rows of the placed layout, which
+are the same in both. The whole sign-offs of these layouts, ``signoff-06`` (base)
+and ``signoff-07`` (trailer), report a utilization of their own, which counts the macros and every cell of
+the routed layout over the core area that the sign-off measures, and reads far higher (78.6% for the base in
+``signoff-06`` and 83.1% for the trailer in ``signoff-07``). It is not the plan's measure.
+
+The final layouts hold the following placed instances, counted in their DEF files.
+
+===============  ================  ======  ======  ======
+layout           standard cells    taps    macros  total
+===============  ================  ======  ======  ======
+``route-16``     63,331            5,724   25      69,080
+``trailer-10``   73,756            5,724   25      79,505
+===============  ================  ======  ======  ======
+
+The sizing in ``floorplan-01`` took its usable rows from the outline arithmetic, 18,121 um2 (the core less the
+macros, 5,050 um2 of keep-outs beyond them and 763 um2 of row pieces under 14 um), and the base area of the
+synthesis at commit a1739d2 (8,516 um2) with the ratio of the two revisions' areas at commit 5de5904 (1.197),
+which gave 56.3% and 47.0%. The layouts have 40 um2 less of rows than that arithmetic. The figures of the
+final layouts above replace those of the sizing.
+
+In the final layouts the trailer revision's cells take 1.19 times the base's area, far more than the 6,000
+instances first assumed, because most of what it adds is registers. The next smaller outline, 248.40 x
+198.72 um, has 17,620 um2 of rows by the sizing arithmetic and would hold the cells of ``trailer-10`` at 58.0%.
 
 Macros
 ------
@@ -103,15 +124,15 @@ Pins
 All 1,948 signal pins are placed by ``flow/floorplan.py`` at fixed places, so that both revisions, whose ports
 are the same, get the same pins.
 
-=======  =====  ==========================================================================  =================
-edge     layer  ports                                                                       pitch
-=======  =====  ==========================================================================  =================
-north    M5     ``upd_*`` and ``s_axi_*`` at the centre; clocks, resets, ``scan_en``,      0.192 um
+=======  =====  ===========================================================================  =================
+edge     layer  ports                                                                        pitch
+=======  =====  ===========================================================================  =================
+north    M5     ``upd_*`` and ``s_axi_*`` at the centre; clocks, resets, ``scan_en``,        0.192 um
                 ``test_mode``, ``scan_in`` and ``scan_out`` 4 um to the west of them
-south    M5     ``snap_*``, spread over the edge less 4 um at each end                      0.432 um or more
-west     M6     ``oe_in``, spread over the height less 4 um at each end                     0.320 um or more
-east     M6     ``oe_out``, on the same tracks as ``oe_in``                                 as west
-=======  =====  ==========================================================================  =================
+south    M5     ``snap_*``, spread over the edge less 4 um at each end                       0.432 um or more
+west     M6     ``oe_in``, spread over the height less 4 um at each end                      0.320 um or more
+east     M6     ``oe_out``, on the same tracks as ``oe_in``                                  as west
+=======  =====  ===========================================================================  =================
 
 North and south pins stand on M5, which crosses the banks freely, and east and west pins on M6, the
 horizontal layer above the register-file columns. Bit ``i`` of ``oe_in`` and of ``oe_out`` share one M6 track,
@@ -122,18 +143,18 @@ Power grid
 
 The macros block M1 to M4, and signals use M2 to M7. The grid is written in ``flow/pdn.tcl``.
 
-=====================  ======  ==========  ==========  ==================================================
-layer                  role    width (um)  pitch (um)  joins
-=====================  ======  ==========  ==========  ==================================================
-M1, M2                 rails   0.018       0.54        every row
-M5                     straps  0.12        5.4         the M2 rails, through a stack of vias
-M6                     straps  0.288       10.8        M5 where they cross, under the M8 straps
-M7                     straps  0.544       10.8        M6 and M8 where they cross, under the M9 straps
-M8                     mesh    1.6         10.8        M7
-M9                     mesh    1.6         10.8        M8; its straps are the block's supply pins
-M5 over macros         straps  0.12        2.7         the macros' M4 supply pins, and M6 above
-M7 over register files straps  0.544       2.7         M6 below and M8 above
-=====================  ======  ==========  ==========  ==================================================
+======================  ======  ==========  ==========  ==================================================
+layer                   role    width (um)  pitch (um)  joins
+======================  ======  ==========  ==========  ==================================================
+M1, M2                  rails   0.018       0.54        every row
+M5                      straps  0.12        5.4         the M2 rails, through a stack of vias
+M6                      straps  0.288       10.8        M5 where they cross, under the M8 straps
+M7                      straps  0.544       10.8        M6 and M8 where they cross, under the M9 straps
+M8                      mesh    1.6         10.8        M7
+M9                      mesh    1.6         10.8        M8; its straps are the block's supply pins
+M5 over macros          straps  0.12        2.7         the macros' M4 supply pins, and M6 above
+M7 over register files  straps  0.544       2.7         M6 below and M8 above
+======================  ======  ==========  ==========  ==================================================
 
 The pitch is that of one net's straps, and VDD and VSS alternate within it. The deck allows M6 no wider than
 640 nm across its direction, so M5 cannot join the 1.6 um M8 straps through a plain via stack. The M6 and M7
@@ -157,3 +178,8 @@ keep-outs, no row under 14 um, every bank facing a partner across a channel of a
 file in a side column facing inward, every pin on its edge and layer with ingest and AXI at the north centre
 and the snapshot stream spread along the south, the supply pins on M9, the sixteen scan chains and the
 buffered scan enable, and the signal layers M2 to M7. It runs from ``make check-floorplan``.
+
+The trailer revision must keep the base revision's outline, pins and macro places. The frozen check of the
+trailer's sign-off configuration compares its pins, pin order and outline with the base revision's final layout,
+and the macro-place match check (``make macro-match``) compares its macro places and supply pins with the same
+layout. The frozen check (pins, pin order and outline) passed in ``signoff-07``.

@@ -16,3 +16,5 @@ The specification gives the design, its floorplan and its clocking. The interfac
    verification
    design_review
    integration
+   trailer_changes
+   release

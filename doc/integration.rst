@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The snapshot cycler is a flat hard block in ASAP7 for the market-data gateway chip, which carries four of them, one for each feed channel group. It takes normalized level updates and register accesses on its north edge, sends snapshots on its south edge and passes a neighbour's 576-bit order-entry bus from its west edge to its east edge. Both revisions have the same outline, pins and macro placement, so either can be placed in the same slot. The ports and registers are specified in the Interface specification, and the design in the Snapshot cycler specification.
+The snapshot cycler is a flat hard block in ASAP7 for the market-data gateway chip, which carries four of them, one for each feed channel group. It takes normalized level updates and register accesses on its north edge, sends snapshots on its south edge and passes a neighbour's 576-bit order-entry bus from its west edge to its east edge. It is delivered in two revisions, the base and the trailer revision, with the same outline, pins and macro placement, so either can be placed in the same slot. The ports and registers are specified in the Interface specification, and the design in the Snapshot cycler specification. Every figure below names the run that measured it. Run ``route-16`` is the base revision's final layout and ``signoff-06`` its whole sign-off, which gave SIGNOFF PASS. Run ``trailer-10`` is the trailer revision's final layout and ``signoff-07`` its whole sign-off, which gave SIGNOFF OPEN with 28 checks passed and the mutant check open (see Verification, Misses and weaknesses). Both layouts are built by ``make flow`` at commit 49dc19f.
 
 Pins
 ----
@@ -20,27 +20,98 @@ west         576    ``oe_in[575:0]``, over the height of the bank tiers
 east         576    ``oe_out[575:0]``, over the height of the bank tiers
 ===========  =====  ==================================================================
 
-Pins on the north and south edges are on vertical layers and those on the west and east edges on horizontal layers. The LEF view gives every shape. Every input is budgeted for a ``BUFx4_ASAP7_75t_R`` driver and every output for a 5 fF load. The block uses M1 to M7 for signals and M8 and M9 for its power grid.
+Pins on the north and south edges are on M5 and those on the west and east edges on M6. The LEF view gives every shape. The block uses M1 to M7 for signals and M8 and M9 for its power grid.
+
+Port timing
+-----------
+
+The chip must drive and load the ports as the constraints assume. In both modes every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 5 fF. The budgets below are the chip's share of each boundary path, measured at the pin from the mean clock arrival at the block's port registers. An input must arrive at its pin no later than its budget after that clock edge, and the path from an output pin to the chip's capturing register, its setup included, may take up to its budget before the next edge. Every budget has a minimum of 0 ns, so an input must not change before the edge and the chip's capture needs no hold time from an output.
+
+====================  ===========  ==================  ==================
+ports                 clock        input budget        output budget
+====================  ===========  ==================  ==================
+``upd_*``             ``clk``      340 ps              340 ps
+``s_axi_*``           ``axi_clk``  680 ps              680 ps
+``snap_*``            ``clk``      380 ps              380 ps
+``oe_in``             ``clk``      425 ps
+``oe_out``            ``clk``                          425 ps
+``scan_*``, func      ``clk``      340 ps              340 ps
+``scan_*``, shift     both         1.0 ns at 5 ns      1.0 ns at 5 ns
+====================  ===========  ==================  ==================
+
+``scan_in[15]`` and ``scan_out[15]`` belong to ``axi_clk`` and the other scan ports to ``clk``. The resets carry a bound of 425 ps from the pin to their synchronizers instead of a budget, and no hold requirement, because they are asserted asynchronously.
+
+The budgets count from the mean clock arrival at the block's registers, and the chip balances its own registers on the ingest, snapshot and pass-through paths to that mean. Sign-off holds the port registers within 5% of the period of the mean, 42.55 ps for ``clk``. The flow's clock group report measures them against the mean of all registers of the clock.
+
+==========  ==========================  ===============================  ==============================
+revision    ``clk`` port registers, SS  flow, clock group report         sign-off, worst port register
+==========  ==========================  ===============================  ==============================
+base        1,890                       393.9 to 431.9 ps against a      27.7 ps from the mean, none of
+                                        mean of 406.5 ps, within 25.4    1,890 over (``signoff-06``)
+                                        ps (``route-16``)
+trailer     1,976                       436.2 to 477.4 ps against a      21.3 ps from the mean, none of
+                                        mean of 454.2 ps, within 23.2    1,976 over (``signoff-07``)
+                                        ps (``trailer-10``)
+==========  ==========================  ===============================  ==============================
+
+The 90 port registers of ``axi_clk`` lie within 3.1 ps of their mean at SS in ``signoff-06`` and within 6.6 ps in ``signoff-07``.
+
+The block's own slack against each budget is given in the hand-off timing report of each revision, written by the flow's timer on the final layout (one corner in each session). The least slack of each group over the three corners is the following.
+
+================  =========  ==================  ==================  ==================  ==================
+group             direction  base setup          base hold           trailer setup       trailer hold
+                             (``route-16``)      (``route-16``)      (``trailer-10``)    (``trailer-10``)
+================  =========  ==================  ==================  ==================  ==================
+ingest            input      58.3 ps             17.5 ps             62.1 ps             12.3 ps
+ingest            output     102.2 ps            108.1 ps            121.9 ps            104.7 ps
+AXI4-Lite         input      620.2 ps            11.5 ps             564.8 ps            18.8 ps
+AXI4-Lite         output     474.9 ps            61.0 ps             455.7 ps            62.7 ps
+snapshot          input      25.3 ps             70.4 ps             13.7 ps             65.1 ps
+snapshot          output     31.0 ps             35.2 ps             80.3 ps             29.1 ps
+pass-through      input      35.6 ps             6.6 ps              35.0 ps             13.1 ps
+pass-through      output     53.5 ps             33.1 ps             91.2 ps             37.2 ps
+================  =========  ==================  ==================  ==================  ==================
+
+Setup is least at SS and hold at FF in every group. The sign-off's slack on the same layouts is the measure of the targets (see Estimates).
+
+The Liberty views give the insertion delay of each tree and the block's own arcs, and are the reference for the chip's timing.
 
 Clocks
 ------
 
-The chip must deliver ``axi_clk`` as its divide-by-two of ``clk``, with every ``axi_clk`` rising edge aligned to every other ``clk`` rising edge at the block's pins. The block's constraints take equal source latency on the two clocks and an alignment error of at most 10 ps. The two clocks are one synchronous family, and the block carries no synchronizer between them, so a larger error at the pins breaks timing on the crossing paths.
+The chip must deliver ``axi_clk`` as its divide-by-two of ``clk``, with every ``axi_clk`` rising edge aligned to every other ``clk`` rising edge at the block's pins.
 
 =============  ==========  =================================================
 clock          period      note
 =============  ==========  =================================================
 ``clk``        851 ps      core clock
 ``axi_clk``    1702 ps     divide-by-two of ``clk``, aligned at the pins
-both, shift    5 ns        scan shift from the tester
+both, shift    5 ns        scan shift from the tester, rising edges aligned
 =============  ==========  =================================================
 
-Inside the block each clock has its own tree, and the ``axi_clk`` tree is delayed at its root so that the two trees reach the crossing registers within 30 ps. The insertion delay of each tree is given in the Liberty view and in the run record of the release. The chip balances its own registers on the ingest, snapshot and pass-through paths to that insertion.
+The two clocks are one synchronous family, and the block carries no synchronizer between them. Its constraints give both clocks a source latency of 0, so they time the crossing paths with the clocks exactly aligned at the pins and budget no alignment error. An alignment error at the pins comes out of the slack of the crossing paths, so the chip must time those paths with its own error as source latency on ``axi_clk``. No run of the block has done that.
+
+Inside the block each clock has its own tree, and the ``axi_clk`` tree is delayed at its root so that the two trees reach the crossing registers together. At the end of the ECO the launch and capture means of the crossing registers differ by 7.2 ps at most in run ``route-16`` and by 16.8 ps at most in run ``trailer-10``, at either corner and in either direction. The widest single pair of a launch and a capture register is 33.9 ps apart in ``route-16`` and 23.8 ps in ``trailer-10``.
+
+=============  ================================  ==================  ==================
+revision       clock, registers                  slow corner (ps)    fast corner (ps)
+=============  ================================  ==================  ==================
+base           ``clk``, all 12,694               406.5 mean, 58.2    220.5 mean, 33.6
+                                                 spread              spread
+base           ``axi_clk``, all 131              417.2 mean, 6.0     216.1 mean, 4.5
+                                                 spread              spread
+trailer        ``clk``, all 16,085               454.2 mean, 47.2    243.4 mean, 25.0
+                                                 spread              spread
+trailer        ``axi_clk``, all 131              446.4 mean, 10.7    231.0 mean, 6.7
+                                                 spread              spread
+=============  ================================  ==================  ==================
+
+The base figures come from the clock group report of run ``route-16`` and the trailer figures from that of run ``trailer-10``, on the routed wires. The trailer revision's ``clk`` tree is about 48 ps longer at the slow corner, so the chip must take each revision's insertion from its own Liberty view.
 
 Resets
 ------
 
-``rst_n`` resets the core and ``axi_rst_n`` the register domain. Both are active low, asserted asynchronously and released at any time, and each has its own synchronizer inside the block. Both clocks must run while either reset is asserted.
+``rst_n`` resets the core and ``axi_rst_n`` the register domain. Both are active low, asserted asynchronously and released at any time, and each has its own synchronizer inside the block. Both clocks must run while either reset is asserted. The lengths are the same in both revisions.
 
 ==============  ====================  ==========================================================
 reset           minimum length        effect at the ports
@@ -71,19 +142,74 @@ path             outside the block                  inside the block
                  neighbour's capture edge           wire and logic after clock-to-output
 ===============  =================================  ===================================
 
-Budgets count from the mean clock arrival at the block's port registers, which lie within 30 ps of that mean.
+Scan and test controls
+----------------------
 
-Scan
-----
+Scan uses ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``. In functional mode ``scan_en`` and ``test_mode`` must be held at 0. In shift mode both are 1 and both clocks run at 5 ns. Sign-off times these two modes only, so capture with ``test_mode`` high and ``scan_en`` low is timed by neither. Sixteen chains stitch every flip-flop. Chains 0 to 14 are in the ``clk`` domain and chain 15 in the ``axi_clk`` domain, and no chain mixes the two. The ``clk`` chains are balanced to within one flip-flop, so the longest chain, and with it the shift length of a pattern, differs between the revisions.
 
-Scan uses ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``. In functional mode ``scan_en`` and ``test_mode`` must be held at 0. In shift mode both are 1 and both clocks run at 5 ns. Sixteen chains stitch every flip-flop. Chains 0 to 14 are in the ``clk`` domain and chain 15 in the ``axi_clk`` domain, and no chain mixes the two. The scan ports have 1.0 ns of input and output delay at 5 ns. The macros are not on the chains. Each ``scan_out`` bit is driven by a buffer from the last flip-flop of its chain. In ``test_mode`` the reset synchronizers pass their pins straight through, so the tester controls both resets.
+=========  ==========  ==========================  ========================  =============================
+revision   flip-flops  chains 0 to 14 (``clk``)    chain 15 (``axi_clk``)    source
+=========  ==========  ==========================  ========================  =============================
+base       12,825      846 or 847 each             131                       run ``route-16``
+trailer    16,216      1,072 or 1,073 each         131                       run ``trailer-10``
+=========  ==========  ==========================  ========================  =============================
+
+The macros are not on the chains. Each ``scan_out`` bit is driven by a buffer from the last flip-flop of its chain. In ``test_mode`` the reset synchronizers pass their pins straight through, so the tester controls both resets.
 
 Power
 -----
 
-The supply pins are the block's M9 straps, ``VDD`` and ``VSS``. The block's own grid runs on M8 and M9 and reaches the cells and macros through M7, M6 and M5 straps. The macros draw 50.8 mW together (2.5 mW for each of the 16 banks and 1.2 mW for each of the 9 register files).
+The supply pins are the block's M9 straps, ``VDD`` and ``VSS``, 23 shapes of each. The block's own grid runs on M8 and M9 and reaches the cells and macros through M7, M6 and M5 straps. Sign-off computes the drop with every one of those shapes held at the supply, so the chip must connect all of them.
 
-The block is signed off with a static drop within 2% on each rail, counted from its own M9 pins. In the chip the drops of the chip's grid and of the block add, so the chip's budget for the drop to these pins is its own limit less the block's figure, which the release's IR report gives.
+The block takes 2% of the supply on each rail (14 mV of the 0.70 V that sign-off counts against) of the chip's drop budget, counted from its own M9 pins, in both revisions. The drops of the chip's grid and of the block add, so the chip's grid must hold its own drop to these pins within the chip's limit less 2%.
+
+=============  ============  ================  ================  ===========================
+revision       run           ``VDD``           ``VSS``           power, sustained workload
+=============  ============  ================  ================  ===========================
+base           signoff-06    1.911%, 13.4 mV   1.385%, 9.69 mV   196.9 mW at TT
+trailer        signoff-07    1.418%, 9.93 mV   1.093%, 7.65 mV   202.2 mW at TT
+=============  ============  ================  ================  ===========================
+
+These figures are sign-off's static drop, with the currents of the workload run at TT, and they are the measure of the limit. The base's worst point on ``VDD`` is an output buffer near the north edge (``output990``, at x = 199.2 um), where 13.4 mV leaves 0.6 mV of the block's share. In ``signoff-07`` the worst point on ``VDD`` is a pass-through register at nearly the same place, with 9.93 mV.
+
+Sign-off counts each macro at the power of its Liberty view plus the specification's 2.5 mW for each bank and 1.2 mW for each register file. In run ``signoff-06`` that gives the macros 162.2 mW of the 196.9 mW, 111.4 mW from their views (3.3 mW for each bank and 6.5 mW for each register file) and 50.8 mW added, so the drop above rests on more macro power than the specification's figures alone. In ``signoff-07`` the macros take 162.3 mW of the 202.2 mW.
+
+The hand-off drop report of each revision is the flow's own analysis, at the timer's default activity instead of the workload's and one corner in each session. Its worst figure on ``VDD`` is 1.78% at FF for ``route-16`` and 1.59% at SS for ``trailer-10``, and on ``VSS`` 1.38% at FF for both. It is a cross-check only.
+
+Differences between the revisions
+---------------------------------
+
+The two revisions have the same ports, pin places, outline, macro places, supply straps, port budgets, drivers and loads, clocks, reset lengths, modes and the same drop budget. What differs at the ports is the following.
+
+======================================  ==================================  ==================================
+item                                    base                                trailer revision
+======================================  ==================================  ==================================
+``snap_kind`` 2 (trailer)               never sent                          after the last data beat of every
+                                                                            complete snapshot, marked last
+beat marked ``snap_last``               last data beat, or the header of    the trailer beat (or an abort
+                                        an empty book                       beat)
+empty book                              header only                         header and trailer
+full book, header to trailer            9 beats                             10 beats
+``ID[7:0]``                             0                                   1
+``CTRL`` or ``SCHEDULE`` write          takes effect at the next walk to    the same, though it reaches the
+                                        start                               walker one cycle later
+scan chains 0 to 14                     846 or 847 flip-flops               1,072 or 1,073 flip-flops
+mean ``clk`` insertion at SS            406.5 ps (``route-16``)             454.2 ps (``trailer-10``)
+Liberty views, insertion delay          own views                           own views
+======================================  ==================================  ==================================
+
+A trailer beat carries each side's total quantity and level count and the range of sequence numbers that the drain applied, as given in the Interface specification. Software that reads ``ID`` can tell the revisions apart. The pins, outline and macro places of the trailer revision are held to the base's by the frozen check of the trailer's sign-off configuration and by the macro-place match check (``make macro-match``).
+
+Estimates
+---------
+
+The kit's macro Liberty views are typical-only, and the macros' power is their typical view's figure with the specification's figure added, so every figure that rests on the macros is an estimate. Sign-off derates the macros by 10% for timing. The following rest on them:
+
+* every setup and hold arc of the Liberty views whose path passes through a macro, and the minimum period of each clock in those views where such a path sets it (``clk`` at SS: 835.3 ps for ``route-16`` and 838.8 ps for ``trailer-10``),
+* sign-off's slack on every path through a macro, in ``signoff-06`` and ``signoff-07`` alike,
+* the block's power, of which the macros are 162.2 of 196.9 mW in run ``signoff-06`` and 162.3 of 202.2 mW in ``signoff-07``, and with it the static drop on each rail.
+
+Sign-off's worst setup in ``signoff-06`` is +26.0 ps at SS, from ``snap_ready`` to a register of the packer, and its worst hold +7.7 ps at FF, from ``oe_in[480]`` to its first pass-through stage. Neither path passes through a macro. In ``signoff-07`` the worst setup is +10.5 ps at SS, from ``snap_ready`` to the enable of a clock gate, and the worst hold +10.4 ps at FF, on a scan path between two registers of the steer. Neither passes through a macro.
 
 Hand-off views
 --------------
@@ -101,12 +227,10 @@ SPEF            the extracted parasitics of the routed block
 SDC             the block's constraints for both modes, by clock and interface
 ==============  ===========================================================================
 
-The kit's macro Liberty views are typical-only. Sign-off derates those instances by 10%, but every timing and power figure that depends on them, in the block's Liberty view and in the reports, is an estimate.
-
 Abstract and timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` writes the abstract and the timing views of the finished layout into the final folder, beside the other views, and checks them against the routed netlist. The check fails unless the abstract and every Liberty view have exactly the netlist's ports as pins, and every Liberty view has setup or hold arcs to each clock and arcs from it. The views are made from the final routed database and its extracted parasitics, each in a session of its own. ``FLOW_FINAL=DIR`` on the command line makes them from an existing final folder without the layout stages.
+``make views`` writes the abstract and the timing views of the finished layout into the final folder, beside the other views, and checks them against the routed netlist. The check fails unless the abstract and every Liberty view have exactly the netlist's ports as pins, and every Liberty view has setup or hold arcs to each clock and arcs from it. The views are made from the final routed database and its extracted parasitics, each in a session of its own. ``FLOW_FINAL=DIR`` on the command line makes them from an existing final folder without the layout stages, and ``REVISION=trailer`` makes those of the trailer revision.
 
 ======================  ======  ==============================================================
 file                    corner  contents

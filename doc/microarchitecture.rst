@@ -225,7 +225,7 @@ With the stream busy the output runs behind the walker. Ten credits are in fligh
 
 A drain on one saturated bank ends within 32 cycles of its start (Interface specification, Walk schedule), so its trailer is on the port by about ``R + 35``. In a busy stream the port is then idle for up to about 23 cycles beyond the trailer beat, and the walker stops once its ten credits are used. A buffer for that case would take 23 more beats of 546 bits, so it is left to the credits.
 
-The directed testbench ``tests/trailer/trailer_tb.sv`` (configuration ``signoff/snap_cycler_trailer.toml``) gave these figures at commit 5ed27b2. The period is counted between headers of consecutive full books, and the wait from the beat that ends a snapshot to its trailer. The last column counts the trailers whose range ends with a delta accepted no earlier than the snapshot's last data beat, where that beat carries ask block 3, the walk's last read, so that the delta was pushed during the drain.
+The directed trailer runs in ``tests/trailer/trailer_tb.sv`` gave these figures in the function run of the bench change (commit e7e78fb). In the trailer revision each of them follows one of the testbench's runs, from the state that run left and after both resets (Verification, Trailer revision), and is seeded as the table gives. The period is counted between headers of consecutive full books, and the wait from the beat that ends a snapshot to its trailer. The last column counts the trailers whose range ends with a delta accepted no earlier than the snapshot's last data beat, where that beat carries ask block 3, the walk's last read, so that the delta was pushed during the drain.
 
 =====================  =================  ================  =================  ==============
 run                    full-book period   longest period    longest trailer    pushed during
@@ -234,11 +234,15 @@ run                    full-book period   longest period    longest trailer    p
 full, seed 2           10.00              10                1                  0
 fulldrain, seed 3      10.00              10                1                  0
 hot, seed 4                                                 4                  0
-stalls, seed 6         22.58              32                13                 0
+empty, seed 5          14.56              74                1                  0
+stalls, seed 6         24.00              28                10                 0
 overflow, seed 7                                            5                  4
 onebank, seed 8                                             11                 0
 single, seed 9         23.65              28                5                  30
+workload, seed 1       10.00              10                4                  0
 =====================  =================  ================  =================  ==============
+
+The periods of the empty run span its schedule rewrites and ``enable`` clears. The testbench's own workload run measures a full book from header to trailer in the same function run, and that figure, 10 cycles in ``signoff-07``, is given in the Verification document (Trailer revision, Results).
 
 The runs did not reach a saturated one-bank drain, so the 23-cycle figure above is derived and not measured.
 
@@ -249,7 +253,7 @@ The walker of the trailer revision reads ``CTRL.enable`` and the three ``SCHEDUL
 
 A ``CTRL`` or ``SCHEDULE`` write reaches the walker one ``clk`` cycle later than in the base revision. The slave's registers change two ``clk`` cycles before the edge at which the write's answer is taken, so the walker has restarted by the time the write completes, and a header issued in the added cycle belongs to a walk that had already started. The new fields arrive together and the restart holds back any header in the cycle in which they arrive, so a new stride is never applied before the pointer is set to ``first``. A ``SCHEDULE`` write therefore still takes effect at the next walk to start, as the interface specification requires.
 
-The testbench checks every header against the schedule. A rewalk owed after an abort beat takes no scheduled place, and after a ``CTRL`` or ``SCHEDULE`` write the walks already started may still leave in the order of the schedule before it. Its empty run rewrites the schedule eight times while walking (strides of 0, 3, 4, 15 and 127, one group, and ``first`` above ``last``) and clears and sets ``enable`` twice.
+The testbench's checker and the directed trailer runs both check every header against the schedule. In the directed runs a rewalk owed after an abort beat takes no scheduled place, and after a ``CTRL`` or ``SCHEDULE`` write the walks already started may still leave in the order of the schedule before it. Their empty run rewrites the schedule eight times while walking (strides of 0, 3, 4, 15 and 127, one group, and ``first`` above ``last``) and clears and sets ``enable`` twice.
 
 Size
 ~~~~
@@ -315,7 +319,7 @@ Verification of the units
 
 ``tb/unit/bank_engine_tb.sv`` drives one engine and its bank model with random drained pairs, dispatched updates, walker holds and walker reads over 2, 3, 6 and 12 words, and compares every word of the bank with a model of all accepted updates in order. It runs in the four-state simulator from three seeds and once in Verilator. Two altered copies of the engine (ingest data written to the wrong half, merges into an entry in its write cycle) were seen to fail it.
 
-``tb/unit/core_tb.sv`` drives the whole block and prints the transaction log, which the reference model in ``model/`` judges. ``tb/unit/core_events.sv`` counts the hazards that a run reaches. The same bench built with Verilator gives the same outcome on all eleven scenarios. The block's own testbench passes all its runs on this RTL. The eleven scenarios and their results, from ``make -f tb/unit/core.mk core-top`` in the four-state simulator with the seed equal to the scenario number, are the following. The longest drain is counted from the first draining cycle to the slot's release and to the last delta's entry into its engine.
+``tb/unit/core_tb.sv`` drives the whole block and prints the transaction log, which the reference model in ``model/`` judges. ``tb/unit/core_events.sv`` counts the hazards that a run reaches. The same bench built with Verilator gives the same outcome on all eleven scenarios. The block's own testbench passes all its runs on this RTL in the base revision. The eleven scenarios and their results, from ``make -f tb/unit/core.mk core-top`` in the four-state simulator with the seed equal to the scenario number, are the following. The longest drain is counted from the first draining cycle to the slot's release and to the last delta's entry into its engine.
 
 .. list-table::
    :header-rows: 1

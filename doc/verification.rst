@@ -1,7 +1,7 @@
 Verification
 ============
 
-The block is verified at its ports by one self-checking testbench, ``snap_cycler_tb`` in ``tb/snap_cycler_tb.sv``, written from the interface specification alone. It instantiates ``snap_cycler`` once as ``dut`` with its default parameters (eight lanes, base revision), drives every input and judges every output. It never looks inside the design, uses no DPI and writes no files. Its scoreboard, ``snap_cycler_checker`` in ``tb/snap_cycler_checker.sv``, watches the same ports and holds a reference model of the block built from the interface specification. Each run is selected by plusargs and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and a fatal error after the errors it found. The sign-off command builds the bench with Verilator (``--binary --timing``) and runs every entry of the bench's plusargs list in ``design.json``. The bench also runs in a four-state simulator.
+The block is checked at its ports by one self-checking testbench, ``snap_cycler_tb`` in ``tb/snap_cycler_tb.sv``, written from the interface specification alone. It instantiates ``snap_cycler`` once as ``dut`` with eight lanes, drives every input and judges every output. The bench and the design are built as the base revision, or as the trailer revision when the design macro ``SNAP_CYCLER_TRAILER`` is set, which the trailer revision's design description does for both. It never looks inside the design, uses no DPI and writes no files. Its scoreboard, ``snap_cycler_checker`` in ``tb/snap_cycler_checker.sv``, watches the same ports and holds a reference model of the block built from the interface specification. Each run is selected by plusargs and ends with ``BENCH PASS``, or with ``BENCH FAIL`` and a fatal error after the errors it found. The sign-off command builds the bench with Verilator (``--binary --timing``) and runs every entry of the bench's plusargs list in ``design.json``, or in ``designs/snap_cycler_trailer.json`` for the trailer revision. The bench also runs in a four-state simulator.
 
 Structure
 ---------
@@ -48,17 +48,19 @@ Checks
    * - stream, handshake
      - ``snap_valid`` is low during the core reset and the init sweep. Once high, the beat and ``snap_valid`` hold until the beat is taken, except when the core reset cuts it, which it does after the third ``clk`` edge that samples ``rst_n`` low at the earliest. No field of a taken beat is unknown.
    * - stream, beats
-     - Header fields and zero bits. Data beats have a count of 1 to 8, zero records above the count and no zero quantity. Each record's price maps to a level of the header's price base, one block per beat, levels ascending within a beat, bid blocks before ask blocks and ascending. ``snap_last`` is on the last data beat of a complete snapshot and on the header of an empty book. An abort beat comes only inside a snapshot, carries its instrument and only zero bits otherwise, and is marked last. No beat has kind 2 in the base revision, and the first beat after a core reset is a header.
+     - Header fields and zero bits. Data beats have a count of 1 to 8, zero records above the count and no zero quantity. Each record's price maps to a level of the header's price base, one block per beat, levels ascending within a beat, bid blocks before ask blocks and ascending. In the base revision ``snap_last`` is on the last data beat of a complete snapshot and on the header of an empty book, and no beat has kind 2. In the trailer revision a header or data beat marked last is an error, and the trailer ends every complete snapshot. An abort beat comes only inside a snapshot, carries its instrument and only zero bits otherwise, and is marked last. The first beat after a core reset is a header.
    * - stream, content
      - A complete snapshot equals the model book at its header sequence (see Reference model).
+   * - stream, trailer
+     - In the trailer revision only (see Trailer revision).
    * - walk schedule
-     - Every header without ``rewalk`` is the next scheduled instrument (first, first plus stride while at most last, a stride of 0 taken as 1, only first when first exceeds last). After the abort of a walk the next header is its rewalk, or the next scheduled walk, which may already have been prepared, and then the rewalk. After an aborted rewalk the next header is another scheduled instrument and the one after it is the rewalk. A rewalk in the normal place needs at least nine updates of it since its walk before last, and no rewalk follows a complete snapshot out of turn. A SCHEDULE write takes effect at the next walk to start, and a walk already started under the old or an intermediate schedule may show first. No header follows the clearing of ``enable``, by a write or by the register reset, except the walks already started. After a core reset walking resumes at first.
+     - Every header without ``rewalk`` is the next scheduled instrument (first, first plus stride while at most last, a stride of 0 taken as 1, only first when first exceeds last). After the abort of a walk the next header is its rewalk, or the next scheduled walk, which may already have been prepared, and then the rewalk. After an aborted rewalk the next header is the next scheduled walk, which may be the same instrument without ``rewalk``, and the rewalk is still owed after it. A rewalk in the normal place needs at least nine updates of it since its walk before last, and no rewalk follows a complete snapshot out of turn. A SCHEDULE write takes effect at the next walk to start, and a walk already started under the old or an intermediate schedule may show first. No header follows the clearing of ``enable``, by a write or by the register reset, except the walks already started. After a core reset walking resumes at first.
    * - rewalk
      - A rewalk is not aborted while ``snap_ready`` stayed high from 64 cycles before its header was offered until the abort.
    * - price bases
      - A header carries the base last written for its instrument, the previous one for the two headers after a write, or either of the two after a write cut by a reset, which a later read of ``PB_DATA`` resolves. Records use the header's base. ``PB_DATA`` reads return the stored base.
    * - registers
-     - Reset values, writable fields with unlisted bits reading 0, byte strobes, ignored writes to read-only and unmapped addresses, 0 from unmapped reads, OKAY everywhere except at ``PB_DATA``, and ``ID`` 0x5343_0800. One write and one read at a time, each answered before the next of its kind is accepted. Responses hold until taken. Every access is answered within 96 ``clk`` cycles. Every ready and valid output is low from the fourth ``axi_clk`` edge of the register reset, after the two synchronizer stages and the distribution stage, until it is released. A read that meets a write of its register returns the old or the new value.
+     - Reset values, writable fields with unlisted bits reading 0, byte strobes, ignored writes to read-only and unmapped addresses, 0 from unmapped reads, OKAY everywhere except at ``PB_DATA``, and ``ID`` 0x5343_0800 (0x5343_0801 in the trailer revision). One write and one read at a time, each answered before the next of its kind is accepted. Responses hold until taken. Every access is answered within 96 ``clk`` cycles. Every ready and valid output is low from the fourth ``axi_clk`` edge of the register reset, after the two synchronizer stages and the distribution stage, until it is released. A read that meets a write of its register returns the old or the new value.
    * - price-base window
      - SLVERR with read data 0 when the core is in reset or its sweep for the whole access, OKAY when it runs for the whole access, either across the boundary. A write answered SLVERR leaves the base unchanged, and one answered OKAY stores it. A write with the core running may only be answered SLVERR after 64 cycles during which the ingest port accepted an update in nearly every cycle.
    * - counters and status
@@ -81,7 +83,7 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - covers
    * - ``+test=workload +seed=1``
      - Price bases of all 128 instruments written, the book of 42 filled, then about 12,000 cycles of one update a cycle: uniform over all instruments and levels with 12% zero quantities, and every third update on the best four levels of instrument 5. All instruments walked back to back, ``snap_ready`` high, a price-base write and two register reads every 1,000 cycles. About 18,000 cycles.
-     - Ingest never held. Prints ``FIGURE ingest_cycles``, ``FIGURE ingest_accepted`` (they must be equal) and ``FIGURE snapshot_cycles``, the longest complete full-book snapshot from its header to its last data beat. ``FIGURE load_start_ns`` and ``FIGURE load_end_ns`` bound the sustained phase, the window for power.
+     - Ingest never held. Prints ``FIGURE ingest_cycles``, ``FIGURE ingest_accepted`` (they must be equal) and ``FIGURE snapshot_cycles``, the longest complete full-book snapshot from its header to its last data beat. The trailer revision also prints ``FIGURE trailer_snapshot_cycles``, from the header to the trailer beat. ``FIGURE load_start_ns`` and ``FIGURE load_end_ns`` bound the sustained phase, the window for power.
      - R1, R11, throughput, activity for power
    * - ``+test=bank_rate +seed=2``
      - The walker holds group 1 (schedule 9 to 125, stride 4) while every update goes to instrument 5, first in the R1 cycle bid 0, ask 0, bid 1, ask 1, then on its best four levels. Instrument 5 is walked afterwards. Then every bank of instruments 64 to 67 takes bursts of 2 to 15 updates at full rate on one word, its two levels in turn or one level repeated, first with the walker stopped and a pause between words, then while the walker holds the bank's group, when each bank keeps to one word. A walk of the instrument follows each pass. Then every bank of instruments 80 to 83, one bank at a time, takes three updates on three words while the walker holds the bank's group (schedule ``72 + g`` and ``76 + g``, stride 4), an update on a fourth word, which fills its pending queue, and eight more on that word at full rate, its two levels in turn or one level repeated. Each of the four rounds a bank follows one lone update on the bank with the walker stopped. Then every bank of instruments 96 to 99 takes one update on a word and three on another, in four rounds, and each instrument is walked twice.
@@ -164,7 +166,128 @@ Last-pop meeting
 
 The interface specification applies every update of an instrument in arrival order, also one that arrives as the drain of its queue ends and goes straight to the book. The meeting fills the book of ``j`` and walks it in turn with the full book of another instrument of its group, so that every snapshot has nine beats and the stream timing repeats from round to round. Each round waits for two headers of the other instrument and then sends four updates of ``j``, which go to the queue of the next walk of ``j``. Two of them are on one level of bank ``k``, as the first delta of each drained pair or as the second, and the other two are on bank ``k + 1``. A fifth update of the same level follows at one of five offsets across the end of that walk's drain, and at one of them it meets the last pair. At that offset every round leaves one entry in the engine of bank ``k``, so its four rounds put the level's entry in each of the four places. The next walk of ``j`` must show the fifth update. Each bank takes both orders, five offsets and four rounds, 40 rounds a bank.
 
-The trailer revision is built with ``REVISION`` set to 1, which this testbench cannot select, because the design must stand with its default parameters. R10 is therefore not covered here. The trailer revision has a directed testbench of its own in ``tests/trailer``, run by ``make signoff-trailer``. It checks every header against the walk schedule, including schedule and enable writes during walks, and checks that each trailer counts the deltas pushed while its drain ran. It passed all its runs at commit 5ed27b2.
+Trailer revision
+----------------
+
+In the trailer revision every run above runs unchanged, and the checker judges each trailer beat against its model book.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - item
+     - checked at every trailer beat
+   * - beat
+     - Only inside a snapshot, which it ends. Marked last, ``snap_count`` and ``snap_side`` 0, and no reserved bit set.
+   * - side totals
+     - ``bid_quantity``, ``ask_quantity``, ``bid_levels`` and ``ask_levels`` equal the sums of quantities and the counts of non-empty levels of the model book at the header sequence.
+   * - drain range
+     - With ``none_queued`` both sequences are 0. Otherwise ``first_sequence`` is the first update of the instrument after the header sequence, and ``last_sequence`` is an update of it from that one up to the trailer beat.
+   * - next header
+     - The next header of the instrument carries a sequence no lower than the ``last_sequence`` of its last trailer.
+
+Nine of the twelve runs are followed by a directed run of the trailer revision, named by ``+trailer=NAME``. The directed runs are the module ``trailer_tb`` in ``tests/trailer/trailer_tb.sv``, placed inside the testbench. Once the base run has ended, a directed run takes over the inputs from the state that the base run left, holds both resets low for 16 ``clk`` cycles, writes the price bases of instruments 0 to 15 and walks them (schedule 0 to 15 unless stated) under its own traffic, 60 % of cycles by default. It stops the traffic after 60 trailer and abort beats, lets the stream settle and reads the counters. The checker judges the ports throughout. A directed run takes its seed from ``+trailer_seed``, or else from ``+seed``, and fails after 40,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 42 24
+
+   * - base run
+     - directed run
+     - stimulus
+     - own checks
+   * - ``bank_rate``, seed 2
+     - ``full``
+     - All 16 books filled, then 15 % traffic without zero quantities, 30 % of it on instrument 3.
+     - At least 40 full books, one at least every 10 cycles.
+   * - ``freeze_window``, seed 3
+     - ``fulldrain``
+     - All 16 books filled, then one update a cycle without zero quantities, 40 % of it on instrument 7 over all its levels.
+     - At least 30 full books, one at least every 10 cycles.
+   * - ``drain``, seed 4
+     - ``hot``
+     - 90 % traffic, half of it on instrument 5, with bursts of six, ``snap_ready`` 85 %.
+     -
+   * - ``drain_edges``, seed 5
+     - ``empty``
+     - Traffic on instruments 0 to 7 only, schedule from 8. The schedule is rewritten eight times while walking (strides of 0, 3, 4, 15 and 127, one group, ``first`` above ``last``), and ``enable`` is cleared and set twice.
+     - At least 8 empty books and 4 trailers with ``none_queued``.
+   * - ``overflow``, seed 6
+     - ``stalls``
+     - 80 % traffic, 40 % of it on instrument 2, ``snap_ready`` 40 %.
+     -
+   * - ``schedule``, seed 7
+     - ``overflow``
+     - One update a cycle, 90 % of them on instrument 6.
+     - At least one abort.
+   * - ``resets``, seed 8
+     - ``onebank``
+     - 90 % traffic, 60 % of it on the eight words of one bank of instrument 4, ``snap_ready`` 90 %.
+     -
+   * - ``reset_transfer``, seed 9
+     - ``single``
+     - Schedule of instrument 9 alone, every update on it, one a cycle.
+     - A delta pushed during a drain.
+   * - ``backpressure``, seed 10
+     - ``workload``, seed 1
+     - One update a cycle, a third of them on the best four levels of instrument 3.
+     -
+
+Every directed run also checks each beat against its own model book, every header against the schedule, each trailer's fields as in the table above, and that a beat holds until it is taken. At rest ``SNAPSHOTS`` must equal the trailers, ``ABORTS`` the abort beats, and ``OVERFLOWS`` must lie between the abort beats seen and the updates accepted. Every run but ``empty`` must show a delta queued during a walk. The ``ID`` register reads 0x5343_0801.
+
+R10 is exercised by ``single`` and ``overflow``, which push deltas while a drain runs, with the drain range checked for order only. The periods between full books and the waits for the trailer are given in the Microarchitecture document (Trailer revision, Buffer and drain wait).
+
+The trailer revision's configuration adds the goal ``bench_trailer_snapshot_cycles`` of at most 10, one cycle above the ``bench_snapshot_cycles`` goal of at most 9 that both revisions keep.
+
+Results
+~~~~~~~
+
+The figures below come from the whole sign-offs of the final layouts, ``signoff-06`` of the base revision on ``route-16`` and ``signoff-07`` of the trailer revision on ``trailer-10``, both on the RTL of commit 2a396d3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - check
+     - base revision, ``signoff-06``
+     - trailer revision, ``signoff-07``
+   * - bench items passed (the twelve runs, the single ``dut``, both clock periods and the reset)
+     - 16 of 16
+     - 16 of 16
+   * - workload, updates accepted of offered
+     - 12,493 of 12,493
+     - 12,507 of 12,507
+   * - ``snapshot_cycles``
+     - 9
+     - 9
+   * - ``trailer_snapshot_cycles``
+     -
+     - 10
+   * - coverage, lines and branches
+     - 97.3 %, 97.9 %
+     - 97.1 %, 97.5 %
+   * - mutants, all
+     - 26 of 30
+     - 24 of 30, open (see Mutants on the trailer revision)
+   * - mutants, control
+     - 18 of 20
+     - 18 of 20
+   * - gate-level runs, synthesized and final netlists
+     - 24 of 24
+     - 24 of 24
+   * - goals
+     - 4 of 4
+     - 5 of 5
+
+Before commit 2a396d3 the trailer revision's ``workload`` run failed, in the function runs of the bench change (commit e7e78fb). Ingest was held in two cycles where the traffic allows no back-pressure:
+
+.. code-block:: text
+
+   ERROR cycle 7252: ingest held where the traffic allows no back-pressure
+   ERROR cycle 10956: ingest held where the traffic allows no back-pressure
+   ERROR cycle 15431: ingest accepted 12505 of 12507 offered updates
+
+The cause was in the bank engine, which both revisions share. An engine refused a new word in the cycle in which it wrote its queue head, because it counted no room for the entry that left in that cycle. Since commit 2a396d3 ``rtl/bank_engine.sv`` counts that entry as free (``free = DEPTH - count + writing``), so the engine takes a new word in that cycle. The trailer revision's coverage, mutant, gate-level, power, drop and goal checks, which need every run to pass, ran for the first time in ``signoff-07``.
 
 Transaction log
 ---------------
@@ -174,7 +297,7 @@ With ``+log`` the checker prints one line per accepted update (``LOG UPD``), acc
 Mutation check
 --------------
 
-The sign-off command draws 30 mutants over the RTL and 20 in control logic, and a mutant counts as caught when a run fails or hangs. The rates below come from the sign-off command's mutation check, with the default draw and with ``--seed 2``. The first two rows were judged with ``--only bench,coverage,mutants``, the earlier testbench on the RTL of its own commit for seed 1 and on the current RTL for seed 2, where the draws differ in one mutant. The last row was judged with ``--only mutants`` at commit a211196, on the same RTL and the same draws.
+The sign-off command draws 30 mutants over the RTL and 20 in control logic, and a mutant counts as caught when a run fails or hangs. The rates below come from the sign-off command's mutation check, with the default draw and with ``--seed 2``. The first two rows were judged with ``--only bench,coverage,mutants``, the earlier testbench on the RTL of its own commit for seed 1 and on the RTL of commit a211196 for seed 2, where the draws differ in one mutant. The last row was judged with ``--only mutants`` at commit a211196, on the same RTL and the same draws. On the RTL of commit 2a396d3 the whole sign-off ``signoff-06`` caught 26 of 30 and 18 of 20 of the default draw, with the same survivors. The second draw has not been run on that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -225,8 +348,8 @@ The survivors of both draws are the following. A mutant is called equivalent her
      - a bank engine counts a drained input in every cycle
      - Equivalent. With no drained input nothing is needed, so the room signal is high and the engine's acceptance of a dispatched update and its request are unchanged. Only an assertion term differs.
    * - 1, 28
-     - the walker's group request for the next walk also takes the check of the current walk
-     - Equivalent. The request differs only while the current walk is unchecked and the next walk is frozen, which never happens: a walk issues no read before its check passes, and the next walk is set up only after the current walk's first read or with no current walk.
+     - the walker's group request for the next walk (``next_needs``) no longer takes a check of that walk that passes in the same cycle, only one that passed before
+     - Not equivalent, although it was first taken to be. The same change in the trailer revision (its survivor 29, see Mutants on the trailer revision) starts a walk one cycle later when no walk is in progress, which no run sees, since the specification states no latency for the start of a walk. The base revision's logs were not studied for it.
    * - 2, 0
      - the price-base write port compares only two state bits
      - Equivalent. The state that the third bit would tell apart from the write state is never reached.
@@ -245,6 +368,97 @@ The survivors of both draws are the following. A mutant is called equivalent her
 
 Two of the new checks depend on timing that the ports do not show. The fourth-word runs need the walker to hold the group from the first of the three words until the last update of the fourth, and the last-pop meeting needs the update to meet the last pair in one of its five offsets. On the current RTL a probe inside the design saw every engine take the fourth word in each of its four entries, and the meeting in the middle offset of every round, in both orders and all four entries of every engine. A change of the walker's or the packer's timing by more than two cycles would move the meeting out of the window without any run failing. The fourth-word check also reads the interface specification's hold rule for a full pending queue as applying only to an update that needs an entry of its own, as the specification's merge rule implies.
 
+Mutants on the trailer revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trailer revision's draw numbers its mutants differently and holds changes of its own. In ``signoff-07`` its mutant check caught 24 of 30 and 18 of 20, which is short of the bar of 85 % (26 of 30) for all mutants, so the check is open and stands in ``signoff/pending``. Each survivor was studied on the port logs of all twelve runs, and no check that the specification supports was found for any of them. The survivors are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - trailer draw, number
+     - change
+     - what it changes at the ports
+   * - 11, 15, 25
+     - as 10, 14 and 24 of the base revision's default draw
+     - Nothing, for the reasons given above for the base revision.
+   * - 105, 106 (control)
+     - as 104 and 105 of the base revision's default draw
+     - Nothing, for the reasons given above for the base revision.
+   * - 13
+     - clock of the packer's gate for store entry 4 inverted
+     - Nothing. The entry is written half a cycle early with the same data. A read of it in the cycle in which it is written would need the store to be written while it is full, which the packer's own assertion forbids.
+   * - 29
+     - as 28 of the base revision's default draw (``next_needs`` in ``rtl/walk_ctrl.sv``)
+     - A walk starts one cycle later when no walk is in progress. In ``bank_rate``, with a schedule of one instrument, a header comes every 15 cycles instead of every 14. The specification states no latency for the start of a walk, so no check can hold it.
+   * - 8
+     - ``rtl/snap_trailer.sv``, line 161: bit 3 of a record's slot number stuck at 1 in the choice of the record's first entry (``record_first``)
+     - Only ``last_sequence``, in 11 trailers over the runs of seeds 3, 6, 7 and 8, and always one update short. The update left out was accepted one cycle after the last data beat, just before the drain ended. The interface specification bounds the end of the drain (Walk schedule) but does not fix its cycle, so a check that caught this would copy the RTL's pipeline timing.
+
+Misses and weaknesses
+---------------------
+
+The following are listed misses.
+
+* The trailer revision's mutant check is open in ``signoff-07``, with 24 of 30 mutants caught against a bar of 26. It stands in ``signoff/pending``, and no better test that the specification supports was found (see Mutants on the trailer revision). Every other check of ``signoff-07`` that applies passed (28 in all), so the trailer revision's verdict is SIGNOFF OPEN, while ``signoff-06`` gave SIGNOFF PASS for the base revision.
+* The project's own equivalence proof of the routed database (``make equiv``) is undecided on ``route-16``. It ended INCONCLUSIVE after 794 s. Since commit 49dc19f the clock tree step copies clock gates (466 copies in ``route-16``), and the proof of the placed database, which has none of them, still proves equal in 15 s. No proof of the routed ``trailer-10`` database is recorded. The sign-off command's own equivalence check of the final layout against the synthesized netlist passed on both final layouts (``signoff-06`` and ``signoff-07``), with ``scan_en`` and ``test_mode`` at 0. An undecided proof is not a pass, so the own check of the routed layout stands as a miss.
+
+The workload's goals (an ingest rate of 1 and the snapshot lengths) are known to be met only with seed 1, the seed that sign-off runs. Runs of the workload with seeds 2 to 8, made outside sign-off on the RTL and bench of the bench change, before commit 2a396d3, gave the following. A blank entry meets its goal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 18 18 36
+
+   * - seed
+     - base, cycles held
+     - base, ``snapshot_cycles``
+     - trailer, cycles held
+     - trailer, ``snapshot_cycles`` and ``trailer_snapshot_cycles``
+   * - 2
+     - 1
+     - 11
+     -
+     -
+   * - 3
+     - 3
+     - 12
+     - 2
+     -
+   * - 4
+     - 8
+     - 11
+     - 2
+     -
+   * - 5
+     - 1
+     - 11
+     - 1
+     -
+   * - 6
+     -
+     -
+     - 1
+     -
+   * - 7
+     -
+     -
+     -
+     - 11 and 12
+   * - 8
+     - 2
+     -
+     - 1
+     -
+
+After commit 2a396d3 the base revision's holds over seeds 2 to 8 fell from 15 cycles in all to 7. The figures by seed after that commit, and those of the trailer revision, are not recorded. The cause of the remaining holds has not been established.
+
+The trailer's drain range is checked for order only, because the freeze and the end of the drain are not seen at the ports. A wrong ``none_queued`` given with both sequences 0, or a ``last_sequence`` that stops before the last delta that the drain applied, would pass every run. Survivor 8 of the trailer draw gives such a ``last_sequence``, one update short.
+
+A walk that starts one cycle late passes every run, because the specification states no latency for the start of a walk (survivor 29 of the trailer draw, and 28 of the base draw, which was first taken to be equivalent).
+
+The Snapshot cycler specification (Worst cases, Walk schedule on one group) says that with a schedule of one instrument the walker reads that group in eight of nine cycles. Each walk waits for the drain of the walk before it, so with one instrument ``bank_rate`` shows a header only every 14 cycles. The sentence appears to hold only for a stride of 4. This is an open point of the specification, and no check depends on it.
+
 Not checked
 -----------
 
@@ -257,9 +471,11 @@ The following are not checked by this testbench.
 * The six-cycle bound from acceptance to the bank or queue write, which is internal and held by an assertion in the design.
 * Unaligned register addresses, which the specification does not define.
 * ``scan_out``, which the stitched netlist drives, and scan shift, which has its own simulation.
-* Eight lanes only, and the base revision only.
+* Eight lanes only.
+* The exact drain range of a trailer, beyond its order (see Misses and weaknesses).
+* The cycle in which a walk starts, for which the specification states no latency.
 * Sequence numbers that wrap at 2^32, which the specification forbids within one instrument.
-* Beat timing within a snapshot and the drain bounds of the specification, which the ports show only added to the walker's own setup time. Only the 40-cycle bound between snapshots is checked.
+* Beat timing within a snapshot and the drain bounds of the specification, which the ports show only added to the walker's own setup time. Only the 40-cycle bound between snapshots is checked, and in the trailer revision's ``full`` and ``fulldrain`` runs a full book at least every 10 cycles.
 * Holds of ingest under traffic on several words of one bank, which the specification allows whenever a pending queue is full.
 * Test mode beyond running with both resets high, and any reset in test mode, whose timing the bypass changes.
 * Whether a fourth-word run fills the pending queue and whether the last-pop meeting takes place, which depend on timing inside the block (see Mutation check).
