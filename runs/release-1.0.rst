@@ -1,0 +1,27 @@
+Release runs of 1.0
+===================
+
+Runs ``release-base`` and ``release-trailer``: ``signoff run signoff/<revision>.toml -j 8 --release`` in a
+clean work tree of commit c145e4b, one after the other, with the final views of ``route-16`` and
+``trailer-10`` and their synthesized netlists copied into that tree's ``build/`` (and, for the trailer's frozen
+check, the base's final DEF). The release bars fail any open item, and the record check compares the main
+figures with ``runs/signoff.csv`` as ``signoff-06`` and ``signoff-07`` wrote it.
+
+Base
+----
+
+.. code-block:: text
+
+   PASS  lock placement size design grid structure crossings equiv lvs parasitics electrical rtl slack
+         corners bench coverage macros power routing ir gatesim drc mutants exceptions clocks constrained sdc
+         goals record
+   N/A   rebuilt, frozen, antenna, levels, faults
+   SIGNOFF PASS snap_cycler: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check found every figure within its band of the recorded one (for example ``bench_cycles`` 17,831
+against 17,831). The base revision is signed off under the release bars.
+
+Trailer
+-------
+
+The trailer's release run had not ended when this record was written.

@@ -2,50 +2,80 @@
 
 The snapshot cycler is one block of an exchange market-data gateway chip. It keeps full-depth market-by-price books for 128 instruments, 32 levels a side, takes one normalized level update a cycle on a 128-bit valid/ready port, and streams snapshots of the books on a 512-bit valid/ready stream while the updates keep arriving. Updates to an instrument that is being walked are held in its delta queue and replayed once the walk is done. A neighbour's 576-bit order-entry bus passes through the block with two register stages. The block is flat, in ASAP7, on a 1.175 GHz core clock with a synchronous AXI4-Lite register clock at half that rate, and holds 16 book banks (`fakeram_256x128`) and 9 register files (`fakeregfile_128x64`).
 
-![layout](runs/layout.png)
+It comes in two revisions with one outline (249.75 x 199.80 um), one pin list and one macro placement: the base revision, and the trailer revision, which ends each snapshot with a trailer beat.
 
-The layout picture is the routed base revision of run `route-06` (banks in two tiers at the north and south edges, register files in the side columns, logic in the four channels and the central band; signal wiring on M2 to M7 shown, supply straps hidden).
+<img src="runs/layout.png" alt="layout" width="360">
 
-**Status: not signed off.** The whole sign-off of the base revision ran to a verdict on the layout of `route-05` (`signoff-03`, SIGNOFF FAIL, 25 checks passed). Its three failures were the mutant row of the pending list, which the bench had outgrown (26 of 30 caught), two ports without a buffer of their own, which the flow now buffers (`route-06` passes the electrical check), and the clock check's port skew at SS, which stays open in `signoff/pending`. The trailer revision is laid out in the same outline (`trailer-02`) and misses setup at SS by 32.4 ps.
+Routed base revision of run `route-16`: banks in two tiers at the north and south edges, register files in the side columns, logic in the four channels and the central band; signal wiring on M2 to M7 shown, supply straps hidden. The trailer revision's picture (`trailer-10`) is `runs/layout_trailer.png`.
 
-**RTL freeze:** declared at commit `97ce4b7` with `LANES = 8` and the outline frozen at 249.75 x 199.80 um (core 247.59 x 197.64 um). Any RTL change from here needs a reason from a report, a review or a failing test, written in its commit. Since the freeze only the trailer revision's walker has changed (commit `5ed27b2`, for the setup miss of `trailer-01`); the base revision's synthesized netlist is unchanged.
+## Status
+
+Release 1.0: the release runs of the sign-off command ran at commit `c145e4b`; the layouts are built by the flow of commit `49dc19f` on the RTL of commit `2a396d3`, and the whole sign-offs ran at commits `49dc19f` (base) and `d977926` (trailer), whose differences touch neither the design nor the flow. The release note is `doc/release.rst`.
+
+| revision | layout run | whole sign-off | verdict |
+|---|---|---|---|
+| base | `route-16` | `signoff-06` | **SIGNOFF PASS**: 28 checks passed, 6 not applicable (no frozen table, no antenna rules in the kit, no rebuilt views, no hardened macros, no listed faults, figures recorded) |
+| trailer | `trailer-10` | `signoff-07` | **SIGNOFF OPEN**, not signed off: 28 checks passed, the mutant check open on its pending row, 5 not applicable |
+
+Release runs (`signoff run --release`, which fails on any open item, at commit `c145e4b`): base `release-base` SIGNOFF PASS, 29 checks passed with the recorded figures matched; trailer `release-trailer` had not ended when this was written, and has no verdict here.
+
+What stays open, with its reason, is listed under Open items below and in `signoff/pending`.
+
+**RTL freeze:** declared at commit `97ce4b7` with `LANES = 8` and the outline frozen. Since then the trailer revision's walker changed for a setup miss (commit `5ed27b2`), and the bank engine changed for a failing test (commit `2a396d3`: an engine refused a new word in the cycle it wrote its queue head, which held ingest for 2 cycles in the trailer's workload run).
 
 ## Targets and results
 
-| target | specification | measured | run |
+| target | specification | base (`route-16`, `signoff-06`) | trailer (`trailer-10`, `signoff-07`) |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 851 ps, slack >= 0 | +12.9 ps / +2.6 ps | signoff-03 (route-05) / route-06, sign-off slack check |
-| hold at every corner, both modes | slack >= 0 | +10.3 ps / +10.2 ps | signoff-03 / route-06 |
-| clk / axi_clk crossing skew (means, own script) | within 30 ps | 15.5 ps / 15.0 ps, every pair within 27 ps in route-06 | route-05 / route-06 |
-| port registers within 5% of the period of the mean clock arrival | 42.55 ps | 55.3 ps at SS (70 of 1,891 over); 39.9 ps TT, 32.6 ps FF | signoff-03, open |
-| ingest rate in the sustained workload | 1 update a cycle | 12,493 of 12,493 offered updates accepted | signoff-03, bench |
-| full-book snapshot, header to last data beat | 9 cycles (LANES = 8) | 9 cycles | signoff-03, bench |
-| update acceptance to bank or queue write | at most 6 cycles | 5 cycles to bank, 3 to queue; held by an assertion | microarchitecture |
-| SLVT share | at most 35% of cells | 18.9% / 16.7% | route-05 / route-06 |
-| starting utilization, trailer revision / base | 57% / near 53% of usable rows | 56.6% (trailer-02 synthesis) / 47.2% of 18,081 um2 | trailer-02, check_floorplan in CI |
-| static IR drop per rail | 2% | 1.27% and 1.00% / 1.47% and 1.02% | signoff-03 / route-06 |
-| kit DRC deck, LVS | no class beyond a stock block's | pass | signoff-03, route-06 |
-| router DRC | none | 0 markers | route-05, route-06 |
-| crossings, routing, power, placement, grid, macros, equivalence to RTL, gate-level simulation, coverage (97.1% lines, 97.5% branches) | pass | pass | signoff-03 |
-| mutants, all modules / control logic | 85% of 30 / 70% of 20 | 86.7% (26 of 30) / 90% (18 of 20) | signoff-03 |
+| core clock, setup at SS with 5% OCV, extracted | 851 ps, slack >= 0 | +26.0 ps | +10.5 ps (`snap_ready` into a clock gate enable) |
+| hold at every corner, both modes | slack >= 0 | +7.7 ps (FF, `oe_in[480]`) | +10.4 ps (FF) |
+| port registers within 5% of the period of the mean clock arrival | 42.55 ps | 27.7 ps SS, 25.4 ps TT, 23.8 ps FF | 21.3 ps SS, 16.7 ps TT, 13.5 ps FF |
+| clk / axi_clk crossing skew of the means (own script, flow) | within 30 ps | 6.9 ps SS, 7.2 ps FF | 14.6 ps SS, 16.8 ps FF |
+| ingest rate in the sustained workload | 1 update a cycle | 12,493 of 12,493 offered updates accepted | 12,507 of 12,507 offered updates accepted |
+| full-book snapshot, header to last data beat | 9 cycles (LANES = 8) | 9 cycles | 9 cycles |
+| full-book snapshot with its trailer (trailer goal) | 10 cycles | - | 10 cycles |
+| update acceptance to bank or queue write | at most 6 cycles | 5 cycles to bank, 3 to queue; held by an assertion | same RTL path |
+| SLVT share | at most 35% of cells | 18.3% (synthesis) | 13.8% (synthesis) |
+| starting utilization of the usable rows | trailer 57%, base near 53% | 47.4% of 18,081 um2 (deviation, below) | 56.5% |
+| static IR drop per rail | 2% | VDD 1.911% (13.4 mV), VSS 1.385% | VDD 1.418% (9.93 mV), VSS 1.093% |
+| power in the workload, TT | no limit | 196.9 mW | 202.2 mW |
+| kit DRC deck, LVS, router DRC | pass | pass, 0 router markers | pass, 0 router markers |
+| coverage, lines / branches | 90% / 90% | 97.3% / 97.9% | 97.1% / 97.5% |
+| mutants, all modules / control logic | 85% of 30 / 70% of 20 | 86.7% (26 of 30) / 90% (18 of 20) | 80% (24 of 30), open / 90% (18 of 20) |
+| outline, pins, pin order, macro places equal to the base | equal | - | equal: sign-off's frozen check (pins, pin order, outline) and the own macro match (25 macros) |
+| placed instances (estimate) | about 80,000 | 63,331 cells, 5,724 taps, 25 macros (deviation, below) | 73,756 cells, 5,724 taps, 25 macros |
 
-`signoff-03` is the whole sign-off on `route-05`; `route-06` has partial sign-off runs only (slack, electrical, structure, equivalence, routing, power, drop, deck, LVS), so no whole-run verdict exists for the layout that `make flow` builds now. Figures that depend on the macros' timing or power rest on the kit's typical-only macro views and are estimates. Details, failures and what was not run are in `runs/`.
+Figures that depend on the macros' timing or power rest on the kit's typical-only macro views and the specification's added macro power, and are estimates. The crossing skew is the flow's own figure on the routed trees (`make crossing`); sign-off's crossing check judges the synchronizers and passed in both runs.
+
+**Deviations from the estimates.** The outline was sized, as the specification asks, so that the trailer revision starts at 57% of the usable rows; its synthesized cells fill 56.5% of them (`trailer-10`). The specification expected the base near 53%, but the trailer's records, trailer book and schedule registers add 19% to the base's cell area (8,565 to 10,216 um2) rather than the 7.5% that 57% against 53% assumed, so the base starts at 47.4% (`route-16`). The specification also sets `LANES` to bring the placed count nearest 80,000; 8 is the top of its range (4 or 8), and with it the base places 63,331 standard cells (69,080 with taps) and the trailer 73,756 (79,505 with taps). The base's count lies below the estimate because `LANES` can go no higher: its synthesized netlist has 46,770 cells (8,565 um2, inside the specification's estimate of 7,000 to 12,000 um2), and placement, the clock tree, hold repair and the ECO add about 16,500 to them. The trailer revision, with taps, comes within 1% of the estimate.
+
+## Open items
+
+- Trailer revision, mutants: the bench catches 24 of 30 (bar 26). No check that the specification supports sees the six survivors: one changes a trailer's `last_sequence` only when an update is accepted in the cycle the drain ends, a cycle that the specification bounds but does not fix; one delays a walk start by a cycle, a latency the specification does not give; four change nothing at the ports in any run. Kept in `signoff/pending`.
+- The project's own proof of the routed database against the RTL (`make equiv`) is undecided (INCONCLUSIVE after 794 s on `route-16`, under three settings of the checker) since the tree step copies clock gates by the place of their registers; the placed database proves equal in 19 s (`make equiv-placed`, in CI). Sign-off's equivalence check passed on both final layouts.
+- `make signoff` from a clean checkout was not run end to end for this release. Its steps were run one by one at the commits named above: `make flow` for each revision, the two whole sign-offs in clean work trees, and each of its own checks on both final layouts, all of which passed.
+- The block's constraints take `clk` and `axi_clk` as exactly aligned at the pins; the chip must time the crossing paths with its own alignment error.
+- Scan capture, with `test_mode` high and `scan_en` low, is timed by neither sign-off mode.
+- The trailer revision follows the revised feed specification. If it is not approved, the base revision ships alone; each revision's hand-off stands alone.
 
 ## Building
 
-The project needs the `signoff` command (the sign-off of record), OpenROAD-flow-scripts with its ASAP7 platform, KLayout, Verilator and Python 3. The synthesis, place-and-route, simulation and equivalence tools, their versions and which step each one runs, are described in [tools/README.rst](tools/README.rst).
+The project needs the `signoff` command (the sign-off of record), OpenROAD-flow-scripts with its ASAP7 platform, KLayout, Verilator and Python 3. The synthesis, place-and-route, simulation and equivalence tools, their versions and which step each one runs, are described in [tools/README.rst](tools/README.rst). `REVISION=trailer` selects the trailer revision wherever a target builds one revision.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks (bench, coverage, mutants, goals), model tests, four-state reset check, the flow at full size through detailed routing, early sign-off on the placed DEF, floorplan, scan-flush and equivalence checks |
-| `make flow` | synthesis, floorplan, placement, clock trees, routing, ECO, GDS and the hand-off views in `build/flow/final/` (DEF, GDS, netlist, SDC, SPEF, database, abstract LEF and Liberty models) |
-| `make views` | the abstract LEF and Liberty timing models at SS, TT and FF (functional mode) of the routed block in `build/flow/final/`, checked against the routed netlist; `FLOW_FINAL=DIR` makes them from an existing final folder |
-| `make signoff` | the layout, then the whole sign-off of the base revision |
-| `make signoff-trailer` | the trailer revision's function checks |
+| `make ci` | the test command: both revisions' function checks (bench, coverage, mutants), model tests, four-state reset check, both revisions' flows at full size through detailed routing side by side, early sign-off on the placed DEF, floorplan, scan-flush and placed-netlist equivalence checks |
+| `make flow` | synthesis, floorplan, placement, clock trees, routing, ECO, GDS, picture, floorplan check, hand-off views and the clock group check, in `build/flow/final/` (`build/trailer/flow/final/` for the trailer) |
+| `make signoff` | both revisions from a clean checkout to GDS, each one's whole sign-off in turn, and the own checks (four-state reset, scan flush, floorplan, crossing balance, SLVT share, clock groups, macro match); summary in `build/signoff/summary.txt` |
+| `make handoff` | the hand-off set of one revision in `build/handoff/<revision>/`: database, GDS, netlist, SPEF per corner, SDC per mode, abstract LEF, Liberty at SS, TT and FF, timing and IR reports |
+| `make clock-groups`, `make check-clock-groups` | clock insertion and spread by group (port registers by edge, macros, clock gates, other registers) at SS and FF, and the check that holds port registers within 5% of the period and macros within 30 ps of their targets |
+| `make drop-note` | the note of what the trailer revision changes against the base (`doc/trailer_changes.rst`), from both sign-off reports; needs the run names, see `flow/drop_note.mk` |
+| `make views` | the abstract LEF and Liberty models at SS, TT and FF of a final folder, checked against the routed netlist |
+| `make equiv`, `make equiv-placed` | the own proof of the routed (open item above) or placed netlist against the RTL |
 | `make model` | the Murphi protocol and pipeline models (outside CI; needs the `rumur` package) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
 
 ## Documents
 
-The specification, interface, microarchitecture, floorplan, verification plan, design review and integration notes are in `doc/` (start at `doc/index.rst`). `runs/` keeps the table of runs (`runs/runs.csv`) and a record of each run that decided something.
+The specification, interface, microarchitecture, floorplan, verification plan, design review, integration notes, the note of what the trailer revision changes and the release note are in `doc/` (start at `doc/index.rst`). `runs/` keeps the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`, written by the sign-off command), and a record of each run that decided something, with short excerpts of the sign-off and timing reports.
