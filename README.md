@@ -54,6 +54,7 @@ Figures that depend on the macros' timing or power rest on the kit's typical-onl
 - Trailer revision, mutants: the bench catches 24 of 30 (bar 26). No check that the specification supports sees the six survivors: one changes a trailer's `last_sequence` only when an update is accepted in the cycle the drain ends, a cycle that the specification bounds but does not fix; one delays a walk start by a cycle, a latency the specification does not give; four change nothing at the ports in any run. Kept in `signoff/pending`.
 - The project's own proof of the routed database against the RTL (`make equiv`) is undecided (INCONCLUSIVE after 794 s on `route-16`, under three settings of the checker) since the tree step copies clock gates by the place of their registers; the placed database proves equal in 19 s (`make equiv-placed`, in CI). Sign-off's equivalence check passed on both final layouts.
 - `make signoff` from a clean checkout was not run end to end for this release. Its steps were run one by one at the commits named above: `make flow` for each revision, the two whole sign-offs in clean work trees, and each of its own checks on both final layouts, all of which passed.
+- The specification says that with a one-instrument schedule the walker reads that group in eight of nine cycles (Walk schedule on one group); since each walk waits for its own drain, the bench sees a header every 14 cycles with one instrument, so the figure holds only for a stride of 4. The specification is not changed here.
 - The block's constraints take `clk` and `axi_clk` as exactly aligned at the pins; the chip must time the crossing paths with its own alignment error.
 - Scan capture, with `test_mode` high and `scan_en` low, is timed by neither sign-off mode.
 - The trailer revision follows the revised feed specification. If it is not approved, the base revision ships alone; each revision's hand-off stands alone.
