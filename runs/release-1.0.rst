@@ -21,6 +21,14 @@ Base
 The record check found every figure within its band of the recorded one (for example ``bench_cycles`` 17,831
 against 17,831). The base revision is signed off under the release bars.
 
+Hand-off from a clean checkout
+------------------------------
+
+``make handoff`` and ``make handoff REVISION=trailer`` in a fresh clone of commit 0d98899 with 8 threads built
+both revisions from synthesis to the hand-off sets. The final DEFs equal those of ``route-16`` and
+``trailer-10`` byte for byte (sha256 ca2d0b2c430c3009... and dab3ff7275facbff...), and the views check passed
+on both, including the trailer's match of pins and macro places against the base.
+
 Trailer
 -------
 
