@@ -32,4 +32,14 @@ on both, including the trailer's match of pins and macro places against the base
 Trailer
 -------
 
-The trailer's release run had not ended when this record was written.
+.. code-block:: text
+
+   FAIL  mutants      1 of 2 items passed, 1311 s
+         fail all: 80 % (at least 85), 24 of 30 caught [open: the trailer bench catches 24 of 30 mutants ...]
+   N/A   rebuilt, antenna, levels, faults
+   SIGNOFF FAIL snap_cycler-trailer (not signed off): 29 passed; failed: mutants;
+         not applicable: antenna, rebuilt, levels, faults
+
+Under the release bars the open mutant item fails, as it must; every other check passed, the record check
+included. The trailer revision is not signed off and is delivered from its best routed database,
+``trailer-10``.

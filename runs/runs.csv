@@ -26,3 +26,4 @@ signoff-06,2026-12-23,49dc19f,sign-off,26.0,0.0,7.7,,0,10054,63356,route-16 layo
 signoff-07,2026-12-23,d977926,sign-off,10.5,0.0,10.4,,0,12076,73781,trailer-10 layout; SIGNOFF OPEN on the pending mutant row alone (24 of 30); 28 checks passed
 synth-02,2026-12-23,2a396d3,synthesis (by module),,,,,,,,both revisions synthesized with module boundaries kept for the cell and area figures by unit of the drop note; not laid out
 release-base,2026-12-23,c145e4b,sign-off (release),26.0,0.0,7.7,,0,10054,63356,route-16 layout under the release bars; SIGNOFF PASS with 29 checks passed, record matched
+release-trailer,2026-12-23,c145e4b,sign-off (release),10.5,0.0,10.4,,0,12076,73781,trailer-10 layout under the release bars; SIGNOFF FAIL on the open mutant item alone (24 of 30); 29 checks passed

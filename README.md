@@ -17,7 +17,7 @@ Release 1.0: the release runs of the sign-off command ran at commit `c145e4b`; t
 | base | `route-16` | `signoff-06` | **SIGNOFF PASS**: 28 checks passed, 6 not applicable (no frozen table, no antenna rules in the kit, no rebuilt views, no hardened macros, no listed faults, figures recorded) |
 | trailer | `trailer-10` | `signoff-07` | **SIGNOFF OPEN**, not signed off: 28 checks passed, the mutant check open on its pending row, 5 not applicable |
 
-Release runs (`signoff run --release`, which fails on any open item, at commit `c145e4b`): base `release-base` SIGNOFF PASS, 29 checks passed with the recorded figures matched; trailer `release-trailer` had not ended when this was written, and has no verdict here.
+Release runs (`signoff run --release`, which fails on any open item, at commit `c145e4b`): base `release-base` SIGNOFF PASS, 29 checks passed with the recorded figures matched; trailer `release-trailer` SIGNOFF FAIL, 29 checks passed (the record check too) and the mutant check failed on the open item of its pending row (24 of 30).
 
 What stays open, with its reason, is listed under Open items below and in `signoff/pending`.
 
