@@ -29,8 +29,10 @@ CORNERS = ("SS", "TT", "FF")
 MODES = ("func", "shift")
 SLACK_CLASSES = (("setup", "setup"), ("output_setup", "output setup"), ("hold", "hold"),
                  ("output_hold", "output hold"), ("min_period", "minimum period"), ("pulse_width", "pulse width"))
-CLOCK_GROUPS = ("ports north", "ports south", "ports west", "ports east", "ports all", "banks", "register files", "clock gates",
-                "other registers", "all registers")
+CLOCK_GROUPS = ("ports north", "ports south", "ports west", "ports east", "ports all", "banks", "register files",
+                "clock gates", "other registers", "all registers")
+# every group but the port registers of one edge, which a clock may lack
+REQUIRED_CLOCK_GROUPS = tuple(group for group in CLOCK_GROUPS if group == "ports all" or not group.startswith("ports "))
 LAYERS = ("M2", "M3", "M4", "M5", "M6", "M7")
 RESULTS = "orfs/logs/asap7/snap_cycler"
 REPORTS = "orfs/reports/asap7/snap_cycler/base"
@@ -338,7 +340,7 @@ def read_clock_groups(path, what):
         groups[(clock, group, corner)] = (count, mean, spread, low, high)
     for clock in ("clk", "axi_clk"):
         for corner in ("slow", "fast"):
-            for group in ("ports all", "other registers", "all registers", "banks", "register files", "clock gates"):
+            for group in REQUIRED_CLOCK_GROUPS:
                 if (clock, group, corner) not in groups:
                     fail(f"{what} {path}: no line for {clock} {group} at the {corner} corner")
             ports = groups[(clock, "ports all", corner)][0]
