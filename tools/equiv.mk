@@ -28,7 +28,7 @@ equiv:
 # placed netlist against the RTL, scan chains stitched
 # eqcheck leaves the routed database undecided since the tree step copies clock gates by the place of their
 # registers (route-16, 466 copies: INCONCLUSIVE after 794 s, also with cloned_gates: allow, with
-# clock_gates: as_enables and in mode settled), while the placed one proves in 15 s. CI proves this one; the
+# clock_gates: as_enables and in mode settled), while the placed one proves in 15 to 19 s. CI proves this one; the
 # routed proof (equiv) stays a listed miss.
 equiv-placed:
 	@$(EQUIV) --run $(EQUIV_DIR)/placed --db $(FLOW_RESULTS)/3_place.odb $(EQUIV_SCAN_OUTPUTS)
