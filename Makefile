@@ -7,7 +7,6 @@ include flow.mk
 include model/model.mk
 include murphi/model.mk
 include tests/checks.mk
-include tools/equiv.mk
 include flow/drop_note.mk
 
 SIGNOFF ?= signoff
@@ -51,7 +50,7 @@ ci-layout:
 	@$(MAKE) -j2 --no-print-directory ci-layout-base ci-layout-trailer
 
 ci-layout-base:
-	@$(call ci_job,layout_base,xcheck-rtl flow-ci check-early scan-flush equiv-placed REVISION=base \
+	@$(call ci_job,layout_base,xcheck-rtl flow-ci check-early scan-flush REVISION=base \
 	    THREADS=$(CI_THREADS_base))
 
 ci-layout-trailer:

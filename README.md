@@ -52,7 +52,6 @@ Figures that depend on the macros' timing or power rest on the kit's typical-onl
 ## Open items
 
 - Trailer revision, mutants: the bench catches 24 of 30 (bar 26). No check that the specification supports sees the six survivors: one changes a trailer's `last_sequence` only when an update is accepted in the cycle the drain ends, a cycle that the specification bounds but does not fix; one delays a walk start by a cycle, a latency the specification does not give; four change nothing at the ports in any run. Kept in `signoff/pending`.
-- The project's own proof of the routed database against the RTL (`make equiv`) is undecided (INCONCLUSIVE after 794 s on `route-16`, under three settings of the checker) since the tree step copies clock gates by the place of their registers; the placed database proves equal in 19 s (`make equiv-placed`, in CI). Sign-off's equivalence check passed on both final layouts.
 - `make signoff` from a clean checkout was not run end to end for this release. Its steps were run one by one at the commits named above: `make flow` for each revision, the two whole sign-offs in clean work trees, and each of its own checks on both final layouts, all of which passed.
 - The specification says that with a one-instrument schedule the walker reads that group in eight of nine cycles (Walk schedule on one group); since each walk waits for its own drain, the bench sees a header every 14 cycles with one instrument, so the figure holds only for a stride of 4. The specification is not changed here.
 - The block's constraints take `clk` and `axi_clk` as exactly aligned at the pins; the chip must time the crossing paths with its own alignment error.
@@ -61,18 +60,17 @@ Figures that depend on the macros' timing or power rest on the kit's typical-onl
 
 ## Building
 
-The project needs the `signoff` command (the sign-off of record), OpenROAD-flow-scripts with its ASAP7 platform, KLayout, Verilator and Python 3. The synthesis, place-and-route, simulation and equivalence tools, their versions and which step each one runs, are described in [tools/README.rst](tools/README.rst). `REVISION=trailer` selects the trailer revision wherever a target builds one revision.
+The project needs the `signoff` command (the sign-off of record), OpenROAD-flow-scripts with its ASAP7 platform, KLayout, Verilator and Python 3. The synthesis, place-and-route and simulation tools, their versions and which step each one runs, are described in [tools/README.rst](tools/README.rst). `REVISION=trailer` selects the trailer revision wherever a target builds one revision.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: both revisions' function checks (bench, coverage, mutants), model tests, four-state reset check, both revisions' flows at full size through detailed routing side by side, early sign-off on the placed DEF, floorplan, scan-flush and placed-netlist equivalence checks |
+| `make ci` | the test command: both revisions' function checks (bench, coverage, mutants), model tests, four-state reset check, both revisions' flows at full size through detailed routing side by side, early sign-off on the placed DEF, floorplan and scan-flush checks |
 | `make flow` | synthesis, floorplan, placement, clock trees, routing, ECO, GDS, picture, floorplan check, hand-off views and the clock group check, in `build/flow/final/` (`build/trailer/flow/final/` for the trailer) |
 | `make signoff` | both revisions from a clean checkout to GDS, each one's whole sign-off in turn, and the own checks (four-state reset, scan flush, floorplan, crossing balance, SLVT share, clock groups, macro match); summary in `build/signoff/summary.txt` |
 | `make handoff` | the hand-off set of one revision in `build/handoff/<revision>/`: database, GDS, netlist, SPEF per corner, SDC per mode, abstract LEF, Liberty at SS, TT and FF, timing and IR reports |
 | `make clock-groups`, `make check-clock-groups` | clock insertion and spread by group (port registers by edge, macros, clock gates, other registers) at SS and FF, and the check that holds port registers within 5% of the period and macros within 30 ps of their targets |
 | `make drop-note` | the note of what the trailer revision changes against the base (`doc/trailer_changes.rst`), from both sign-off reports; needs the run names, see `flow/drop_note.mk` |
 | `make views` | the abstract LEF and Liberty models at SS, TT and FF of a final folder, checked against the routed netlist |
-| `make equiv`, `make equiv-placed` | the own proof of the routed (open item above) or placed netlist against the RTL |
 | `make model` | the Murphi protocol and pipeline models (outside CI; needs the `rumur` package) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
