@@ -1,4 +1,4 @@
-# Synthesis, place-and-route, simulation and equivalence tools of the snapshot cycler.
+# Synthesis, place-and-route and simulation tools of the snapshot cycler.
 # The rest of the build names only the variables below.
 
 TOOLS_MK = 1
@@ -7,7 +7,6 @@ THREADS ?= 8
 SYNTH_EXE ?= gatesyn
 PNR_EXE ?= /usr/local/bin/laypnr
 SIM_EXE ?= poppy
-EQUIV_EXE ?= eqcheck
 
 ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ASAP7_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
