@@ -47,7 +47,7 @@ FLOW_SETTINGS = --set THREADS=$(THREADS) DONT_USE='$(FLOW_DONT_USE)' CTS='$(PNR_
 write_def = FLOW_DB=$(1) $(PNR_EXE) -exit -no_init flow/write_def.tcl
 
 .PHONY: synth synth-by-module outline floorplan place cts route eco gds flow flow-ci picture vt-share check-floorplan \
-        timing-triage flow-clean clock-groups check-clock-groups check-clock-groups-bad
+        timing-triage congestion-map flow-clean clock-groups check-clock-groups check-clock-groups-bad
 
 # synthesis at the slow corner
 synth:
@@ -174,6 +174,11 @@ timing-triage: place
 	FLOW_LIBS='$(FLOW_TIMING_LIBS)' FLOW_DB=$(FLOW_RESULTS)/3_place FLOW_SDC=constraints/func.sdc \
 	    FLOW_REPORT=$(FLOW_REPORTS)/placed_paths.rpt $(PNR_EXE) -exit -no_init flow/report_timing.tcl
 	$(PYTHON) flow/timing_triage.py $(FLOW_REPORTS)/placed_paths.rpt
+
+# overflow of the first global route by floorplan region, and its map
+congestion-map: route
+	$(PYTHON) flow/congestion_map.py --def $(FLOW_RESULTS)/3_place.def --congestion $(FLOW_REPORTS)/congestion.rpt \
+	    --png $(FLOW_REPORTS)/congestion.png
 
 flow-clean:
 	rm -rf $(FLOW_DIR)/orfs $(FLOW_STAMPS) $(FLOW_FLOORPLAN_DIR) $(SYNTH_DIR)

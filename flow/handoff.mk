@@ -4,7 +4,7 @@
 HANDOFF_DIR = build/handoff/$(REVISION)
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_TOP = $(VIEWS_TOP)
-HANDOFF_MODES = func shift
+HANDOFF_MODES = func shift capture
 HANDOFF_CORNERS = $(VIEWS_CORNERS)
 HANDOFF_DB = $(HANDOFF_DIR)/$(HANDOFF_TOP).odb
 HANDOFF_LAYOUT_FILES = $(addprefix $(HANDOFF_TOP).,odb def gds v lef) \

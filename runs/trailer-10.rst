@@ -171,3 +171,37 @@ with 4 threads):
    figures: period_ns=0.851 setup_slack_ns=0.010548 hold_slack_ns=0.010391
 
 The whole sign-offs of ``route-16`` and ``trailer-10`` are recorded in ``signoff-06`` and ``signoff-07``.
+
+Global-route overflow
+---------------------
+
+``make congestion-map REVISION=trailer`` (``flow/congestion_map.py``) sums the first global route's overflow
+(``congestion.rpt``) by floorplan region and draws it in ``runs/congestion_trailer.png``, which that target
+generated from the layout of ``trailer-10`` (rebuilt by ``make flow REVISION=trailer`` at commit 2fe0dec with a
+byte-identical DEF). By layer, the router's own report gives M6 885 tracks, M4 441, M2 185 and M3 4.
+
+.. code-block:: text
+
+   region                            overflow   share  horizontal  vertical
+   over the banks                         656   43.3%         656         0
+   central band                           575   38.0%         572         3
+   macro keep-outs and pin edges          281   18.5%         280         1
+   north channels                           3    0.2%           3         0
+   all                                   1515  100.0% in 1290 gcell edges
+
+The overflow lies in three places: on M6 over the north tier's banks of channels 1 and 2 (M6 is the only
+horizontal signal layer over the banks), in the central band between x = 75 and 170 um, and along the north
+edge at x = 107 to 111 um, where the update port's pins stand 0.192 um apart. The base's 526 lie mostly at the
+south edge under the ``snap_data`` pins and over the south banks of channel 2. Signal nets make up 98.5% of the
+nets listed on the congested edges; clock nets, gated ones included, make up 1.5%, and clock gate enables 0.7%.
+The same tree change that took the trailer from 745 to 1,515 took the base from 642 to 526, so the copied gates
+alone do not explain the rise, and its cause in the trailer's placement has not been established. Detailed
+routing ended with no DRC marker in both.
+
+The thinnest setup path of ``signoff-07`` runs from ``snap_ready`` (south-east corner, x = 244.8 um) up
+channel 3 to the packer's enable logic in the band (y = 87 um) and back down to a clock gate of the packer's
+output registers at the south edge (``clockgate$_1355`` at x = 151.8, y = 7.3 um in the flow's report, +13.7 ps;
+``clockgate$_1283`` +10.5 ps in sign-off). Every net of it was routed at its half-perimeter length or within
+5 um of it (``snap_ready`` 29.5 um, the longest 57.5 um against 56.4), so routing made no detour around the
+congested band. Its slack is set by the placement of the enable logic in the band and by the gate's early
+clock (348 ps against the 484 ps reference of the port budget), not by the overflow.
