@@ -62,7 +62,7 @@ check-early: place
 
 # both revisions from a clean checkout to GDS, their whole sign-off one after the other, and the own checks
 # Every step runs even when an earlier one failed, so that one run reports them all. Only SIGNOFF PASS passes
-# a sign-off step.
+# a sign-off step. RECORD=1 makes both sign-offs renew runs/signoff.csv.
 SIGNOFF_SUMMARY = build/signoff/summary.txt
 SIGNOFF_CHECKS = xcheck-final scan-flush-final check-floorplan crossing vt-share-final check-clock-groups
 signoff_step = $(MAKE) -j1 --no-print-directory $(2) && echo "pass  $(1)" >> $(SIGNOFF_SUMMARY) \
@@ -82,7 +82,8 @@ signoff:
 
 signoff-revision:
 	@mkdir -p build/signoff
-	set -o pipefail; $(SIGNOFF) run $(revision_config) -j $(THREADS) --out build/signoff/$(revision_name) \
+	set -o pipefail; $(SIGNOFF) run $(revision_config) -j $(THREADS) $(if $(RECORD),--record) \
+	    --out build/signoff/$(revision_name) \
 	    | tee build/signoff/$(revision_name).log
 	@tail -n 1 build/signoff/$(revision_name).log | grep '^SIGNOFF PASS'
 

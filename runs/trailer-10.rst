@@ -202,6 +202,6 @@ The thinnest setup path of ``signoff-07`` runs from ``snap_ready`` (south-east c
 channel 3 to the packer's enable logic in the band (y = 87 um) and back down to a clock gate of the packer's
 output registers at the south edge (``clockgate$_1355`` at x = 151.8, y = 7.3 um in the flow's report, +13.7 ps;
 ``clockgate$_1283`` +10.5 ps in sign-off). Every net of it was routed at its half-perimeter length or within
-5 um of it (``snap_ready`` 29.5 um, the longest 57.5 um against 56.4), so routing made no detour around the
+5.1 um of it (``snap_ready`` 29.5 um, the longest 57.5 um against 56.4), so routing made no detour around the
 congested band. Its slack is set by the placement of the enable logic in the band and by the gate's early
 clock (348 ps against the 484 ps reference of the port budget), not by the overflow.
