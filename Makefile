@@ -62,7 +62,8 @@ check-early: place
 
 # both revisions from a clean checkout to GDS, their whole sign-off one after the other, and the own checks
 # Every step runs even when an earlier one failed, so that one run reports them all. Only SIGNOFF PASS passes
-# a sign-off step. RECORD=1 makes both sign-offs renew runs/signoff.csv.
+# a sign-off step. RECORD=1 makes both sign-offs renew runs/signoff.csv, and RELEASE=1 runs them under the
+# release bars, which fail any open item and compare the figures with runs/signoff.csv.
 SIGNOFF_SUMMARY = build/signoff/summary.txt
 SIGNOFF_CHECKS = xcheck-final scan-flush-final check-floorplan crossing vt-share-final check-clock-groups
 signoff_step = $(MAKE) -j1 --no-print-directory $(2) && echo "pass  $(1)" >> $(SIGNOFF_SUMMARY) \
@@ -82,7 +83,7 @@ signoff:
 
 signoff-revision:
 	@mkdir -p build/signoff
-	set -o pipefail; $(SIGNOFF) run $(revision_config) -j $(THREADS) $(if $(RECORD),--record) \
+	set -o pipefail; $(SIGNOFF) run $(revision_config) -j $(THREADS) $(if $(RECORD),--record) $(if $(RELEASE),--release) \
 	    --out build/signoff/$(revision_name) \
 	    | tee build/signoff/$(revision_name).log
 	@tail -n 1 build/signoff/$(revision_name).log | grep '^SIGNOFF PASS'
