@@ -145,7 +145,7 @@ path             outside the block                  inside the block
 Scan and test controls
 ----------------------
 
-Scan uses ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``. In functional mode ``scan_en`` and ``test_mode`` must be held at 0. In shift mode both are 1 and both clocks run at 5 ns. Sign-off times these two modes only, so capture with ``test_mode`` high and ``scan_en`` low is timed by neither. Sixteen chains stitch every flip-flop. Chains 0 to 14 are in the ``clk`` domain and chain 15 in the ``axi_clk`` domain, and no chain mixes the two. The ``clk`` chains are balanced to within one flip-flop, so the longest chain, and with it the shift length of a pattern, differs between the revisions.
+Scan uses ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``. In functional mode ``scan_en`` and ``test_mode`` must be held at 0. In shift mode both are 1 and both clocks run at 5 ns. Sign-off times these two modes only. Capture, with ``test_mode`` high and ``scan_en`` low at the same 5 ns, is timed by the hand-off's capture mode (``constraints/capture.sdc``), whose report gives hold +6.6 ps at FF in ``route-16`` and +10.7 ps in ``trailer-10``, on the same worst ends as shift mode. Sixteen chains stitch every flip-flop. Chains 0 to 14 are in the ``clk`` domain and chain 15 in the ``axi_clk`` domain, and no chain mixes the two. The ``clk`` chains are balanced to within one flip-flop, so the longest chain, and with it the shift length of a pattern, differs between the revisions.
 
 =========  ==========  ==========================  ========================  =============================
 revision   flip-flops  chains 0 to 14 (``clk``)    chain 15 (``axi_clk``)    source
@@ -224,7 +224,7 @@ LEF             outline, pins, obstructions and the M9 supply straps
 Liberty         one timing view for each sign-off corner, functional mode
 netlist         the routed gate-level netlist, scan chains stitched
 SPEF            the extracted parasitics of the routed block
-SDC             the block's constraints for both modes, by clock and interface
+SDC             the block's constraints for the functional, shift and capture modes
 ==============  ===========================================================================
 
 Abstract and timing views

@@ -55,7 +55,7 @@ Figures that depend on the macros' timing or power rest on the kit's typical-onl
 - `make signoff` from a clean checkout was not run end to end for this release. Its steps were run one by one at the commits named above: `make flow` for each revision, the two whole sign-offs in clean work trees, and each of its own checks on both final layouts, all of which passed.
 - The specification says that with a one-instrument schedule the walker reads that group in eight of nine cycles (Walk schedule on one group); since each walk waits for its own drain, the bench sees a header every 14 cycles with one instrument, so the figure holds only for a stride of 4. The specification is not changed here.
 - The block's constraints take `clk` and `axi_clk` as exactly aligned at the pins; the chip must time the crossing paths with its own alignment error.
-- Scan capture, with `test_mode` high and `scan_en` low, is timed by neither sign-off mode.
+- Scan capture, with `test_mode` high and `scan_en` low, is timed by neither sign-off mode. The hand-off times it in a mode of its own (`constraints/capture.sdc`, `make handoff`): hold +6.6 ps at FF on `route-16` and +10.7 ps on `trailer-10`, with the same worst ends and, on `route-16` at FF, the same 31,407 hold ends as shift mode. It stays an own figure, outside the sign-off of record.
 - The trailer revision follows the revised feed specification. If it is not approved, the base revision ships alone; each revision's hand-off stands alone.
 
 ## Building
@@ -67,7 +67,7 @@ The project needs the `signoff` command (the sign-off of record), OpenROAD-flow-
 | `make ci` | the test command: both revisions' function checks (bench, coverage, mutants), model tests, four-state reset check, both revisions' flows at full size through detailed routing side by side, early sign-off on the placed DEF, floorplan and scan-flush checks |
 | `make flow` | synthesis, floorplan, placement, clock trees, routing, ECO, GDS, picture, floorplan check, hand-off views and the clock group check, in `build/flow/final/` (`build/trailer/flow/final/` for the trailer) |
 | `make signoff` | both revisions from a clean checkout to GDS, each one's whole sign-off in turn, and the own checks (four-state reset, scan flush, floorplan, crossing balance, SLVT share, clock groups, macro match); summary in `build/signoff/summary.txt` |
-| `make handoff` | the hand-off set of one revision in `build/handoff/<revision>/`: database, GDS, netlist, SPEF per corner, SDC per mode, abstract LEF, Liberty at SS, TT and FF, timing and IR reports |
+| `make handoff` | the hand-off set of one revision in `build/handoff/<revision>/`: database, GDS, netlist, SPEF per corner, SDC per mode (functional, shift, capture), abstract LEF, Liberty at SS, TT and FF, timing and IR reports |
 | `make clock-groups`, `make check-clock-groups` | clock insertion and spread by group (port registers by edge, macros, clock gates, other registers) at SS and FF, and the check that holds port registers within 5% of the period and macros within 30 ps of their targets |
 | `make drop-note` | the note of what the trailer revision changes against the base (`doc/trailer_changes.rst`), from both sign-off reports; needs the run names, see `flow/drop_note.mk` |
 | `make views` | the abstract LEF and Liberty models at SS, TT and FF of a final folder, checked against the routed netlist |
