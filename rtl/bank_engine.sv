@@ -61,12 +61,12 @@ module bank_engine (
     assign complete = writing || write_only;
     assign busy = writing;
 
-    // a full head may be written in this cycle, so it takes no merge
+    // the head takes no merge in the cycle it is written; held by the walker, it merges like any entry
     logic [DEPTH-1:0] mergeable;
 
     always_comb begin
         for (int i = 0; i < DEPTH; i++) begin
-            mergeable[i] = entry_valid[i] && !(2'(i) == head && (writing || head_full));
+            mergeable[i] = entry_valid[i] && !(2'(i) == head && complete);
         end
     end
 
@@ -109,9 +109,9 @@ module bank_engine (
     logic       drain_apply;
     logic [2:0] total_needed;
 
-    // The head being written leaves the queue in this cycle, so its entry counts as free: the new word takes
-    // the slot that the head clears, and the engine does not refuse a word in the cycle it writes its head.
-    assign free = 3'(DEPTH) - count + 3'(writing);
+    // The head being written leaves the queue in this cycle, after a read or alone, so its entry counts as free:
+    // the new word takes the slot that the head clears, and the engine does not refuse a word in that cycle.
+    assign free = 3'(DEPTH) - count + 3'(complete);
     assign drain_needed = 3'(a_new) + 3'(b_new);
     assign drain_inputs = drain_a_valid || drain_b_valid;
     assign drain_room = drain_needed <= free;
