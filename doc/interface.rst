@@ -212,6 +212,39 @@ A walk that overflows before its last block has been read is repeated with ``rew
 
 The walker does not start an instrument whose previous walk has not finished draining. It waits for that drain and then walks it. A drain ends within 10 cycles when its banks have room, and within 32 cycles when all its deltas fall on one bank whose pending queue is full while the walker reads the same group.
 
+Walk timing
+~~~~~~~~~~~
+
+A walk reads its eight blocks in turn, bid blocks 0 to 3 and then ask blocks 0 to 3, numbered 0 to 7 below. While ``snap_ready`` is high, each beat of a walk that starts in cycle ``W`` is ready in the cycle that the table gives. A beat is presented in the cycle in which it is ready, or in the cycle after the beat before it if that is later. A full book therefore shows its header in ``W`` and its data beats in ``W + 1`` to ``W + 8``, and an empty book shows its header in ``W + 7``.
+
+===========  =======================================================================================
+beat         ready in cycle
+===========  =======================================================================================
+header       ``W + f``, where ``f`` is the first block that holds a non-empty level, or 7 for an empty
+             book
+data beat    ``W + n``, where ``n`` is the next block after the beat's own that holds a non-empty level,
+             and for the last data beat 8 if it is of block 7 and 7 otherwise
+trailer      one cycle after the beat before it is ready, when the drain applied no delta
+===========  =======================================================================================
+
+Walks start at the following cycles. ``B`` is the cycle in which the response to the write is first presented (``bvalid`` high). The slave presents the response to a ``CTRL`` write two ``axi_clk`` cycles, four ``clk`` cycles, after the later of the address and data handshakes. Every handshake of the register slave falls on an ``axi_clk`` edge, which is every other ``clk`` edge, so ``B`` always has the same phase and the figures do not depend on it.
+
+=======================================  ====================  =================  ===================================
+event                                    base revision         trailer revision   full books at the ports
+=======================================  ====================  =================  ===================================
+write that sets ``CTRL.enable``          ``B + 8``             ``B + 9``          header 8 cycles after ``B`` (9 in
+                                                                                  the trailer revision)
+next walk, of another instrument         9 cycles after the    as base            header in the cycle after the last
+                                         walk before                              data beat (base) or after the
+                                                                                  trailer (trailer revision)
+next walk of the same instrument, whose  14 cycles after the   as base            header 6 cycles after the last data
+drain applied no delta                   walk before                              beat, 5 after the trailer
+=======================================  ====================  =================  ===================================
+
+A schedule of one instrument without updates of it therefore shows a header every 14 cycles, and the walker holds that instrument's group in 8 of them. Deltas lengthen the drain, which the next walk of the instrument waits for, so the interval then grows by a number of cycles that depends on when the updates arrive and on their banks.
+
+These figures hold exactly while ``snap_ready`` is high, no update is accepted, no register write is answered and neither reset is asserted, from 40 cycles before the event to the beat. For the next walk the event is the start of the walk before it. After the write that sets ``CTRL.enable`` they also need the block to have been idle for those 40 cycles: ``enable`` clear, no snapshot in progress or ended and no rewalk owed. In the trailer revision every full book puts the stream one beat further behind the walker, and the figures hold only while no beat is presented more than one cycle after it is ready. A walk otherwise starts later, when an engine of its group takes cycles from the walker, when an update of the instrument is still on its way to the book, when its previous drain runs, or when the stream falls behind the walker.
+
 Overflow
 ~~~~~~~~
 

@@ -166,7 +166,7 @@ R+8    header ``j'``                ``j`` draining (cycle 0 of its drain)
 R+9    read ``j'`` bid block 0      first read, five cycles after the freeze
 =====  ===========================  =============================================================
 
-A snapshot therefore takes nine cycles when the stream accepts. The walker holds a group from the cycle before its first read. It lets the group go while the packer has no room, so that a stalled stream never stops the engines. When an engine of the held group requests, the walker releases the group for two cycles and issues at least one read before it releases it again, except while ingest waits for a rewalk's last read.
+A snapshot therefore takes nine cycles when the stream accepts. When no walk is in progress, the header of the next walk is issued in ``F + 1``, the cycle in which its check passes, and the group hold is requested in the same cycle, so the first read follows in ``F + 2``. A walk of an instrument whose drain runs waits for the drain to free the slot, because setup needs the instrument in no slot, so a schedule of one instrument without deltas starts a walk every 14 cycles. The cycles that these give at the ports are stated in the interface specification (Walk timing). The walker holds a group from the cycle before its first read. It lets the group go while the packer has no room, so that a stalled stream never stops the engines. When an engine of the held group requests, the walker releases the group for two cycles and issues at least one read before it releases it again, except while ingest waits for a rewalk's last read.
 
 Overflow, abort and rewalk
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -198,7 +198,7 @@ One bank's update rate
    Updates to one word merge, so a bank takes an update of the same word in every cycle. Updates to different words of one bank take two cycles each, a read and a write. A run of them at one a cycle fills the four-entry pending queue, and ingest is then held until the bank retires an entry, so ingest falls to one update every two cycles for as long as the run lasts. While the walker reads the bank's group the bank retires nothing unless it takes cycles from the walker.
 
 Walk schedule on one group
-   With a schedule that keeps one group busy (one instrument, or a stride of 4) the walker reads that group in eight of nine cycles. A bank engine whose pending queue is full takes two cycles from the walker. Every full engine of the group takes the same two cycles, and after them the walker issues at least one read before the next such pair. A snapshot therefore takes at most 1 + 8 x 3 = 25 cycles while the stream accepts, and each bank of the group retires at least one entry every three cycles.
+   With a schedule whose instruments all lie in one group (a stride of 4) the walker reads that group in eight of nine cycles, which is the worst case. A schedule of one instrument keeps the group less busy, because each walk waits for the drain of the walk before it. Without updates of the instrument its walks start every 14 cycles, so the walker reads the group in eight of 14 cycles, and deltas lengthen the interval (Interface specification, Walk timing). A bank engine whose pending queue is full takes two cycles from the walker. Every full engine of the group takes the same two cycles, and after them the walker issues at least one read before the next such pair. A snapshot therefore takes at most 1 + 8 x 3 = 25 cycles while the stream accepts, with either schedule, and each bank of the group retires at least one entry every three cycles while its group is read.
 
 Drain length
    A drained delta enters its bank engine ahead of ingest but behind the entries already pending there, and the bank retires an entry in two cycles unless it holds both halves of a word. Deltas of one instrument merge by word like any update. The drain therefore ends within two cycles for every distinct word that its deltas hit in one bank and every entry already ahead of them, less the four entries that the pending queue absorbs. With nine deltas (eight slots and the spill entry) on distinct words of one bank behind a full queue, the last delta enters its engine 2 x (9 + 4 - 4) = 18 cycles after the drain starts. A queue of deltas spread over banks with free entries drains in at most eight cycles, at two pops a cycle. The Microarchitecture document derives the exact figure with the pipeline's own cycles.

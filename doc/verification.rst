@@ -55,6 +55,8 @@ Checks
      - In the trailer revision only (see Trailer revision).
    * - walk schedule
      - Every header without ``rewalk`` is the next scheduled instrument (first, first plus stride while at most last, a stride of 0 taken as 1, only first when first exceeds last). After the abort of a walk the next header is its rewalk, or the next scheduled walk, which may already have been prepared, and then the rewalk. After an aborted rewalk the next header is the next scheduled walk, which may be the same instrument without ``rewalk``, and the rewalk is still owed after it. A rewalk in the normal place needs at least nine updates of it since its walk before last, and no rewalk follows a complete snapshot out of turn. A SCHEDULE write takes effect at the next walk to start, and a walk already started under the old or an intermediate schedule may show first. No header follows the clearing of ``enable``, by a write or by the register reset, except the walks already started. After a core reset walking resumes at first.
+   * - walk timing
+     - In a stretch that starts with the write that sets ``CTRL.enable`` after 40 idle cycles, and lasts while ``snap_ready`` stays high, no update is accepted, no register write is answered and neither reset is asserted, every header, data beat and trailer is presented in exactly the cycle that the interface specification gives (Walk timing): the first walk starts 8 cycles after the write response is first presented (9 in the trailer revision), the next walk of another instrument 9 cycles after the one before, and the next walk of the same instrument 14 cycles after it. In the trailer revision the stretch also ends at a beat presented more than one cycle after it was ready.
    * - rewalk
      - A rewalk is not aborted while ``snap_ready`` stayed high from 64 cycles before its header was offered until the abort.
    * - price bases
@@ -87,7 +89,7 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - R1, R11, throughput, activity for power
    * - ``+test=bank_rate +seed=2``
      - The walker holds group 1 (schedule 9 to 125, stride 4) while every update goes to instrument 5, first in the R1 cycle bid 0, ask 0, bid 1, ask 1, then on its best four levels. Instrument 5 is walked afterwards. Then every bank of instruments 64 to 67 takes bursts of 2 to 15 updates at full rate on one word, its two levels in turn or one level repeated, first with the walker stopped and a pause between words, then while the walker holds the bank's group, when each bank keeps to one word. A walk of the instrument follows each pass. Then every bank of instruments 80 to 83, one bank at a time, takes three updates on three words while the walker holds the bank's group (schedule ``72 + g`` and ``76 + g``, stride 4), an update on a fourth word, which fills its pending queue, and eight more on that word at full rate, its two levels in turn or one level repeated. Each of the four rounds a bank follows one lone update on the bank with the walker stopped. Then every bank of instruments 96 to 99 takes one update on a word and three on another, in four rounds, and each instrument is walked twice.
-     - Ingest never held in the one-word bursts, nor in the fourth-word runs, where every update after the first merges into the queued word. The lone update moves the engine's queue by one entry, so the fourth word takes every entry of every engine. Content catches an update merged into a pending entry in the cycle that writes it: the four rounds put every entry of each bank engine at the head that is written as the fourth update arrives.
+     - Ingest never held in the one-word bursts, nor in the fourth-word runs, where every update after the first merges into the queued word. The settling walks of instrument 5 alone, of the one-group schedules and of instruments 64 to 67 alone give the walk timing check its cases, and the run fails unless at least one walk of each kind (after ``enable``, of another instrument, of the same instrument) was timed. In the RTL of commit 2fe0dec the check times 9, 71 and 8 of them (68 of another instrument in the trailer revision). The lone update moves the engine's queue by one entry, so the fourth word takes every entry of every engine. Content catches an update merged into a pending entry in the cycle that writes it: the four rounds put every entry of each bank engine at the head that is written as the fourth update arrives.
      - R1, bank engines
    * - ``+test=freeze_window +seed=3``
      - Instruments 64 to 79 walked under one update a cycle, every second one on instrument 70.
@@ -354,7 +356,7 @@ The survivors of both draws are the following. A mutant is called equivalent her
      - Equivalent. With no drained input nothing is needed, so the room signal is high and the engine's acceptance of a dispatched update and its request are unchanged. Only an assertion term differs.
    * - 1, 28
      - the walker's group request for the next walk (``next_needs``) no longer takes a check of that walk that passes in the same cycle, only one that passed before
-     - Not equivalent, although it was first taken to be. The same change in the trailer revision (its survivor 29, see Mutants on the trailer revision) starts a walk one cycle later when no walk is in progress, which no run sees, since the specification states no latency for the start of a walk. The base revision's logs were not studied for it.
+     - Not equivalent, although it was first taken to be. A walk starts one cycle later when no walk is in progress, so the first header after ``enable`` comes 9 cycles after the write response instead of 8, and a one-instrument schedule shows a header every 15 cycles instead of 14. The walk timing check catches it: with the change applied by hand to a copy of the RTL, ``bank_rate`` (10 errors, the first ``header of 9 presented in cycle 3367, expected in cycle 3366``), ``overflow`` and ``axi`` fail. The sign-off command's mutation check has not been run with the new check.
    * - 2, 0
      - the price-base write port compares only two state bits
      - Equivalent. The state that the third bit would tell apart from the write state is never reached.
@@ -376,7 +378,7 @@ Two of the new checks depend on timing that the ports do not show. The fourth-wo
 Mutants on the trailer revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The trailer revision's draw numbers its mutants differently and holds changes of its own. In ``signoff-07`` its mutant check caught 24 of 30 and 18 of 20, which is short of the bar of 85 % (26 of 30) for all mutants, so the check is open and stands in ``signoff/pending``. Each survivor was studied on the port logs of all twelve runs, and no check that the specification supports was found for any of them. The survivors are the following.
+The trailer revision's draw numbers its mutants differently and holds changes of its own. In ``signoff-07`` its mutant check caught 24 of 30 and 18 of 20, which is short of the bar of 85 % (26 of 30) for all mutants, so the check is open and stands in ``signoff/pending``. Each survivor was studied on the port logs of all twelve runs. The walk timing check now catches survivor 29, and no check that the specification supports was found for the others. The mutation check has not been run again with the new check. The survivors are the following.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +398,7 @@ The trailer revision's draw numbers its mutants differently and holds changes of
      - Nothing. The entry is written half a cycle early with the same data. A read of it in the cycle in which it is written would need the store to be written while it is full, which the packer's own assertion forbids.
    * - 29
      - as 28 of the base revision's default draw (``next_needs`` in ``rtl/walk_ctrl.sv``)
-     - A walk starts one cycle later when no walk is in progress. In ``bank_rate``, with a schedule of one instrument, a header comes every 15 cycles instead of every 14. The specification states no latency for the start of a walk, so no check can hold it.
+     - A walk starts one cycle later when no walk is in progress. In ``bank_rate``, with a schedule of one instrument, a header comes every 15 cycles instead of every 14. Caught by the walk timing check: with the change applied by hand to a copy of the RTL, ``bank_rate`` (10 errors, the first ``header of 9 presented in cycle 3370, expected in cycle 3369``), ``overflow`` and ``axi`` fail.
    * - 8
      - ``rtl/snap_trailer.sv``, line 161: bit 3 of a record's slot number stuck at 1 in the choice of the record's first entry (``record_first``)
      - Only ``last_sequence``, in 11 trailers over the runs of seeds 3, 6, 7 and 8, and always one update short. The update left out was accepted one cycle after the last data beat, just before the drain ended. The interface specification bounds the end of the drain (Walk schedule) but does not fix its cycle, so a check that caught this would copy the RTL's pipeline timing.
@@ -406,7 +408,7 @@ Misses and weaknesses
 
 The following are listed misses.
 
-* The trailer revision's mutant check is open in ``signoff-07``, with 24 of 30 mutants caught against a bar of 26. It stands in ``signoff/pending``, and no better test that the specification supports was found (see Mutants on the trailer revision). Every other check of ``signoff-07`` that applies passed (28 in all), so the trailer revision's verdict is SIGNOFF OPEN, while ``signoff-06`` gave SIGNOFF PASS for the base revision.
+* The trailer revision's mutant check is open in ``signoff-07``, with 24 of 30 mutants caught against a bar of 26. It stands in ``signoff/pending``. The walk timing check now catches survivor 29, which has not yet been judged by the mutation check, and no better test that the specification supports was found for the others (see Mutants on the trailer revision). Every other check of ``signoff-07`` that applies passed (28 in all), so the trailer revision's verdict is SIGNOFF OPEN, while ``signoff-06`` gave SIGNOFF PASS for the base revision.
 
 The workload's goals (an ingest rate of 1 and the snapshot lengths) are known to be met only with seed 1, the seed that sign-off runs. Runs of the workload with seeds 2 to 8, made outside sign-off on the RTL and bench of the bench change, before commit 2a396d3, gave the following. A blank entry meets its goal.
 
@@ -459,9 +461,7 @@ After commit 2a396d3 the base revision's holds over seeds 2 to 8 fell from 15 cy
 
 The trailer's drain range is checked for order only, because the freeze and the end of the drain are not seen at the ports. A wrong ``none_queued`` given with both sequences 0, or a ``last_sequence`` that stops before the last delta that the drain applied, would pass every run. Survivor 8 of the trailer draw gives such a ``last_sequence``, one update short.
 
-A walk that starts one cycle late passes every run, because the specification states no latency for the start of a walk (survivor 29 of the trailer draw, and 28 of the base draw, which was first taken to be equivalent).
-
-The Snapshot cycler specification (Worst cases, Walk schedule on one group) says that with a schedule of one instrument the walker reads that group in eight of nine cycles. Each walk waits for the drain of the walk before it, so with one instrument ``bank_rate`` shows a header only every 14 cycles. The sentence appears to hold only for a stride of 4. This is an open point of the specification, and no check depends on it.
+The walk timing check covers only the stretches that follow a write setting ``CTRL.enable`` after an idle block, which occur in ``bank_rate``, ``overflow`` and ``axi``. The cadence of a one-instrument schedule with deltas, and walk starts under traffic, are not held to a figure, since the interface specification gives none.
 
 Not checked
 -----------
@@ -477,9 +477,9 @@ The following are not checked by this testbench.
 * ``scan_out``, which the stitched netlist drives, and scan shift, which has its own simulation.
 * Eight lanes only.
 * The exact drain range of a trailer, beyond its order (see Misses and weaknesses).
-* The cycle in which a walk starts, for which the specification states no latency.
+* The cycle in which a walk starts under traffic, back-pressure or register writes, or after a ``SCHEDULE`` write while walking, for which the specification gives no exact latency.
 * Sequence numbers that wrap at 2^32, which the specification forbids within one instrument.
-* Beat timing within a snapshot and the drain bounds of the specification, which the ports show only added to the walker's own setup time. Only the 40-cycle bound between snapshots is checked, and in the trailer revision's ``full`` and ``fulldrain`` runs a full book at least every 10 cycles.
+* Beat timing outside the stretches of the walk timing check, and the drain bounds of the specification, which the ports show only added to the walker's own setup time. There only the 40-cycle bound between snapshots is checked, and in the trailer revision's ``full`` and ``fulldrain`` runs a full book at least every 10 cycles.
 * Holds of ingest under traffic on several words of one bank, which the specification allows whenever a pending queue is full.
 * Test mode beyond running with both resets high, and any reset in test mode, whose timing the bypass changes.
 * Whether a fourth-word run fills the pending queue and whether the last-pop meeting takes place, which depend on timing inside the block (see Mutation check).

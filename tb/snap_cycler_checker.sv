@@ -48,9 +48,15 @@ module snap_cycler_checker (
   localparam int AXI_BOUND = PB_TIMEOUT + 32;
 `ifdef SNAP_CYCLER_TRAILER
   localparam logic [31:0] ID_VALUE = 32'h5343_0801;
+  localparam int START_LATENCY = 9;
 `else
   localparam logic [31:0] ID_VALUE = 32'h5343_0800;
+  localparam int START_LATENCY = 8;
 `endif
+  // walk starts are timed only after this many cycles without an update, a stall or a beat
+  localparam int QUIET = 40;
+  localparam int NEXT_START = 9;
+  localparam int SAME_START = 14;
 
   localparam logic [9:0] A_ID = 10'h000;
   localparam logic [9:0] A_CTRL = 10'h001;
@@ -80,6 +86,9 @@ module snap_cycler_checker (
   int full_count = 0;
   int full_trailer_max = 0;
   int hdr_count_pub = 0;
+  int timed_enable = 0;
+  int timed_other = 0;
+  int timed_same = 0;
   int hdr_instr_pub = 0;
   bit hdr_rewalk_pub = 1'b0;
   bit core_up_pub = 1'b0;
@@ -162,6 +171,7 @@ module snap_cycler_checker (
   logic [511:0] exp_data [0:7];
   bit exp_side [0:7];
   int exp_cnt [0:7];
+  int exp_block [0:7];
   int exp_n = 0;
   bit snap_end_valid = 1'b0;
   longint unsigned snap_end_cycle = 0;
@@ -243,6 +253,16 @@ module snap_cycler_checker (
   bit en_dropped = 1'b0;
   longint unsigned en_off_cycle = 0;
 
+  // walk timing: start of the walk last timed, and when its last beat was ready and presented
+  bit timing_on = 1'b0;
+  bit timing_first = 1'b0;
+  longint unsigned timing_start = 0;
+  int timing_instr = 0;
+  longint unsigned timing_ready = 0;
+  longint unsigned timing_shown = 0;
+  longint unsigned accept_cycle = 0;
+  longint unsigned b_offer_cycle = 0;
+
   // pass-through history
   logic [575:0] oe_h1 = '0;
   logic [575:0] oe_h2 = '0;
@@ -284,6 +304,7 @@ module snap_cycler_checker (
       exp_data[k] = '0;
       exp_side[k] = 1'b0;
       exp_cnt[k] = 0;
+      exp_block[k] = 0;
     end
   end
 
@@ -383,6 +404,8 @@ module snap_cycler_checker (
   endtask
 
   task automatic track_resets();
+    if (rst_n !== 1'b1 || axi_rst_n !== 1'b1)
+      timing_on = 1'b0;
     if (rst_n !== 1'b1) begin
       if (core_low == 0)
         core_assert_cycle = cycle;
@@ -503,6 +526,10 @@ module snap_cycler_checker (
     if (exp_stall_ingest && core_state == 2 && core_low == 0 && ready_low_run >= 4
         && upd_ready !== 1'b1)
       err("ingest held while the snapshot stream is stalled");
+    if (acc) begin
+      timing_on = 1'b0;
+      accept_cycle = cycle;
+    end
     if (acc && core_state == 2) begin
       record_update(upd_data);
       if (log_on)
@@ -564,6 +591,7 @@ module snap_cycler_checker (
           exp_data[exp_n] = w;
           exp_side[exp_n] = (s == 1);
           exp_cnt[exp_n] = n;
+          exp_block[exp_n] = s * 4 + b;
           exp_n++;
         end
       end
@@ -726,6 +754,62 @@ module snap_cycler_checker (
     end
   endtask
 
+  // a beat is ready a fixed number of cycles after its walk starts, and it is presented when it is
+  // ready or in the cycle after the beat before it, whichever is later
+  task automatic time_beat(input string what, input longint unsigned ready);
+    longint unsigned due;
+    due = ready;
+    if (!timing_first && timing_shown + 1 > due)
+      due = timing_shown + 1;
+    if (cycle != due) begin
+      err($sformatf("%s of %0d presented in cycle %0d, expected in cycle %0d", what, snap_instr, cycle, due));
+      timing_on = 1'b0;
+    end
+`ifdef SNAP_CYCLER_TRAILER
+    // the walker runs ahead by a few beats only, so the timing is followed while the stream keeps up
+    if (cycle > ready + 1)
+      timing_on = 1'b0;
+`endif
+    timing_ready = ready;
+    timing_shown = cycle;
+    timing_first = 1'b0;
+  endtask
+
+  task automatic time_header(input int j, input bit rw);
+    longint unsigned start;
+    if (rw) begin
+      timing_on = 1'b0;
+      return;
+    end
+    if (timing_first) begin
+      start = timing_start;
+      timed_enable++;
+    end else if (j == timing_instr) begin
+      start = timing_start + SAME_START;
+      timed_same++;
+    end else begin
+      start = timing_start + NEXT_START;
+      timed_other++;
+    end
+    timing_start = start;
+    timing_instr = j;
+    time_beat("header", start + longint'((exp_n > 0) ? exp_block[0] : 7));
+  endtask
+
+  // a data beat is ready when the next block with a level is read, or at the end of the walk
+  task automatic time_data();
+    int next;
+    if (content_bad || data_idx >= exp_n) begin
+      timing_on = 1'b0;
+      return;
+    end
+    if (data_idx + 1 < exp_n)
+      next = exp_block[data_idx + 1];
+    else
+      next = (exp_block[data_idx] == 7) ? 8 : 7;
+    time_beat("data beat", timing_start + longint'(next));
+  endtask
+
   // beats
   task automatic process_header();
     int j;
@@ -768,6 +852,8 @@ module snap_cycler_checker (
     last_key = -1;
     content_bad = 1'b0;
     content_msg = "";
+    if (timing_on)
+      time_header(j, rw);
     hdr_count_pub <= hdr_count_pub + 1;
     hdr_instr_pub <= j;
     hdr_rewalk_pub <= rw;
@@ -880,6 +966,8 @@ module snap_cycler_checker (
         end
       end
     end
+    if (timing_on)
+      time_data();
     data_idx++;
     data_end_cycle = cycle;
 `ifdef SNAP_CYCLER_TRAILER
@@ -951,6 +1039,10 @@ module snap_cycler_checker (
       else
         drained_last[j] = last_seq;
     end
+    if (timing_on && !content_bad && data_idx == exp_n)
+      time_beat("trailer", timing_ready + 1);
+    else
+      timing_on = 1'b0;
     finish_snapshot(1'b1);
   endtask
 `endif
@@ -969,6 +1061,7 @@ module snap_cycler_checker (
       err($sformatf("abort of %0d where no overflow is expected", snap_instr));
     if (snap_rewalk && ready_low_cycle + 64 < hdr_offer_cycle)
       err($sformatf("rewalk of %0d aborted although snap_ready stayed high", snap_instr));
+    timing_on = 1'b0;
     aborts_done++;
     if (!snap_rewalk) begin
       due_instr.push_back(snap_instr);
@@ -1036,6 +1129,7 @@ module snap_cycler_checker (
     prev_stalled = (snap_valid === 1'b1) && (snap_ready !== 1'b1);
     prev_beat = beat;
     if (snap_ready !== 1'b1) begin
+      timing_on = 1'b0;
       ready_low_run++;
       ready_low_cycle = cycle;
     end else
@@ -1067,6 +1161,12 @@ module snap_cycler_checker (
     reg_change[word[3:0]] = cycle;
   endtask
 
+  function automatic bit quiet_since(input longint unsigned at);
+    return core_state == 2 && core_low == 0 && axi_state == 2 && axi_low == 0 && !axi_raw_low
+           && core_up_cycle + QUIET <= at && accept_cycle + QUIET <= at && ready_low_cycle + QUIET <= at
+           && !in_snap && (!snap_end_valid || snap_end_cycle + QUIET <= at);
+  endfunction
+
   task automatic apply_write(input logic [1:0] resp);
     logic [9:0] word;
     logic [31:0] v;
@@ -1089,6 +1189,13 @@ module snap_cycler_checker (
           stop_active = 1'b0;
           resume_v = 1'b1;
           oblig_soft = 1'b1;
+          // the first walk is timed from a response taken at once after the block has been idle
+          if (cycle == b_offer_cycle && quiet_since(b_offer_cycle) && en_off_cycle + QUIET <= b_offer_cycle
+              && due_instr.size() == 0 && !after_v) begin
+            timing_on = 1'b1;
+            timing_first = 1'b1;
+            timing_start = b_offer_cycle + START_LATENCY;
+          end
         end
         reg_en = new_en;
       end
@@ -1259,6 +1366,11 @@ module snap_cycler_checker (
         rd_core_reset = 1'b1;
     end
 
+    // every register write ends the timed stretch where its response is first offered
+    if (s_axi_bvalid === 1'b1 && !b_stall) begin
+      b_offer_cycle = cycle;
+      timing_on = 1'b0;
+    end
     if (s_axi_bvalid === 1'b1 && s_axi_bready === 1'b1) begin
       if (!(aw_open && w_open))
         err("write response without a complete write");

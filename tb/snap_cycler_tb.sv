@@ -1626,6 +1626,9 @@ module snap_cycler_tb;
     chk.exp_full_ingest <= 1'b0;
     wait_core_up();
     settle(64, 64, 1);
+    if (chk.timed_enable == 0 || chk.timed_other == 0 || chk.timed_same == 0)
+      tb_err($sformatf("walk starts timed: %0d after enable, %0d of another instrument, %0d of the same",
+                       chk.timed_enable, chk.timed_other, chk.timed_same));
   endtask
 
   // half of all updates on 70: its walks see no overflow
