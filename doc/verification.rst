@@ -8,7 +8,7 @@ Structure
 
 The clocks come from one loop on one time base. ``clk`` takes its period from ``+period_ns`` (0.851 ns when absent) and ``axi_clk`` rises with every other rising edge of ``clk``. Every input is driven from the rising edge of ``clk`` with nonblocking assignments, and every output is sampled on that edge, so a handshake is counted in the cycle in which both its valid and ready are seen high.
 
-The bench has four drivers, each with its own random number generator seeded from ``+seed``, so a run repeats exactly in every simulator.
+The bench has four drivers, each with its own random number generator seeded from ``+seed``, so a run repeats exactly in one simulator. It does not repeat exactly across simulators. The four-state simulator runs the nonblocking assignments that the bench makes in its initial blocks in a different order from Verilator, so the same seed there gives traffic shifted by a few cycles. The figures and the sign-off runs are those of Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +17,7 @@ The bench has four drivers, each with its own random number generator seeded fro
    * - driver
      - behaviour
    * - ingest
-     - Offers directed updates first, each held until accepted, then random traffic. Random traffic has a rate, an instrument range and stride, a level range, a share of zero quantities, and an optional hot instrument that takes exactly one offer in N with one of six level patterns (best four levels of both sides, the R1 cycle bid 0, ask 0, bid 1, ask 1, the two levels of one word, the best eight levels, the eight words of one bank, any level). Sequence numbers increase over all updates, so that a header sequence selects a prefix of every instrument's updates. Reserved bits are random.
+     - Offers directed updates first, each held until accepted, then random traffic. Random traffic has a rate, an instrument range and stride, a level range, a share of zero quantities, and an optional hot instrument that takes exactly one offer in N with one of six level patterns (best four levels of both sides, the R1 cycle bid 0, ask 0, bid 1, ask 1, the two levels of one word, the best eight levels, the eight words of one bank, any level). It can also keep a bank spacing (see Sustained workload). Sequence numbers increase over all updates, so that a header sequence selects a prefix of every instrument's updates. Reserved bits are random.
    * - snapshot consumer
      - ``snap_ready`` always high, random with a given percentage, high one cycle in N, or held low.
    * - register master
@@ -84,8 +84,8 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - own checks
      - covers
    * - ``+test=workload +seed=1``
-     - Price bases of all 128 instruments written, the book of 42 filled, then about 12,000 cycles of one update a cycle: uniform over all instruments and levels with 12% zero quantities, and every third update on the best four levels of instrument 5. All instruments walked back to back, ``snap_ready`` high, a price-base write and two register reads every 1,000 cycles. About 18,000 cycles.
-     - Ingest never held. Prints ``FIGURE ingest_cycles``, ``FIGURE ingest_accepted`` (they must be equal) and ``FIGURE snapshot_cycles``, the longest complete full-book snapshot from its header to its last data beat. The trailer revision also prints ``FIGURE trailer_snapshot_cycles``, from the header to the trailer beat. ``FIGURE load_start_ns`` and ``FIGURE load_end_ns`` bound the sustained phase, the window for power.
+     - Price bases of all 128 instruments written, the book of 42 filled, then eight load phases of one update a cycle in the sustained workload's traffic: uniform over all instruments and levels with 12% zero quantities, every third update on the best four levels of instrument 5, and the bank spacing. The first phase takes about 12,000 cycles with the traffic of seed 1, and seven phases of about 2,000 cycles follow with the traffic of seeds 2 to 8. All instruments walked back to back, ``snap_ready`` high, a price-base write and two register reads every 1,000 cycles. About 32,000 cycles.
+     - Ingest never held in any phase. Prints ``FIGURE ingest_cycles`` and ``FIGURE ingest_accepted`` over all phases (they must be equal) and ``FIGURE snapshot_cycles``, the longest complete full-book snapshot of the run from its header to its last data beat. The trailer revision also prints ``FIGURE trailer_snapshot_cycles``, from the header to the trailer beat. ``FIGURE load_start_ns`` and ``FIGURE load_end_ns`` bound the phase of seed 1 alone, the window for power. A ``WORKLOAD`` line gives each phase's accepted and offered updates.
      - R1, R11, throughput, activity for power
    * - ``+test=bank_rate +seed=2``
      - The walker holds group 1 (schedule 9 to 125, stride 4) while every update goes to instrument 5, first in the R1 cycle bid 0, ask 0, bid 1, ask 1, then on its best four levels. Instrument 5 is walked afterwards. Then every bank of instruments 64 to 67 takes bursts of 2 to 15 updates at full rate on one word, its two levels in turn or one level repeated, first with the walker stopped and a pause between words, then while the walker holds the bank's group, when each bank keeps to one word. A walk of the instrument follows each pass. Then every bank of instruments 80 to 83, one bank at a time, takes three updates on three words while the walker holds the bank's group (schedule ``72 + g`` and ``76 + g``, stride 4), an update on a fourth word, which fills its pending queue, and eight more on that word at full rate, its two levels in turn or one level repeated. Each of the four rounds a bank follows one lone update on the bank with the walker stopped. Then every bank of instruments 96 to 99 takes one update on a word and three on another, in four rounds, and each instrument is walked twice.
@@ -131,6 +131,84 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - Every register and eight unmapped addresses: reset values, all-ones writes, byte strobes, writes to read-only addresses, the three channel orders with gaps and held responses, two queued requests of each kind, price-base writes with strobes, a read and a write of one register at once, price-base accesses during a core reset and its sweep, and three pairs of back-to-back price-base writes under one update a cycle.
      - Exact reset values, SLVERR during the reset and sweep, counters 0 after it, ``STATUS.walking`` seen 1 while walking, ingest never held during the writes.
      - S3, S6, register behaviour
+
+Sustained workload
+~~~~~~~~~~~~~~~~~~
+
+The specification promises one update a cycle and nine-cycle full books only for traffic in which no pending queue fills, because a full queue holds a new word at ingest (Interface specification, Ingest) and takes cycles from the walker (Snapshot cycler specification, Worst cases). The workload's traffic is of that class. It offers at most one update a cycle, uniform over instruments and levels, with a hot instrument that takes a third of the updates on its best four levels, while every instrument is walked in index order and the stream accepts. On each bank, an update on another word than that of the bank's previous update comes at least four cycles after that update. Updates of one word may follow each other in every cycle, since they merge.
+
+The spacing follows from the specification's rules. A bank engine starts a read-modify-write only when the walker leaves its bank free for both cycles, so a walk of the bank's group blocks it from the cycle before the first read to the eighth read. In these nine cycles it retires nothing, and an entry that arrived in the cycle before them is still pending. With a spacing of ``d`` cycles those ten cycles hold at most ``floor(9 / d) + 1`` words, which is three for ``d = 4`` and four for ``d = 3``, so four cycles is the smallest spacing at which no queue fills during a walk. Between walks the bank retires an entry every two cycles and takes a new word at most every four, so the three entries that a walk can leave are retired within about 12 cycles. The walker returns to the group only after 27 cycles, because every group is read in 8 of every 36 cycles. Updates of the walked instrument go to its delta queue and enter the engines after the walk, but they were offered under the same spacing, so they count among the words of the same windows. The hot instrument's updates fall on one word in each of four banks of group 1 and keep the same spacing.
+
+The ingest driver keeps the spacing, with the last update offered to each bank as reference. A uniform update that would break it moves to the next instrument of its group with the same side and level, and a hot update to another of the four banks of its pattern. At most three banks are within four cycles of their last update, so a move is always found. The random draws are those of the seed, so every update that does not move is the one that the seed gave before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - seed 1's power window, base revision
+     - before the spacing
+     - with the spacing
+   * - ``load_start_ns`` to ``load_end_ns``
+     - 2,486 to 13,118
+     - 2,486 to 13,065
+   * - updates offered
+     - 12,493
+     - 12,431
+   * - updates on another word than the bank's previous update
+     - 78.1 %
+     - 77.0 %
+   * - of all updates, such updates within three cycles of the previous one
+     - 16.0 %
+     - 0
+   * - updates unchanged from before, by position
+     -
+     - 83.3 %
+   * - updates per bank of group 1, and of the other groups
+     - 1,537 to 1,566, and 476 to 569
+     - 1,524 to 1,559, and 484 to 563
+
+The window is shorter by 62 cycles because the price-base writes wait for the sequence memory's port for a time that depends on the traffic. In the trailer revision the window runs from 2,486 to 13,122 ns with 12,497 updates, against 13,130 ns and 12,507 before. The figures come from ``+test=workload +seed=1 +log`` on the RTL of commit 4642925.
+
+Seed 1's phase keeps the power window. Seven shorter phases follow it under the same schedule without a pause, each with the traffic generator seeded afresh from the next seed, so that the goals are judged over eight seeds in one run. The checker holds ``upd_ready`` high in every cycle of every phase, and a seed whose phase holds ingest fails the run and stays in it as a listed miss. On the RTL of commit 4642925 every phase of both revisions passes, with 26,935 of 26,935 updates accepted, ``snapshot_cycles`` 9 and 32,271 cycles in the base revision, and 27,055 of 27,055, 9, ``trailer_snapshot_cycles`` 10 and 32,639 cycles in the trailer revision (sign-off's bench check, ``--only lock,design,bench``).
+
+Before the spacing the workload's traffic was uniform without it, and the workload was judged with seed 1 alone. On the RTL of commit 4642925 its load phase with seeds 1 to 8 gave the following, each case found by a probe inside the design (``make workload-probe``, which builds the bench with Verilator and reads the bank engines and the walker). The probe is no part of the sign-off bench. Every engine named lies in group 1, the hot instrument's group, except engine 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 34 44
+
+   * - seed
+     - revision
+     - at the ports
+     - cause
+   * - 3
+     - base
+     - Full book of 53 in 11 cycles.
+     - Engine 6 full with four words while the walker read its group, which gave it two cycles.
+   * - 4
+     - base, trailer
+     - Ingest held for 2 cycles (trailer 1) at cycle 5,249.
+     - Engine 7 full with four words after the walker held its group, and a fifth word offered.
+   * - 4
+     - base
+     - Full books of 1, 28 and 53 in 11 cycles.
+     - Engines 7, 0 and 6 full during the walk, two cycles each. The first is the walk that follows the hold above.
+   * - 5
+     - base
+     - Full book of 25 in 11 cycles.
+     - Engine 7 full during the walk.
+   * - 7
+     - trailer
+     - Full book of 49 in 11 cycles, 12 to the trailer beat.
+     - Engine 5 full twice during the walk. In the first pair of cycles engine 6 started a read-modify-write in the second cycle, and the walker waited a third cycle for its write.
+   * - 8
+     - base
+     - Ingest held for 1 cycle at cycle 11,549.
+     - Engine 4 full with four words after the walker held its group.
+
+Every case is one that the specification allows, a pending queue full with four distinct words or a full engine taking cycles from the walker. No update of a queued word was held and no head refused a merge, which was the defect fixed in commit 4642925. The other seeds passed with 9 cycles (10 to the trailer beat).
+
+The probe also measured how often the allowed cases occur in that traffic, with seeds 1 to 40 and one load phase of about 12,500 updates each, about 500,000 updates for each revision. The base revision held ingest 21 times (32 cycles), about once in 24,000 updates, and 37 of 33,840 full books (0.11 %) took 11 to 13 cycles, about one a load phase. The trailer revision held ingest 22 times (27 cycles) and gave one long full book, that of seed 7, since the packer's buffer hides the cycles taken from the walker while the walker runs ahead of the stream. Every hold but one found a queue full with four distinct words. The other (base, seed 15) found three words and a drained delta that took the last entry, which the specification also allows, because drained deltas enter ahead of ingest. Three of the long full books (base seeds 14 and 27, trailer seed 7) contain the third cycle. With the spacing, seeds 1 to 40 (five runs of eight phases) gave no hold, no long full book and no cycle with a full pending queue on either revision, and the deepest queue held three entries.
 
 Drained-pattern sweep
 ~~~~~~~~~~~~~~~~~~~~~
@@ -239,7 +317,7 @@ Every directed run also checks each beat against its own model book, every heade
 
 R10 is exercised by ``single`` and ``overflow``, which push deltas while a drain runs, with the drain range checked for order only. The periods between full books and the waits for the trailer are given in the Microarchitecture document (Trailer revision, Buffer and drain wait).
 
-The trailer revision's configuration adds the goal ``bench_trailer_snapshot_cycles`` of at most 10, one cycle above the ``bench_snapshot_cycles`` goal of at most 9 that both revisions keep.
+The trailer revision's configuration adds the goal ``bench_trailer_snapshot_cycles`` of at most 10, one cycle above the ``bench_snapshot_cycles`` goal of at most 9 that both revisions keep. Both are judged on the longest full book over the eight load phases of the workload run.
 
 Results
 ~~~~~~~
@@ -410,54 +488,9 @@ The following are listed misses.
 
 * The trailer revision's mutant check is open in ``signoff-07``, with 24 of 30 mutants caught against a bar of 26. It stands in ``signoff/pending``. The walk timing check now catches survivor 29, which has not yet been judged by the mutation check, and no better test that the specification supports was found for the others (see Mutants on the trailer revision). Every other check of ``signoff-07`` that applies passed (28 in all), so the trailer revision's verdict is SIGNOFF OPEN, while ``signoff-06`` gave SIGNOFF PASS for the base revision.
 
-The workload's goals (an ingest rate of 1 and the snapshot lengths) are known to be met only with seed 1, the seed that sign-off runs. Runs of the workload with seeds 2 to 8, made outside sign-off on the RTL and bench of the bench change, before commit 2a396d3, gave the following. A blank entry meets its goal.
+The workload's goals (an ingest rate of 1 and the snapshot lengths) are judged over the eight load phases of its run, with seeds 1 to 8, in the sustained workload's traffic class (see Sustained workload). No seed misses them. Traffic outside that class, such as the uniform traffic of the earlier bench, holds ingest and stretches full books in the cases that the specification allows, about once in 24,000 updates and once in 900 full books.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 18 18 18 36
-
-   * - seed
-     - base, cycles held
-     - base, ``snapshot_cycles``
-     - trailer, cycles held
-     - trailer, ``snapshot_cycles`` and ``trailer_snapshot_cycles``
-   * - 2
-     - 1
-     - 11
-     -
-     -
-   * - 3
-     - 3
-     - 12
-     - 2
-     -
-   * - 4
-     - 8
-     - 11
-     - 2
-     -
-   * - 5
-     - 1
-     - 11
-     - 1
-     -
-   * - 6
-     -
-     -
-     - 1
-     -
-   * - 7
-     -
-     -
-     -
-     - 11 and 12
-   * - 8
-     - 2
-     -
-     - 1
-     -
-
-After commit 2a396d3 the base revision's holds over seeds 2 to 8 fell from 15 cycles in all to 7. The figures by seed after that commit, and those of the trailer revision, are not recorded. The cause of the remaining holds has not been established.
+A full engine takes two cycles from the walker in the Snapshot cycler specification (Worst cases, Walk schedule on one group), but the walker can lose a third. When another engine of the group starts a read-modify-write in the second of those cycles, the walker waits for its write (trailer seed 7 of the earlier traffic, at cycle 11,780, and base seeds 14 and 27). By the specification's own argument a snapshot then takes at most 1 + 8 x 4 = 33 cycles while the stream accepts, not 25. No run has shown more than 13 cycles at the ports, and no check depends on the figure.
 
 The trailer's drain range is checked for order only, because the freeze and the end of the drain are not seen at the ports. A wrong ``none_queued`` given with both sequences 0, or a ``last_sequence`` that stops before the last delta that the drain applied, would pass every run. Survivor 8 of the trailer draw gives such a ``last_sequence``, one update short.
 

@@ -6,6 +6,7 @@ module bank_engine (
     input  logic [7:0]   sweep_address,
 
     input  logic         walk_hold,
+    input  logic         walk_yield_end,
     input  logic         walk_read,
     input  logic [7:0]   walk_address,
 
@@ -56,8 +57,11 @@ module bank_engine (
 
     assign head_valid = entry_valid[head];
     assign head_full = entry_halves[head] == 2'b11;
-    assign write_only = !sweep_active && !writing && head_valid && head_full && !walk_read;
-    assign start_read = !sweep_active && !writing && head_valid && !head_full && !walk_hold;
+    // A full head is written alone only while the walker leaves the bank, so that whether the head is written,
+    // which decides its merges and the engine's room, follows from registers. A read-modify-write starts only
+    // where the next cycle is free too.
+    assign write_only = !sweep_active && !writing && head_valid && head_full && !walk_hold;
+    assign start_read = !sweep_active && !writing && head_valid && !head_full && !walk_hold && !walk_yield_end;
     assign complete = writing || write_only;
     assign busy = writing;
 
@@ -286,11 +290,12 @@ module bank_engine (
             waiting <= 1'b0;
         end else begin
             alone_before <= alone;
-            waiting <= alone_before && !walk_hold && !complete;
+            waiting <= alone_before && !walk_hold && !walk_yield_end && !complete;
         end
     end
 
-    assert property (@(posedge clk) disable iff (reset) alone_before && !walk_hold |-> start_read || write_only);
+    assert property (@(posedge clk) disable iff (reset) alone_before && !walk_hold && !walk_yield_end
+                     |-> start_read || write_only);
     assert property (@(posedge clk) disable iff (reset) waiting |-> complete);
 
 endmodule

@@ -210,6 +210,7 @@ module snap_cycler #(
     logic [15:0]      engine_request;
     logic [15:0]      engine_busy;
     logic [3:0]       walk_hold;
+    logic [3:0]       walk_yield_end;
     logic [3:0]       walk_read;
     logic [7:0]       walk_address;
     logic             pack_ready;
@@ -261,6 +262,7 @@ module snap_cycler #(
         .engine_request           (engine_request),
         .engine_busy              (engine_busy),
         .walk_hold                (walk_hold),
+        .walk_yield_end           (walk_yield_end),
         .walk_read                (walk_read),
         .walk_address             (walk_address),
         .desc_valid               (desc_valid),
@@ -590,6 +592,7 @@ module snap_cycler #(
             .sweep_active     (sweep_active),
             .sweep_address    (sweep_address),
             .walk_hold        (walk_hold[e / 4]),
+            .walk_yield_end   (walk_yield_end[e / 4]),
             .walk_read        (walk_read[e / 4]),
             .walk_address     (walk_address),
             .drain_a_valid    (drain_a_valid[e]),

@@ -39,6 +39,7 @@ module walk_ctrl (
     input  logic [15:0]      engine_busy,
 
     output logic [3:0]       walk_hold,
+    output logic [3:0]       walk_yield_end,
     output logic [3:0]       walk_read,
     output logic [7:0]       walk_address,
 
@@ -577,6 +578,8 @@ module walk_ctrl (
     // lets it go while the packer is full, so that a stalled stream never stops the
     // engines; it gives an engine with a full queue two cycles, once between reads,
     // but none while ingest waits for a rewalk's last read
+    // The second cycle of a yield is flagged to the engines, which start no read-modify-write in it: its write
+    // would fall in the cycle that the walker reads again.
     logic [3:0] hold_want;
     logic [3:0] yield_start;
     logic [3:0] yield_second;
@@ -601,12 +604,14 @@ module walk_ctrl (
     always_ff @(posedge clk) begin
         if (reset) begin
             walk_hold <= '0;
+            walk_yield_end <= '0;
             yield_second <= '0;
             yield_recent <= '0;
         end else begin
             for (int g = 0; g < 4; g++) begin
                 walk_hold[g] <= hold_want[g] && pack_ready && !yield_start[g] && !yield_second[g];
                 yield_second[g] <= yield_start[g];
+                walk_yield_end[g] <= yield_second[g];
                 if (yield_start[g]) begin
                     yield_recent[g] <= 1'b1;
                 end else if (walk_read[g] || !hold_want[g]) begin

@@ -40,7 +40,7 @@ check_fails = (cd $(2) && $(3)) > $(2)/run.log 2>&1; status=$$?; \
         echo "$(1) did not fail as expected on the bad input, see $(2)/run.log"; exit 1; \
     fi; echo "$(1) failed on the bad input, as it must ($(2))"
 
-.PHONY: xcheck xcheck-rtl xcheck-netlist xcheck-bad xcheck-final scan-flush scan-flush-bad scan-flush-final \
+.PHONY: workload-probe xcheck xcheck-rtl xcheck-netlist xcheck-bad xcheck-final scan-flush scan-flush-bad scan-flush-final \
         crossing crossing-bad vt-share-final vt-share-bad macro-match macro-match-bad
 
 xcheck: xcheck-rtl xcheck-netlist
@@ -165,3 +165,27 @@ macro-match-bad:
 	@rm -rf $(MATCH_DIR)/bad && mkdir -p $(MATCH_DIR)/bad
 	@$(PYTHON) tests/cases/macro_moved.py $(MATCH_FINAL) $(MATCH_DIR)/bad/snap_cycler.def $(MATCH_BAD_MACRO) 0.054
 	@$(call check_fails,MATCH,$(MATCH_DIR)/bad,$(call match_cmd,snap_cycler.def),^MATCH macro $(MATCH_BAD_MACRO) moved)
+
+# causes of held ingest and of long full-book snapshots in the workload, by load phase and its traffic seed
+# The probe reads the design's internals, so it builds in its own folder and is no part of the sign-off bench. It
+# is built with Verilator, as sign-off builds the bench, because the four-state simulator runs the bench's
+# nonblocking assignments in initial blocks as written and shifts every seed's traffic by a few cycles.
+VERILATOR ?= verilator
+PROBE_DIR = $(CHECKS_DIR)/workload_probe
+PROBE_SEEDS ?= 1
+bench_files := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(design_json)'))['bench']['files']))")
+
+workload-probe:
+	@rm -rf $(PROBE_DIR) && mkdir -p $(PROBE_DIR)
+	@$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+	    -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY --x-initial unique \
+	    --x-assign unique $(addprefix -D,$(design_defines)) -j 4 --top-module workload_probe_top \
+	    -Mdir $(PROBE_DIR)/obj -o probe tests/workload_probe/workload_probe.sv $(bench_files) $(design_files) \
+	    $(MACRO_MODELS) -v $(CELL_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(PROBE_DIR)/build.log 2>&1 \
+	    || { tail -n 20 $(PROBE_DIR)/build.log; echo "workload probe did not build"; exit 1; }
+	@for seed in $(PROBE_SEEDS); do \
+	    $(PROBE_DIR)/obj/probe +verilator+seed+$$seed +test=workload +seed=$$seed > $(PROBE_DIR)/seed_$$seed.log 2>&1; \
+	    grep -q '^PROBE LOAD ' $(PROBE_DIR)/seed_$$seed.log && grep -q '^BENCH ' $(PROBE_DIR)/seed_$$seed.log \
+	        || { tail -n 5 $(PROBE_DIR)/seed_$$seed.log; echo "seed $$seed did not finish its load phase"; exit 1; }; \
+	    grep -E '^PROBE (PHASE|LOAD) ' $(PROBE_DIR)/seed_$$seed.log | sed "s/^PROBE /run $$seed: /"; \
+	done; echo "causes in $(PROBE_DIR)/seed_*.log"

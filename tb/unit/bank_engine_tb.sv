@@ -5,6 +5,7 @@ module bank_engine_tb;
     logic         sweep_active;
     logic [7:0]   sweep_address;
     logic         walk_hold;
+    logic         walk_yield_end;
     logic         walk_read;
     logic [7:0]   walk_address;
     logic         drain_a_valid;
@@ -39,6 +40,7 @@ module bank_engine_tb;
         .sweep_active     (sweep_active),
         .sweep_address    (sweep_address),
         .walk_hold        (walk_hold),
+        .walk_yield_end   (walk_yield_end),
         .walk_read        (walk_read),
         .walk_address     (walk_address),
         .drain_a_valid    (drain_a_valid),
@@ -119,6 +121,7 @@ module bank_engine_tb;
             walk_hold = traffic != 0 && ($urandom % 4 == 0);
         end
         walk_read = walk_hold && !busy && ($urandom % 2 == 0);
+        walk_yield_end = !walk_hold && ($urandom % 4 == 0);
         walk_address = 8'($urandom);
         #0.1;
         drain_commit = drain_room && (drain_a_valid || drain_b_valid);
@@ -150,6 +153,7 @@ module bank_engine_tb;
         sweep_address = 0;
         walk_hold = 0;
         walk_read = 0;
+        walk_yield_end = 0;
         walk_address = 0;
         drain_a_valid = 0;
         drain_b_valid = 0;
