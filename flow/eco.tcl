@@ -165,11 +165,16 @@ if {$gap < -15.0 && [llength $root_delays] && abs($gap + $step) < abs($gap)} {
     puts "eco: one axi_clk root delay buffer taken out"
 } elseif {$gap > 15.0 && abs($gap - $step) < abs($gap)} {
     lassign [[$block findBTerm axi_clk] getFirstPinLocation] found px py
+    # the tree step leaves the root net untouchable, which insert_buffer refuses
+    $root_net setDoNotTouch 0
     set added [insert_buffer -net [$root_net getName] -buffer_cell BUFx4_ASAP7_75t_R \
         -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0 - 4.0}]] \
         -buffer_name axi_clk_root_delay_eco -net_name axi_clk_root_delay_eco]
     set added [$block findInst [get_full_name $added]]
     [[$added findITerm Y] getNet] setSigType CLOCK
+    $root_net setDoNotTouch 1
+    [[$added findITerm Y] getNet] setDoNotTouch 1
+    $added setDoNotTouch 1
     lappend crossing_nets $root_net [[$added findITerm Y] getNet]
     puts "eco: one axi_clk root delay buffer added"
 }
