@@ -70,7 +70,7 @@
       "+test=reset_transfer +seed=9 +verilator+rand+reset+2 +verilator+seed+9 +trailer=single",
       "+test=backpressure +seed=10 +trailer=workload +trailer_seed=1",
       "+test=review +seed=11",
-      "+test=axi +seed=12"
+      "+test=axi +seed=12 +trailer=drain_end"
     ]
   },
   "spec": "doc/interface.rst",

@@ -192,7 +192,7 @@ field                  bits        meaning
 ``ask_levels``         79:72       number of non-empty ask levels sent
 ``first_sequence``     111:80      sequence number of the first delta that the drain applied
 ``last_sequence``      143:112     sequence number of the last delta that the drain applied
-``none_queued``        144         no delta was queued during the walk; both sequences are 0
+``none_queued``        144         the drain applied no delta; both sequences are 0
 all others                         zero
 =====================  ==========  ===================================================
 
@@ -202,6 +202,19 @@ Content of a snapshot
 The header's ``sequence`` is the sequence number ``S`` of the last update of ``j`` that was accepted before the freeze, or 0 if none has been accepted since the core reset. A complete snapshot (one that ends without an abort) shows exactly the book of ``j`` after every update of ``j`` with a sequence number up to ``S`` has been applied, in arrival order, to the book as the core reset left it (every level empty). No later update of ``j`` is visible in it.
 
 Every update is applied to the book exactly once, in arrival order for each instrument, whether it went straight to the book or through the delta queue. A later snapshot therefore never shows an older state of a level than an earlier one.
+
+Drain range
+~~~~~~~~~~~
+
+The deltas of a snapshot of ``j`` are the updates of ``j`` after the header's sequence ``S`` that enter ``j``'s delta queue before its drain ends. The drain applies them in arrival order, so ``first_sequence`` is the first update of ``j`` after ``S`` and ``last_sequence`` is the last update that entered the queue. Every later update of ``j`` is applied to the book after the drain and is first shown by the next snapshot of ``j``. An update leaves the ingest port in the cycle after its acceptance, unless back-pressure holds it there (a full pending queue, or a drain that waits for one), and enters the queue as it leaves.
+
+The end of the drain is seen at the ports through the trailer beat, which waits for it. In the rules below ``t`` is the ``clk`` cycle in which the trailer beat is first offered (``snap_valid`` high with ``snap_kind`` 2), and ``d`` is the cycle in which the last data beat of the snapshot, or its header for an empty book, is taken.
+
+* An update of ``j`` accepted in cycle ``t - 4`` or later is never in the range.
+* If ``t`` is ``d + 2`` or later, the trailer has waited for the drain, which ended in cycle ``t - 3``. The range then holds exactly the updates of ``j`` after ``S`` that were accepted in cycle ``t - 5`` or earlier, and ``none_queued`` is set exactly when there is none, provided that the last of them had left the ingest port by cycle ``t - 4``. That is shown by a later update accepted in cycle ``t - 4`` or earlier with ``upd_ready`` high in the cycle after its acceptance, because the port then holds no update ahead of the later one.
+* If ``t`` is ``d + 1``, the drain may have ended earlier, by a number of cycles that the ports do not show. It depends on the number of deltas, on their banks and on how far the packer's output lags the walker. The range then holds the updates of ``j`` after ``S`` in arrival order from the first, up to one that was accepted in cycle ``t - 5`` or earlier.
+
+The rules hold whatever ``snap_ready`` does after the last data beat, and for any number of deltas on any banks, which move ``t`` but not the rules.
 
 Walk schedule
 ~~~~~~~~~~~~~
@@ -343,6 +356,7 @@ meeting                                        outcome
 two updates of one level or one word           both applied in arrival order; any cycle spacing
 update of a frozen instrument                  queued, left out of the snapshot, applied after the walk in order
 update of an instrument that is draining       queued behind the drain, applied in arrival order
+update of ``j`` as its drain ends              in the trailer's range or applied to the book after it, as under Drain range
 drain against ingest in one bank               the drained delta enters the bank engine first
 walker against an update of ``j`` in flight    the update is in the snapshot if it was accepted before the freeze
 price-base write against a walk of ``j``       old or new base, one base for the whole snapshot (free order)

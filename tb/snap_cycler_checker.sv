@@ -138,6 +138,8 @@ module snap_cycler_checker (
   logic [31:0] global_last_seq = 32'd0;
 `ifdef SNAP_CYCLER_TRAILER
   longint unsigned log_cycle [0:LOG_N-1];
+  bit log_left [0:LOG_N-1];
+  int left_index = -1;
   logic [31:0] drained_last [0:127];
 `endif
   longint unsigned acc_global = 0;
@@ -484,6 +486,7 @@ module snap_cycler_checker (
     log_next[idx] = -1;
 `ifdef SNAP_CYCLER_TRAILER
     log_cycle[idx] = cycle;
+    log_left[idx] = 1'b0;
 `endif
     if (tail[j] >= 0)
       log_next[tail[j]] = idx;
@@ -530,8 +533,18 @@ module snap_cycler_checker (
       timing_on = 1'b0;
       accept_cycle = cycle;
     end
+`ifdef SNAP_CYCLER_TRAILER
+    // upd_ready high in the cycle after an acceptance shows that the port holds at most that
+    // update, so every earlier one has left it
+    if (left_index >= 0 && upd_ready === 1'b1)
+      log_left[left_index] = 1'b1;
+    left_index = -1;
+`endif
     if (acc && core_state == 2) begin
       record_update(upd_data);
+`ifdef SNAP_CYCLER_TRAILER
+      left_index = log_n - 1;
+`endif
       if (log_on)
         $display("LOG UPD %0d %032h", cycle, upd_data);
     end
@@ -980,11 +993,25 @@ module snap_cycler_checker (
   endtask
 
 `ifdef SNAP_CYCLER_TRAILER
-  // the queued deltas are the updates of the instrument after its header sequence, in arrival
-  // order from the first, up to one accepted before the trailer
+  // an update accepted after cycle after, and no later than cycle limit, was followed by
+  // upd_ready high
+  function automatic bit port_passed(input longint unsigned after, input longint unsigned limit);
+    for (int idx = log_n - 1; idx >= 0 && log_cycle[idx] > after; idx--)
+      if (log_cycle[idx] <= limit && log_left[idx])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The range holds updates of the instrument after its header sequence, in arrival order from
+  // the first, each accepted at least five cycles before the trailer was first offered. A trailer
+  // first offered two or more cycles after the last data beat waited for the drain, and then the
+  // range holds every such update that had left the ingest port four cycles before the offer.
   task automatic process_trailer();
     int j;
     int idx;
+    int bound_last;
+    int bound_n;
+    bit waited;
     logic [39:0] e;
     logic [31:0] quantity [0:1];
     int levels [0:1];
@@ -1017,24 +1044,32 @@ module snap_cycler_checker (
       err($sformatf("trailer of %0d gives %0d and %0d levels, the book %0d and %0d", j, snap_data[71:64],
                     snap_data[79:72], levels[0], levels[1]));
 
-    // drain range
+    // updates that the drain range may hold
     first_seq = snap_data[111:80];
     last_seq = snap_data[143:112];
+    bound_n = 0;
+    bound_last = -1;
     idx = head[j];
+    while (idx >= 0 && log_cycle[idx] + 5 <= offer_cycle) begin
+      bound_last = idx;
+      bound_n++;
+      idx = log_next[idx];
+    end
     if (snap_data[144]) begin
       if (first_seq != 32'd0 || last_seq != 32'd0)
         err($sformatf("trailer of %0d with none_queued gives sequences %0d and %0d", j, first_seq, last_seq));
-    end else if (idx < 0 || log_cycle[idx] >= cycle)
-      err($sformatf("trailer of %0d gives a drain from %0d, but no update of it followed sequence %0d",
+    end else if (bound_n == 0)
+      err($sformatf("trailer of %0d gives a drain from %0d, but no update of it after sequence %0d was accepted five cycles before the trailer",
                     j, first_seq, snap_seq));
-    else if (log_seq[idx] != first_seq)
+    else if (log_seq[head[j]] != first_seq)
       err($sformatf("trailer of %0d gives first_sequence %0d, the first update after sequence %0d is %0d",
-                    j, first_seq, snap_seq, log_seq[idx]));
+                    j, first_seq, snap_seq, log_seq[head[j]]));
     else begin
-      while (idx >= 0 && log_cycle[idx] < cycle && log_seq[idx] != last_seq)
+      idx = head[j];
+      while (idx != bound_last && log_seq[idx] != last_seq)
         idx = log_next[idx];
-      if (idx < 0 || log_cycle[idx] >= cycle)
-        err($sformatf("trailer of %0d gives last_sequence %0d, no update of it from %0d up to the trailer",
+      if (log_seq[idx] != last_seq)
+        err($sformatf("trailer of %0d gives last_sequence %0d, no update of it from %0d accepted five cycles before the trailer",
                       j, last_seq, first_seq));
       else
         drained_last[j] = last_seq;
@@ -1043,6 +1078,17 @@ module snap_cycler_checker (
       time_beat("trailer", timing_ready + 1);
     else
       timing_on = 1'b0;
+
+    // exact range
+    waited = offer_cycle >= data_end_cycle + 2;
+    if (waited && bound_n > 0 && port_passed(log_cycle[bound_last], offer_cycle - 4)) begin
+      if (snap_data[144])
+        err($sformatf("trailer of %0d gives none_queued after waiting for the drain, which holds %0d to %0d",
+                      j, log_seq[head[j]], log_seq[bound_last]));
+      else if (first_seq == log_seq[head[j]] && last_seq != log_seq[bound_last])
+        err($sformatf("trailer of %0d gives last_sequence %0d after waiting for the drain, which ends at %0d",
+                      j, last_seq, log_seq[bound_last]));
+    end
     finish_snapshot(1'b1);
   endtask
 `endif

@@ -160,6 +160,7 @@ module trailer_tb (
   int first_instrument = 0;
   int last_instrument = 15;
   int zero_pct = 10;
+  int skip_group = -1;
   int burst_left = 0;
   logic [31:0] sequence_next = 32'd1;
 
@@ -171,6 +172,7 @@ module trailer_tb (
   logic [15:0] u_orders [MAX_UPDATES];
   logic [31:0] u_sequence [MAX_UPDATES];
   int u_cycle [MAX_UPDATES];
+  bit u_left [MAX_UPDATES];
   int by_instrument [128][$];
 
   function automatic logic [127:0] update_word(input int instrument, input int side, input int level,
@@ -190,6 +192,8 @@ module trailer_tb (
         burst_left--;
     end else begin
       instrument = first_instrument + trand(last_instrument - first_instrument + 1);
+      if (skip_group >= 0 && instrument % 4 == skip_group)
+        instrument = instrument ^ 1;
     end
     side = trand(2);
     level = trand(32);
@@ -203,9 +207,16 @@ module trailer_tb (
     return update_word(instrument, side, level, quantity, 16'(trand(65536)), sequence_next);
   endfunction
 
-  // acceptance log, sampled before the edge's updates
+  // acceptance log, sampled before the edge's updates; upd_ready high in the next cycle shows
+  // that the update before it has left the ingest port
+  bit accepted_before = 1'b0;
+
   always @(posedge clk) begin
+    if (accepted_before && upd_ready)
+      u_left[u_count - 1] = 1'b1;
+    accepted_before = upd_valid && upd_ready;
     if (upd_valid && upd_ready) begin
+      u_left[u_count] = 1'b0;
       u_instrument[u_count] = int'(upd_data[6:0]);
       u_side[u_count] = int'(upd_data[7]);
       u_level[u_count] = int'(upd_data[12:8]);
@@ -230,9 +241,25 @@ module trailer_tb (
     end
   end
 
-  // fill_total updates first fill every level of instruments 0 upward, then random traffic
+  // fill_total updates first fill every level of instruments 0 upward, then directed updates
+  // from the cycle they are due, then random traffic
   int fill_total = 0;
   int fill_count = 0;
+  int directed_due [$];
+  int directed_instrument [$];
+  int directed_level [$];
+  logic [23:0] directed_quantity [$];
+
+  task automatic send_at(input int due, input int instrument, input int level, input logic [23:0] quantity);
+    int k;
+    k = directed_due.size();
+    while (k > 0 && directed_due[k - 1] > due)
+      k--;
+    directed_due.insert(k, due);
+    directed_instrument.insert(k, instrument);
+    directed_level.insert(k, level);
+    directed_quantity.insert(k, quantity);
+  endtask
 
   always @(posedge clk) begin
     if (upd_valid && upd_ready)
@@ -244,6 +271,11 @@ module trailer_tb (
                                 24'(1 + trand(24'hFFFFFE)), 16'(trand(65536)), sequence_next);
         upd_valid <= 1'b1;
         fill_count++;
+      end else if (directed_due.size() != 0 && directed_due[0] <= cycle) begin
+        upd_data <= update_word(directed_instrument.pop_front(), 0, directed_level.pop_front(),
+                                directed_quantity.pop_front(), 16'd1, sequence_next);
+        upd_valid <= 1'b1;
+        void'(directed_due.pop_front());
       end else if (traffic_on && u_count < MAX_UPDATES - 2 && trand(100) < rate) begin
         upd_data <= random_update();
         upd_valid <= 1'b1;
@@ -361,6 +393,17 @@ module trailer_tb (
   int period_max = 0;
   int full_books = 0;
   int trailer_wait_max = 0;
+  int header_number [128];
+  int header_at [128];
+  int trailer_number [128];
+  int trailer_at [128];
+
+  // drain end sweep: the swept update is the last update of the instrument on bid level 0
+  int sweep_instrument = -1;
+  int sweep_partner = -1;
+  int swept_in = 0;
+  int swept_out = 0;
+  bit [15:0] swept_lead = '0;
 
   task automatic check_header();
     if (in_snapshot)
@@ -420,6 +463,8 @@ module trailer_tb (
     last_data_cycle = cycle;
     in_snapshot = 1'b1;
     headers++;
+    header_number[snap_instrument]++;
+    header_at[snap_instrument] = cycle;
   endtask
 
   task automatic check_data();
@@ -468,6 +513,8 @@ module trailer_tb (
     end
     in_snapshot = 1'b0;
     trailers++;
+    trailer_number[snap_instrument]++;
+    trailer_at[snap_instrument] = cycle;
     if (cycle - last_data_cycle > trailer_wait_max)
       trailer_wait_max = cycle - last_data_cycle;
     if (data_index != expect_side.size())
@@ -488,12 +535,14 @@ module trailer_tb (
     foreach (by_instrument[snap_instrument][k])
       if (u_sequence[by_instrument[snap_instrument][k]] > snap_sequence)
         later.push_back(by_instrument[snap_instrument][k]);
+    if (snap_instrument == sweep_instrument)
+      check_swept(later, none, first_sequence, last_sequence);
 
-    // The freeze and the drain's end are not seen at the ports, and a header can wait in the
-    // packer until its snapshot ends, so the range is checked for order only. A delta counts as
-    // pushed during the drain only when the last data beat comes from the walk's last read (ask
-    // block 3) and the delta was accepted no earlier than that beat, which leaves the port at
-    // least five cycles after the read.
+    // The range is checked here for order, and exactly by the checker and, for the swept
+    // update, by check_swept. A header can wait in the packer until its snapshot ends, so a
+    // delta counts as pushed during the drain only when the last data beat comes from the walk's
+    // last read (ask block 3) and the delta was accepted no earlier than that beat, which leaves
+    // the port at least five cycles after the read.
     if (none) begin
       none_queued++;
       if (first_sequence != 0 || last_sequence != 0)
@@ -522,6 +571,41 @@ module trailer_tb (
     if (expect_side.size() > 0 && expect_side[expect_side.size() - 1] == 1 && expect_block[expect_block.size() - 1] == 3
         && u_cycle[later[last_k]] >= last_data_cycle)
       queued_drain++;
+  endtask
+
+  // With the stream ready every trailer is taken in the cycle it is offered. An update accepted
+  // in the last four cycles before it is never in its range. One accepted earlier is in the
+  // range when the trailer waited for the drain and a later update, accepted four or more cycles
+  // before the trailer, was followed by upd_ready high.
+  task automatic check_swept(input int later [$], input bit none, input logic [31:0] first_sequence,
+                             input logic [31:0] last_sequence);
+    int swept;
+    int lead;
+    bit in_range;
+    bit passed;
+    swept = -1;
+    foreach (later[k])
+      if (u_side[later[k]] == 0 && u_level[later[k]] == 0)
+        swept = later[k];
+    if (swept < 0)
+      return;
+    lead = cycle - u_cycle[swept];
+    in_range = !none && u_sequence[swept] >= first_sequence && u_sequence[swept] <= last_sequence;
+    passed = 1'b0;
+    for (int v = swept + 1; v < u_count; v++)
+      if (u_cycle[v] + 4 <= cycle && u_left[v])
+        passed = 1'b1;
+    if (lead <= 4) begin
+      if (in_range)
+        fail($sformatf("trailer of %0d holds the update accepted %0d cycles before it", snap_instrument, lead));
+      swept_out++;
+    end else if (cycle >= last_data_cycle + 2 && passed) begin
+      if (!in_range)
+        fail($sformatf("trailer of %0d leaves out the update accepted %0d cycles before it", snap_instrument, lead));
+      swept_in++;
+    end
+    if (lead < 16)
+      swept_lead[lead] = 1'b1;
   endtask
 
   task automatic check_abort();
@@ -572,7 +656,41 @@ module trailer_tb (
   int max_period = 0;
   int schedule_first = 0;
   int schedule_last = 15;
+  int schedule_stride = 1;
   bit rewrite_schedule = 1'b0;
+
+  // Each round sends the base deltas and one update of bid level 0 after the header of the
+  // other instrument, so that they are queued in the walk of the swept instrument that follows.
+  // The first two rounds of each set of base deltas send the update at once, and the second,
+  // whose book the set no longer changes, finds the lead of the swept instrument's trailer over
+  // that header. The rounds after them move the update by one cycle from nine cycles before that
+  // trailer to one cycle before it.
+  task automatic sweep_drain_end();
+    int base_levels [3][7] = '{'{0, 0, 0, 0, 0, 0, 0}, '{8, 16, 24, 0, 0, 0, 0}, '{1, 2, 3, 4, 5, 6, 7}};
+    int base_count [3] = '{0, 3, 7};
+    int j;
+    int seen;
+    int h;
+    int lead;
+    j = sweep_instrument;
+    lead = 0;
+    for (int set = 0; set < 3; set++) begin
+      for (int round = 0; round < 11; round++) begin
+        seen = header_number[sweep_partner];
+        while (header_number[sweep_partner] == seen)
+          @(posedge clk);
+        h = header_at[sweep_partner];
+        for (int k = 0; k < base_count[set]; k++)
+          send_at(h + 2 + k, j, base_levels[set][k], 24'(256 + base_levels[set][k]));
+        seen = trailer_number[j];
+        send_at(round < 2 ? h + 2 + base_count[set] : h + lead + round - 12, j, 0, 24'd256);
+        while (trailer_number[j] == seen)
+          @(posedge clk);
+        if (round == 1)
+          lead = trailer_at[j] - h;
+      end
+    end
+  endtask
 
   task automatic run(input string name, input int seed);
     logic [31:0] data;
@@ -652,6 +770,19 @@ module trailer_tb (
         min_aborts = 1;
         min_queued_drain = 0;
       end
+      "drain_end": begin
+        // instrument 4 walked in turn with the empty book of 8, one update a cycle of other groups
+        rate = 100;
+        first_instrument = 16;
+        last_instrument = 127;
+        skip_group = 0;
+        sweep_instrument = 4;
+        sweep_partner = 8;
+        schedule_first = 4;
+        schedule_last = 8;
+        schedule_stride = 4;
+        min_queued_drain = 0;
+      end
       "onebank": begin
         // the hot instrument's deltas fall on the eight words of one bank position
         rate = 90;
@@ -702,7 +833,7 @@ module trailer_tb (
         @(posedge clk);
     end
 
-    write_schedule(schedule_first, schedule_last, 1);
+    write_schedule(schedule_first, schedule_last, schedule_stride);
     write_enable(1'b1);
     traffic_on = 1'b1;
     if (rewrite_schedule) begin
@@ -720,7 +851,9 @@ module trailer_tb (
       end
       repeat (300) @(posedge clk);
     end
-    while (trailers + aborts < target) begin
+    if (sweep_instrument >= 0)
+      sweep_drain_end();
+    while (sweep_instrument < 0 && trailers + aborts < target) begin
       @(posedge clk);
       if (test == "hot" && trand(400) == 0)
         burst_left = 6;
@@ -763,6 +896,13 @@ module trailer_tb (
     // full books with the stream ready: header, eight data beats and the trailer
     if (max_period > 0 && period_max > max_period)
       fail($sformatf("full books every %0d cycles at most, expected %0d", period_max, max_period));
+    if (sweep_instrument >= 0) begin
+      $display("FIGURE drain_end_in %0d", swept_in);
+      $display("FIGURE drain_end_out %0d", swept_out);
+      if (swept_in < 3 || swept_out < 3 || !swept_lead[4] || !swept_lead[5])
+        fail($sformatf("the sweep put %0d updates in a range and %0d after it, leads %b", swept_in, swept_out,
+                       swept_lead));
+    end
     if (queued_drain < min_queued_drain || queued_walk < min_queued_walk || none_queued < min_none
         || empty_books < min_empty || aborts < min_aborts || full_books < min_full)
       fail("the run did not reach the cases it is for");
