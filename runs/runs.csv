@@ -27,5 +27,5 @@ signoff-07,2026-12-23,d977926,sign-off,10.5,0.0,10.4,,0,12076,73781,trailer-10 l
 synth-02,2026-12-23,2a396d3,synthesis (by module),,,,,,,,both revisions synthesized with module boundaries kept for the cell and area figures by unit of the drop note; not laid out
 release-base,2026-12-23,c145e4b,sign-off (release),26.0,0.0,7.7,,0,10054,63356,route-16 layout under the release bars; SIGNOFF PASS with 29 checks passed, record matched
 release-trailer,2026-12-23,c145e4b,sign-off (release),10.5,0.0,10.4,,0,12076,73781,trailer-10 layout under the release bars; SIGNOFF FAIL on the open mutant item alone (24 of 30); 29 checks passed
-route-17,2026-12-24,4849014,route,23.7,0.0,9.8,421,0,,62265,RTL of 36e45f8 (merge into a held head; no read started in a yield's second cycle); final base layout; sign-off setup +29.5 and hold +8.5 ps (--only slack)
-trailer-11,2026-12-24,4849014,route,12.0,0.0,10.1,595,0,,73395,RTL of 36e45f8; final trailer layout; sign-off setup +21.0 and hold +10.0 ps (--only slack)
+route-17,2026-12-24,4849014,route,23.7,0.0,9.8,421,0,,62290,RTL of 36e45f8 (merge into a held head; no read started in a yield's second cycle); final base layout; sign-off setup +29.5 and hold +8.5 ps (--only slack)
+trailer-11,2026-12-24,4849014,route,12.0,0.0,10.1,595,0,,73420,RTL of 36e45f8; final trailer layout; sign-off setup +21.0 and hold +10.0 ps (--only slack)
