@@ -88,7 +88,7 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - Ingest never held in any phase. Prints ``FIGURE ingest_cycles`` and ``FIGURE ingest_accepted`` over all phases (they must be equal) and ``FIGURE snapshot_cycles``, the longest complete full-book snapshot of the run from its header to its last data beat. The trailer revision also prints ``FIGURE trailer_snapshot_cycles``, from the header to the trailer beat. ``FIGURE load_start_ns`` and ``FIGURE load_end_ns`` bound the phase of seed 1 alone, the window for power. A ``WORKLOAD`` line gives each phase's accepted and offered updates.
      - R1, R11, throughput, activity for power
    * - ``+test=bank_rate +seed=2``
-     - The walker holds group 1 (schedule 9 to 125, stride 4) while every update goes to instrument 5, first in the R1 cycle bid 0, ask 0, bid 1, ask 1, then on its best four levels. Instrument 5 is walked afterwards. Then every bank of instruments 64 to 67 takes bursts of 2 to 15 updates at full rate on one word, its two levels in turn or one level repeated, first with the walker stopped and a pause between words, then while the walker holds the bank's group, when each bank keeps to one word. A walk of the instrument follows each pass. Then every bank of instruments 80 to 83, one bank at a time, takes three updates on three words while the walker holds the bank's group (schedule ``72 + g`` and ``76 + g``, stride 4), an update on a fourth word, which fills its pending queue, and eight more on that word at full rate, its two levels in turn or one level repeated. Each of the four rounds a bank follows one lone update on the bank with the walker stopped. Then every bank of instruments 96 to 99 takes one update on a word and three on another, in four rounds, and each instrument is walked twice.
+     - The walker holds group 1 (schedule 9 to 125, stride 4) while every update goes to instrument 5, first in the R1 cycle bid 0, ask 0, bid 1, ask 1, then on its best four levels. Instrument 5 is walked afterwards. Then every bank of instruments 64 to 67 takes bursts of 2 to 15 updates at full rate on one word, its two levels in turn or one level repeated, first with the walker stopped and a pause between words, then while the walker holds the bank's group, when each bank keeps to one word. A walk of the instrument follows each pass. Then every bank of instruments 80 to 83, one bank at a time, takes three updates on three words while the walker holds the bank's group (schedule ``72 + g`` and ``76 + g``, stride 4), an update on a fourth word, which fills its pending queue, and eight more on that word at full rate, its two levels in turn or one level repeated. Each of the four rounds a bank follows one lone update on the bank with the walker stopped. Then every bank of instruments 96 to 99 takes one update on a word and three on another, in four rounds, and each instrument is walked twice. Last, for each group the walker alternates between ``72 + g`` and ``76 + g``, and after each header of ``72 + g`` every bank takes one or two words of ``80 + g`` and then one update of ``76 + g``, which waits behind them at the walker's check of ``76 + g``, in each of the four entries over four rounds.
      - Ingest never held in the one-word bursts, nor in the fourth-word runs, where every update after the first merges into the queued word. The settling walks of instrument 5 alone, of the one-group schedules and of instruments 64 to 67 alone give the walk timing check its cases, and the run fails unless at least one walk of each kind (after ``enable``, of another instrument, of the same instrument) was timed. In the RTL of commit 2fe0dec the check times 9, 71 and 8 of them (68 of another instrument in the trailer revision). The lone update moves the engine's queue by one entry, so the fourth word takes every entry of every engine. Content catches an update merged into a pending entry in the cycle that writes it: the four rounds put every entry of each bank engine at the head that is written as the fourth update arrives.
      - R1, bank engines
    * - ``+test=freeze_window +seed=3``
@@ -439,6 +439,9 @@ The survivors of both draws are the following. A mutant is called equivalent her
    * - 1, 28
      - the walker's group request for the next walk (``next_needs``) no longer takes a check of that walk that passes in the same cycle, only one that passed before
      - Not equivalent, although it was first taken to be. A walk starts one cycle later when no walk is in progress, so the first header after ``enable`` comes 9 cycles after the write response instead of 8, and a one-instrument schedule shows a header every 15 cycles instead of 14. The walk timing check catches it: with the change applied by hand to a copy of the RTL, ``bank_rate`` (10 errors, the first ``header of 9 presented in cycle 3367, expected in cycle 3366``), ``overflow`` and ``axi`` fail. The sign-off command's mutation check has not been run with the new check.
+   * - 1, 29 on the RTL of commit 949e266
+     - ``bank_engine``, line 273: entry 3 of engine 4 (group 1, bank position 0) taken as empty in the walker's check (``holds_instrument``)
+     - Not equivalent. The walker may then read bank position 0 of group 1 while entry 3 still holds an update of the walked instrument, and the snapshot lacks that update. A probe inside the design found entry 3 the only holder of the checked instrument in 64 cycles of the twelve runs of the earlier testbench, each time with the group free, and the engine wrote the entry before the walker's first read: 62 times the entry was the head in its write, which the read waits for, and twice the walker was still reading another group. Caught by the queued walked update in ``bank_rate``. The walker alternates between ``72 + g`` and ``76 + g`` and so holds group ``g`` from walk to walk, and after each header of ``72 + g`` one bank takes one or two words of ``80 + g`` and then an update of ``76 + g``, which waits behind them at the next check of ``76 + g``. With the change applied by hand to a copy of the RTL, ``bank_rate`` fails (2 errors, the first ``snapshot of 77 (sequence 119472146): data beat 1: side 1 count 1, expected side 1 count 2``). In the trailer revision ``drain_edges`` fails on the same copy with the earlier testbench too, and ``bank_rate`` with the new one. The sign-off command's mutation check has not been run with the new stretch.
    * - 2, 0
      - the price-base write port compares only two state bits
      - Equivalent. The state that the third bit would tell apart from the write state is never reached.
@@ -455,7 +458,7 @@ The survivors of both draws are the following. A mutant is called equivalent her
      - the freeze slot's instrument is written in every cycle
      - Equivalent. The slot last frozen is written again with the instrument it already holds.
 
-Two of the new checks depend on timing that the ports do not show. The fourth-word runs need the walker to hold the group from the first of the three words until the last update of the fourth, and the last-pop meeting needs the update to meet the last pair in one of its five offsets. On the current RTL a probe inside the design saw every engine take the fourth word in each of its four entries, and the meeting in the middle offset of every round, in both orders and all four entries of every engine. A change of the walker's or the packer's timing by more than two cycles would move the meeting out of the window without any run failing. The fourth-word check also reads the interface specification's hold rule for a full pending queue as applying only to an update that needs an entry of its own, as the specification's merge rule implies.
+Three of the new checks depend on timing that the ports do not show. The fourth-word runs need the walker to hold the group from the first of the three words until the last update of the fourth, and the last-pop meeting needs the update to meet the last pair in one of its five offsets. On the current RTL a probe inside the design saw every engine take the fourth word in each of its four entries, and the meeting in the middle offset of every round, in both orders and all four entries of every engine. A change of the walker's or the packer's timing by more than two cycles would move the meeting out of the window without any run failing. The queued walked update needs the walker to hold the group from one walk to the next, which the Snapshot cycler specification gives as eight reads in nine cycles for a schedule in one group (Worst cases, Walk schedule on one group). On the RTL of commit 949e266 the probe saw the update as the only pending entry of the checked instrument in each of the four entries of all 16 engines. It does not depend on the cycle in which the update is sent: sent up to 19 cycles later after the header, it still fails the change above, because an update that reaches the queue of ``76 + g`` instead is drained into the engine ahead of the next walk. The fourth-word check also reads the interface specification's hold rule for a full pending queue as applying only to an update that needs an entry of its own, as the specification's merge rule implies.
 
 Mutants on the trailer revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

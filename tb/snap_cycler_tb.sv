@@ -1641,9 +1641,49 @@ module snap_cycler_tb;
     end
   endtask
 
+  // the walker alternates between a and b of group g and reads the group in eight of nine cycles, so no bank
+  // of the group retires a single-level word meanwhile; after each header of a, bank k takes one or two words
+  // of h and then an update of b, which is still pending in that bank when a later walk of b reaches it, whether
+  // it went to the book or to the queue of b; that walk shows it only if the walker waits for the bank, which
+  // then retires every entry, so with two and one words ahead in turn the update of b takes each entry of the
+  // engine once in four rounds
+  task automatic queued_walk_update(input int g);
+    int words [0:7];
+    int a;
+    int b;
+    int h;
+    int x;
+    int done;
+    bit seen;
+    a = 72 + g;
+    b = 76 + g;
+    h = 80 + g;
+    set_schedule(a, b, 4);
+    set_enable(1'b1);
+    for (int k = 0; k < 4; k++)
+      for (int round = 0; round < 4; round++) begin
+        shuffle_words(words);
+        x = urand(8);
+        wait_header(a, 200, seen);
+        if (!seen)
+          tb_err($sformatf("no header of %0d within 200 cycles", a));
+        done = chk.complete_pub[b] + 2;
+        for (int n = 0; n < 2 - round % 2; n++)
+          send(h, words[n] / 4, bank_level(h, k, words[n], urand(2)), 24'(urand(32'h00FF_FFFF) + 1), 16'(n));
+        send(b, x / 4, bank_level(b, k, x, urand(2)), 24'(urand(32'h00FF_FFFF) + 1), 16'(round));
+        wait_sent();
+        for (int t = 0; t < 100 && chk.complete_pub[b] < done; t++)
+          @(posedge clk);
+        if (chk.complete_pub[b] < done)
+          tb_err($sformatf("no second complete snapshot of %0d within 100 cycles", b));
+      end
+    set_enable(1'b0);
+    cycles(30);
+  endtask
+
   // every update on the best levels of 5 while the walker holds its group
   task automatic run_bank_rate();
-    max_cycles = 20000;
+    max_cycles = 24000;
     start_run(16, 8);
     write_base(5, pick_base(5));
     write_bases(9, 125, 4);
@@ -1669,6 +1709,8 @@ module snap_cycler_tb;
     write_bases(80, 83, 1);
     for (int g = 0; g < 4; g++)
       full_queue_word(80 + g, g);
+    for (int g = 0; g < 4; g++)
+      queued_walk_update(g);
 
     // a merge into the head entry in its write cycle would be lost; two walks of each instrument
     // show the last value of every level
