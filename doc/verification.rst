@@ -169,7 +169,7 @@ The ingest driver keeps the spacing, with the last update offered to each bank a
 
 The window is shorter by 62 cycles because the price-base writes wait for the sequence memory's port for a time that depends on the traffic. In the trailer revision the window runs from 2,486 to 13,122 ns with 12,497 updates, against 13,130 ns and 12,507 before. The figures come from ``+test=workload +seed=1 +log`` on the RTL of commit 4642925.
 
-Seed 1's phase keeps the power window. Seven shorter phases follow it under the same schedule without a pause, each with the traffic generator seeded afresh from the next seed, so that the goals are judged over eight seeds in one run. The checker holds ``upd_ready`` high in every cycle of every phase, and a seed whose phase holds ingest fails the run and stays in it as a listed miss. On the RTL of commit 4642925 every phase of both revisions passes, with 26,935 of 26,935 updates accepted, ``snapshot_cycles`` 9 and 32,271 cycles in the base revision, and 27,055 of 27,055, 9, ``trailer_snapshot_cycles`` 10 and 32,639 cycles in the trailer revision (sign-off's bench check, ``--only lock,design,bench``).
+Seed 1's phase keeps the power window. Seven shorter phases follow it under the same schedule without a pause, each with the traffic generator seeded afresh from the next seed, so that the goals are judged over eight seeds in one run. The checker holds ``upd_ready`` high in every cycle of every phase, and a seed whose phase holds ingest fails the run and stays in it as a listed miss. On the RTL of commit 4642925, and again on that of commit 36e45f8, every phase of both revisions passes, with 26,935 of 26,935 updates accepted, ``snapshot_cycles`` 9 and 32,271 cycles in the base revision, and 27,055 of 27,055, 9, ``trailer_snapshot_cycles`` 10 and 32,639 cycles in the trailer revision (sign-off's bench check, ``--only lock,design,bench``).
 
 Before the spacing the workload's traffic was uniform without it, and the workload was judged with seed 1 alone. On the RTL of commit 4642925 its load phase with seeds 1 to 8 gave the following, each case found by a probe inside the design (``make workload-probe``, which builds the bench with Verilator and reads the bank engines and the walker). The probe is no part of the sign-off bench. Every engine named lies in group 1, the hot instrument's group, except engine 0.
 
@@ -208,7 +208,7 @@ Before the spacing the workload's traffic was uniform without it, and the worklo
 
 Every case is one that the specification allows, a pending queue full with four distinct words or a full engine taking cycles from the walker. No update of a queued word was held and no head refused a merge, which was the defect fixed in commit 4642925. The other seeds passed with 9 cycles (10 to the trailer beat).
 
-The probe also measured how often the allowed cases occur in that traffic, with seeds 1 to 40 and one load phase of about 12,500 updates each, about 500,000 updates for each revision. The base revision held ingest 21 times (32 cycles), about once in 24,000 updates, and 37 of 33,840 full books (0.11 %) took 11 to 13 cycles, about one a load phase. The trailer revision held ingest 22 times (27 cycles) and gave one long full book, that of seed 7, since the packer's buffer hides the cycles taken from the walker while the walker runs ahead of the stream. Every hold but one found a queue full with four distinct words. The other (base, seed 15) found three words and a drained delta that took the last entry, which the specification also allows, because drained deltas enter ahead of ingest. Three of the long full books (base seeds 14 and 27, trailer seed 7) contain the third cycle. With the spacing, seeds 1 to 40 (five runs of eight phases) gave no hold, no long full book and no cycle with a full pending queue on either revision, and the deepest queue held three entries.
+The probe also measured how often the allowed cases occur in that traffic, with seeds 1 to 40 and one load phase of about 12,500 updates each, about 500,000 updates for each revision. The base revision held ingest 21 times (32 cycles), about once in 24,000 updates, and 37 of 33,840 full books (0.11 %) took 11 to 13 cycles, about one a load phase. The trailer revision held ingest 22 times (27 cycles) and gave one long full book, that of seed 7, since the packer's buffer hides the cycles taken from the walker while the walker runs ahead of the stream. Every hold but one found a queue full with four distinct words. The other (base, seed 15) found three words and a drained delta that took the last entry, which the specification also allows, because drained deltas enter ahead of ingest. Three of the long full books (base seeds 14 and 27, trailer seed 7) contain the third cycle, which commit 36e45f8 removed (see Misses and weaknesses). With the spacing, seeds 1 to 40 (five runs of eight phases) gave no hold, no long full book and no cycle with a full pending queue on either revision, and the deepest queue held three entries.
 
 Drained-pattern sweep
 ~~~~~~~~~~~~~~~~~~~~~
