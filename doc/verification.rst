@@ -100,7 +100,7 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - At least three complete snapshots of 60. The next snapshot starts within 40 cycles of the last one while ``snap_ready`` is high (the drain bound of 18 cycles, the freeze lead and the read pipeline).
      - R2
    * - ``+test=drain_edges +seed=5``
-     - Schedule of 12 (full book) and 13. Six updates of 13 on two levels of one word and on the ask side, one level written three times and once emptied, started at each of 24 offsets after the header of 13 and 18 offsets after the header of 12. Then the drained-pattern sweep and the last-pop meeting (below) on every bank of instruments 100 and 101, each walked in turn with a full book of its group (104, 105). About 24,000 cycles.
+     - Schedule of 12 (full book) and 13. Six updates of 13 on two levels of one word and on the ask side, one level written three times and once emptied, started at each of 24 offsets after the header of 13 and 18 offsets after the header of 12. Then the drained-pattern sweep and the last-pop meeting (below) on every bank of instruments 100 and 101, each walked in turn with a full book of its group (104, 105). Last, the last-pop meeting at offsets 1 to 3 on every group, with full books of 106 and 107, so that it meets every entry of every engine through both drain ports. About 40,600 cycles (43,200 in the trailer revision).
      - Same 40-cycle bound during the offsets. Content catches a drained delta that lands after a newer update, also when the newer update meets the drain's last pair.
      - R5, drain and bank engines
    * - ``+test=overflow +seed=6``
@@ -128,8 +128,8 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - Header base old or new and one base for every record.
      - S2, S3, S4
    * - ``+test=axi +seed=12``
-     - Every register and eight unmapped addresses: reset values, all-ones writes, byte strobes, writes to read-only addresses, the three channel orders with gaps and held responses, two queued requests of each kind, price-base writes with strobes, a read and a write of one register at once, price-base accesses during a core reset and its sweep, and three pairs of back-to-back price-base writes under one update a cycle.
-     - Exact reset values, SLVERR during the reset and sweep, counters 0 after it, ``STATUS.walking`` seen 1 while walking, ingest never held during the writes.
+     - Every register and eight unmapped addresses: reset values, all-ones writes, byte strobes, writes to read-only addresses, the three channel orders with gaps and held responses, two queued requests of each kind, price-base writes with strobes, a read and a write of one register at once, price-base accesses during a core reset and its sweep, and three pairs of back-to-back price-base writes under one update a cycle. Last, 256 updates at one a cycle over instruments 0 to 127 and back keep the sequence memory's write port busy behind a parked write while two price-base writes to one instrument follow.
+     - Exact reset values, SLVERR during the reset and sweep, counters 0 after it, ``STATUS.walking`` seen 1 while walking, ingest never held during the writes, and behind the busy write port OKAY for the first write and SLVERR for the second.
      - S3, S6, register behaviour
 
 Sustained workload
@@ -457,8 +457,11 @@ The survivors of both draws are the following. A mutant is called equivalent her
    * - 2, 107
      - the freeze slot's instrument is written in every cycle
      - Equivalent. The slot last frozen is written again with the instrument it already holds.
+   * - 2, 93 (control)
+     - ``rtl/seq_base_mem.sv``, line 52: ``access_timer == 6'd63`` stuck at 0, so the 64-cycle limit never ends a price-base write
+     - Not equivalent. A write that finds the parked register full then waits until a cycle without an accepted update, or an update of the parked instrument, and is answered OKAY after more than 64 cycles instead of SLVERR (Snapshot cycler specification, Sequence memory port). The back-to-back writes of ``axi`` draw uniform traffic over all instruments, in which that happens within the checker's bound of 96 cycles. Caught since ``axi`` ends with a price-base timeout: two writes while updates of 128 different instruments are accepted one a cycle, where the second must be answered SLVERR. With the change applied by hand to a copy of the RTL, ``axi`` fails (``write to 024 not answered within 96 cycles``, then both writes answered OKAY).
 
-Three of the new checks depend on timing that the ports do not show. The fourth-word runs need the walker to hold the group from the first of the three words until the last update of the fourth, and the last-pop meeting needs the update to meet the last pair in one of its five offsets. On the current RTL a probe inside the design saw every engine take the fourth word in each of its four entries, and the meeting in the middle offset of every round, in both orders and all four entries of every engine. A change of the walker's or the packer's timing by more than two cycles would move the meeting out of the window without any run failing. The queued walked update needs the walker to hold the group from one walk to the next, which the Snapshot cycler specification gives as eight reads in nine cycles for a schedule in one group (Worst cases, Walk schedule on one group). On the RTL of commit 949e266 the probe saw the update as the only pending entry of the checked instrument in each of the four entries of all 16 engines. It does not depend on the cycle in which the update is sent: sent up to 19 cycles later after the header, it still fails the change above, because an update that reaches the queue of ``76 + g`` instead is drained into the engine ahead of the next walk. The fourth-word check also reads the interface specification's hold rule for a full pending queue as applying only to an update that needs an entry of its own, as the specification's merge rule implies.
+Three of the new checks depend on timing that the ports do not show. The fourth-word runs need the walker to hold the group from the first of the three words until the last update of the fourth, and the last-pop meeting needs the update to meet the last pair in one of its five offsets. On the current RTL a probe inside the design saw every engine take the fourth word in each of its four entries. On the RTL of commit 825ae40 it saw the repeated meeting in ``drain_edges`` at offset 2 of every round, in both orders and all four entries of every engine. A change of the walker's or the packer's timing by more than one cycle would move that meeting out of its window without any run failing. The queued walked update needs the walker to hold the group from one walk to the next, which the Snapshot cycler specification gives as eight reads in nine cycles for a schedule in one group (Worst cases, Walk schedule on one group). On the RTL of commit 949e266 the probe saw the update as the only pending entry of the checked instrument in each of the four entries of all 16 engines. It does not depend on the cycle in which the update is sent: sent up to 19 cycles later after the header, it still fails the change above, because an update that reaches the queue of ``76 + g`` instead is drained into the engine ahead of the next walk. The fourth-word check also reads the interface specification's hold rule for a full pending queue as applying only to an update that needs an entry of its own, as the specification's merge rule implies.
 
 Mutants on the trailer revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -484,6 +487,9 @@ The trailer revision's draw numbers its mutants differently and holds changes of
    * - 29
      - as 28 of the base revision's default draw (``next_needs`` in ``rtl/walk_ctrl.sv``)
      - A walk starts one cycle later when no walk is in progress. In ``bank_rate``, with a schedule of one instrument, a header comes every 15 cycles instead of every 14. Caught by the walk timing check: with the change applied by hand to a copy of the RTL, ``bank_rate`` (10 errors, the first ``header of 9 presented in cycle 3370, expected in cycle 3369``), ``overflow`` and ``axi`` fail.
+   * - 97 of ``--seed 2`` (control)
+     - ``rtl/bank_engine.sv``, line 84: entry 0 of engine 11 (group 2, position 3) never mergeable for drain port a (``a_match``)
+     - A drained delta then takes a new entry, and an update of its level that meets it in the engine merges into the older entry, which is written first, so the book keeps the drained value. In ``drain_edges`` the earlier meeting, on groups 0 and 1 at offsets 3 to 7, met the drain only at offset 4 and in 26 of its 64 places of engine, entry and port. Its copy in ``review``, on groups 2 and 3, was not probed. Caught since ``drain_edges`` repeats the meeting in all four groups at offsets 1 to 3. A probe inside the design saw the new stretch meet the drain at offset 2 in every round, once in each of the 128 places. With the change applied by hand to a copy of the RTL, ``drain_edges`` fails (41 errors, the first ``trailer of 102 gives quantities 1927592 and 1830185, the book 1927592 and 1830191``), and the same change at each of the 128 places fails it too.
    * - 8
      - ``rtl/snap_trailer.sv``, line 161: bit 3 of a record's slot number stuck at 1 in the choice of the record's first entry (``record_first``)
      - Only ``last_sequence``, in 11 trailers over the runs of seeds 3, 6, 7 and 8, and always short. In the nine trailers of seeds 6, 7 and 8 the trailer waited five or six cycles after the last data beat, and the update left out was accepted five cycles before the trailer. In the two of seed 3 the trailer followed the last data beat at once. Caught since the checker holds the drain range exactly (Trailer revision): the same change applied by hand fails the runs of seeds 6, 7 and 8 with ``last_sequence`` one update short, and the mutation check catches it in the run of seed 6. The two trailers of seed 3 keep the bounds and pass.

@@ -1260,6 +1260,35 @@ module snap_cycler_tb;
       axi_peek(R_PB_DATA);
     end
     settle(0, 15, 1);
+    base_write_timeout(16 + urand(112));
+  endtask
+
+  // The first price-base write displaces a sequence write into the parked register. The updates that follow,
+  // one a cycle, are all of other instruments until the second write has been answered, so nothing empties the
+  // register and the second write must end with SLVERR after its 64 cycles.
+  task automatic base_write_timeout(input int j);
+    logic [23:0] b;
+    logic [1:0] first;
+    logic [1:0] second;
+    axi_write(R_PB_INDEX, 32'(j));
+    chk.exp_full_ingest <= 1'b1;
+    for (int n = 0; n < 256; n++)
+      send((n < 128) ? n : 255 - n, urand(2), urand(32), 24'(urand(32'h00FF_FFFF) + 1), 16'(n));
+    cycles(8);
+    b = pick_base(j);
+    axi_write_full(R_PB_DATA, {8'd0, b}, 4'hF, 0, 0, 0, first);
+    if (first == OKAY)
+      base_used[j] = b;
+    axi_write_full(R_PB_DATA, {8'd0, pick_base(j)}, 4'hF, 0, 0, 0, second);
+    if (dir_rd_pub == dir_shadow)
+      tb_err("price-base timeout: the updates ended before the second write was answered");
+    if (first !== OKAY || second !== SLVERR)
+      tb_err($sformatf("price-base writes behind a parked sequence write answered %0d and %0d", first,
+                       second));
+    wait_sent();
+    chk.exp_full_ingest <= 1'b0;
+    axi_peek(R_PB_DATA);
+    cycles(20);
   endtask
 
   // eight updates of j to the eight words of bank position k, then more while it drains
@@ -1936,7 +1965,7 @@ module snap_cycler_tb;
 
   // updates of 13 in each cycle around the start and end of its drain
   task automatic run_drain_edges();
-    max_cycles = 40000;
+    max_cycles = 56000;
     start_run(16, 8);
     write_bases(12, 13, 1);
     fill_book(12);
@@ -1966,6 +1995,18 @@ module snap_cycler_tb;
     last_pop_meets(0, 3, 7);
     last_pop_meets(1, 3, 7);
     settle(100, 105, 1);
+    last_pop_groups();
+  endtask
+
+  // the last-pop meeting again, at offsets that meet a drain ending two cycles earlier, so that in
+  // every group each engine takes it in each entry from both sides of a pair
+  task automatic last_pop_groups();
+    write_bases(106, 107, 1);
+    fill_book(106);
+    fill_book(107);
+    for (int g = 0; g < 4; g++)
+      last_pop_meets(g, 1, 3);
+    settle(100, 107, 1);
   endtask
 
   // schedule order, one- and two-instrument schedules, rewrites, enable, then random phases
