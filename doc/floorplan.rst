@@ -33,29 +33,29 @@ die                                    249.75 x 199.80 um     ``floorplan-01``, 
 core                                   247.59 x 197.64 um     ``floorplan-01``
 core area                              48,934 um2             ``floorplan-01``
 macros                                 25,000 um2             16 x 1,404.48 + 9 x 280.90
-usable rows                            18,081 um2             rows of the ``route-16`` and ``trailer-10`` layouts
-base standard cells, scan included     8,565 um2              ``route-16``
-trailer standard cells, scan included  10,216 um2             ``trailer-10``
-base utilization                       47.4%                  ``route-16``
-trailer utilization                    56.5%                  ``trailer-10``
+usable rows                            18,081 um2             rows of the ``route-17`` and ``trailer-11`` layouts
+base standard cells, scan included     8,565 um2              ``route-17``
+trailer standard cells, scan included  10,229 um2             ``trailer-11``
+base utilization                       47.4%                  ``route-17``
+trailer utilization                    56.6%                  ``trailer-11``
 =====================================  =====================  ==============================================
 
-Run ``route-16`` is the base revision's final layout and ``trailer-10`` the trailer revision's, both built by
-``make flow`` at commit 49dc19f. The utilizations are those that the floorplan check gave on the two layouts
+Run ``route-17`` is the base revision's final layout and ``trailer-11`` the trailer revision's, both built by
+``make flow`` at commit 4849014. The utilizations are those that the floorplan check gave on the two layouts
 as placed. It counts the synthesized netlist that each layout was made from, as described above, so the
 buffers that the clock tree and the ECO add later are not in it, over the rows of the placed layout, which
-are the same in both. The whole sign-offs of these layouts, ``signoff-06`` (base)
-and ``signoff-07`` (trailer), report a utilization of their own, which counts the macros and every cell of
-the routed layout over the core area that the sign-off measures, and reads far higher (78.6% for the base in
-``signoff-06`` and 83.1% for the trailer in ``signoff-07``). It is not the plan's measure.
+are the same in both. The whole sign-offs of the earlier layouts ``route-16`` and ``trailer-10``,
+``signoff-06`` (base) and ``signoff-07`` (trailer), report a utilization of their own, which counts the macros
+and every cell of the routed layout over the core area that the sign-off measures, and reads far higher (78.6%
+for the base in ``signoff-06`` and 83.1% for the trailer in ``signoff-07``). It is not the plan's measure.
 
 The final layouts hold the following placed instances, counted in their DEF files.
 
 ===============  ================  ======  ======  ======
 layout           standard cells    taps    macros  total
 ===============  ================  ======  ======  ======
-``route-16``     63,331            5,724   25      69,080
-``trailer-10``   73,756            5,724   25      79,505
+``route-17``     62,265            5,724   25      68,014
+``trailer-11``   73,395            5,724   25      79,144
 ===============  ================  ======  ======  ======
 
 The sizing in ``floorplan-01`` took its usable rows from the outline arithmetic, 18,121 um2 (the core less the
@@ -66,7 +66,7 @@ final layouts above replace those of the sizing.
 
 In the final layouts the trailer revision's cells take 1.19 times the base's area, far more than the 6,000
 instances first assumed, because most of what it adds is registers. The next smaller outline, 248.40 x
-198.72 um, has 17,620 um2 of rows by the sizing arithmetic and would hold the cells of ``trailer-10`` at 58.0%.
+198.72 um, has 17,620 um2 of rows by the sizing arithmetic and would hold the cells of ``trailer-11`` at 58.1%.
 
 Macros
 ------

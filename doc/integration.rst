@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The snapshot cycler is a flat hard block in ASAP7 for the market-data gateway chip, which carries four of them, one for each feed channel group. It takes normalized level updates and register accesses on its north edge, sends snapshots on its south edge and passes a neighbour's 576-bit order-entry bus from its west edge to its east edge. It is delivered in two revisions, the base and the trailer revision, with the same outline, pins and macro placement, so either can be placed in the same slot. The ports and registers are specified in the Interface specification, and the design in the Snapshot cycler specification. Every figure below names the run that measured it. Run ``route-16`` is the base revision's final layout and ``signoff-06`` its whole sign-off, which gave SIGNOFF PASS. Run ``trailer-10`` is the trailer revision's final layout and ``signoff-07`` its whole sign-off, which gave SIGNOFF OPEN with 28 checks passed and the mutant check open (see Verification, Misses and weaknesses). Both layouts are built by ``make flow`` at commit 49dc19f.
+The snapshot cycler is a flat hard block in ASAP7 for the market-data gateway chip, which carries four of them, one for each feed channel group. It takes normalized level updates and register accesses on its north edge, sends snapshots on its south edge and passes a neighbour's 576-bit order-entry bus from its west edge to its east edge. It is delivered in two revisions, the base and the trailer revision, with the same outline, pins and macro placement, so either can be placed in the same slot. The ports and registers are specified in the Interface specification, and the design in the Snapshot cycler specification. Every figure below names the run that measured it. Run ``route-17`` is the base revision's final layout and ``trailer-11`` the trailer revision's, both built by ``make flow`` at commit 4849014. The sign-off figures come from the whole sign-offs of the earlier layouts ``route-16`` and ``trailer-10``, built at commit 49dc19f: ``signoff-06`` of the base, which gave SIGNOFF PASS, and ``signoff-07`` of the trailer, which gave SIGNOFF OPEN with 28 checks passed and the mutant check open (see Verification, Misses and weaknesses).
 
 Pins
 ----
@@ -46,12 +46,12 @@ The budgets count from the mean clock arrival at the block's registers, and the 
 ==========  ==========================  ===============================  ==============================
 revision    ``clk`` port registers, SS  flow, clock group report         sign-off, worst port register
 ==========  ==========================  ===============================  ==============================
-base        1,890                       393.9 to 431.9 ps against a      27.7 ps from the mean, none of
-                                        mean of 406.5 ps, within 25.4    1,890 over (``signoff-06``)
-                                        ps (``route-16``)
-trailer     1,976                       436.2 to 477.4 ps against a      21.3 ps from the mean, none of
-                                        mean of 454.2 ps, within 23.2    1,976 over (``signoff-07``)
-                                        ps (``trailer-10``)
+base        1,891                       393.0 to 438.8 ps against a      27.7 ps from the mean, none of
+                                        mean of 413.1 ps, within 25.7    1,890 over (``signoff-06``)
+                                        ps (``route-17``)
+trailer     1,978                       475.9 to 512.2 ps against a      21.3 ps from the mean, none of
+                                        mean of 492.4 ps, within 19.8    1,976 over (``signoff-07``)
+                                        ps (``trailer-11``)
 ==========  ==========================  ===============================  ==============================
 
 The 90 port registers of ``axi_clk`` lie within 3.1 ps of their mean at SS in ``signoff-06`` and within 6.6 ps in ``signoff-07``.
@@ -91,22 +91,22 @@ both, shift    5 ns        scan shift from the tester, rising edges aligned
 
 The two clocks are one synchronous family, and the block carries no synchronizer between them. Its constraints give both clocks a source latency of 0, so they time the crossing paths with the clocks exactly aligned at the pins and budget no alignment error. An alignment error at the pins comes out of the slack of the crossing paths, so the chip must time those paths with its own error as source latency on ``axi_clk``. No run of the block has done that.
 
-Inside the block each clock has its own tree, and the ``axi_clk`` tree is delayed at its root so that the two trees reach the crossing registers together. At the end of the ECO the launch and capture means of the crossing registers differ by 7.2 ps at most in run ``route-16`` and by 16.8 ps at most in run ``trailer-10``, at either corner and in either direction. The widest single pair of a launch and a capture register is 33.9 ps apart in ``route-16`` and 23.8 ps in ``trailer-10``.
+Inside the block each clock has its own tree, and the ``axi_clk`` tree is delayed at its root so that the two trees reach the crossing registers together. At the end of the ECO the launch and capture means of the crossing registers differ by 20.4 ps at most in run ``route-17`` and by 15.7 ps at most in run ``trailer-11``, at either corner and in either direction. The widest single pair of a launch and a capture register is 36.9 ps apart in ``route-17`` and 36.2 ps in ``trailer-11``.
 
 =============  ================================  ==================  ==================
 revision       clock, registers                  slow corner (ps)    fast corner (ps)
 =============  ================================  ==================  ==================
-base           ``clk``, all 12,694               406.5 mean, 58.2    220.5 mean, 33.6
+base           ``clk``, all 12,698               413.1 mean, 48.4    229.5 mean, 38.9
                                                  spread              spread
-base           ``axi_clk``, all 131              417.2 mean, 6.0     216.1 mean, 4.5
+base           ``axi_clk``, all 131              416.4 mean, 10.7    216.8 mean, 7.2
                                                  spread              spread
-trailer        ``clk``, all 16,085               454.2 mean, 47.2    243.4 mean, 25.0
+trailer        ``clk``, all 16,089               492.4 mean, 42.7    262.8 mean, 27.5
                                                  spread              spread
-trailer        ``axi_clk``, all 131              446.4 mean, 10.7    231.0 mean, 6.7
+trailer        ``axi_clk``, all 131              523.1 mean, 4.8     269.8 mean, 6.6
                                                  spread              spread
 =============  ================================  ==================  ==================
 
-The base figures come from the clock group report of run ``route-16`` and the trailer figures from that of run ``trailer-10``, on the routed wires. The trailer revision's ``clk`` tree is about 48 ps longer at the slow corner, so the chip must take each revision's insertion from its own Liberty view.
+The base figures come from the clock group report of run ``route-17`` and the trailer figures from that of run ``trailer-11``, on the routed wires. The trailer revision's ``clk`` tree is about 79 ps longer at the slow corner, so the chip must take each revision's insertion from its own Liberty view.
 
 Resets
 ------
@@ -150,8 +150,8 @@ Scan uses ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``. 
 =========  ==========  ==========================  ========================  =============================
 revision   flip-flops  chains 0 to 14 (``clk``)    chain 15 (``axi_clk``)    source
 =========  ==========  ==========================  ========================  =============================
-base       12,825      846 or 847 each             131                       run ``route-16``
-trailer    16,216      1,072 or 1,073 each         131                       run ``trailer-10``
+base       12,829      846 or 847 each             131                       run ``route-17``
+trailer    16,220      1,072 or 1,073 each         131                       run ``trailer-11``
 =========  ==========  ==========================  ========================  =============================
 
 The macros are not on the chains. Each ``scan_out`` bit is driven by a buffer from the last flip-flop of its chain. In ``test_mode`` the reset synchronizers pass their pins straight through, so the tester controls both resets.
@@ -194,7 +194,7 @@ full book, header to trailer            9 beats                             10 b
 ``CTRL`` or ``SCHEDULE`` write          takes effect at the next walk to    the same, though it reaches the
                                         start                               walker one cycle later
 scan chains 0 to 14                     846 or 847 flip-flops               1,072 or 1,073 flip-flops
-mean ``clk`` insertion at SS            406.5 ps (``route-16``)             454.2 ps (``trailer-10``)
+mean ``clk`` insertion at SS            413.1 ps (``route-17``)             492.4 ps (``trailer-11``)
 Liberty views, insertion delay          own views                           own views
 ======================================  ==================================  ==================================
 

@@ -6,7 +6,7 @@ It comes in two revisions with one outline (249.75 x 199.80 um), one pin list an
 
 <img src="runs/layout.png" alt="layout" width="360">
 
-Routed base revision of run `route-16`: banks in two tiers at the north and south edges, register files in the side columns, logic in the four channels and the central band; signal wiring on M2 to M7 shown, supply straps hidden. The trailer revision's picture (`trailer-10`) is `runs/layout_trailer.png`.
+Routed base revision of run `route-17`: banks in two tiers at the north and south edges, register files in the side columns, logic in the four channels and the central band; signal wiring on M2 to M7 shown, supply straps hidden. The trailer revision's picture (`trailer-11`) is `runs/layout_trailer.png`.
 
 ## Status
 
@@ -47,7 +47,7 @@ What stays open, with its reason, is listed under Open items below and in `signo
 
 Figures that depend on the macros' timing or power rest on the kit's typical-only macro views and the specification's added macro power, and are estimates. The crossing skew is the flow's own figure on the routed trees (`make crossing`); sign-off's crossing check judges the synchronizers and passed in both runs.
 
-**Deviations from the estimates.** The outline was sized, as the specification asks, so that the trailer revision starts at 57% of the usable rows; its synthesized cells fill 56.5% of them (`trailer-10`). The specification expected the base near 53%, but the trailer's records, trailer book and schedule registers add 19% to the base's cell area (8,565 to 10,216 um2) rather than the 7.5% that 57% against 53% assumed, so the base starts at 47.4% (`route-16`). The specification also sets `LANES` to bring the placed count nearest 80,000; 8 is the top of its range (4 or 8), and with it the base places 63,331 standard cells (69,080 with taps) and the trailer 73,756 (79,505 with taps). The base's count lies below the estimate because `LANES` can go no higher: its synthesized netlist has 46,770 cells (8,565 um2, inside the specification's estimate of 7,000 to 12,000 um2), and placement, the clock tree, hold repair and the ECO add about 16,500 to them. The trailer revision, with taps, comes within 1% of the estimate.
+**Deviations from the estimates.** The outline was sized, as the specification asks, so that the trailer revision starts at 57% of the usable rows; its synthesized cells fill 56.6% of them (`trailer-11`). The specification expected the base near 53%, but the trailer's records, trailer book and schedule registers add 19% to the base's cell area (8,565 to 10,229 um2) rather than the 7.5% that 57% against 53% assumed, so the base starts at 47.4% (`route-17`). The specification also sets `LANES` to bring the placed count nearest 80,000; 8 is the top of its range (4 or 8), and with it the base places 62,265 standard cells (68,014 with taps and macros) in `route-17` and the trailer 73,395 (79,144 with taps and macros) in `trailer-11`. The base's count lies below the estimate because `LANES` can go no higher: its synthesized netlist has 46,770 cells (8,565 um2, inside the specification's estimate of 7,000 to 12,000 um2), and placement, the clock tree, hold repair and the ECO add about 15,500 to them. The trailer revision, with taps, comes within 1.1% of the estimate.
 
 ## Open items
 
