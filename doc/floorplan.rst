@@ -44,10 +44,10 @@ Run ``route-17`` is the base revision's final layout and ``trailer-11`` the trai
 ``make flow`` at commit 4849014. The utilizations are those that the floorplan check gave on the two layouts
 as placed. It counts the synthesized netlist that each layout was made from, as described above, so the
 buffers that the clock tree and the ECO add later are not in it, over the rows of the placed layout, which
-are the same in both. The whole sign-offs of the earlier layouts ``route-16`` and ``trailer-10``,
-``signoff-06`` (base) and ``signoff-07`` (trailer), report a utilization of their own, which counts the macros
-and every cell of the routed layout over the core area that the sign-off measures, and reads far higher (78.6%
-for the base in ``signoff-06`` and 83.1% for the trailer in ``signoff-07``). It is not the plan's measure.
+are the same in both. The whole sign-off reports a utilization of its own, which counts the macros and every
+cell of the routed layout over the core area that the sign-off measures, and reads far higher (78.5% for the
+base in ``signoff-08`` on ``route-17``, and 78.6% and 83.1% for the earlier layouts ``route-16`` and
+``trailer-10`` in ``signoff-06`` and ``signoff-07``). It is not the plan's measure.
 
 The final layouts hold the following placed instances, counted in their DEF files.
 
@@ -182,4 +182,5 @@ buffered scan enable, and the signal layers M2 to M7. It runs from ``make check-
 The trailer revision must keep the base revision's outline, pins and macro places. The frozen check of the
 trailer's sign-off configuration compares its pins, pin order and outline with the base revision's final layout,
 and the macro-place match check (``make macro-match``) compares its macro places and supply pins with the same
-layout. The frozen check (pins, pin order and outline) passed in ``signoff-07``.
+layout. The frozen check (pins, pin order and outline) passed in ``signoff-07`` and, against ``route-17``, in
+``signoff-09``, and the macro-place match passed on ``trailer-11``.

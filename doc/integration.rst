@@ -46,30 +46,30 @@ The budgets count from the mean clock arrival at the block's registers, and the 
 ==========  ==========================  ===============================  ==============================
 revision    ``clk`` port registers, SS  flow, clock group report         sign-off, worst port register
 ==========  ==========================  ===============================  ==============================
-base        1,891                       393.0 to 438.8 ps against a      27.7 ps from the mean, none of
-                                        mean of 413.1 ps, within 25.7    1,890 over (``signoff-06``)
+base        1,891                       393.0 to 438.8 ps against a      28.6 ps from the mean, none of
+                                        mean of 413.1 ps, within 25.7    1,891 over (``signoff-08``)
                                         ps (``route-17``)
-trailer     1,978                       475.9 to 512.2 ps against a      21.3 ps from the mean, none of
-                                        mean of 492.4 ps, within 19.8    1,976 over (``signoff-07``)
+trailer     1,978                       475.9 to 512.2 ps against a      not judged: sign-off's clocks check
+                                        mean of 492.4 ps, within 19.8    did not end in ``signoff-09``
                                         ps (``trailer-11``)
 ==========  ==========================  ===============================  ==============================
 
-The 90 port registers of ``axi_clk`` lie within 3.1 ps of their mean at SS in ``signoff-06`` and within 6.6 ps in ``signoff-07``.
+The 90 port registers of ``axi_clk`` lie within 5.1 ps of their mean at SS in ``signoff-08`` and within ``signoff-09`` did not judge the trailer's (its clocks check did not end).
 
 The block's own slack against each budget is given in the hand-off timing report of each revision, written by the flow's timer on the final layout (one corner in each session). The least slack of each group over the three corners is the following.
 
 ================  =========  ==================  ==================  ==================  ==================
 group             direction  base setup          base hold           trailer setup       trailer hold
-                             (``route-16``)      (``route-16``)      (``trailer-10``)    (``trailer-10``)
+                             (``route-17``)      (``route-17``)      (``trailer-11``)    (``trailer-11``)
 ================  =========  ==================  ==================  ==================  ==================
-ingest            input      58.3 ps             17.5 ps             62.1 ps             12.3 ps
-ingest            output     102.2 ps            108.1 ps            121.9 ps            104.7 ps
-AXI4-Lite         input      620.2 ps            11.5 ps             564.8 ps            18.8 ps
-AXI4-Lite         output     474.9 ps            61.0 ps             455.7 ps            62.7 ps
-snapshot          input      25.3 ps             70.4 ps             13.7 ps             65.1 ps
-snapshot          output     31.0 ps             35.2 ps             80.3 ps             29.1 ps
-pass-through      input      35.6 ps             6.6 ps              35.0 ps             13.1 ps
-pass-through      output     53.5 ps             33.1 ps             91.2 ps             37.2 ps
+ingest            input      70.0 ps             11.5 ps             49.8 ps             19.0 ps
+ingest            output     235.2 ps            47.5 ps             106.0 ps            102.3 ps
+AXI4-Lite         input      649.7 ps            12.2 ps             662.3 ps            13.1 ps
+AXI4-Lite         output     567.6 ps            62.5 ps             587.8 ps            73.5 ps
+snapshot          input      27.2 ps             67.1 ps             47.9 ps             30.9 ps
+snapshot          output     75.2 ps             29.3 ps             44.4 ps             40.8 ps
+pass-through      input      52.8 ps             9.6 ps              56.7 ps             11.4 ps
+pass-through      output     50.3 ps             32.9 ps             36.9 ps             36.5 ps
 ================  =========  ==================  ==================  ==================  ==================
 
 Setup is least at SS and hold at FF in every group. The sign-off's slack on the same layouts is the measure of the targets (see Estimates).
@@ -145,7 +145,7 @@ path             outside the block                  inside the block
 Scan and test controls
 ----------------------
 
-Scan uses ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``. In functional mode ``scan_en`` and ``test_mode`` must be held at 0. In shift mode both are 1 and both clocks run at 5 ns. Sign-off times these two modes only. Capture, with ``test_mode`` high and ``scan_en`` low at the same 5 ns, is timed by the hand-off's capture mode (``constraints/capture.sdc``), whose report gives hold +6.6 ps at FF in ``route-16`` and +10.7 ps in ``trailer-10``, on the same worst ends as shift mode. Sixteen chains stitch every flip-flop. Chains 0 to 14 are in the ``clk`` domain and chain 15 in the ``axi_clk`` domain, and no chain mixes the two. The ``clk`` chains are balanced to within one flip-flop, so the longest chain, and with it the shift length of a pattern, differs between the revisions.
+Scan uses ``scan_en``, ``test_mode``, ``scan_in[15:0]`` and ``scan_out[15:0]``. In functional mode ``scan_en`` and ``test_mode`` must be held at 0. In shift mode both are 1 and both clocks run at 5 ns. Sign-off times these two modes only. Capture, with ``test_mode`` high and ``scan_en`` low at the same 5 ns, is timed by the hand-off's capture mode (``constraints/capture.sdc``), whose report gives hold +9.6 ps at FF in ``route-17`` and +10.1 ps in ``trailer-11``, on the same worst ends as shift mode. Sixteen chains stitch every flip-flop. Chains 0 to 14 are in the ``clk`` domain and chain 15 in the ``axi_clk`` domain, and no chain mixes the two. The ``clk`` chains are balanced to within one flip-flop, so the longest chain, and with it the shift length of a pattern, differs between the revisions.
 
 =========  ==========  ==========================  ========================  =============================
 revision   flip-flops  chains 0 to 14 (``clk``)    chain 15 (``axi_clk``)    source
@@ -166,15 +166,15 @@ The block takes 2% of the supply on each rail (14 mV of the 0.70 V that sign-off
 =============  ============  ================  ================  ===========================
 revision       run           ``VDD``           ``VSS``           power, sustained workload
 =============  ============  ================  ================  ===========================
-base           signoff-06    1.911%, 13.4 mV   1.385%, 9.69 mV   196.9 mW at TT
-trailer        signoff-07    1.418%, 9.93 mV   1.093%, 7.65 mV   202.2 mW at TT
+base           signoff-08    1.262%, 8.84 mV   1.098%, 7.69 mV   196.4 mW at TT
+trailer        signoff-09    1.49%, 10.5 mV    1.31%, 9.16 mV    about 199.8 mW at TT
 =============  ============  ================  ================  ===========================
 
-These figures are sign-off's static drop, with the currents of the workload run at TT, and they are the measure of the limit. The base's worst point on ``VDD`` is an output buffer near the north edge (``output990``, at x = 199.2 um), where 13.4 mV leaves 0.6 mV of the block's share. In ``signoff-07`` the worst point on ``VDD`` is a pass-through register at nearly the same place, with 9.93 mV.
+These figures are sign-off's static drop, with the currents of the workload run at TT, and they are the measure of the limit. The base's worst point on ``VDD`` lies near the north edge (x = 199.1 um, y = 194.7 um), where 8.84 mV leaves 5.2 mV of the block's share. The trailer's figures come from the drop check of ``signoff-09``, which passed, although that run was stopped before its timing audit ended.
 
-Sign-off counts each macro at the power of its Liberty view plus the specification's 2.5 mW for each bank and 1.2 mW for each register file. In run ``signoff-06`` that gives the macros 162.2 mW of the 196.9 mW, 111.4 mW from their views (3.3 mW for each bank and 6.5 mW for each register file) and 50.8 mW added, so the drop above rests on more macro power than the specification's figures alone. In ``signoff-07`` the macros take 162.3 mW of the 202.2 mW.
+Sign-off counts each macro at the power of its Liberty view plus the specification's 2.5 mW for each bank and 1.2 mW for each register file. In run ``signoff-08`` that gives the macros 162.2 mW of the 196.4 mW, 111.4 mW from their views and 50.8 mW added, so the drop above rests on more macro power than the specification's figures alone. In ``signoff-09`` the macros take 162.3 mW by the same count.
 
-The hand-off drop report of each revision is the flow's own analysis, at the timer's default activity instead of the workload's and one corner in each session. Its worst figure on ``VDD`` is 1.78% at FF for ``route-16`` and 1.59% at SS for ``trailer-10``, and on ``VSS`` 1.38% at FF for both. It is a cross-check only.
+The hand-off drop report of each revision is the flow's own analysis, at the timer's default activity instead of the workload's and one corner in each session. Its worst figure on ``VDD`` is 1.58% at FF for ``route-17`` and 2.01% at FF for ``trailer-11``, and on ``VSS`` 1.18% and 1.49% at FF. It is a cross-check only, and its 2.01% lies above the 2% that sign-off holds with the workload's currents. That point lies beside the west column, at x = 32.2 um and y = 39.7 um.
 
 Differences between the revisions
 ---------------------------------
@@ -205,11 +205,11 @@ Estimates
 
 The kit's macro Liberty views are typical-only, and the macros' power is their typical view's figure with the specification's figure added, so every figure that rests on the macros is an estimate. Sign-off derates the macros by 10% for timing. The following rest on them:
 
-* every setup and hold arc of the Liberty views whose path passes through a macro, and the minimum period of each clock in those views where such a path sets it (``clk`` at SS: 835.3 ps for ``route-16`` and 838.8 ps for ``trailer-10``),
-* sign-off's slack on every path through a macro, in ``signoff-06`` and ``signoff-07`` alike,
-* the block's power, of which the macros are 162.2 of 196.9 mW in run ``signoff-06`` and 162.3 of 202.2 mW in ``signoff-07``, and with it the static drop on each rail.
+* every setup and hold arc of the Liberty views whose path passes through a macro, and the minimum period of each clock in those views where such a path sets it (``clk`` at SS: 835.3 ps for ``route-16`` and 838.8 ps for ``trailer-10``, the earlier layouts),
+* sign-off's slack on every path through a macro, in ``signoff-08`` and ``signoff-09`` (stopped before its timing audit ended) alike,
+* the block's power, of which the macros are 162.2 of 196.4 mW in run ``signoff-08`` and 162.3 of about 199.8 mW in ``signoff-09``, and with it the static drop on each rail.
 
-Sign-off's worst setup in ``signoff-06`` is +26.0 ps at SS, from ``snap_ready`` to a register of the packer, and its worst hold +7.7 ps at FF, from ``oe_in[480]`` to its first pass-through stage. Neither path passes through a macro. In ``signoff-07`` the worst setup is +10.5 ps at SS, from ``snap_ready`` to the enable of a clock gate, and the worst hold +10.4 ps at FF, on a scan path between two registers of the steer. Neither passes through a macro.
+Sign-off's worst setup in ``signoff-08`` is +29.5 ps at SS, from ``snap_ready`` to the enable of a clock gate, and its worst hold +8.5 ps at FF, from ``upd_data[45]`` to its spare register in the ingest port. Neither path passes through a macro. On ``trailer-11`` the run of sign-off's slack check alone gives +21.0 ps of setup and +10.0 ps of hold.
 
 Hand-off views
 --------------

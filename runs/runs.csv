@@ -29,3 +29,6 @@ release-base,2026-12-23,c145e4b,sign-off (release),26.0,0.0,7.7,,0,10054,63356,r
 release-trailer,2026-12-23,c145e4b,sign-off (release),10.5,0.0,10.4,,0,12076,73781,trailer-10 layout under the release bars; SIGNOFF FAIL on the open mutant item alone (24 of 30); 29 checks passed
 route-17,2026-12-24,4849014,route,23.7,0.0,9.8,421,0,,62290,RTL of 36e45f8 (merge into a held head; no read started in a yield's second cycle); final base layout; sign-off setup +29.5 and hold +8.5 ps (--only slack)
 trailer-11,2026-12-24,4849014,route,12.0,0.0,10.1,595,0,,73420,RTL of 36e45f8; final trailer layout; sign-off setup +21.0 and hold +10.0 ps (--only slack)
+signoff-08,2026-12-24,37fa2ac,sign-off,29.5,0.0,8.5,,0,10022,62290,route-17 layout; make signoff RECORD=1 from a clean checkout; SIGNOFF PASS with 28 checks passed; IR VDD 1.262%; 6508 s
+synth-03,2026-12-24,36e45f8,synthesis (by module),,,,,,,,both revisions synthesized with module boundaries kept, on the RTL of release 1.1; not laid out
+signoff-09,2026-12-24,37fa2ac,sign-off (stopped),21.0,0.0,10.0,,0,,73420,trailer-11 layout; make signoff RECORD=1; stopped by hand after 62 min during the timing audit; 23 checks passed, no verdict; IR VDD 1.49%; setup and hold from --only slack

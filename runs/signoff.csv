@@ -1,24 +1,24 @@
 name,figure,value
-snap_cycler,bench_cycles,17831
-snap_cycler,bench_ingest_accepted,12493
-snap_cycler,bench_ingest_cycles,12493
-snap_cycler,bench_load_end_ns,13118
+snap_cycler,bench_cycles,32271
+snap_cycler,bench_ingest_accepted,26935
+snap_cycler,bench_ingest_cycles,26935
+snap_cycler,bench_load_end_ns,13065
 snap_cycler,bench_load_start_ns,2486
 snap_cycler,bench_snapshot_cycles,9
-snap_cycler,cell_area_um2,10054.1
+snap_cycler,cell_area_um2,10022.5
 snap_cycler,core_area_um2,44824.8
 snap_cycler,die_area_um2,49900.1
 snap_cycler,excepted_endpoints,8
 snap_cycler,exceptions,5
-snap_cycler,hold_slack_ns,0.007663
+snap_cycler,hold_slack_ns,0.008531
 snap_cycler,ingest_rate,1
 snap_cycler,max_delays_ns,0.425
 snap_cycler,period_ns,0.851
-snap_cycler,power_mw,196.86
-snap_cycler,setup_slack_ns,0.026005
-snap_cycler,synth_cells,46770
-snap_cycler,timed_endpoints,62816
-snap_cycler,wire_length_um,1.07701e+06
+snap_cycler,power_mw,196.353
+snap_cycler,setup_slack_ns,0.029505
+snap_cycler,synth_cells,46709
+snap_cycler,timed_endpoints,62800
+snap_cycler,wire_length_um,1.04024e+06
 snap_cycler-trailer,bench_aborts,0
 snap_cycler-trailer,bench_cycles,18087
 snap_cycler-trailer,bench_empty_books,0

@@ -10,40 +10,38 @@ Routed base revision of run `route-17`: banks in two tiers at the north and sout
 
 ## Status
 
-Release 1.0: the release runs of the sign-off command ran at commit `c145e4b`; the layouts are built by the flow of commit `49dc19f` on the RTL of commit `2a396d3`, and the whole sign-offs ran at commits `49dc19f` (base) and `d977926` (trailer), whose differences touch neither the design nor the flow. The release note is `doc/release.rst`.
+Release 1.0 (the release runs of commit `c145e4b`, layouts `route-16` and `trailer-10`) is the last release; its note is `doc/release.rst`. Release 1.1 is under way. Since 1.0 the RTL changed for two defects that the workload over eight seeds brought out (commits `4642925` and `36e45f8`), both revisions were laid out again by `make flow` (runs `route-17` and `trailer-11`, flow of commit `4849014`), and `make signoff RECORD=1` ran from a clean checkout of commit `37fa2ac` (run record `runs/release-1.1.rst`).
 
 | revision | layout run | whole sign-off | verdict |
 |---|---|---|---|
-| base | `route-16` | `signoff-06` | **SIGNOFF PASS**: 28 checks passed, 6 not applicable (no frozen table, no antenna rules in the kit, no rebuilt views, no hardened macros, no listed faults, figures recorded) |
-| trailer | `trailer-10` | `signoff-07` | **SIGNOFF OPEN**, not signed off: 28 checks passed, the mutant check open on its pending row, 5 not applicable |
+| base | `route-17` | `signoff-08`, in `make signoff` at `37fa2ac` | **SIGNOFF PASS**: 28 checks passed, 6 not applicable (no frozen table, no antenna rules in the kit, no rebuilt views, no hardened macros, no listed faults, figures recorded) |
+| trailer | `trailer-11` | `signoff-09`, in `make signoff` at `37fa2ac`, stopped before its timing audit ended | no verdict: the 23 checks that ended passed (among them bench, coverage, frozen, slack, power, ir, drc and mutants, and the 96 gate-level runs passed in their logs); the timing audit and the checks that wait for it (exceptions, clocks, constrained, sdc) and goals did not end in the session, so the trailer is not signed off on `trailer-11` |
 
-Release runs (`signoff run --release`, which fails on any open item, at commit `c145e4b`): base `release-base` SIGNOFF PASS, 29 checks passed with the recorded figures matched; trailer `release-trailer` SIGNOFF FAIL, 29 checks passed (the record check too) and the mutant check failed on the open item of its pending row (24 of 30).
+The release runs of 1.1 (`signoff run --release`) have not run yet. What stays open, with its reason, is listed under Open items below; `signoff/pending` is empty.
 
-What stays open, with its reason, is listed under Open items below and in `signoff/pending`.
-
-**RTL freeze:** declared at commit `97ce4b7` with `LANES = 8` and the outline frozen. Since then the trailer revision's walker changed for a setup miss (commit `5ed27b2`), and the bank engine changed for a failing test (commit `2a396d3`: an engine refused a new word in the cycle it wrote its queue head, which held ingest for 2 cycles in the trailer's workload run).
+**RTL freeze:** declared at commit `97ce4b7` with `LANES = 8` and the outline frozen. Since then the trailer revision's walker changed for a setup miss (commit `5ed27b2`), and the bank engines and the walker for failing tests: commit `2a396d3` (an engine refused a new word in the cycle it wrote its queue head), commit `4642925` (a head held by the walker refused a merge, which held ingest in the workload with seed 3) and commit `36e45f8` (a yield to a full engine could cost the walker three cycles, and the merge fix's timing).
 
 ## Targets and results
 
-| target | specification | base (`route-16`, `signoff-06`) | trailer (`trailer-10`, `signoff-07`) |
+| target | specification | base (`route-17`, `signoff-08`) | trailer (`trailer-11`, partial sign-off runs, see below) |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 851 ps, slack >= 0 | +26.0 ps | +10.5 ps (`snap_ready` into a clock gate enable) |
-| hold at every corner, both modes | slack >= 0 | +7.7 ps (FF, `oe_in[480]`) | +10.4 ps (FF) |
-| port registers within 5% of the period of the mean clock arrival | 42.55 ps | 27.7 ps SS, 25.4 ps TT, 23.8 ps FF | 21.3 ps SS, 16.7 ps TT, 13.5 ps FF |
-| clk / axi_clk crossing skew of the means (own script, flow) | within 30 ps | 6.9 ps SS, 7.2 ps FF | 14.6 ps SS, 16.8 ps FF |
-| ingest rate in the sustained workload | 1 update a cycle | 12,493 of 12,493 offered updates accepted | 12,507 of 12,507 offered updates accepted |
+| core clock, setup at SS with 5% OCV, extracted | 851 ps, slack >= 0 | +29.5 ps (`snap_ready` into a clock gate enable) | +21.0 ps (`--only slack`, also passed in `signoff-09`) |
+| hold at every corner, both modes | slack >= 0 | +8.5 ps (FF, `upd_data[45]`) | +10.0 ps (FF) |
+| port registers within 5% of the period of the mean clock arrival | 42.55 ps | 28.6 ps SS, 25.0 ps TT, 22.7 ps FF | 19.8 ps SS in the flow (`make check-clock-groups`); sign-off's clocks check did not end |
+| clk / axi_clk crossing skew of the means (own script, flow) | within 30 ps | 6.5 ps SS, 20.4 ps FF | 15.7 ps SS, 3.8 ps FF |
+| ingest rate in the sustained workload, seeds 1 to 8 | 1 update a cycle | 26,935 of 26,935 offered updates accepted | 27,055 of 27,055 offered updates accepted |
 | full-book snapshot, header to last data beat | 9 cycles (LANES = 8) | 9 cycles | 9 cycles |
 | full-book snapshot with its trailer (trailer goal) | 10 cycles | - | 10 cycles |
 | update acceptance to bank or queue write | at most 6 cycles | 5 cycles to bank, 3 to queue; held by an assertion | same RTL path |
-| SLVT share | at most 35% of cells | 18.3% (synthesis) | 13.8% (synthesis) |
-| starting utilization of the usable rows | trailer 57%, base near 53% | 47.4% of 18,081 um2 (deviation, below) | 56.5% |
-| static IR drop per rail | 2% | VDD 1.911% (13.4 mV), VSS 1.385% | VDD 1.418% (9.93 mV), VSS 1.093% |
-| power in the workload, TT | no limit | 196.9 mW | 202.2 mW |
-| kit DRC deck, LVS, router DRC | pass | pass, 0 router markers | pass, 0 router markers |
-| coverage, lines / branches | 90% / 90% | 97.3% / 97.9% | 97.1% / 97.5% |
-| mutants, all modules / control logic | 85% of 30 / 70% of 20 | 86.7% (26 of 30) / 90% (18 of 20) | 80% (24 of 30), open / 90% (18 of 20) |
-| outline, pins, pin order, macro places equal to the base | equal | - | equal: sign-off's frozen check (pins, pin order, outline) and the own macro match (25 macros) |
-| placed instances (estimate) | about 80,000 | 63,331 cells, 5,724 taps, 25 macros (deviation, below) | 73,756 cells, 5,724 taps, 25 macros |
+| SLVT share of the final layout's cells (`make vt-share-final`) | at most 35% | 18.5% of 62,265 | 19.4% of 73,395 |
+| starting utilization of the usable rows | trailer 57%, base near 53% | 47.4% of 18,081 um2 (deviation, below) | 56.6% |
+| static IR drop per rail | 2% | VDD 1.262% (8.84 mV), VSS 1.098% | VDD 1.49% (10.5 mV), VSS 1.31% (`signoff-09`, ir passed) |
+| power in the workload, TT | no limit | 196.4 mW | about 199.8 mW (from the instance powers of `signoff-09` and the 50.8 mW of added macro power) |
+| kit DRC deck, LVS, router DRC | pass | pass, 0 router markers | pass, 0 router markers (`signoff-09`) |
+| coverage, lines / branches | 90% / 90% | 97.3% / 97.9% | at least 90% / 90% (`signoff-09` passed coverage; its figures are written only at the end of a run) |
+| mutants, all modules / control logic, default draw | 85% of 30 / 70% of 20 | 86.7% (26 of 30) / 90% (18 of 20); 27 of 30 on the final testbench | 86.7% (26 of 30) / 90% (18 of 20), also on the final testbench |
+| outline, pins, pin order, macro places equal to the base | equal | - | equal: sign-off's frozen check in `signoff-09` and the own macro match (25 macros) |
+| placed instances (estimate) | about 80,000 | 62,265 cells, 5,724 taps, 25 macros (deviation, below) | 73,395 cells, 5,724 taps, 25 macros |
 
 Figures that depend on the macros' timing or power rest on the kit's typical-only macro views and the specification's added macro power, and are estimates. The crossing skew is the flow's own figure on the routed trees (`make crossing`); sign-off's crossing check judges the synchronizers and passed in both runs.
 
@@ -51,11 +49,13 @@ Figures that depend on the macros' timing or power rest on the kit's typical-onl
 
 ## Open items
 
-- Trailer revision, mutants: the bench catches 24 of 30 (bar 26). No check that the specification supports sees the six survivors: one changes a trailer's `last_sequence` only when an update is accepted in the cycle the drain ends, a cycle that the specification bounds but does not fix; one delays a walk start by a cycle, a latency the specification does not give; four change nothing at the ports in any run. Kept in `signoff/pending`.
-- `make signoff` from a clean checkout was not run end to end for this release. Its steps were run one by one at the commits named above: `make flow` for each revision, the two whole sign-offs in clean work trees, and each of its own checks on both final layouts, all of which passed.
-- The specification says that with a one-instrument schedule the walker reads that group in eight of nine cycles (Walk schedule on one group); since each walk waits for its own drain, the bench sees a header every 14 cycles with one instrument, so the figure holds only for a stride of 4. The specification is not changed here.
+- Release 1.1 is not complete. The base revision's whole sign-off on the RTL of release 1.1 gave SIGNOFF PASS (`signoff-08`). The trailer revision's whole sign-off (`signoff-09`, in the same `make signoff` run) passed every check that ended, 23 of them, among them bench, coverage, mutants (26 of 30 and 18 of 20), frozen, slack, power, drop and DRC, and its 96 gate-level runs passed, but was stopped before the timing audit and the checks that wait for it ended, so the trailer revision is not signed off yet. The release runs (`signoff run --release`) of both revisions have not run. The sign-off command's timing audit of each port at the slow corner took 100 minutes of the base's 108-minute run, so the trailer's whole sign-off and the two release runs did not fit in the same session as the layouts.
+- `make signoff` from a clean checkout (commit `37fa2ac`, `RECORD=1`) built both layouts byte-identical to `route-17` and `trailer-11` and passed the base's whole sign-off; the trailer's whole sign-off was stopped before its timing audit ended, so the run did not reach its own checks. Its own checks were run one by one on both final layouts (four-state reset, scan flush, floorplan, crossing balance, SLVT share, clock groups, macro match), and all passed.
+- The specification's worst-case snapshot of 25 cycles assumes that a yield to a full engine costs the walker two cycles. Before commit `36e45f8` it could cost three; a probe of 128 load phases of the old uniform traffic now sees two in every yield, but no check at the ports holds it.
 - The block's constraints take `clk` and `axi_clk` as exactly aligned at the pins; the chip must time the crossing paths with its own alignment error.
-- Scan capture, with `test_mode` high and `scan_en` low, is timed by neither sign-off mode. The hand-off times it in a mode of its own (`constraints/capture.sdc`, `make handoff`): hold +6.6 ps at FF on `route-16` and +10.7 ps on `trailer-10`, with the same worst ends and, on `route-16` at FF, the same 31,407 hold ends as shift mode. It stays an own figure, outside the sign-off of record.
+- Scan capture, with `test_mode` high and `scan_en` low, is timed by neither sign-off mode. The hand-off times it in a mode of its own (`constraints/capture.sdc`, `make handoff`): hold +9.6 ps at FF on `route-17` and +10.1 ps on `trailer-11`, with the same worst ends as shift mode. It stays an own figure, outside the sign-off of record.
+- The hand-off's own drop report (the flow's analysis at default activity, a cross-check) reads 2.01% on `VDD` at FF for `trailer-11`, above the 2% that sign-off holds with the workload's currents. Sign-off's own drop of `trailer-11`, 1.49% in `signoff-09`, is the measure.
+- The note of what the trailer revision changes (`doc/trailer_changes.rst`) is still the one generated from `signoff-06` and `signoff-07` on the 1.0 layouts; it needs the trailer's whole sign-off of `trailer-11` to be generated again. `runs/signoff.csv` holds the base's figures of `signoff-08` and the trailer's of `signoff-07`.
 - The trailer revision follows the revised feed specification. If it is not approved, the base revision ships alone; each revision's hand-off stands alone.
 
 ## Building
