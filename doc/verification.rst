@@ -564,4 +564,4 @@ The following are not checked by this testbench.
 * Test mode beyond running with both resets high, and any reset in test mode, whose timing the bypass changes.
 * Whether a fourth-word run fills the pending queue and whether the last-pop meeting takes place, which depend on timing inside the block (see Mutation check).
 
-Open items are listed in ``signoff/pending``.
+Open items are listed in the README. ``signoff/pending`` is empty, since no check fails on the current RTL.
