@@ -66,11 +66,13 @@ The project needs the `signoff` command (the sign-off of record), OpenROAD-flow-
 |---|---|
 | `make ci` | the test command: both revisions' function checks (bench, coverage, mutants), model tests, four-state reset check, both revisions' flows at full size through detailed routing side by side, early sign-off on the placed DEF, floorplan and scan-flush checks |
 | `make flow` | synthesis, floorplan, placement, clock trees, routing, ECO, GDS, picture, floorplan check, hand-off views and the clock group check, in `build/flow/final/` (`build/trailer/flow/final/` for the trailer) |
-| `make signoff` | both revisions from a clean checkout to GDS, each one's whole sign-off in turn, and the own checks (four-state reset, scan flush, floorplan, crossing balance, SLVT share, clock groups, macro match); summary in `build/signoff/summary.txt` |
+| `make signoff` | both revisions from a clean checkout to GDS, each one's whole sign-off in turn (`RECORD=1` records the figures, `RELEASE=1` runs the release bars), and the own checks (four-state reset, scan flush, floorplan, crossing balance, SLVT share, clock groups, macro match); summary in `build/signoff/summary.txt` |
 | `make handoff` | the hand-off set of one revision in `build/handoff/<revision>/`: database, GDS, netlist, SPEF per corner, SDC per mode (functional, shift, capture), abstract LEF, Liberty at SS, TT and FF, timing and IR reports |
 | `make clock-groups`, `make check-clock-groups` | clock insertion and spread by group (port registers by edge, macros, clock gates, other registers) at SS and FF, and the check that holds port registers within 5% of the period and macros within 30 ps of their targets |
 | `make drop-note` | the note of what the trailer revision changes against the base (`doc/trailer_changes.rst`), from both sign-off reports; needs the run names, see `flow/drop_note.mk` |
 | `make views` | the abstract LEF and Liberty models at SS, TT and FF of a final folder, checked against the routed netlist |
+| `make congestion-map` | the first global route's overflow of one revision by floorplan region, and its map |
+| `make workload-probe` | the cause of every held cycle and long full book in the workload, by a probe inside the design, outside the sign-off bench (`PROBE_SEEDS`) |
 | `make model` | the Murphi protocol and pipeline models (outside CI; needs the `rumur` package) |
 
 `build/` may be a link to a cache folder; every result is rebuilt from the committed files.
