@@ -1670,12 +1670,10 @@ module snap_cycler_tb;
     end
   endtask
 
-  // the walker alternates between a and b of group g and reads the group in eight of nine cycles, so no bank
-  // of the group retires a single-level word meanwhile; after each header of a, bank k takes one or two words
-  // of h and then an update of b, which is still pending in that bank when a later walk of b reaches it, whether
-  // it went to the book or to the queue of b; that walk shows it only if the walker waits for the bank, which
-  // then retires every entry, so with two and one words ahead in turn the update of b takes each entry of the
-  // engine once in four rounds
+  // The walker alternates between a and b of group g and keeps the group held, so a bank of the group retires
+  // nothing meanwhile. After each header of a, bank k takes one or two words of h and then an update of b, which
+  // is still pending there when a later walk of b reaches the bank, and that walk shows it only if the walker
+  // waits for the engine. Two and one words ahead in turn put the update of b in each entry over four rounds.
   task automatic queued_walk_update(input int g);
     int words [0:7];
     int a;
@@ -1683,7 +1681,6 @@ module snap_cycler_tb;
     int h;
     int x;
     int done;
-    bit seen;
     a = 72 + g;
     b = 76 + g;
     h = 80 + g;
@@ -1693,9 +1690,7 @@ module snap_cycler_tb;
       for (int round = 0; round < 4; round++) begin
         shuffle_words(words);
         x = urand(8);
-        wait_header(a, 200, seen);
-        if (!seen)
-          tb_err($sformatf("no header of %0d within 200 cycles", a));
+        need_header(a, 200);
         done = chk.complete_pub[b] + 2;
         for (int n = 0; n < 2 - round % 2; n++)
           send(h, words[n] / 4, bank_level(h, k, words[n], urand(2)), 24'(urand(32'h00FF_FFFF) + 1), 16'(n));
