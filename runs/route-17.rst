@@ -12,8 +12,9 @@ What the RTL change moved
 -------------------------
 
 The first form of the merge fix (commit 4642925) let the walker's read decision into every engine's room and
-merge logic. The trailer flow then read setup -43.1 ps before its ECO, 25 of 45 failing ends running from
-``u_walk_ctrl.current_instrument[0]`` through the read decision into clock gates of the engines' entries:
+merge logic. The trailer flow (run ``trailer-11-pre``) then read setup -43.1 ps before its ECO, 25 of 45
+failing ends running from ``u_walk_ctrl.current_instrument[0]`` through the read decision into clock gates of
+the engines' entries. The base flow on that RTL (``route-17-pre``) closed at +5.0 ps and was superseded:
 
 .. code-block:: text
 

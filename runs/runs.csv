@@ -27,6 +27,8 @@ signoff-07,2026-12-23,d977926,sign-off,10.5,0.0,10.4,,0,12076,73781,trailer-10 l
 synth-02,2026-12-23,2a396d3,synthesis (by module),,,,,,,,both revisions synthesized with module boundaries kept for the cell and area figures by unit of the drop note; not laid out
 release-base,2026-12-23,c145e4b,sign-off (release),26.0,0.0,7.7,,0,10054,63356,route-16 layout under the release bars; SIGNOFF PASS with 29 checks passed, record matched
 release-trailer,2026-12-23,c145e4b,sign-off (release),10.5,0.0,10.4,,0,12076,73781,trailer-10 layout under the release bars; SIGNOFF FAIL on the open mutant item alone (24 of 30); 29 checks passed
+route-17-pre,2026-12-24,4642925,route,5.0,0.0,10.3,,0,,,first form of the merge fix (walker's read decision in the engines' room and merge logic); flow passed but superseded by route-17 on the RTL of 36e45f8; not signed off
+trailer-11-pre,2026-12-24,4642925,route (failed),-43.1,-554.6,5.7,,,,,first form of the merge fix; setup -43.1 ps before the ECO (u_walk_ctrl.current_instrument into engine entry gates) and ECO stopped on RSZ-3003 at the axi_clk root; see route-17.rst
 route-17,2026-12-24,4849014,route,23.7,0.0,9.8,421,0,,62290,RTL of 36e45f8 (merge into a held head; no read started in a yield's second cycle); final base layout; sign-off setup +29.5 and hold +8.5 ps (--only slack)
 trailer-11,2026-12-24,4849014,route,12.0,0.0,10.1,595,0,,73420,RTL of 36e45f8; final trailer layout; sign-off setup +21.0 and hold +10.0 ps (--only slack)
 signoff-08,2026-12-24,37fa2ac,sign-off,29.5,0.0,8.5,,0,10022,62290,route-17 layout; make signoff RECORD=1 from a clean checkout; SIGNOFF PASS with 28 checks passed; IR VDD 1.262%; 6508 s
