@@ -20,14 +20,16 @@ snap_cycler,synth_cells,46709
 snap_cycler,timed_endpoints,62800
 snap_cycler,wire_length_um,1.04024e+06
 snap_cycler-trailer,bench_aborts,0
-snap_cycler-trailer,bench_cycles,18087
+snap_cycler-trailer,bench_cycles,32639
+snap_cycler-trailer,bench_drain_end_in,12
+snap_cycler-trailer,bench_drain_end_out,14
 snap_cycler-trailer,bench_empty_books,0
 snap_cycler-trailer,bench_full_book_period_max,10
 snap_cycler-trailer,bench_full_book_period_x100,1000
-snap_cycler-trailer,bench_ingest_accepted,12507
-snap_cycler-trailer,bench_ingest_cycles,12507
+snap_cycler-trailer,bench_ingest_accepted,27055
+snap_cycler-trailer,bench_ingest_cycles,27055
 snap_cycler-trailer,bench_late_headers,1
-snap_cycler-trailer,bench_load_end_ns,13130
+snap_cycler-trailer,bench_load_end_ns,13122
 snap_cycler-trailer,bench_load_start_ns,2486
 snap_cycler-trailer,bench_none_queued,58
 snap_cycler-trailer,bench_owed_rewalks,0
@@ -40,17 +42,17 @@ snap_cycler-trailer,bench_trailer_ingest_cycles,99
 snap_cycler-trailer,bench_trailer_snapshot_cycles,10
 snap_cycler-trailer,bench_trailer_wait_max,1
 snap_cycler-trailer,bench_trailers,62
-snap_cycler-trailer,cell_area_um2,12076
+snap_cycler-trailer,cell_area_um2,12130.9
 snap_cycler-trailer,core_area_um2,44824.8
 snap_cycler-trailer,die_area_um2,49900.1
 snap_cycler-trailer,excepted_endpoints,8
 snap_cycler-trailer,exceptions,5
-snap_cycler-trailer,hold_slack_ns,0.010391
+snap_cycler-trailer,hold_slack_ns,0.009961
 snap_cycler-trailer,ingest_rate,1
 snap_cycler-trailer,max_delays_ns,0.425
 snap_cycler-trailer,period_ns,0.851
-snap_cycler-trailer,power_mw,202.153
-snap_cycler-trailer,setup_slack_ns,0.010548
-snap_cycler-trailer,synth_cells,53395
-snap_cycler-trailer,timed_endpoints,77392
-snap_cycler-trailer,wire_length_um,1.1826e+06
+snap_cycler-trailer,power_mw,199.824
+snap_cycler-trailer,setup_slack_ns,0.021047
+snap_cycler-trailer,synth_cells,53032
+snap_cycler-trailer,timed_endpoints,77566
+snap_cycler-trailer,wire_length_um,1.14485e+06
