@@ -46,7 +46,8 @@ as placed. It counts the synthesized netlist that each layout was made from, as 
 buffers that the clock tree and the ECO add later are not in it, over the rows of the placed layout, which
 are the same in both. The whole sign-off reports a utilization of its own, which counts the macros and every
 cell of the routed layout over the core area that the sign-off measures, and reads far higher (78.5% for the
-base in ``signoff-08`` on ``route-17``, and 78.6% and 83.1% for the earlier layouts ``route-16`` and
+base in ``release-1.1-base`` on ``route-17`` and 83.2% for the trailer in ``release-1.1-trailer`` on
+``trailer-11``, and 78.6% and 83.1% for the earlier layouts ``route-16`` and
 ``trailer-10`` in ``signoff-06`` and ``signoff-07``). It is not the plan's measure.
 
 The final layouts hold the following placed instances, counted in their DEF files.
@@ -183,4 +184,4 @@ The trailer revision must keep the base revision's outline, pins and macro place
 trailer's sign-off configuration compares its pins, pin order and outline with the base revision's final layout,
 and the macro-place match check (``make macro-match``) compares its macro places and supply pins with the same
 layout. The frozen check (pins, pin order and outline) passed in ``signoff-07`` and, against ``route-17``, in
-``signoff-09``, and the macro-place match passed on ``trailer-11``.
+``release-1.1-trailer``, and the macro-place match passed on ``trailer-11``.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The snapshot cycler is a flat hard block in ASAP7 for the market-data gateway chip, which carries four of them, one for each feed channel group. It takes normalized level updates and register accesses on its north edge, sends snapshots on its south edge and passes a neighbour's 576-bit order-entry bus from its west edge to its east edge. It is delivered in two revisions, the base and the trailer revision, with the same outline, pins and macro placement, so either can be placed in the same slot. The ports and registers are specified in the Interface specification, and the design in the Snapshot cycler specification. Every figure below names the run that measured it. Run ``route-17`` is the base revision's final layout and ``trailer-11`` the trailer revision's, both built by ``make flow`` at commit 4849014. The sign-off figures come from the whole sign-offs of the earlier layouts ``route-16`` and ``trailer-10``, built at commit 49dc19f: ``signoff-06`` of the base, which gave SIGNOFF PASS, and ``signoff-07`` of the trailer, which gave SIGNOFF OPEN with 28 checks passed and the mutant check open (see Verification, Misses and weaknesses).
+The snapshot cycler is a flat hard block in ASAP7 for the market-data gateway chip, which carries four of them, one for each feed channel group. It takes normalized level updates and register accesses on its north edge, sends snapshots on its south edge and passes a neighbour's 576-bit order-entry bus from its west edge to its east edge. It is delivered in two revisions, the base and the trailer revision, with the same outline, pins and macro placement, so either can be placed in the same slot. The ports and registers are specified in the Interface specification, and the design in the Snapshot cycler specification. Every figure below names the run that measured it. Run ``route-17`` is the base revision's final layout and ``trailer-11`` the trailer revision's, both built by ``make flow`` at commit 4849014. The sign-off figures come from the release runs of these layouts, ``release-1.1-base`` and ``release-1.1-trailer``, which both gave SIGNOFF PASS (``make signoff RELEASE=1`` from a clean checkout of commit 8ea33fc).
 
 Pins
 ----
@@ -47,14 +47,14 @@ The budgets count from the mean clock arrival at the block's registers, and the 
 revision    ``clk`` port registers, SS  flow, clock group report         sign-off, worst port register
 ==========  ==========================  ===============================  ==============================
 base        1,891                       393.0 to 438.8 ps against a      28.6 ps from the mean, none of
-                                        mean of 413.1 ps, within 25.7    1,891 over (``signoff-08``)
+                                        mean of 413.1 ps, within 25.7    1,891 over (``release-1.1-base``)
                                         ps (``route-17``)
 trailer     1,978                       475.9 to 512.2 ps against a      not judged: sign-off's clocks check
-                                        mean of 492.4 ps, within 19.8    did not end in ``signoff-09``
+                                        mean of 492.4 ps, within 19.8    1,978 over (``release-1.1-trailer``)
                                         ps (``trailer-11``)
 ==========  ==========================  ===============================  ==============================
 
-The 90 port registers of ``axi_clk`` lie within 5.1 ps of their mean at SS in ``signoff-08`` and within ``signoff-09`` did not judge the trailer's (its clocks check did not end).
+The 90 port registers of ``axi_clk`` lie within 5.1 ps of their mean at SS in ``release-1.1-base`` and within 2.9 ps in ``release-1.1-trailer``.
 
 The block's own slack against each budget is given in the hand-off timing report of each revision, written by the flow's timer on the final layout (one corner in each session). The least slack of each group over the three corners is the following.
 
@@ -163,16 +163,16 @@ The supply pins are the block's M9 straps, ``VDD`` and ``VSS``, 23 shapes of eac
 
 The block takes 2% of the supply on each rail (14 mV of the 0.70 V that sign-off counts against) of the chip's drop budget, counted from its own M9 pins, in both revisions. The drops of the chip's grid and of the block add, so the chip's grid must hold its own drop to these pins within the chip's limit less 2%.
 
-=============  ============  ================  ================  ===========================
-revision       run           ``VDD``           ``VSS``           power, sustained workload
-=============  ============  ================  ================  ===========================
-base           signoff-08    1.262%, 8.84 mV   1.098%, 7.69 mV   196.4 mW at TT
-trailer        signoff-09    1.49%, 10.5 mV    1.31%, 9.16 mV    about 199.8 mW at TT
-=============  ============  ================  ================  ===========================
+=============  ===================  ================  ================  ===========================
+revision       run                  ``VDD``           ``VSS``           power, sustained workload
+=============  ===================  ================  ================  ===========================
+base           release-1.1-base     1.262%, 8.84 mV   1.098%, 7.69 mV   196.4 mW at TT
+trailer        release-1.1-trailer  1.494%, 10.5 mV   1.309%, 9.16 mV   199.8 mW at TT
+=============  ===================  ================  ================  ===========================
 
-These figures are sign-off's static drop, with the currents of the workload run at TT, and they are the measure of the limit. The base's worst point on ``VDD`` lies near the north edge (x = 199.1 um, y = 194.7 um), where 8.84 mV leaves 5.2 mV of the block's share. The trailer's figures come from the drop check of ``signoff-09``, which passed, although that run was stopped before its timing audit ended.
+These figures are sign-off's static drop, with the currents of the workload run at TT, and they are the measure of the limit. The base's worst point on ``VDD`` lies near the north edge (x = 199.1 um, y = 194.7 um), where 8.84 mV leaves 5.2 mV of the block's share. The trailer's worst point on ``VDD`` lies beside the west column (x = 32.4 um, y = 39.7 um), where 10.5 mV leaves 3.5 mV of the block's share.
 
-Sign-off counts each macro at the power of its Liberty view plus the specification's 2.5 mW for each bank and 1.2 mW for each register file. In run ``signoff-08`` that gives the macros 162.2 mW of the 196.4 mW, 111.4 mW from their views and 50.8 mW added, so the drop above rests on more macro power than the specification's figures alone. In ``signoff-09`` the macros take 162.3 mW by the same count.
+Sign-off counts each macro at the power of its Liberty view plus the specification's 2.5 mW for each bank and 1.2 mW for each register file. In run ``release-1.1-base`` that gives the macros 162.2 mW of the 196.4 mW, 111.4 mW from their views and 50.8 mW added, so the drop above rests on more macro power than the specification's figures alone. In ``release-1.1-trailer`` the macros take 162.3 mW of the 199.8 mW by the same count.
 
 The hand-off drop report of each revision is the flow's own analysis, at the timer's default activity instead of the workload's and one corner in each session. Its worst figure on ``VDD`` is 1.58% at FF for ``route-17`` and 2.01% at FF for ``trailer-11``, and on ``VSS`` 1.18% and 1.49% at FF. It is a cross-check only, and its 2.01% lies above the 2% that sign-off holds with the workload's currents. That point lies beside the west column, at x = 32.2 um and y = 39.7 um.
 
@@ -206,10 +206,10 @@ Estimates
 The kit's macro Liberty views are typical-only, and the macros' power is their typical view's figure with the specification's figure added, so every figure that rests on the macros is an estimate. Sign-off derates the macros by 10% for timing. The following rest on them:
 
 * every setup and hold arc of the Liberty views whose path passes through a macro, and the minimum period of each clock in those views where such a path sets it (``clk`` at SS: 835.3 ps for ``route-16`` and 838.8 ps for ``trailer-10``, the earlier layouts),
-* sign-off's slack on every path through a macro, in ``signoff-08`` and ``signoff-09`` (stopped before its timing audit ended) alike,
-* the block's power, of which the macros are 162.2 of 196.4 mW in run ``signoff-08`` and 162.3 of about 199.8 mW in ``signoff-09``, and with it the static drop on each rail.
+* sign-off's slack on every path through a macro, in ``release-1.1-base`` and ``release-1.1-trailer`` alike,
+* the block's power, of which the macros are 162.2 of 196.4 mW in run ``release-1.1-base`` and 162.3 of 199.8 mW in ``release-1.1-trailer``, and with it the static drop on each rail.
 
-Sign-off's worst setup in ``signoff-08`` is +29.5 ps at SS, from ``snap_ready`` to the enable of a clock gate, and its worst hold +8.5 ps at FF, from ``upd_data[45]`` to its spare register in the ingest port. Neither path passes through a macro. On ``trailer-11`` the run of sign-off's slack check alone gives +21.0 ps of setup and +10.0 ps of hold.
+Sign-off's worst setup in ``release-1.1-base`` is +29.5 ps at SS, from ``snap_ready`` to the enable of a clock gate, and its worst hold +8.5 ps at FF, from ``upd_data[45]`` to its spare register in the ingest port. Neither path passes through a macro. In ``release-1.1-trailer`` the worst setup is +21.0 ps at SS, from walk lane 7's ``record[27]`` to the packer's ``held_quantity[18]``, and the worst hold +10.0 ps at FF, from the walker's ``next_phase[2]`` to the scan input of ``next_phase[1]``; neither passes through a macro.
 
 Hand-off views
 --------------

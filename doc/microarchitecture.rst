@@ -242,7 +242,7 @@ single, seed 9         23.65              28                5                  3
 workload, seed 1       10.00              10                4                  0
 =====================  =================  ================  =================  ==============
 
-The periods of the empty run span its schedule rewrites and ``enable`` clears. The testbench's own workload run measures a full book from header to trailer in the same function run, and that figure, 10 cycles in ``signoff-07``, is given in the Verification document (Trailer revision, Results).
+The periods of the empty run span its schedule rewrites and ``enable`` clears. The testbench's own workload run measures a full book from header to trailer in the same function run, and that figure, 10 cycles in ``release-1.1-trailer`` as in ``signoff-07``, is given in the Verification document (Trailer revision, Results).
 
 The runs did not reach a saturated one-bank drain, so the 23-cycle figure above is derived and not measured.
 

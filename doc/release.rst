@@ -1,5 +1,91 @@
-Release 1.0
+Release 1.1
 ===========
+
+Release 1.1 of the snapshot cycler holds both revisions of the block, the base and the trailer revision, in
+the outline of 249.75 x 199.80 um with the same pins, pin order and macro places as release 1.0. Both revisions
+are signed off under the release bars. The RTL is that of commit 36e45f8, the layouts are ``route-17`` and
+``trailer-11``, built by the flow of commit 4849014, and the release runs ran inside one ``make signoff
+RELEASE=1`` from a clean checkout of commit 8ea33fc (run record Release 1.1: release runs and make signoff
+from a clean checkout).
+
+Sign-off
+--------
+
+Release runs (``signoff run --release``, which fails on any open item and compares the figures with
+``runs/signoff.csv``):
+
+========  ==============  =======================  =====================================================
+revision  layout run      release run              verdict
+========  ==============  =======================  =====================================================
+base      ``route-17``    ``release-1.1-base``     SIGNOFF PASS, 29 checks passed (record matched), 5 not
+                                                   applicable
+trailer   ``trailer-11``  ``release-1.1-trailer``  SIGNOFF PASS, 30 checks passed (record matched), 4 not
+                                                   applicable
+========  ==============  =======================  =====================================================
+
+The base's recorded figures come from its whole sign-off ``signoff-08`` of the same layout (SIGNOFF PASS, 28
+checks passed), and the trailer's from ``signoff-10``, which ran with ``--record`` the nine checks that give
+recorded figures. Only a SIGNOFF PASS of the sign-off command counts as signed off.
+
+==================================  ==============================  ==============================
+figure                              base, ``release-1.1-base``      trailer, ``release-1.1-trailer``
+==================================  ==============================  ==============================
+setup, func, SS                     +29.5 ps                        +21.0 ps
+hold, FF                            +8.5 ps                         +10.0 ps
+port registers of ``clk``, SS       28.6 ps of 42.55                22.2 ps of 42.55
+static drop, ``VDD`` / ``VSS``      1.262% / 1.098%                 1.494% / 1.309%
+power, workload, TT                 196.4 mW                        199.8 mW
+coverage, lines / branches          97.3% / 97.9%                   97.1% / 97.5%
+mutants, all / control              27 of 30 / 18 of 20             26 of 30 / 18 of 20
+full book, header to last beat      9 cycles                        9 cycles (10 with its trailer)
+==================================  ==============================  ==============================
+
+Contents
+--------
+
+Each revision is delivered by ``make handoff`` (``REVISION=trailer`` for the trailer) into
+``build/handoff/<revision>/``, with the items listed for release 1.0 below and a capture-mode SDC beside the
+functional and shift-mode ones. Both sets were built by ``make handoff`` and ``make handoff REVISION=trailer`` in the clean
+clone of the release runs (commit 1646ac5, 8 threads), from the layouts that ``make signoff`` had just built;
+their DEFs are byte-identical to those of ``route-17`` and ``trailer-11``, and the views check passed on both.
+The capture mode's worst hold is +9.6 ps (base) and +10.1 ps (trailer) at FF.
+
+Since release 1.0
+-----------------
+
+* The bank engines and the walker changed for two defects that the workload brought out once it was run with
+  eight seeds: an engine refused an update of a word that its head held while the walker read the group
+  (commit 4642925, seed 3), and a yield to a full engine could cost the walker three cycles (commit 36e45f8).
+  Both revisions were laid out again (``route-17``, ``trailer-11``, flow of commit 4849014).
+* The interface specification gives the cycles of a walk's start and the trailer's drain range in port cycles,
+  and the testbench holds both exactly where the ports allow. The workload runs seeds 1 to 8 in the sustained
+  traffic class that the specification now states. The trailer revision's mutant check passes, and its pending
+  row was removed.
+* The project's own equivalence proofs were removed, since sign-off's ``rtl`` and ``equiv`` checks prove the
+  final netlist.
+* The hand-off adds a capture-mode SDC and its timing report.
+* The note of what the trailer revision changes is generated again, from ``release-1.1-base`` and
+  ``release-1.1-trailer``.
+
+Open items
+----------
+
+* The trailer's recorded figures come from a run of the nine checks that give them, not from a whole run with
+  ``--record``; the release run compared them.
+* The block's constraints take ``clk`` and ``axi_clk`` as exactly aligned at the pins, with no alignment
+  error; the chip must time the crossing paths with its own error.
+* Scan capture is timed by neither sign-off mode; the hand-off's capture mode gives its hold (+9.6 ps on
+  ``route-17``, +10.1 ps on ``trailer-11``, at FF) as an own figure.
+* The macros have typical-only timing and power views, so every figure that rests on them is an estimate.
+* The specification's worst-case snapshot assumes that a yield to a full engine costs the walker two cycles;
+  no check at the ports holds it.
+* The trailer revision follows the revised feed specification. If that specification is not approved, the base
+  revision ships alone.
+
+Release 1.0
+-----------
+
+Release 1.0 is superseded by release 1.1 above; this section is kept as it was released.
 
 Release 1.0 of the snapshot cycler holds both revisions of the block, the base and the trailer revision, in one
 outline of 249.75 x 199.80 um with the same pins, pin order and macro places. The RTL was frozen at commit
@@ -8,7 +94,7 @@ and the bank engine for a failing bench run (commit 2a396d3). The layouts are bu
 49dc19f. The release runs of the sign-off command ran at commit c145e4b.
 
 Contents
---------
+~~~~~~~~
 
 Each revision is delivered by ``make handoff`` (``REVISION=trailer`` for the trailer) into
 ``build/handoff/<revision>/``, from the layout of the run named for it below. Each set stands alone.
@@ -39,7 +125,7 @@ notes. What the trailer revision changes against the base is in Trailer revision
 from both sign-off reports.
 
 Sign-off
---------
+~~~~~~~~
 
 ========  ==============  ==============  ===========================================================
 revision  layout run      sign-off run    verdict
@@ -61,7 +147,7 @@ Only a SIGNOFF PASS of the sign-off command counts as signed off. The base revis
 trailer revision is delivered from its best routed database, ``trailer-10``, and is not signed off.
 
 What 1.0 holds
---------------
+~~~~~~~~~~~~~~
 
 * The base revision, signed off in ``signoff-06``: setup +26.0 ps at SS, hold +7.7 ps at FF, port registers
   within 27.7 ps of the mean at SS, drop 1.911% on ``VDD``, 26 of 30 mutants caught.
@@ -74,7 +160,7 @@ What 1.0 holds
   ``signoff-07``.
 
 Open items
-----------
+~~~~~~~~~~
 
 * Trailer revision, mutants: 24 of 30 caught against a bar of 26. No check that the specification supports
   sees the survivors (Verification, Mutants on the trailer revision).
@@ -96,30 +182,3 @@ Open items
 
 .. |release_base| replace:: SIGNOFF PASS, 29 checks passed (the record check too), 5 not applicable
 .. |release_trailer| replace:: SIGNOFF FAIL: 29 checks passed (the record check too); mutants failed on the open item (24 of 30)
-
-Towards release 1.1
--------------------
-
-Release 1.1 is to sign off both revisions on the RTL of commit 36e45f8 and is not complete. Since 1.0:
-
-* The bank engines and the walker changed for two defects that the workload brought out once it was run with
-  eight seeds: an engine refused an update of a word that its head held while the walker read the group
-  (commit 4642925, seed 3), and a yield to a full engine could cost the walker three cycles (commit 36e45f8).
-  Both revisions were laid out again (``route-17``, ``trailer-11``, flow of commit 4849014).
-* The interface specification gives the cycles of a walk's start and the trailer's drain range in port cycles,
-  and the testbench holds both exactly where the ports allow. The workload runs seeds 1 to 8 in the sustained
-  traffic class that the specification now states. The trailer revision's mutant check passes (26 of 30 and 18
-  of 20), and its pending row was removed.
-* The project's own equivalence proofs were removed, since sign-off's ``rtl`` and ``equiv`` checks prove the
-  final netlist.
-* The hand-off adds a capture-mode SDC and timing report.
-
-========  ==============  ===================================  ==================================================
-revision  layout run      whole sign-off                       verdict
-========  ==============  ===================================  ==================================================
-base      ``route-17``    ``signoff-08``                       SIGNOFF PASS (28 checks passed, 6 not applicable)
-trailer   ``trailer-11``  ``signoff-09``, stopped              no verdict: 23 checks passed, timing audit not ended
-========  ==============  ===================================  ==================================================
-
-The release runs of 1.1 have not run. Until they do, release 1.0 above is the release of record, and its
-layouts ``route-16`` and ``trailer-10`` carry the RTL of commit 2a396d3, which holds the merge defect.

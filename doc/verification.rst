@@ -326,21 +326,21 @@ The trailer revision's configuration adds the goal ``bench_trailer_snapshot_cycl
 Results
 ~~~~~~~
 
-The figures below come from the whole sign-offs of the final layouts that ``make signoff RECORD=1`` ran from a clean checkout of commit 37fa2ac, ``signoff-08`` of the base revision on ``route-17`` and ``signoff-09`` (stopped before its timing audit ended) of the trailer revision on ``trailer-11``, both on the RTL of commit 36e45f8. The testbench of commit 37fa2ac lacks the last three stretches of the Mutation check below (the queued walked update in ``bank_rate``, the busy sequence port in ``axi`` and the repeated last-pop meeting in ``drain_edges``), which leave the workload's figures unchanged.
+The figures below come from the release runs that ``make signoff RELEASE=1`` ran from a clean checkout of commit 8ea33fc, ``release-1.1-base`` of the base revision on ``route-17`` and ``release-1.1-trailer`` of the trailer revision on ``trailer-11``, both on the RTL of commit 36e45f8 and the final testbench. Both gave SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
    :widths: 36 32 32
 
    * - check
-     - base revision, ``signoff-08``
-     - trailer revision, ``signoff-09`` (stopped before its timing audit ended)
+     - base revision, ``release-1.1-base``
+     - trailer revision, ``release-1.1-trailer``
    * - bench items passed (the twelve runs, the single ``dut``, both clock periods and the reset)
      - 16 of 16
      - 16 of 16
    * - workload, updates accepted of offered, seeds 1 to 8
      - 26,935 of 26,935
-     - 27,055 of 27,055 offered updates accepted
+     - 27,055 of 27,055
    * - ``snapshot_cycles``
      - 9
      - 9
@@ -349,19 +349,19 @@ The figures below come from the whole sign-offs of the final layouts that ``make
      - 10
    * - coverage, lines and branches
      - 97.3 %, 97.9 %
-     - passed, figures not written (the run was stopped)
+     - 97.1 %, 97.5 %
    * - mutants, all
-     - 26 of 30
+     - 27 of 30
      - 26 of 30
    * - mutants, control
      - 18 of 20
      - 18 of 20
    * - gate-level runs, synthesized and final netlists
      - 24 of 24
-     - all 96 runs passed in its logs; the check's line was not printed before the run was stopped
+     - 24 of 24
    * - goals
      - 4 of 4
-     - not judged (the run was stopped)
+     - 5 of 5
 
 Before commit 2a396d3 the trailer revision's ``workload`` run failed, in the function runs of the bench change (commit e7e78fb). Ingest was held in two cycles where the traffic allows no back-pressure:
 
@@ -381,7 +381,7 @@ With ``+log`` the checker prints one line per accepted update (``LOG UPD``), acc
 Netlist equivalence
 -------------------
 
-The netlists are proved by the sign-off command alone. Its ``rtl`` check proves the final netlist of the layout against the RTL, and its ``equiv`` check proves it against the synthesized netlist, both with ``scan_en`` and ``test_mode`` at 0. Both passed on both final layouts (``signoff-06`` and ``signoff-07``). The project keeps no proof of its own, since one would repeat the first check. Scan shift is simulated on the final layouts by the scan flush (``make scan-flush-final``), and scan capture is compared by no check.
+The netlists are proved by the sign-off command alone. Its ``rtl`` check proves the final netlist of the layout against the RTL, and its ``equiv`` check proves it against the synthesized netlist, both with ``scan_en`` and ``test_mode`` at 0. Both passed on both final layouts (``release-1.1-base`` and ``release-1.1-trailer``). The project keeps no proof of its own, since one would repeat the first check. Scan shift is simulated on the final layouts by the scan flush (``make scan-flush-final``), and scan capture is compared by no check.
 
 Mutation check
 --------------
@@ -413,7 +413,7 @@ The sign-off command draws 30 mutants over the RTL and 20 in control logic, and 
      - 26 of 30
      - 19 of 20
 
-On the RTL of commit 36e45f8, which changed the bank engines and the walker, the draws differ from the earlier ones, and the rates below come from ``--only mutants`` runs of each revision at the commit named, with the default draw and with ``--seed 2``, and from the whole sign-off ``signoff-08``. The testbench of commit 825ae40 holds the walk timing check, the exact drain range and the multi-seed workload. That of commit 8eedf39 adds the queued walked update in ``bank_rate``, the busy sequence port in ``axi`` and the repeated last-pop meeting in ``drain_edges``.
+On the RTL of commit 36e45f8, which changed the bank engines and the walker, the draws differ from the earlier ones, and the rates below come from ``--only mutants`` runs of each revision at the commit named, with the default draw and with ``--seed 2``, and from the whole sign-off ``signoff-08``. The release runs ``release-1.1-base`` and ``release-1.1-trailer``, on the testbench of commit 8eedf39 as rewritten without change of behaviour in commit 4c94c93, draw the default mutants again and give that testbench's default rates (27 of 30 and 18 of 20 base, 26 of 30 and 18 of 20 trailer). The testbench of commit 825ae40 holds the walk timing check, the exact drain range and the multi-seed workload. That of commit 8eedf39 adds the queued walked update in ``bank_rate``, the busy sequence port in ``axi`` and the repeated last-pop meeting in ``drain_edges``.
 
 .. list-table::
    :header-rows: 1

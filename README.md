@@ -10,24 +10,24 @@ Routed base revision of run `route-17`: banks in two tiers at the north and sout
 
 ## Status
 
-Release 1.0 (the release runs of commit `c145e4b`, layouts `route-16` and `trailer-10`) is the last release; its note is `doc/release.rst`. Release 1.1 is under way. Since 1.0 the RTL changed for two defects that the workload over eight seeds brought out (commits `4642925` and `36e45f8`), both revisions were laid out again by `make flow` (runs `route-17` and `trailer-11`, flow of commit `4849014`), and `make signoff RECORD=1` ran from a clean checkout of commit `37fa2ac` (run record `runs/release-1.1.rst`).
+Release 1.1 is the current release: both revisions are signed off, each by a whole sign-off under the release bars, in one `make signoff RELEASE=1` from a clean checkout of commit `8ea33fc` (run record `runs/release-1.1.rst`, release note `doc/release.rst`). Since release 1.0 the RTL changed for two defects that the workload over eight seeds brought out (commits `4642925` and `36e45f8`), and both revisions were laid out again by `make flow` (runs `route-17` and `trailer-11`, flow of commit `4849014`), which `make signoff` rebuilt byte-identical.
 
-| revision | layout run | whole sign-off | verdict |
+| revision | layout run | release run (`signoff run --release`) | verdict |
 |---|---|---|---|
-| base | `route-17` | `signoff-08`, in `make signoff` at `37fa2ac` | **SIGNOFF PASS**: 28 checks passed, 6 not applicable (no frozen table, no antenna rules in the kit, no rebuilt views, no hardened macros, no listed faults, figures recorded) |
-| trailer | `trailer-11` | `signoff-09`, in `make signoff` at `37fa2ac`, stopped before its timing audit ended | no verdict: the 23 checks that ended passed (among them bench, coverage, frozen, slack, power, ir, drc and mutants, and the 96 gate-level runs passed in their logs); the timing audit and the checks that wait for it (exceptions, clocks, constrained, sdc) and goals did not end in the session, so the trailer is not signed off on `trailer-11` |
+| base | `route-17` | `release-1.1-base` | **SIGNOFF PASS**: 29 checks passed (record matched), 5 not applicable (no frozen table, no antenna rules in the kit, no rebuilt views, no hardened macros, no listed faults) |
+| trailer | `trailer-11` | `release-1.1-trailer` | **SIGNOFF PASS**: 30 checks passed (record matched; frozen: pins, pin order and outline equal to the base's), 4 not applicable (no antenna rules in the kit, no rebuilt views, no hardened macros, no listed faults) |
 
-The release runs of 1.1 (`signoff run --release`) have not run yet. What stays open, with its reason, is listed under Open items below; `signoff/pending` is empty.
+The base's figures in `runs/signoff.csv` were recorded by its whole sign-off `signoff-08` (`make signoff RECORD=1` at commit `37fa2ac`, same layout), the trailer's by `signoff-10`, a run with `--record` of the nine checks that give recorded figures; a whole trailer run with `--record` was not made, and the release run above is the trailer's whole run. `signoff/pending` is empty.
 
 **RTL freeze:** declared at commit `97ce4b7` with `LANES = 8` and the outline frozen. Since then the trailer revision's walker changed for a setup miss (commit `5ed27b2`), and the bank engines and the walker for failing tests: commit `2a396d3` (an engine refused a new word in the cycle it wrote its queue head), commit `4642925` (a head held by the walker refused a merge, which held ingest in the workload with seed 3) and commit `36e45f8` (a yield to a full engine could cost the walker three cycles, and the merge fix's timing).
 
 ## Targets and results
 
-| target | specification | base (`route-17`, `signoff-08`) | trailer (`trailer-11`, partial sign-off runs, see below) |
+| target | specification | base (`route-17`, `release-1.1-base`) | trailer (`trailer-11`, `release-1.1-trailer`) |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 851 ps, slack >= 0 | +29.5 ps (`snap_ready` into a clock gate enable) | +21.0 ps (`--only slack`, also passed in `signoff-09`) |
-| hold at every corner, both modes | slack >= 0 | +8.5 ps (FF, `upd_data[45]`) | +10.0 ps (FF) |
-| port registers within 5% of the period of the mean clock arrival | 42.55 ps | 28.6 ps SS, 25.0 ps TT, 22.7 ps FF | 19.8 ps SS in the flow (`make check-clock-groups`); sign-off's clocks check did not end |
+| core clock, setup at SS with 5% OCV, extracted | 851 ps, slack >= 0 | +29.5 ps (`snap_ready` into a clock gate enable) | +21.0 ps (walk lane 7's `record[27]` into the packer's `held_quantity[18]`) |
+| hold at every corner, both modes | slack >= 0 | +8.5 ps (FF, `upd_data[45]`) | +10.0 ps (FF, the walker's `next_phase[2]` into the scan input of `next_phase[1]`) |
+| port registers within 5% of the period of the mean clock arrival | 42.55 ps | 28.6 ps SS, 25.0 ps TT, 22.7 ps FF | 22.2 ps SS, 17.2 ps TT, 15.0 ps FF |
 | clk / axi_clk crossing skew of the means (own script, flow) | within 30 ps | 6.5 ps SS, 20.4 ps FF | 15.7 ps SS, 3.8 ps FF |
 | ingest rate in the sustained workload, seeds 1 to 8 | 1 update a cycle | 26,935 of 26,935 offered updates accepted | 27,055 of 27,055 offered updates accepted |
 | full-book snapshot, header to last data beat | 9 cycles (LANES = 8) | 9 cycles | 9 cycles |
@@ -35,12 +35,12 @@ The release runs of 1.1 (`signoff run --release`) have not run yet. What stays o
 | update acceptance to bank or queue write | at most 6 cycles | 5 cycles to bank, 3 to queue; held by an assertion | same RTL path |
 | SLVT share of the final layout's cells (`make vt-share-final`) | at most 35% | 18.5% of 62,265 | 19.4% of 73,395 |
 | starting utilization of the usable rows | trailer 57%, base near 53% | 47.4% of 18,081 um2 (deviation, below) | 56.6% |
-| static IR drop per rail | 2% | VDD 1.262% (8.84 mV), VSS 1.098% | VDD 1.49% (10.5 mV), VSS 1.31% (`signoff-09`, ir passed) |
-| power in the workload, TT | no limit | 196.4 mW | about 199.8 mW (from the instance powers of `signoff-09` and the 50.8 mW of added macro power) |
-| kit DRC deck, LVS, router DRC | pass | pass, 0 router markers | pass, 0 router markers (`signoff-09`) |
-| coverage, lines / branches | 90% / 90% | 97.3% / 97.9% | at least 90% / 90% (`signoff-09` passed coverage; its figures are written only at the end of a run) |
-| mutants, all modules / control logic, default draw | 85% of 30 / 70% of 20 | 86.7% (26 of 30) / 90% (18 of 20); 27 of 30 on the final testbench | 86.7% (26 of 30) / 90% (18 of 20), also on the final testbench |
-| outline, pins, pin order, macro places equal to the base | equal | - | equal: sign-off's frozen check in `signoff-09` and the own macro match (25 macros) |
+| static IR drop per rail | 2% | VDD 1.262% (8.84 mV), VSS 1.098% | VDD 1.494% (10.5 mV), VSS 1.309% |
+| power in the workload, TT | no limit | 196.4 mW | 199.8 mW |
+| kit DRC deck, LVS, router DRC | pass | pass, 0 router markers | pass, 0 router markers |
+| coverage, lines / branches | 90% / 90% | 97.3% / 97.9% | 97.1% / 97.5% |
+| mutants, all modules / control logic, default draw | 85% of 30 / 70% of 20 | 90% (27 of 30) / 90% (18 of 20) | 86.7% (26 of 30) / 90% (18 of 20) |
+| outline, pins, pin order, macro places equal to the base | equal | - | equal: sign-off's frozen check (pins, pin order, outline) and the own macro match (25 macros) |
 | placed instances (estimate) | about 80,000 | 62,265 cells, 5,724 taps, 25 macros (deviation, below) | 73,395 cells, 5,724 taps, 25 macros |
 
 Figures that depend on the macros' timing or power rest on the kit's typical-only macro views and the specification's added macro power, and are estimates. The crossing skew is the flow's own figure on the routed trees (`make crossing`); sign-off's crossing check judges the synchronizers and passed in both runs.
@@ -49,13 +49,11 @@ Figures that depend on the macros' timing or power rest on the kit's typical-onl
 
 ## Open items
 
-- Release 1.1 is not complete. The base revision's whole sign-off on the RTL of release 1.1 gave SIGNOFF PASS (`signoff-08`). The trailer revision's whole sign-off (`signoff-09`, in the same `make signoff` run) passed every check that ended, 23 of them, among them bench, coverage, mutants (26 of 30 and 18 of 20), frozen, slack, power, drop and DRC, and its 96 gate-level runs passed, but was stopped before the timing audit and the checks that wait for it ended, so the trailer revision is not signed off yet. The release runs (`signoff run --release`) of both revisions have not run. The sign-off command's timing audit of each port at the slow corner took 100 minutes of the base's 108-minute run, so the trailer's whole sign-off and the two release runs did not fit in the same session as the layouts.
-- `make signoff` from a clean checkout (commit `37fa2ac`, `RECORD=1`) built both layouts byte-identical to `route-17` and `trailer-11` and passed the base's whole sign-off; the trailer's whole sign-off was stopped before its timing audit ended, so the run did not reach its own checks. Its own checks were run one by one on both final layouts (four-state reset, scan flush, floorplan, crossing balance, SLVT share, clock groups, macro match), and all passed.
+- The trailer revision's figures in `runs/signoff.csv` come from `signoff-10`, which ran with `--record` the nine checks that give recorded figures, not from a whole run with `--record`; its whole run is the release run `release-1.1-trailer`, whose record check compared those figures. The sign-off command's timing audit of every port at the slow corner sets the length of each run (about 2 hours of a trailer run), which is why the trailer's figures were recorded beside the base's release run and not in a whole run of their own.
 - The specification's worst-case snapshot of 25 cycles assumes that a yield to a full engine costs the walker two cycles. Before commit `36e45f8` it could cost three; a probe of 128 load phases of the old uniform traffic now sees two in every yield, but no check at the ports holds it.
 - The block's constraints take `clk` and `axi_clk` as exactly aligned at the pins; the chip must time the crossing paths with its own alignment error.
 - Scan capture, with `test_mode` high and `scan_en` low, is timed by neither sign-off mode. The hand-off times it in a mode of its own (`constraints/capture.sdc`, `make handoff`): hold +9.6 ps at FF on `route-17` and +10.1 ps on `trailer-11`, with the same worst ends as shift mode. It stays an own figure, outside the sign-off of record.
-- The hand-off's own drop report (the flow's analysis at default activity, a cross-check) reads 2.01% on `VDD` at FF for `trailer-11`, above the 2% that sign-off holds with the workload's currents. Sign-off's own drop of `trailer-11`, 1.49% in `signoff-09`, is the measure.
-- The note of what the trailer revision changes (`doc/trailer_changes.rst`) is still the one generated from `signoff-06` and `signoff-07` on the 1.0 layouts; it needs the trailer's whole sign-off of `trailer-11` to be generated again. `runs/signoff.csv` holds the base's figures of `signoff-08` and the trailer's of `signoff-07`.
+- The hand-off's own drop report (the flow's analysis at default activity, a cross-check) reads 2.01% on `VDD` at FF for `trailer-11`, above the 2% that sign-off holds with the workload's currents. Sign-off's own drop of `trailer-11`, 1.494% in `release-1.1-trailer`, is the measure.
 - The trailer revision follows the revised feed specification. If it is not approved, the base revision ships alone; each revision's hand-off stands alone.
 
 ## Building
