@@ -49,7 +49,7 @@ revision    ``clk`` port registers, SS  flow, clock group report         sign-of
 base        1,891                       393.0 to 438.8 ps against a      28.6 ps from the mean, none of
                                         mean of 413.1 ps, within 25.7    1,891 over (``release-1.1-base``)
                                         ps (``route-17``)
-trailer     1,978                       475.9 to 512.2 ps against a      not judged: sign-off's clocks check
+trailer     1,978                       475.9 to 512.2 ps against a      22.2 ps from the mean, none of
                                         mean of 492.4 ps, within 19.8    1,978 over (``release-1.1-trailer``)
                                         ps (``trailer-11``)
 ==========  ==========================  ===============================  ==============================

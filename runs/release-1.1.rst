@@ -134,7 +134,7 @@ Earlier: make signoff RECORD=1 at commit 37fa2ac
 The first ``make signoff`` of release 1.1 (``RECORD=1``, a fresh clone of commit 37fa2ac) built the same two
 layouts byte-identical and gave SIGNOFF PASS for the base in ``signoff-08`` (28 checks passed, figures
 recorded, 6,508 s). It was stopped by hand after 3 h 9 min, 62 minutes into the trailer's whole sign-off
-``signoff-09``, so that the session could land; the 23 checks of ``signoff-09`` that had ended passed, and its
+``signoff-09``; the 23 checks of ``signoff-09`` that had ended passed, and its
 timing audit had not ended. The own checks were then run one by one on the same layouts and passed.
 
 Mutation checks on the final testbench
@@ -150,4 +150,6 @@ The testbench of commit 8eedf39 holds every stretch of the final one; commit 4c9
    trailer  default draw  all 26 of 30, control 18 of 20   survivors 11, 13, 15, 24; 105, 106
    trailer  --seed 2      all 26 of 30, control 19 of 20   survivors 0, 2, 28, 32; 109
 
-The release runs above draw the default mutants again on the same RTL and testbench and give the same rates.
+The gate-level check with the testbench of commit 8eedf39 passed on both final layouts (``--only gatesim``: 24
+of 24 items, 449 s base and 797 s trailer, with 4 threads), with ``drain_edges`` at about 40,600 cycles. The
+release runs above draw the default mutants again on the same RTL and testbench and give the same rates.

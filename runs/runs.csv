@@ -34,6 +34,6 @@ trailer-11,2026-12-24,4849014,route,12.0,0.0,10.1,595,0,,73420,RTL of 36e45f8; f
 signoff-08,2026-12-24,37fa2ac,sign-off,29.5,0.0,8.5,,0,10022,62290,route-17 layout; make signoff RECORD=1 from a clean checkout; SIGNOFF PASS with 28 checks passed; IR VDD 1.262%; 6508 s
 synth-03,2026-12-24,36e45f8,synthesis (by module),,,,,,,,both revisions synthesized with module boundaries kept, on the RTL of release 1.1; not laid out
 signoff-09,2026-12-24,37fa2ac,sign-off (stopped),21.0,0.0,10.0,,0,,73420,trailer-11 layout; make signoff RECORD=1; stopped by hand after 62 min during the timing audit; 23 checks passed, no verdict; IR VDD 1.49%; setup and hold from --only slack
-signoff-10,2026-12-24,8ea33fc,sign-off (--only record),21.0,0.0,10.0,,0,12131,73420,trailer-11 layout; --only of the nine checks that give recorded figures (bench placement size routing slack power constrained exceptions goals) with --record; 9 passed; 37 figures written; 8,700 s
+signoff-10,2026-12-24,8ea33fc,sign-off (--only record),21.0,0.0,10.0,,0,12131,73420,trailer-11 layout; --only of the nine checks that give recorded figures (bench placement size routing slack power constrained exceptions goals) with --record; 9 passed; 37 figures written; 8678 s
 release-1.1-base,2026-12-24,8ea33fc,sign-off (--release),29.5,0.0,8.5,,0,10022,62290,route-17 layout rebuilt by make signoff RELEASE=1 from a clean checkout; SIGNOFF PASS with 29 checks passed (record matched); 6985 s
 release-1.1-trailer,2026-12-24,1646ac5,sign-off (--release),21.0,0.0,10.0,,0,12131,73420,trailer-11 layout rebuilt by make signoff RELEASE=1 from a clean checkout; SIGNOFF PASS with 30 checks passed (record matched); IR VDD 1.494%; 7978 s
