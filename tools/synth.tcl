@@ -46,6 +46,10 @@ set read_args [list -top $top]
 foreach dir $::env(SYNTH_INCLUDES) { lappend read_args -include $dir }
 foreach name $::env(SYNTH_DEFINES) { lappend read_args -define $name }
 foreach macro $macro_models { lappend read_args -blackbox $macro }
+# boxes that the flow maps to kit cells after synthesis (the metal-programmable tie cells)
+if {[info exists ::env(SYNTH_BOXES)]} {
+    foreach box $::env(SYNTH_BOXES) { lappend read_args -blackbox $box }
+}
 read_rtl {*}$read_args {*}$::env(SYNTH_FILES)
 
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
