@@ -34,6 +34,9 @@ FLOW_RTL := $(call design_key,files)
 FLOW_INCLUDES := $(call design_key,inc)
 FLOW_DEFINES := $(call design_key,defines)
 
+# boxes kept by synthesis and mapped to the kit's tie cells by flow/map_ties.py (rtl/metal_id.sv)
+SYNTH_BOXES = metal_tie_lo metal_tie_hi
+
 # cells that placement and repair must not add
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
 
@@ -54,9 +57,10 @@ synth:
 	@test -n "$(FLOW_TOP)" || { echo "synth: design.json gives no top module and file list"; exit 1; }
 	@mkdir -p $(SYNTH_DIR)
 	@$(STAMP) $(FLOW_STAMPS)/synth --in $(FLOW_RTL) $(SYNTH_SCRIPT) tools/tools.mk constraints/func.sdc \
-	    --set TOP=$(FLOW_TOP) DEFINES='$(FLOW_DEFINES)' $(FLOW_SETTINGS) --out $(FLOW_NETLIST) -- \
+	    flow/map_ties.py --set TOP=$(FLOW_TOP) DEFINES='$(FLOW_DEFINES)' BOXES='$(SYNTH_BOXES)' $(FLOW_SETTINGS) \
+	    --out $(FLOW_NETLIST) -- \
 	    sh -c "$(call synth_env,$(SYNTH_DIR)) $(call SYNTH_CMD,$(SYNTH_DIR)) > $(SYNTH_DIR)/synth.log 2>&1 \
-	           && cp $(SYNTH_DIR)/synth.v $(FLOW_NETLIST) && tail -12 $(SYNTH_DIR)/synth.log"
+	           && $(PYTHON) flow/map_ties.py $(SYNTH_DIR)/synth.v $(FLOW_NETLIST) && tail -12 $(SYNTH_DIR)/synth.log"
 	@$(PYTHON) flow/vt_share.py $(FLOW_NETLIST)
 
 # the same synthesis kept by module, for the cell count of each unit

@@ -314,6 +314,11 @@ The AXI4-Lite slave has a 12-bit byte address and 32-bit registers at word addre
      - RO
      - 0
      - updates that found a full queue
+   * - 0x01C
+     - ``METAL_ID``
+     - RO
+     - see fields
+     - [3:0] revision of the metal layers: 0 as the base layers are laid out, and changed only by a change of the metal and via layers
    * - 0x020
      - ``PB_INDEX``
      - RW

@@ -52,6 +52,7 @@ module axi_regs #(
     localparam logic [9:0] WORD_SNAPSHOTS = 10'h004;
     localparam logic [9:0] WORD_ABORTS = 10'h005;
     localparam logic [9:0] WORD_OVERFLOWS = 10'h006;
+    localparam logic [9:0] WORD_METAL_ID = 10'h007;
     localparam logic [9:0] WORD_PB_INDEX = 10'h008;
     localparam logic [9:0] WORD_PB_DATA = 10'h009;
 
@@ -209,6 +210,11 @@ module axi_regs #(
     // read channel
     logic [31:0] local_read_data;
 
+    // revision of the metal layers, from tie cells that a metal-only change can switch
+    logic [3:0] metal_id_value;
+
+    metal_id #(.VALUE(4'd0)) u_metal_id (.id(metal_id_value));
+
     always_comb begin
         local_read_data = 32'd0;
         case (read_word)
@@ -219,6 +225,7 @@ module axi_regs #(
             WORD_SNAPSHOTS: local_read_data = snapshots;
             WORD_ABORTS:    local_read_data = aborts;
             WORD_OVERFLOWS: local_read_data = overflows;
+            WORD_METAL_ID:  local_read_data = {28'd0, metal_id_value};
             WORD_PB_INDEX:  local_read_data = {25'd0, pb_index_register};
             default:        local_read_data = 32'd0;
         endcase

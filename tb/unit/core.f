@@ -4,6 +4,7 @@ rtl/clock_gate.sv
 rtl/book_bank.sv
 rtl/queue_ram.sv
 rtl/oe_pass.sv
+rtl/metal_id.sv
 rtl/axi_regs.sv
 rtl/walk_mux.sv
 rtl/walk_lane.sv

@@ -9,7 +9,7 @@ UNIT_SEEDS = 1 2 3
 VERILATOR ?= verilator
 
 UNIT_LINT_TOPS = walk_datapath snap_packer axi_regs oe_pass reset_sync book_bank queue_ram
-UNIT_LINT_FILES = rtl/walk_datapath.sv rtl/walk_mux.sv rtl/walk_lane.sv rtl/snap_packer.sv rtl/axi_regs.sv \
+UNIT_LINT_FILES = rtl/walk_datapath.sv rtl/walk_mux.sv rtl/walk_lane.sv rtl/snap_packer.sv rtl/metal_id.sv rtl/axi_regs.sv \
                   rtl/oe_pass.sv rtl/reset_sync.sv rtl/clock_gate.sv rtl/book_bank.sv rtl/queue_ram.sv \
                   tb/models/fakeram_256x128.v tb/models/fakeregfile_128x64.v
 
