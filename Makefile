@@ -56,7 +56,7 @@ ci-layout-base:
 ci-layout-trailer:
 	@$(call ci_job,layout_trailer,xcheck-rtl flow-ci scan-flush REVISION=trailer THREADS=$(CI_THREADS_trailer))
 
-check-early: place
+check-early: spares
 	$(SIGNOFF) run $(revision_config) -j $(THREADS) --early $(PLACED_DEF) \
 	    --out build/signoff/early$(if $(filter trailer,$(REVISION)),_trailer)
 

@@ -49,7 +49,7 @@ ORFS = env PROJECT_ROOT=$(CURDIR) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
 FLOW_SETTINGS = --set THREADS=$(THREADS) DONT_USE='$(FLOW_DONT_USE)' CTS='$(PNR_CTS_ARGS)'
 write_def = FLOW_DB=$(1) $(PNR_EXE) -exit -no_init flow/write_def.tcl
 
-.PHONY: synth synth-by-module outline floorplan place cts route eco gds flow flow-ci picture vt-share check-floorplan \
+.PHONY: synth synth-by-module outline floorplan place spares spares-map cts route eco gds flow flow-ci picture vt-share check-floorplan \
         timing-triage congestion-map flow-clean clock-groups check-clock-groups check-clock-groups-bad
 
 # synthesis at the slow corner
@@ -84,7 +84,7 @@ vt-share: synth
 floorplan: synth
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
 	@$(STAMP) $(FLOW_STAMPS)/floorplan --in $(FLOW_NETLIST) flow/floorplan.py flow/floorplan.json \
-	    $(wildcard flow/bank_map.json flow/regfile_map.json) flow/config.mk flow/scan_swap.tcl flow/tapcell.tcl \
+	    $(wildcard flow/bank_map.json flow/regfile_map.json) flow/config.mk flow/footprint.tcl flow/scan_swap.tcl flow/tapcell.tcl \
 	    flow/pdn.tcl constraints/func.sdc $(FLOW_SETTINGS) --out $(FLOW_RESULTS)/2_floorplan.odb -- \
 	    sh -c "$(PYTHON) flow/floorplan.py generate --netlist $(FLOW_NETLIST) --out $(FLOW_FLOORPLAN_DIR) \
 	           && cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc \
@@ -93,13 +93,19 @@ floorplan: synth
 # placement, with the scan chains stitched after global placement and setup repaired on ideal clocks
 place: floorplan
 	@$(STAMP) $(FLOW_STAMPS)/place --in $(FLOW_RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl \
+	    $(FLOW_SETTINGS) --out $(FLOW_RESULTS)/3_6_place_repair_timing.odb -- \
+	    sh -c "$(ORFS) do-place do-3_6_place_repair_timing"
+
+# spare cells in clusters by region, tied off, and the other tie cell of every METAL_ID bit
+spares: place
+	@$(STAMP) $(FLOW_STAMPS)/spares --in $(FLOW_RESULTS)/3_6_place_repair_timing.odb flow/config.mk flow/spares.tcl \
 	    $(FLOW_SETTINGS) --out $(FLOW_RESULTS)/3_place.odb -- \
-	    sh -c "$(ORFS) do-place do-3_6_place_repair_timing \
-	           && cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb \
+	    sh -c "$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/spares.tcl RUN_LOG_NAME_STEM=3_7_spares run \
+	           && cp $(FLOW_RESULTS)/3_7_spares.odb $(FLOW_RESULTS)/3_place.odb \
 	           && $(call write_def,$(FLOW_RESULTS)/3_place)"
 
 # clock trees, the macros hung on the register tree, the crossing balanced, then timing repair
-cts: place
+cts: spares
 	@$(STAMP) $(FLOW_STAMPS)/cts --in $(FLOW_RESULTS)/3_place.odb flow/config.mk flow/cts_pre.tcl \
 	    flow/cts_post.tcl flow/clock_skew.tcl flow/clock_gate_split.tcl flow/macro_clock.tcl flow/clock_groups.tcl \
 	    flow/port_balance.tcl flow/scan_reorder.tcl \
@@ -160,7 +166,11 @@ picture: gds
 	FLOW_DEF=$(FLOW_FINAL)/snap_cycler.def FLOW_PNG=$(FLOW_FINAL)/snap_cycler.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl
 
-flow: gds picture check-floorplan views check-clock-groups
+# map of the spare cells and METAL_ID tie pairs over the finished layout
+spares-map: gds
+	$(PYTHON) flow/spares_map.py --def $(FLOW_FINAL)/snap_cycler.def --png $(FLOW_FINAL)/spares.png
+
+flow: gds picture spares-map check-floorplan views check-clock-groups
 	$(PYTHON) flow/timing_triage.py $(FLOW_DIR)/orfs/reports/asap7/snap_cycler/base/routed_paths.rpt
 
 # continuous integration: the whole flow through detailed routing and the checks on its placement
@@ -169,12 +179,12 @@ flow-ci: route check-floorplan
 	$(PYTHON) flow/vt_share.py $(FLOW_RESULTS)/5_route.def
 
 # checks on the placed design
-check-floorplan: place
+check-floorplan: spares
 	$(PYTHON) flow/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --chains $(FLOW_RESULTS)/scan_chains_place.txt \
 	    --netlist $(FLOW_NETLIST) --revision $(REVISION) --json $(FLOW_REPORTS)/check_floorplan.json
 
 FLOW_TIMING_LIBS = $(SYNTH_LIBS)
-timing-triage: place
+timing-triage: spares
 	FLOW_LIBS='$(FLOW_TIMING_LIBS)' FLOW_DB=$(FLOW_RESULTS)/3_place FLOW_SDC=constraints/func.sdc \
 	    FLOW_REPORT=$(FLOW_REPORTS)/placed_paths.rpt $(PNR_EXE) -exit -no_init flow/report_timing.tcl
 	$(PYTHON) flow/timing_triage.py $(FLOW_REPORTS)/placed_paths.rpt

@@ -4,7 +4,8 @@
   check_floorplan.py --def PLACED.def --chains scan_chains.txt --netlist SYNTH.v [--revision trailer]
 
 Checked: utilization of the usable rows, macro keep-outs, pin sides and layers, macro orientation toward the
-channels and the inner side, the sixteen scan chains, the buffered scan enable, and the routing layers.
+channels and the inner side, the sixteen scan chains, the buffered scan enable, the routing layers, and the
+spare cells: their share of the cell area, their reach over the logic, their tie-off, and the METAL_ID tie pairs.
 """
 
 import argparse
@@ -26,6 +27,10 @@ CHAIN_CLOCKS = {**{index: "clk" for index in range(15)}, 15: "axi_clk"}
 SYNCHRONIZER_FIRST = r"reset_sync\.first_stage"
 SCAN_EN_MAX_FANOUT = 64
 SIGNAL_LAYERS = ("M2", "M7")
+SPARE_SHARE = (0.01, 0.02)
+SPARE_REACH_UM = 30.0
+METAL_ID_BITS = 4
+METAL_ID_PAIR_UM = 5.0
 
 
 class Layout:
@@ -289,7 +294,8 @@ def check_chains(checks, layout, masters, chains_file):
         index, position, name = line.split(maxsplit=2)
         chains[int(index)].append(unescape(name))
     checks.expect(sorted(chains) == list(range(CHAINS)), f"chains {sorted(chains)}, expected 0 to {CHAINS - 1}")
-    scan_flops = {name for name, (master, *_) in layout.components.items() if master.startswith("SDFH")}
+    scan_flops = {name for name, (master, *_) in layout.components.items()
+                  if master.startswith("SDFH") and not name.startswith("spare_")}
     plain_flops = [name for name, (master, *_) in layout.components.items() if master.startswith("DFFHQN")]
     stitched = [name for members in chains.values() for name in members]
     checks.expect(set(stitched) == scan_flops and len(stitched) == len(scan_flops),
@@ -337,6 +343,74 @@ def check_layers(checks, layout, config_text, pdn_text):
     checks.expect(not offending, f"{len(offending)} signal nets routed on M1, M8 or M9, first {offending[:3]}")
 
 
+def check_spares(checks, layout, masters):
+    """Spare cells: share, reach over the logic, tie-off, and the METAL_ID tie pairs."""
+    def area(master):
+        width, height = masters[master]["size"]
+        return width * height
+
+    logic = {name: value for name, value in layout.components.items()
+             if masters.get(value[0], {}).get("class") == "CORE" and not value[0].startswith(("TAPCELL", "FILLER", "DECAP"))
+             and not name.startswith(("spare_", "metal_id_alt_"))}
+    spares = {name: value for name, value in layout.components.items() if name.startswith("spare_")}
+    logic_area = sum(area(master) for master, *_ in logic.values())
+    spare_area = sum(area(master) for master, *_ in spares.values())
+    share = spare_area / logic_area if logic_area else 0.0
+    checks.expect(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+                  f"spare cells take {100 * share:.2f}% of the cell area, outside {100 * SPARE_SHARE[0]:.0f} "
+                  f"to {100 * SPARE_SHARE[1]:.0f}%")
+    flops = [(x, y) for name, (master, x, y, _) in spares.items() if master.startswith("SDFH")]
+    checks.expect(bool(flops), "no spare flip-flop")
+    reach = 0.0
+    if flops:
+        for _, x, y, _ in logic.values():
+            reach = max(reach, min(abs(x - fx) + abs(y - fy) for fx, fy in flops))
+    checks.expect(reach <= SPARE_REACH_UM, f"a cell lies {reach:.1f} um from the nearest spare flip-flop, "
+                  f"over {SPARE_REACH_UM} um")
+
+    # every spare input on a tie-low cell of its own cluster, every spare output open
+    untied = []
+    driven = []
+    for name, (master, *_) in spares.items():
+        if master.startswith("TIELO") and "_tie" in name:
+            continue
+        for pin, direction in masters[master]["pins"].items():
+            net = layout.net_of.get((name, pin))
+            if direction == "INPUT":
+                drivers = [instance for instance, other in layout.nets.get(net, [])
+                           if layout.components.get(unescape(instance), ("",))[0].startswith("TIELO")]
+                if net is None or len(drivers) != 1 or not unescape(drivers[0]).startswith(name.split("_")[0] + "_"
+                                                                                        + name.split("_")[1] + "_"):
+                    untied.append(f"{name}/{pin}")
+            elif direction == "OUTPUT" and net is not None:
+                driven.append(f"{name}/{pin}")
+    checks.expect(not untied, f"{len(untied)} spare inputs not on a tie-low cell of their cluster, first {untied[:3]}")
+    checks.expect(not driven, f"{len(driven)} spare outputs drive a net, first {driven[:3]}")
+
+    # each METAL_ID bit: its tie cell and the other kind beside it, output open
+    pairs = 0
+    for bit in range(METAL_ID_BITS):
+        ties = [(name, value) for name, value in layout.components.items()
+                if re.fullmatch(rf"u_axi_regs\.u_metal_id\.g_bit\[{bit}\]\.g_(lo|hi)\.u_tie", name)]
+        alternate = layout.components.get(f"metal_id_alt_{bit}")
+        if len(ties) != 1 or alternate is None:
+            continue
+        (name, (master, x, y, _)), (other, ax, ay, _) = ties[0], alternate
+        kinds = {master[:5], other[:5]}
+        if (kinds == {"TIELO", "TIEHI"} and abs(x - ax) + abs(y - ay) <= METAL_ID_PAIR_UM
+                and layout.net_of.get((f"metal_id_alt_{bit}", "H" if other.startswith("TIEHI") else "L")) is None
+                and layout.net_of.get((name, "L" if master.startswith("TIELO") else "H")) is not None):
+            pairs += 1
+    checks.expect(pairs == METAL_ID_BITS, f"{pairs} of {METAL_ID_BITS} METAL_ID bits have a tie cell and an open "
+                  f"tie cell of the other kind within {METAL_ID_PAIR_UM} um")
+    rows = sum(width * floorplan.SITE[1] for _, _, width in layout.rows)
+    print(f"spares: {len(spares)} cells, {spare_area:.1f} um2, {100 * share:.2f}% of {logic_area:.1f} um2 of "
+          f"placed cells; utilization {100 * logic_area / rows:.1f}% without spares, "
+          f"{100 * (logic_area + spare_area) / rows:.1f}% with; reach {reach:.1f} um")
+    return {"spare_cells": len(spares), "spare_area_um2": spare_area, "placed_cell_area_um2": logic_area,
+            "placed_utilization": logic_area / rows, "placed_utilization_with_spares": (logic_area + spare_area) / rows}
+
+
 def liberty_files():
     folder = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
     return [str(path) for path in sorted(folder.glob("asap7sc7p5t_*_SS_nldm_*.lib*"))
@@ -369,6 +443,7 @@ def main():
     check_pins(checks, layout)
     check_chains(checks, layout, masters, args.chains)
     check_layers(checks, layout, (FLOW / "config.mk").read_text(), (FLOW / "pdn.tcl").read_text())
+    figures.update(check_spares(checks, layout, masters))
 
     figures.update({"checks_passed": checks.passed, "checks_failed": len(checks.failures)})
     if args.json:

@@ -25,7 +25,7 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan: outline, macros and pins from flow/floorplan.py
 include $(FLOW_FLOORPLAN_DIR)/floorplan.mk
-export FOOTPRINT_TCL = $(FLOW_FLOORPLAN_DIR)/pins.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/footprint.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_FLOORPLAN_DIR)/macros.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 
@@ -43,6 +43,10 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export TNS_END_PERCENT = 100
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+
+# spare cells: share of the standard-cell area (flow/spares.tcl)
+export SPARE_SHARE = 0.018
+export SPARE_REACH_UM = 25
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

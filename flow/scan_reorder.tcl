@@ -77,13 +77,13 @@ dict for {chain names} $members {
 }
 close $order
 
-# buffers that drove shift inputs and now drive nothing
+# buffers that drove shift inputs and now drive nothing; the spare buffers stay
 set removed 1
 set dropped 0
 while {$removed} {
     set removed 0
     foreach inst [$block getInsts] {
-        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        if {![regexp {^BUF} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
         set output [$inst findITerm Y]
         set net [$output getNet]
         if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {

@@ -3,7 +3,8 @@
 
 Each chain's length is its number of scan flops. SDFH has only QN, so every
 element inverts, and a chain of odd length delivers the complement of what
-entered it. Every scan flop of the netlist must stand in exactly one chain.
+entered it. Every scan flop of the netlist must stand in exactly one chain, but
+the spare flops (spare_*), whose clock and scan pins are tied off.
 """
 
 import argparse
@@ -12,6 +13,7 @@ import sys
 
 CHAINS = 16
 SCAN_FLOP = re.compile(r"^\s*(SDFH\w+)\s+(\\\S+|\S+)\s*\(")
+SPARE = "spare_"
 
 
 def plain_name(name):
@@ -49,7 +51,7 @@ def read_scan_flops(path):
     with open(path) as handle:
         for line in handle:
             match = SCAN_FLOP.match(line)
-            if match:
+            if match and not plain_name(match.group(2)).startswith(SPARE):
                 flops.add(plain_name(match.group(2)))
     return flops
 
