@@ -170,6 +170,79 @@ straps at 2.7 um brought the worst drop back to the standard cells. The M6 and M
 The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report. Before that
 report ``flow/final_pre.tcl`` sets them to the extraction rules' 8.4e-3 and 8.9e-3 ohm per square.
 
+Spare cells
+-----------
+
+A late functional change must be made in the metal and via layers alone, on cells that are already placed.
+Both revisions therefore carry clusters of spare cells, placed by ``flow/spares.tcl`` (``make spares``) after
+placement repair and before the clock trees. The content of a cluster is sized from the changes that this
+block meets: a register field (a few flip-flops, their decode and a read-mux term per bit), a control term in
+the walker or the bank engines (two to four gates), a bit of the snapshot datapath (an AND-OR per bit and its
+select), and a counter of a few bits (a flip-flop, an XOR2 and an AND2 per bit). The kit's half adder comes
+only in the fractional size that the flow bars for pin access, so an increment is built from XOR2 and AND2.
+
+=========================================  =====  ==========================================================
+cells (RVT)                                count  serves
+=========================================  =====  ==========================================================
+``INVx2``, ``INVx4``                       2, 1   polarity, selects
+``BUFx2``, ``BUFx4``                       1, 1   a long new net, a new load on a weak driver
+``NAND2x1``, ``NOR2x1``                    2, 2   control terms, decode
+``AND2x2``, ``OR2x2``                      1, 1   carry, enables
+``AOI21x1``, ``OAI21x1``                   1, 1   control terms
+``AOI22x1``, ``OAI22x1``, ``AO22x1``       1 each read-mux terms, datapath selects
+``XOR2x1``, ``XNOR2x1``                    1, 1   counter bits, compares
+``SDFHx1``                                 3      register bits
+``TIEHIx1``, ``TIELOx1``                   1, 1   new constants
+=========================================  =====  ==========================================================
+
+A cluster holds these 23 cells and four tie-low cells that tie off their 51 inputs, at most 16 to a tie cell,
+in 3.27 um2. The number of clusters is 1.8% of the placed standard-cell area (``SPARE_SHARE``) over the
+cluster area. They are placed in this order:
+
+* a seventh of them near the registers of the north and south ports, shared by their counts, at equal steps
+  along each group and 8 um toward the middle of the block, so that they stay off the port registers;
+* a twentieth near the registers of the pass-through bus (the west and east pins), 8 um inward;
+* then one at the logic cell farthest from every cluster, again and again, until every logic cell lies
+  within 25 um of a cluster (``SPARE_REACH_UM``, Manhattan), or the count is spent;
+* the rest in proportion to the logic area of each region, at equal steps of the cumulative area along the
+  region's long axis (down a channel, across the band).
+
+The script finds the regions from the placed macros: the tiers are the macros that reach furthest north and
+south, the channels are the gaps of 10 um or more between the north tier's macros, and the band lies between
+the tiers. Cells near the port registers and within 4 um of the north and south edges are not taken as
+points. Clusters start on logic cells, which lie in rows clear of the macro keep-outs, and the legalizer
+places every spare in a free site nearby.
+
+Every spare input is tied low, every output is left open, and the spare flip-flops have their clock, data,
+scan input and scan enable tied low and stand outside the scan chains. Spares are named ``spare_c<cluster>_``
+and marked don't-touch, so that no later repair sizes or removes them. The stage writes the list of clusters
+and cells to ``spares.txt`` beside its database, and ``make spares-map`` draws them over the finished layout
+(``flow/spares_map.py``). Sign-off's structure check passes the spares with no listed exception.
+
+Each bit of ``METAL_ID`` is the output of a tie cell of its own, which synthesis keeps as a box and the flow
+maps to the kit's tie cell (``rtl/metal_id.sv``, ``flow/map_ties.py``). The floorplan marks those four tie
+cells don't-touch before the tie fanout repair (``flow/footprint.tcl``), which would otherwise replace them by
+tie cells named after their loads, and the spare stage places beside each a tie cell of the other kind,
+``metal_id_alt_<bit>``, with its output open. A metal-only change moves the bit's net from the one to the
+other.
+
+==========================================  ===============================  ===============================
+figure                                      base (``route-18``)              trailer (``trailer-12``)
+==========================================  ===============================  ===============================
+clusters                                    54                               64
+by region: band, channels 1 to 4            13, 6, 8, 10, 6                  14, 9, 9, 9, 10
+near north, south ports; pass-through bus   5, 3; 3                          6, 4; 3
+spare cells, area                           1,458, 176.4 um2                 1,728, 209.0 um2
+share of the placed cell area               1.90% of 9,288.6 um2             1.90% of 10,993.3 um2
+farthest logic cell from a spare flip-flop  27.8 um                          23.9 um
+placed utilization of the rows, without     51.4%                            60.8%
+and with spares                             52.3%                            62.0%
+==========================================  ===============================  ===============================
+
+The placed utilization counts every standard cell of the placed layout but taps over the 18,081 um2 of usable
+rows, after placement repair. The starting utilization of the outline's sizing counts the synthesized cells
+and stays 47.9% and 56.7%.
+
 Checks
 ------
 

@@ -330,7 +330,7 @@ The AXI4-Lite slave has a 12-bit byte address and 32-bit registers at word addre
      - undefined
      - [23:0] price base of instrument ``PB_INDEX``, held in the core
 
-Bits not listed read as 0. The counters and ``STATUS`` belong to the core and follow the core reset. ``CTRL``, ``SCHEDULE`` and ``PB_INDEX`` belong to the register domain and follow ``axi_rst_n``.
+Bits not listed read as 0. ``METAL_ID`` gives the revision of the metal and via layers. Each of its bits is set by a tie cell beside which the layout holds a tie cell of the other kind, so that a change of those layers alone can switch it. It reads 0 in the base layers of both revisions. The counters and ``STATUS`` belong to the core and follow the core reset. ``CTRL``, ``SCHEDULE`` and ``PB_INDEX`` belong to the register domain and follow ``axi_rst_n``.
 
 A write to ``PB_DATA`` is handed to the core and answered once the core has stored the price base, with OKAY. The core stores it within 64 ``clk`` cycles. If it cannot (the sequence memory's write port was busy for the whole time), the write is answered with SLVERR and the price base is unchanged, so that software can retry. A write or read of ``PB_DATA`` while the core is in reset or its init sweep is answered with SLVERR, and the price base is unchanged or the data is 0. Price bases are not set by any reset, so software must write the price base of every instrument before it is walked. A walk that meets a price-base write of its instrument uses the old or the new base, in a free order, and uses that one base for the header and every record.
 

@@ -5,6 +5,7 @@
 
 turned_bank.def   one bank of the north tier unmirrored, so its pins face the back of its neighbour
 moved_pin.def     oe_in[0] moved from the west edge to the north edge
+untied_spare.def  input A of the spare NAND2 spare_c0_nand2x1_0 taken off its tie-low net
 """
 
 import re
@@ -31,7 +32,12 @@ def main():
     moved = (text[:pin.start()] + pin.group(1) + "M5" + pin.group(2) +
              f" {int(die.group(1)) // 3} {int(die.group(2)) - 200} )" + text[pin.end():])
     (out / "moved_pin.def").write_text(moved)
-    print(f"floorplan_mutations: wrote {out}/turned_bank.def and {out}/moved_pin.def")
+
+    untied, count = re.subn(r"( \( spare_c0_tie0 L \)[^;]*?) \( spare_c0_nand2x1_0 A \)", r"\1", text, count=1)
+    if count != 1:
+        sys.exit("floorplan_mutations: spare_c0_nand2x1_0 A on spare_c0_tie0_net not found")
+    (out / "untied_spare.def").write_text(untied)
+    print(f"floorplan_mutations: wrote {out}/turned_bank.def, moved_pin.def and untied_spare.def")
 
 
 if __name__ == "__main__":
