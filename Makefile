@@ -8,6 +8,7 @@ include model/model.mk
 include murphi/model.mk
 include tests/checks.mk
 include flow/drop_note.mk
+include eco/eco.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/snap_cycler.toml
