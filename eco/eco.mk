@@ -14,12 +14,13 @@ eco_inputs := $(shell $(eco_find) -print)
 
 eco-source: $(ECO_DIR)/source.stamp
 
-# A fresh copy each time, so that no hunk meets a file that an earlier run already patched.
+# A fresh copy each time, so that no hunk meets a file that an earlier run already patched. No fuzz is
+# allowed, so a hunk whose context has changed fails instead of landing on lines that only look alike.
 $(ECO_DIR)/source.stamp: $(eco_inputs)
 	rm -rf $(ECO_SRC) $@
 	mkdir -p $(ECO_SRC)
 	$(eco_find) -print0 | tar -c --null -T - -f - | tar -x -C $(ECO_SRC)
-	cd $(ECO_SRC) && patch -p1 --batch --forward -i $(ECO_PATCH) > $(abspath $(ECO_DIR))/patch.log 2>&1; status=$$?; \
+	cd $(ECO_SRC) && patch -p1 --batch --forward --fuzz=0 -i $(ECO_PATCH) > $(abspath $(ECO_DIR))/patch.log 2>&1; status=$$?; \
 	    cat $(abspath $(ECO_DIR))/patch.log; \
 	    if [ $$status -ne 0 ]; then echo "eco-source: $(ECO_PATCH) does not apply, see $(ECO_DIR)/patch.log"; exit 1; fi
 	touch $@
