@@ -166,6 +166,8 @@ field              bits        meaning
 ``sequence``       39:8        sequence number of the book that the snapshot shows
 ``price_base``     63:40       price base used for every record
 ``rewalk``         64          this walk repeats one that overflowed
+``pass``           72:65       pass of the schedule that the snapshot belongs to, from ``METAL_ID`` 1
+                               on, and zero in the base layers (see Pass number)
 all others                     zero
 =================  ==========  ===================================================
 
@@ -221,9 +223,48 @@ Walk schedule
 
 While ``CTRL.enable`` is set, instruments are walked back to back in schedule order: ``first``, ``first + stride``, and so on while the number is at most ``last``, then ``first`` again. A stride of 0 is taken as 1. If ``first`` is greater than ``last``, only ``first`` is walked. A write to ``SCHEDULE`` takes effect at the next walk to start, which is the new ``first``. Clearing ``enable`` lets the snapshot whose header has been sent finish, and no new one starts.
 
+When the new ``first`` is also the next instrument of the old schedule, the order is free. The next header of that instrument can belong to the old schedule's walk, which had started before the write took effect, and a walk of the same instrument as the new ``first`` then follows it. Or it can be the new ``first`` itself, when the write cut the old walk before its header. From ``METAL_ID`` 1 on, the header's ``pass`` tells the two apart, since only the new ``first`` starts a pass.
+
 A walk that overflows before its last block has been read is repeated with ``rewalk`` set. After an abort beat of ``j``, the next walk to start is that of ``j`` with ``rewalk`` set. The walk of the next scheduled instrument may already be prepared when the abort comes, and its header then goes out first. If that rewalk is aborted as well, the walker goes on with the next scheduled instrument and repeats ``j`` after it, again with ``rewalk`` set, so that a hot instrument never stops the schedule. An overflow before the header has been sent sends nothing, and ``j`` is then walked with ``rewalk`` set in its normal place. Every header without ``rewalk`` is the next scheduled instrument.
 
+One rewalk repeats every walk of ``j`` that is owed. If ``j`` already owes a rewalk when another walk of it is aborted, for example the scheduled walk of ``j`` that follows an aborted rewalk of ``j``, a single walk of ``j`` with ``rewalk`` set follows and serves both, in the place of the earlier one.
+
 The walker does not start an instrument whose previous walk has not finished draining. It waits for that drain and then walks it. A drain ends within 10 cycles when its banks have room, and within 32 cycles when all its deltas fall on one bank whose pending queue is full while the walker reads the same group.
+
+Pass number
+~~~~~~~~~~~
+
+Header bits 72 to 65 carry the pass number in metal revision 1, which reads ``METAL_ID`` 1, and in every later one. Metal revision 1 is made from the base layers of either revision by a change of the metal and via layers alone. In the base layers, which read ``METAL_ID`` 0, they are zero in both revisions, like the other unlisted header bits, and the rest of this section does not apply. Nothing else at the ports differs between the two.
+
+A pass of the schedule starts with each walk of ``first`` in its scheduled place. A header's ``pass`` is the number of passes started since the core reset, modulo 256, counted when the header is sent and including the pass that the header itself starts. It is therefore the number of headers since the core reset, this one included, that start a pass. The first header after a core reset is a walk of ``first`` and carries 1, the 256th pass carries 0 and the 257th carries 1 again.
+
+These headers start a pass:
+
+* every header of ``first`` without ``rewalk``;
+* a header of ``first`` with ``rewalk`` while no abort beat of ``first`` waits for its rewalk. Such a rewalk repeats a walk of ``first`` that an overflow cut before its header, which the ports never showed. It takes that walk's place in the schedule and starts the pass that the cut walk began.
+
+Every other header carries the number of passes started so far, the pass that it belongs to. That includes a rewalk out of turn, which repeats a walk that ended with an abort beat, of ``first`` or of any other instrument. It starts no pass and carries the pass in progress when its header is sent, which can be later than the pass of the walk that it repeats. The abort and trailer beats carry no pass number.
+
+The count changes only as follows.
+
+==================================  ===========================================================================
+event                               pass number
+==================================  ===========================================================================
+write to ``SCHEDULE``               the next walk to start is of the new ``first`` and starts a pass; a walk
+                                    that the write cut before its header is never seen and starts none; when
+                                    the new ``first`` is the next instrument of the old schedule, the pass
+                                    tells which of its walks a header belongs to (see Walk schedule)
+``CTRL.enable`` cleared             the snapshot whose header has been sent finishes and the count is kept
+``CTRL.enable`` set again           walking resumes at ``first``, whose header starts a pass
+schedule of one instrument          ``first`` is greater than or equal to ``last``, or the stride passes
+                                    ``last``: every header that is not a rewalk out of turn starts a pass, so
+                                    ``pass`` goes up by one with each of them
+core reset alone                    the count returns to 0; walking resumes at ``first`` after the init sweep,
+                                    so the next header carries 1
+register-domain reset alone         the count is kept; ``CTRL`` and ``SCHEDULE`` return to their reset values,
+                                    so walking stops after the snapshot whose header has been sent, and when
+                                    ``enable`` is set again the walk of ``first`` starts a pass
+==================================  ===========================================================================
 
 Walk timing
 ~~~~~~~~~~~
@@ -318,7 +359,7 @@ The AXI4-Lite slave has a 12-bit byte address and 32-bit registers at word addre
      - ``METAL_ID``
      - RO
      - see fields
-     - [3:0] revision of the metal layers: 0 as the base layers are laid out, and changed only by a change of the metal and via layers
+     - [3:0] revision of the metal layers: 0 in the base layers, and 1 in metal revision 1, which adds the header's ``pass``. It is changed only by a change of the metal and via layers.
    * - 0x020
      - ``PB_INDEX``
      - RW
@@ -330,7 +371,7 @@ The AXI4-Lite slave has a 12-bit byte address and 32-bit registers at word addre
      - undefined
      - [23:0] price base of instrument ``PB_INDEX``, held in the core
 
-Bits not listed read as 0. ``METAL_ID`` gives the revision of the metal and via layers. Each of its bits is set by a tie cell beside which the layout holds a tie cell of the other kind, so that a change of those layers alone can switch it. It reads 0 in the base layers of both revisions. The counters and ``STATUS`` belong to the core and follow the core reset. ``CTRL``, ``SCHEDULE`` and ``PB_INDEX`` belong to the register domain and follow ``axi_rst_n``.
+Bits not listed read as 0. ``METAL_ID`` gives the revision of the metal and via layers. Each of its bits is set by a tie cell beside which the layout holds a tie cell of the other kind, so that a change of those layers alone can switch it. It reads 0 in the base layers of both revisions and 1 in metal revision 1 of either. The counters and ``STATUS`` belong to the core and follow the core reset. ``CTRL``, ``SCHEDULE`` and ``PB_INDEX`` belong to the register domain and follow ``axi_rst_n``.
 
 A write to ``PB_DATA`` is handed to the core and answered once the core has stored the price base, with OKAY. The core stores it within 64 ``clk`` cycles. If it cannot (the sequence memory's write port was busy for the whole time), the write is answered with SLVERR and the price base is unchanged, so that software can retry. A write or read of ``PB_DATA`` while the core is in reset or its init sweep is answered with SLVERR, and the price base is unchanged or the data is 0. Price bases are not set by any reset, so software must write the price base of every instrument before it is walked. A walk that meets a price-base write of its instrument uses the old or the new base, in a free order, and uses that one base for the header and every record.
 
@@ -366,6 +407,7 @@ drain against ingest in one bank               the drained delta enters the bank
 walker against an update of ``j`` in flight    the update is in the snapshot if it was accepted before the freeze
 price-base write against a walk of ``j``       old or new base, one base for the whole snapshot (free order)
 price-base write against price-base read       free order
-``SCHEDULE`` write against the walker          takes effect at the next walk to start
+``SCHEDULE`` write against the walker          takes effect at the next walk to start; free order when the new
+                                               ``first`` is the next instrument of the old schedule (Walk schedule)
 AXI read against write of one register         free order
 =============================================  =====================================================================

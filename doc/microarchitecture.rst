@@ -180,6 +180,15 @@ Schedule
 
 The pointer is set to ``first`` while ``enable`` is clear, when the schedule is written, and by a core reset. After a walk the next instrument is the pointer plus the stride (a stride of 0 counts as 1), or ``first`` when that passes ``last``. A frozen walk whose header has not been issued is abandoned, drained and not answered with any beat when ``enable`` clears or the schedule is written. The current walk always finishes. A pending rewalk owed after an abort beat survives the restart. One left by a walk cancelled before its header is dropped, because that walk was never seen at the ports and its rewalk would take a scheduled place that the restart has moved.
 
+Pass number
+~~~~~~~~~~~
+
+The walker counts passes of the schedule in the 8-bit register ``pass_count``, which the core reset clears. It adds one when it issues the header of a scheduled walk of ``first``, that is a header whose walk advances the schedule pointer (a normal walk, or the rewalk of a walk cut before its header) and whose instrument equals ``first``. The trailer revision compares with its registered copy of ``first``, which the pointer also uses. A rewalk owed after an abort beat takes no scheduled place and leaves the count alone.
+
+The count changes in the cycle after the header's issue and so stands beside the header while the header is in the read path's select stage. Two registers (``lane_pass`` and ``pipe_pass``) follow the lane and packer stages, and the packer puts ``pipe_pass`` into bits 72 to 65 of the beat that it builds in its held register from a header. The header's other fields and the data, abort and trailer beats are unchanged. The change is to be made in the base layers by a change of the metal layers alone, so it adds nothing but these 24 flip-flops, the increment and its condition, and the select into the held register.
+
+The base layers of both revisions were laid out without this logic, and their RTL is kept as it was, so that the flow rebuilds them. The pass number and ``METAL_ID`` 1 are the change that ``eco/pass_number.patch`` makes to ``rtl/walk_ctrl.sv`` (the count), ``rtl/walk_datapath.sv`` (the two stages), ``rtl/snap_packer.sv`` (the header bits), ``rtl/snap_cycler.sv`` (the connections) and ``rtl/axi_regs.sv`` (the tie value of ``METAL_ID``). The metal revision's RTL is a copy of the sources with that patch applied, which ``make eco-source`` builds in ``build/eco/src`` (Verification, Metal revision 1). In the base layers header bits 72 to 65 are zero like the other unlisted bits, and ``METAL_ID`` reads 0.
+
 Resets
 ------
 
