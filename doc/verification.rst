@@ -528,6 +528,133 @@ The trailer revision's draw numbers its mutants differently and holds changes of
      - ``rtl/snap_trailer.sv``, line 161: bit 3 of a record's slot number stuck at 1 in the choice of the record's first entry (``record_first``)
      - Only ``last_sequence``, in 11 trailers over the runs of seeds 3, 6, 7 and 8, and always short. In the nine trailers of seeds 6, 7 and 8 the trailer waited five or six cycles after the last data beat, and the update left out was accepted five cycles before the trailer. In the two of seed 3 the trailer followed the last data beat at once. Caught since the checker holds the drain range exactly (Trailer revision): the same change applied by hand fails the runs of seeds 6, 7 and 8 with ``last_sequence`` one update short, and the mutation check catches it in the run of seed 6. The two trailers of seed 3 keep the bounds and pass.
 
+Metal revision 1
+----------------
+
+Metal revision 1 adds the header's ``pass`` and reads ``METAL_ID`` 1 (Interface specification, Pass number). It is made on the base layers by a change of the metal layers alone, so the base layers' RTL and testbench stay as they are and the flow still rebuilds those layers. The revision's RTL and test changes are one patch, ``eco/pass_number.patch``, written by ``eco/make_patch.sh`` from the change merged onto the base sources. It changes 33 files: the five RTL files named under Microarchitecture, Pass number, the checker and the testbench, the trailer revision's directed testbench (``tests/trailer/trailer_tb.sv``, whose header check then allows bits 72 to 65), the reference model with its unit tests and case logs, and the plusargs lists of ``design.json`` and ``designs/snap_cycler_trailer.json``.
+
+Testbench of the metal revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the patch, the checker counts the passes of the schedule from what the ports show. The count returns to 0 when the core reset takes effect, at the fifth ``clk`` edge that samples ``rst_n`` low, and a register reset leaves it. A header starts a pass when the schedule model places it as the walk of ``first`` and it is not a rewalk while an abort beat of the same instrument waits for its rewalk. Every header's bits 72 to 65 must equal the count after that header, modulo 256, bits 73 and above must be zero, and every read of ``METAL_ID`` must give 1. The ports leave one case open: after a ``SCHEDULE`` write whose new ``first`` is also the next instrument of the old schedule, the first header of that instrument may be the old walk or the new first. The header's own pass number then chooses, and only those two values pass.
+
+Six directed tests are chained behind five of the runs, because the sign-off command takes twelve runs at most: ``+test=A+B`` runs ``A`` and then ``B`` in one simulation. Each starts from both resets at their minimum length and reads ``METAL_ID`` at least once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - test
+     - chained behind
+     - stimulus and own checks
+   * - ``pass_wrap``
+     - ``freeze_window``
+     - Schedule of 90 alone, then (93, 89, 3), so that every walk starts a pass. At least 260 passes and one wrap from 255 to 0.
+   * - ``pass_enable``
+     - ``drain``
+     - ``enable`` cleared at 10 offsets after a header of a random instrument and after a header of 47, and set again, then six quick stops. After every stop the next header is ``first`` without ``rewalk`` and with the next pass.
+   * - ``pass_rewalk``
+     - ``overflow``
+     - Schedule 36 and 37. Aborts of 36 at 24 offsets, a stream stall at 20 offsets that cuts a walk of 36 before its header, then full-rate traffic with back-pressure. Rewalks of 36 both out of turn and in their place.
+   * - ``pass_schedule``
+     - ``schedule``
+     - Twelve ``SCHEDULE`` writes at random points of a pass, the same schedule written at 12 offsets across a freeze and its header, and (27, 31) over (24, 31) at 12 offsets, where the new first is the next instrument of the old schedule. At least 40 passes.
+   * - ``pass_core_reset``, ``pass_axi_reset``
+     - ``resets``
+     - Core resets alone at random points of a pass, after which the first header is ``first`` with pass 1, and register resets alone, after which the first header after ``enable`` is the schedule's first with the next pass.
+
+The pass number tests showed two schedule checks that were stricter than the interface specification, and the patch corrects both in the checker and in the reference model. One rewalk repeats every owed walk of its instrument, so after an aborted rewalk of 36 whose next walk, again of 36, was aborted too, a single rewalk of 36 serves both. A walk of a new ``first`` may belong to an intermediate schedule with the same ``first``, when two ``SCHEDULE`` writes come a few cycles apart.
+
+Targets
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - target
+     - function
+   * - ``eco-source``
+     - Copies every source file, without ``build/`` and git's files, to ``build/eco/src`` and applies the patch there with ``patch -p1 --batch --forward --fuzz=0``. The copy is made afresh whenever a source file or the patch changes. A hunk that does not apply fails the target and leaves its reject beside the file.
+   * - ``eco-function``
+     - In ``build/eco/src``, the sign-off command's design and bench checks of both revisions, ``--only design,bench`` with ``--out build/signoff/eco_function`` and ``build/signoff/eco_function_trailer``.
+   * - ``eco-model-test``
+     - The reference model's unit tests and case logs in ``build/eco/src``.
+
+The lock check is not run in the copy. It compares the project with the locked files next to its checkout, which a copy under ``build/`` does not have, and the patch changes the model tests, which are locked, so the copy would differ from them in any case. The metal revision's layout, its own sign-off configuration and the change script are not part of these targets.
+
+Results
+~~~~~~~
+
+The runs below were made with ``THREADS=4`` on the patch of commit 2b0c812, each ``--out`` folder under ``build/signoff/`` of its copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run (folder)
+     - result
+   * - ``make eco-source``
+     - 33 files patched, no hunk applied with fuzz or offset
+   * - ``eco_function``
+     - base revision: design 14 of 14, bench 16 of 16, 26,935 of 26,935 updates accepted, ``snapshot_cycles`` 9
+   * - ``eco_function_trailer``
+     - trailer revision: design 14 of 14, bench 16 of 16, 27,055 of 27,055 updates accepted, ``snapshot_cycles`` 9, ``trailer_snapshot_cycles`` 10
+   * - ``make eco-model-test``
+     - 62 of 62 tests pass
+   * - ``eco_mutants``
+     - base revision, ``--only mutants``, default draw: 27 of 30 and 18 of 20, survivors 10, 14 and 23 and control 104 and 105, in 440 s
+   * - ``eco_bench_base_rtl``
+     - the patched testbench on the base layers' RTL (a second copy, ``build/eco/base_rtl``, with ``rtl/`` unpatched), ``--only design,bench``: 0 of 12 bench runs pass, every run first on the pass number and ``axi`` first on ``METAL_ID``
+
+The workload figures equal those of the base layers. Two lines of ``eco_bench_base_rtl``:
+
+.. code-block:: text
+
+   fail run/test=workload,seed=1: BENCH FAIL: 3252 errors, after: ERROR cycle 2936: header of 0 (rewalk 0) carries pass 0, expected 1
+   fail run/test=axi,seed=12: BENCH FAIL: 107 errors, after: ERROR cycle 297: METAL_ID reads 00000000, expected 00000001
+
+The survivors of ``eco_mutants`` have the numbers and changes of the base layers' survivors with the release testbench, argued under Mutation check, and no mutant of the draw lies in ``pass_count``, ``lane_pass``, ``pipe_pass``, the increment condition or the value of ``METAL_ID``.
+
+``eco-source`` was seen to fail on a damaged patch. With one context line of the ``rtl/walk_ctrl.sv`` hunk changed by hand (``desc_block`` to ``desc_blocks``), patch without ``--fuzz=0`` still applied the hunk, with fuzz 1. With ``--fuzz=0`` the target fails:
+
+.. code-block:: text
+
+   Hunk #1 FAILED at 53.
+   1 out of 2 hunks FAILED -- saving rejects to file rtl/walk_ctrl.sv.rej
+   eco-source: eco/pass_number.patch does not apply, see build/eco/patch.log
+
+Mutation figures of the four draws were measured on an earlier form of the change, which held the same logic behind a design macro, with the macro set. Its base revision synthesized with the macro gives the same netlist, byte for byte, as the RTL that the patch produces. Each run was ``--only mutants`` with ``-j 4``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - revision and draw
+     - all
+     - control
+     - survivors
+   * - base, default
+     - 27 of 30
+     - 18 of 20
+     - 10, 14, 23, control 104, 105
+   * - base, ``--seed 2``
+     - 26 of 30
+     - 19 of 20
+     - 0, 2, 25, 29, control 106
+   * - trailer, default
+     - 26 of 30
+     - 18 of 20
+     - 11, 13, 15, 24, control 105, 106
+   * - trailer, ``--seed 2``
+     - 26 of 30
+     - 19 of 20
+     - 0, 2, 28, 32, control 109
+
+Every draw meets both bars, and its survivors carry the numbers of those listed for the same draw of the base layers under Mutation check. No mutant of the pass logic was drawn in any of the four, as in ``eco_mutants``, so the mutation check adds no evidence for that logic. It rests on the pass number checks, the directed tests and the failure of the metal revision's testbench on the base layers' RTL.
+
+Not run on the patched copy: coverage, gate-level simulation, the four-state simulation of the pass number tests, the reference model on the runs' transaction logs, and the ``--seed 2`` and trailer mutation draws, whose figures above come from the earlier form of the change.
+
 Misses and weaknesses
 ---------------------
 
@@ -562,6 +689,8 @@ The following are not checked by this testbench.
 * Beat timing outside the stretches of the walk timing check, and the drain bounds of the specification, which the ports show only added to the walker's own setup time. There only the 40-cycle bound between snapshots is checked, and in the trailer revision's ``full`` and ``fulldrain`` runs a full book at least every 10 cycles.
 * Holds of ingest under traffic on several words of one bank, which the specification allows whenever a pending queue is full.
 * Test mode beyond running with both resets high, and any reset in test mode, whose timing the bypass changes.
+* In metal revision 1, the pass number of a rewalk of ``first`` that repeats both an aborted walk and a walk cut before its header. The walker keeps one pending rewalk per instrument, and the case looks unreachable, since a cut walk is not queued when its instrument already owes a rewalk, but that rests on reading the RTL and no run or proof shows it.
+* In metal revision 1, where walking resumes when ``CTRL.enable`` is set again while a header of an earlier walk has not yet left the stream. The schedule model accepts a header of ``first`` or of the next scheduled instrument there, and only a header of ``first`` starts a pass.
 * Whether a fourth-word run fills the pending queue and whether the last-pop meeting takes place, which depend on timing inside the block (see Mutation check).
 
 Open items are listed in the README. ``signoff/pending`` is empty, since no check fails on the current RTL.
