@@ -181,19 +181,19 @@ the walker or the bank engines (two to four gates), a bit of the snapshot datapa
 select), and a counter of a few bits (a flip-flop, an XOR2 and an AND2 per bit). The kit's half adder comes
 only in the fractional size that the flow bars for pin access, so an increment is built from XOR2 and AND2.
 
-=========================================  =====  ==========================================================
-cells (RVT)                                count  serves
-=========================================  =====  ==========================================================
-``INVx2``, ``INVx4``                       2, 1   polarity, selects
-``BUFx2``, ``BUFx4``                       1, 1   a long new net, a new load on a weak driver
-``NAND2x1``, ``NOR2x1``                    2, 2   control terms, decode
-``AND2x2``, ``OR2x2``                      1, 1   carry, enables
-``AOI21x1``, ``OAI21x1``                   1, 1   control terms
-``AOI22x1``, ``OAI22x1``, ``AO22x1``       1 each read-mux terms, datapath selects
-``XOR2x1``, ``XNOR2x1``                    1, 1   counter bits, compares
-``SDFHx1``                                 3      register bits
-``TIEHIx1``, ``TIELOx1``                   1, 1   new constants
-=========================================  =====  ==========================================================
+=========================================  =======  ==========================================================
+cells (RVT)                                count    serves
+=========================================  =======  ==========================================================
+``INVx2``, ``INVx4``                       2, 1     polarity, selects
+``BUFx2``, ``BUFx4``                       1, 1     a long new net, a new load on a weak driver
+``NAND2x1``, ``NOR2x1``                    2, 2     control terms, decode
+``AND2x2``, ``OR2x2``                      1, 1     carry, enables
+``AOI21x1``, ``OAI21x1``                   1, 1     control terms
+``AOI22x1``, ``OAI22x1``, ``AO22x1``       1, 1, 1  read-mux terms, datapath selects
+``XOR2x1``, ``XNOR2x1``                    1, 1     counter bits, compares
+``SDFHx1``                                 3        register bits
+``TIEHIx1``, ``TIELOx1``                   1, 1     new constants
+=========================================  =======  ==========================================================
 
 A cluster holds these 23 cells and four tie-low cells that tie off their 51 inputs, at most 16 to a tie cell,
 in 3.27 um2. The number of clusters is 1.8% of the placed standard-cell area (``SPARE_SHARE``) over the

@@ -3,6 +3,8 @@ Integration notes
 
 The snapshot cycler is a flat hard block in ASAP7 for the market-data gateway chip, which carries four of them, one for each feed channel group. It takes normalized level updates and register accesses on its north edge, sends snapshots on its south edge and passes a neighbour's 576-bit order-entry bus from its west edge to its east edge. It is delivered in two revisions, the base and the trailer revision, with the same outline, pins and macro placement, so either can be placed in the same slot. The ports and registers are specified in the Interface specification, and the design in the Snapshot cycler specification. Every figure below names the run that measured it. Run ``route-17`` is the base revision's final layout and ``trailer-11`` the trailer revision's, both built by ``make flow`` at commit 4849014. The sign-off figures come from the release runs of these layouts, ``release-1.1-base`` and ``release-1.1-trailer``, which both gave SIGNOFF PASS (``make signoff RELEASE=1`` from a clean checkout of commit 8ea33fc).
 
+The base layers of release 1.2 (runs ``route-18`` and ``trailer-12``) keep the outline, pins and macro places, and add clusters of spare cells for metal-only changes and the register ``METAL_ID`` (0x01C), which reads the revision of the metal layers (Floorplan, Spare cells). The figures below stay those of release 1.1 until release 1.2 is signed off. The base revision's base layers gave SIGNOFF PASS in ``signoff-11``.
+
 Pins
 ----
 
