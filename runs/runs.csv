@@ -40,3 +40,4 @@ release-1.1-trailer,2026-12-24,1646ac5,sign-off (--release),21.0,0.0,10.0,,0,121
 route-18,2026-12-24,817d357,route,16.4,0.0,10.1,684,0,,64865,base layers of release 1.2: RTL with METAL_ID (0) and spare cells (54 clusters; 1458 cells; 1.90% of the placed cell area); flow setup before ECO -17.6 ps; port registers 19.4 ps at SS from the mean
 trailer-12,2026-12-24,817d357,route,15.1,0.0,10.3,1553,0,,72798,trailer base layers of release 1.2: RTL with METAL_ID (0) and spare cells (64 clusters; 1728 cells; 1.90% of the placed cell area); flow hold before useful skew +0.7 ps; port registers 24.1 ps at SS
 signoff-11,2026-12-24,8d34c29,sign-off (--record),32.0,0.0,10.1,,0,10231,64861,route-18 layout (base layers of release 1.2); make signoff-revision RECORD=1; SIGNOFF PASS with 28 checks passed; port skew 20.7 ps SS; IR VDD 1.481%; 196.6 mW; 8993 s
+signoff-12,2026-12-24,2dec733,sign-off (--only),24.1,0.0,7.9,,0,12125,72794,trailer-12 layout (trailer base layers of release 1.2); every check but clocks sdc constrained exceptions goals record; SIGNOFF PARTIAL with 24 passed; IR VDD 1.351%; 199.0 mW; 2759 s
