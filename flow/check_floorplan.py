@@ -96,6 +96,13 @@ def read_lef_masters(paths):
     return masters
 
 
+def kit_masters():
+    """The cells of the three flavours and the two macros, from the platform's LEFs."""
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
+    return read_lef_masters([platform / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")] +
+                            [platform / "fakeram_256x128.lef", platform / "fakeregfile_128x64.lef"])
+
+
 class Checks:
     def __init__(self):
         self.failures = []
@@ -374,13 +381,13 @@ def check_spares(checks, layout, masters):
     for name, (master, *_) in spares.items():
         if master.startswith("TIELO") and "_tie" in name:
             continue
+        cluster = "_".join(name.split("_")[:2]) + "_"
         for pin, direction in masters[master]["pins"].items():
             net = layout.net_of.get((name, pin))
             if direction == "INPUT":
                 drivers = [instance for instance, other in layout.nets.get(net, [])
                            if layout.components.get(unescape(instance), ("",))[0].startswith("TIELO")]
-                if net is None or len(drivers) != 1 or not unescape(drivers[0]).startswith(name.split("_")[0] + "_"
-                                                                                        + name.split("_")[1] + "_"):
+                if net is None or len(drivers) != 1 or not unescape(drivers[0]).startswith(cluster):
                     untied.append(f"{name}/{pin}")
             elif direction == "OUTPUT" and net is not None:
                 driven.append(f"{name}/{pin}")
@@ -427,9 +434,7 @@ def main():
     args = parser.parse_args()
 
     settings = floorplan.load_settings()
-    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
-    masters = read_lef_masters([platform / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")] +
-                               [platform / "fakeram_256x128.lef", platform / "fakeregfile_128x64.lef"])
+    masters = kit_masters()
     layout = Layout(args.def_file)
     checks = Checks()
     checks.expect(not layout.unplaced, f"{len(layout.unplaced)} instances are not placed")

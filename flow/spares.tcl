@@ -3,7 +3,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_6_place_repair_timing.odb 3_place.sdc
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 

@@ -15,7 +15,7 @@ from pathlib import Path
 import numpy
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_floorplan import Layout, read_lef_masters  # noqa: E402
+from check_floorplan import Layout, kit_masters  # noqa: E402
 
 SCALE = 3  # pixels per um
 COLOURS = {"macro": (90, 90, 90), "logic": (200, 200, 200), "spare": (220, 30, 30), "metal_id": (30, 60, 230)}
@@ -38,10 +38,7 @@ def main():
     parser.add_argument("--png", required=True)
     args = parser.parse_args()
 
-    import os
-    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
-    masters = read_lef_masters([platform / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
-                               + [platform / "fakeram_256x128.lef", platform / "fakeregfile_128x64.lef"])
+    masters = kit_masters()
     layout = Layout(args.def_file)
     width, height = int(layout.die[2] * SCALE) + 1, int(layout.die[3] * SCALE) + 1
     image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
