@@ -37,6 +37,9 @@ signoff-09,2026-12-24,37fa2ac,sign-off (stopped),21.0,0.0,10.0,,0,,73420,trailer
 signoff-10,2026-12-24,8ea33fc,sign-off (--only record),21.0,0.0,10.0,,0,12131,73420,trailer-11 layout; --only of the nine checks that give recorded figures (bench placement size routing slack power constrained exceptions goals) with --record; 9 passed; 37 figures written; 8678 s
 release-1.1-base,2026-12-24,8ea33fc,sign-off (--release),29.5,0.0,8.5,,0,10022,62290,route-17 layout rebuilt by make signoff RELEASE=1 from a clean checkout; SIGNOFF PASS with 29 checks passed (record matched); 6985 s
 release-1.1-trailer,2026-12-24,1646ac5,sign-off (--release),21.0,0.0,10.0,,0,12131,73420,trailer-11 layout rebuilt by make signoff RELEASE=1 from a clean checkout; SIGNOFF PASS with 30 checks passed (record matched); IR VDD 1.494%; 7978 s
+route-18-pre1,2026-12-24,2a9ec2f,route,0.5,0.0,10.4,,0,,,spare plan by region area with clusters added for reach (uncommitted flow); check-floorplan FAIL: spares 2.05% of the cell area over 2%; superseded
+trailer-12-pre1,2026-12-24,2a9ec2f,route,1.9,0.0,5.1,,0,,,same spare plan as route-18-pre1; check-clock-groups FAIL: port registers 69.1 ps from the mean at SS and a register file clock 42.2 ps from its target; superseded
+route-18-pre2,2026-12-24,2a9ec2f,route,13.1,0.0,10.1,,0,,,spare total from the share then reach (1.91%); ports classed by register place (uncommitted flow); check-clock-groups FAIL: port registers 44.8 ps from the mean at SS; the next plan classes port registers by their pin edge
 route-18,2026-12-24,817d357,route,16.4,0.0,10.1,684,0,,64865,base layers of release 1.2: RTL with METAL_ID (0) and spare cells (54 clusters; 1458 cells; 1.90% of the placed cell area); flow setup before ECO -17.6 ps; port registers 19.4 ps at SS from the mean
 trailer-12,2026-12-24,817d357,route,15.1,0.0,10.3,1553,0,,72798,trailer base layers of release 1.2: RTL with METAL_ID (0) and spare cells (64 clusters; 1728 cells; 1.90% of the placed cell area); flow hold before useful skew +0.7 ps; port registers 24.1 ps at SS
 signoff-11,2026-12-24,8d34c29,sign-off (--record),32.0,0.0,10.1,,0,10231,64861,route-18 layout (base layers of release 1.2); make signoff-revision RECORD=1; SIGNOFF PASS with 28 checks passed; port skew 20.7 ps SS; IR VDD 1.481%; 196.6 mW; 8993 s
