@@ -13,10 +13,10 @@ How the spare plan came to its form
 The first plan gave clusters by region area alone, a tenth near the port registers and a twentieth on the
 bus. Its floorplan check found logic up to 48 um from the nearest spare flip-flop, at the east end of the band
 and along the north edge. Clusters were then added at the farthest logic until every cell lay within 25 um,
-which took the base to 2.05% of the cell area, over the plan's 2%. The final plan takes the total from the
+which took the base to 2.05% of the cell area, over the plan's 2% (``route-18-pre1``; its trailer, ``trailer-12-pre1``, also failed the clock group check with port registers 69.1 ps from the mean). The final plan takes the total from the
 share (1.8%) and gives it first to the port registers and the bus, then to reach, and only the rest by area.
 
-That version's base layout missed the port-register target at the slow corner by 2.3 ps (44.8 ps from the
+That version's base layout (``route-18-pre2``) missed the port-register target at the slow corner by 2.3 ps (44.8 ps from the
 mean against 42.55). Its "port" clusters had been placed by the register's place against the middle of the
 die, so five of the eight north clusters stood in the band beside the snapshot registers, and the walk from
 a port through an inverter and a port buffer was not followed, so no register of the south pins was found at
