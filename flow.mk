@@ -142,10 +142,12 @@ gds: eco
 	@cp $(FLOW_ECO_RESULTS)/6_final.odb $(FLOW_FINAL)/snap_cycler.odb
 
 # clock arrival by group of sinks on the finished layout
+FINAL_VARIANT ?= eco
+clock_groups_cmd = $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/clock_groups_report.tcl \
+    RUN_LOG_NAME_STEM=6_clock_groups CLOCK_GROUPS_DB=6_final.odb CLOCK_GROUPS_SDC=6_final.sdc \
+    CLOCK_GROUPS_SPEF=$(abspath $(FLOW_ECO_RESULTS)/6_final.spef) CLOCK_GROUPS_REPORT=$(abspath $(1)) run
 clock-groups: gds
-	$(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/clock_groups_report.tcl RUN_LOG_NAME_STEM=6_clock_groups \
-	    CLOCK_GROUPS_DB=6_final.odb CLOCK_GROUPS_SDC=6_final.sdc CLOCK_GROUPS_SPEF=$(abspath $(FLOW_ECO_RESULTS)/6_final.spef) \
-	    CLOCK_GROUPS_REPORT=$(abspath $(FLOW_REPORTS)/clock_groups.rpt) run
+	$(call clock_groups_cmd,$(FLOW_REPORTS)/clock_groups.rpt)
 
 # the tree's aims on the finished layout: port registers near the mean, macros at their targets
 CLOCK_GROUPS_CHECK = $(PYTHON) flow/check_clock_groups.py --design $(DESIGN_JSON)

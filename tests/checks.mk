@@ -133,7 +133,8 @@ vt-share-bad:
 # side of each clk and axi_clk crossing
 CROSSING_DIR = $(CHECKS_DIR)/crossing
 CROSSING_LIMIT_PS = 30
-crossing_cmd = $(ORFS) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/check_crossing.tcl RUN_LOG_NAME_STEM=6_$(1) \
+FINAL_VARIANT ?= eco
+crossing_cmd = $(ORFS) FLOW_VARIANT=$(FINAL_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/check_crossing.tcl RUN_LOG_NAME_STEM=6_$(1) \
     CROSSING_DB=6_final.odb CROSSING_SDC=6_final.sdc CROSSING_SPEF=$(abspath $(FLOW_ECO_RESULTS)/6_final.spef) \
     CROSSING_LIMIT_PS=$(CROSSING_LIMIT_PS) CROSSING_EXTRA_SDC='$(2)' run
 

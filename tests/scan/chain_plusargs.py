@@ -4,7 +4,9 @@
 Each chain's length is its number of scan flops. SDFH has only QN, so every
 element inverts, and a chain of odd length delivers the complement of what
 entered it. Every scan flop of the netlist must stand in exactly one chain, but
-the spare flops (spare_*), whose clock and scan pins are tied off.
+the unused spare flops (spare_*), whose clock and scan pins are tied off. A
+spare flop that a metal-only change has taken into a chain is described there
+like any other.
 """
 
 import argparse
@@ -51,7 +53,7 @@ def read_scan_flops(path):
     with open(path) as handle:
         for line in handle:
             match = SCAN_FLOP.match(line)
-            if match and not plain_name(match.group(2)).startswith(SPARE):
+            if match:
                 flops.add(plain_name(match.group(2)))
     return flops
 
@@ -68,7 +70,7 @@ def main():
     described = {name for members in chains.values() for name in members}
 
     missing = sorted(described - flops)
-    unchained = sorted(flops - described)
+    unchained = sorted(name for name in flops - described if not name.startswith(SPARE))
     for name in missing[:10]:
         print(f"scan chains: {name} is described but is no scan flop of the netlist")
     for name in unchained[:10]:
@@ -81,7 +83,7 @@ def main():
             length = len(chains[chain])
             handle.write(f"+chain{chain}_length={length} +chain{chain}_invert={length % 2}\n")
             print(f"chain {chain:2d}  {length:5d} flops  {'inverting' if length % 2 else 'true'}")
-    print(f"scan chains: {len(flops)} scan flops in {CHAINS} chains")
+    print(f"scan chains: {len(described)} scan flops in {CHAINS} chains")
 
 
 if __name__ == "__main__":
