@@ -35,3 +35,77 @@ eco-function: eco-source
 
 eco-model-test: eco-source
 	cd $(ECO_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# design descriptions of the patched copy as seen from the project's root, for synthesis and sign-off
+ECO_DESIGN_base = $(ECO_DIR)/design.json
+ECO_DESIGN_trailer = $(ECO_DIR)/snap_cycler_trailer.json
+ECO_DESIGN = $(ECO_DESIGN_$(REVISION))
+ECO_REVISION_DIR = $(ECO_DIR)/$(REVISION)
+
+.PHONY: eco-design eco-synth metal-eco metal-eco-stage signoff-eco
+
+eco-design: eco-source
+	@$(PYTHON) eco/design_json.py $(ECO_SRC)/design.json $(ECO_SRC) $(ECO_DESIGN_base)
+	@$(PYTHON) eco/design_json.py $(ECO_SRC)/designs/snap_cycler_trailer.json $(ECO_SRC) $(ECO_DESIGN_trailer)
+
+# the patched RTL synthesized as the base layers' RTL was, which the metal revision's netlist is proved against
+eco-synth: eco-design
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory synth REVISION=$(REVISION) \
+	    DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_REVISION_DIR)/synth FLOW_DIR=$(ECO_REVISION_DIR)/flow
+
+# Metal-only change on the routed base layers of the revision, which make flow builds from the committed
+# sources. The stage runs with its own fixed thread count, so that its routing repeats exactly.
+ECO_THREADS = 4
+METAL_BASE_DIR_base = build/flow
+METAL_BASE_DIR_trailer = build/trailer/flow
+METAL_BASE_DIR = $(METAL_BASE_DIR_$(REVISION))
+METAL_BASE = $(METAL_BASE_DIR)/final
+METAL_BASE_CHAINS = $(METAL_BASE_DIR)/orfs/results/asap7/snap_cycler/eco/scan_chains.txt
+METAL_RESULTS = $(FLOW_DIR)/orfs/results/asap7/snap_cycler/metal
+METAL_FINAL = $(ECO_REVISION_DIR)/final
+
+metal-eco:
+	@for view in odb def sdc spef; do test -s $(METAL_BASE)/snap_cycler.$$view || { \
+	    echo "metal-eco: no base layers in $(METAL_BASE) (make flow REVISION=$(REVISION) builds them)"; exit 1; }; done
+	@test -s $(METAL_BASE_CHAINS) || { echo "metal-eco: no chain description $(METAL_BASE_CHAINS)"; exit 1; }
+	@$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory metal-eco-stage REVISION=$(REVISION) \
+	    THREADS=$(ECO_THREADS) FLOW_DIR=$(ECO_REVISION_DIR)/flow FLOW_FLOORPLAN_DIR=$(abspath $(METAL_BASE_DIR)/floorplan)
+
+metal-eco-stage:
+	@mkdir -p $(METAL_RESULTS) $(METAL_FINAL)
+	@$(STAMP) $(FLOW_STAMPS)/metal_eco --in $(addprefix $(METAL_BASE)/snap_cycler.,odb sdc spef) $(METAL_BASE_CHAINS) \
+	    flow/metal_eco.tcl flow/config.mk flow/final_pre.tcl $(FLOW_SETTINGS) --set REVISION=$(REVISION) \
+	    --out $(METAL_RESULTS)/6_final.gds -- \
+	    sh -c "cp $(METAL_BASE)/snap_cycler.odb $(METAL_RESULTS)/6_base.odb \
+	           && cp $(METAL_BASE)/snap_cycler.sdc $(METAL_RESULTS)/6_base.sdc \
+	           && $(ORFS) FLOW_VARIANT=metal METAL_REVISION=$(REVISION) RUN_SCRIPT=$(CURDIR)/flow/metal_eco.tcl \
+	              METAL_BASE_SPEF=$(abspath $(METAL_BASE))/snap_cycler.spef \
+	              METAL_CHAINS_IN=$(abspath $(METAL_BASE_CHAINS)) METAL_CHAINS_OUT=$(abspath $(METAL_RESULTS))/scan_chains.txt \
+	              RUN_LOG_NAME_STEM=7_metal_eco run \
+	           && $(ORFS) FLOW_VARIANT=metal do-gds"
+	@for view in odb def gds v sdc spef; do cp $(METAL_RESULTS)/6_final.$$view $(METAL_FINAL)/snap_cycler.$$view; done
+	@cp $(METAL_RESULTS)/scan_chains.txt $(METAL_FINAL)/scan_chains.txt
+
+# the project's own checks on the metal revision: four-state reset of the patched RTL and its synthesis, scan
+# flush through the chains with the new flops, crossing balance, SLVT share, clock groups and, in the trailer,
+# the macro places
+ECO_CHECKS_DIR = $(ECO_REVISION_DIR)/checks
+ECO_METAL_RESULTS = $(ECO_REVISION_DIR)/flow/orfs/results/asap7/snap_cycler/metal
+ECO_CHECK_SETTINGS = REVISION=$(REVISION) DESIGN_JSON=$(ECO_DESIGN) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+    FLOW_DIR=$(ECO_REVISION_DIR)/flow FLOW_FLOORPLAN_DIR=$(abspath $(METAL_BASE_DIR)/floorplan) \
+    FLOW_ECO_RESULTS=$(ECO_METAL_RESULTS) FLOW_FINAL=$(METAL_FINAL) FINAL_VARIANT=metal
+eco_check = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $(1) $(ECO_CHECK_SETTINGS)
+
+.PHONY: eco-checks eco-clock-groups
+eco-checks:
+	@test -s $(METAL_FINAL)/snap_cycler.odb || { echo "eco-checks: no metal revision in $(METAL_FINAL)"; exit 1; }
+	$(call eco_check,xcheck-rtl xcheck-netlist XCHECK_NETLIST=$(ECO_REVISION_DIR)/synth/snap_cycler.v)
+	$(call eco_check,scan-flush SCAN_DB=$(ECO_METAL_RESULTS)/6_final.odb)
+	$(call eco_check,crossing vt-share-final eco-clock-groups)
+	$(if $(filter trailer,$(REVISION)),$(call eco_check,macro-match MATCH_DIR=$(ECO_CHECKS_DIR)/match \
+	    MATCH_FINAL=$(METAL_FINAL)/snap_cycler.def))
+
+eco-clock-groups:
+	@mkdir -p $(CHECKS_DIR)/clock_groups
+	$(call clock_groups_cmd,$(CHECKS_DIR)/clock_groups/clock_groups.rpt)
+	$(CLOCK_GROUPS_CHECK) $(CHECKS_DIR)/clock_groups/clock_groups.rpt
