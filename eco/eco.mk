@@ -109,3 +109,30 @@ eco-clock-groups:
 	@mkdir -p $(CHECKS_DIR)/clock_groups
 	$(call clock_groups_cmd,$(CHECKS_DIR)/clock_groups/clock_groups.rpt)
 	$(CLOCK_GROUPS_CHECK) $(CHECKS_DIR)/clock_groups/clock_groups.rpt
+
+# note and map of what the metal-only change moved, from both layouts and the sign-off runs of the base layers
+# and of the metal revision; ECO_NOTE_DRAFT=1 writes it without sign-off's figures
+ECO_NOTE_base = doc/metal_changes.rst
+ECO_NOTE_trailer = doc/metal_changes_trailer.rst
+ECO_BASE_RUN_base = build/signoff/snap_cycler
+ECO_BASE_RUN_trailer = build/signoff/snap_cycler_trailer
+ECO_RUN_base = build/signoff/snap_cycler_eco
+ECO_RUN_trailer = build/signoff/snap_cycler_eco_trailer
+ECO_STAGE_LOG = $(ECO_REVISION_DIR)/flow/orfs/logs/asap7/snap_cycler/metal/7_metal_eco.log
+eco_note = $(PYTHON) flow/eco_note.py --revision $(REVISION) --base-def $(METAL_BASE)/snap_cycler.def \
+    --def $(METAL_FINAL)/snap_cycler.def --spares $(ECO_REVISION_DIR)/flow/orfs/reports/asap7/snap_cycler/metal/metal_eco_spares.txt
+
+.PHONY: eco-note eco-note-bad
+eco-note:
+	$(eco_note) --stage-log $(ECO_STAGE_LOG) --png $(ECO_REVISION_DIR)/eco_map.png --rst $(ECO_NOTE_$(REVISION)) \
+	    $(if $(ECO_NOTE_DRAFT),--draft,--base-report $(ECO_BASE_RUN_$(REVISION))/report.json \
+	    --report $(ECO_RUN_$(REVISION))/report.json)
+
+# the note must fail on a stage log that lost its slack lines
+eco-note-bad:
+	@mkdir -p $(ECO_REVISION_DIR)/bad
+	@grep -v '^metal_eco: eco slow setup' $(ECO_STAGE_LOG) > $(ECO_REVISION_DIR)/bad/7_metal_eco.log
+	@if $(eco_note) --stage-log $(ECO_REVISION_DIR)/bad/7_metal_eco.log --png $(ECO_REVISION_DIR)/bad/map.png \
+	    --rst $(ECO_REVISION_DIR)/bad/note.rst --draft > $(ECO_REVISION_DIR)/bad/note.log 2>&1; then \
+	    echo "eco-note: the note was written from a stage log without its slow setup slack"; exit 1; fi
+	@grep '^eco_note: FAIL' $(ECO_REVISION_DIR)/bad/note.log && echo "eco-note: failed on the bad log, as it must"
