@@ -11,10 +11,13 @@ HANDOFF_LAYOUT_FILES = $(addprefix $(HANDOFF_TOP).,odb def gds v lef) \
                        $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)_$(corner).lib)
 HANDOFF_REPORT = $(PYTHON) flow/handoff_report.py
 
-# the kit's supply at each corner
-HANDOFF_SUPPLY_SS = 0.63
-HANDOFF_SUPPLY_TT = 0.70
-HANDOFF_SUPPLY_FF = 0.77
+# The drop report is handed over from the revision's sign-off run, whose folder depends on the configuration and
+# on the run's --out. HANDOFF_SIGNOFF_RUN=DIR names another run.
+HANDOFF_SIGNOFF_CONFIG ?= signoff/snap_cycler$(if $(filter trailer,$(REVISION)),_trailer).toml
+HANDOFF_SIGNOFF_RUN ?= build/signoff/$(basename $(notdir $(HANDOFF_SIGNOFF_CONFIG)))
+HANDOFF_IR_FILES = $(HANDOFF_TOP)_ir.rpt $(HANDOFF_TOP)_VDD.voltage.csv $(HANDOFF_TOP)_VSS.voltage.csv
+handoff_ir = $(HANDOFF_REPORT) ir --run $(1) --config $(2) --top $(HANDOFF_TOP) --def $(3) \
+    --title "Static drop of $(HANDOFF_TOP), $(REVISION) revision" --out $(4)
 
 handoff_spef = $(HANDOFF_DIR)/$(HANDOFF_TOP)_$(1).spef
 handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner)))
@@ -28,23 +31,20 @@ handoff_session = mkdir -p $(HANDOFF_WORK)/$(1); start=$$(date +%s); \
 
 HANDOFF_SDC_TARGETS = $(addprefix handoff-sdc-,$(HANDOFF_MODES))
 HANDOFF_TIMING_TARGETS = $(foreach mode,$(HANDOFF_MODES),$(addprefix handoff-timing-$(mode)-,$(HANDOFF_CORNERS)))
-HANDOFF_IR_TARGETS = $(addprefix handoff-ir-,$(HANDOFF_CORNERS))
 
-.PHONY: handoff handoff-files $(HANDOFF_SDC_TARGETS) $(HANDOFF_TIMING_TARGETS) $(HANDOFF_IR_TARGETS)
+.PHONY: handoff handoff-files handoff-ir $(HANDOFF_SDC_TARGETS) $(HANDOFF_TIMING_TARGETS)
 
-handoff: $(HANDOFF_SDC_TARGETS) $(HANDOFF_TIMING_TARGETS) $(HANDOFF_IR_TARGETS)
+handoff: $(HANDOFF_SDC_TARGETS) $(HANDOFF_TIMING_TARGETS) handoff-ir
 	@$(HANDOFF_REPORT) timing --work $(HANDOFF_WORK) --title "Timing of $(HANDOFF_TOP), $(REVISION) revision" \
 	    $(addprefix --mode ,$(HANDOFF_MODES)) $(addprefix --corner ,$(HANDOFF_CORNERS)) \
 	    --out $(HANDOFF_DIR)/$(HANDOFF_TOP)_timing.rpt
-	@$(HANDOFF_REPORT) ir --work $(HANDOFF_WORK) --title "Static drop of $(HANDOFF_TOP), $(REVISION) revision" \
-	    $(addprefix --corner ,$(HANDOFF_CORNERS)) --out $(HANDOFF_DIR)/$(HANDOFF_TOP)_ir.rpt
 	@missing=0; for file in $(HANDOFF_LAYOUT_FILES) $(notdir $(handoff_spefs)) \
-	        $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)_$(mode).sdc) $(HANDOFF_TOP)_timing.rpt $(HANDOFF_TOP)_ir.rpt; do \
+	        $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)_$(mode).sdc) $(HANDOFF_TOP)_timing.rpt $(HANDOFF_IR_FILES); do \
 	    test -s $(HANDOFF_DIR)/$$file || { echo "handoff: no $(HANDOFF_DIR)/$$file"; missing=1; }; done; \
 	    exit $$missing
 	@sed -n '/^mode  *corner  *setup worst/,/^$$/p' $(HANDOFF_DIR)/$(HANDOFF_TOP)_timing.rpt
-	@sed -n '/^corner/,$$p' $(HANDOFF_DIR)/$(HANDOFF_TOP)_ir.rpt
-	@echo "handoff: $(REVISION) revision in $(HANDOFF_DIR)"
+	@sed -n '/^rail /,/^$$/p' $(HANDOFF_DIR)/$(HANDOFF_TOP)_ir.rpt
+	@echo "handoff: $(REVISION) revision in $(HANDOFF_DIR), drop from $(HANDOFF_SIGNOFF_RUN)"
 
 # layout and views as the flow left them
 # The kit's extraction rules hold one RC corner, so every corner's parasitics are the flow's one extraction.
@@ -83,11 +83,7 @@ $(HANDOFF_TIMING_TARGETS): handoff-timing-%: handoff-files
 	        HANDOFF_WRITTEN_SDC=$(HANDOFF_WORK)/$(subst -,_,$*)/constraints.sdc \
 	        HANDOFF_REPORTS=$(HANDOFF_WORK)/$(subst -,_,$*))'
 
-# static drop on both rails at each corner, in functional mode
-$(HANDOFF_IR_TARGETS): handoff-ir-%: handoff-files
-	@$(STAMP) $(HANDOFF_WORK)/stamps/ir_$* --in $(HANDOFF_DB) $(call handoff_spef,$*) flow/handoff_ir.tcl \
-	    flow/final_pre.tcl constraints/func.sdc --set LIBS='$(call views_libs,$*)' SUPPLY=$(HANDOFF_SUPPLY_$*) \
-	    --out $(addprefix $(HANDOFF_WORK)/ir_$*/,session.log VDD.voltage.csv VSS.voltage.csv) -- \
-	    sh -c '$(call handoff_session,ir_$*,flow/handoff_ir.tcl,HANDOFF_LIBS="$(call views_libs,$*)" \
-	        HANDOFF_DB=$(HANDOFF_DB) HANDOFF_SPEF=$(call handoff_spef,$*) HANDOFF_SDC=constraints/func.sdc \
-	        HANDOFF_SUPPLY=$(HANDOFF_SUPPLY_$*) HANDOFF_REPORTS=$(HANDOFF_WORK)/ir_$*)'
+# static drop of the sign-off run, on the DEF of this set
+handoff-ir: handoff-files
+	@$(call handoff_ir,$(HANDOFF_SIGNOFF_RUN),$(HANDOFF_SIGNOFF_CONFIG),$(HANDOFF_DIR)/$(HANDOFF_TOP).def,\
+	    $(HANDOFF_DIR)/$(HANDOFF_TOP)_ir.rpt)

@@ -1,19 +1,23 @@
 #!/usr/bin/env python3
-"""Timing and drop reports of one revision's hand-off, from the sessions of flow/handoff_timing.tcl and
-flow/handoff_ir.tcl.
+"""Timing and drop reports of one revision's hand-off.
 
   handoff_report.py timing --work DIR --title TEXT --mode MODE.. --corner CORNER.. --out FILE
-  handoff_report.py ir --work DIR --title TEXT --corner CORNER.. --out FILE
+  handoff_report.py ir --run DIR --config TOML --top NAME --def FILE --title TEXT --out FILE
 
-Timing sessions are read from DIR/MODE_CORNER, drop sessions from DIR/ir_CORNER. A missing file, figure or
-section, or a line that cannot be read, stops the report with an error.
+Timing sessions of flow/handoff_timing.tcl are read from DIR/MODE_CORNER. The drop report hands over the ir check
+of the sign-off run in DIR, whose configuration must be TOML and whose DEF must be FILE, and copies the run's
+voltage files beside the report. A missing file, check, figure or section, or a line that cannot be read, stops
+the report with an error.
 """
 
 import argparse
-import csv
 import fnmatch
+import hashlib
+import json
 import re
+import shutil
 import sys
+import tomllib
 from pathlib import Path
 
 PORT_GROUPS = [
@@ -238,75 +242,160 @@ def timing_report(options):
     return lines
 
 
-# drop
+# drop, handed over from sign-off's ir check
+
+DROP_TEXT = re.compile(r"(?P<percent>[\d.]+) % \(at most (?P<limit>[\d.]+)\), (?P<millivolts>[\d.]+) mV "
+                       r"at (?P<instance>\S+) \((?P<x>-?[\d.]+), (?P<y>-?[\d.]+)\)")
+POWER_TEXT = re.compile(r"(?P<milliwatts>[\d.]+) mW on the run (?P<workload>\S+), mode (?P<mode>\S+), "
+                        r"corner (?P<corner>\S+)")
+RAILS = ("VDD", "VSS")
+
+
+def read_toml(path):
+    try:
+        return tomllib.loads(read_text(path))
+    except tomllib.TOMLDecodeError as error:
+        raise ReportError(f"{path}: {error}") from None
+
+
+def read_config(path):
+    """name, DEF and added macro power of a sign-off configuration"""
+    config = read_toml(path)
+    included = read_toml(config["include"]) if "include" in config else {}
+    variables = {**included.get("vars", {}), **config.get("vars", {})}
+    layout = {**included.get("files", {}), **config.get("files", {})}.get("def")
+    if not layout:
+        raise ReportError(f"{path} names no DEF")
+
+    def variable(found):
+        if found.group(1) not in variables:
+            raise ReportError(f"{path}: DEF {layout} uses an unknown variable {found.group(1)}")
+        return variables[found.group(1)]
+
+    macro_power = {**included.get("power", {}).get("macro_mw", {}), **config.get("power", {}).get("macro_mw", {})}
+    for macro, value in macro_power.items():
+        if isinstance(value, bool) or not isinstance(value, (int, float)):
+            raise ReportError(f"{path}: macro_mw of {macro} is no number")
+    return config.get("name", Path(path).stem), re.sub(r"\$(\w+)", variable, layout), macro_power
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def passed_check(report, name, where):
+    check = report["checks"].get(name)
+    if not isinstance(check, dict):
+        reason = " (not run)" if name in (report.get("not_run") or []) else ""
+        raise ReportError(f"{where}: no {name} check{reason}")
+    if check.get("status") != "pass":
+        raise ReportError(f"{where}: the {name} check did not pass (status {check.get('status')})")
+    items = {}
+    for item in check.get("items") or []:
+        if not isinstance(item, dict) or not isinstance(item.get("text"), str):
+            raise ReportError(f"{where}: {name} item without its text")
+        if item.get("status") != "pass":
+            raise ReportError(f"{where}: {name} item {item.get('name')} did not pass (status {item.get('status')})")
+        items[item.get("name")] = item["text"]
+    return items, check.get("notes") or []
+
 
 def ir_report(options):
-    work = Path(options.work)
+    run = Path(options.run)
+    where = run / "report.json"
+    if not run.is_dir():
+        raise ReportError(f"no sign-off run folder {run}")
+    try:
+        report = json.loads(read_text(where))
+    except json.JSONDecodeError as error:
+        raise ReportError(f"{where} is not JSON: {error}") from None
+    if not isinstance(report, dict) or not isinstance(report.get("checks"), dict):
+        raise ReportError(f"{where} holds no checks")
+
+    # the run must be of this revision's configuration and of the DEF in this hand-off
+    name, layout, macro_power = read_config(options.config)
+    if report.get("name") != name:
+        raise ReportError(f"{where} is a run of configuration {report.get('name')}, not {name} ({options.config})")
+    if report.get("top") != options.top:
+        raise ReportError(f"{where} is a run of top {report.get('top')}, not {options.top}")
+    digest = (report.get("inputs") or {}).get(layout)
+    if not digest:
+        raise ReportError(f"{where} gives no digest of {layout}")
+    if sha256(options.layout) != digest:
+        raise ReportError(f"{options.layout} is not the layout that the run checked as {layout}")
+
+    drops, ir_notes = passed_check(report, "ir", where)
     rows = []
-    for corner in options.corner:
-        folder = work / f"ir_{corner}"
-        log = read_text(folder / "session.log")
-        blocks = {}
-        for block in re.findall(r"#+ IR report #+\n(.*?)\n#+", log, re.S):
-            fields = dict(re.findall(r"^([A-Za-z][A-Za-z ]*?)\s*:\s*(\S+)", block, re.M))
-            if "Net" not in fields:
-                raise ReportError(f"{folder}/session.log: drop report without its net")
-            blocks[fields["Net"]] = fields
-        supply = None
-        for net in ("VDD", "VSS"):
-            if net not in blocks:
-                raise ReportError(f"{folder}/session.log: no drop report for {net}")
-            errors = folder / f"{net}.connection.rpt"
-            if errors.is_file() and errors.stat().st_size:
-                raise ReportError(f"{corner} {net}: the grid has unconnected shapes, see {errors}")
-            fields = blocks[net]
-            try:
-                if net == "VDD":
-                    supply = float(fields["Supply voltage"])
-                power = float(fields["Total power"])
-                worst = float(fields["Worstcase IR drop"])
-                average = float(fields["Average IR drop"])
-            except (KeyError, ValueError) as error:
-                raise ReportError(f"{folder}/session.log: {net} figure not read: {error}") from None
-            with open(folder / f"{net}.voltage.csv", newline="") as file:
-                pins = list(csv.DictReader(file))
-            if not pins:
-                raise ReportError(f"{folder}/{net}.voltage.csv lists no pin")
-            try:
-                if net == "VDD":
-                    pin = min(pins, key=lambda row: float(row["Voltage"]))
-                    pin_drop = supply - float(pin["Voltage"])
-                else:
-                    pin = max(pins, key=lambda row: float(row["Voltage"]))
-                    pin_drop = float(pin["Voltage"])
-                place = [f"{float(pin['X location']):.2f}", f"{float(pin['Y location']):.2f}", pin["Layer"],
-                         pin["Instance"]]
-            except (KeyError, ValueError) as error:
-                raise ReportError(f"{folder}/{net}.voltage.csv: {error}") from None
-            # the worst node of the grid can lie between cell pins
-            if abs(pin_drop - worst) > 0.05e-3:
-                place[3] += f" (worst cell pin, {pin_drop * 1e3:.2f} mV)"
-            rows.append([corner, net, f"{supply:.2f}", f"{power * 1e3:.1f}", f"{worst * 1e3:.2f}",
-                         f"{100 * worst / supply:.2f}", f"{average * 1e3:.2f}"] + place)
+    for item, text in drops.items():
+        found = DROP_TEXT.fullmatch(text)
+        if not str(item).startswith("drop/") or not found:
+            raise ReportError(f"{where}: ir item {item} not understood: {text[:80]}")
+        rows.append([item.split("/", 1)[1], found["percent"], found["limit"], found["millivolts"], found["instance"],
+                     found["x"], found["y"]])
+    for rail in RAILS:
+        if f"drop/{rail}" not in drops:
+            raise ReportError(f"{where}: the ir check has no drop/{rail} item")
+    totals, power_notes = passed_check(report, "power", where)
+    power = POWER_TEXT.fullmatch(totals.get("total", ""))
+    if not power:
+        raise ReportError(f"{where}: power item total not understood: {totals.get('total', 'missing')[:80]}")
+
+    # sign-off's voltage at every cell supply pin goes beside the report
+    out = Path(options.out)
+    voltages = []
+    for rail in RAILS:
+        source = run / "ir" / f"{rail}.voltage.csv"
+        if not source.is_file() or not source.stat().st_size:
+            raise ReportError(f"no file {source}")
+        voltages.append((source, out.parent / f"{options.top}_{rail}.voltage.csv"))
+
+    added = " and ".join(f"{value:g} mW for each {macro}" for macro, value in sorted(macro_power.items()))
     lines = [options.title, "",
-             "Sources are the rails' M9 pin shapes. Each book bank draws 2.5 mW and each register file 1.2 mW. "
-             "Cell power is the timer's estimate at its default activity, not the workload's.", ""]
-    lines += table(["corner", "rail", "supply (V)", "power (mW)", "worst drop (mV)", "worst (%)", "average (mV)",
-                    "x (um)", "y (um)", "layer", "instance"], rows)
+             "The drop is that of the ir check of the sign-off run below. Its cell currents come from the workload "
+             "run at the workload's own switching activity, and each macro draws the power of its Liberty view plus "
+             f"{added or 'nothing'}, as the configuration gives them.", ""]
+    lines += table(["item", "value"], [
+        ["sign-off run folder", str(run)],
+        ["configuration", f"{name} ({options.config}), verdict {report.get('verdict')}, "
+                          f"sign-off {report.get('version')}"],
+        ["layout", f"the run checked {Path(options.layout).name} of this set as {layout} (sha256 {digest[:16]})"],
+        ["power", f"{power['milliwatts']} mW on the run {power['workload']}, mode {power['mode']}, "
+                  f"corner {power['corner']}"],
+    ])
+    lines += [""]
+    lines += table(["rail", "drop (%)", "limit (%)", "drop (mV)", "worst point", "x (um)", "y (um)"], rows)
+    lines += ["", "Notes of the run's ir and power checks:", ""]
+    lines += [f"  {note}" for note in ir_notes + power_notes]
+    lines += ["", "Sign-off's voltage at every cell supply pin, as the ir check wrote it:", ""]
+    lines += [f"  {target.name} ({source.stat().st_size / 1e6:.1f} MB)" for source, target in voltages]
+    for source, target in voltages:
+        shutil.copyfile(source, target)
     return lines
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
-    parser.add_argument("report", choices=["timing", "ir"])
-    parser.add_argument("--work", required=True)
-    parser.add_argument("--title", required=True)
-    parser.add_argument("--mode", action="append", default=[])
-    parser.add_argument("--corner", action="append", required=True)
-    parser.add_argument("--out", required=True)
+    reports = parser.add_subparsers(dest="report", required=True)
+    timing = reports.add_parser("timing")
+    timing.add_argument("--work", required=True)
+    timing.add_argument("--mode", action="append", required=True)
+    timing.add_argument("--corner", action="append", required=True)
+    drop = reports.add_parser("ir")
+    drop.add_argument("--run", required=True)
+    drop.add_argument("--config", required=True)
+    drop.add_argument("--top", required=True)
+    drop.add_argument("--def", dest="layout", required=True)
+    for report in (timing, drop):
+        report.add_argument("--title", required=True)
+        report.add_argument("--out", required=True)
     options = parser.parse_args()
-    if options.report == "timing" and not options.mode:
-        parser.error("timing wants at least one --mode")
+
+    # a report left from an earlier hand-off must not outlive a failed one
+    Path(options.out).unlink(missing_ok=True)
     try:
         lines = timing_report(options) if options.report == "timing" else ir_report(options)
     except (ReportError, OSError) as error:
