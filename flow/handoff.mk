@@ -32,7 +32,7 @@ handoff_session = mkdir -p $(HANDOFF_WORK)/$(1); start=$$(date +%s); \
 HANDOFF_SDC_TARGETS = $(addprefix handoff-sdc-,$(HANDOFF_MODES))
 HANDOFF_TIMING_TARGETS = $(foreach mode,$(HANDOFF_MODES),$(addprefix handoff-timing-$(mode)-,$(HANDOFF_CORNERS)))
 
-.PHONY: handoff handoff-files handoff-ir $(HANDOFF_SDC_TARGETS) $(HANDOFF_TIMING_TARGETS)
+.PHONY: handoff handoff-files handoff-ir handoff-ir-bad $(HANDOFF_SDC_TARGETS) $(HANDOFF_TIMING_TARGETS)
 
 handoff: $(HANDOFF_SDC_TARGETS) $(HANDOFF_TIMING_TARGETS) handoff-ir
 	@$(HANDOFF_REPORT) timing --work $(HANDOFF_WORK) --title "Timing of $(HANDOFF_TOP), $(REVISION) revision" \
@@ -87,3 +87,35 @@ $(HANDOFF_TIMING_TARGETS): handoff-timing-%: handoff-files
 handoff-ir: handoff-files
 	@$(call handoff_ir,$(HANDOFF_SIGNOFF_RUN),$(HANDOFF_SIGNOFF_CONFIG),$(HANDOFF_DIR)/$(HANDOFF_TOP).def,\
 	    $(HANDOFF_DIR)/$(HANDOFF_TOP)_ir.rpt)
+
+# the drop report must fail on a missing run or report, an ir check that is missing, failed or unreadable, a run
+# of another configuration and a layout other than the one that the run checked
+# $(call handoff_ir_fails,CASE,RUN,CONFIG,DEF,PATTERN)
+HANDOFF_BAD = $(HANDOFF_WORK)/bad
+HANDOFF_BAD_CONFIG = signoff/snap_cycler$(if $(filter trailer,$(REVISION)),,_trailer).toml
+handoff_ir_fails = mkdir -p $(HANDOFF_BAD)/$(1); \
+    $(call handoff_ir,$(2),$(3),$(4),$(HANDOFF_BAD)/$(1)/$(HANDOFF_TOP)_ir.rpt) > $(HANDOFF_BAD)/$(1).log 2>&1; \
+    if [ $$? -eq 0 ] || ! grep -q -E '^handoff: ir report: $(strip $(5))' $(HANDOFF_BAD)/$(1).log \
+            || [ -e $(HANDOFF_BAD)/$(1)/$(HANDOFF_TOP)_ir.rpt ]; then \
+        cat $(HANDOFF_BAD)/$(1).log; echo "handoff: the drop report did not fail as expected on $(1)"; exit 1; fi; \
+    cat $(HANDOFF_BAD)/$(1).log; echo "handoff: the drop report failed on $(1), as it must"
+
+handoff-ir-bad:
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	@$(PYTHON) tests/cases/handoff_ir_bad.py --run $(HANDOFF_SIGNOFF_RUN) --def $(FLOW_FINAL)/$(HANDOFF_TOP).def \
+	    --out $(HANDOFF_BAD)
+	@$(call handoff_ir_fails,no_run,$(HANDOFF_BAD)/absent_run,$(HANDOFF_SIGNOFF_CONFIG),\
+	    $(FLOW_FINAL)/$(HANDOFF_TOP).def,no sign-off run folder )
+	@mkdir -p $(HANDOFF_BAD)/empty_run
+	@$(call handoff_ir_fails,no_report,$(HANDOFF_BAD)/empty_run,$(HANDOFF_SIGNOFF_CONFIG),\
+	    $(FLOW_FINAL)/$(HANDOFF_TOP).def,no file \S+/empty_run/report.json$$)
+	@$(call handoff_ir_fails,ir_missing,$(HANDOFF_BAD)/ir_missing_run,$(HANDOFF_SIGNOFF_CONFIG),\
+	    $(FLOW_FINAL)/$(HANDOFF_TOP).def,.* no ir check \(not run\)$$)
+	@$(call handoff_ir_fails,ir_failed,$(HANDOFF_BAD)/ir_failed_run,$(HANDOFF_SIGNOFF_CONFIG),\
+	    $(FLOW_FINAL)/$(HANDOFF_TOP).def,.* the ir check did not pass \(status fail\)$$)
+	@$(call handoff_ir_fails,ir_unreadable,$(HANDOFF_BAD)/ir_unreadable_run,$(HANDOFF_SIGNOFF_CONFIG),\
+	    $(FLOW_FINAL)/$(HANDOFF_TOP).def,.* ir item drop/VDD not understood: about )
+	@$(call handoff_ir_fails,other_configuration,$(HANDOFF_SIGNOFF_RUN),$(HANDOFF_BAD_CONFIG),\
+	    $(FLOW_FINAL)/$(HANDOFF_TOP).def,.* is a run of configuration \S+$(comma) not \S+ )
+	@$(call handoff_ir_fails,other_layout,$(HANDOFF_SIGNOFF_RUN),$(HANDOFF_SIGNOFF_CONFIG),\
+	    $(HANDOFF_BAD)/$(HANDOFF_TOP).def,.* is not the layout that the run checked as )
