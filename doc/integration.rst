@@ -176,7 +176,9 @@ These figures are sign-off's static drop, with the currents of the workload run 
 
 Sign-off counts each macro at the power of its Liberty view plus the specification's 2.5 mW for each bank and 1.2 mW for each register file. In run ``release-1.1-base`` that gives the macros 162.2 mW of the 196.4 mW, 111.4 mW from their views and 50.8 mW added, so the drop above rests on more macro power than the specification's figures alone. In ``release-1.1-trailer`` the macros take 162.3 mW of the 199.8 mW by the same count.
 
-The hand-off drop report of each revision is the flow's own analysis, at the timer's default activity instead of the workload's and one corner in each session. Its worst figure on ``VDD`` is 1.58% at FF for ``route-17`` and 2.01% at FF for ``trailer-11``, and on ``VSS`` 1.18% and 1.49% at FF. It is a cross-check only, and its 2.01% lies above the 2% that sign-off holds with the workload's currents. That point lies beside the west column, at x = 32.2 um and y = 39.7 um.
+The drop report of each hand-off set (``snap_cycler_ir.rpt``) gives sign-off's drop figures, at the workload's activity and with the specification's macro power. They are taken from the ``ir`` check of the revision's sign-off run folder, which is ``build/signoff/snap_cycler`` for the base and ``build/signoff/snap_cycler_trailer`` for the trailer unless ``HANDOFF_SIGNOFF_RUN`` names another. The report names that folder, the configuration and its verdict, and the workload and corner of the power. It is written only when the run's ``ir`` check passed, the run is of the revision's configuration and it checked the DEF of the set. Sign-off's voltage at every cell supply pin comes with it, one file per rail (``snap_cycler_VDD.voltage.csv`` and ``snap_cycler_VSS.voltage.csv``, 7.1 MB each for run ``signoff-11``).
+
+The hand-off sets of release 1.1 and earlier carry the flow's own analysis at the timer's default activity instead, one corner in each session. It read 2.01% on ``VDD`` at FF for ``trailer-11``, above the 2% that sign-off meets with the workload's currents, and is no measure of the limit.
 
 Differences between the revisions
 ---------------------------------

@@ -57,7 +57,7 @@ Figures that depend on the macros' timing or power rest on the kit's typical-onl
 - The specification's worst-case snapshot of 25 cycles assumes that a yield to a full engine costs the walker two cycles. Before commit `36e45f8` it could cost three; a probe of 128 load phases of the old uniform traffic now sees two in every yield, but no check at the ports holds it.
 - The block's constraints take `clk` and `axi_clk` as exactly aligned at the pins; the chip must time the crossing paths with its own alignment error.
 - Scan capture, with `test_mode` high and `scan_en` low, is timed by neither sign-off mode. The hand-off times it in a mode of its own (`constraints/capture.sdc`, `make handoff`): hold +9.6 ps at FF on `route-17` and +10.1 ps on `trailer-11`, with the same worst ends as shift mode; the hand-off of `route-18` and `trailer-12` was not rebuilt. It stays an own figure, outside the sign-off of record.
-- The hand-off's own drop report (the flow's analysis at default activity, a cross-check) read 2.01% on `VDD` at FF for `trailer-11`, above the 2% that sign-off holds with the workload's currents. Sign-off's own drop is the measure. The hand-off sets of `route-18` and `trailer-12` were not built.
+- The hand-off sets of `route-18` and `trailer-12` were not built for the record. Their drop report gives sign-off's own figures, from the `ir` check of the revision's sign-off run at the workload's activity (Integration notes, Power). The flow's own analysis at default activity, which read 2.01% on `VDD` at FF for `trailer-11` in the hand-off of release 1.1, above the 2% that sign-off meets, is no longer handed over.
 - The trailer revision follows the revised feed specification. If it is not approved, the base revision ships alone; each revision's hand-off stands alone.
 
 ## Building
@@ -69,7 +69,7 @@ The project needs the `signoff` command (the sign-off of record), OpenROAD-flow-
 | `make ci` | the test command: both revisions' function checks (bench, coverage, mutants), model tests, four-state reset check, both revisions' flows at full size through detailed routing side by side, early sign-off on the placed DEF, floorplan and scan-flush checks |
 | `make flow` | synthesis, floorplan, placement, spare cells, clock trees, routing, ECO, GDS, picture, floorplan check, hand-off views and the clock group check, in `build/flow/final/` (`build/trailer/flow/final/` for the trailer) |
 | `make signoff` | both revisions from a clean checkout to GDS, each one's whole sign-off in turn (`RECORD=1` records the figures, `RELEASE=1` runs the release bars), and the own checks (four-state reset, scan flush, floorplan, crossing balance, SLVT share, clock groups, macro match); summary in `build/signoff/summary.txt` |
-| `make handoff` | the hand-off set of one revision in `build/handoff/<revision>/`: database, GDS, netlist, SPEF per corner, SDC per mode (functional, shift, capture), abstract LEF, Liberty at SS, TT and FF, timing and IR reports |
+| `make handoff` | the hand-off set of one revision in `build/handoff/<revision>/`: database, GDS, netlist, SPEF per corner, SDC per mode (functional, shift, capture), abstract LEF, Liberty at SS, TT and FF, the timing report, and the drop report and voltage files per rail of the revision's sign-off run (`build/signoff/snap_cycler` or `build/signoff/snap_cycler_trailer`, or `HANDOFF_SIGNOFF_RUN=DIR`) |
 | `make clock-groups`, `make check-clock-groups` | clock insertion and spread by group (port registers by edge, macros, clock gates, other registers) at SS and FF, and the check that holds port registers within 5% of the period and macros within 30 ps of their targets |
 | `make spares`, `make spares-map` | the spare-cell stage of the flow (clusters by reach and region, tie-off, `METAL_ID` tie pairs), and the map of the spares over the finished layout |
 | `make eco-source`, `make eco-function` | the metal revision's sources, the base's with `eco/pass_number.patch` applied in `build/eco/src`, and the design and bench checks of both revisions on them |
