@@ -110,12 +110,12 @@ eco-clock-groups:
 	$(call clock_groups_cmd,$(CHECKS_DIR)/clock_groups/clock_groups.rpt)
 	$(CLOCK_GROUPS_CHECK) $(CHECKS_DIR)/clock_groups/clock_groups.rpt
 
-# note and map of what the metal-only change moved, from both layouts and the sign-off runs of the base layers
-# and of the metal revision; ECO_NOTE_DRAFT=1 writes it without sign-off's figures
+# note and map of what the metal-only change moved, from both layouts, the base layers' recorded sign-off figures
+# and the sign-off run of the metal revision; ECO_NOTE_DRAFT=1 writes it without sign-off's figures
 ECO_NOTE_base = doc/metal_changes.rst
 ECO_NOTE_trailer = doc/metal_changes_trailer.rst
-ECO_BASE_RUN_base = build/signoff/snap_cycler
-ECO_BASE_RUN_trailer = build/signoff/snap_cycler_trailer
+ECO_BASE_NAME_base = snap_cycler
+ECO_BASE_NAME_trailer = snap_cycler-trailer
 ECO_RUN_base = build/signoff/snap_cycler_eco
 ECO_RUN_trailer = build/signoff/snap_cycler_eco_trailer
 ECO_STAGE_LOG = $(ECO_REVISION_DIR)/flow/orfs/logs/asap7/snap_cycler/metal/7_metal_eco.log
@@ -125,7 +125,7 @@ eco_note = $(PYTHON) flow/eco_note.py --revision $(REVISION) --base-def $(METAL_
 .PHONY: eco-note eco-note-bad
 eco-note:
 	$(eco_note) --stage-log $(ECO_STAGE_LOG) --png $(ECO_REVISION_DIR)/eco_map.png --rst $(ECO_NOTE_$(REVISION)) \
-	    $(if $(ECO_NOTE_DRAFT),--draft,--base-report $(ECO_BASE_RUN_$(REVISION))/report.json \
+	    $(if $(ECO_NOTE_DRAFT),--draft,--base-record runs/signoff.csv --base-name $(ECO_BASE_NAME_$(REVISION)) \
 	    --report $(ECO_RUN_$(REVISION))/report.json)
 
 # the note must fail on a stage log that lost its slack lines
@@ -136,3 +136,17 @@ eco-note-bad:
 	    --rst $(ECO_REVISION_DIR)/bad/note.rst --draft > $(ECO_REVISION_DIR)/bad/note.log 2>&1; then \
 	    echo "eco-note: the note was written from a stage log without its slow setup slack"; exit 1; fi
 	@grep '^eco_note: FAIL' $(ECO_REVISION_DIR)/bad/note.log && echo "eco-note: failed on the bad log, as it must"
+
+# whole sign-off of the metal revision; RECORD=1 renews its rows of runs/signoff.csv, RELEASE=1 runs it under
+# the release bars
+ECO_CONFIG_base = signoff/snap_cycler_eco.toml
+ECO_CONFIG_trailer = signoff/snap_cycler_eco_trailer.toml
+ECO_CONFIG = $(ECO_CONFIG_$(REVISION))
+eco_run_name = $(basename $(notdir $(ECO_CONFIG)))
+
+.PHONY: signoff-eco
+signoff-eco:
+	@mkdir -p build/signoff
+	set -o pipefail; $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(if $(RECORD),--record) $(if $(RELEASE),--release) \
+	    --out build/signoff/$(eco_run_name) | tee build/signoff/$(eco_run_name).log
+	@tail -n 1 build/signoff/$(eco_run_name).log | grep '^SIGNOFF PASS'

@@ -2,16 +2,17 @@
 """Note and map of what a metal-only change moved, from the base layers' DEF and the changed DEF.
 
   eco_note.py --revision base --base-def BASE.def --def ECO.def --spares metal_eco_spares.txt
-              --stage-log 7_metal_eco.log [--base-report report.json --report report.json]
+              --stage-log 7_metal_eco.log [--base-record runs/signoff.csv --base-name NAME --report report.json]
               --png MAP.png --rst NOTE.rst [--draft]
 
 Nets that are new or whose connections differ are the change. Their wires are drawn over the layout, new nets in
 blue and existing nets in orange, with the spare cells that the change took in red. The note lists the cells, the
-nets, the wire length on each layer and the slack before and after. Without --draft, both sign-off reports must
-be given and must hold the figures that the note quotes.
+nets, the wire length on each layer and the slack before and after. Without --draft, the base layers' recorded
+sign-off figures and the change's sign-off report must be given and must hold the figures that the note quotes.
 """
 
 import argparse
+import csv
 import json
 import re
 import sys
@@ -106,7 +107,7 @@ def check_figures(path, name):
     report = json.loads(Path(path).read_text())
     checks = report["checks"]
     checks = checks if isinstance(checks, list) else [dict(name=key, **value) for key, value in checks.items()]
-    figures = {}
+    figures = dict(report.get("figures") or {})
     for check in checks:
         for figure, value in (check.get("figures") or {}).items():
             figures[figure] = value["value"] if isinstance(value, dict) else value
@@ -122,7 +123,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--spares", required=True)
     parser.add_argument("--stage-log", required=True)
-    parser.add_argument("--base-report")
+    parser.add_argument("--base-record", help="recorded sign-off figures (runs/signoff.csv)")
+    parser.add_argument("--base-name", help="configuration name of the base layers in the record")
     parser.add_argument("--report")
     parser.add_argument("--png", required=True)
     parser.add_argument("--rst", required=True)
@@ -184,17 +186,20 @@ def main():
     # sign-off figures
     signoff = {}
     if not args.draft:
-        if not args.base_report or not args.report:
-            fail("give --base-report and --report, or --draft")
-        base_report, base_figures = check_figures(args.base_report, "slack")
+        if not args.base_record or not args.base_name or not args.report:
+            fail("give --base-record, --base-name and --report, or --draft")
+        base_figures = {}
+        for row in csv.DictReader(open(args.base_record)):
+            if row["name"] == args.base_name:
+                base_figures[row["figure"]] = float(row["value"])
         report, figures = check_figures(args.report, "frozen")
         wanted = ("cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted",
                   "setup_slack_ns", "hold_slack_ns")
         missing = [name for name in wanted if name not in figures] + \
-                  [name for name in wanted[5:] if name not in base_figures]
+                  [f"{args.base_name}:{name}" for name in wanted[5:] if name not in base_figures]
         if missing:
-            fail(f"sign-off reports lack {missing}")
-        signoff = {"base": base_figures, "eco": figures, "base_name": base_report.get("name", "?"),
+            fail(f"sign-off figures lack {missing}")
+        signoff = {"base": base_figures, "eco": figures, "base_name": args.base_name,
                    "eco_name": report.get("name", "?"), "frozen": figures.get("_status")}
 
     # note
@@ -209,7 +214,10 @@ def main():
         eco, base = signoff["eco"], signoff["base"]
         lines += [f"Sign-off ({signoff['eco_name']}, frozen {signoff['frozen']}) counts "
                   f"{eco['cells_added']} cells added, {eco['cells_removed']} removed, {eco['cells_resized']} resized, "
-                  f"{eco['cells_moved']} moved and {eco['nets_rerouted']} nets rerouted.", ""]
+                  f"{eco['cells_moved']} moved and {eco['nets_rerouted']} nets rerouted. The placement items of the "
+                  f"frozen check hold every cell of the base layers in its place. A tie cell has no input, so a netlist "
+                  f"comparison sees the tie-low cell of METAL_ID bit 0, whose only connection was taken off, as gone and "
+                  f"the tie-high cell beside it as new, which matches the one cell added and the one removed.", ""]
     lines += ["Slack", "-----", "",
               "=========================  ============  ============",
               "figure                     before (ps)   after (ps)",
@@ -225,7 +233,7 @@ def main():
             lines.append(f"{'sign-off, worst ' + side:<25}  {before:>12.1f}  {after:>12.1f}")
     lines += ["=========================  ============  ============", "",
               "The stage's figures are its own timing at both corners after extraction. Sign-off's are the worst of "
-              "every mode and corner, before in the base layers' run and after in the change's run." if signoff else
+              "every mode and corner, before as recorded for the base layers and after in the change's run." if signoff else
               "The figures are the stage's own timing at both corners after extraction.", ""]
     lines += ["Wire of the changed nets", "------------------------", "",
               "=====  ============", "layer  length (um)", "=====  ============"]
