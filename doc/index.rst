@@ -17,4 +17,6 @@ The specification gives the design, its floorplan and its clocking. The interfac
    design_review
    integration
    trailer_changes
+   metal_changes
+   metal_changes_trailer
    release

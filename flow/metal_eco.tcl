@@ -397,15 +397,15 @@ foreach cell $logic {
 foreach cell $logic {
     if {$cell ni $ordered} { lappend ordered $cell }
 }
-foreach cell $ordered {
+proc choose_spare {cell} {
     lassign $cell name function inputs output
     lassign [cell_target $cell] tx ty
     set best ""
     set best_distance inf
-    dict for {cluster point} $cluster_points {
+    dict for {cluster point} $::cluster_points {
         set distance [expr {abs([lindex $point 0] - $tx) + abs([lindex $point 1] - $ty)}]
         if {$distance >= $best_distance} continue
-        foreach {kind pins} [dict get $forms $function] {
+        foreach {kind pins} [dict get $::forms $function] {
             set inst [free_spare $cluster $kind]
             if {$inst ne ""} {
                 set best [list $inst $kind $pins]
@@ -416,9 +416,61 @@ foreach cell $ordered {
     }
     if {$best eq ""} { error "metal_eco: no free spare for $name ($function)" }
     lassign $best inst kind pins
-    dict set taken [$inst getName] $name
-    dict set chosen $name $best
-    dict set targets $name [inst_point $inst]
+    dict set ::taken [$inst getName] $name
+    dict set ::chosen $name $best
+    dict set ::targets $name [inst_point $inst]
+}
+foreach cell $ordered {
+    choose_spare $cell
+}
+
+# long nets of weak spares
+# A spare of size x1 that drives a new net whose pins span more than 60 um (half the perimeter of their
+# box) missed the slew limit in the first layouts, so a buffer from the cluster nearest to the driver takes
+# every load farther than 12 um from it. A new flop's scan successor stays on the flop's own net, because it is
+# the nearest chained flop.
+set strong_kinds {bufx4 invx4 bufx2 invx2 and2x2 or2x2}
+set drivers [dict create]
+set loads [dict create]
+foreach cell $logic {
+    lassign $cell name function inputs output
+    dict set drivers $output $name
+    foreach {pin signal} $inputs { dict lappend loads $signal [list $name $pin] }
+}
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+set long_nets {}
+dict for {signal driver} $drivers {
+    if {![dict exists $loads $signal]} continue
+    if {[lindex [dict get $chosen $driver] 1] in $strong_kinds} continue
+    set source [dict get $targets $driver]
+    set points [list $source]
+    set far {}
+    foreach load [dict get $loads $signal] {
+        set point [dict get $targets [lindex $load 0]]
+        lappend points $point
+        if {[distance $source $point] > 12 * $dbu} { lappend far [lindex $load 0] }
+    }
+    if {[dict exists $fixed_points $signal]} { lappend points {*}[dict get $fixed_points $signal] }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > 60 * $dbu && [llength $far]} { lappend long_nets [list $signal $driver $far] }
+}
+foreach long $long_nets {
+    lassign $long signal driver far
+    set buffered ${signal}_far
+    set logic [lmap cell $logic {
+        lassign $cell name function inputs output anchor
+        if {$name in $far} {
+            set inputs [lmap word $inputs { expr {$word eq $signal ? $buffered : $word} }]
+        }
+        list $name $function $inputs $output $anchor
+    }]
+    gate buffer_$signal buf [list a $signal] $buffered cell:$driver
+    choose_spare [lindex $logic end]
+    puts "metal_eco: $signal drives [llength $far] far loads through buffer_$signal"
 }
 
 # ungated clk leaf nets: nets that drive flops and reach the clk pin through buffers alone
@@ -634,6 +686,13 @@ foreach corner $::env(CORNERS) {
 }
 slack_summary eco
 set failed [expr {$markers > 0}]
+with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+set electrical_misses [regexp -all -line {VIOLATED} $text]
+puts "metal_eco: $electrical_misses slew and capacitance misses"
+if {$electrical_misses} {
+    puts $text
+    set failed 1
+}
 dict for {key slack} $slacks {
     if {[string match eco.* $key] && $slack < 0} { set failed 1 }
 }
@@ -666,4 +725,4 @@ foreach corner $::env(CORNERS) {
         puts "metal_eco: new paths, $corner [expr {$side eq "max" ? "setup" : "hold"}]:\n$text"
     }
 }
-if {$failed} { error "metal_eco: router markers or negative slack, see above" }
+if {$failed} { error "metal_eco: router markers, negative slack or slew misses, see above" }
