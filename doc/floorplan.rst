@@ -278,6 +278,10 @@ of the first attempts:
   packer's longest paths.
 * Where a hold buffer ends the D path of a held header bit, the bit's OR gate takes the buffer's place and the
   buffer is left without a load, because the OR's own delay keeps the hold margin.
+* A spare of size x1 whose new net spans more than 60 um (half the perimeter of its pins' box) hands every load
+  farther than 12 um to a buffer from the cluster nearest to it. Without this, sign-off found 12 and 6 input
+  pins over the 320 ps slew limit behind the read-or-abort term and a count flop. The stage itself fails on any
+  slew or capacitance miss.
 
 Each new flip-flop hangs on the clock leaf net of the nearest chained flip-flop on an ungated ``clk`` leaf and
 is stitched into the chain just ahead of it: its scan input takes that flop's scan input net, its scan enable
