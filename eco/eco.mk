@@ -150,3 +150,10 @@ signoff-eco:
 	set -o pipefail; $(SIGNOFF) run $(ECO_CONFIG) -j $(THREADS) $(if $(RECORD),--record) $(if $(RELEASE),--release) \
 	    --out build/signoff/$(eco_run_name) | tee build/signoff/$(eco_run_name).log
 	@tail -n 1 build/signoff/$(eco_run_name).log | grep '^SIGNOFF PASS'
+
+# hand-off set of the metal revision, with the drop report of its whole sign-off run
+.PHONY: eco-handoff
+eco-handoff:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory handoff REVISION=$(REVISION) FLOW_FINAL=$(METAL_FINAL) \
+	    HANDOFF_DIR=build/handoff/metal_$(REVISION) HANDOFF_SIGNOFF_CONFIG=$(ECO_CONFIG) \
+	    HANDOFF_SIGNOFF_RUN=build/signoff/$(eco_run_name)

@@ -212,7 +212,7 @@ def main():
              f"{len(new)} nets are new and {len(changed)} nets of the base layers changed their connections.", ""]
     if signoff:
         eco, base = signoff["eco"], signoff["base"]
-        lines += [f"Sign-off ({signoff['eco_name']}, frozen {signoff['frozen']}) counts "
+        lines += [f"Sign-off ({signoff['eco_name']}, report {args.report}, frozen {signoff['frozen']}) counts "
                   f"{eco['cells_added']} cells added, {eco['cells_removed']} removed, {eco['cells_resized']} resized, "
                   f"{eco['cells_moved']} moved and {eco['nets_rerouted']} nets rerouted. The placement items of the "
                   f"frozen check hold every cell of the base layers in its place. A tie cell has no input, so a netlist "

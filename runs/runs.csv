@@ -44,3 +44,7 @@ route-18,2026-12-24,817d357,route,16.4,0.0,10.1,684,0,,64865,base layers of rele
 trailer-12,2026-12-24,817d357,route,15.1,0.0,10.3,1553,0,,72798,trailer base layers of release 1.2: RTL with METAL_ID (0) and spare cells (64 clusters; 1728 cells; 1.90% of the placed cell area); flow hold before useful skew +0.7 ps; port registers 24.1 ps at SS
 signoff-11,2026-12-24,8d34c29,sign-off (--record),32.0,0.0,10.1,,0,10231,64861,route-18 layout (base layers of release 1.2); make signoff-revision RECORD=1; SIGNOFF PASS with 28 checks passed; port skew 20.7 ps SS; IR VDD 1.481%; 196.6 mW; 8993 s
 signoff-12,2026-12-24,2dec733,sign-off (--only),24.1,0.0,7.9,,0,12125,72794,trailer-12 layout (trailer base layers of release 1.2); every check but clocks sdc constrained exceptions goals record; SIGNOFF PARTIAL with 24 passed; IR VDD 1.351%; 199.0 mW; 2759 s
+metal-01,2026-12-24,e3ffd74,metal-only ECO,16.5,0.0,10.2,,0,,64861,pass number and METAL_ID 1 on route-18 from 140 spare cells (6 long-net buffers); 285 nets changed; stage's own slack (base layers 16.4 ps); record runs/metal-01.rst
+metal-trailer-01,2026-12-24,e3ffd74,metal-only ECO,15.1,0.0,10.5,,0,,72794,pass number and METAL_ID 1 on trailer-12 from 142 spare cells (7 long-net buffers); 283 nets changed; stage's own slack (base layers 15.1 ps)
+signoff-14,2026-12-24,e3ffd74,sign-off (--only),30.2,0.0,9.8,,0,,64861,metal-01 (snap_cycler-eco); frozen equiv structure slack electrical all passed; frozen: 1 added 1 removed (METAL_ID bit 0 tie pair) 0 resized 0 moved 347 nets rerouted; out eco_base_d
+signoff-15,2026-12-24,e3ffd74,sign-off (--only),23.9,0.0,7.9,,0,,72794,metal-trailer-01 (snap_cycler-eco-trailer); frozen equiv structure slack electrical all passed; frozen: 1 added 1 removed 0 resized 0 moved 309 nets rerouted; out eco_trailer_b

@@ -1,0 +1,80 @@
+metal-01: metal-only change of the pass number
+==============================================
+
+Runs ``metal-01`` (base) and ``metal-trailer-01`` (trailer) build the pass number and ``METAL_ID`` 1 on the
+base layers of record, ``route-18`` and ``trailer-12``, with ``make metal-eco`` (``flow/metal_eco.tcl``, four
+threads) at commit ``e3ffd74``. The stage changes connections only. Its DEF files have the sha256 prefixes
+``26753f6ffb0f832c`` (base) and ``8fc66f99cbe603ab`` (trailer), and a second run of the trailer stage gave the same
+bytes.
+
+========================================  ==========================  ==========================
+figure                                    base (``metal-01``)         trailer (``metal-trailer-01``)
+========================================  ==========================  ==========================
+spare cells taken (with the long-net       140 (6)                     142 (7)
+buffers)
+nets changed by the stage                 285                         283
+router markers                            0                           0
+stage's slow setup, before and after      16.4 ps, 16.5 ps            15.1 ps, 15.1 ps
+stage's fast hold, before and after       10.1 ps, 10.2 ps            10.1 ps, 10.5 ps
+sign-off setup (SS), base layers, after   +32.0 ps, +30.2 ps          +24.1 ps, +23.9 ps
+sign-off hold (FF), base layers, after    +10.1 ps, +9.8 ps           +7.9 ps, +7.9 ps
+frozen: added, removed, resized, moved    1, 1, 0, 0                  1, 1, 0, 0
+frozen: nets rerouted                     347                         309
+layers with changed wires                 M2 to M7                    M2 to M7
+========================================  ==========================  ==========================
+
+The sign-off figures after the change come from ``--only`` runs of the metal revisions' configurations
+``signoff-14`` and ``signoff-15`` (``frozen, equiv, structure, slack, electrical``, out folders ``eco_base_d`` and ``eco_trailer_b``), all
+passed. The figures of the base layers are ``signoff-11`` and ``signoff-12``. Frozen holds base layers, pins,
+pin order, outline and the wires of M8 and M9 unchanged. Its one cell added and one removed match the two tie
+cells of ``METAL_ID`` bit 0, one of which lost its only connection and the other gained one: a tie cell has no
+input, so a netlist comparison sees it appear and vanish, while the placement items find both in place.
+
+The own checks of both metal revisions passed (``make eco-checks``): four-state reset of the patched RTL and its
+synthesis, scan flush through the chains with the 24 new flops (12,853 and 16,244 flops in 16 chains), crossing
+balance (base 0.4 ps SS and 10.6 ps FF, trailer 8.2 ps SS and 28.2 ps FF, of 30), SLVT share (16.7% and 17.2%),
+clock groups (port registers within 19.4 ps and 24.3 ps of the mean at SS, macros within 25.4 ps and 24.3 ps of
+their targets) and, for the trailer, the macro places of ``route-18``.
+
+How it closed
+-------------
+
+The first form of the script (before this run) met the slow corner at -555 ps, with the match logic spread over
+the die. Built around the registers it joins, it reached -5.1 ps. The attempts of this run, each read from the
+worst paths of the stage's report, then went as follows.
+
+=======  ==========  ==============================================================================
+attempt  slow setup  worst path and the change that followed
+=======  ==========  ==============================================================================
+1        -4.5 ps     ``pipe_kind[0]`` to ``held[72]``: the header bit's OR stood 47 um from its flop,
+                     an ``AO22x1`` at 138 ps slew behind two hold buffers. The OR took the place of the
+                     last hold buffer of each held bit
+2        -4.0 ps     ``core_reset`` to ``snap_valid``: the reset's own net carried the new gates. The
+                     reset is taken from its buffer tree
+3        -37.4 ps    every register taken from its nearest tree copy: the generation arrived late
+                     through a deep copy. Only the reset and ``current_valid`` are taken so
+4        -26.0 ps    the count's reset from a deep copy. Copies are limited to the first two stages
+5        +3.0 ps     ``current_valid`` into the walker: ``current_valid`` joins the reset's rule
+6        +5.3 ps     ``next_instrument[6]``: its buffer stood 36 um away because the nearest cluster's
+                     buffers were taken. An AND2 or OR2 with joined inputs serves as a buffer
+7        +6.4 ps     the generation into ``pending_sched``: a buffer beside the generation register
+8        +15.1 ps    base met; trailer at +5.8 ps on ``pack_ready``: a buffer beside it (both revisions)
+9        +16.5 ps    base and trailer (+14.8 ps) met the stage; sign-off's electrical check then failed
+                     on 12 and 6 pins over the 320 ps slew limit (``eco_base_b``, ``eco_trailer_a``)
+10       +16.5 ps    first long-net rule (x1 and x2 drivers, reach over 30 um) put 25 buffers on the
+                     match path: -19.9 ps base, -81.5 ps trailer
+11       +16.5 ps    x1 drivers whose pins span over 60 um: base +16.5 ps, trailer +15.1 ps, no slew
+                     or capacitance miss. This is ``metal-01``
+=======  ==========  ==============================================================================
+
+Attempts 1 to 10 are superseded layouts of the same stage. Sign-off judged three of them in part with
+``--only`` runs: ``eco_base_a`` (attempt 8, setup +28.4 ps, equiv and rtl passed), ``eco_base_b`` and
+``eco_trailer_a`` (attempt 9). ``eco_base_a`` also showed that the frozen table could not hold M1: the change
+reaches the cells' pins through new vias that sign-off counts on M1 (264 of them), so the table holds M8 and M9
+only.
+
+Not run here
+------------
+
+The whole sign-off of each metal revision, with ``--record`` and then under ``--release``, and the hand-off sets
+of both metal revisions, are recorded in the runs table and the README as they are made.
