@@ -5,6 +5,8 @@ The snapshot cycler is a flat hard block in ASAP7 for the market-data gateway ch
 
 The base layers of release 1.2 (runs ``route-18`` and ``trailer-12``) keep the outline, pins and macro places, and add clusters of spare cells for metal-only changes and the register ``METAL_ID`` (0x01C), which reads the revision of the metal layers (Floorplan, Spare cells). The figures below stay those of release 1.1 until release 1.2 is signed off. The base revision's base layers gave SIGNOFF PASS in ``signoff-11``.
 
+Metal revision 1 (runs ``metal-01`` and ``metal-trailer-01``) is made on these base layers by a change of the metal and via layers alone (Floorplan, Metal-only change). It adds the pass number to the snapshot header and reads 1 in ``METAL_ID`` (Interface specification, Pass number). Its 24 new flip-flops stand in the ``clk`` chains, each just ahead of the flip-flop it was stitched to, so those chains grow: the base revision's longest chain holds 855 flip-flops (chain 9) and the trailer revision's 1,078 (chains 6 and 9), and the shift length of a pattern grows with them. The chain order of the metal revision is the chain description that the change writes beside its database (``scan_chains.txt``). ``make eco-handoff`` writes the hand-off set of a metal revision to ``build/handoff/metal_<revision>``.
+
 Pins
 ----
 

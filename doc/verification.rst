@@ -580,8 +580,14 @@ Targets
      - In ``build/eco/src``, the sign-off command's design and bench checks of both revisions, ``--only design,bench`` with ``--out build/signoff/eco_function`` and ``build/signoff/eco_function_trailer``.
    * - ``eco-model-test``
      - The reference model's unit tests and case logs in ``build/eco/src``.
+   * - ``eco-design``
+     - The design descriptions of both metal revisions, ``build/eco/design.json`` and ``build/eco/snap_cycler_trailer.json``, with the copy's folder in front of each source path.
+   * - ``eco-checks``
+     - The own checks on the metal revision's layout: four-state reset of the patched RTL and of its synthesis, scan flush through the chains with the 24 new flip-flops, crossing balance, SLVT share, clock groups and, in the trailer revision, the macro places.
+   * - ``signoff-eco``
+     - The metal revision's whole sign-off (``RECORD=1``, ``RELEASE=1`` as for the base layers).
 
-The lock check is not run in the copy. It compares the project with the locked files next to its checkout, which a copy under ``build/`` does not have, and the patch changes the model tests, which are locked, so the copy would differ from them in any case. The metal revision's layout, its own sign-off configuration and the change script are not part of these targets.
+The lock check is not run in the copy, because it compares the project with the locked limits next to its checkout, which a copy under ``build/`` does not have. The metal revisions' own sign-off configurations (``signoff/snap_cycler_eco.toml`` and ``signoff/snap_cycler_eco_trailer.toml``) run from the project's root instead. They read the patched sources, testbench, model and interface specification through the design descriptions that ``make eco-design`` writes from the copy's (``eco/design_json.py``), so every check of a whole run, the lock check included, judges the metal revision. The layout of the metal revisions is described in the floorplan document (Metal-only change).
 
 Results
 ~~~~~~~
