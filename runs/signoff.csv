@@ -42,17 +42,17 @@ snap_cycler-trailer,bench_trailer_ingest_cycles,99
 snap_cycler-trailer,bench_trailer_snapshot_cycles,10
 snap_cycler-trailer,bench_trailer_wait_max,1
 snap_cycler-trailer,bench_trailers,62
-snap_cycler-trailer,cell_area_um2,12130.9
+snap_cycler-trailer,cell_area_um2,12124.8
 snap_cycler-trailer,core_area_um2,44824.8
 snap_cycler-trailer,die_area_um2,49900.1
 snap_cycler-trailer,excepted_endpoints,8
 snap_cycler-trailer,exceptions,5
-snap_cycler-trailer,hold_slack_ns,0.009961
+snap_cycler-trailer,hold_slack_ns,0.007943
 snap_cycler-trailer,ingest_rate,1
 snap_cycler-trailer,max_delays_ns,0.425
 snap_cycler-trailer,period_ns,0.851
-snap_cycler-trailer,power_mw,199.824
-snap_cycler-trailer,setup_slack_ns,0.021047
-snap_cycler-trailer,synth_cells,53032
-snap_cycler-trailer,timed_endpoints,77566
-snap_cycler-trailer,wire_length_um,1.14485e+06
+snap_cycler-trailer,power_mw,199.04
+snap_cycler-trailer,setup_slack_ns,0.024052
+snap_cycler-trailer,synth_cells,53214
+snap_cycler-trailer,timed_endpoints,77464
+snap_cycler-trailer,wire_length_um,1.15049e+06
