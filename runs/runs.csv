@@ -48,3 +48,4 @@ metal-01,2026-12-24,e3ffd74,metal-only ECO,16.5,0.0,10.2,,0,,64861,pass number a
 metal-trailer-01,2026-12-24,e3ffd74,metal-only ECO,15.1,0.0,10.5,,0,,72794,pass number and METAL_ID 1 on trailer-12 from 142 spare cells (7 long-net buffers); 283 nets changed; stage's own slack (base layers 15.1 ps)
 signoff-14,2026-12-24,e3ffd74,sign-off (--only),30.2,0.0,9.8,,0,,64861,metal-01 (snap_cycler-eco); frozen equiv structure slack electrical all passed; frozen: 1 added 1 removed (METAL_ID bit 0 tie pair) 0 resized 0 moved 347 nets rerouted; out eco_base_d
 signoff-15,2026-12-24,e3ffd74,sign-off (--only),23.9,0.0,7.9,,0,,72794,metal-trailer-01 (snap_cycler-eco-trailer); frozen equiv structure slack electrical all passed; frozen: 1 added 1 removed 0 resized 0 moved 309 nets rerouted; out eco_trailer_b
+signoff-13,2026-12-24,cdee288,sign-off (--record),24.1,0.0,7.9,,0,12125,72794,trailer-12 layout (trailer base layers of release 1.2); make signoff-revision REVISION=trailer RECORD=1; SIGNOFF PASS with 29 checks passed; port skew 27.3 ps SS; IR VDD 1.351%; 199.0 mW; 9342 s
