@@ -73,6 +73,29 @@ Attempts 1 to 10 are superseded layouts of the same stage. Sign-off judged three
 reaches the cells' pins through new vias that sign-off counts on M1 (264 of them), so the table holds M8 and M9
 only.
 
+Further sign-off of the trailer's metal revision
+------------------------------------------------
+
+``signoff-16`` ran every other check of ``snap_cycler-eco-trailer`` but the per-port timing audit (clocks, sdc,
+constrained, exceptions) and the record, with ``--only`` (out folder ``eco_trailer_c``, 4,932 s): 20 passed,
+antenna not applicable.
+
+::
+
+    PASS  bench        16 of 16 items passed, 1292 s
+    PASS  coverage     3 of 3 items passed, 3044 s
+    PASS  ir           2 of 2 items passed, 3354 s
+    PASS  rtl          7 of 7 items passed, 3538 s
+    PASS  gatesim      24 of 24 items passed, 3853 s
+    PASS  drc          3 of 3 items passed, 4770 s
+    PASS  mutants      2 of 2 items passed, 4932 s
+    PASS  goals        5 of 5 items passed, 0 s
+
+Coverage of the patched RTL is 97.9% of lines and 97.9% of branches, mutants 26 of 30 and 18 of 20, the static
+drop 1.351% on ``VDD`` and 1.223% on ``VSS``, power 199.1 mW, and the goals hold (ingest rate 1, full book 9
+beats, with its trailer 10). With ``signoff-15``, every check of the trailer's metal revision has passed in
+part runs but the per-port timing audit.
+
 Not run here
 ------------
 

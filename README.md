@@ -17,7 +17,7 @@ Release 1.2 is in progress. Its base layers carry spare cells for metal-only cha
 | base layers, base | `route-18` | `signoff-11`, whole run with `--record` (work tree of commit `8d34c29`) | **SIGNOFF PASS**: 28 checks passed, 6 not applicable |
 | base layers, trailer | `trailer-12` | `signoff-13`, whole run with `--record` (clean clone of commit `cdee288`) | **SIGNOFF PASS**: 29 checks passed, 5 not applicable |
 | metal revision, base | `metal-01` | `signoff-14`, `--only frozen,equiv,structure,slack,electrical` (`snap_cycler-eco`) | **SIGNOFF PARTIAL**: 5 checks passed |
-| metal revision, trailer | `metal-trailer-01` | `signoff-15`, `--only frozen,equiv,structure,slack,electrical` (`snap_cycler-eco-trailer`) | **SIGNOFF PARTIAL**: 5 checks passed |
+| metal revision, trailer | `metal-trailer-01` | `signoff-15`, `--only frozen,equiv,structure,slack,electrical`, and `signoff-16`, every other check but the timing audit of clocks, SDC, constraints and exceptions (`snap_cycler-eco-trailer`) | **SIGNOFF PARTIAL**: 25 checks passed, antenna not applicable; clocks, sdc, constrained, exceptions and record not run |
 
 The metal revisions are signed off by configurations of their own (`signoff/snap_cycler_eco.toml`, `signoff/snap_cycler_eco_trailer.toml`) with the specification's limits, the patched sources and a frozen table that holds the base layers, pins, pin order, outline and the grid layers M8 and M9 to the revision's base layers of record. Their whole runs with `--record`, and then under `--release`, are not yet made (open items). `signoff/pending` is empty.
 
