@@ -96,8 +96,28 @@ drop 1.351% on ``VDD`` and 1.223% on ``VSS``, power 199.1 mW, and the goals hold
 beats, with its trailer 10). With ``signoff-15``, every check of the trailer's metal revision has passed in
 part runs but the per-port timing audit.
 
+Whole sign-off of the base's metal revision
+-------------------------------------------
+
+``signoff-17``, ``make signoff-eco REVISION=base RECORD=1 THREADS=8`` on ``metal-01`` from a clean clone of
+commit ``7605cf0`` (before the run's own record), gave SIGNOFF PASS in 10,426 s: 29 checks passed, antenna,
+rebuilt, levels and faults not applicable, and 20 figures written to ``runs/signoff.csv`` under
+``snap_cycler-eco``.
+
+::
+
+    PASS  frozen       6 of 6 items passed, 548 s
+    PASS  sdc          23 of 23 items passed, 10426 s
+    SIGNOFF PASS snap_cycler-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Setup +30.2 ps and hold +9.8 ps, as in ``signoff-14``; port registers within 20.7 ps of the mean at SS;
+coverage of the patched RTL 98.2% of lines and 98.3% of branches; mutants 27 of 30 and 18 of 20; static drop
+1.481% on ``VDD``; 196.7 mW. ``make eco-handoff REVISION=base`` then built the hand-off set of the metal revision
+in ``build/handoff/metal_base`` with this run's drop report.
+
 Not run here
 ------------
 
-The whole sign-off of each metal revision, with ``--record`` and then under ``--release``, and the hand-off sets
-of both metal revisions, are recorded in the runs table and the README as they are made.
+The trailer's metal revision has no whole run yet (its part runs ``signoff-15`` and ``signoff-16`` leave out the
+per-port timing audit and the record), neither metal revision has a run under ``--release``, and the trailer's
+hand-off set lacks its drop report, which comes from that whole run.

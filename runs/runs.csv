@@ -50,3 +50,4 @@ signoff-14,2026-12-24,e3ffd74,sign-off (--only),30.2,0.0,9.8,,0,,64861,metal-01 
 signoff-15,2026-12-24,e3ffd74,sign-off (--only),23.9,0.0,7.9,,0,,72794,metal-trailer-01 (snap_cycler-eco-trailer); frozen equiv structure slack electrical all passed; frozen: 1 added 1 removed 0 resized 0 moved 309 nets rerouted; out eco_trailer_b
 signoff-13,2026-12-24,cdee288,sign-off (--record),24.1,0.0,7.9,,0,12125,72794,trailer-12 layout (trailer base layers of release 1.2); make signoff-revision REVISION=trailer RECORD=1; SIGNOFF PASS with 29 checks passed; port skew 27.3 ps SS; IR VDD 1.351%; 199.0 mW; 9342 s
 signoff-16,2026-12-24,1086467,sign-off (--only),,,,,0,,72794,metal-trailer-01 (snap_cycler-eco-trailer); every check but clocks sdc constrained exceptions and those of signoff-15; 20 passed; bench 16 of 16 on the patched bench; coverage 97.9/97.9; mutants 26/30 18/20; IR VDD 1.351%; 199.1 mW; 4932 s; out eco_trailer_c
+signoff-17,2026-12-25,7605cf0,sign-off (--record),30.2,0.0,9.8,,0,,64861,metal-01 (snap_cycler-eco); make signoff-eco REVISION=base RECORD=1 from a clean clone; SIGNOFF PASS with 29 checks passed; port skew 20.7 ps SS; coverage 98.2/98.3; mutants 27/30 18/20; IR VDD 1.481%; 196.7 mW; 10426 s; hand-off set built with its drop report

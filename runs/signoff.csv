@@ -19,6 +19,26 @@ snap_cycler,setup_slack_ns,0.03202
 snap_cycler,synth_cells,47620
 snap_cycler,timed_endpoints,62760
 snap_cycler,wire_length_um,1.04678e+06
+snap_cycler-eco,bench_cycles,32271
+snap_cycler-eco,bench_ingest_accepted,26935
+snap_cycler-eco,bench_ingest_cycles,26935
+snap_cycler-eco,bench_load_end_ns,13065
+snap_cycler-eco,bench_load_start_ns,2486
+snap_cycler-eco,bench_snapshot_cycles,9
+snap_cycler-eco,cell_area_um2,10231
+snap_cycler-eco,core_area_um2,44824.8
+snap_cycler-eco,die_area_um2,49900.1
+snap_cycler-eco,excepted_endpoints,8
+snap_cycler-eco,exceptions,5
+snap_cycler-eco,hold_slack_ns,0.009811
+snap_cycler-eco,ingest_rate,1
+snap_cycler-eco,max_delays_ns,0.425
+snap_cycler-eco,period_ns,0.851
+snap_cycler-eco,power_mw,196.679
+snap_cycler-eco,setup_slack_ns,0.030187
+snap_cycler-eco,synth_cells,46718
+snap_cycler-eco,timed_endpoints,62856
+snap_cycler-eco,wire_length_um,1.05149e+06
 snap_cycler-trailer,bench_aborts,0
 snap_cycler-trailer,bench_cycles,32639
 snap_cycler-trailer,bench_drain_end_in,12

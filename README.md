@@ -16,10 +16,10 @@ Release 1.2 is in progress. Its base layers carry spare cells for metal-only cha
 |---|---|---|---|
 | base layers, base | `route-18` | `signoff-11`, whole run with `--record` (work tree of commit `8d34c29`) | **SIGNOFF PASS**: 28 checks passed, 6 not applicable |
 | base layers, trailer | `trailer-12` | `signoff-13`, whole run with `--record` (clean clone of commit `cdee288`) | **SIGNOFF PASS**: 29 checks passed, 5 not applicable |
-| metal revision, base | `metal-01` | `signoff-14`, `--only frozen,equiv,structure,slack,electrical` (`snap_cycler-eco`) | **SIGNOFF PARTIAL**: 5 checks passed |
+| metal revision, base | `metal-01` | `signoff-17`, whole run with `--record` (`make signoff-eco REVISION=base RECORD=1`, clean clone of commit `7605cf0`) | **SIGNOFF PASS**: 29 checks passed, 5 not applicable |
 | metal revision, trailer | `metal-trailer-01` | `signoff-15`, `--only frozen,equiv,structure,slack,electrical`, and `signoff-16`, every other check but the timing audit of clocks, SDC, constraints and exceptions (`snap_cycler-eco-trailer`) | **SIGNOFF PARTIAL**: 25 checks passed, antenna not applicable; clocks, sdc, constrained, exceptions and record not run |
 
-The metal revisions are signed off by configurations of their own (`signoff/snap_cycler_eco.toml`, `signoff/snap_cycler_eco_trailer.toml`) with the specification's limits, the patched sources and a frozen table that holds the base layers, pins, pin order, outline and the grid layers M8 and M9 to the revision's base layers of record. Their whole runs with `--record`, and then under `--release`, are not yet made (open items). `signoff/pending` is empty.
+The metal revisions are signed off by configurations of their own (`signoff/snap_cycler_eco.toml`, `signoff/snap_cycler_eco_trailer.toml`) with the specification's limits, the patched sources and a frozen table that holds the base layers, pins, pin order, outline and the grid layers M8 and M9 to the revision's base layers of record. The base's metal revision passed its whole run with `--record`; the trailer's whole run and both runs under `--release` are not yet made (open items). `signoff/pending` is empty.
 
 **RTL freeze:** declared at commit `97ce4b7` with `LANES = 8` and the outline frozen. Since then the trailer revision's walker changed for a setup miss (commit `5ed27b2`), and the bank engines and the walker for failing tests: commit `2a396d3` (an engine refused a new word in the cycle it wrote its queue head), commit `4642925` (a head held by the walker refused a merge, which held ingest in the workload with seed 3) and commit `36e45f8` (a yield to a full engine could cost the walker three cycles, and the merge fix's timing). Commit `2a9ec2f` added `METAL_ID`. The base layers' RTL and scripts stay as they are, so `make flow` rebuilds `route-18` and `trailer-12` from the committed sources, and the functional change goes in as `eco/pass_number.patch`, applied to a copy in `build/eco/src`.
 
@@ -46,7 +46,7 @@ The metal revisions are signed off by configurations of their own (`signoff/snap
 | outline, pins, pin order, macro places equal to the base | equal | - | equal: sign-off's frozen check (pins, pin order, outline) and the own macro match (25 macros) |
 | placed instances (estimate) | about 80,000 | 64,861 cells with 1,462 spare cells, 5,724 taps, 25 macros (deviation, below) | 72,794 cells with 1,732 spare cells, 5,724 taps, 25 macros |
 
-Metal revisions, with the pass number and `METAL_ID` 1 (figures of `signoff-14` and `signoff-15` unless named otherwise):
+Metal revisions, with the pass number and `METAL_ID` 1 (figures of `signoff-17` for the base, whose setup, hold and frozen figures equal those of `signoff-14`, and of `signoff-15` for the trailer):
 
 | target | specification | base (`metal-01`) | trailer (`metal-trailer-01`) |
 |---|---|---|---|
@@ -65,7 +65,7 @@ Figures that depend on the macros' timing or power rest on the kit's typical-onl
 
 ## Open items
 
-- Release 1.2 is not finished. The metal revisions have passed sign-off's frozen, equivalence, structure, slack and electrical checks (`signoff-14`, `signoff-15`) and the own checks, but their whole sign-off runs with `--record` and then under `--release` are not made: each whole run takes about two and a half hours, because of the sign-off command's timing audit of every port, and only one runs at a time. Release 1.2 is therefore not recorded, and the hand-off sets of the metal revisions (`make eco-handoff`) lack the drop report that comes from those runs.
+- Release 1.2 is not finished. The base's metal revision gave SIGNOFF PASS in its whole run with `--record` (`signoff-17`). The trailer's metal revision has passed every check but the per-port timing audit and the record in part runs (`signoff-15`, `signoff-16`), and its whole run with `--record` is not made; neither metal revision has a run under `--release`. Each whole run takes about three hours, because of the sign-off command's timing audit of every port, and only one runs at a time. Release 1.2 is therefore not recorded, and the trailer's hand-off set (`make eco-handoff REVISION=trailer`) lacks the drop report that comes from its whole run; the base's set was built with the drop report of `signoff-17`.
 - The metal-only change leaves seven hold buffers of the base revision without a load, where the new OR gates of header bits 72:65 took their place in the D paths (`runs/metal-01.rst`). They stay placed and powered.
 - The scan flush check counts an unused spare flip-flop as outside the chains by its name, so a spare flip-flop that a change used but did not stitch would pass it. The metal change stitches all 24 of its flip-flops, which the chain description shows.
 - The trailer's crossing balance at FF (own check, `make crossing`) is 28.6 ps of 30 on `trailer-12` and 28.2 ps on `metal-trailer-01`, against 3.8 ps on `trailer-11`; the sign-off crossing check of the synchronizers passed.
