@@ -220,6 +220,9 @@ set nets [dict create]
 set taps [dict create]
 set tapped {q:core_reset q:u_walk_ctrl.current_valid}
 set bypassed {}
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -259,7 +262,7 @@ proc operand_net {signal inst} {
     set best_distance inf
     foreach copy [dict get $::taps $signal] {
         lassign $copy net point
-        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        set distance [distance $point [list $x $y]]
         if {$distance < $best_distance} {
             set best $net
             set best_distance $distance
@@ -403,7 +406,7 @@ proc choose_spare {cell} {
     set best ""
     set best_distance inf
     dict for {cluster point} $::cluster_points {
-        set distance [expr {abs([lindex $point 0] - $tx) + abs([lindex $point 1] - $ty)}]
+        set distance [distance $point [list $tx $ty]]
         if {$distance >= $best_distance} continue
         foreach {kind pins} [dict get $::forms $function] {
             set inst [free_spare $cluster $kind]
@@ -435,10 +438,7 @@ set loads [dict create]
 foreach cell $logic {
     lassign $cell name function inputs output
     dict set drivers $output $name
-    foreach {pin signal} $inputs { dict lappend loads $signal [list $name $pin] }
-}
-proc distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+    foreach {pin signal} $inputs { dict lappend loads $signal $name }
 }
 set long_nets {}
 dict for {signal driver} $drivers {
@@ -448,9 +448,9 @@ dict for {signal driver} $drivers {
     set points [list $source]
     set far {}
     foreach load [dict get $loads $signal] {
-        set point [dict get $targets [lindex $load 0]]
+        set point [dict get $targets $load]
         lappend points $point
-        if {[distance $source $point] > 12 * $dbu} { lappend far [lindex $load 0] }
+        if {[distance $source $point] > 12 * $dbu} { lappend far $load }
     }
     if {[dict exists $fixed_points $signal]} { lappend points {*}[dict get $fixed_points $signal] }
     set xs [lmap point $points { lindex $point 0 }]
@@ -541,7 +541,7 @@ proc scan_partner {inst} {
     foreach partner $::partners {
         lassign $partner candidate point
         if {[dict exists $::partners_taken [$candidate getName]]} continue
-        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        set distance [distance $point [list $x $y]]
         if {$distance < $best_distance} {
             set best $candidate
             set best_distance $distance
