@@ -5,7 +5,8 @@ Runs ``metal-01`` (base) and ``metal-trailer-01`` (trailer) build the pass numbe
 base layers of record, ``route-18`` and ``trailer-12``, with ``make metal-eco`` (``flow/metal_eco.tcl``, four
 threads) at commit ``e3ffd74``. The stage changes connections only. Its DEF files have the sha256 prefixes
 ``26753f6ffb0f832c`` (base) and ``8fc66f99cbe603ab`` (trailer), and a second run of the trailer stage gave the same
-bytes.
+bytes. Commit ``2cd36d3`` merged the script's copies of its distance helper, and both stages then rebuilt
+the same bytes.
 
 ========================================  ==========================  ==========================
 figure                                    base (``metal-01``)         trailer (``metal-trailer-01``)
