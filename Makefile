@@ -8,7 +8,6 @@ include model/model.mk
 include murphi/model.mk
 include tests/checks.mk
 include flow/drop_note.mk
-include eco/eco.mk
 
 SIGNOFF ?= signoff
 CONFIG := signoff/snap_cycler.toml
@@ -20,7 +19,7 @@ revision_name = $(basename $(notdir $(revision_config)))
 
 .DEFAULT_GOAL := flow
 .PHONY: ci ci-function ci-function-base ci-function-trailer ci-layout ci-layout-base ci-layout-trailer \
-        signoff-function check-early signoff signoff-base-layers signoff-revision signoff-trailer
+        signoff-function check-early signoff signoff-revision signoff-trailer
 
 # every landing: function checks and model tests, then both revisions' flows through detailed routing side by
 # side, each followed by the checks on its results
@@ -61,12 +60,10 @@ check-early: spares
 	$(SIGNOFF) run $(revision_config) -j $(THREADS) --early $(PLACED_DEF) \
 	    --out build/signoff/early$(if $(filter trailer,$(REVISION)),_trailer)
 
-# Release 1.2 from a clean checkout: the base layers of both revisions, the metal-only change on each, the whole
-# sign-off of each metal revision, and the own checks of the base layers and of the metal revisions. Every step
-# runs even when an earlier one failed, so that one run reports them all. Only SIGNOFF PASS passes a sign-off
-# step. RECORD=1 makes both sign-offs renew runs/signoff.csv, and RELEASE=1 runs them under the release bars,
-# which fail any open item and compare the figures with runs/signoff.csv. The base layers' own sign-offs are
-# make signoff-base-layers.
+# Every revision from a clean checkout: both layouts, the whole sign-off of each, and the own checks of each.
+# Every step runs even when an earlier one failed, so that one run reports them all. Only SIGNOFF PASS passes a
+# sign-off step. RECORD=1 makes both sign-offs renew runs/signoff.csv, and RELEASE=1 runs them under the release
+# bars, which fail any open item and compare the figures with runs/signoff.csv.
 SIGNOFF_SUMMARY = build/signoff/summary.txt
 SIGNOFF_CHECKS = xcheck-final scan-flush-final check-floorplan crossing vt-share-final check-clock-groups
 signoff_step = $(MAKE) -j1 --no-print-directory $(2) && echo "pass  $(1)" >> $(SIGNOFF_SUMMARY) \
@@ -76,24 +73,13 @@ signoff:
 	@mkdir -p build/signoff && rm -f $(SIGNOFF_SUMMARY)
 	@$(call signoff_step,base layout,-k flow REVISION=base)
 	@$(call signoff_step,trailer layout,-k flow REVISION=trailer)
-	@for revision in base trailer; do \
-	    $(call signoff_step,$$revision metal-only change,metal-eco REVISION=$$revision); \
-	    $(call signoff_step,$$revision synthesis of the changed RTL,eco-synth REVISION=$$revision); done
-	@$(call signoff_step,base metal sign-off,signoff-eco REVISION=base)
-	@$(call signoff_step,trailer metal sign-off,signoff-eco REVISION=trailer)
+	@$(call signoff_step,base sign-off,signoff-revision REVISION=base)
+	@$(call signoff_step,trailer sign-off,signoff-revision REVISION=trailer)
 	@for revision in base trailer; do for check in $(SIGNOFF_CHECKS); do \
 	    $(call signoff_step,$$revision $$check,$$check REVISION=$$revision); done; done
 	@$(call signoff_step,trailer macro-match,macro-match)
-	@for revision in base trailer; do \
-	    $(call signoff_step,$$revision metal checks,eco-checks REVISION=$$revision); \
-	    $(call signoff_step,$$revision metal note,eco-note REVISION=$$revision); done
 	@echo "make signoff: steps"; cat $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
-
-# whole sign-off of the base layers of both revisions, one after the other
-signoff-base-layers:
-	@$(MAKE) --no-print-directory signoff-revision REVISION=base
-	@$(MAKE) --no-print-directory signoff-revision REVISION=trailer
 
 signoff-revision:
 	@mkdir -p build/signoff

@@ -23,16 +23,19 @@ STATUS = 0x00C
 SNAPSHOTS = 0x010
 ABORTS = 0x014
 OVERFLOWS = 0x018
+METAL_ID = 0x01C
 PB_INDEX = 0x020
 PB_DATA = 0x024
 OKAY, SLVERR = 0, 2
 
 REGISTER_NAMES = {
     ID: "ID", CTRL: "CTRL", SCHEDULE: "SCHEDULE", STATUS: "STATUS", SNAPSHOTS: "SNAPSHOTS",
-    ABORTS: "ABORTS", OVERFLOWS: "OVERFLOWS", PB_INDEX: "PB_INDEX", PB_DATA: "PB_DATA",
+    ABORTS: "ABORTS", OVERFLOWS: "OVERFLOWS", METAL_ID: "METAL_ID", PB_INDEX: "PB_INDEX", PB_DATA: "PB_DATA",
 }
 WRITABLE_FIELDS = {CTRL: 0x1, SCHEDULE: 0x7F7F7F, PB_INDEX: 0x7F, PB_DATA: PRICE_MASK}
 RESET_VALUES = {CTRL: 0, SCHEDULE: 0x00017F00, PB_INDEX: 0}
+METAL_ID_VALUE = 1
+PASS_MODULUS = 256
 
 # reset and handshake margins in clk cycles
 # these bound what the log can show, not the design's exact latency: a synchronized reset reaches
@@ -125,13 +128,16 @@ class Header:
     sequence: int
     price_base: int
     rewalk: int
+    pass_number: int = 0
 
     @classmethod
     def decode(cls, data):
-        return cls(field_of(data, 0, 7), field_of(data, 8, 32), field_of(data, 40, 24), field_of(data, 64, 1))
+        return cls(field_of(data, 0, 7), field_of(data, 8, 32), field_of(data, 40, 24), field_of(data, 64, 1),
+                   field_of(data, 65, 8))
 
     def encode(self):
-        return self.instrument | self.sequence << 8 | self.price_base << 40 | self.rewalk << 64
+        return (self.instrument | self.sequence << 8 | self.price_base << 40 | self.rewalk << 64
+                | self.pass_number << 65)
 
 
 @dataclass(frozen=True)
@@ -154,7 +160,7 @@ class Trailer:
                 | self.first_sequence << 80 | self.last_sequence << 112 | self.none_queued << 144)
 
 
-HEADER_BITS = 65
+HEADER_BITS = 73
 TRAILER_BITS = 145
 ABORT_BITS = 7
 
@@ -173,8 +179,8 @@ def price_level(side, price, base):
     return level if level < LEVELS else None
 
 
-def header_beat(instrument, sequence, price_base, rewalk=0, last=0):
-    return Beat(HEADER, last=last, data=Header(instrument, sequence, price_base, rewalk).encode())
+def header_beat(instrument, sequence, price_base, rewalk=0, last=0, pass_number=0):
+    return Beat(HEADER, last=last, data=Header(instrument, sequence, price_base, rewalk, pass_number).encode())
 
 
 def data_beat(side, records, last=0):
@@ -399,6 +405,8 @@ class SnapModel:
     def register_values(self, address, low, high):
         if address == ID:
             return [Masked(0x5343 << 16 | self.lanes << 8 | self.revision, WORD_MASK)]
+        if address == METAL_ID:
+            return [Masked(METAL_ID_VALUE, WORD_MASK)]
         if address in self.registers:
             return self.registers[address].values(low, high)
         if address == STATUS:
@@ -481,6 +489,8 @@ class WalkState:
     due: tuple = ()
     # the next header may be the scheduled walk that was prepared when the abort came
     prepared: bool = False
+    # passes started since the core reset, modulo 256, including that of the last header
+    passes: int = 0
 
     def scheduled(self):
         return self.first if self.pointer is None else self.pointer
@@ -498,6 +508,7 @@ class Schedule:
         self.window = window
         self.states = {WalkState(0, 0, 0, 127, 1)}
         self.beats = []
+        self.pass_expected = None
 
     def beat(self, cycle):
         self.beats.append(cycle)
@@ -550,12 +561,17 @@ class Schedule:
             return []
         immediate = [entry for entry in state.due if not entry[1]]
         walks = []
-        if rewalk:
-            walks += [replace(state, due=tuple(entry for entry in state.due if entry != due), prepared=False)
-                      for due in immediate if due[0] == instrument]
+        if rewalk and any(due[0] == instrument for due in immediate):
+            # one rewalk repeats every walk of the instrument that is owed
+            walks.append(replace(state, due=tuple(entry for entry in state.due if entry[0] != instrument),
+                                 prepared=False))
         if instrument == state.scheduled() and Schedule._may_go_ahead(state, immediate):
             due = tuple((entry[0], False, True) for entry in state.due)
-            walks.append(replace(state, pointer=state.following(instrument), due=due, prepared=False))
+            # a rewalk of first while an abort beat of first waits for its rewalk repeats that walk
+            waiting = any(entry[0] == instrument for entry in state.due)
+            starts = instrument == state.first and not (rewalk and waiting)
+            walks.append(replace(state, pointer=state.following(instrument), due=due, prepared=False,
+                                 passes=(state.passes + starts) % PASS_MODULUS))
         return walks
 
     @staticmethod
@@ -568,7 +584,8 @@ class Schedule:
             expected.append(str(state.scheduled()))
         return " or ".join(expected)
 
-    def header(self, cycle, instrument, rewalk):
+    def header(self, cycle, instrument, rewalk, pass_number=None):
+        self.pass_expected = None
         forced, possible = self._bounds(cycle)
         results = set()
         tried = set()
@@ -581,7 +598,11 @@ class Schedule:
                 for candidate in current:
                     results.update(self._walk(candidate, instrument, rewalk))
         if results:
-            self.states = results
+            # the header's pass number picks among the walks that the ports leave open
+            matching = {state for state in results if pass_number is None or state.passes == pass_number}
+            if not matching:
+                self.pass_expected = sorted({state.passes for state in results})
+            self.states = matching or results
             return None
         expected = sorted({self._expected(state) for state in tried})
         self.states = {replace(state, pointer=state.following(instrument), due=(), prepared=False)
@@ -595,7 +616,7 @@ class Schedule:
     def core_reset(self, released):
         forced = sum(1 for event in self.events if event.latest <= released + SWEEP_CYCLES)
         states = self._advance(self.states, forced) if forced else self.states
-        self.states = {replace(state, pointer=None, due=(), prepared=False) for state in states}
+        self.states = {replace(state, pointer=None, due=(), prepared=False, passes=0) for state in states}
 
 
 @dataclass
@@ -692,7 +713,7 @@ class SnapshotStream:
             problems.append(f"side {beat.side} and count {beat.count} must be 0")
         if beat.kind == HEADER:
             if beat.data >> HEADER_BITS:
-                problems.append("bits above the rewalk flag are set")
+                problems.append("bits above the pass number are set")
             if revision and beat.last:
                 problems.append("a header is never last in the trailer revision")
         elif beat.kind == DATA:
@@ -733,10 +754,16 @@ class SnapshotStream:
             if counts:
                 self._price_base(beat, header, counts)
                 self._rewalk(beat, header, counts)
-        expected = self.schedule.header(beat.cycle, instrument, header.rewalk)
+        expected = self.schedule.header(beat.cycle, instrument, header.rewalk, header.pass_number)
         self.tally.check(expected is None, beat.cycle, "schedule",
                          lambda: f"header of instrument {instrument}{' with rewalk' if header.rewalk else ''}, "
                                  f"expected {expected}")
+        passes = self.schedule.pass_expected
+        if expected is None:
+            self.tally.check(passes is None, beat.cycle, "pass",
+                             lambda: f"header of instrument {instrument}{' with rewalk' if header.rewalk else ''} "
+                                     f"carries pass {header.pass_number}, expected "
+                                     + " or ".join(str(value) for value in passes))
         if header.rewalk:
             self.rewalks.append(beat.cycle)
         self.previous[instrument] = (counts, self.previous.get(instrument, ([], 0))[1])

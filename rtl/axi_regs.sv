@@ -213,7 +213,7 @@ module axi_regs #(
     // revision of the metal layers, from tie cells that a metal-only change can switch
     logic [3:0] metal_id_value;
 
-    metal_id #(.VALUE(4'd0)) u_metal_id (.id(metal_id_value));
+    metal_id #(.VALUE(4'd1)) u_metal_id (.id(metal_id_value));
 
     always_comb begin
         local_read_data = 32'd0;

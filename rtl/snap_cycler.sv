@@ -226,6 +226,7 @@ module snap_cycler #(
     logic [1:0]       desc_block;
     logic             desc_last;
     logic [1:0]       desc_rotation;
+    logic [7:0]       pass_count;
 
     walk_ctrl u_walk_ctrl (
         .clk                      (clk),
@@ -275,6 +276,7 @@ module snap_cycler #(
         .desc_block               (desc_block),
         .desc_last                (desc_last),
         .desc_rotation            (desc_rotation),
+        .pass_count               (pass_count),
         .walking                  (walking)
     );
 
@@ -775,6 +777,7 @@ module snap_cycler #(
     logic                   pipe_side;
     logic                   pipe_last;
     logic [1:0]             pipe_rotation;
+    logic [7:0]             pipe_pass;
     logic [LANES-1:0][63:0] lane_record;
     logic [LANES-1:0]       lane_nonempty;
     logic                   snapshot_done;
@@ -803,6 +806,7 @@ module snap_cycler #(
         .desc_block      (desc_block),
         .desc_last       (desc_last),
         .desc_rotation   (desc_rotation),
+        .select_pass     (pass_count),
         .bank_read_data  (bank_read_data),
         .pipe_valid      (pipe_valid),
         .pipe_kind       (pipe_kind),
@@ -813,6 +817,7 @@ module snap_cycler #(
         .pipe_side       (pipe_side),
         .pipe_last       (pipe_last),
         .pipe_rotation   (pipe_rotation),
+        .pipe_pass       (pipe_pass),
         .lane_record     (lane_record),
         .lane_nonempty   (lane_nonempty)
     );
@@ -834,6 +839,7 @@ module snap_cycler #(
         .pipe_side       (pipe_side),
         .pipe_last       (pipe_last),
         .pipe_rotation   (pipe_rotation),
+        .pipe_pass       (pipe_pass),
         .lane_record     (lane_record),
         .lane_nonempty   (lane_nonempty),
         .pack_ready      (packer_ready),

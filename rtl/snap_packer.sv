@@ -17,6 +17,7 @@ module snap_packer #(
     input  logic                        pipe_side,
     input  logic                        pipe_last,
     input  logic [1:0]                  pipe_rotation,
+    input  logic [7:0]                  pipe_pass,
     input  logic [LANES-1:0][63:0]      lane_record,
     input  logic [LANES-1:0]            lane_nonempty,
 
@@ -160,6 +161,7 @@ module snap_packer #(
             incoming.data[39:8] = pipe_sequence;
             incoming.data[63:40] = pipe_price_base;
             incoming.data[64] = pipe_rewalk;
+            incoming.data[72:65] = pipe_pass;
         end
     end
 

@@ -53,6 +53,7 @@ module walk_ctrl (
     output logic [1:0]       desc_block,
     output logic             desc_last,
     output logic [1:0]       desc_rotation,
+    output logic [7:0]       pass_count,
 
     output logic             walking
 );
@@ -573,6 +574,26 @@ module walk_ctrl (
         end
     end
 `endif
+
+    // pass number
+    // A pass starts with the header of a walk of first in its scheduled place, which a
+    // rewalk of a walk cut before its header can take. The count changes with that
+    // header's issue, so it is in step with the header in the datapath's select stage.
+    logic pass_start;
+
+`ifdef SNAP_CYCLER_TRAILER
+    assign pass_start = header_go && next_sched && next_instrument == schedule_first;
+`else
+    assign pass_start = header_go && next_sched && next_instrument == cfg_first;
+`endif
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            pass_count <= 8'd0;
+        end else if (pass_start) begin
+            pass_count <= pass_count + 8'd1;
+        end
+    end
 
     // group holds: the walker owns a group from one cycle before its first read and
     // lets it go while the packer is full, so that a stalled stream never stops the

@@ -15,6 +15,7 @@ module walk_datapath #(
     input  logic [1:0]                  desc_block,
     input  logic                        desc_last,
     input  logic [1:0]                  desc_rotation,
+    input  logic [7:0]                  select_pass,
 
     input  logic [3:0][3:0][127:0]      bank_read_data,
 
@@ -27,6 +28,7 @@ module walk_datapath #(
     output logic                        pipe_side,
     output logic                        pipe_last,
     output logic [1:0]                  pipe_rotation,
+    output logic [7:0]                  pipe_pass,
     output logic [LANES-1:0][63:0]      lane_record,
     output logic [LANES-1:0]            lane_nonempty
 );
@@ -92,6 +94,14 @@ module walk_datapath #(
         pipe_side <= lane_stage.side;
         pipe_last <= lane_stage.last;
         pipe_rotation <= lane_stage.rotation;
+    end
+
+    // pass number, taken from the walker's count one stage behind the issue
+    logic [7:0] lane_pass;
+
+    always_ff @(posedge clk) begin
+        lane_pass <= select_pass;
+        pipe_pass <= lane_pass;
     end
 
     // group select, one mux for each bank position

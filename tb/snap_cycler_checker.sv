@@ -53,6 +53,7 @@ module snap_cycler_checker (
   localparam logic [31:0] ID_VALUE = 32'h5343_0800;
   localparam int START_LATENCY = 8;
 `endif
+  localparam logic [31:0] METAL_ID_VALUE = 32'd1;
   // walk starts are timed only after this many cycles without an update, a stall or a beat
   localparam int QUIET = 40;
   localparam int NEXT_START = 9;
@@ -65,6 +66,7 @@ module snap_cycler_checker (
   localparam logic [9:0] A_SNAPSHOTS = 10'h004;
   localparam logic [9:0] A_ABORTS = 10'h005;
   localparam logic [9:0] A_OVERFLOWS = 10'h006;
+  localparam logic [9:0] A_METAL_ID = 10'h007;
   localparam logic [9:0] A_PB_INDEX = 10'h008;
   localparam logic [9:0] A_PB_DATA = 10'h009;
 
@@ -99,6 +101,12 @@ module snap_cycler_checker (
   int headers_pub [0:127];
   logic [31:0] last_s_pub [0:127];
   logic [31:0] last_acc_pub [0:127];
+  int hdr_pass_pub = 0;
+  int pass_starts_pub = 0;
+  int pass_wraps_pub = 0;
+  int first_turn_pub = 0;
+  int first_cut_pub = 0;
+  int metal_reads_pub = 0;
 
   // error report
   task automatic err(input string msg);
@@ -225,6 +233,12 @@ module snap_cycler_checker (
   int after_instr = 0;
   bit after_seen = 1'b0;
   bit oblig_soft = 1'b0;
+
+  // pass number: walks of first in their scheduled place since the core reset
+  int pass_count = 0;
+  int pass_starts = 0;
+  // how sched_match placed the last header: 0 not the walk of first, 1 the walk of first, 2 either
+  int sched_first = 0;
 
   // register access state
   bit aw_open = 1'b0;
@@ -353,6 +367,9 @@ module snap_cycler_checker (
     snaps_done = 0;
     aborts_done = 0;
     acc_since_reset = 0;
+    pass_count = 0;
+    pass_starts = 0;
+    pass_starts_pub <= 0;
     if (pend_v) begin
       w_first = pend_first;
       w_last = pend_last;
@@ -639,8 +656,10 @@ module snap_cycler_checker (
   task automatic sched_match(input int j);
     if (pend_v) begin
       if (j == int'(pend_first)) begin
-        // an old walk of the same instrument may still be ahead of the new first
-        amb_first = pend_grace > 0 && ptr_valid && j == ptr;
+        // an old walk of the same instrument, or the first walk of an intermediate schedule with the same
+        // first, may still be ahead of the new first
+        amb_first = (pend_grace > 0 && ptr_valid && j == ptr) || (pend2_v && j == int'(pend2_first));
+        sched_first = (pend_grace > 0 && ptr_valid && j == ptr && j != int'(w_first)) ? 2 : 1;
         w_first = pend_first;
         w_last = pend_last;
         w_stride = pend_stride;
@@ -652,6 +671,7 @@ module snap_cycler_checker (
         return;
       end
       if (pend2_v && j == int'(pend2_first)) begin
+        sched_first = 1;
         w_first = pend2_first;
         w_last = pend2_last;
         w_stride = pend2_stride;
@@ -661,11 +681,13 @@ module snap_cycler_checker (
         return;
       end
       if (pend_grace > 0 && ptr_valid && j == ptr) begin
+        sched_first = (j == int'(w_first)) ? 1 : 0;
         pend_grace--;
         ptr = sched_step(j, w_first, w_last, w_stride);
         return;
       end
       err($sformatf("header of %0d: the rewritten schedule starts at %0d", j, pend_first));
+      sched_first = 2;
       w_first = pend_first;
       w_last = pend_last;
       w_stride = pend_stride;
@@ -677,14 +699,17 @@ module snap_cycler_checker (
     if (resume_v) begin
       resume_v = 1'b0;
       if (j == int'(w_first) || (ptr_valid && j == ptr)) begin
+        sched_first = (j == int'(w_first)) ? 1 : 0;
         ptr = sched_step(j, w_first, w_last, w_stride);
         ptr_valid = 1'b1;
         return;
       end
       err($sformatf("header of %0d after enable: expected %0d or %0d", j, w_first, ptr));
+      sched_first = 2;
       ptr = sched_step(j, w_first, w_last, w_stride);
       return;
     end
+    sched_first = (j == int'(w_first)) ? 1 : 0;
     if (!ptr_valid) begin
       ptr = sched_step(j, w_first, w_last, w_stride);
       ptr_valid = 1'b1;
@@ -697,13 +722,16 @@ module snap_cycler_checker (
         return;
       end
     end
-    if (j != ptr)
+    if (j != ptr) begin
       err($sformatf("schedule order: header of %0d where %0d is next", j, ptr));
+      sched_first = 2;
+    end
     ptr = sched_step(j, w_first, w_last, w_stride);
   endtask
 
   task automatic check_schedule(input int j, input bit rw);
     bit prepared;
+    sched_first = 0;
     if (stop_active) begin
       if (stop_grace == 0)
         err($sformatf("header of %0d after walking was disabled", j));
@@ -719,6 +747,9 @@ module snap_cycler_checker (
           due_instr.delete(n);
           due_passed.delete(n);
           due_grace = 1'b0;
+          // one rewalk repeats every walk of j that is owed, also an aborted rewalk owed after another walk
+          if (after_v && after_instr == j)
+            after_v = 1'b0;
           return;
         end
       end
@@ -730,6 +761,7 @@ module snap_cycler_checker (
         if (!oblig_soft) begin
           err($sformatf("header of %0d (rewalk %0d) follows the abort of %0d, whose rewalk must come next",
                         j, rw, due_instr[0]));
+          sched_first = 2;
           due_instr.delete();
           due_passed.delete();
           due_grace = 1'b0;
@@ -747,6 +779,7 @@ module snap_cycler_checker (
       if (!oblig_soft) begin
         err($sformatf("header of %0d: the rewalk of %0d was due after one other snapshot",
                       j, after_instr));
+        sched_first = 2;
         return;
       end
     end
@@ -765,6 +798,49 @@ module snap_cycler_checker (
       end else
         after_seen = 1'b1;
     end
+  endtask
+
+  // an abort beat of j waits for its rewalk
+  function automatic bit abort_waiting(input int j);
+    foreach (due_instr[n])
+      if (due_instr[n] == j)
+        return 1'b1;
+    return after_v && after_instr == j;
+  endfunction
+
+  // A header starts a pass when it is the walk of first in its scheduled place. A rewalk that repeats an
+  // aborted walk never does. Where the ports leave open whether an old walk or the new first came, the
+  // header's own number decides, and only these two values pass.
+  task automatic check_pass_number(input int j, input bit rw, input bit out_of_turn, input int seen);
+    int start;
+    int next;
+    start = out_of_turn ? 0 : sched_first;
+    next = (pass_count + 1) % 256;
+    if (start == 2) begin
+      if (seen == next)
+        start = 1;
+      else if (seen == pass_count)
+        start = 0;
+      else begin
+        err($sformatf("header of %0d carries pass %0d, expected %0d or %0d", j, seen, pass_count, next));
+        start = 1;
+      end
+      if (start == 1)
+        amb_first = 1'b0;
+    end else if (seen != (start == 1 ? next : pass_count))
+      err($sformatf("header of %0d (rewalk %0d) carries pass %0d, expected %0d", j, rw, seen,
+                    start == 1 ? next : pass_count));
+    if (start == 1) begin
+      pass_count = next;
+      pass_starts++;
+      pass_starts_pub <= pass_starts;
+      if (next == 0)
+        pass_wraps_pub <= pass_wraps_pub + 1;
+      if (rw)
+        first_cut_pub <= first_cut_pub + 1;
+    end else if (out_of_turn && j == int'(w_first))
+      first_turn_pub <= first_turn_pub + 1;
+    hdr_pass_pub <= seen;
   endtask
 
   // a beat is ready a fixed number of cycles after its walk starts, and it is presented when it is
@@ -829,15 +905,18 @@ module snap_cycler_checker (
     logic [31:0] s;
     logic [23:0] b;
     bit rw;
+    bit out_of_turn;
     j = int'(snap_data[6:0]);
     s = snap_data[39:8];
     b = snap_data[63:40];
     rw = snap_data[64];
     if (in_snap)
       err($sformatf("header of %0d while the snapshot of %0d has not ended", j, snap_instr));
-    if (snap_data[511:65] != '0 || snap_data[7] != 1'b0 || snap_side != 1'b0 || snap_count != 4'd0)
+    if (snap_data[511:73] != '0 || snap_data[7] != 1'b0 || snap_side != 1'b0 || snap_count != 4'd0)
       err($sformatf("header of %0d has nonzero reserved fields", j));
+    out_of_turn = rw && abort_waiting(j);
     check_schedule(j, rw);
+    check_pass_number(j, rw, out_of_turn, int'(snap_data[72:65]));
     if (!pb_known[j])
       err($sformatf("instrument %0d walked before its price base was written", j));
     else if (!base_allowed(j, b))
@@ -1311,6 +1390,11 @@ module snap_cycler_checker (
       A_ID:
         if (d != ID_VALUE)
           err($sformatf("ID reads %08h, expected %08h", d, ID_VALUE));
+      A_METAL_ID: begin
+        if (d != METAL_ID_VALUE)
+          err($sformatf("METAL_ID reads %08h, expected %08h", d, METAL_ID_VALUE));
+        metal_reads_pub <= metal_reads_pub + 1;
+      end
       A_CTRL, A_SCHEDULE, A_PB_INDEX: begin
         cur = reg_value(word);
         if (d != cur && !(changed_near(word) && d == reg_old[word[3:0]])

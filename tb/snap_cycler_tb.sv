@@ -9,6 +9,7 @@ module snap_cycler_tb;
   localparam logic [11:0] R_SNAPSHOTS = 12'h010;
   localparam logic [11:0] R_ABORTS = 12'h014;
   localparam logic [11:0] R_OVERFLOWS = 12'h018;
+  localparam logic [11:0] R_METAL_ID = 12'h01C;
   localparam logic [11:0] R_PB_INDEX = 12'h020;
   localparam logic [11:0] R_PB_DATA = 12'h024;
   localparam logic [1:0] OKAY = 2'b00;
@@ -1074,7 +1075,7 @@ module snap_cycler_tb;
     logic [1:0] resp;
     logic [1:0] resp2;
     logic [11:0] unmapped [0:7];
-    logic [11:0] read_only [0:4];
+    logic [11:0] read_only [0:5];
     int id;
     int id2;
     bit cut;
@@ -1082,12 +1083,13 @@ module snap_cycler_tb;
     int a;
     int b;
     max_cycles = 14000;
-    unmapped = '{12'h01C, 12'h028, 12'h02C, 12'h040, 12'h100, 12'h404, 12'h800, 12'hFFC};
-    read_only = '{R_ID, R_STATUS, R_SNAPSHOTS, R_ABORTS, R_OVERFLOWS};
+    unmapped = '{12'h030, 12'h028, 12'h02C, 12'h040, 12'h100, 12'h404, 12'h800, 12'hFFC};
+    read_only = '{R_ID, R_STATUS, R_SNAPSHOTS, R_ABORTS, R_OVERFLOWS, R_METAL_ID};
     start_run(16, 8);
 
     // reset values
     read_expect(R_ID, chk.ID_VALUE, "ID");
+    read_expect(R_METAL_ID, 32'd1, "METAL_ID");
     read_expect(R_CTRL, 32'd0, "CTRL after reset");
     read_expect(R_SCHEDULE, 32'h0001_7F00, "SCHEDULE after reset");
     read_expect(R_STATUS, 32'd1, "STATUS after the init sweep");
@@ -1123,7 +1125,7 @@ module snap_cycler_tb;
     read_expect(R_PB_INDEX, 32'h0000_007F, "PB_INDEX after a write without strobes");
 
     // read-only and unmapped writes are ignored
-    for (int k = 0; k < 5; k++) begin
+    for (int k = 0; k < 6; k++) begin
       axi_write(read_only[k], 32'hFFFF_FFFF);
       axi_peek(read_only[k]);
     end
@@ -2167,6 +2169,289 @@ module snap_cycler_tb;
     settle(102, 107, 1);
   endtask
 
+  // pass number in the headers
+
+  // the next header within timeout cycles, as the checker took it
+  task automatic next_header(input int timeout, output int j, output bit rw, output int pass_number,
+                             output bit seen);
+    int count;
+    count = chk.hdr_count_pub;
+    seen = 1'b0;
+    j = -1;
+    rw = 1'b0;
+    pass_number = -1;
+    for (int t = 0; t < timeout; t++) begin
+      @(posedge clk);
+      if (chk.hdr_count_pub != count) begin
+        j = chk.hdr_instr_pub;
+        rw = chk.hdr_rewalk_pub;
+        pass_number = chk.hdr_pass_pub;
+        seen = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic need_first(input int first, input int pass_number, input string what);
+    int j;
+    bit rw;
+    int p;
+    bit seen;
+    next_header(400, j, rw, p, seen);
+    if (!seen)
+      tb_err($sformatf("%s: no header within 400 cycles", what));
+    else if (j != first || rw || (pass_number >= 0 && p != pass_number))
+      tb_err($sformatf("%s: header of %0d (rewalk %0d, pass %0d), expected %0d without rewalk%s", what, j, rw, p,
+                       first, (pass_number >= 0) ? $sformatf(" and pass %0d", pass_number) : ""));
+  endtask
+
+  task automatic wait_passes(input int n, input int timeout);
+    int start;
+    start = chk.pass_starts_pub;
+    for (int t = 0; t < timeout && chk.pass_starts_pub < start + n; t++)
+      @(posedge clk);
+    if (chk.pass_starts_pub < start + n)
+      tb_err($sformatf("fewer than %0d passes started within %0d cycles", n, timeout));
+  endtask
+
+  // every pass test starts from both resets, also behind another test
+  task automatic restart_run();
+    traffic_off();
+    wait_sent();
+    set_ready(0, 100);
+    tr_keep_full <= -1;
+    tr_space <= 0;
+    chk.exp_full_ingest <= 1'b0;
+    chk.exp_no_abort <= 1'b0;
+    chk.exp_stall_ingest <= 1'b0;
+    chk.gap_bound <= 0;
+    chk.hold_bound <= 64;
+    if (rst_n === 1'b1 || axi_rst_n === 1'b1) begin
+      @(posedge clk);
+      rst_n <= 1'b0;
+      axi_rst_n <= 1'b0;
+    end
+    start_run(8, 8);
+  endtask
+
+  // a schedule of one instrument starts a pass with every walk, so the count wraps at 256 within a few
+  // thousand cycles; halfway the schedule becomes first above last, which walks first alone
+  task automatic run_pass_wrap();
+    int wraps;
+    max_cycles = int'(chk.cycle) + 9000;
+    restart_run();
+    write_bases(88, 95, 1);
+    read_expect(R_METAL_ID, 32'd1, "METAL_ID");
+    set_schedule(90, 90, 1);
+    traffic(20, 88, 95, 1, 32, 10);
+    set_enable(1'b1);
+    wraps = chk.pass_wraps_pub;
+    wait_passes(120, 3000);
+    set_schedule(93, 89, 3);
+    wait_passes(140, 3000);
+    if (chk.pass_wraps_pub == wraps)
+      tb_err("the pass number did not wrap");
+    settle(88, 95, 1);
+  endtask
+
+  // SCHEDULE rewritten at random points of a pass, between the freeze of first and its header, and with
+  // the next instrument of the old schedule as the new first
+  task automatic run_pass_schedule();
+    int starts;
+    max_cycles = int'(chk.cycle) + 12000;
+    restart_run();
+    write_bases(16, 40, 1);
+    read_expect(R_METAL_ID, 32'd1, "METAL_ID");
+    set_schedule(24, 31, 1);
+    traffic(40, 16, 40, 1, 32, 10);
+    set_enable(1'b1);
+    starts = chk.pass_starts_pub;
+    cycles(300);
+    for (int k = 0; k < 12; k++) begin
+      cycles(20 + urand(80));
+      case (k % 4)
+        0: set_schedule(24, 31, 1);
+        1: set_schedule(26 + urand(4), 33, 2);
+        2: set_schedule(35, 30, 1);
+        default: set_schedule(24 + urand(8), 36, 1 + urand(3));
+      endcase
+    end
+
+    set_schedule(30, 31, 1);
+    for (int d = 0; d < 12; d++) begin
+      need_header(31, 300);
+      cycles(d);
+      set_schedule(30, 31, 1);
+      cycles(40);
+    end
+
+    for (int d = 0; d < 12; d++) begin
+      set_schedule(24, 31, 1);
+      need_header(26, 300);
+      cycles(d);
+      set_schedule(27, 31, 1);
+      cycles(60);
+    end
+    if (chk.pass_starts_pub - starts < 40)
+      tb_err($sformatf("SCHEDULE rewrites: only %0d passes started", chk.pass_starts_pub - starts));
+    settle(16, 40, 1);
+  endtask
+
+  // enable cleared at each offset after a header, and set again once the walker has stopped, when the walk
+  // of first starts a new pass; then cleared and set again at once
+  task automatic run_pass_enable();
+    int p;
+    max_cycles = int'(chk.cycle) + 9000;
+    restart_run();
+    write_bases(40, 47, 1);
+    read_expect(R_METAL_ID, 32'd1, "METAL_ID");
+    set_schedule(40, 47, 1);
+    traffic(30, 40, 47, 1, 32, 10);
+    set_enable(1'b1);
+    cycles(200);
+    for (int d = 0; d < 20; d++) begin
+      need_header((d % 2 == 0) ? 40 + urand(8) : 47, 300);
+      cycles(d / 2);
+      set_enable(1'b0);
+      cycles(80);
+      p = chk.pass_starts_pub;
+      set_enable(1'b1);
+      need_first(40, (p + 1) % 256, "walking resumed after enable");
+    end
+    for (int k = 0; k < 6; k++) begin
+      cycles(urand(60));
+      set_enable(1'b0);
+      cycles(urand(8));
+      set_enable(1'b1);
+    end
+    cycles(200);
+    settle(40, 47, 1);
+  endtask
+
+  // core reset alone at random points of a pass: the count starts again, and the first walk after the
+  // init sweep carries pass 1
+  task automatic run_pass_core_reset();
+    max_cycles = int'(chk.cycle) + 9000;
+    restart_run();
+    write_bases(48, 55, 1);
+    set_schedule(50, 55, 1);
+    traffic(50, 48, 55, 1, 32, 10);
+    set_enable(1'b1);
+    for (int k = 0; k < 4; k++) begin
+      wait_passes(3, 1200);
+      wait_any_header(300);
+      cycles(urand(12));
+      core_reset(8 + urand(4));
+      read_expect(R_METAL_ID, 32'd1, "METAL_ID during the core reset");
+      wait_core_up();
+      need_first(50, 1, "first walk after the core reset");
+    end
+    settle(48, 55, 1);
+  endtask
+
+  // register reset alone at random points of a pass and between the freeze of first and its header: the
+  // count is kept, and walking resumes at first with the next pass; once, enable is set without a SCHEDULE
+  // write and the reset schedule starts at 0
+  task automatic run_pass_axi_reset();
+    int p;
+    max_cycles = int'(chk.cycle) + 12000;
+    restart_run();
+    write_bases(0, 15, 1);
+    write_bases(56, 63, 1);
+    set_schedule(58, 63, 1);
+    traffic(40, 56, 63, 1, 32, 10);
+    set_enable(1'b1);
+    for (int k = 0; k < 5; k++) begin
+      wait_passes(2, 1200);
+      wait_any_header(300);
+      cycles(urand(12));
+      axi_reset(8 + urand(4));
+      read_expect(R_METAL_ID, 32'd1, "METAL_ID after the register reset");
+      cycles(80);
+      if (k == 2) begin
+        p = chk.pass_starts_pub;
+        set_enable(1'b1);
+        need_first(0, (p + 1) % 256, "enable after the register reset");
+        set_enable(1'b0);
+        cycles(80);
+      end
+      set_schedule(58, 63, 1);
+      p = chk.pass_starts_pub;
+      set_enable(1'b1);
+      need_first(58, (p + 1) % 256, "enable after the register reset");
+    end
+
+    for (int d = 0; d < 10; d++) begin
+      need_header(63, 300);
+      cycles(d);
+      axi_reset(8);
+      cycles(40);
+      set_schedule(58, 63, 1);
+      set_enable(1'b1);
+    end
+    settle(56, 63, 1);
+  endtask
+
+  // overflows of first at each offset after the header of the instrument before it, which cut its walk
+  // before the header or abort it; then every update on first under random back-pressure, which aborts
+  // rewalks as well
+  task automatic run_pass_rewalk();
+    int turn;
+    int cut;
+    max_cycles = int'(chk.cycle) + 14000;
+    restart_run();
+    write_bases(36, 37, 1);
+    read_expect(R_METAL_ID, 32'd1, "METAL_ID");
+    fill_book(37);
+    set_schedule(36, 37, 1);
+    set_enable(1'b1);
+    turn = chk.first_turn_pub;
+    cut = chk.first_cut_pub;
+    for (int d = 0; d < 24; d++) begin
+      need_header(37, 600);
+      cycles(d);
+      for (int k = 0; k < 11; k++)
+        send(36, k % 2, 3 + k % 3, 24'(1000 + 16 * d + k), 16'(k));
+      wait_sent();
+      wait_complete(36, 1, 800);
+    end
+
+    // A stall of the stream that begins after the freeze of first holds its walk back, so its queue can
+    // overflow before the header has been issued. The stall starts at each offset from the header of first
+    // before, because the trailer revision's stream lags the walker by a few beats.
+    for (int d = 0; d < 20; d++) begin
+      need_header(36, 600);
+      cycles(d);
+      set_ready(3, 0);
+      for (int k = 0; k < 11; k++)
+        send(36, k % 2, 3 + k % 3, 24'(3000 + 16 * d + k), 16'(k));
+      cycles(24);
+      set_ready(0, 100);
+      wait_sent();
+      wait_complete(36, 1, 800);
+    end
+    $display("rewalks of first after the stalls: %0d out of turn, %0d in its place", chk.first_turn_pub - turn,
+             chk.first_cut_pub - cut);
+
+    chk.hold_bound <= 10;
+    traffic(100, 37, 37, 1, 32, 10);
+    hot(36, 1, 2);
+    set_ready(1, 50);
+    cycles(1200);
+    traffic_off();
+    wait_sent();
+    set_ready(0, 100);
+    cycles(100);
+    chk.hold_bound <= 64;
+    $display("rewalks of first: %0d out of turn, %0d in its place", chk.first_turn_pub - turn,
+             chk.first_cut_pub - cut);
+    if (chk.first_turn_pub == turn)
+      tb_err("no rewalk of first out of turn after an abort beat");
+    if (chk.first_cut_pub == cut)
+      tb_err("no rewalk of first in its place after a walk cut before its header");
+    settle(36, 37, 1);
+  endtask
+
   // watchdog
   always @(posedge clk) begin
     if (chk.cycle == longint'(max_cycles)) begin
@@ -2190,7 +2475,29 @@ module snap_cycler_tb;
     rng_ready = rng_ready ^ (64'(seed) * 64'h1656_67B1_9E37_79F9);
     rng_oe = rng_oe ^ (64'(seed) * 64'h85EB_CA77_C2B2_AE63);
     seq_next = 32'(urand(32'h4000_0000)) + 32'd1;
-    case (test)
+    run_chain();
+`ifdef SNAP_CYCLER_TRAILER
+    if ($value$plusargs("trailer=%s", trailer_test))
+      run_trailer();
+`endif
+    finish_run();
+  end
+
+  // +test=A+B runs A and then B
+  task automatic run_chain();
+    int start;
+    string name;
+    start = 0;
+    for (int k = 0; k <= test.len(); k++)
+      if (k == test.len() || test[k] == "+") begin
+        name = test.substr(start, k - 1);
+        start = k + 1;
+        run_one(name);
+      end
+  endtask
+
+  task automatic run_one(input string name);
+    case (name)
       "workload": run_workload();
       "bank_rate": run_bank_rate();
       "freeze_window": run_freeze_window();
@@ -2203,14 +2510,15 @@ module snap_cycler_tb;
       "backpressure": run_backpressure();
       "review": run_review();
       "axi": run_axi();
-      default: tb_err($sformatf("unknown test %s", test));
+      "pass_wrap": run_pass_wrap();
+      "pass_schedule": run_pass_schedule();
+      "pass_enable": run_pass_enable();
+      "pass_core_reset": run_pass_core_reset();
+      "pass_axi_reset": run_pass_axi_reset();
+      "pass_rewalk": run_pass_rewalk();
+      default: tb_err($sformatf("unknown test %s", name));
     endcase
-`ifdef SNAP_CYCLER_TRAILER
-    if ($value$plusargs("trailer=%s", trailer_test))
-      run_trailer();
-`endif
-    finish_run();
-  end
+  endtask
 
 `ifdef SNAP_CYCLER_TRAILER
   // a directed trailer run after the base run, seeded by +trailer_seed or else by +seed

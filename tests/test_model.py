@@ -44,6 +44,8 @@ BAD = {
     "model_bad_parse.log": (0, "parse"),
     "model_bad_noend.log": (0, "log"),
     "model_bad_empty.log": (0, "log"),
+    "model_bad_pass.log": (0, "pass"),
+    "model_bad_metal_id.log": (0, "register"),
 }
 
 
@@ -73,9 +75,9 @@ def preamble(schedule=0x00010605):
             f"LOG AXIW 340 {SCHEDULE:03x} {schedule:08x} f 0", f"LOG AXIW 360 {CTRL:03x} 00000001 f 0"]
 
 
-def empty_walk(cycle, instrument, rewalk=0):
+def empty_walk(cycle, instrument, rewalk=0, pass_number=1):
     base = 0x1000 if instrument == 5 else 0x2000
-    return beat_line(cycle, header_beat(instrument, 0, base, rewalk, last=1))
+    return beat_line(cycle, header_beat(instrument, 0, base, rewalk, last=1, pass_number=pass_number))
 
 
 # fields and books
@@ -179,7 +181,7 @@ def test_lowercase_hex_is_required():
 
 def test_partial_snapshot_before_abort_must_lead_the_book():
     lines = preamble() + [update_line(370, 5, BID, 0, 100, 3, 10)]
-    lines += [beat_line(380, header_beat(5, 10, 0x1000))]
+    lines += [beat_line(380, header_beat(5, 10, 0x1000, pass_number=1))]
     lines += [update_line(381 + index, 5, ASK, 1, 5 + index, 1, 11 + index) for index in range(9)]
     good = data_beat(BID, [Record(3, 100, 0x1000)])
     wrong = data_beat(BID, [Record(3, 101, 0x1000)])
@@ -194,8 +196,8 @@ def test_schedule_write_takes_effect_within_the_beat_window():
     lines = preamble() + [empty_walk(380, 5), empty_walk(381, 6)]
     lines += [f"LOG AXIW 390 {SCHEDULE:03x} 00010909 f 0"]
     lines += ["LOG AXIW 395 020 00000009 f 0", "LOG AXIW 396 024 00003000 f 0"]
-    old = [empty_walk(400, 5)]
-    new = [beat_line(400 + index, header_beat(9, 0, 0x3000, last=1)) for index in range(1, 6)]
+    old = [empty_walk(400, 5, pass_number=2)]
+    new = [beat_line(400 + index, header_beat(9, 0, 0x3000, last=1, pass_number=2 + index)) for index in range(1, 6)]
     tally, _ = checks_failed(lines + old + new + ["LOG END 500"], window=4)
     assert tally.failed == 0, [str(violation) for violation in tally.violations]
     late = [empty_walk(400 + index, 5 + index % 2) for index in range(6)]
@@ -211,11 +213,11 @@ def test_header_after_enable_clears_fails():
     assert any("enable is clear" in violation.text for violation in tally.violations)
 
 
-def walk_of_five(cycle, rewalk=1):
+def walk_of_five(cycle, rewalk=1, pass_number=1):
     book = Book()
     for index in range(9):
         book.apply(Update(0, 5, ASK, 1, 5 + index, 1, 11 + index))
-    beats = [header_beat(5, 19, 0x1000, rewalk)] + book.data_beats(0x1000)
+    beats = [header_beat(5, 19, 0x1000, rewalk, pass_number=pass_number)] + book.data_beats(0x1000)
     beats[-1] = replace(beats[-1], last=1)
     return [beat_line(cycle + index, beat) for index, beat in enumerate(beats)]
 
@@ -230,7 +232,7 @@ def test_no_rewalk_after_complete_snapshot_with_late_overflow():
 
 # after an abort of 5, the walk of 6 may already be prepared and go first, but only that one
 def aborted_five(cycle):
-    lines = [beat_line(cycle, header_beat(5, 0, 0x1000))]
+    lines = [beat_line(cycle, header_beat(5, 0, 0x1000, pass_number=1))]
     lines += [update_line(cycle + 1 + index, 5, ASK, 1, 5 + index, 1, 11 + index) for index in range(9)]
     return lines + [beat_line(cycle + 12, abort_beat(5))]
 
@@ -248,7 +250,7 @@ def test_rewalk_after_abort_may_follow_one_prepared_walk(order, ok):
         if walk == 6:
             lines.append(empty_walk(cycle, 6))
         else:
-            lines += walk_of_five(cycle, int(walk == "rewalk"))
+            lines += walk_of_five(cycle, int(walk == "rewalk"), 1 if walk == "rewalk" else 2)
     tally, failed = checks_failed(lines + ["LOG END 500"])
     if ok:
         assert tally.failed == 0, [str(violation) for violation in tally.violations]
@@ -306,3 +308,93 @@ def test_price_base_write_error_outside_reset_fails():
     lines = preamble() + [f"LOG AXIW 400 {PB_DATA:03x} 00001234 f 2", "LOG END 500"]
     _, failed = checks_failed(lines)
     assert failed == {"register"}
+
+
+# pass number
+def walks_of_one(cycle, count, first_pass=1):
+    return [empty_walk(cycle + 14 * index, 5, pass_number=(first_pass + index) % 256) for index in range(count)]
+
+
+def pass_failures(lines):
+    tally, failed = checks_failed(lines + ["LOG END 9000"])
+    return [str(violation) for violation in tally.violations], failed
+
+
+def test_pass_wraps_at_256_with_one_instrument():
+    violations, _ = pass_failures(preamble(0x00010505) + walks_of_one(380, 258))
+    assert not violations, violations
+    walks = walks_of_one(380, 255) + [empty_walk(380 + 14 * 255, 5, pass_number=255)]
+    violations, failed = pass_failures(preamble(0x00010505) + walks)
+    assert failed == {"pass"} and "carries pass 255, expected 0" in violations[0], violations
+
+
+@pytest.mark.parametrize("pass_number, ok", [(2, True), (1, False)])
+def test_rewalk_of_first_cut_before_its_header_starts_a_pass(pass_number, ok):
+    lines = preamble() + [empty_walk(380, 5), empty_walk(381, 6)]
+    lines += [update_line(382 + index, 5, ASK, 1, 5 + index, 1, 11 + index) for index in range(9)]
+    lines += walk_of_five(400, 1, pass_number) + [empty_walk(410, 6, pass_number=2)]
+    violations, failed = pass_failures(lines)
+    assert (not violations) if ok else failed == {"pass"}, violations
+
+
+@pytest.mark.parametrize("pass_number, ok", [(1, True), (2, False)])
+def test_rewalk_out_of_turn_keeps_the_pass_in_progress(pass_number, ok):
+    lines = preamble() + aborted_five(380) + walk_of_five(400, 1, pass_number) + [empty_walk(410, 6)]
+    violations, failed = pass_failures(lines)
+    assert (not violations) if ok else failed == {"pass"}, violations
+
+
+@pytest.mark.parametrize("pass_number, ok", [(2, True), (1, False)])
+def test_schedule_write_starts_a_pass_at_the_new_first(pass_number, ok):
+    lines = preamble() + [empty_walk(380, 5), empty_walk(381, 6)]
+    lines += [f"LOG AXIW 390 {SCHEDULE:03x} 00010606 f 0"]
+    lines += [empty_walk(400 + 14 * index, 6, pass_number=pass_number + index) for index in range(40)]
+    violations, failed = pass_failures(lines)
+    assert (not violations) if ok else "pass" in failed, violations
+
+
+@pytest.mark.parametrize("pass_number, ok", [(2, True), (1, False)])
+def test_enable_set_again_resumes_at_first_with_a_new_pass(pass_number, ok):
+    lines = preamble() + [empty_walk(380, 5), f"LOG AXIW 390 {CTRL:03x} 00000000 f 0",
+                          f"LOG AXIW 500 {CTRL:03x} 00000001 f 0", empty_walk(520, 5, pass_number=pass_number),
+                          empty_walk(521, 6, pass_number=pass_number)]
+    violations, failed = pass_failures(lines)
+    assert (not violations) if ok else failed == {"pass"}, violations
+
+
+@pytest.mark.parametrize("pass_number, ok", [(1, True), (3, False)])
+def test_core_reset_starts_the_count_again(pass_number, ok):
+    lines = preamble() + [empty_walk(380, 5), empty_walk(381, 6), empty_walk(382, 5, pass_number=2)]
+    lines += ["LOG RST core 390 400", empty_walk(700, 5, pass_number=pass_number),
+              empty_walk(701, 6, pass_number=pass_number)]
+    violations, failed = pass_failures(lines)
+    assert (not violations) if ok else failed == {"pass"}, violations
+
+
+@pytest.mark.parametrize("pass_number, ok", [(3, True), (1, False)])
+def test_register_reset_keeps_the_count(pass_number, ok):
+    lines = preamble() + [empty_walk(380, 5), empty_walk(381, 6), empty_walk(382, 5, pass_number=2)]
+    lines += ["LOG RST axi 390 410", f"LOG AXIW 430 {SCHEDULE:03x} 00010605 f 0",
+              f"LOG AXIW 440 {CTRL:03x} 00000001 f 0", empty_walk(460, 5, pass_number=pass_number),
+              empty_walk(461, 6, pass_number=pass_number)]
+    violations, failed = pass_failures(lines)
+    assert (not violations) if ok else failed == {"pass"}, violations
+
+
+def test_one_rewalk_repeats_every_owed_walk():
+    # an aborted rewalk of 5 is owed after the next walk, which is 5 itself and is aborted too, and the one
+    # rewalk that follows repeats both
+    lines = preamble()
+    walks = [(380, 0, 0, 1), (400, 9, 1, 1), (430, 18, 1, 1), (450, 27, 0, 2)]
+    sequence = 1
+    for cycle, shown, rewalk, pass_number in walks:
+        lines.append(beat_line(cycle, header_beat(5, shown, 0x1000, rewalk, pass_number=pass_number)))
+        for index in range(9):
+            lines.append(update_line(cycle + 1 + index, 5, BID, index, 0, 0, sequence))
+            sequence += 1
+        lines.append(beat_line(cycle + 12, abort_beat(5)))
+        if cycle == 400:
+            lines.append(empty_walk(420, 6))
+    lines += [beat_line(470, header_beat(5, 36, 0x1000, 1, last=1, pass_number=2)), empty_walk(480, 6, pass_number=2)]
+    violations, _ = pass_failures(lines)
+    assert not violations, violations

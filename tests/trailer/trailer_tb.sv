@@ -412,7 +412,7 @@ module trailer_tb (
     snap_sequence = snap_data[39:8];
     if (snap_data[63:40] != price_base[snap_instrument])
       fail($sformatf("header of %0d carries price base %h", snap_instrument, snap_data[63:40]));
-    if (snap_data[511:65] != '0 || snap_count != 0 || snap_side != 0)
+    if (snap_data[511:73] != '0 || snap_count != 0 || snap_side != 0)
       fail("header with stray bits");
     if (snap_last)
       fail("header marked last in the trailer revision");
