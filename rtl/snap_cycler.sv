@@ -227,6 +227,7 @@ module snap_cycler #(
     logic             desc_last;
     logic [1:0]       desc_rotation;
     logic [7:0]       pass_count;
+    logic             walker_reads;
 
     walk_ctrl u_walk_ctrl (
         .clk                      (clk),
@@ -277,6 +278,7 @@ module snap_cycler #(
         .desc_last                (desc_last),
         .desc_rotation            (desc_rotation),
         .pass_count               (pass_count),
+        .current_read             (walker_reads),
         .walking                  (walking)
     );
 
@@ -353,7 +355,7 @@ module snap_cycler #(
         .pop_count           (pop_count),
         .pop_spill           (pop_spill),
         .drain_stalled       (drain_stalled),
-        .pack_ready          (pack_ready),
+        .walker_reads        (walker_reads),
         .stream_stalled      (stream_stalled),
         .sequence_write      (sequence_write),
         .sequence_instrument (sequence_instrument),

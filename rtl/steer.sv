@@ -21,7 +21,7 @@ module steer (
     input  logic             pop_spill,
     input  logic             drain_stalled,
 
-    input  logic             pack_ready,
+    input  logic             walker_reads,
     input  logic             stream_stalled,
 
     output logic             sequence_write,
@@ -122,7 +122,9 @@ module steer (
     assign to_book = !frozen || (draining && count_after == 4'd0);
     assign to_memory = !to_book && count_after <= 4'd7;
     assign spill_case = !to_book && count_after == 4'd8 && !spill_after;
-    assign rewalk_hold = spill_case && state == WALKING && (slot[1] ? slot_rewalk[2] : (slot[0] ? slot_rewalk[1] : slot_rewalk[0])) && pack_ready && !stream_stalled;
+    // a rewalk's overflow holds ingest only in a cycle in which the walker reads one of its blocks, so that
+    // the hold ends within the eight reads
+    assign rewalk_hold = spill_case && state == WALKING && (slot[1] ? slot_rewalk[2] : (slot[0] ? slot_rewalk[1] : slot_rewalk[0])) && walker_reads && !stream_stalled;
     assign to_spill = spill_case && !rewalk_hold;
     // a draining queue only grows while the drain runs, so that it always empties
     assign queue_stall = (!to_book && !to_memory && !to_spill) || (!to_book && draining && drain_stalled);

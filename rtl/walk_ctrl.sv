@@ -54,6 +54,7 @@ module walk_ctrl (
     output logic             desc_last,
     output logic [1:0]       desc_rotation,
     output logic [7:0]       pass_count,
+    output logic             current_read,
 
     output logic             walking
 );
@@ -113,26 +114,25 @@ module walk_ctrl (
     assign successor = (stepped > {1'b0, cfg_last}) ? cfg_first : stepped[6:0];
 `endif
 
-    // pending rewalks, front first; a deferred one waits for another header
-    logic [1:0]      pending_valid;
-    logic [1:0][6:0] pending_instrument;
-    logic [1:0]      pending_sched;
-    logic [1:0]      pending_defer;
-    logic        op_valid;
-    logic        op_front;
-    logic        op_back;
-    logic        op_if_absent;
-    logic [6:0]  op_instrument;
-    logic        op_sched;
-    logic        op_defer;
+    // owed rewalks, one bit an instrument; a deferred one waits for a walk without rewalk
+    logic [127:0] owed;
+    logic [127:0] owed_defer;
+    logic         owed_found;
+    logic [6:0]   owed_first;
+    logic         list_settling;
 
+    // scheduled walk cut before its header, walked again in its place
+    logic       retry_valid;
+    logic [6:0] retry_instrument;
+
+    logic       op_valid;
     logic       candidate_rewalk;
     logic [6:0] candidate;
     logic       candidate_sched;
 
-    assign candidate_rewalk = pending_valid[0] && !pending_defer[0];
-    assign candidate = candidate_rewalk ? pending_instrument[0] : pointer;
-    assign candidate_sched = candidate_rewalk ? pending_sched[0] : 1'b1;
+    assign candidate_rewalk = owed_found || retry_valid;
+    assign candidate = owed_found ? owed_first : (retry_valid ? retry_instrument : pointer);
+    assign candidate_sched = !owed_found;
 
     // walk being set up or frozen ahead of its header
     logic [2:0]  next_phase;
@@ -203,6 +203,7 @@ module walk_ctrl (
     assign read_go = current_valid && !abort_pending && current_index < 4'd8 && current_checked
                   && walk_hold[current_group] && !(|engine_busy[4*current_group +: 4]) && pack_ready;
     assign abort_go = current_valid && abort_pending && pack_ready;
+    assign current_read = read_go;
     assign last_read = read_go && current_index == 4'd7;
 
     assign desc_valid = header_go || read_go || abort_go;
@@ -241,7 +242,7 @@ module walk_ctrl (
     logic setup_start;
     logic freeze_go;
 
-    assign setup_start = next_phase == NEXT_NONE && run && !restart && !op_valid && free_found && !candidate_busy && pack_ready
+    assign setup_start = next_phase == NEXT_NONE && run && !restart && !op_valid && !list_settling && free_found && !candidate_busy && pack_ready
                       && (!current_valid || (!abort_pending && current_index >= 4'd1));
     assign freeze_go = (next_phase == NEXT_FIRST || next_phase == NEXT_SNOOP) && run && !restart && pack_ready
                     && free_found && !orphan_next;
@@ -380,169 +381,135 @@ module walk_ctrl (
         end
     end
 
-    // schedule pointer and pending rewalks
-    logic        queue_front;
-    logic        queue_back;
-    logic [6:0]  queued_instrument;
-    logic        queued_sched;
-    logic        queued_defer;
-    logic        pop_front;
-    logic        clear_defer;
-
-    // an abort of a walk queues its rewalk: first for a normal walk, after the next
-    // scheduled walk for a rewalk; a walk cancelled before its header was never seen
-    // outside, so a cancelled rewalk simply stays pending and a cancelled normal walk
-    // takes its own place again unless its instrument already owes a rewalk
-    logic        queue_if_absent;
+    // schedule pointer and owed rewalks
+    // An abort beat owes a rewalk, which is served before the next scheduled walk, or after at least one walk
+    // without rewalk when the aborted walk was a rewalk itself. A walk cancelled before its header was never
+    // seen outside, so a cancelled rewalk stays owed and a cancelled scheduled walk is walked again in its
+    // place, unless its instrument owes a rewalk already. A cancel made in a restart's cycle is dropped with
+    // the scheduled place that the restart moves.
+    logic       owe_now;
+    logic [6:0] owe_instrument;
+    logic       owe_defer;
+    logic       retry_now;
 
     always_comb begin
-        queue_front = 1'b0;
-        queue_back = 1'b0;
-        queue_if_absent = 1'b0;
-        queued_instrument = next_instrument;
-        queued_sched = next_sched;
-        queued_defer = 1'b0;
+        owe_now = 1'b0;
+        owe_instrument = next_instrument;
+        owe_defer = next_rewalk;
         if (header_go && next_overflow) begin
-            queued_sched = 1'b0;
-            queued_defer = next_rewalk;
-            queue_front = !next_rewalk;
-            queue_back = next_rewalk;
-        end else if (cancel_next) begin
-            queue_front = !next_rewalk;
-            queue_if_absent = 1'b1;
+            owe_now = 1'b1;
         end else if (current_overflow && !last_read) begin
-            queued_instrument = current_instrument;
-            queued_sched = 1'b0;
-            queued_defer = current_rewalk;
-            queue_front = !current_rewalk;
-            queue_back = current_rewalk;
+            owe_now = 1'b1;
+            owe_instrument = current_instrument;
+            owe_defer = current_rewalk;
         end
     end
 
-    // the list takes the operation in the next cycle, and no setup starts until it has
+    assign retry_now = cancel_next && !next_rewalk && !restart;
+
+    // the lists take an operation in the next cycle, and no setup starts until the choice has followed
+    logic       op_owe;
+    logic [6:0] op_owe_instrument;
+    logic       op_owe_defer;
+    logic       op_retry;
+    logic [6:0] op_retry_instrument;
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            op_valid <= 1'b0;
-            op_front <= 1'b0;
-            op_back <= 1'b0;
+            op_owe <= 1'b0;
+            op_retry <= 1'b0;
         end else begin
-            op_valid <= queue_front || queue_back;
-            op_front <= queue_front;
-            op_back <= queue_back;
+            op_owe <= owe_now;
+            op_retry <= retry_now;
         end
     end
 
     always_ff @(posedge clk) begin
-        op_if_absent <= queue_if_absent;
-        op_instrument <= queued_instrument;
-        op_sched <= queued_sched;
-        op_defer <= queued_defer;
+        op_owe_instrument <= owe_instrument;
+        op_owe_defer <= owe_defer;
+        op_retry_instrument <= next_instrument;
     end
 
-    assign pop_front = header_go && next_rewalk;
-    assign clear_defer = header_go && next_sched;
+    assign op_valid = op_owe || op_retry;
 
-    logic [1:0]      popped_valid;
-    logic [1:0]      popped_defer;
-    logic [1:0][6:0] popped_instrument;
-    logic [1:0]      popped_sched;
-    logic [1:0]      queued_valid;
-    logic [1:0]      queued_defers;
-    logic [1:0][6:0] queued_instruments;
-    logic [1:0]      queued_scheds;
-    logic            merged_sched;
-    logic [1:0]      match_pending;
-    logic            insert_front;
-    logic            insert_back;
+    logic         pop_owed;
+    logic         pop_retry;
+    logic         clear_defer;
+    logic [127:0] owed_after;
+    logic [127:0] defer_after;
+
+    assign pop_owed = header_go && next_rewalk && !next_sched;
+    assign pop_retry = header_go && next_rewalk && next_sched;
+    assign clear_defer = header_go && !next_rewalk;
+
+    // one rewalk serves every owed walk of an instrument, and an abort of a walk out of deferral brings the
+    // rewalk forward
+    always_comb begin
+        owed_after = owed;
+        defer_after = clear_defer ? '0 : owed_defer;
+        if (pop_owed) begin
+            owed_after[next_instrument] = 1'b0;
+            defer_after[next_instrument] = 1'b0;
+        end
+        if (op_owe && !(op_owe_defer && owed_after[op_owe_instrument])) begin
+            owed_after[op_owe_instrument] = 1'b1;
+            defer_after[op_owe_instrument] = op_owe_defer;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            owed <= '0;
+            owed_defer <= '0;
+        end else begin
+            owed <= owed_after;
+            owed_defer <= defer_after;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            retry_valid <= 1'b0;
+        end else if (restart || pop_retry) begin
+            retry_valid <= 1'b0;
+        end else if (op_retry && !owed[op_retry_instrument]) begin
+            retry_valid <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (op_retry && !retry_valid) begin
+            retry_instrument <= op_retry_instrument;
+        end
+    end
+
+    // lowest owed instrument not deferred, registered
+    logic [127:0] owed_ready;
+    logic [6:0]   owed_pick;
+
+    assign owed_ready = owed & ~owed_defer;
 
     always_comb begin
-        popped_valid = pending_valid;
-        popped_defer = pending_defer;
-        popped_instrument = pending_instrument;
-        popped_sched = pending_sched;
-        if (pop_front) begin
-            popped_valid = {1'b0, pending_valid[1]};
-            popped_defer = {1'b0, pending_defer[1]};
-            popped_instrument[0] = pending_instrument[1];
-            popped_sched[0] = pending_sched[1];
-        end
-        if (clear_defer) begin
-            popped_defer = '0;
-        end
-
-        // a restart of the schedule keeps the rewalks owed after an abort beat, and drops
-        // those of walks cancelled before their header, which were never seen outside and
-        // would take a scheduled place that the restart has moved
-        if (restart && popped_valid[1] && popped_sched[1]) begin
-            popped_valid[1] = 1'b0;
-        end
-        if (restart && popped_valid[0] && popped_sched[0]) begin
-            popped_valid = {1'b0, popped_valid[1]};
-            popped_defer[0] = popped_defer[1];
-            popped_instrument[0] = popped_instrument[1];
-            popped_sched[0] = popped_sched[1];
-        end
-
-        queued_valid = popped_valid;
-        queued_defers = popped_defer;
-        queued_instruments = popped_instrument;
-        queued_scheds = popped_sched;
-
-        // one rewalk covers every abort of the same instrument still waiting, and the
-        // older entry decides whether it takes a scheduled place
-        match_pending[0] = popped_valid[0] && popped_instrument[0] == op_instrument;
-        match_pending[1] = popped_valid[1] && popped_instrument[1] == op_instrument;
-        merged_sched = op_sched;
-        if (match_pending[1]) begin
-            merged_sched = popped_sched[1];
-        end
-        if (match_pending[0]) begin
-            merged_sched = popped_sched[0];
-        end
-        insert_front = op_front && !(op_if_absent && |match_pending) && !(restart && op_sched);
-        insert_back = op_back && !(|match_pending);
-        if (insert_front && match_pending[1]) begin
-            queued_valid[1] = 1'b0;
-        end
-        if (insert_front && match_pending[0]) begin
-            queued_valid = {1'b0, queued_valid[1]};
-            queued_defers[0] = popped_defer[1];
-            queued_instruments[0] = popped_instrument[1];
-            queued_scheds[0] = popped_sched[1];
-        end
-
-        if (insert_front) begin
-            queued_valid = {queued_valid[0], 1'b1};
-            queued_defers = {queued_defers[0], op_defer};
-            queued_instruments = {queued_instruments[0], op_instrument};
-            queued_scheds = {queued_scheds[0], merged_sched};
-        end else if (insert_back && !queued_valid[0]) begin
-            queued_valid[0] = 1'b1;
-            queued_defers[0] = op_defer;
-            queued_instruments[0] = op_instrument;
-            queued_scheds[0] = merged_sched;
-        end else if (insert_back) begin
-            queued_valid[1] = 1'b1;
-            queued_defers[1] = op_defer;
-            queued_instruments[1] = op_instrument;
-            queued_scheds[1] = merged_sched;
+        owed_pick = 7'd0;
+        for (int i = 127; i >= 0; i--) begin
+            if (owed_ready[i]) begin
+                owed_pick = 7'(i);
+            end
         end
     end
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            pending_valid <= '0;
-            pending_defer <= '0;
+            owed_found <= 1'b0;
+            list_settling <= 1'b0;
         end else begin
-            pending_valid <= queued_valid;
-            pending_defer <= queued_defers;
+            owed_found <= |owed_ready;
+            list_settling <= op_valid || header_go;
         end
     end
 
     always_ff @(posedge clk) begin
-        pending_instrument <= queued_instruments;
-        pending_sched <= queued_scheds;
+        owed_first <= owed_pick;
     end
 
 `ifdef SNAP_CYCLER_TRAILER
@@ -597,8 +564,9 @@ module walk_ctrl (
 
     // group holds: the walker owns a group from one cycle before its first read and
     // lets it go while the packer is full, so that a stalled stream never stops the
-    // engines; it gives an engine with a full queue two cycles, once between reads,
-    // but none while ingest waits for a rewalk's last read
+    // engines; it gives an engine with a full queue two cycles after each read, so
+    // that a full engine retires an entry every three cycles, but none while ingest
+    // waits for a rewalk's last read
     // The second cycle of a yield is flagged to the engines, which start no read-modify-write in it: its write
     // would fall in the cycle that the walker reads again.
     logic [3:0] hold_want;
@@ -618,7 +586,7 @@ module walk_ctrl (
         for (int g = 0; g < 4; g++) begin
             group_request[g] = |engine_request[4*g +: 4];
             hold_want[g] = (current_needs && current_group == 2'(g)) || (next_needs && next_instrument[1:0] == 2'(g));
-            yield_start[g] = walk_hold[g] && group_request[g] && !yield_recent[g] && !yield_second[g] && !ingest_held;
+            yield_start[g] = walk_hold[g] && group_request[g] && (!yield_recent[g] || walk_read[g]) && !yield_second[g] && !ingest_held;
         end
     end
 

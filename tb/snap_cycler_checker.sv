@@ -1184,8 +1184,6 @@ module snap_cycler_checker (
       err($sformatf("abort beat of %0d without snap_last", snap_instr));
     if (exp_no_abort)
       err($sformatf("abort of %0d where no overflow is expected", snap_instr));
-    if (snap_rewalk && ready_low_cycle + 64 < hdr_offer_cycle)
-      err($sformatf("rewalk of %0d aborted although snap_ready stayed high", snap_instr));
     timing_on = 1'b0;
     aborts_done++;
     if (!snap_rewalk) begin
