@@ -78,6 +78,7 @@ module snap_cycler_checker (
   int gap_bound = 0;
   int hold_bound = 64;
   bit meas_on = 1'b0;
+  int meas_phase = 0;
 
   // results read by the testbench
   int unsigned errors = 0;
@@ -87,6 +88,10 @@ module snap_cycler_checker (
   int full_max = 0;
   int full_count = 0;
   int full_trailer_max = 0;
+  int phase_full_count [0:15] = '{default: 0};
+  int phase_full_long [0:15] = '{default: 0};
+  int phase_full_max [0:15] = '{default: 0};
+  int phase_trailer_max [0:15] = '{default: 0};
   int hdr_count_pub = 0;
   int timed_enable = 0;
   int timed_other = 0;
@@ -977,9 +982,18 @@ module snap_cycler_checker (
         full_count++;
         if (cycles > full_max)
           full_max = cycles;
+        if (meas_on) begin
+          phase_full_count[meas_phase]++;
+          if (cycles > 9)
+            phase_full_long[meas_phase]++;
+          if (cycles > phase_full_max[meas_phase])
+            phase_full_max[meas_phase] = cycles;
+        end
         cycles = int'(cycle - hdr_cycle) + 1;
         if (cycles > full_trailer_max)
           full_trailer_max = cycles;
+        if (meas_on && cycles > phase_trailer_max[meas_phase])
+          phase_trailer_max[meas_phase] = cycles;
       end
     end
     in_snap = 1'b0;
