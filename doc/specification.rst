@@ -375,7 +375,7 @@ workload figures                 ``FIGURE ingest_cycles N``, ``FIGURE ingest_acc
                                  ``FIGURE snapshot_cycles N``
 ===============================  =============================================================
 
-The sustained workload prints ``ingest_cycles``, the cycles in which it offered an update, and ``ingest_accepted``, whose ratio to it must be 1. It prints ``snapshot_cycles`` for a full book, from header to last data beat, trailer excluded. Its traffic mixes uniform random updates with a hot instrument that takes a third of them on its best levels, and it writes price bases while it runs. An update on another word of a bank comes at least four cycles after that bank's previous update, so that no pending queue fills while every instrument is walked in index order, and the rate of one update a cycle and the nine-cycle full book are promised for traffic of that class while the stream accepts. Uniform traffic without the spacing can fill a queue, which holds ingest as described under One bank's update rate. Its activity is the one used for power.
+The sustained workload prints ``ingest_cycles``, the cycles in which it offered an update, and ``ingest_accepted``, whose ratio to it must be 1. It prints ``snapshot_cycles`` for a full book, from header to last data beat, trailer excluded. Its traffic offers an update in every cycle and mixes uniform random updates over all instruments and levels with a hot instrument that takes a third of them on its best four levels, and it writes price bases while it runs. Every instrument is walked in index order and the stream accepts throughout. Updates of one bank on different words are not spaced apart. The rate of one update a cycle and the nine-cycle full book are targets for this traffic, although a pending queue that fills during a walk holds ingest as described under One bank's update rate and takes two cycles from the walker. Its activity is the one used for power.
 
 Outline figures
 ---------------

@@ -17,7 +17,7 @@ The bench has four drivers, each with its own random number generator seeded fro
    * - driver
      - behaviour
    * - ingest
-     - Offers directed updates first, each held until accepted, then random traffic. Random traffic has a rate, an instrument range and stride, a level range, a share of zero quantities, and an optional hot instrument that takes exactly one offer in N with one of six level patterns (best four levels of both sides, the R1 cycle bid 0, ask 0, bid 1, ask 1, the two levels of one word, the best eight levels, the eight words of one bank, any level). It can also keep a bank spacing (see Sustained workload). Sequence numbers increase over all updates, so that a header sequence selects a prefix of every instrument's updates. Reserved bits are random.
+     - Offers directed updates first, each held until accepted, then random traffic. Random traffic has a rate, an instrument range and stride, a level range, a share of zero quantities, and an optional hot instrument that takes exactly one offer in N with one of six level patterns (best four levels of both sides, the R1 cycle bid 0, ask 0, bid 1, ask 1, the two levels of one word, the best eight levels, the eight words of one bank, any level). Sequence numbers increase over all updates, so that a header sequence selects a prefix of every instrument's updates. Reserved bits are random.
    * - snapshot consumer
      - ``snap_ready`` always high, random with a given percentage, high one cycle in N, or held low.
    * - register master
@@ -84,8 +84,8 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - own checks
      - covers
    * - ``+test=workload +seed=1``
-     - Price bases of all 128 instruments written, the book of 42 filled, then eight load phases of one update a cycle in the sustained workload's traffic: uniform over all instruments and levels with 12% zero quantities, every third update on the best four levels of instrument 5, and the bank spacing. The first phase takes about 12,000 cycles with the traffic of seed 1, and seven phases of about 2,000 cycles follow with the traffic of seeds 2 to 8. All instruments walked back to back, ``snap_ready`` high, a price-base write and two register reads every 1,000 cycles. About 32,000 cycles.
-     - Ingest never held in any phase. Prints ``FIGURE ingest_cycles`` and ``FIGURE ingest_accepted`` over all phases (they must be equal) and ``FIGURE snapshot_cycles``, the longest complete full-book snapshot of the run from its header to its last data beat. The trailer revision also prints ``FIGURE trailer_snapshot_cycles``, from the header to the trailer beat. ``FIGURE load_start_ns`` and ``FIGURE load_end_ns`` bound the phase of seed 1 alone, the window for power. A ``WORKLOAD`` line gives each phase's accepted and offered updates.
+     - Price bases of all 128 instruments written, the book of 42 filled, then eight load phases of one update a cycle in the sustained workload's traffic: uniform over all instruments and levels with 12% zero quantities, every third update on the best four levels of instrument 5, with no spacing between updates of one bank. The first phase takes about 12,000 cycles with the traffic of seed 1, and seven phases of about 2,000 cycles follow with the traffic of seeds 2 to 8. All instruments walked back to back, ``snap_ready`` high, a price-base write and two register reads every 1,000 cycles. About 32,000 cycles.
+     - Prints ``FIGURE ingest_cycles`` and ``FIGURE ingest_accepted`` over all phases (the ``ingest_rate`` goal needs them equal) and ``FIGURE snapshot_cycles``, the longest complete full-book snapshot of the run from its header to its last data beat. The trailer revision also prints ``FIGURE trailer_snapshot_cycles``, from the header to the trailer beat. ``FIGURE load_start_ns`` and ``FIGURE load_end_ns`` bound the phase of seed 1 alone, the window for power. A ``WORKLOAD`` line gives each phase's accepted and offered updates, its full books, how many took more than 9 cycles and the longest. Held ingest and long full books are reported there and left to the goals (see Sustained workload).
      - R1, R11, throughput, activity for power
    * - ``+test=bank_rate +seed=2``
      - The walker holds group 1 (schedule 9 to 125, stride 4) while every update goes to instrument 5, first in the R1 cycle bid 0, ask 0, bid 1, ask 1, then on its best four levels. Instrument 5 is walked afterwards. Then every bank of instruments 64 to 67 takes bursts of 2 to 15 updates at full rate on one word, its two levels in turn or one level repeated, first with the walker stopped and a pause between words, then while the walker holds the bank's group, when each bank keeps to one word. A walk of the instrument follows each pass. Then every bank of instruments 80 to 83, one bank at a time, takes three updates on three words while the walker holds the bank's group (schedule ``72 + g`` and ``76 + g``, stride 4), an update on a fourth word, which fills its pending queue, and eight more on that word at full rate, its two levels in turn or one level repeated. Each of the four rounds a bank follows one lone update on the bank with the walker stopped. Then every bank of instruments 96 to 99 takes one update on a word and three on another, in four rounds, and each instrument is walked twice. Last, for each group the walker alternates between ``72 + g`` and ``76 + g``, and after each header of ``72 + g`` every bank takes one or two words of ``80 + g`` and then one update of ``76 + g``, which waits behind them at the walker's check of ``76 + g``, in each of the four entries over four rounds.
@@ -135,80 +135,96 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
 
-The specification promises one update a cycle and nine-cycle full books only for traffic in which no pending queue fills, because a full queue holds a new word at ingest (Interface specification, Ingest) and takes cycles from the walker (Snapshot cycler specification, Worst cases). The workload's traffic is of that class. It offers at most one update a cycle, uniform over instruments and levels, with a hot instrument that takes a third of the updates on its best four levels, while every instrument is walked in index order and the stream accepts. On each bank, an update on another word than that of the bank's previous update comes at least four cycles after that update. Updates of one word may follow each other in every cycle, since they merge.
+The workload offers an update in every cycle, uniform over instruments and levels with 12% zero quantities, and every third update goes to one of the best four levels of instrument 5, while every instrument is walked in index order and the stream accepts. Updates of one bank on different words are not spaced apart. A walk blocks the read-modify-writes of its group's banks for nine cycles, so a bank's pending queue can take four distinct words during a walk. A fifth word is then held at ingest until the engine has read and written its head, and a full engine takes two cycles from the walker (Snapshot cycler specification, Worst cases). The goals ``ingest_rate`` (at least 1) and ``bench_snapshot_cycles`` (at most 9) hold this traffic to one update a cycle and nine-cycle full books all the same.
 
-The spacing follows from the specification's rules. A bank engine starts a read-modify-write only when the walker leaves its bank free for both cycles, so a walk of the bank's group blocks it from the cycle before the first read to the eighth read. In these nine cycles it retires nothing, and an entry that arrived in the cycle before them is still pending. With a spacing of ``d`` cycles those ten cycles hold at most ``floor(9 / d) + 1`` words, which is three for ``d = 4`` and four for ``d = 3``, so four cycles is the smallest spacing at which no queue fills during a walk. Between walks the bank retires an entry every two cycles and takes a new word at most every four, so the three entries that a walk can leave are retired within about 12 cycles. The walker returns to the group only after 27 cycles, because every group is read in 8 of every 36 cycles. Updates of the walked instrument go to its delta queue and enter the engines after the walk, but they were offered under the same spacing, so they count among the words of the same windows. The hot instrument's updates fall on one word in each of four banks of group 1 and keep the same spacing.
+Seed 1's phase keeps the power window, 2,486 to 13,118 ns with 12,493 updates in the base revision and 2,486 to 13,130 ns with 12,507 updates in the trailer revision. Seven shorter phases follow it under the same schedule without a pause, each with the traffic generator seeded afresh from the next seed, so that the goals are judged over eight seeds in one run. The run reports held ingest and long full books in its ``WORKLOAD`` lines and does not fail on them, because the sign-off command records neither the figures nor the activity of a failing run, and the goals then could not judge them. A goal that the figures miss stays open with its figure (see Misses and weaknesses).
 
-The ingest driver keeps the spacing, with the last update offered to each bank as reference. A uniform update that would break it moves to the next instrument of its group with the same side and level, and a hot update to another of the four banks of its pattern. At most three banks are within four cycles of their last update, so a move is always found. The random draws are those of the seed, so every update that does not move is the one that the seed gave before.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 27 27
-
-   * - seed 1's power window, base revision
-     - before the spacing
-     - with the spacing
-   * - ``load_start_ns`` to ``load_end_ns``
-     - 2,486 to 13,118
-     - 2,486 to 13,065
-   * - updates offered
-     - 12,493
-     - 12,431
-   * - updates on another word than the bank's previous update
-     - 78.1 %
-     - 77.0 %
-   * - of all updates, such updates within three cycles of the previous one
-     - 16.0 %
-     - 0
-   * - updates unchanged from before, by position
-     -
-     - 83.3 %
-   * - updates per bank of group 1, and of the other groups
-     - 1,537 to 1,566, and 476 to 569
-     - 1,524 to 1,559, and 484 to 563
-
-The window is shorter by 62 cycles because the price-base writes wait for the sequence memory's port for a time that depends on the traffic. In the trailer revision the window runs from 2,486 to 13,122 ns with 12,497 updates, against 13,130 ns and 12,507 before. The figures come from ``+test=workload +seed=1 +log`` on the RTL of commit 4642925.
-
-Seed 1's phase keeps the power window. Seven shorter phases follow it under the same schedule without a pause, each with the traffic generator seeded afresh from the next seed, so that the goals are judged over eight seeds in one run. The checker holds ``upd_ready`` high in every cycle of every phase, and a seed whose phase holds ingest fails the run and stays in it as a listed miss. On the RTL of commit 4642925, and again on that of commit 36e45f8, every phase of both revisions passes, with 26,935 of 26,935 updates accepted, ``snapshot_cycles`` 9 and 32,271 cycles in the base revision, and 27,055 of 27,055, 9, ``trailer_snapshot_cycles`` 10 and 32,639 cycles in the trailer revision (sign-off's bench check, ``--only lock,design,bench``).
-
-Before the spacing the workload's traffic was uniform without it, and the workload was judged with seed 1 alone. On the RTL of commit 4642925 its load phase with seeds 1 to 8 gave the following, each case found by a probe inside the design (``make workload-probe``, which builds the bench with Verilator and reads the bank engines and the walker). The probe is no part of the sign-off bench. Every engine named lies in group 1, the hot instrument's group, except engine 0.
+On the RTL of commit 133324f sign-off's bench check (``--only design,bench``) gives the following per phase. The base revision accepts 27,046 of 27,049 updates (``ingest_rate`` 0.99989) with ``snapshot_cycles`` 11 in 32,385 cycles, and the trailer revision 27,193 of 27,197 (0.99985) with ``snapshot_cycles`` 9 and ``trailer_snapshot_cycles`` 10 in 32,781 cycles.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 14 34 44
+   :widths: 10 26 20 26 18
+
+   * - seed
+     - base, accepted of offered
+     - base, full books over 9 cycles, longest
+     - trailer, accepted of offered
+     - trailer, longest, to the trailer
+   * - 1
+     - 12,493 of 12,493
+     - 0 of 851, 9
+     - 12,507 of 12,507
+     - 9, 10
+   * - 2
+     - 2,070 of 2,072
+     - 0 of 226, 9
+     - 2,072 of 2,072
+     - 9, 10
+   * - 3
+     - 2,123 of 2,124
+     - 1 of 232, 11
+     - 2,070 of 2,072
+     - 9, 10
+   * - 4
+     - 2,072 of 2,072
+     - 0 of 228, 9
+     - 2,072 of 2,072
+     - 9, 10
+   * - 5
+     - 2,072 of 2,072
+     - 0 of 228, 9
+     - 2,072 of 2,072
+     - 9, 10
+   * - 6
+     - 2,072 of 2,072
+     - 1 of 229, 11
+     - 2,132 of 2,134
+     - 9, 10
+   * - 7
+     - 2,072 of 2,072
+     - 0 of 228, 9
+     - 2,134 of 2,134
+     - 9, 10
+   * - 8
+     - 2,072 of 2,072
+     - 0 of 229, 9
+     - 2,134 of 2,134
+     - 9, 10
+
+A probe inside the design (``make workload-probe``, which builds the bench with Verilator and reads the bank engines and the walker) gives the cause of each case. It is no part of the sign-off bench. With ``PROBE_SEEDS=1`` it runs the same eight phases, and its cycles equal those of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 32 48
 
    * - seed
      - revision
      - at the ports
      - cause
+   * - 2
+     - base
+     - Ingest held for 2 cycles at cycle 16,733.
+     - Engine 7 took four distinct words, one of them the hot instrument's, while the walker read group 1. The fifth word came in the walk's last read, and the engine read and wrote its head in the two cycles after it.
    * - 3
      - base
-     - Full book of 53 in 11 cycles.
-     - Engine 6 full with four words while the walker read its group, which gave it two cycles.
-   * - 4
-     - base, trailer
-     - Ingest held for 2 cycles (trailer 1) at cycle 5,249.
-     - Engine 7 full with four words after the walker held its group, and a fifth word offered.
-   * - 4
+     - Full book of 53 in 11 cycles, and ingest held for 1 cycle at cycle 18,389.
+     - Engine 7 full with four distinct words, one of them the hot instrument's, from the sixth read of the walk of 53. The walker gave it two cycles, and the fifth word, offered in the first of them, waited for the write.
+   * - 6
      - base
-     - Full books of 1, 28 and 53 in 11 cycles.
-     - Engines 7, 0 and 6 full during the walk, two cycles each. The first is the walk that follows the hold above.
-   * - 5
-     - base
-     - Full book of 25 in 11 cycles.
-     - Engine 7 full during the walk.
-   * - 7
+     - Full book of 97 in 11 cycles.
+     - Engine 6 full with four distinct words, one of them the hot instrument's, from the fifth read of the walk of 97, which gave it two cycles.
+   * - 3
      - trailer
-     - Full book of 49 in 11 cycles, 12 to the trailer beat.
-     - Engine 5 full twice during the walk. In the first pair of cycles engine 6 started a read-modify-write in the second cycle, and the walker waited a third cycle for its write.
-   * - 8
-     - base
-     - Ingest held for 1 cycle at cycle 11,549.
-     - Engine 4 full with four words after the walker held its group.
+     - Ingest held for 2 cycles at cycle 18,396.
+     - Engine 4 full with four distinct words, one of them the hot instrument's, after a walk of group 1, and a fifth word offered.
+   * - 6
+     - trailer
+     - Ingest held for 2 cycles at cycle 24,158.
+     - Engine 12 full with four distinct words of uniform traffic after a walk of group 3, and a fifth word offered.
 
-Every case is one that the specification allows, a pending queue full with four distinct words or a full engine taking cycles from the walker. No update of a queued word was held and no head refused a merge, which was the defect fixed in commit 4642925. The other seeds passed with 9 cycles (10 to the trailer beat).
+Every case is one that the specification allows, a pending queue that took four distinct words during one walk. Each long full book had a single yield of two cycles. The trailer revision showed no long full book, since the packer's buffer hides the cycles taken from the walker while the walker runs ahead of the stream, although its engines were full in 56 cycles of the load.
 
-The probe also measured how often the allowed cases occur in that traffic, with seeds 1 to 40 and one load phase of about 12,500 updates each, about 500,000 updates for each revision. The base revision held ingest 21 times (32 cycles), about once in 24,000 updates, and 37 of 33,840 full books (0.11 %) took 11 to 13 cycles, about one a load phase. The trailer revision held ingest 22 times (27 cycles) and gave one long full book, that of seed 7, since the packer's buffer hides the cycles taken from the walker while the walker runs ahead of the stream. Every hold but one found a queue full with four distinct words. The other (base, seed 15) found three words and a drained delta that took the last entry, which the specification also allows, because drained deltas enter ahead of ingest. Three of the long full books (base seeds 14 and 27, trailer seed 7) contain the third cycle, which commit 36e45f8 removed (see Misses and weaknesses). With the spacing, seeds 1 to 40 (five runs of eight phases) gave no hold, no long full book and no cycle with a full pending queue on either revision, and the deepest queue held three entries.
+On the RTL of commit 4642925 the probe measured how often the allowed cases occur in this traffic, with seeds 1 to 40 and one load phase of about 12,500 updates each, about 500,000 updates for each revision. The base revision held ingest 21 times (32 cycles), about once in 24,000 updates, and 37 of 33,840 full books (0.11 %) took 11 to 13 cycles, about one a load phase. The trailer revision held ingest 22 times (27 cycles) and gave one long full book, that of seed 7, since the packer's buffer hides the cycles taken from the walker while the walker runs ahead of the stream. Every hold but one found a queue full with four distinct words. The other (base, seed 15) found three words and a drained delta that took the last entry, which the specification also allows, because drained deltas enter ahead of ingest. Three of the long full books (base seeds 14 and 27, trailer seed 7) contain the third cycle, which commit 36e45f8 removed (see Misses and weaknesses). From commit 36e45f8 to commit 133324f the ingest driver kept updates of one bank on different words four cycles apart, which leaves at most three words in a queue during a walk. With that spacing, seeds 1 to 40 (five runs of eight phases) gave no hold, no long full book and no cycle with a full pending queue on either revision, and every phase passed with 26,935 of 26,935 updates accepted and ``snapshot_cycles`` 9 (27,055 of 27,055, 9 and 10 in the trailer revision). The spacing is not part of the workload's traffic and was removed.
 
 Drained-pattern sweep
 ~~~~~~~~~~~~~~~~~~~~~
@@ -666,9 +682,11 @@ Misses and weaknesses
 
 The following are listed misses.
 
-* None on the RTL of commit 36e45f8. The trailer revision's mutant check, open in ``signoff-07`` with 24 of 30 caught against a bar of 26, passes since the walk timing check catches survivor 29 and the exact drain range survivor 8 (see Mutation check and Mutants on the trailer revision).
+* The workload's goals on the RTL of commit 133324f, with the workload's uniform traffic and seeds 1 to 8 (see Sustained workload). The base revision misses ``ingest_rate`` with 0.99989 (27,046 of 27,049 updates, 3 held cycles) and ``bench_snapshot_cycles`` with 11 cycles (2 of 2,451 full books), and the trailer revision misses ``ingest_rate`` with 0.99985 (27,193 of 27,197, 4 held cycles). Each case is a bank's pending queue that took four distinct words while the walker read its group. The three goals stay open with these figures.
 
-The workload's goals (an ingest rate of 1 and the snapshot lengths) are judged over the eight load phases of its run, with seeds 1 to 8, in the sustained workload's traffic class (see Sustained workload). No seed misses them. Traffic outside that class, such as the uniform traffic of the earlier bench, holds ingest and stretches full books in the cases that the specification allows, about once in 24,000 updates and once in 900 full books.
+The trailer revision's mutant check, open in ``signoff-07`` with 24 of 30 caught against a bar of 26, passes since the walk timing check catches survivor 29 and the exact drain range survivor 8 (see Mutation check and Mutants on the trailer revision).
+
+The workload's goals (an ingest rate of 1 and the snapshot lengths) are judged over the eight load phases of its run, with seeds 1 to 8. In these seeds the traffic holds ingest twice in each revision (3 and 4 cycles in about 27,000 updates) and stretches 2 of 2,451 full books in the base revision, in the cases that the specification allows. Over seeds 1 to 40 on the RTL of commit 4642925 the same traffic held ingest about once in 24,000 updates and stretched about one full book in 900 (see Sustained workload).
 
 Before commit 36e45f8 a yield to a full engine could cost the walker three cycles instead of the two that the Snapshot cycler specification counts (Worst cases, Walk schedule on one group): another engine of the group started a read-modify-write in the second cycle, and the walker waited for its write (trailer seed 7 of the earlier traffic, at cycle 11,780, and base seeds 14 and 27). The walker now flags the second cycle of each yield, in which no engine starts a read. With ``make workload-probe`` on the earlier uniform traffic of seeds 1 to 16 (eight phases each, 128 phases a revision), every one of the 41 yields seen in long base snapshots cost exactly two cycles, and the trailer showed no long full book. No check at the ports holds the number of cycles of a yield.
 
