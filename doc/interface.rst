@@ -141,14 +141,14 @@ field              bits        meaning
 ``instrument``     6:0         instrument 0 to 127
 =================  ==========  ====================================
 
-An update is transferred in a cycle in which ``upd_valid`` and ``upd_ready`` are both high. ``upd_valid`` and ``upd_data`` may change in any cycle. An update sets one level of one side of one instrument to its quantity and order count, replacing what was there. Updates of one instrument must carry increasing sequence numbers in arrival order. Updates of different instruments are independent.
+An update is transferred in a cycle in which ``upd_valid`` and ``upd_ready`` are both high. ``upd_valid`` and ``upd_data`` may change in any cycle. An update sets one level of one side of one instrument to its quantity and order count, replacing what was there. Updates of one instrument must carry increasing sequence numbers in arrival order. Sequence numbers increase from one core reset to the next and may start again after it. A header's sequence 0 does not tell an update with sequence 0 from none. Updates of different instruments are independent.
 
 ``upd_ready`` is high in every cycle of normal operation. It is low while the core is in reset or in its init sweep, and in the two cases of back-pressure below. Neither depends on the snapshot stream.
 
 * A bank that receives updates to different words in back-to-back cycles needs two cycles for each. When one bank's pending queue is full, an update to a word that is not queued there is held until the bank has a free entry, and an update to a queued word merges into its entry and is taken. Updates that alternate between the two levels of one word, or repeat one level, never hold ingest.
-* An instrument whose queue overflows during its rewalk holds ingest, as described under overflow, for at most eight cycles.
+* An update that would overflow its instrument's queue during a rewalk can hold ingest, as described under Overflow.
 
-Each accepted update is written to its bank or to its instrument's delta queue within six cycles when there is no contention. This bound is internal and is held by an assertion.
+An accepted update leaves the ingest port in the cycle after its acceptance, unless back-pressure holds it there, and goes on to the book or to its instrument's delta queue as it leaves. Each accepted update is written to its bank or to its instrument's delta queue within six cycles when there is no contention. This bound is internal and is held by an assertion.
 
 Snapshot stream
 ---------------
@@ -203,12 +203,16 @@ Content of a snapshot
 
 The header's ``sequence`` is the sequence number ``S`` of the last update of ``j`` that was accepted before the freeze, or 0 if none has been accepted since the core reset. A complete snapshot (one that ends without an abort) shows exactly the book of ``j`` after every update of ``j`` with a sequence number up to ``S`` has been applied, in arrival order, to the book as the core reset left it (every level empty). No later update of ``j`` is visible in it.
 
+The freeze is not seen at the ports. An update counts as accepted before the freeze when it leaves the ingest port (Ingest) in an earlier cycle. Under the conditions of Walk timing, a walk freezes its instrument in cycle ``W - 9`` when it follows the walk of another instrument, and in ``W - 6`` when it is the first walk after the write that sets ``CTRL.enable`` or the next walk of the same instrument. Any walk freezes in ``W - 6`` or earlier, and no earlier than ``W - 23`` unless it waits for room in the packer, which a stalled stream, or in the trailer revision a trailer that waits for its drain, can take. The 14 cycles between ``W - 23`` and ``W - 9`` are those by which the walk before it can take longer to end its reads.
+
+An update of ``j`` accepted in cycle ``W - 7`` or later is therefore never in the snapshot, and one accepted in ``W - 25`` or earlier that leaves the ingest port at once is in it when the walk waits for no room in the packer. Under the conditions of Walk timing, with this update the only one accepted, the cut is exact. The update is in the snapshot when it is accepted in cycle ``W - 11`` or earlier after the walk of another instrument, or in ``W - 8`` or earlier after the write that sets ``CTRL.enable`` or a walk of the same instrument, and otherwise it is not. For a full book ``W`` is the cycle in which the header is first offered while the stream accepts.
+
 Every update is applied to the book exactly once, in arrival order for each instrument, whether it went straight to the book or through the delta queue. A later snapshot therefore never shows an older state of a level than an earlier one.
 
 Drain range
 ~~~~~~~~~~~
 
-The deltas of a snapshot of ``j`` are the updates of ``j`` after the header's sequence ``S`` that enter ``j``'s delta queue before its drain ends. The drain applies them in arrival order, so ``first_sequence`` is the first update of ``j`` after ``S`` and ``last_sequence`` is the last update that entered the queue. Every later update of ``j`` is applied to the book after the drain and is first shown by the next snapshot of ``j``. An update leaves the ingest port in the cycle after its acceptance, unless back-pressure holds it there (a full pending queue, or a drain that waits for one), and enters the queue as it leaves.
+The deltas of a snapshot of ``j`` are the updates of ``j`` after the header's sequence ``S`` that enter ``j``'s delta queue before its drain ends. The drain applies them in arrival order, so ``first_sequence`` is the first update of ``j`` after ``S`` and ``last_sequence`` is the last update that entered the queue. Every later update of ``j`` is applied to the book after the drain and is first shown by the next snapshot of ``j``. An update enters the queue as it leaves the ingest port (Ingest).
 
 The end of the drain is seen at the ports through the trailer beat, which waits for it. In the rules below ``t`` is the ``clk`` cycle in which the trailer beat is first offered (``snap_valid`` high with ``snap_kind`` 2), and ``d`` is the cycle in which the last data beat of the snapshot, or its header for an empty book, is taken.
 
@@ -218,32 +222,34 @@ The end of the drain is seen at the ports through the trailer beat, which waits 
 
 The rules hold whatever ``snap_ready`` does after the last data beat, and for any number of deltas on any banks, which move ``t`` but not the rules.
 
+A drain is served alone unless the drain of another instrument comes first (that of the walk before it, or that of a frozen walk that overflows), which adds its own length. A drain served alone gives ``t - d`` of at most 8 when its banks have room, and of at most 39 when all its deltas, those pushed while it runs included, fall on distinct words of one bank whose pending queue is full when it starts, while the walker reads that bank's group. The Microarchitecture document derives both (Drain, Drain length).
+
 Walk schedule
 ~~~~~~~~~~~~~
 
-While ``CTRL.enable`` is set, instruments are walked back to back in schedule order: ``first``, ``first + stride``, and so on while the number is at most ``last``, then ``first`` again. A stride of 0 is taken as 1. If ``first`` is greater than ``last``, only ``first`` is walked. A write to ``SCHEDULE`` takes effect at the next walk to start, which is the new ``first``. Clearing ``enable`` lets the snapshot whose header has been sent finish, and no new one starts.
+While ``CTRL.enable`` is set, instruments are walked back to back in schedule order: ``first``, ``first + stride``, and so on while the number is at most ``last``, then ``first`` again. A stride of 0 is taken as 1. If ``first`` is greater than ``last``, only ``first`` is walked. A walk starts when the walker issues its header, which the port may offer later, behind beats not yet taken. A header issued before a write to ``CTRL`` or ``SCHEDULE``, or before a register-domain reset, can therefore reach the port after it while the stream is backed up. A write to ``SCHEDULE`` takes effect at the next walk to start, which is the new ``first``. Clearing ``enable`` lets the snapshot whose header has been issued finish, and no new one starts.
 
 When the new ``first`` is also the next instrument of the old schedule, the order is free. The next header of that instrument can belong to the old schedule's walk, which had started before the write took effect, and a walk of the same instrument as the new ``first`` then follows it. Or it can be the new ``first`` itself, when the write cut the old walk before its header. From ``METAL_ID`` 1 on, the header's ``pass`` tells the two apart, since only the new ``first`` starts a pass.
 
-A walk that overflows before its last block has been read is repeated with ``rewalk`` set. After an abort beat of ``j``, the next walk to start is that of ``j`` with ``rewalk`` set. The walk of the next scheduled instrument may already be prepared when the abort comes, and its header then goes out first. If that rewalk is aborted as well, the walker goes on with the next scheduled instrument and repeats ``j`` after it, again with ``rewalk`` set, so that a hot instrument never stops the schedule. An overflow before the header has been sent sends nothing, and ``j`` is then walked with ``rewalk`` set in its normal place. Every header without ``rewalk`` is the next scheduled instrument.
+A walk that overflows before its last block has been read is repeated with ``rewalk`` set. After an abort beat of ``j`` a rewalk of ``j`` is owed. Several owed rewalks are served in a free order. Before each, at most one scheduled walk starts after its abort beat, and after an aborted rewalk at least one does, so that a hot instrument never stops the schedule. An overflow before the header has been issued sends nothing, and ``j`` is then walked with ``rewalk`` set in its normal place. Every header without ``rewalk`` is the next scheduled instrument.
 
-One rewalk repeats every walk of ``j`` that is owed. If ``j`` already owes a rewalk when another walk of it is aborted, for example the scheduled walk of ``j`` that follows an aborted rewalk of ``j``, a single walk of ``j`` with ``rewalk`` set follows and serves both, in the place of the earlier one.
+One rewalk repeats every walk of ``j`` that is owed. If ``j`` already owes a rewalk when another walk of it is aborted, for example the scheduled walk of ``j`` that follows an aborted rewalk of ``j``, a single walk of ``j`` with ``rewalk`` set serves both, and the rule above counts from the later abort beat.
 
-The walker does not start an instrument whose previous walk has not finished draining. It waits for that drain and then walks it. A drain ends within 10 cycles when its banks have room, and within 32 cycles when all its deltas fall on one bank whose pending queue is full while the walker reads the same group.
+The walker does not start an instrument whose previous walk has not finished draining. It waits for that drain, which Drain range bounds, and then walks it.
 
 Pass number
 ~~~~~~~~~~~
 
 Header bits 72 to 65 carry the pass number in metal revision 1, which reads ``METAL_ID`` 1, and in every later one. Metal revision 1 is made from the base layers of either revision by a change of the metal and via layers alone. In the base layers, which read ``METAL_ID`` 0, they are zero in both revisions, like the other unlisted header bits, and the rest of this section does not apply. Nothing else at the ports differs between the two.
 
-A pass of the schedule starts with each walk of ``first`` in its scheduled place. A header's ``pass`` is the number of passes started since the core reset, modulo 256, counted when the header is sent and including the pass that the header itself starts. It is therefore the number of headers since the core reset, this one included, that start a pass. The first header after a core reset is a walk of ``first`` and carries 1, the 256th pass carries 0 and the 257th carries 1 again.
+A pass of the schedule starts with each walk of ``first`` in its scheduled place. A header's ``pass`` is the number of passes started since the core reset, modulo 256, counted when the header is issued and including the pass that the header itself starts. It is therefore the number of headers since the core reset, this one included, that start a pass. The first header after a core reset is a walk of ``first`` and carries 1, the 256th pass carries 0 and the 257th carries 1 again.
 
 These headers start a pass:
 
 * every header of ``first`` without ``rewalk``;
 * a header of ``first`` with ``rewalk`` while no abort beat of ``first`` waits for its rewalk. Such a rewalk repeats a walk of ``first`` that an overflow cut before its header, which the ports never showed. It takes that walk's place in the schedule and starts the pass that the cut walk began.
 
-Every other header carries the number of passes started so far, the pass that it belongs to. That includes a rewalk out of turn, which repeats a walk that ended with an abort beat, of ``first`` or of any other instrument. It starts no pass and carries the pass in progress when its header is sent, which can be later than the pass of the walk that it repeats. The abort and trailer beats carry no pass number.
+Every other header carries the number of passes started so far, the pass that it belongs to. That includes a rewalk out of turn, which repeats a walk that ended with an abort beat, of ``first`` or of any other instrument. It starts no pass and carries the pass in progress when its header is issued, which can be later than the pass of the walk that it repeats. The abort and trailer beats carry no pass number.
 
 The count changes only as follows.
 
@@ -254,7 +260,7 @@ write to ``SCHEDULE``               the next walk to start is of the new ``first
                                     that the write cut before its header is never seen and starts none; when
                                     the new ``first`` is the next instrument of the old schedule, the pass
                                     tells which of its walks a header belongs to (see Walk schedule)
-``CTRL.enable`` cleared             the snapshot whose header has been sent finishes and the count is kept
+``CTRL.enable`` cleared             the snapshot whose header has been issued finishes and the count is kept
 ``CTRL.enable`` set again           walking resumes at ``first``, whose header starts a pass
 schedule of one instrument          ``first`` is greater than or equal to ``last``, or the stride passes
                                     ``last``: every header that is not a rewalk out of turn starts a pass, so
@@ -262,14 +268,14 @@ schedule of one instrument          ``first`` is greater than or equal to ``last
 core reset alone                    the count returns to 0; walking resumes at ``first`` after the init sweep,
                                     so the next header carries 1
 register-domain reset alone         the count is kept; ``CTRL`` and ``SCHEDULE`` return to their reset values,
-                                    so walking stops after the snapshot whose header has been sent, and when
+                                    so walking stops after the snapshot whose header has been issued, and when
                                     ``enable`` is set again the walk of ``first`` starts a pass
 ==================================  ===========================================================================
 
 Walk timing
 ~~~~~~~~~~~
 
-A walk reads its eight blocks in turn, bid blocks 0 to 3 and then ask blocks 0 to 3, numbered 0 to 7 below. While ``snap_ready`` is high, each beat of a walk that starts in cycle ``W`` is ready in the cycle that the table gives. A beat is presented in the cycle in which it is ready, or in the cycle after the beat before it if that is later. A full book therefore shows its header in ``W`` and its data beats in ``W + 1`` to ``W + 8``, and an empty book shows its header in ``W + 7``.
+A walk reads its eight blocks in turn, bid blocks 0 to 3 and then ask blocks 0 to 3, numbered 0 to 7 below. The ports show a walk five cycles after the walker. A walk that starts in cycle ``W - 5`` reads block ``k`` in cycle ``W - 4 + k`` while it waits for nothing, and while ``snap_ready`` is high each of its beats is ready in the cycle that the table gives. A beat is presented in the cycle in which it is ready, or in the cycle after the beat before it if that is later. A full book therefore shows its header in ``W`` and its data beats in ``W + 1`` to ``W + 8``, and an empty book shows its header in ``W + 7``.
 
 ===========  =======================================================================================
 beat         ready in cycle
@@ -281,7 +287,7 @@ data beat    ``W + n``, where ``n`` is the next block after the beat's own that 
 trailer      one cycle after the beat before it is ready, when the drain applied no delta
 ===========  =======================================================================================
 
-Walks start at the following cycles. ``B`` is the cycle in which the response to the write is first presented (``bvalid`` high). The slave presents the response to a ``CTRL`` write two ``axi_clk`` cycles, four ``clk`` cycles, after the later of the address and data handshakes. Every handshake of the register slave falls on an ``axi_clk`` edge, which is every other ``clk`` edge, so ``B`` always has the same phase and the figures do not depend on it.
+``W`` falls in the following cycles. ``B`` is the cycle in which the response to the write is first presented (``bvalid`` high, Registers). Every handshake of the register slave falls on an ``axi_clk`` edge, which is every other ``clk`` edge, so ``B`` always has the same phase and the figures do not depend on it.
 
 =======================================  ====================  =================  ===================================
 event                                    base revision         trailer revision   full books at the ports
@@ -297,19 +303,21 @@ drain applied no delta                   walk before                            
 
 A schedule of one instrument without updates of it therefore shows a header every 14 cycles, and the walker holds that instrument's group in 8 of them. Deltas lengthen the drain, which the next walk of the instrument waits for, so the interval then grows by a number of cycles that depends on when the updates arrive and on their banks.
 
-These figures hold exactly while ``snap_ready`` is high, no update is accepted, no register write is answered and neither reset is asserted, from 40 cycles before the event to the beat. For the next walk the event is the start of the walk before it. After the write that sets ``CTRL.enable`` they also need the block to have been idle for those 40 cycles: ``enable`` clear, no snapshot in progress or ended and no rewalk owed. In the trailer revision every full book puts the stream one beat further behind the walker, and the figures hold only while no beat is presented more than one cycle after it is ready. A walk otherwise starts later, when an engine of its group takes cycles from the walker, when an update of the instrument is still on its way to the book, when its previous drain runs, or when the stream falls behind the walker.
+These figures hold exactly while ``snap_ready`` is high, no update is accepted, no register write is answered and neither reset is asserted, from 40 cycles before the event to the beat. For the next walk the event is cycle ``W`` of the walk before it. After the write that sets ``CTRL.enable`` they also need the block to have been idle for those 40 cycles: ``enable`` clear, no snapshot in progress or ended and no rewalk owed. In the trailer revision every full book puts the stream one beat further behind the walker, and the figures hold only while no beat is presented more than one cycle after it is ready. A walk otherwise starts later, or its beats come later, when an engine of its group takes cycles from the walker, when an update of the instrument is still on its way to the book, when its previous drain runs, or when the stream falls behind the walker.
 
 Overflow
 ~~~~~~~~
 
-From its freeze until its drain ends, each update of ``j`` is held in ``j``'s delta queue of eight entries. An update that finds the queue full is an overflow. It is kept, not lost, and is applied to the book in arrival order after the eight queued deltas. After an overflow the snapshot is cut. If the walker has issued the header but not yet read the last block, the snapshot ends with an abort beat after the beats already read. If the header has not been issued, nothing is sent. If the last block has already been read, the snapshot is complete, no abort follows and the instrument is not walked again out of turn. ``j`` is then drained, and walked again as described above unless its snapshot was complete.
+From its freeze until its drain ends, each update of ``j`` is held in ``j``'s delta queue of eight entries. An update that finds the queue full as it leaves the ingest port is an overflow. It is kept, not lost, and is applied to the book in arrival order after the eight queued deltas.
 
-An update of ``j`` that would overflow during a rewalk whose header has been sent holds ingest instead, while ``snap_ready`` is high, until the rewalk's last block has been read (at most eight cycles). If ``snap_ready`` is low in such a cycle the rewalk is aborted instead, so back-pressure on the snapshot stream never holds ingest.
+The header counts as issued from the walk's start, cycle ``W - 5`` under Walk timing, also when it is ready later. An overflow from then until the walker reads the last block sends the header, not marked last, and an abort beat. An aborted snapshot shows its header, a prefix of its data beats (which prefix is free) and the abort beat. An overflow before the walk's start sends nothing. An overflow in or after the cycle of the last block's read leaves the snapshot complete, with no abort beat and no walk out of turn. For a walk that waits for nothing the last read falls in ``W + 3``, so it is aborted by an overflowing update accepted in ``W - 6`` to ``W + 1`` that leaves the ingest port at once. ``j`` is then drained, and walked again as described under Walk schedule unless its snapshot was complete.
+
+An update of ``j`` that would overflow during a rewalk whose header has been issued holds ingest instead, but only in a cycle in which the walker reads one of the rewalk's blocks and the stream did not stall (``snap_valid`` high and ``snap_ready`` low) in the cycle before. In any other cycle the update aborts the rewalk. Because ``snap_ready`` drives only load enables, the hold is decided on the stream's state of the cycle before, so it goes on in the first cycle of a stall. A rewalk has eight blocks, so the hold lasts at most eight cycles.
 
 Registers
 ---------
 
-The AXI4-Lite slave has a 12-bit byte address and 32-bit registers at word addresses. It accepts one write (address and data in either order, or together) and one read at a time, and answers each before it accepts the next of its kind. Reads of unmapped addresses return 0 with OKAY, and writes to read-only or unmapped addresses are ignored with OKAY. ``wstrb`` enables each byte lane of a writable register. A read and a write that meet on one register are answered in a free order: the read returns the old or the new value.
+The AXI4-Lite slave has a 12-bit byte address and 32-bit registers at word addresses. The two low address bits are ignored. It accepts one write (address and data in either order, or together) and one read at a time, and answers each before it accepts the next of its kind. Reads of unmapped addresses return 0 with OKAY, and writes to read-only or unmapped addresses are ignored with OKAY. ``wstrb`` enables each byte lane of a writable register. A read and a write that meet on one register are answered in a free order: the read returns the old or the new value. Every access other than one of ``PB_DATA`` is answered two ``axi_clk`` cycles, four ``clk`` cycles, after its address handshake, or a write's later handshake.
 
 .. list-table::
    :header-rows: 1
@@ -354,7 +362,7 @@ The AXI4-Lite slave has a 12-bit byte address and 32-bit registers at word addre
      - ``OVERFLOWS``
      - RO
      - 0
-     - updates that found a full queue
+     - updates that found a full queue. An update that held ingest during a rewalk counts if it still finds the queue full when it is taken.
    * - 0x01C
      - ``METAL_ID``
      - RO
@@ -371,9 +379,9 @@ The AXI4-Lite slave has a 12-bit byte address and 32-bit registers at word addre
      - undefined
      - [23:0] price base of instrument ``PB_INDEX``, held in the core
 
-Bits not listed read as 0. ``METAL_ID`` gives the revision of the metal and via layers. Each of its bits is set by a tie cell beside which the layout holds a tie cell of the other kind, so that a change of those layers alone can switch it. It reads 0 in the base layers of both revisions and 1 in metal revision 1 of either. The counters and ``STATUS`` belong to the core and follow the core reset. ``CTRL``, ``SCHEDULE`` and ``PB_INDEX`` belong to the register domain and follow ``axi_rst_n``.
+Bits not listed read as 0. ``METAL_ID`` gives the revision of the metal and via layers. Each of its bits is set by a tie cell beside which the layout holds a tie cell of the other kind, so that a change of those layers alone can switch it. It reads 0 in the base layers of both revisions and 1 in metal revision 1 of either. A snapshot or an abort is counted within two ``clk`` cycles after its last beat is taken. The counters and ``STATUS`` belong to the core and follow the core reset. ``CTRL``, ``SCHEDULE`` and ``PB_INDEX`` belong to the register domain and follow ``axi_rst_n``.
 
-A write to ``PB_DATA`` is handed to the core and answered once the core has stored the price base, with OKAY. The core stores it within 64 ``clk`` cycles. If it cannot (the sequence memory's write port was busy for the whole time), the write is answered with SLVERR and the price base is unchanged, so that software can retry. A write or read of ``PB_DATA`` while the core is in reset or its init sweep is answered with SLVERR, and the price base is unchanged or the data is 0. Price bases are not set by any reset, so software must write the price base of every instrument before it is walked. A walk that meets a price-base write of its instrument uses the old or the new base, in a free order, and uses that one base for the header and every record.
+A write to ``PB_DATA`` is handed to the core and answered once the core has stored the price base, with OKAY. The core stores it within 64 ``clk`` cycles. If it cannot (the sequence memory's write port was busy for the whole time), the write is answered with SLVERR and the price base is unchanged, so that software can retry. A write or read of ``PB_DATA`` while the core is in reset or its init sweep is answered with SLVERR, and the price base is unchanged or the data is 0. Price bases are not set by any reset, so software must write the price base of every instrument before it is walked. A walk uses one price base for its header and every record, the one stored before the cycle in which it reads the base, two cycles before its freeze or earlier when the freeze waits for room in the packer (Content of a snapshot). At the ports, a write of the instrument's base is used when its OKAY response is first presented in cycle ``W - 8`` or earlier for a walk that follows the walk of another instrument, or in ``W - 5`` or earlier for the first walk after the write that sets ``CTRL.enable`` or the next walk of the same instrument (Walk timing). It is missed when the response comes later, and the cut moves one cycle earlier for every cycle that the freeze comes earlier. Before the header's first offer the window in which a stored base is missed is longer by every cycle that the header is offered after ``W``, one for each beat held in the packer ahead of it.
 
 Resets
 ------
@@ -382,16 +390,16 @@ Both resets are asserted asynchronously and may be released at any time. Each pa
 
 ``rst_n`` must be held low for at least 8 ``clk`` cycles and ``axi_rst_n`` for at least 8 ``axi_clk`` cycles. Two cycles cover the synchronizer, one the distribution stage, and the rest let a price-base access in flight between the domains be answered or dropped whole.
 
-A reset of the core alone cuts any snapshot in flight, so the next beat after it is a header, and empties every delta queue and freeze. The core then runs its init sweep for 256 ``clk`` cycles, which empties every level of every book and zeroes every sequence number, leaving the price bases. ``upd_ready`` and ``snap_valid`` are low from the first cycle that the synchronized reset reaches the core until the sweep ends. ``STATUS.core_ready`` is 1 from the end of the sweep. ``CTRL`` and ``SCHEDULE`` are kept, so walking resumes at ``first`` after the sweep if ``enable`` is set.
+A reset of the core alone cuts any snapshot in flight, so the next beat after it is a header, and empties every delta queue and freeze. The core then runs its init sweep for 256 ``clk`` cycles, which empties every level of every book and zeroes every sequence number, leaving the price bases. ``upd_ready`` and ``snap_valid`` are low from the fourth ``clk`` cycle of ``rst_n`` low, and ``upd_ready`` is high again 260 ``clk`` cycles after ``rst_n`` rises. ``STATUS.core_ready`` is 1 from the end of the sweep. ``CTRL`` and ``SCHEDULE`` are kept, so walking resumes at ``first`` after the sweep if ``enable`` is set.
 
-A reset of the register domain alone returns ``CTRL``, ``SCHEDULE`` and ``PB_INDEX`` to their reset values, so the walker finishes the snapshot whose header has been sent and stops. An instrument frozen for a walk that will not now happen is drained without any beat. A price-base write that the core had already taken completes in the core, and one that it had not is dropped. While the register domain is in reset every ready and valid output of the AXI4-Lite slave is low.
+A reset of the register domain alone returns ``CTRL``, ``SCHEDULE`` and ``PB_INDEX`` to their reset values, so the walker finishes the snapshot whose header has been issued and stops. An instrument frozen for a walk that will not now happen is drained without any beat. A price-base write that the core had already taken completes in the core, and one that it had not is dropped. While the register domain is in reset every ready and valid output of the AXI4-Lite slave is low.
 
 Both resets together give both effects. No port accepts a transfer while the logic behind it is in reset or in the init sweep.
 
 Pass-through
 ------------
 
-``oe_out`` equals ``oe_in`` delayed by exactly two ``clk`` cycles, in every mode and through every reset. The two register stages have no reset.
+``oe_out`` equals ``oe_in`` delayed by exactly two ``clk`` cycles in functional mode and through every reset. In scan shift its two stages are part of the chains. The two register stages have no reset.
 
 Requests that meet
 ------------------
@@ -404,8 +412,9 @@ update of a frozen instrument                  queued, left out of the snapshot,
 update of an instrument that is draining       queued behind the drain, applied in arrival order
 update of ``j`` as its drain ends              in the trailer's range or applied to the book after it, as under Drain range
 drain against ingest in one bank               the drained delta enters the bank engine first
-walker against an update of ``j`` in flight    the update is in the snapshot if it was accepted before the freeze
-price-base write against a walk of ``j``       old or new base, one base for the whole snapshot (free order)
+walker against an update of ``j`` in flight    in the snapshot if it left the ingest port before the freeze (Content of a snapshot)
+price-base write against a walk of ``j``       old or new base within the window under Registers (free order), one base for the
+                                               whole snapshot
 price-base write against price-base read       free order
 ``SCHEDULE`` write against the walker          takes effect at the next walk to start; free order when the new
                                                ``first`` is the next instrument of the old schedule (Walk schedule)

@@ -105,13 +105,23 @@ The slot is freed in the cycle in which its last entry is popped. An update of t
 Drain length
 ~~~~~~~~~~~~
 
-Cycle 0 is the first cycle in which the slot is draining. The drain chooses it in cycle 0 when no other slot comes first and pops in cycle 1. The first pair reaches its engines at the end of cycle 2 if they have room.
+Cycle 0 is the first cycle in which the slot is draining, the cycle after the walker's last read ``R``. The drain chooses the slot in cycle 0 when no other slot comes first and pops in cycle 1. A popped pair is in stage 0 at the end of its pop cycle and reaches its engines at the end of the next cycle if they have room. The slot is freed in the cycle of its last pop, the trailer record holds the range two cycles later and the trailer is on the port in the cycle after that, so ``t`` is the cycle of the last pop plus three. The last data beat is on the port in ``R + 5`` at the earliest, or ``R + 4`` when block 7 holds no level, so ``t - d`` is at most the drain cycle of the last pop.
 
-With room in the engines the drain pops two entries a cycle and at most one update a cycle is pushed, so the count falls by at least one in every cycle. A full queue of nine entries is empty after at most nine pops. The slot is then free at the end of cycle 9 and its last delta is in its engine at the end of cycle 10.
+With room in the engines the drain pops two entries a cycle and at most one update a cycle is pushed, so a count of at most nine in cycle 1 falls by at least one a cycle. The last pop comes by cycle 8, so ``t - d`` is at most 8 and the trailer is on the port by ``R + 12``, and the last delta is in its engine at the end of cycle 9.
 
-When the deltas share one bank, the engine is the limit. An instrument has 16 levels in 8 words of a bank, so nine deltas allocate at most nine entries (the ninth only when its word was written in between). Behind ``E`` pending entries the last of ``A`` allocating deltas needs the ``(E + A - 4)``-th retirement of the engine. The engine retires an entry every two cycles while the walker reads another group, and every three cycles while the walker reads the same group, because the walker gives a full engine two cycles and then issues one read. With ``E = 4`` and ``A = 9`` the last delta is in its engine by the end of cycle 2 + 2 x 9 = 20, or 2 + 3 x 9 = 29 while the walker reads the group. Updates pushed during the drain add to ``A``. A push waits while the drain waits for a full engine, so each pop cycle admits at most one more delta, and a queue of nine entries admits at most nine more.
+When the deltas share one bank, the engine is the limit. An instrument has 16 levels in 8 words of a bank, so a pair on two words that the engine does not hold needs two free entries. The engine retires an entry every two cycles while the walker reads another group and every three cycles while the walker reads the same group, because the walker gives a full engine two cycles and then issues one read. Let ``r`` be that interval. With a full pending queue at the start, the engine's ``n``-th retirement comes by the end of cycle ``2 + r n``. While stage 1 holds a pair the drain pops nothing, so the third pop follows the delivery of the first pair by one cycle, the fourth that of the second, and pop ``m`` from the third on comes in cycle ``3 + 2 (m - 2) r``.
 
-The interface specification's "at most 18 cycles" holds for queues spread over banks with room. It does not hold for these one-bank cases. The longest drains in the block runs are given under Verification below.
+==========================================  ==================  ================  ================
+deltas on distinct words of one bank        last pop            last delta in     last pop and
+                                                                its engine        last delta, r = 3
+==========================================  ==================  ================  ================
+nine, no push (four pairs and one)          ``3 + 6 r``         ``2 + 9 r``       21, 29
+nine and a push in every pop cycle          ``3 + 12 r``        ``2 + 16 r``      39, 50
+==========================================  ==================  ================  ================
+
+With a push in every pop cycle the count of nine falls by one a pop cycle, so the eighth pop is the last and sixteen deltas have been popped. A push waits while stage 1 is full, so no other cycle admits one. With ``r = 2`` the figures are 15 and 20 cycles without pushes and 27 and 34 with them. The longest case gives ``t - d`` of at most 39, the figure of the interface specification. A drain that another slot's drain precedes, the walk before or an overflowing frozen walk, waits for it, and the interface specification adds that wait (Drain range).
+
+The longest drains in the block runs are given under Verification below.
 
 Sequence memory
 ---------------
@@ -167,6 +177,20 @@ R+9    read ``j'`` bid block 0      first read, five cycles after the freeze
 =====  ===========================  =============================================================
 
 A snapshot therefore takes nine cycles when the stream accepts. When no walk is in progress, the header of the next walk is issued in ``F + 1``, the cycle in which its check passes, and the group hold is requested in the same cycle, so the first read follows in ``F + 2``. A walk of an instrument whose drain runs waits for the drain to free the slot, because setup needs the instrument in no slot, so a schedule of one instrument without deltas starts a walk every 14 cycles. The cycles that these give at the ports are stated in the interface specification (Walk timing). The walker holds a group from the cycle before its first read. It lets the group go while the packer has no room, so that a stalled stream never stops the engines. When an engine of the held group requests, the walker releases the group for two cycles and issues at least one read before it releases it again, except while ingest waits for a rewalk's last read.
+
+Cycles at the ports
+~~~~~~~~~~~~~~~~~~~
+
+A descriptor issued in cycle ``c`` passes the read mux register, the lane stage and the packer's input stage, and its beat is then held until the next beat shows whether it ends the snapshot, so with the output free the beat is on the port in ``c + 5``. The interface specification counts a walk in these cycles (Walk timing): the header is issued in ``W - 5`` and block ``k`` is read in ``W - 4 + k`` when the walk waits for nothing. The figures below are derived from the RTL, and no testbench run checks them (Verification, Not checked).
+
+Freeze
+   Back to back the freeze ``F`` of ``j'`` falls in ``R + 4`` and its header in ``R + 8`` (cycle table), so ``F = W - 9``. With no walk in progress the header follows in ``F + 1``, so ``F = W - 6``. Setup waits for the current walk's first read and the freeze follows setup by three cycles at the least, so ``F`` is at least four cycles after that read. The current walk's last read comes at most 21 cycles after its first, because a bank of the held group takes at most two cycles before each read, and the header follows it. The header therefore comes at most 18 cycles after the freeze, 14 more than back to back, so ``F >= W - 23`` unless a wait for room in the packer adds to it. An update accepted in cycle ``a`` is steered in ``a + 1`` when the port passes it on at once and goes to the book when it is steered before ``F``, so it is in the snapshot when ``a <= F - 2``, which is ``W - 11`` back to back and ``W - 8`` with no walk in progress. Since ``F <= W - 6``, an update accepted in ``W - 7`` or later never is.
+
+Price base
+   The walker reads the price base in ``T``, two cycles before ``F`` or earlier when the freeze waits for room in the packer. A base written in cycle ``X`` is in the read data when ``X <= T - 1``, and ``X`` is never ``T``, because a price-base write waits while the walker reads its address. The acknowledgement rises in ``X + 1`` and the register slave sets the response at its next edge, so in the interface's count (``B`` under Walk timing) the response is first presented in ``X + 3`` or ``X + 4``. A response presented in ``T + 3`` or earlier therefore belongs to a base written by ``T - 1``, and a later one to a base written after ``T``. The cut falls in ``W - 8`` back to back and in ``W - 5`` with no walk in progress. Beats held in the packer ahead of the header delay its offer but not ``W``.
+
+Drain
+   The drain's bound is derived under Drain, Drain length. The interface specification states it at the ports as a bound on the trailer's wait ``t - d`` (Drain range).
 
 Overflow, abort and rewalk
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,11 +252,11 @@ A trailer holds no credit, but it can keep the output register while it waits, s
 Buffer and drain wait
 ~~~~~~~~~~~~~~~~~~~~~
 
-Let the walker issue the last read of a snapshot in cycle ``R``. With an idle stream its beat is on the port in ``R + 5``. A drain whose engines have room frees the slot by the end of drain cycle 9, which is ``R + 10``, the record holds the range in ``R + 12`` and the trailer is on the port in ``R + 13``.
+Let the walker issue the last read of a snapshot in cycle ``R``. With an idle stream its beat is on the port in ``R + 5``. A drain whose engines have room frees the slot at its last pop, by drain cycle 8, which is ``R + 9``, the record holds the range in ``R + 11`` and the trailer is on the port in ``R + 12``.
 
 With the stream busy the output runs behind the walker. Ten credits are in flight and one beat in ten (the trailer) returns none, so the last data beat reaches the port about 10 x 10 / 9, or 11 cycles after its read, and the trailer of a full queue drained with room waits at most one cycle. The four beats beyond the base's credits therefore cover the drain with room in a busy stream, at the cost of the trailer beat itself plus at most one cycle. After an idle stream the same drain keeps the port idle for up to 7 cycles. The walker goes on meanwhile, because the next snapshot's nine descriptors fit in the credits.
 
-A drain on one saturated bank ends within 32 cycles of its start (Interface specification, Walk schedule), so its trailer is on the port by about ``R + 35``. In a busy stream the port is then idle for up to about 23 cycles beyond the trailer beat, and the walker stops once its ten credits are used. A buffer for that case would take 23 more beats of 546 bits, so it is left to the credits.
+A drain on one saturated bank pops last in drain cycle 39 at the latest (Drain length), so its trailer is on the port by ``R + 43``. In a busy stream the port is then idle for up to 31 cycles beyond the trailer beat, and the walker stops once its ten credits are used. A buffer for that case would take 31 more beats of 546 bits, so it is left to the credits.
 
 The directed trailer runs in ``tests/trailer/trailer_tb.sv`` gave these figures in the function run of the bench change (commit e7e78fb). In the trailer revision each of them follows one of the testbench's runs, from the state that run left and after both resets (Verification, Trailer revision), and is seeded as the table gives. The period is counted between headers of consecutive full books, and the wait from the beat that ends a snapshot to its trailer. The last column counts the trailers whose range ends with a delta accepted no earlier than the snapshot's last data beat, where that beat carries ask block 3, the walk's last read, so that the delta was pushed during the drain.
 
@@ -253,7 +277,7 @@ workload, seed 1       10.00              10                4                  0
 
 The periods of the empty run span its schedule rewrites and ``enable`` clears. The testbench's own workload run measures a full book from header to trailer in the same function run, and that figure, 10 cycles in ``release-1.1-trailer`` as in ``signoff-07``, is given in the Verification document (Trailer revision, Results).
 
-The runs did not reach a saturated one-bank drain, so the 23-cycle figure above is derived and not measured.
+The runs did not reach a saturated one-bank drain, so the 31-cycle figure above is derived and not measured.
 
 Schedule registers
 ~~~~~~~~~~~~~~~~~~
@@ -319,7 +343,7 @@ Open points
 ~~~~~~~~~~~
 
 * Under continuous ingest the parked register empties only when a later update of the same instrument supersedes it or a read meets it. A second price-base write within that time is answered with the error flag after 64 cycles. Block scenario 0 gives 5 such answers in 6,000 cycles.
-* The drain length with deltas in one bank exceeds the 18 cycles that the interface specification gives for the walker's wait (see Drain length).
+* The one-bank figures under Drain length rest on a bank of the held group retiring an entry every three cycles, which needs the walker to start a yield to a full engine in the cycle of the read that follows the previous yield. ``rtl/walk_ctrl.sv`` starts it one cycle later, because ``yield_recent`` clears in the cycle after that read, so the bank retires an entry every four cycles and a one-bank drain with a push in every pop cycle pops last in cycle 51 (``r = 4``).
 
 Verification of the units
 -------------------------

@@ -71,7 +71,7 @@ Resets
 
 ``rst_n`` and ``axi_rst_n`` are asserted asynchronously and released at any time. Each passes through a two-stage synchronizer in its own domain and one distribution stage, which then resets that domain's flip-flops synchronously, because the kit's scan flip-flops have no asynchronous reset. Both clocks run while either reset is asserted. In ``test_mode`` the synchronizer is bypassed, so that scan capture controls the reset directly.
 
-A reset of the core alone cuts any snapshot in flight, so the next beat after it is a header. It empties every delta queue and freeze slot, the pending queues and the parked sequence write, and then runs the init sweep. A reset of the register domain alone returns ``CTRL``, ``SCHEDULE`` and ``PB_INDEX`` to their reset values, so the walker finishes the snapshot whose header has gone out and stops. An instrument already frozen for a walk that will now not happen is drained without any beat. Both resets together give both effects. No port accepts a transfer while the logic behind it is in reset or in the init sweep.
+A reset of the core alone cuts any snapshot in flight, so the next beat after it is a header. It empties every delta queue and freeze slot, the pending queues and the parked sequence write, and then runs the init sweep. A reset of the register domain alone returns ``CTRL``, ``SCHEDULE`` and ``PB_INDEX`` to their reset values, so the walker finishes the snapshot whose header has been issued and stops. An instrument already frozen for a walk that will now not happen is drained without any beat. Both resets together give both effects. No port accepts a transfer while the logic behind it is in reset or in the init sweep.
 
 The price-base window is a four-phase handshake between the two domains. The register domain raises its request with index and data and holds it until it sees the acknowledgement. The core holds the acknowledgement, with its error flag and read data, until it sees the request fall. The register domain starts no new request until it sees the acknowledgement fall. A change in the register domain is seen by the core at the next ``clk`` edge, and a change in the core is seen by the register domain at the next ``axi_clk`` edge. A reset of either side alone therefore cannot pair a new request with an old acknowledgement. A request that the core had taken completes in the core, and one that it had not taken is dropped.
 
@@ -170,7 +170,7 @@ Freeze, queue and drain
 
 Each of three freeze slots holds one instrument in one state: frozen ahead of its walk, being walked, or draining. An instrument is never frozen for a walk while its previous drain runs, so the walker waits for that drain and then walks it.
 
-The walker reads the instrument's sequence word two cycles before the freeze and takes every book-bound sequence write of that instrument up to the freeze, which gives the header its sequence number. It freezes instrument ``j`` five cycles before the first read, and only while the snapshot output accepts. An update of ``j`` accepted before the freeze goes to the book, and any later one to ``j``'s queue. Before the first read the walker waits until no book-bound update of ``j`` remains in the port, steer or dispatch stages. Before reading each bank it waits until that bank engine holds no earlier update of ``j``, merged entries included.
+The walker reads the instrument's sequence word two cycles before the freeze and takes every book-bound sequence write of that instrument up to the freeze, which gives the header its sequence number. It freezes instrument ``j`` only while the snapshot output accepts, five cycles before the first read when the walk follows another back to back and waits for nothing, two cycles before it when no walk is in progress, and earlier when the walk waits (Interface specification, Content of a snapshot). An update of ``j`` accepted before the freeze goes to the book, and any later one to ``j``'s queue. Before the first read the walker waits until no book-bound update of ``j`` remains in the port, steer or dispatch stages. Before reading each bank it waits until that bank engine holds no earlier update of ``j``, merged entries included.
 
 A queued delta is ``{order_count, quantity, level, side}`` and carries no sequence number. The steer stage records the sequence numbers of the first and last delta queued for each frozen instrument.
 
@@ -185,11 +185,11 @@ Overflow, abort and rewalk
 
 An update that finds the eight slots of its instrument full is an overflow. It is kept in a one-entry spill register and applied after the eight queued deltas, and the drain starts at once, ahead of the walk. The drain pops in the cycle after the overflow, so the spill entry is free before another update of the instrument can need it. If the drain is blocked by a full bank engine, ingest is held too.
 
-An overflow after the header has gone out and before the walker's last read ends the snapshot with an abort beat. Before the header nothing is sent. After the last read the snapshot is complete, so the overflow only gives the drain priority and no abort follows. An abort beat only follows a header.
+An overflow after the header has been issued and before the walker's last read ends the snapshot with an abort beat. Before the header nothing is sent. After the last read the snapshot is complete, so the overflow only gives the drain priority and no abort follows. An abort beat only follows a header.
 
-After an abort the instrument is drained to empty and unfrozen, and it is walked again next with a fresh freeze and the ``rewalk`` flag, so the rewalk's header sequence covers every delta. An overflow before the header also leads to a rewalk, in the instrument's normal place. If a rewalk is aborted as well, the walker continues with the next scheduled instrument and repeats the hot one after at least one other snapshot, so that it never stops the schedule.
+After an abort the instrument is drained to empty and unfrozen, and it is walked again with a fresh freeze and the ``rewalk`` flag, so the rewalk's header sequence covers every delta. An overflow before the header also leads to a rewalk, in the instrument's normal place. Rewalks owed after abort beats are served as the Interface specification gives (Walk schedule), so that a hot instrument never stops the schedule.
 
-An update that would overflow during a rewalk whose header has gone out holds ingest instead, while ``snap_ready`` is high, until the rewalk's last read. Bank engines take no cycles from the walker during such a hold, so it lasts at most eight cycles. If ``snap_ready`` is low in such a cycle the rewalk is aborted instead, so back-pressure on the snapshot stream never reaches ingest.
+An update that would overflow during a rewalk whose header has been issued holds ingest instead, but only in a cycle in which the walker reads one of the rewalk's blocks, the stream did not stall in the cycle before and no bank engine of the group is in its write cycle. Bank engines take no cycles from the walker during the hold. In any other cycle the update aborts the rewalk. Because ``snap_ready`` drives only load enables, the hold follows the stream's state of the cycle before, so back-pressure on the snapshot stream holds ingest for at most the first cycle of a stall (Interface specification, Overflow).
 
 Worst cases
 -----------
@@ -201,10 +201,10 @@ Walk schedule on one group
    With a schedule whose instruments all lie in one group (a stride of 4) the walker reads that group in eight of nine cycles, which is the worst case. A schedule of one instrument keeps the group less busy, because each walk waits for the drain of the walk before it. Without updates of the instrument its walks start every 14 cycles, so the walker reads the group in eight of 14 cycles, and deltas lengthen the interval (Interface specification, Walk timing). A bank engine whose pending queue is full takes two cycles from the walker. Every full engine of the group takes the same two cycles, and after them the walker issues at least one read before the next such pair. A snapshot therefore takes at most 1 + 8 x 3 = 25 cycles while the stream accepts, with either schedule, and each bank of the group retires at least one entry every three cycles while its group is read.
 
 Drain length
-   A drained delta enters its bank engine ahead of ingest but behind the entries already pending there, and the bank retires an entry in two cycles unless it holds both halves of a word. Deltas of one instrument merge by word like any update. The drain therefore ends within two cycles for every distinct word that its deltas hit in one bank and every entry already ahead of them, less the four entries that the pending queue absorbs. With nine deltas (eight slots and the spill entry) on distinct words of one bank behind a full queue, the last delta enters its engine 2 x (9 + 4 - 4) = 18 cycles after the drain starts. A queue of deltas spread over banks with free entries drains in at most eight cycles, at two pops a cycle. The Microarchitecture document derives the exact figure with the pipeline's own cycles.
+   A drained delta enters its bank engine ahead of ingest but behind the entries already pending there, and the bank retires an entry in two cycles unless it holds both halves of a word. Deltas of one instrument merge by word like any update. A drain whose deltas spread over banks with free entries pops two a cycle, while a drain whose deltas hit distinct words of one full bank pops only as that bank retires entries. The Microarchitecture document derives the bound with the pipeline's own cycles (Drain, Drain length), and the Interface specification states it at the ports as a bound on the trailer's wait (Drain range).
 
 Overflow, abort and rewalk
-   An overflowed instrument costs one aborted snapshot, one drain of at most nine deltas and one rewalk. A second overflow during the rewalk holds ingest for at most eight cycles while the stream accepts, and otherwise aborts the rewalk and moves the repeat after the next scheduled snapshot.
+   An overflowed instrument costs one aborted snapshot, one drain of at most nine deltas and one rewalk. A second overflow during the rewalk holds ingest while the walker reads the rewalk's blocks, and otherwise aborts the rewalk (Interface specification, Overflow).
 
 Snapshot length
    A full book with 8 lanes leaves as one header and eight data beats, nine cycles a snapshot, with ingest at one update a cycle. With 4 lanes a read covers two banks and a full book takes one header and sixteen data beats. The trailer revision adds one beat. A sweep over all 128 instruments with full books takes 128 x 9 = 1,152 cycles, about 0.98 us, while the stream accepts.
@@ -356,9 +356,7 @@ Trailer revision
 
 The trailer beat follows the last data beat once the drain of that snapshot has ended. It carries each side's total displayed quantity and non-empty level count, and the first and last sequence numbers that the drain applied, both zero with a flag when nothing was queued. An empty book sends its header and its trailer, and the trailer is marked last. The revision adds an adder tree among the lanes and terms in the drain, about 6,000 instances, in the room kept beside the packer. Pins, outline and macro placement are those of the base revision, and every target is unchanged.
 
-The revision costs one cycle a snapshot, the trailer beat itself, as long as the packer can hold the next snapshot's beats while the trailer waits for the drain. Let ``D`` be the drain bound after the last read and ``P`` the cycles from a read to its beat at the packer output. The next snapshot's beats arrive from cycle ``P + 2`` after the last read, and the trailer can leave at cycle ``D + 1``. The packer therefore needs a buffer of ``D - P`` beats of 520 bits. With an eight-cycle drain and ``P`` of 4 that is four beats.
-
-The eight-cycle drain is not a bound, because deltas that share one bank take two cycles per distinct word plus the entries ahead of them, up to 18 cycles as given under Worst cases. The buffer must be sized to the real bound, which is 14 beats at that figure, about 7,300 flip-flops, beyond the revision's 6,000-instance estimate. The buffer depth is an open decision. It is confirmed from the bound derived in the Microarchitecture document, and the trailer revision's area estimate and outline follow from it.
+The revision costs one cycle a snapshot, the trailer beat itself, as long as the packer can hold the next snapshot's beats while the trailer waits for the drain. Let ``D`` be the drain bound after the last read and ``P`` the cycles from a read to its beat at the packer output. The next snapshot's beats arrive from cycle ``P + 2`` after the last read, and the trailer can leave at cycle ``D + 1``. The packer therefore needs a buffer of ``D - P`` beats of 520 bits. It is built with four such beats beyond the base revision's credits (Microarchitecture, Trailer revision), which cover a drain whose banks have room. A drain with its deltas on one bank does not hold ingest. The walker stops once its credits are used, and the port stays idle until the trailer leaves. A buffer for the longest such drain would be far beyond the revision's 6,000-instance estimate (Microarchitecture, Trailer revision, Buffer and drain wait).
 
 Names fixed for sign-off
 ------------------------
@@ -380,30 +378,19 @@ The sustained workload prints ``ingest_cycles``, the cycles in which it offered 
 Outline figures
 ---------------
 
-These figures are fixed from the first synthesis of the trailer revision and hold for both revisions.
+The outline was sized from the first synthesis of both revisions in run ``floorplan-01`` and frozen at RTL freeze, and it holds for both revisions. The cell areas and utilizations are those of the layouts named, over the 18,081 um2 of usable rows.
 
-===================================  ===========================
-figure                               value
-===================================  ===========================
-core width                           |core_width|
-core height                          |core_height|
-die width                            |die_width|
-die height                           |die_height|
-channel width                        |channel_width|
-band height                          |band_height|
-trailer standard-cell area           |cell_area_trailer|
-base standard-cell area              |cell_area_base|
-trailer starting utilization         |utilization_trailer|
-base starting utilization            |utilization_base|
-===================================  ===========================
-
-.. |core_width| replace:: *to be set from the first synthesis*
-.. |core_height| replace:: *to be set from the first synthesis*
-.. |die_width| replace:: *to be set from the first synthesis*
-.. |die_height| replace:: *to be set from the first synthesis*
-.. |channel_width| replace:: *to be set from the first synthesis*
-.. |band_height| replace:: *to be set from the first synthesis*
-.. |cell_area_trailer| replace:: *to be set from the first synthesis*
-.. |cell_area_base| replace:: *to be set from the first synthesis*
-.. |utilization_trailer| replace:: *to be set from the first synthesis*
-.. |utilization_base| replace:: *to be set from the first synthesis*
+===================================  ==============================================  ===========================
+figure                               value                                           source
+===================================  ==============================================  ===========================
+core width                           247.59 um                                       ``floorplan-01``
+core height                          197.64 um                                       ``floorplan-01``
+die width                            249.75 um                                       ``floorplan-01``
+die height                           199.80 um                                       ``floorplan-01``
+channel width                        21.94 um between bank edges, 17.94 um of rows   ``floorplan-01``
+band height                          29.62 um, 25.62 um of rows                      ``floorplan-01``
+trailer standard-cell area           10,229 um2, scan flip-flops counted             ``trailer-11``
+base standard-cell area              8,565 um2, scan flip-flops counted              ``route-17``
+trailer starting utilization         56.6% and 56.7%                                 ``trailer-11``, ``trailer-12``
+base starting utilization            47.4% and 47.9%                                 ``route-17``, ``route-18``
+===================================  ==============================================  ===========================

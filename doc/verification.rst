@@ -56,7 +56,7 @@ Checks
    * - walk schedule
      - Every header without ``rewalk`` is the next scheduled instrument (first, first plus stride while at most last, a stride of 0 taken as 1, only first when first exceeds last). After the abort of a walk the next header is its rewalk, or the next scheduled walk, which may already have been prepared, and then the rewalk. After an aborted rewalk the next header is the next scheduled walk, which may be the same instrument without ``rewalk``, and the rewalk is still owed after it. A rewalk in the normal place needs at least nine updates of it since its walk before last, and no rewalk follows a complete snapshot out of turn. A SCHEDULE write takes effect at the next walk to start, and a walk already started under the old or an intermediate schedule may show first. No header follows the clearing of ``enable``, by a write or by the register reset, except the walks already started. After a core reset walking resumes at first.
    * - walk timing
-     - In a stretch that starts with the write that sets ``CTRL.enable`` after 40 idle cycles, and lasts while ``snap_ready`` stays high, no update is accepted, no register write is answered and neither reset is asserted, every header, data beat and trailer is presented in exactly the cycle that the interface specification gives (Walk timing): the first walk starts 8 cycles after the write response is first presented (9 in the trailer revision), the next walk of another instrument 9 cycles after the one before, and the next walk of the same instrument 14 cycles after it. In the trailer revision the stretch also ends at a beat presented more than one cycle after it was ready.
+     - In a stretch that starts with the write that sets ``CTRL.enable`` after 40 idle cycles, and lasts while ``snap_ready`` stays high, no update is accepted, no register write is answered and neither reset is asserted, every header, data beat and trailer is presented in exactly the cycle that the interface specification gives (Walk timing) for the first walk after the write, the next walk of another instrument and the next walk of the same instrument. In the trailer revision the stretch also ends at a beat presented more than one cycle after it was ready.
    * - rewalk
      - A rewalk is not aborted while ``snap_ready`` stayed high from 64 cycles before its header was offered until the abort.
    * - price bases
@@ -97,7 +97,7 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - R3
    * - ``+test=drain +seed=4``
      - Schedule of instrument 60 alone, every update on it (best eight levels, then one word, then any level), then a schedule of 58 and 60.
-     - At least three complete snapshots of 60. The next snapshot starts within 40 cycles of the last one while ``snap_ready`` is high (the drain bound of 18 cycles, the freeze lead and the read pipeline).
+     - At least three complete snapshots of 60. The next snapshot starts within 40 cycles of the last one while ``snap_ready`` is high (a drain whose banks have room, the freeze lead and the read pipeline).
      - R2
    * - ``+test=drain_edges +seed=5``
      - Schedule of 12 (full book) and 13. Six updates of 13 on two levels of one word and on the ask side, one level written three times and once emptied, started at each of 24 offsets after the header of 13 and 18 offsets after the header of 12. Then the drained-pattern sweep and the last-pop meeting (below) on every bank of instruments 100 and 101, each walked in turn with a full book of its group (104, 105). Last, the last-pop meeting at offsets 1 to 3 on every group, with full books of 106 and 107, so that it meets every entry of every engine through both drain ports. About 40,600 cycles (43,200 in the trailer revision).
@@ -674,6 +674,8 @@ Before commit 36e45f8 a yield to a full engine could cost the walker three cycle
 
 The trailer's drain range is held exactly only where the trailer waited for the drain and the ingest port is seen to have passed the last update on, which were 247 of the 9,457 trailers of the twelve runs on the RTL of commit 2fe0dec (75 in ``drain``, 36 in ``overflow``, 31 in ``reset_transfer``, 23 in ``axi`` with ``drain_end``, none in ``bank_rate``). In every other trailer only the bounds are checked, so a ``last_sequence`` one update short, or a wrong ``none_queued``, passes there as long as it keeps them.
 
+Two checks are stricter than the interface specification. The walk schedule check holds owed rewalks to one order, in which the header after an abort is the rewalk, or a prepared scheduled walk followed by the rewalk. The specification leaves the order of several owed rewalks free (Walk schedule), so a block that serves them in another order within its rules fails the check. The rewalk check expects no abort of a rewalk while ``snap_ready`` stayed high, where the specification lets an overflowing update abort a rewalk in any cycle in which the walker reads none of its blocks (Overflow). Both checks pass in the runs under Results.
+
 The walk timing check covers only the stretches that follow a write setting ``CTRL.enable`` after an idle block, which occur in ``bank_rate``, ``overflow`` and ``axi``. The cadence of a one-instrument schedule with deltas, and walk starts under traffic, are not held to a figure, since the interface specification gives none.
 
 Not checked
@@ -681,18 +683,19 @@ Not checked
 
 The following are not checked by this testbench.
 
-* The exact freeze point, and with it the exact header sequence. Only the bounds above are checked.
+* The freeze point and the price-base cut that the interface specification gives relative to a walk's start (Content of a snapshot, Registers), and with them the exact header sequence and base. Only the bounds above are checked.
 * The content of a snapshot that ends with an abort beat, beyond the format rules.
 * The exact value of ``OVERFLOWS``, which depends on the internal freeze point, and the wrap of the counters at 2^32.
 * ``STATUS.walking`` during a walk, beyond being seen 1 at least once.
 * The six-cycle bound from acceptance to the bank or queue write, which is internal and held by an assertion in the design.
-* Unaligned register addresses, which the specification does not define.
+* Register addresses with either of the two low bits set, which the interface specification has the slave ignore. The bench uses word addresses only.
+* The exact response time of register accesses other than ``PB_DATA``, the counters' two-cycle latency and the reset latencies of ``upd_ready`` and ``snap_valid`` (Interface specification, Registers and Resets), beyond the looser bounds of the checks above.
 * ``scan_out``, which the stitched netlist drives, and scan shift, which has its own simulation.
 * Eight lanes only.
 * The exact drain range of a trailer offered in the cycle after the last data beat, or of one whose last update the ports do not show to have left the ingest port, beyond the bounds of the Interface specification (Drain range).
 * The cycle in which a walk starts under traffic, back-pressure or register writes, or after a ``SCHEDULE`` write while walking, for which the specification gives no exact latency.
 * Sequence numbers that wrap at 2^32, which the specification forbids within one instrument.
-* Beat timing outside the stretches of the walk timing check, and the drain bounds of the specification, which the ports show only added to the walker's own setup time. There only the 40-cycle bound between snapshots is checked, and in the trailer revision's ``full`` and ``fulldrain`` runs a full book at least every 10 cycles.
+* Beat timing outside the stretches of the walk timing check, and the drain bound on the trailer's wait (Interface specification, Drain range). There only the 40-cycle bound between snapshots is checked, and in the trailer revision's ``full`` and ``fulldrain`` runs a full book at least every 10 cycles.
 * Holds of ingest under traffic on several words of one bank, which the specification allows whenever a pending queue is full.
 * Test mode beyond running with both resets high, and any reset in test mode, whose timing the bypass changes.
 * In metal revision 1, the pass number of a rewalk of ``first`` that repeats both an aborted walk and a walk cut before its header. The walker keeps one pending rewalk per instrument, and the case looks unreachable, since a cut walk is not queued when its instrument already owes a rewalk, but that rests on reading the RTL and no run or proof shows it.
