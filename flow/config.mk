@@ -41,7 +41,9 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export TNS_END_PERCENT = 100
-export SETUP_SLACK_MARGIN = 0
+# Setup read 40 to 46 ps worse on the extracted routed wires than at global route, so the repairs before
+# routing aim 30 ps above zero.
+export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN = 10
 
 # spare cells: share of the standard-cell area (flow/spares.tcl)
