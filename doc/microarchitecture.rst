@@ -35,8 +35,8 @@ instrument in no slot                                        book dispatch
 slot draining, no entry left after this cycle's pops         book dispatch, behind the drained deltas
 fewer than eight entries left                                push to the delta memory
 eight entries, spill register free, no rewalk hold           push to the spill register (overflow)
-eight entries during a rewalk after its header, stream       hold (rewalk hold)
-accepting
+eight entries during a rewalk after its header, in a cycle   hold (rewalk hold)
+in which the walker reads one of its blocks
 nine entries, or a draining slot whose drain waits for a     hold
 full engine
 ===========================================================  ========================================
@@ -151,7 +151,7 @@ Walker
 
 The walker keeps two walks: the next one, which is set up and frozen ahead of its header, and the current one, whose header is issued. A walk of instrument ``j`` runs as follows.
 
-#. Setup is decided when a slot is free, ``j`` is in no slot, the stream accepts and the current walk has issued its first read. The candidate is the front pending rewalk, or else the schedule pointer.
+#. Setup is decided when a slot is free, ``j`` is in no slot, the stream accepts and the current walk has issued its first read. The candidate is an owed rewalk that waits for no scheduled walk, or else the rewalk of a scheduled walk cut before its header, or else the schedule pointer.
 #. In the next cycle ``T`` the walker reads ``j``'s sequence word. It takes the parked register and the write stage as they are in ``T``.
 #. In ``T + 1`` the read data arrives. The header's sequence is the write stage's value if it holds ``j``, else the snooped value, else the read data. The price base is the read data's.
 #. The freeze is decided in ``T + 1`` or later, while the stream accepts, and takes effect in the next cycle ``F``. Until ``F`` every sequence write of ``j`` in the write stage replaces the header's sequence, which covers updates steered up to ``F - 1``.
@@ -176,7 +176,7 @@ R+8    header ``j'``                ``j`` draining (cycle 0 of its drain)
 R+9    read ``j'`` bid block 0      first read, five cycles after the freeze
 =====  ===========================  =============================================================
 
-A snapshot therefore takes nine cycles when the stream accepts. When no walk is in progress, the header of the next walk is issued in ``F + 1``, the cycle in which its check passes, and the group hold is requested in the same cycle, so the first read follows in ``F + 2``. A walk of an instrument whose drain runs waits for the drain to free the slot, because setup needs the instrument in no slot, so a schedule of one instrument without deltas starts a walk every 14 cycles. The cycles that these give at the ports are stated in the interface specification (Walk timing). The walker holds a group from the cycle before its first read. It lets the group go while the packer has no room, so that a stalled stream never stops the engines. When an engine of the held group requests, the walker releases the group for two cycles and issues at least one read before it releases it again, except while ingest waits for a rewalk's last read.
+A snapshot therefore takes nine cycles when the stream accepts. When no walk is in progress, the header of the next walk is issued in ``F + 1``, the cycle in which its check passes, and the group hold is requested in the same cycle, so the first read follows in ``F + 2``. A walk of an instrument whose drain runs waits for the drain to free the slot, because setup needs the instrument in no slot, so a schedule of one instrument without deltas starts a walk every 14 cycles. The cycles that these give at the ports are stated in the interface specification (Walk timing). The walker holds a group from the cycle before its first read. It lets the group go while the packer has no room, so that a stalled stream never stops the engines. When an engine of the held group requests, the walker releases the group for two cycles, from the cycle after a read, and may release it again from the next read, so that a full engine retires an entry every three cycles. It releases none while ingest waits for a rewalk's last read.
 
 Cycles at the ports
 ~~~~~~~~~~~~~~~~~~~
@@ -197,21 +197,21 @@ Overflow, abort and rewalk
 
 An overflow of the next walk before its header cancels it. Nothing is sent, and the slot drains. An overflow of the current walk between its header and its last read aborts it. The walker issues an abort descriptor when the packer has room and sends no further read, and the slot drains at once. An overflow after the last read only moves the slot ahead in the drain's choice.
 
-Pending rewalks stand in a list of two entries, each with a flag that defers it behind the next scheduled walk. An aborted normal walk puts its rewalk at the front. An aborted rewalk puts its rewalk at the back, deferred. A walk cancelled before its header was never seen at the ports, so a cancelled rewalk stays pending as it was, and a cancelled normal walk takes its own place again with the ``rewalk`` flag unless its instrument already owes a rewalk. One entry covers every abort of the same instrument. The list takes an operation in the cycle after its overflow, to keep the steer decision off the list's logic, and no setup starts in that cycle. The header of a walk that takes a scheduled place clears the deferral. A normal walk advances the schedule pointer, and so does a rewalk that took a scheduled place.
+Owed rewalks are kept as one bit for each instrument, with a second bit that defers the rewalk behind the next walk without ``rewalk``. An aborted normal walk sets its instrument's bit and clears the deferral. An aborted rewalk sets the bit deferred, unless its instrument already owes a rewalk, which then serves both. The header of a walk without ``rewalk`` clears every deferral, and the header of a rewalk clears its instrument's bits. A walk cancelled before its header was never seen at the ports, so a cancelled rewalk stays owed as it was, and a cancelled normal walk is kept in a one-entry register and walked again, with the ``rewalk`` flag, in its own scheduled place, unless its instrument already owes a rewalk. Setup takes the lowest owed instrument without deferral, then that register, then the schedule pointer, so that every owed rewalk is served before the next scheduled walk starts, or after one such walk when it is deferred (Interface specification, Walk schedule). The bits take an operation in the cycle after its overflow, to keep the steer decision off their logic, and the choice among them is registered, so no setup starts in the two cycles after an operation or a header. A normal walk advances the schedule pointer, and so does the rewalk of a cancelled normal walk.
 
 Schedule
 ~~~~~~~~
 
-The pointer is set to ``first`` while ``enable`` is clear, when the schedule is written, and by a core reset. After a walk the next instrument is the pointer plus the stride (a stride of 0 counts as 1), or ``first`` when that passes ``last``. A frozen walk whose header has not been issued is abandoned, drained and not answered with any beat when ``enable`` clears or the schedule is written. The current walk always finishes. A pending rewalk owed after an abort beat survives the restart. One left by a walk cancelled before its header is dropped, because that walk was never seen at the ports and its rewalk would take a scheduled place that the restart has moved.
+The pointer is set to ``first`` while ``enable`` is clear, when the schedule is written, and by a core reset. After a walk the next instrument is the pointer plus the stride (a stride of 0 counts as 1), or ``first`` when that passes ``last``. A frozen walk whose header has not been issued is abandoned, drained and not answered with any beat when ``enable`` clears or the schedule is written. The current walk always finishes. A rewalk owed after an abort beat survives the restart. The rewalk of a walk cancelled before its header is dropped, also when the cancel falls in the restart's own cycle, because that walk was never seen at the ports and its rewalk would take a scheduled place that the restart has moved.
 
 Pass number
 ~~~~~~~~~~~
 
 The walker counts passes of the schedule in the 8-bit register ``pass_count``, which the core reset clears. It adds one when it issues the header of a scheduled walk of ``first``, that is a header whose walk advances the schedule pointer (a normal walk, or the rewalk of a walk cut before its header) and whose instrument equals ``first``. The trailer revision compares with its registered copy of ``first``, which the pointer also uses. A rewalk owed after an abort beat takes no scheduled place and leaves the count alone.
 
-The count changes in the cycle after the header's issue and so stands beside the header while the header is in the read path's select stage. Two registers (``lane_pass`` and ``pipe_pass``) follow the lane and packer stages, and the packer puts ``pipe_pass`` into bits 72 to 65 of the beat that it builds in its held register from a header. The header's other fields and the data, abort and trailer beats are unchanged. The change is to be made in the base layers by a change of the metal layers alone, so it adds nothing but these 24 flip-flops, the increment and its condition, and the select into the held register.
+The count changes in the cycle after the header's issue and so stands beside the header while the header is in the read path's select stage. Two registers (``lane_pass`` and ``pipe_pass``) follow the lane and packer stages, and the packer puts ``pipe_pass`` into bits 72 to 65 of the beat that it builds in its held register from a header. The header's other fields and the data, abort and trailer beats are unchanged. The logic is these 24 flip-flops, the increment and its condition, and the select into the held register, which the base layers of release 1.2 also took by a change of the metal layers alone.
 
-The base layers of both revisions were laid out without this logic, and their RTL is kept as it was, so that the flow rebuilds them. The pass number and ``METAL_ID`` 1 are the change that ``eco/pass_number.patch`` makes to ``rtl/walk_ctrl.sv`` (the count), ``rtl/walk_datapath.sv`` (the two stages), ``rtl/snap_packer.sv`` (the header bits), ``rtl/snap_cycler.sv`` (the connections) and ``rtl/axi_regs.sv`` (the tie value of ``METAL_ID``). The metal revision's RTL is a copy of the sources with that patch applied, which ``make eco-source`` builds in ``build/eco/src`` (Verification, Metal revision 1). In the base layers header bits 72 to 65 are zero like the other unlisted bits, and ``METAL_ID`` reads 0.
+Both revisions carry the pass number, and ``METAL_ID`` reads 1.
 
 Resets
 ------
@@ -324,8 +324,8 @@ R5    Forwarding of the write stage and of the write of the cycle before. The sl
 R6    Setup requires that the instrument is in no slot.
 R8    A frozen walk without header is abandoned and drained on an ``enable`` clear, a schedule write or an abort
       of the current normal walk. Abort descriptors are issued only for a walk whose header was issued.
-R9    Freeze only while the packer has room. The rewalk hold applies only while the packer has room and the stream
-      was not stalled in the cycle before, and an overflow otherwise aborts the rewalk.
+R9    Freeze only while the packer has room. The rewalk hold applies only in a cycle in which the walker reads one
+      of the rewalk's blocks, and an overflow otherwise aborts the rewalk.
 R11   One parked register with snoop, price-base write in a cycle with an update when the register is empty.
 S1    Spill register per slot, drained from the register. Forwarding is correct by the push rule above. The drain
       takes an overflowing slot in the cycle after the overflow.
@@ -343,7 +343,6 @@ Open points
 ~~~~~~~~~~~
 
 * Under continuous ingest the parked register empties only when a later update of the same instrument supersedes it or a read meets it. A second price-base write within that time is answered with the error flag after 64 cycles. Block scenario 0 gives 5 such answers in 6,000 cycles.
-* The one-bank figures under Drain length rest on a bank of the held group retiring an entry every three cycles, which needs the walker to start a yield to a full engine in the cycle of the read that follows the previous yield. ``rtl/walk_ctrl.sv`` starts it one cycle later, because ``yield_recent`` clears in the cycle after that read, so the bank retires an entry every four cycles and a one-bank drain with a push in every pop cycle pops last in cycle 51 (``r = 4``).
 
 Verification of the units
 -------------------------
