@@ -60,8 +60,8 @@ The architecture was reviewed before any design work by working concrete cases t
    * - R10
      - The trailer left about four cycles after the last read, before the drain had run, so the last applied sequence number was not known.
      - medium
-     - The trailer waits for the end of the drain, a packer buffer holds the next snapshot's beats meanwhile, and an empty book sends header and trailer. S4 corrects the bound that sizes the buffer.
-     - ``test=trailer`` (trailer revision, deltas queued during the walk and during the drain)
+     - The trailer waits for the end of the drain, a packer buffer holds the next snapshot's beats meanwhile, and an empty book sends header and trailer. S4 corrects the drain's bound.
+     - trailer revision's directed runs ``single`` and ``overflow`` (deltas pushed while a drain runs), ``drain_end`` (end of the drain range)
    * - R11
      - A price-base write took the sequence memory's write port from an update, so the workload accepted one update fewer than it offered.
      - medium
@@ -93,10 +93,10 @@ The architecture was reviewed before any design work by working concrete cases t
      - No address of the sequence memory is read while it is written. The colliding sequence write is parked, and a colliding price-base write waits a cycle.
      - ``test=axi`` and ``test=review`` (updates and price-base writes of the walked instrument at its sequence read); the register-file model returns the inverted word for such a read
    * - S4
-     - When the deltas of one instrument share a bank, the drain takes two cycles per distinct word plus the entries ahead of them, up to 18 cycles, so the eight-cycle drain bound and the four-beat trailer buffer were wrong.
+     - When the deltas of one instrument share a bank, the drain waits for that bank engine to retire its entries, so the eight-cycle drain bound and the four-beat trailer buffer did not hold.
      - medium
-     - The bound is derived from two cycles per distinct word plus the entries ahead, the trailer buffer is sized to it, and an overflow after the last read only gives the drain priority, without an abort. The buffer depth stays open until the RTL's derived bound confirms it.
-     - ``test=review`` (nine deltas on distinct words of one bank), ``test=trailer``
+     - The drain's length is derived from the engine's retirement interval (Microarchitecture, Drain length), and the bound on the trailer's wait is given in the Interface specification (Drain range). The packer's buffer covers a drain whose banks have room, and a longer drain leaves the port idle until its trailer, while the walker stops once its credits are used (Microarchitecture, Buffer and drain wait). An overflow after the last read only gives the drain priority, without an abort.
+     - ``test=review`` (eight deltas on the eight words of one bank, then six more), trailer revision's directed runs ``onebank`` and ``drain_end``; the one-bank bound is derived, and no run reaches it
    * - S5
      - With a slow snapshot consumer, one hot instrument was rewalked and aborted forever and no other instrument was walked.
      - medium

@@ -246,59 +246,13 @@ and stays 47.9% and 56.7%.
 Metal-only change
 -----------------
 
-The pass number of release 1.2 (Interface specification, Pass number) is built on both revisions' base layers
-by ``flow/metal_eco.tcl`` (``make metal-eco``), a stage that starts from the revision's routed database as
-``make flow`` left it and changes connections only. The RTL change stands as ``eco/pass_number.patch``, which
-``make eco-source`` applies to a copy of the sources in ``build/eco/src``. The script writes the change as a
-list of functions, each with its operands and its output, derived by hand from the patched RTL: the match of
-the next instrument with ``first``, the header term of a scheduled walk, the eight-bit count with its reset
-and carries, its two register stages to the packer, and the OR into header bits 72:65 of the packer's held
-beat. Every flip-flop of the kit has only an inverted output, so each new register stores the RTL's value and
-the gates take its output in inverted form.
-
-Each function takes a free spare of a kind that gives it from the cluster nearest to its target point, the
-mean of the cells and registers that its nets join, found by relaxation. Gates that join a register are placed
-in the cluster nearest to it. A two-input function can also take a complex gate with its inputs joined, and a
-buffer an AND2 or OR2 with joined inputs. The script then connects the spares by odb, moves bit 0 of
-``METAL_ID`` from its tie-low cell to the tie-high cell beside it, destroys the wires of every net that changed
-and routes them again by incremental global routing and detailed routing. No cell is added, removed, moved or
-resized. It extracts the result and reports setup and hold at both corners before and after the change, and
-stops on a router marker or a negative slack.
-
-Timing was closed by the choice of operands and spares alone. Four points decided it, each seen on the paths
-of the first attempts:
-
-* Registers whose outputs start critical paths (the next instrument, the generation, the packer's ready) feed
-  the new logic through a buffer in the cluster nearest to the register, so that their own nets gain one short
-  stub and not a long wire.
-* The core reset and ``current_valid`` are taken from the copy in the first two stages of their buffer trees
-  nearest to the new gate. Deeper copies arrive too late for the count's reset, and the register's own net
-  starts the paths to the stream port.
-* The read-or-abort term of the packer is built beside ``pipe_kind[0]``, whose output already drives the
-  packer's longest paths.
-* Where a hold buffer ends the D path of a held header bit, the bit's OR gate takes the buffer's place and the
-  buffer is left without a load, because the OR's own delay keeps the hold margin.
-* A spare of size x1 whose new net spans more than 60 um (half the perimeter of its pins' box) hands every load
-  farther than 12 um to a buffer from the cluster nearest to it. Without this, sign-off found 12 and 6 input
-  pins over the 320 ps slew limit behind the read-or-abort term and a count flop. The stage itself fails on any
-  slew or capacitance miss.
-
-Each new flip-flop hangs on the clock leaf net of the nearest chained flip-flop on an ungated ``clk`` leaf and
-is stitched into the chain just ahead of it: its scan input takes that flop's scan input net, its scan enable
-that flop's enable net, and that flop's scan input moves to the new flop's output. Both shift paths then see
-the skew that the chain already had. The stage writes the chain description with the 24 new flops in their
-places beside its database, and the scan flush of the metal revision (``make eco-checks``) runs through it.
-The unused spare flip-flops stay outside the chains.
-
-The metal revision is signed off by a configuration of its own for each revision
-(``signoff/snap_cycler_eco.toml``, ``signoff/snap_cycler_eco_trailer.toml``) with the specification's limits.
-It reads the patched sources through a design description that ``make eco-design`` writes
-(``eco/design_json.py``), proves the layout against the patched RTL synthesized as the base layers' RTL was
-(``make eco-synth``), and holds the base layers, pins, pin order, outline and the grid layers M8 and M9 to the
-revision's base layers of record with its frozen table. The change routes on M2 to M7 and reaches cell pins
-through new vias on M1, so M1 is not held. The notes of what the change moved
-(:doc:`metal_changes` and :doc:`metal_changes_trailer`) are written by ``flow/eco_note.py`` (``make eco-note``)
-from both layouts, the stage's reports and the sign-off figures.
+The spare clusters and the ``METAL_ID`` tie pairs stay in both revisions for later changes of the metal and
+via layers. The pass number (Interface specification, Pass number) was first made that way, on the routed base
+layers of release 1.2 (runs ``metal-01`` and ``metal-trailer-01``, run record metal-01: metal-only change of
+the pass number), with the notes of what it moved in :doc:`metal_changes` and :doc:`metal_changes_trailer`.
+The sources now carry the pass number, so every layout holds it in all layers. The stage's script
+(``flow/metal_eco.tcl``), its patch in ``eco/`` and its sign-off configurations stay in the tree outside the
+build and run at commit a1f3ade.
 
 Checks
 ------

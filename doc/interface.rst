@@ -166,8 +166,8 @@ field              bits        meaning
 ``sequence``       39:8        sequence number of the book that the snapshot shows
 ``price_base``     63:40       price base used for every record
 ``rewalk``         64          this walk repeats one that overflowed
-``pass``           72:65       pass of the schedule that the snapshot belongs to, from ``METAL_ID`` 1
-                               on, and zero in the base layers (see Pass number)
+``pass``           72:65       pass of the schedule that the snapshot belongs to (see Pass
+                               number)
 all others                     zero
 =================  ==========  ===================================================
 
@@ -229,7 +229,7 @@ Walk schedule
 
 While ``CTRL.enable`` is set, instruments are walked back to back in schedule order: ``first``, ``first + stride``, and so on while the number is at most ``last``, then ``first`` again. A stride of 0 is taken as 1. If ``first`` is greater than ``last``, only ``first`` is walked. A walk starts when the walker issues its header, which the port may offer later, behind beats not yet taken. A header issued before a write to ``CTRL`` or ``SCHEDULE``, or before a register-domain reset, can therefore reach the port after it while the stream is backed up. A write to ``SCHEDULE`` takes effect at the next walk to start, which is the new ``first``. Clearing ``enable`` lets the snapshot whose header has been issued finish, and no new one starts.
 
-When the new ``first`` is also the next instrument of the old schedule, the order is free. The next header of that instrument can belong to the old schedule's walk, which had started before the write took effect, and a walk of the same instrument as the new ``first`` then follows it. Or it can be the new ``first`` itself, when the write cut the old walk before its header. From ``METAL_ID`` 1 on, the header's ``pass`` tells the two apart, since only the new ``first`` starts a pass.
+When the new ``first`` is also the next instrument of the old schedule, the order is free. The next header of that instrument can belong to the old schedule's walk, which had started before the write took effect, and a walk of the same instrument as the new ``first`` then follows it. Or it can be the new ``first`` itself, when the write cut the old walk before its header. The header's ``pass`` tells the two apart, since only the new ``first`` starts a pass.
 
 A walk that overflows before its last block has been read is repeated with ``rewalk`` set. After an abort beat of ``j`` a rewalk of ``j`` is owed. Several owed rewalks are served in a free order. Before each, at most one scheduled walk starts after its abort beat, and after an aborted rewalk at least one does, so that a hot instrument never stops the schedule. An overflow before the header has been issued sends nothing, and ``j`` is then walked with ``rewalk`` set in its normal place. Every header without ``rewalk`` is the next scheduled instrument.
 
@@ -239,8 +239,6 @@ The walker does not start an instrument whose previous walk has not finished dra
 
 Pass number
 ~~~~~~~~~~~
-
-Header bits 72 to 65 carry the pass number in metal revision 1, which reads ``METAL_ID`` 1, and in every later one. Metal revision 1 is made from the base layers of either revision by a change of the metal and via layers alone. In the base layers, which read ``METAL_ID`` 0, they are zero in both revisions, like the other unlisted header bits, and the rest of this section does not apply. Nothing else at the ports differs between the two.
 
 A pass of the schedule starts with each walk of ``first`` in its scheduled place. A header's ``pass`` is the number of passes started since the core reset, modulo 256, counted when the header is issued and including the pass that the header itself starts. It is therefore the number of headers since the core reset, this one included, that start a pass. The first header after a core reset is a walk of ``first`` and carries 1, the 256th pass carries 0 and the 257th carries 1 again.
 
@@ -367,7 +365,7 @@ The AXI4-Lite slave has a 12-bit byte address and 32-bit registers at word addre
      - ``METAL_ID``
      - RO
      - see fields
-     - [3:0] revision of the metal layers: 0 in the base layers, and 1 in metal revision 1, which adds the header's ``pass``. It is changed only by a change of the metal and via layers.
+     - [3:0] revision of the metal and via layers, 1 in both revisions
    * - 0x020
      - ``PB_INDEX``
      - RW
@@ -379,7 +377,7 @@ The AXI4-Lite slave has a 12-bit byte address and 32-bit registers at word addre
      - undefined
      - [23:0] price base of instrument ``PB_INDEX``, held in the core
 
-Bits not listed read as 0. ``METAL_ID`` gives the revision of the metal and via layers. Each of its bits is set by a tie cell beside which the layout holds a tie cell of the other kind, so that a change of those layers alone can switch it. It reads 0 in the base layers of both revisions and 1 in metal revision 1 of either. A snapshot or an abort is counted within two ``clk`` cycles after its last beat is taken. The counters and ``STATUS`` belong to the core and follow the core reset. ``CTRL``, ``SCHEDULE`` and ``PB_INDEX`` belong to the register domain and follow ``axi_rst_n``.
+Bits not listed read as 0. Each bit of ``METAL_ID`` is set by a tie cell beside which the layout holds a tie cell of the other kind, so that a later change of the metal and via layers alone can switch it. A snapshot or an abort is counted within two ``clk`` cycles after its last beat is taken. The counters and ``STATUS`` belong to the core and follow the core reset. ``CTRL``, ``SCHEDULE`` and ``PB_INDEX`` belong to the register domain and follow ``axi_rst_n``.
 
 A write to ``PB_DATA`` is handed to the core and answered once the core has stored the price base, with OKAY. The core stores it within 64 ``clk`` cycles. If it cannot (the sequence memory's write port was busy for the whole time), the write is answered with SLVERR and the price base is unchanged, so that software can retry. A write or read of ``PB_DATA`` while the core is in reset or its init sweep is answered with SLVERR, and the price base is unchanged or the data is 0. Price bases are not set by any reset, so software must write the price base of every instrument before it is walked. A walk uses one price base for its header and every record, the one stored before the cycle in which it reads the base, two cycles before its freeze or earlier when the freeze waits for room in the packer (Content of a snapshot). At the ports, a write of the instrument's base is used when its OKAY response is first presented in cycle ``W - 8`` or earlier for a walk that follows the walk of another instrument, or in ``W - 5`` or earlier for the first walk after the write that sets ``CTRL.enable`` or the next walk of the same instrument (Walk timing). It is missed when the response comes later, and the cut moves one cycle earlier for every cycle that the freeze comes earlier. Before the header's first offer the window in which a stored base is missed is longer by every cycle that the header is offered after ``W``, one for each beat held in the packer ahead of it.
 

@@ -57,8 +57,6 @@ Checks
      - Every header without ``rewalk`` is the next scheduled instrument (first, first plus stride while at most last, a stride of 0 taken as 1, only first when first exceeds last). After the abort of a walk the next header is its rewalk, or the next scheduled walk, which may already have been prepared, and then the rewalk. After an aborted rewalk the next header is the next scheduled walk, which may be the same instrument without ``rewalk``, and the rewalk is still owed after it. A rewalk in the normal place needs at least nine updates of it since its walk before last, and no rewalk follows a complete snapshot out of turn. A SCHEDULE write takes effect at the next walk to start, and a walk already started under the old or an intermediate schedule may show first. No header follows the clearing of ``enable``, by a write or by the register reset, except the walks already started. After a core reset walking resumes at first.
    * - walk timing
      - In a stretch that starts with the write that sets ``CTRL.enable`` after 40 idle cycles, and lasts while ``snap_ready`` stays high, no update is accepted, no register write is answered and neither reset is asserted, every header, data beat and trailer is presented in exactly the cycle that the interface specification gives (Walk timing) for the first walk after the write, the next walk of another instrument and the next walk of the same instrument. In the trailer revision the stretch also ends at a beat presented more than one cycle after it was ready.
-   * - rewalk
-     - A rewalk is not aborted while ``snap_ready`` stayed high from 64 cycles before its header was offered until the abort.
    * - price bases
      - A header carries the base last written for its instrument, the previous one for the two headers after a write, or either of the two after a write cut by a reset, which a later read of ``PB_DATA`` resolves. Records use the header's base. ``PB_DATA`` reads return the stored base.
    * - registers
@@ -91,11 +89,11 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - The walker holds group 1 (schedule 9 to 125, stride 4) while every update goes to instrument 5, first in the R1 cycle bid 0, ask 0, bid 1, ask 1, then on its best four levels. Instrument 5 is walked afterwards. Then every bank of instruments 64 to 67 takes bursts of 2 to 15 updates at full rate on one word, its two levels in turn or one level repeated, first with the walker stopped and a pause between words, then while the walker holds the bank's group, when each bank keeps to one word. A walk of the instrument follows each pass. Then every bank of instruments 80 to 83, one bank at a time, takes three updates on three words while the walker holds the bank's group (schedule ``72 + g`` and ``76 + g``, stride 4), an update on a fourth word, which fills its pending queue, and eight more on that word at full rate, its two levels in turn or one level repeated. Each of the four rounds a bank follows one lone update on the bank with the walker stopped. Then every bank of instruments 96 to 99 takes one update on a word and three on another, in four rounds, and each instrument is walked twice. Last, for each group the walker alternates between ``72 + g`` and ``76 + g``, and after each header of ``72 + g`` every bank takes one or two words of ``80 + g`` and then one update of ``76 + g``, which waits behind them at the walker's check of ``76 + g``, in each of the four entries over four rounds.
      - Ingest never held in the one-word bursts, nor in the fourth-word runs, where every update after the first merges into the queued word. The settling walks of instrument 5 alone, of the one-group schedules and of instruments 64 to 67 alone give the walk timing check its cases, and the run fails unless at least one walk of each kind (after ``enable``, of another instrument, of the same instrument) was timed. In the RTL of commit 2fe0dec the check times 9, 71 and 8 of them (68 of another instrument in the trailer revision). The lone update moves the engine's queue by one entry, so the fourth word takes every entry of every engine. Content catches an update merged into a pending entry in the cycle that writes it: the four rounds put every entry of each bank engine at the head that is written as the fourth update arrives.
      - R1, bank engines
-   * - ``+test=freeze_window +seed=3``
+   * - ``+test=freeze_window+pass_wrap +seed=3``
      - Instruments 64 to 79 walked under one update a cycle, every second one on instrument 70.
      - No abort and no rewalk.
      - R3
-   * - ``+test=drain +seed=4``
+   * - ``+test=drain+pass_enable +seed=4``
      - Schedule of instrument 60 alone, every update on it (best eight levels, then one word, then any level), then a schedule of 58 and 60.
      - At least three complete snapshots of 60. The next snapshot starts within 40 cycles of the last one while ``snap_ready`` is high (a drain whose banks have room, the freeze lead and the read pipeline).
      - R2
@@ -103,15 +101,15 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - Schedule of 12 (full book) and 13. Six updates of 13 on two levels of one word and on the ask side, one level written three times and once emptied, started at each of 24 offsets after the header of 13 and 18 offsets after the header of 12. Then the drained-pattern sweep and the last-pop meeting (below) on every bank of instruments 100 and 101, each walked in turn with a full book of its group (104, 105). Last, the last-pop meeting at offsets 1 to 3 on every group, with full books of 106 and 107, so that it meets every entry of every engine through both drain ports. About 40,600 cycles (43,200 in the trailer revision).
      - Same 40-cycle bound during the offsets. Content catches a drained delta that lands after a newer update, also when the newer update meets the drain's last pair.
      - R5, drain and bank engines
-   * - ``+test=overflow +seed=6``
+   * - ``+test=overflow+pass_rewalk +seed=6``
      - Schedule 16 to 19 with full books ahead of 18. Fourteen updates of 18, mostly on one level with rising quantities, at each of 18 offsets after the header of 17, the last four with random back-pressure. The same bursts 12 times more while 16 drains eight deltas on one of its banks, so that the walk of 18 is frozen while two other slots are taken and overflows in the third. Then every update on 18 with ``snap_ready`` high.
      - At least one abort. Rewalk holds last at most 10 cycles, rewalks occur and complete. Counters at rest.
      - R4, S1 (the ninth update reaches the book in order), abort and rewalk rules
-   * - ``+test=schedule +seed=7``
+   * - ``+test=schedule+pass_schedule +seed=7``
      - Schedules (0, 31, 1), (3, 31, 7), (20, 25, 0), (30, 20, 3), (120, 127, 3), (77, 77, 1), (125, 127, 5) and (0, 127, 127) rewritten while walking. One-instrument and two-instrument schedules under traffic. ``enable`` cleared and set at random points. The schedule rewritten from (30, 31) to (26, 27) at each of 10 offsets after the header of 30, with every third update on 31. Then six random phases of schedule, traffic, hot instrument, back-pressure, price-base writes, register reads and resets.
      - 40-cycle bound for the short schedules, ``STATUS.walking`` after a stop.
      - R6, R8 (schedule rewrite between freeze and header)
-   * - ``+test=resets +seed=8``
+   * - ``+test=resets+pass_core_reset+pass_axi_reset +seed=8``
      - Walking with traffic and random back-pressure. Three core resets alone (8 to 19 cycles, after one and after two SCHEDULE writes) and three register resets alone (8 to 11 ``axi_clk`` cycles) at random points of a snapshot, each followed by register accesses from the first cycle after release while an update stays offered. Register reset at each of 10 offsets after the header of 8 in a schedule of 8 and 9. Both resets together. Then ``test_mode`` high with ``scan_en`` low and both resets high, with traffic, register reads and the settling walk.
      - Registers back to their reset values, walking stops and resumes. In test mode the registers answer and the block walks as in functional mode, since test mode only bypasses the reset synchronizers. No reset is applied in test mode, because the bypass changes its timing.
      - reset of each domain alone and an access right after it, R8 (register reset between freeze and header), test mode with both resets released
@@ -544,15 +542,10 @@ The trailer revision's draw numbers its mutants differently and holds changes of
      - ``rtl/snap_trailer.sv``, line 161: bit 3 of a record's slot number stuck at 1 in the choice of the record's first entry (``record_first``)
      - Only ``last_sequence``, in 11 trailers over the runs of seeds 3, 6, 7 and 8, and always short. In the nine trailers of seeds 6, 7 and 8 the trailer waited five or six cycles after the last data beat, and the update left out was accepted five cycles before the trailer. In the two of seed 3 the trailer followed the last data beat at once. Caught since the checker holds the drain range exactly (Trailer revision): the same change applied by hand fails the runs of seeds 6, 7 and 8 with ``last_sequence`` one update short, and the mutation check catches it in the run of seed 6. The two trailers of seed 3 keep the bounds and pass.
 
-Metal revision 1
-----------------
+Pass number
+-----------
 
-Metal revision 1 adds the header's ``pass`` and reads ``METAL_ID`` 1 (Interface specification, Pass number). It is made on the base layers by a change of the metal layers alone, so the base layers' RTL and testbench stay as they are and the flow still rebuilds those layers. The revision's RTL and test changes are one patch, ``eco/pass_number.patch``, written by ``eco/make_patch.sh`` from the change merged onto the base sources. It changes 33 files: the five RTL files named under Microarchitecture, Pass number, the checker and the testbench, the trailer revision's directed testbench (``tests/trailer/trailer_tb.sv``, whose header check then allows bits 72 to 65), the reference model with its unit tests and case logs, and the plusargs lists of ``design.json`` and ``designs/snap_cycler_trailer.json``.
-
-Testbench of the metal revision
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-With the patch, the checker counts the passes of the schedule from what the ports show. The count returns to 0 when the core reset takes effect, at the fifth ``clk`` edge that samples ``rst_n`` low, and a register reset leaves it. A header starts a pass when the schedule model places it as the walk of ``first`` and it is not a rewalk while an abort beat of the same instrument waits for its rewalk. Every header's bits 72 to 65 must equal the count after that header, modulo 256, bits 73 and above must be zero, and every read of ``METAL_ID`` must give 1. The ports leave one case open: after a ``SCHEDULE`` write whose new ``first`` is also the next instrument of the old schedule, the first header of that instrument may be the old walk or the new first. The header's own pass number then chooses, and only those two values pass.
+Both revisions carry the header's ``pass`` and read ``METAL_ID`` 1 (Interface specification, Pass number), and the pass number checks and tests below are part of the bench of both. The checker counts the passes of the schedule from what the ports show. The count returns to 0 when the core reset takes effect, at the fifth ``clk`` edge that samples ``rst_n`` low, and a register reset leaves it. A header starts a pass when the schedule model places it as the walk of ``first`` and it is not a rewalk while an abort beat of the same instrument waits for its rewalk. Every header's bits 72 to 65 must equal the count after that header, modulo 256, bits 73 and above must be zero, and every read of ``METAL_ID`` must give 1. The ports leave one case open: after a ``SCHEDULE`` write whose new ``first`` is also the next instrument of the old schedule, the first header of that instrument may be the old walk or the new first. The header's own pass number then chooses, and only those two values pass.
 
 Six directed tests are chained behind five of the runs, because the sign-off command takes twelve runs at most: ``+test=A+B`` runs ``A`` and then ``B`` in one simulation. Each starts from both resets at their minimum length and reads ``METAL_ID`` at least once.
 
@@ -579,103 +572,18 @@ Six directed tests are chained behind five of the runs, because the sign-off com
      - ``resets``
      - Core resets alone at random points of a pass, after which the first header is ``first`` with pass 1, and register resets alone, after which the first header after ``enable`` is the schedule's first with the next pass.
 
-The pass number tests showed two schedule checks that were stricter than the interface specification, and the patch corrects both in the checker and in the reference model. One rewalk repeats every owed walk of its instrument, so after an aborted rewalk of 36 whose next walk, again of 36, was aborted too, a single rewalk of 36 serves both. A walk of a new ``first`` may belong to an intermediate schedule with the same ``first``, when two ``SCHEDULE`` writes come a few cycles apart.
+The schedule check takes one rewalk as the repeat of every owed walk of its instrument, so after an aborted rewalk of 36 whose next walk, again of 36, was aborted too, a single rewalk of 36 serves both. It also lets a walk of a new ``first`` belong to an intermediate schedule with the same ``first``, when two ``SCHEDULE`` writes come a few cycles apart.
 
-Targets
-~~~~~~~
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - target
-     - function
-   * - ``eco-source``
-     - Copies every source file, without ``build/`` and git's files, to ``build/eco/src`` and applies the patch there with ``patch -p1 --batch --forward --fuzz=0``. The copy is made afresh whenever a source file or the patch changes. A hunk that does not apply fails the target and leaves its reject beside the file.
-   * - ``eco-function``
-     - In ``build/eco/src``, the sign-off command's design and bench checks of both revisions, ``--only design,bench`` with ``--out build/signoff/eco_function`` and ``build/signoff/eco_function_trailer``.
-   * - ``eco-model-test``
-     - The reference model's unit tests and case logs in ``build/eco/src``.
-   * - ``eco-design``
-     - The design descriptions of both metal revisions, ``build/eco/design.json`` and ``build/eco/snap_cycler_trailer.json``, with the copy's folder in front of each source path.
-   * - ``eco-checks``
-     - The own checks on the metal revision's layout: four-state reset of the patched RTL and of its synthesis, scan flush through the chains with the 24 new flip-flops, crossing balance, SLVT share, clock groups and, in the trailer revision, the macro places.
-   * - ``signoff-eco``
-     - The metal revision's whole sign-off (``RECORD=1``, ``RELEASE=1`` as for the base layers).
-
-The lock check is not run in the copy, because it compares the project with the locked limits next to its checkout, which a copy under ``build/`` does not have. The metal revisions' own sign-off configurations (``signoff/snap_cycler_eco.toml`` and ``signoff/snap_cycler_eco_trailer.toml``) run from the project's root instead. They read the patched sources, testbench, model and interface specification through the design descriptions that ``make eco-design`` writes from the copy's (``eco/design_json.py``), so every check of a whole run, the lock check included, judges the metal revision. The layout of the metal revisions is described in the floorplan document (Metal-only change).
-
-Results
-~~~~~~~
-
-The runs below were made with ``THREADS=4`` on the patch of commit 2b0c812, each ``--out`` folder under ``build/signoff/`` of its copy.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - run (folder)
-     - result
-   * - ``make eco-source``
-     - 33 files patched, no hunk applied with fuzz or offset
-   * - ``eco_function``
-     - base revision: design 14 of 14, bench 16 of 16, 26,935 of 26,935 updates accepted, ``snapshot_cycles`` 9
-   * - ``eco_function_trailer``
-     - trailer revision: design 14 of 14, bench 16 of 16, 27,055 of 27,055 updates accepted, ``snapshot_cycles`` 9, ``trailer_snapshot_cycles`` 10
-   * - ``make eco-model-test``
-     - 62 of 62 tests pass
-   * - ``eco_mutants``
-     - base revision, ``--only mutants``, default draw: 27 of 30 and 18 of 20, survivors 10, 14 and 23 and control 104 and 105, in 440 s
-   * - ``eco_bench_base_rtl``
-     - the patched testbench on the base layers' RTL (a second copy, ``build/eco/base_rtl``, with ``rtl/`` unpatched), ``--only design,bench``: 0 of 12 bench runs pass, every run first on the pass number and ``axi`` first on ``METAL_ID``
-
-The workload figures equal those of the base layers. Two lines of ``eco_bench_base_rtl``:
+The checks were seen to fail on RTL without the pass number. The bench with these checks, as the patch of commit 2b0c812 gave it, was run on the RTL of the base layers of release 1.2, which reads ``METAL_ID`` 0 and sends zero in bits 72 to 65. None of the twelve runs passed. ``axi`` failed first on ``METAL_ID`` and every other run first on the pass number:
 
 .. code-block:: text
 
    fail run/test=workload,seed=1: BENCH FAIL: 3252 errors, after: ERROR cycle 2936: header of 0 (rewalk 0) carries pass 0, expected 1
    fail run/test=axi,seed=12: BENCH FAIL: 107 errors, after: ERROR cycle 297: METAL_ID reads 00000000, expected 00000001
 
-The survivors of ``eco_mutants`` have the numbers and changes of the base layers' survivors with the release testbench, argued under Mutation check, and no mutant of the draw lies in ``pass_count``, ``lane_pass``, ``pipe_pass``, the increment condition or the value of ``METAL_ID``.
+No mutant of the pass logic (``pass_count``, ``lane_pass``, ``pipe_pass``, the increment condition or the value of ``METAL_ID``) was drawn in the four mutation draws made on it before it entered the sources, so the mutation check gives no evidence for that logic. It rests on the pass number checks and the directed tests above.
 
-``eco-source`` was seen to fail on a damaged patch. With one context line of the ``rtl/walk_ctrl.sv`` hunk changed by hand (``desc_block`` to ``desc_blocks``), patch without ``--fuzz=0`` still applied the hunk, with fuzz 1. With ``--fuzz=0`` the target fails:
-
-.. code-block:: text
-
-   Hunk #1 FAILED at 53.
-   1 out of 2 hunks FAILED -- saving rejects to file rtl/walk_ctrl.sv.rej
-   eco-source: eco/pass_number.patch does not apply, see build/eco/patch.log
-
-Mutation figures of the four draws were measured on an earlier form of the change, which held the same logic behind a design macro, with the macro set. Its base revision synthesized with the macro gives the same netlist, byte for byte, as the RTL that the patch produces. Each run was ``--only mutants`` with ``-j 4``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 16 16 44
-
-   * - revision and draw
-     - all
-     - control
-     - survivors
-   * - base, default
-     - 27 of 30
-     - 18 of 20
-     - 10, 14, 23, control 104, 105
-   * - base, ``--seed 2``
-     - 26 of 30
-     - 19 of 20
-     - 0, 2, 25, 29, control 106
-   * - trailer, default
-     - 26 of 30
-     - 18 of 20
-     - 11, 13, 15, 24, control 105, 106
-   * - trailer, ``--seed 2``
-     - 26 of 30
-     - 19 of 20
-     - 0, 2, 28, 32, control 109
-
-Every draw meets both bars, and its survivors carry the numbers of those listed for the same draw of the base layers under Mutation check. No mutant of the pass logic was drawn in any of the four, as in ``eco_mutants``, so the mutation check adds no evidence for that logic. It rests on the pass number checks, the directed tests and the failure of the metal revision's testbench on the base layers' RTL.
-
-Not run on the patched copy: coverage, gate-level simulation, the four-state simulation of the pass number tests, the reference model on the runs' transaction logs, and the ``--seed 2`` and trailer mutation draws, whose figures above come from the earlier form of the change.
+The metal-only change that first built the pass number on the base layers of release 1.2, with its own checks and sign-off configurations, is no part of the build and runs at commit a1f3ade (Floorplan, Metal-only change).
 
 Misses and weaknesses
 ---------------------
@@ -692,7 +600,9 @@ Before commit 36e45f8 a yield to a full engine could cost the walker three cycle
 
 The trailer's drain range is held exactly only where the trailer waited for the drain and the ingest port is seen to have passed the last update on, which were 247 of the 9,457 trailers of the twelve runs on the RTL of commit 2fe0dec (75 in ``drain``, 36 in ``overflow``, 31 in ``reset_transfer``, 23 in ``axi`` with ``drain_end``, none in ``bank_rate``). In every other trailer only the bounds are checked, so a ``last_sequence`` one update short, or a wrong ``none_queued``, passes there as long as it keeps them.
 
-Two checks are stricter than the interface specification. The walk schedule check holds owed rewalks to one order, in which the header after an abort is the rewalk, or a prepared scheduled walk followed by the rewalk. The specification leaves the order of several owed rewalks free (Walk schedule), so a block that serves them in another order within its rules fails the check. The rewalk check expects no abort of a rewalk while ``snap_ready`` stayed high, where the specification lets an overflowing update abort a rewalk in any cycle in which the walker reads none of its blocks (Overflow). Both checks pass in the runs under Results.
+One check is stricter than the interface specification. The walk schedule check holds owed rewalks to one order, in which the header after an abort is the rewalk, or a prepared scheduled walk followed by the rewalk. The specification leaves the order of several owed rewalks free (Walk schedule), so a block that serves them in another order within its rules fails the check. It passes in the runs under Results.
+
+No check holds where a rewalk may be aborted. An overflowing update aborts a rewalk in a cycle in which the walker reads none of the rewalk's blocks, and holds ingest in a cycle in which it reads one after a cycle without a stall (Interface specification, Overflow). Under traffic the ports do not show in which cycles the walker reads the rewalk's blocks, so the bench accepts the abort of a rewalk in any cycle and bounds only the hold, at 10 cycles. A block that aborted a rewalk where it should hold ingest would pass.
 
 The walk timing check covers only the stretches that follow a write setting ``CTRL.enable`` after an idle block, which occur in ``bank_rate``, ``overflow`` and ``axi``. The cadence of a one-instrument schedule with deltas, and walk starts under traffic, are not held to a figure, since the interface specification gives none.
 
@@ -716,8 +626,8 @@ The following are not checked by this testbench.
 * Beat timing outside the stretches of the walk timing check, and the drain bound on the trailer's wait (Interface specification, Drain range). There only the 40-cycle bound between snapshots is checked, and in the trailer revision's ``full`` and ``fulldrain`` runs a full book at least every 10 cycles.
 * Holds of ingest under traffic on several words of one bank, which the specification allows whenever a pending queue is full.
 * Test mode beyond running with both resets high, and any reset in test mode, whose timing the bypass changes.
-* In metal revision 1, the pass number of a rewalk of ``first`` that repeats both an aborted walk and a walk cut before its header. The walker keeps one pending rewalk per instrument, and the case looks unreachable, since a cut walk is not queued when its instrument already owes a rewalk, but that rests on reading the RTL and no run or proof shows it.
-* In metal revision 1, where walking resumes when ``CTRL.enable`` is set again while a header of an earlier walk has not yet left the stream. The schedule model accepts a header of ``first`` or of the next scheduled instrument there, and only a header of ``first`` starts a pass.
+* The pass number of a rewalk of ``first`` that repeats both an aborted walk and a walk cut before its header. The case looks unreachable, since the walker keeps a cut walk only when its instrument owes no rewalk, but that rests on reading the RTL and no run or proof shows it.
+* Where walking resumes when ``CTRL.enable`` is set again while a header of an earlier walk has not yet left the stream. The schedule model accepts a header of ``first`` or of the next scheduled instrument there, and only a header of ``first`` starts a pass.
 * Whether a fourth-word run fills the pending queue and whether the last-pop meeting takes place, which depend on timing inside the block (see Mutation check).
 
-Open items are listed in the README. ``signoff/pending`` is empty, since no check fails on the current RTL.
+Open items are listed in the README. ``signoff/pending`` lists the three workload goals above with their figures.
