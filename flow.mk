@@ -49,7 +49,7 @@ ORFS = env PROJECT_ROOT=$(CURDIR) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
 FLOW_SETTINGS = --set THREADS=$(THREADS) DONT_USE='$(FLOW_DONT_USE)' CTS='$(PNR_CTS_ARGS)'
 write_def = FLOW_DB=$(1) $(PNR_EXE) -exit -no_init flow/write_def.tcl
 
-.PHONY: synth synth-by-module outline floorplan place spares spares-map cts route eco gds flow flow-ci picture vt-share check-floorplan \
+.PHONY: synth synth-by-module outline floorplan place spares spares-map cts route eco gds flow flow-ci picture vt-share check-floorplan check-floorplan-bad \
         timing-triage congestion-map flow-clean clock-groups check-clock-groups check-clock-groups-bad
 
 # synthesis at the slow corner
@@ -183,7 +183,16 @@ flow-ci: route check-floorplan
 # checks on the placed design
 check-floorplan: spares
 	$(PYTHON) flow/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --chains $(FLOW_RESULTS)/scan_chains_place.txt \
-	    --netlist $(FLOW_NETLIST) --revision $(REVISION) --json $(FLOW_REPORTS)/check_floorplan.json
+	    --netlist $(FLOW_NETLIST) --revision $(REVISION) --pending signoff/pending \
+	    --json $(FLOW_REPORTS)/check_floorplan.json
+
+# the check fails on a pending row under which nothing fails, and on a missed check that no row lists
+check-floorplan-bad: spares
+	@! $(PYTHON) flow/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --chains $(FLOW_RESULTS)/scan_chains_place.txt \
+	    --netlist $(FLOW_NETLIST) --revision $(REVISION) --pending tests/cases/floorplan_pending_unused
+	@! $(PYTHON) flow/check_floorplan.py --def $(FLOW_RESULTS)/3_place.def --chains $(FLOW_RESULTS)/scan_chains_place.txt \
+	    --netlist $(FLOW_NETLIST) --revision $(REVISION) --pending /dev/null
+	@echo "check-floorplan-bad: both bad inputs failed, as they must"
 
 FLOW_TIMING_LIBS = $(SYNTH_LIBS)
 timing-triage: spares

@@ -2,10 +2,13 @@
 """Holds a placed (or later) layout and the flow's settings to the floorplan and scan targets.
 
   check_floorplan.py --def PLACED.def --chains scan_chains.txt --netlist SYNTH.v [--revision trailer]
+                     [--pending signoff/pending]
 
 Checked: utilization of the usable rows, macro keep-outs, pin sides and layers, macro orientation toward the
 channels and the inner side, the sixteen scan chains, the buffered scan enable, the routing layers, and the
 spare cells: their share of the cell area, their reach over the logic, their tie-off, and the METAL_ID tie pairs.
+A check with a key passes as a listed miss where the pending list has a row under that key, and a row under which
+nothing fails is a failure.
 """
 
 import argparse
@@ -104,16 +107,42 @@ def kit_masters():
 
 
 class Checks:
-    def __init__(self):
+    def __init__(self, pending):
         self.failures = []
         self.passed = 0
+        self.pending = pending
+        self.listed = set()
 
-    def expect(self, condition, message):
+    def expect(self, condition, message, key=None):
         if condition:
             self.passed += 1
+        elif key in self.pending:
+            self.listed.add(key)
+            self.passed += 1
+            print(f"LISTED {message}, pending as {key}: {self.pending[key]}")
         else:
             self.failures.append(message)
             print(f"FAIL {message}")
+
+    def unused_rows(self, prefix):
+        for key in sorted(self.pending):
+            if key.startswith(prefix) and key not in self.listed:
+                self.failures.append(f"pending row {key} lists a check that passes")
+                print(f"FAIL pending row {key} lists a check that passes")
+
+
+def read_pending(path):
+    """Rows of the pending list whose key has no colon, the project's own checks."""
+    rows = {}
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        key, _, reason = line.strip().partition(" ")
+        if ":" not in key:
+            if not reason.strip():
+                raise ValueError(f"{path}: row {key} gives no reason")
+            rows[key] = reason.strip()
+    return rows
 
 
 def check_utilization(checks, layout, netlist, settings, revision):
@@ -131,7 +160,8 @@ def check_utilization(checks, layout, netlist, settings, revision):
     print(f"utilization: rows {row_area:.0f} um2, base cells {base_area:.0f} um2 ({100 * base:.1f}%), "
           f"trailer {'cells' if revision == 'trailer' else 'estimate'} {final_area:.0f} um2 ({100 * final:.1f}%)")
     checks.expect(final <= LIMIT_UTILIZATION + 0.005,
-                  f"trailer utilization {100 * final:.1f}% over {100 * LIMIT_UTILIZATION:.0f}%")
+                  f"trailer utilization {100 * final:.1f}% over {100 * LIMIT_UTILIZATION:.0f}%",
+                  key="floorplan/trailer_utilization")
     checks.expect(base <= final, "base utilization above the trailer estimate")
     die = tuple(settings["die_um"])
     checks.expect(abs(layout.die[2] - die[0]) < 0.01 and abs(layout.die[3] - die[1]) < 0.01,
@@ -431,12 +461,13 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--json")
     parser.add_argument("--revision", choices=["base", "trailer"], default="base")
+    parser.add_argument("--pending")
     args = parser.parse_args()
 
     settings = floorplan.load_settings()
     masters = kit_masters()
     layout = Layout(args.def_file)
-    checks = Checks()
+    checks = Checks(read_pending(args.pending) if args.pending else {})
     checks.expect(not layout.unplaced, f"{len(layout.unplaced)} instances are not placed")
     unknown = sorted({master for master, *_ in layout.components.values() if master not in masters})
     checks.expect(not unknown, f"masters without LEF: {unknown[:5]}")
@@ -449,6 +480,7 @@ def main():
     check_chains(checks, layout, masters, args.chains)
     check_layers(checks, layout, (FLOW / "config.mk").read_text(), (FLOW / "pdn.tcl").read_text())
     figures.update(check_spares(checks, layout, masters))
+    checks.unused_rows("floorplan/")
 
     figures.update({"checks_passed": checks.passed, "checks_failed": len(checks.failures)})
     if args.json:

@@ -1,10 +1,11 @@
 # macro clock buffers: where they hang on the register tree, and their targets
 
 # Targets against the registers' mean clock arrival at the slow corner, held to 20 ps. The register files
-# are clocked 15 ps early: their read enables come from about 700 ps of queue and drain logic and need the
-# time, which costs a few hold buffers on their write inputs. The banks' read paths had over 300 ps to spare
-# and their 140 inputs each want 50 ps of hold, so they are clocked 60 ps early.
-set ::macro_clock_offset {fakeram_256x128 -60.0 fakeregfile_128x64 -15.0}
+# are clocked 30 ps late: their read enables come from about 700 ps of queue and drain logic, launched by
+# registers up to 80 ps after the mean, while their read data and write inputs keep over 100 ps of setup and
+# hold (run trailer-15). The banks' read paths had over 300 ps to spare and their 140 inputs each
+# want 50 ps of hold, so they are clocked 60 ps early.
+set ::macro_clock_offset {fakeram_256x128 -60.0 fakeregfile_128x64 30.0}
 set ::macro_clock_tolerance 20.0
 
 proc tree_driver {net} {
