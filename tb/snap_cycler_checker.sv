@@ -58,6 +58,10 @@ module snap_cycler_checker (
   localparam int QUIET = 40;
   localparam int NEXT_START = 9;
   localparam int SAME_START = 14;
+  // header to last data beat while the stream accepts, 1 + 8 x 3 with eight lanes
+  localparam int SPAN_BOUND = 25;
+  // ingest held by a rewalk
+  localparam int REWALK_HOLD = 8;
 
   localparam logic [9:0] A_ID = 10'h000;
   localparam logic [9:0] A_CTRL = 10'h001;
@@ -107,6 +111,10 @@ module snap_cycler_checker (
   int first_turn_pub = 0;
   int first_cut_pub = 0;
   int metal_reads_pub = 0;
+  int owed_max_pub = 0;
+  int span_max = 0;
+  int span_count = 0;
+  int hold_max = 0;
 
   // error report
   task automatic err(input string msg);
@@ -133,6 +141,7 @@ module snap_cycler_checker (
   // reference model: accepted updates by instrument, and books as of the last header
   logic [31:0] log_seq [0:LOG_N-1];
   logic [45:0] log_rec [0:LOG_N-1];
+  logic [6:0] log_instr [0:LOG_N-1];
   int log_next [0:LOG_N-1];
   int log_n = 0;
   int head [0:127];
@@ -144,6 +153,10 @@ module snap_cycler_checker (
   int cnt_hdr [0:127];
   int cnt_hdr_prev [0:127];
   logic [31:0] global_last_seq = 32'd0;
+  // updates of j from this log index on may still sit in a bank engine; the walker empties the engines of
+  // every update that a snapshot shows before it reads them
+  int settled_from [0:127];
+  int snap_settle = 0;
 `ifdef SNAP_CYCLER_TRAILER
   longint unsigned log_cycle [0:LOG_N-1];
   bit log_left [0:LOG_N-1];
@@ -233,6 +246,12 @@ module snap_cycler_checker (
   int after_instr = 0;
   bit after_seen = 1'b0;
   bit oblig_soft = 1'b0;
+  // owed rewalks by instrument: scheduled headers since the abort beat, and whether the rewalk itself was
+  // aborted; while two or more are owed they are served in a free order
+  bit owed [0:127];
+  int owed_passed [0:127];
+  bit owed_after [0:127];
+  int owed_count = 0;
 
   // pass number: walks of first in their scheduled place since the core reset
   int pass_count = 0;
@@ -300,6 +319,10 @@ module snap_cycler_checker (
       pb_ambig[j] = 1'b0;
       complete_pub[j] = 0;
       headers_pub[j] = 0;
+      settled_from[j] = 0;
+      owed[j] = 1'b0;
+      owed_passed[j] = 0;
+      owed_after[j] = 1'b0;
 `ifdef SNAP_CYCLER_TRAILER
       drained_last[j] = 32'd0;
 `endif
@@ -352,12 +375,14 @@ module snap_cycler_checker (
       acc_total[j] = 0;
       cnt_hdr[j] = 0;
       cnt_hdr_prev[j] = 0;
+      settled_from[j] = log_n;
 `ifdef SNAP_CYCLER_TRAILER
       drained_last[j] = 32'd0;
 `endif
     end
     for (int k = 0; k < 8192; k++)
       book[k] = 40'd0;
+    owed_clear();
     in_snap = 1'b0;
     snap_end_valid = 1'b0;
     due_instr.delete();
@@ -403,6 +428,7 @@ module snap_cycler_checker (
     pend_stride = 7'd1;
     pend_grace = grace_now();
     oblig_soft = 1'b1;
+    owed_clear();
     if (aw_open && w_open && aw_addr[11:2] == A_PB_DATA && pb_infl) begin
       // a price-base write cut by the reset completes or is dropped whole
       if (pb_infl_known) begin
@@ -500,6 +526,7 @@ module snap_cycler_checker (
     log_n++;
     log_seq[idx] = d[84:53];
     log_rec[idx] = {d[7], d[12:8], d[52:37], d[36:13]};
+    log_instr[idx] = d[6:0];
     log_next[idx] = -1;
 `ifdef SNAP_CYCLER_TRAILER
     log_cycle[idx] = cycle;
@@ -543,6 +570,13 @@ module snap_cycler_checker (
       hold_streak = 0;
     if (hold_streak == hold_bound + 1)
       err($sformatf("ingest held for more than %0d cycles", hold_bound));
+    if (hold_streak > hold_max)
+      hold_max <= hold_streak;
+    if (hold_streak == REWALK_HOLD + 1) begin
+      if (!two_words_in_flight())
+        err($sformatf("ingest held for more than %0d cycles, and no bank has updates of two words in flight",
+                      REWALK_HOLD));
+    end
     if (exp_stall_ingest && core_state == 2 && core_low == 0 && ready_low_run >= 4
         && upd_ready !== 1'b1)
       err("ingest held while the snapshot stream is stalled");
@@ -566,6 +600,37 @@ module snap_cycler_checker (
         $display("LOG UPD %0d %032h", cycle, upd_data);
     end
   endtask
+
+  // A pending queue fills only with entries of different words. Without one, only a rewalk holds ingest.
+  function automatic bit two_words_in_flight();
+    int word [0:15];
+    int lo;
+    int j;
+    int side;
+    int level;
+    int bank;
+    int address;
+    for (int b = 0; b < 16; b++)
+      word[b] = -1;
+    lo = log_n;
+    for (int n = 0; n < 128; n++)
+      if (settled_from[n] < lo)
+        lo = settled_from[n];
+    for (int idx = log_n - 1; idx >= lo; idx--) begin
+      j = int'(log_instr[idx]);
+      if (idx >= settled_from[j]) begin
+        side = int'(log_rec[idx][45]);
+        level = int'(log_rec[idx][44:40]);
+        bank = 4 * (j & 3) + ((((level >> 1) & 3) ^ (side << 1) ^ ((j >> 2) & 3)) & 3);
+        address = ((j >> 2) << 3) | (side << 2) | ((level >> 3) & 3);
+        if (word[bank] < 0)
+          word[bank] = address;
+        else if (word[bank] != address)
+          return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
 
   // apply the updates of j up to s to its book
   task automatic fold(input int j, input logic [31:0] s, input logic [31:0] limit);
@@ -729,7 +794,7 @@ module snap_cycler_checker (
     ptr = sched_step(j, w_first, w_last, w_stride);
   endtask
 
-  task automatic check_schedule(input int j, input bit rw);
+  task automatic check_schedule(input int j, input bit rw, input bit free);
     bit prepared;
     sched_first = 0;
     if (stop_active) begin
@@ -741,6 +806,16 @@ module snap_cycler_checker (
     if (exp_no_abort && rw)
       err($sformatf("rewalk of %0d where no overflow is expected", j));
     prepared = 1'b0;
+    if (free) begin
+      // several owed rewalks, or one that this model lost track of: check_owed judges their order
+      due_instr.delete();
+      due_passed.delete();
+      due_grace = 1'b0;
+      after_v = 1'b0;
+      oblig_soft = 1'b1;
+      if (rw && owed[j])
+        return;
+    end
     if (due_instr.size() != 0) begin
       for (int n = 0; n < due_instr.size(); n++) begin
         if (rw && j == due_instr[n]) begin
@@ -798,6 +873,44 @@ module snap_cycler_checker (
       end else
         after_seen = 1'b1;
     end
+  endtask
+
+  task automatic owed_clear();
+    for (int n = 0; n < 128; n++)
+      owed[n] = 1'b0;
+    owed_count = 0;
+  endtask
+
+  // Several owed rewalks are served in a free order. Before each, at most one scheduled walk starts after
+  // its abort beat, and after an aborted rewalk at least one does.
+  task automatic check_owed(input int j, input bit rw);
+    if (rw) begin
+      if (owed[j]) begin
+        if (owed_after[j] && owed_passed[j] == 0)
+          err($sformatf("rewalk of %0d follows its aborted rewalk with no scheduled walk between", j));
+        owed[j] = 1'b0;
+        owed_count--;
+      end
+      return;
+    end
+    for (int n = 0; n < 128; n++)
+      if (owed[n]) begin
+        owed_passed[n]++;
+        if (owed_passed[n] == 2)
+          err($sformatf("header of %0d is the second scheduled walk since the abort beat of %0d, whose rewalk is still owed",
+                        j, n));
+      end
+  endtask
+
+  task automatic owe_rewalk(input int j, input bit rw);
+    if (owed[j])
+      return;
+    owed[j] = 1'b1;
+    owed_passed[j] = 0;
+    owed_after[j] = rw;
+    owed_count++;
+    if (owed_count > owed_max_pub)
+      owed_max_pub <= owed_count;
   endtask
 
   // an abort beat of j waits for its rewalk
@@ -914,8 +1027,9 @@ module snap_cycler_checker (
       err($sformatf("header of %0d while the snapshot of %0d has not ended", j, snap_instr));
     if (snap_data[511:73] != '0 || snap_data[7] != 1'b0 || snap_side != 1'b0 || snap_count != 4'd0)
       err($sformatf("header of %0d has nonzero reserved fields", j));
-    out_of_turn = rw && abort_waiting(j);
-    check_schedule(j, rw);
+    out_of_turn = rw && (abort_waiting(j) || owed[j]);
+    check_schedule(j, rw, owed_count >= 2 || (rw && owed[j] && !abort_waiting(j)));
+    check_owed(j, rw);
     check_pass_number(j, rw, out_of_turn, int'(snap_data[72:65]));
     if (!pb_known[j])
       err($sformatf("instrument %0d walked before its price base was written", j));
@@ -929,6 +1043,7 @@ module snap_cycler_checker (
                     j, s, drained_last[j]));
 `endif
     fold(j, s, offer_limit);
+    snap_settle = (head[j] >= 0) ? head[j] : log_n;
     build_expected(j, b);
     cnt_hdr_prev[j] = cnt_hdr[j];
     cnt_hdr[j] = acc_total[j];
@@ -965,6 +1080,17 @@ module snap_cycler_checker (
   task automatic finish_snapshot(input bit complete);
     int cycles;
     if (complete) begin
+      settled_from[snap_instr] = snap_settle;
+      // snapshot length while the stream accepts
+      if (data_idx > 0 && ready_low_cycle < hdr_offer_cycle) begin
+        cycles = int'(data_end_cycle - hdr_cycle) + 1;
+        span_count <= span_count + 1;
+        if (cycles > span_max)
+          span_max <= cycles;
+        if (cycles > SPAN_BOUND)
+          err($sformatf("snapshot of %0d took %0d cycles from header to last data beat with the stream accepting, more than %0d",
+                        snap_instr, cycles, SPAN_BOUND));
+      end
       if (content_bad)
         err($sformatf("snapshot of %0d (sequence %0d): %s", snap_instr, snap_seq, content_msg));
       else if (data_idx != exp_n)
@@ -1188,6 +1314,7 @@ module snap_cycler_checker (
       err($sformatf("rewalk of %0d aborted although snap_ready stayed high", snap_instr));
     timing_on = 1'b0;
     aborts_done++;
+    owe_rewalk(snap_instr, snap_rewalk);
     if (!snap_rewalk) begin
       due_instr.push_back(snap_instr);
       due_passed.push_back(1'b0);
@@ -1314,6 +1441,7 @@ module snap_cycler_checker (
           stop_active = 1'b0;
           resume_v = 1'b1;
           oblig_soft = 1'b1;
+          owed_clear();
           // the first walk is timed from a response taken at once after the block has been idle
           if (cycle == b_offer_cycle && quiet_since(b_offer_cycle) && en_off_cycle + QUIET <= b_offer_cycle
               && due_instr.size() == 0 && !after_v) begin
@@ -1341,6 +1469,7 @@ module snap_cycler_checker (
         pend_stride = reg_stride;
         pend_grace = reg_en ? grace_now() : 0;
         oblig_soft = 1'b1;
+        owed_clear();
       end
       A_PB_INDEX: begin
         note_change(word, reg_value(word));
