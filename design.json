@@ -59,15 +59,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=bank_rate +seed=2",
+      "+test=bank_rate+group_retire +seed=2",
       "+test=freeze_window+pass_wrap +seed=3",
       "+test=drain+pass_enable +seed=4",
       "+test=drain_edges +seed=5",
-      "+test=overflow+pass_rewalk +seed=6",
-      "+test=schedule+pass_schedule +seed=7",
+      "+test=overflow+pass_rewalk+owed_rewalks +seed=6",
+      "+test=schedule+pass_schedule+schedule_cut +seed=7",
       "+test=resets+pass_core_reset+pass_axi_reset +seed=8",
       "+test=reset_transfer +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=backpressure +seed=10",
+      "+test=backpressure+rewalk_hold +seed=10",
       "+test=review +seed=11",
       "+test=axi +seed=12"
     ]

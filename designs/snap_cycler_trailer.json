@@ -61,15 +61,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=bank_rate +seed=2 +trailer=full",
+      "+test=bank_rate+group_retire +seed=2 +trailer=full",
       "+test=freeze_window+pass_wrap +seed=3 +trailer=fulldrain",
       "+test=drain+pass_enable +seed=4 +trailer=hot",
       "+test=drain_edges +seed=5 +trailer=empty",
-      "+test=overflow+pass_rewalk +seed=6 +trailer=stalls",
-      "+test=schedule+pass_schedule +seed=7 +trailer=overflow",
+      "+test=overflow+pass_rewalk+owed_rewalks +seed=6 +trailer=stalls",
+      "+test=schedule+pass_schedule+schedule_cut +seed=7 +trailer=overflow",
       "+test=resets+pass_core_reset+pass_axi_reset +seed=8 +trailer=onebank",
       "+test=reset_transfer +seed=9 +verilator+rand+reset+2 +verilator+seed+9 +trailer=single",
-      "+test=backpressure +seed=10 +trailer=workload +trailer_seed=1",
+      "+test=backpressure+rewalk_hold +seed=10 +trailer=workload +trailer_seed=1",
       "+test=review +seed=11",
       "+test=axi +seed=12 +trailer=drain_end"
     ]

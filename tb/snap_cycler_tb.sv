@@ -263,19 +263,57 @@ module snap_cycler_tb;
     scan_in <= rng_oe[15:0];
   end
 
-  // snapshot consumer: 0 always ready, 1 random percent, 2 one cycle in ready_every, 3 held low
+  // snapshot consumer: 0 always ready, 1 random percent, 2 one cycle in ready_every, 3 held low,
+  // 4 after a data beat is offered, low for 1 to 40 cycles with probability one half,
+  // 5 a stall sequence after a header of stall_instr (any with -1) is taken, stall_shots times (without end
+  // while negative), with stall_rewalk 0 only after a header without rewalk, 1 only after a rewalk
+  // The sequence waits stall_delay cycles, then snap_ready is low for stall_len cycles, high for stall_gap and
+  // low for stall_len2.
   int ready_mode = 0;
   int ready_pct = 100;
   int ready_every = 4;
   int ready_phase = 0;
+  int stall_instr = -1;
+  int stall_rewalk = -1;
+  int stall_shots = -1;
+  int stall_delay = 0;
+  int stall_len = 12;
+  int stall_gap = 0;
+  int stall_len2 = 0;
+  int stall_step = 0;
+  int stall_left = 0;
 
   always @(posedge clk) begin : ready_driver
     rng_ready = xs_next(rng_ready);
     ready_phase = (ready_phase + 1) % ((ready_every > 0) ? ready_every : 1);
+    if (stall_left > 0)
+      stall_left--;
+    else if (ready_mode == 4 && snap_valid === 1'b1 && snap_kind === 2'd1 && rng_ready[63]) begin
+      stall_step = 2;
+      stall_left = 1 + int'(rng_ready[31:0] % 40);
+    end else if (ready_mode == 5 && stall_step == 0 && stall_shots != 0 && snap_valid === 1'b1
+                 && snap_ready === 1'b1 && snap_kind === 2'd0
+                 && (stall_instr < 0 || int'(snap_data[6:0]) == stall_instr)
+                 && (stall_rewalk < 0 || int'(snap_data[64]) == stall_rewalk)) begin
+      stall_step = 1;
+      stall_left = stall_delay;
+      if (stall_shots > 0)
+        stall_shots--;
+    end
+    while (stall_step != 0 && stall_left == 0) begin
+      stall_step = (stall_step == 4 || ready_mode != 5) ? 0 : stall_step + 1;
+      case (stall_step)
+        2: stall_left = stall_len;
+        3: stall_left = stall_gap;
+        4: stall_left = stall_len2;
+        default: ;
+      endcase
+    end
     case (ready_mode)
       0: snap_ready <= 1'b1;
       1: snap_ready <= (rng_ready[63:32] % 100) < ready_pct;
       2: snap_ready <= (ready_phase == 0);
+      4, 5: snap_ready <= !(stall_step == 2 || stall_step == 4);
       default: snap_ready <= 1'b0;
     endcase
   end
@@ -288,7 +326,7 @@ module snap_cycler_tb;
   // ingest traffic
   //   hot kinds: 0 levels 0 to 3 of both sides, 1 bid 0, ask 0, bid 1, ask 1 in turn,
   //   2 the two levels of one bid word, 3 levels 0 to 7 of both sides,
-  //   4 the eight words of bank position 0, 5 any level
+  //   4 the eight words of bank position 0, 5 any level, 6 ask levels 6 and 7 in turn
   // With tr_space set, an update on another word than its bank's last one comes at least tr_space cycles after
   // it. An update that would come sooner moves to another bank without a new draw, so the seed's other updates
   // stay as they were.
@@ -388,6 +426,10 @@ module snap_cycler_tb;
           w = hot_turn % 8;
           side = w / 4;
           level = ((w % 4) << 3) | ((rot ^ (side << 1)) << 1) | trand(2);
+        end
+        6: begin
+          side = 1;
+          level = 6 + hot_turn % 2;
         end
         default: begin
           side = trand(2);
@@ -2452,6 +2494,226 @@ module snap_cycler_tb;
     settle(36, 37, 1);
   endtask
 
+  // owed rewalks
+
+  // 113 to 115 walked with snap_ready high one cycle in six while every update goes to one of them in turn,
+  // so that every walk and every rewalk overflows after its header and is aborted. Aborted rewalks wait for
+  // a scheduled walk, and the abort of that walk makes three rewalks owed at once; each must still come before
+  // a second scheduled walk.
+  task automatic run_owed_rewalks();
+    int n;
+    int count;
+    bit stop;
+    max_cycles = int'(chk.cycle) + 12000;
+    restart_run();
+    write_bases(113, 115, 1);
+    for (int i = 113; i <= 115; i++)
+      fill_book(i);
+    set_schedule(113, 115, 1);
+    chk.owed_max_pub <= 0;
+    ready_every <= 6;
+    set_ready(2, 0);
+    set_enable(1'b1);
+    stop = 1'b0;
+    n = 0;
+    fork
+      while (!stop) begin
+        if (dir_shadow - dir_rd_pub < 4) begin
+          send(113 + n % 3, (n / 96) % 2, (n / 3) % 32, 24'(n + 1), 16'(n));
+          n++;
+        end else
+          @(posedge clk);
+      end
+      begin
+        count = chk.hdr_count_pub;
+        for (int t = 0; t < 6000 && chk.hdr_count_pub < count + 60; t++)
+          @(posedge clk);
+        stop = 1'b1;
+      end
+    join
+    set_ready(0, 100);
+    $display("owed rewalks: at most %0d owed at once, %0d aborts", chk.owed_max_pub, chk.aborts_done);
+    if (chk.owed_max_pub < 3)
+      tb_err($sformatf("owed rewalks: at most %0d rewalks owed at once, three expected", chk.owed_max_pub));
+    wait_sent();
+    cycles(100);
+    settle(113, 115, 1);
+  endtask
+
+  // schedule write against an overflow
+
+  // The stream stalls for 12 cycles from d cycles after the header of 111, so the walk of 109 stays frozen
+  // ahead of its header while twelve updates of it overflow its queue. The same SCHEDULE value is written e
+  // cycles after the updates, so that in some of the offsets the restart reaches the walker in the cycle of
+  // the overflow. The walk that the overflow cut is never seen, and the new first, 108, starts a pass next.
+  // The trailer revision's stream lags the walker, so its stalls start earlier. From d 8 on there the old
+  // walks of 108 and 109 both show after the write, which the schedule model does not follow.
+  task automatic run_schedule_cut();
+    int j;
+    bit rw;
+    int p;
+    bit seen;
+    int id;
+    int d_first;
+`ifdef SNAP_CYCLER_TRAILER
+    d_first = 4;
+`else
+    d_first = 6;
+`endif
+    max_cycles = int'(chk.cycle) + 6000;
+    restart_run();
+    write_bases(108, 111, 1);
+    for (int i = 108; i <= 111; i++) begin
+      for (int s = 0; s < 2; s++)
+        for (int level = 0; level < 32; level++)
+          if (urand(10) < 7)
+            send(i, s, level, 24'(urand(32'h00FF_FFFF) + 1), 16'(urand(65536)));
+      wait_sent();
+    end
+    set_schedule(108, 111, 1);
+    stall_instr <= 111;
+    stall_rewalk <= -1;
+    stall_len <= 12;
+    stall_gap <= 0;
+    stall_len2 <= 0;
+    stall_shots <= 0;
+    set_ready(5, 0);
+    set_enable(1'b1);
+    for (int d = d_first; d < d_first + 4; d++)
+      for (int e = 2; e <= 5; e++) begin
+        need_header(108, 400);
+        stall_delay <= d;
+        stall_shots <= 1;
+        need_header(111, 100);
+        cycles(d);
+        for (int k = 0; k < 12; k++)
+          send(109, k % 2, k, 24'(1000 * d + 100 * e + k + 1), 16'(k));
+        cycles(e);
+        axi_w_start(R_SCHEDULE, 32'h0001_6F6C, 4'hF, 0, 0, 0, id);
+        next_header(200, j, rw, p, seen);
+        if (seen)
+          $display("schedule write at offsets %0d and %0d: next header %0d (rewalk %0d, pass %0d)", d, e, j, rw, p);
+        else
+          tb_err("schedule write against an overflow: no header within 200 cycles");
+        wait_sent();
+        need_header(110, 200);
+      end
+    set_ready(0, 100);
+    settle(108, 111, 1);
+  endtask
+
+  // rewalk hold
+
+  // Every update on one word of 24, which is walked alone, and the stream stalled for 1 to 40 cycles after
+  // half of the data beats. Every walk overflows, and a rewalk's overflow holds ingest at most until its
+  // last read, eight cycles.
+  task automatic run_rewalk_hold();
+    int rewalks;
+    max_cycles = int'(chk.cycle) + 20000;
+    restart_run();
+    write_base(24, pick_base(24));
+    fill_book(24);
+    set_schedule(24, 24, 0);
+    set_enable(1'b1);
+    wait_complete(24, 1, 400);
+    rewalks = chk.rewalks_pub;
+    chk.hold_max <= 0;
+    traffic(100, 24, 24, 1, 32, 0);
+    hot(24, 1, 6);
+    set_ready(4, 0);
+    cycles(2000);
+    set_ready(0, 100);
+    cycles(50);
+
+    // the stream stalls for 40 cycles after a header of 24, takes gap beats and stalls again for len cycles,
+    // which ends the stall in each cycle around the ninth update of a rewalk that is ready to read
+    stall_instr <= 24;
+    stall_len <= 40;
+    stall_delay <= 0;
+    stall_shots <= 0;
+    set_ready(5, 0);
+    for (int rw = 0; rw < 2; rw++)
+      for (int gap = 1; gap <= 3; gap++)
+        for (int len = 1; len <= 12; len++) begin
+          stall_rewalk <= rw;
+          stall_gap <= gap;
+          stall_len2 <= len;
+          stall_shots <= 1;
+          cycles(2);
+          while (stall_shots != 0 || stall_step != 0)
+            @(posedge clk);
+          cycles(40);
+        end
+    traffic_off();
+    set_ready(0, 100);
+    wait_sent();
+    cycles(100);
+    $display("rewalk hold: %0d rewalks, longest hold %0d cycles", chk.rewalks_pub - rewalks, chk.hold_max);
+    if (chk.rewalks_pub == rewalks || chk.hold_max == 0)
+      tb_err("rewalk hold: no rewalk of 24 held ingest");
+    settle(24, 24, 1);
+  endtask
+
+  // bank retire rate under a held group
+
+  // The walker holds group 1 with sixteen full books (schedule 1 to 61, stride 4) while every update goes to
+  // another word of bank position 2 of that group, from instruments 65 to 125 in turn. The bank retires an
+  // entry at least every three cycles, and a snapshot takes at most 25 cycles.
+  task automatic run_group_retire();
+    int h;
+    int w;
+    int n;
+    bit stop;
+    longint unsigned offered;
+    longint unsigned accepted;
+    max_cycles = int'(chk.cycle) + 12000;
+    restart_run();
+    write_bases(1, 125, 4);
+    for (int i = 1; i <= 61; i += 4)
+      fill_book(i);
+    set_schedule(1, 61, 4);
+    set_enable(1'b1);
+    cycles(100);
+    stop = 1'b0;
+    n = 0;
+    fork
+      while (!stop) begin
+        if (dir_shadow - dir_rd_pub < 4) begin
+          h = 65 + 4 * (n % 16);
+          w = (n / 16) % 8;
+          send(h, w / 4, bank_level(h, 2, w, n % 2), 24'(urand(32'h00FF_FFFF) + 1), 16'(n));
+          n++;
+        end else
+          @(posedge clk);
+      end
+      begin
+        cycles(200);
+        chk.meas_on <= 1'b1;
+        chk.span_max <= 0;
+        chk.span_count <= 0;
+        offered = chk.ingest_cycles;
+        accepted = chk.ingest_accepted;
+        cycles(3000);
+        chk.meas_on <= 1'b0;
+        cycles(1);
+        offered = chk.ingest_cycles - offered;
+        accepted = chk.ingest_accepted - accepted;
+        stop = 1'b1;
+      end
+    join
+    $display("group retire: %0d of %0d offered updates accepted in 3000 cycles, %0d snapshots, longest %0d cycles",
+             accepted, offered, chk.span_count, chk.span_max);
+    if (offered != 3000)
+      tb_err($sformatf("group retire: updates offered in %0d of 3000 cycles", offered));
+    if (accepted < 1000)
+      tb_err($sformatf("group retire: %0d updates accepted in 3000 cycles, at least 1000 expected", accepted));
+    if (chk.span_count == 0 || chk.span_max > 25)
+      tb_err($sformatf("group retire: %0d snapshots, longest %0d cycles, at most 25 expected", chk.span_count,
+                       chk.span_max));
+    wait_sent();
+    settle(1, 125, 4);
+  endtask
+
   // watchdog
   always @(posedge clk) begin
     if (chk.cycle == longint'(max_cycles)) begin
@@ -2516,6 +2778,10 @@ module snap_cycler_tb;
       "pass_core_reset": run_pass_core_reset();
       "pass_axi_reset": run_pass_axi_reset();
       "pass_rewalk": run_pass_rewalk();
+      "owed_rewalks": run_owed_rewalks();
+      "schedule_cut": run_schedule_cut();
+      "rewalk_hold": run_rewalk_hold();
+      "group_retire": run_group_retire();
       default: tb_err($sformatf("unknown test %s", name));
     endcase
   endtask
