@@ -17,9 +17,9 @@ The bench has four drivers, each with its own random number generator seeded fro
    * - driver
      - behaviour
    * - ingest
-     - Offers directed updates first, each held until accepted, then random traffic. Random traffic has a rate, an instrument range and stride, a level range, a share of zero quantities, and an optional hot instrument that takes exactly one offer in N with one of six level patterns (best four levels of both sides, the R1 cycle bid 0, ask 0, bid 1, ask 1, the two levels of one word, the best eight levels, the eight words of one bank, any level). It can also keep a bank spacing (see Sustained workload). Sequence numbers increase over all updates, so that a header sequence selects a prefix of every instrument's updates. Reserved bits are random.
+     - Offers directed updates first, each held until accepted, then random traffic. Random traffic has a rate, an instrument range and stride, a level range, a share of zero quantities, and an optional hot instrument that takes exactly one offer in N with one of seven level patterns (best four levels of both sides, the R1 cycle bid 0, ask 0, bid 1, ask 1, the two levels of one word, the best eight levels, the eight words of one bank, any level, ask levels 6 and 7 in turn). It can also keep a bank spacing (see Sustained workload). Sequence numbers increase over all updates, so that a header sequence selects a prefix of every instrument's updates. Reserved bits are random.
    * - snapshot consumer
-     - ``snap_ready`` always high, random with a given percentage, high one cycle in N, or held low.
+     - ``snap_ready`` always high, random with a given percentage, high one cycle in N, held low, or high with stalls. A stall either follows an offered data beat with probability one half and lasts 1 to 40 cycles, or follows a header of a given instrument as a sequence of a delay, a stall, a number of ready cycles and a second stall.
    * - register master
      - One ring of write requests and one of reads. Address and data go together, address first or data first with a gap, and ``bready`` and ``rready`` can be held low for a number of cycles. Up to two requests of a kind can be presented, to check that the slave answers one before it accepts the next. The master drops everything while ``axi_rst_n`` is low.
    * - pass-through and scan
@@ -44,7 +44,7 @@ Checks
    * - interface
      - checked in every run
    * - ingest
-     - ``upd_ready`` is low from the fifth ``clk`` edge after ``rst_n`` falls until 256 cycles after it rises, and high again within 288. It is never unknown once the core runs. An offered update is never held for more than 64 cycles (10 where only the rewalk rule can hold it). Where a run offers only traffic that the specification never holds, ``upd_ready`` must be high in every cycle. That traffic includes updates of a word that a full pending queue already holds, since they merge into its entry. In such a run it is also high up to the third ``clk`` edge that samples ``rst_n`` low, since no register sees the synchronized reset before it.
+     - ``upd_ready`` is low from the fifth ``clk`` edge after ``rst_n`` falls until 256 cycles after it rises, and high again within 288. It is never unknown once the core runs. An offered update is never held for more than 64 cycles (10 where only the rewalk rule can hold it). Where a run offers only traffic that the specification never holds, ``upd_ready`` must be high in every cycle. That traffic includes updates of a word that a full pending queue already holds, since they merge into its entry. In such a run it is also high up to the third ``clk`` edge that samples ``rst_n`` low, since no register sees the synchronized reset before it. Where no bank has updates of two different words in flight, no pending queue can fill and only a rewalk can hold ingest, so no hold lasts more than 8 cycles. An update is in flight from its acceptance until a complete snapshot of its instrument shows it, because the walker reads a bank only after its engine holds no update that the snapshot shows.
    * - stream, handshake
      - ``snap_valid`` is low during the core reset and the init sweep. Once high, the beat and ``snap_valid`` hold until the beat is taken, except when the core reset cuts it, which it does after the third ``clk`` edge that samples ``rst_n`` low at the earliest. No field of a taken beat is unknown.
    * - stream, beats
@@ -54,11 +54,13 @@ Checks
    * - stream, trailer
      - In the trailer revision only (see Trailer revision).
    * - walk schedule
-     - Every header without ``rewalk`` is the next scheduled instrument (first, first plus stride while at most last, a stride of 0 taken as 1, only first when first exceeds last). After the abort of a walk the next header is its rewalk, or the next scheduled walk, which may already have been prepared, and then the rewalk. After an aborted rewalk the next header is the next scheduled walk, which may be the same instrument without ``rewalk``, and the rewalk is still owed after it. A rewalk in the normal place needs at least nine updates of it since its walk before last, and no rewalk follows a complete snapshot out of turn. A SCHEDULE write takes effect at the next walk to start, and a walk already started under the old or an intermediate schedule may show first. No header follows the clearing of ``enable``, by a write or by the register reset, except the walks already started. After a core reset walking resumes at first.
+     - Every header without ``rewalk`` is the next scheduled instrument (first, first plus stride while at most last, a stride of 0 taken as 1, only first when first exceeds last). After the abort of a walk the next header is its rewalk, or the next scheduled walk, which may already have been prepared, and then the rewalk. After an aborted rewalk the next header is the next scheduled walk, which may be the same instrument without ``rewalk``, and the rewalk is still owed after it. A rewalk in the normal place needs at least nine updates of it since its walk before last, and no rewalk follows a complete snapshot out of turn. A SCHEDULE write takes effect at the next walk to start, and a walk already started under the old or an intermediate schedule may show first. No header follows the clearing of ``enable``, by a write or by the register reset, except the walks already started. After a core reset walking resumes at first. Several owed rewalks are served in a free order: before each rewalk at most one header without ``rewalk`` follows its abort beat, and after an aborted rewalk at least one does. This rule holds for every owed rewalk until a ``SCHEDULE`` write, the setting of ``enable`` or a reset, and while two or more rewalks are owed it takes the place of the fixed order above.
    * - walk timing
      - In a stretch that starts with the write that sets ``CTRL.enable`` after 40 idle cycles, and lasts while ``snap_ready`` stays high, no update is accepted, no register write is answered and neither reset is asserted, every header, data beat and trailer is presented in exactly the cycle that the interface specification gives (Walk timing): the first walk starts 8 cycles after the write response is first presented (9 in the trailer revision), the next walk of another instrument 9 cycles after the one before, and the next walk of the same instrument 14 cycles after it. In the trailer revision the stretch also ends at a beat presented more than one cycle after it was ready.
    * - rewalk
      - A rewalk is not aborted while ``snap_ready`` stayed high from 64 cycles before its header was offered until the abort.
+   * - snapshot length
+     - A complete snapshot with ``snap_ready`` high from its header to its last data beat takes at most 25 cycles from the header to the last data beat, the worst case of the Snapshot cycler specification (Worst cases).
    * - price bases
      - A header carries the base last written for its instrument, the previous one for the two headers after a write, or either of the two after a write cut by a reset, which a later read of ``PB_DATA`` resolves. Records use the header's base. ``PB_DATA`` reads return the stored base.
    * - registers
@@ -131,6 +133,31 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
      - Every register and eight unmapped addresses: reset values, all-ones writes, byte strobes, writes to read-only addresses, the three channel orders with gaps and held responses, two queued requests of each kind, price-base writes with strobes, a read and a write of one register at once, price-base accesses during a core reset and its sweep, and three pairs of back-to-back price-base writes under one update a cycle. Last, 256 updates at one a cycle over instruments 0 to 127 and back keep the sequence memory's write port busy behind a parked write while two price-base writes to one instrument follow.
      - Exact reset values, SLVERR during the reset and sweep, counters 0 after it, ``STATUS.walking`` seen 1 while walking, ingest never held during the writes, and behind the busy write port OKAY for the first write and SLVERR for the second.
      - S3, S6, register behaviour
+
+Chained walker tests
+~~~~~~~~~~~~~~~~~~~~
+
+Four directed tests are chained behind four of the runs, because the sign-off command takes twelve runs at most. Each starts from both resets at their minimum length. They hold the walker and the bank engines to the rules above where the walker owes three rewalks, meets a schedule restart and an overflow in one cycle, ends a rewalk's hold late, or gives a full engine too few cycles. On the RTL of commit 133324f all four fail in both revisions (see Misses and weaknesses).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - test
+     - chained behind
+     - stimulus and own checks
+   * - ``owed_rewalks``
+     - ``overflow``, ``pass_rewalk``
+     - Schedule 113 to 115 with full books, ``snap_ready`` high one cycle in six, and one update a cycle, on the three instruments in turn. Every walk and every rewalk overflows after its header and ends with an abort beat, so aborted rewalks wait for a scheduled walk, whose abort makes three rewalks owed at once. Runs for 60 headers. Three rewalks must have been owed at once.
+   * - ``schedule_cut``
+     - ``schedule``, ``pass_schedule``
+     - Schedule 108 to 111 (``SCHEDULE`` 0x0001_6F6C) with books about 70% full. In each of 16 rounds the stream stalls for 12 cycles from ``d`` cycles after the header of 111, twelve updates of 109 on distinct levels follow, and the same ``SCHEDULE`` value is written ``e`` cycles after them, with ``e`` from 2 to 5 and ``d`` from 6 to 9 (4 to 7 in the trailer revision, whose stream lags the walker). In some rounds the restart reaches the walker in the cycle in which the ninth update overflows the queue of 109 ahead of its header. A header must follow every write.
+   * - ``rewalk_hold``
+     - ``backpressure``
+     - Schedule of 24 alone with a full book and every update on its ask levels 6 and 7 in turn. First 2,000 cycles in which each offered data beat stalls the stream for 1 to 40 cycles with probability one half. Then 72 rounds in which the stream stalls for 40 cycles after a header of 24 (without ``rewalk``, then with it), takes 1 to 3 beats and stalls again for 1 to 12 cycles, which ends the stall in each cycle around the ninth update of a rewalk whose header has been sent. A rewalk must have held ingest.
+   * - ``group_retire``
+     - ``bank_rate``
+     - Schedule 1 to 61, stride 4, with all sixteen books full, so that the walker reads group 1 in eight of every nine cycles. One update a cycle, each on another word of bank position 2 of group 1, from instruments 65 to 125 in turn. Over a window of 3,000 cycles an update must be offered in every cycle and at least 1,000 accepted, one for each entry that the bank retires every three cycles (Snapshot cycler specification, Worst cases), and no snapshot may take more than 25 cycles.
 
 Sustained workload
 ~~~~~~~~~~~~~~~~~~
@@ -666,6 +693,13 @@ Misses and weaknesses
 
 The following are listed misses.
 
+* On the RTL of commit 133324f the four chained walker tests fail in both revisions. Their runs are the bench's only failures.
+
+  * ``owed_rewalks``: the walker keeps two owed rewalks and drops a third, whose instrument then takes two scheduled walks without its rewalk. ``ERROR cycle 8531: header of 114 is the second scheduled walk since the abort beat of 114, whose rewalk is still owed`` (base), and the same line at cycle 8149 in the trailer revision.
+  * ``schedule_cut``: the rewalk of the walk that the overflow cut survives a restart in the same cycle and takes the place of the new first, so 108 starts no pass. ``ERROR cycle 14882: schedule order: header of 109 where 110 is next`` (base, five rounds, two of them as ``header of 109: the rewritten schedule starts at 108``), and the first line at cycle 14525 in the trailer revision (five rounds).
+  * ``rewalk_hold``: a rewalk's hold that starts in the cycle in which a stall ends lasts nine cycles, because the walker reads nothing in that cycle. ``ERROR cycle 10249: ingest held for more than 8 cycles, and no bank has updates of two words in flight`` (base, one directed round), and the same line at cycle 7188 in the trailer revision (its random stalls) and twice more in its directed rounds.
+  * ``group_retire``: a bank of the group that the walker holds retires one entry every four cycles. ``ERROR cycle 24119: group retire: 750 updates accepted in 3000 cycles, at least 1000 expected`` (base), and the same at cycle 24305 in the trailer revision. Its snapshots take 15 cycles.
+
 * None on the RTL of commit 36e45f8. The trailer revision's mutant check, open in ``signoff-07`` with 24 of 30 caught against a bar of 26, passes since the walk timing check catches survivor 29 and the exact drain range survivor 8 (see Mutation check and Mutants on the trailer revision).
 
 The workload's goals (an ingest rate of 1 and the snapshot lengths) are judged over the eight load phases of its run, with seeds 1 to 8, in the sustained workload's traffic class (see Sustained workload). No seed misses them. Traffic outside that class, such as the uniform traffic of the earlier bench, holds ingest and stretches full books in the cases that the specification allows, about once in 24,000 updates and once in 900 full books.
@@ -675,6 +709,12 @@ Before commit 36e45f8 a yield to a full engine could cost the walker three cycle
 The trailer's drain range is held exactly only where the trailer waited for the drain and the ingest port is seen to have passed the last update on, which were 247 of the 9,457 trailers of the twelve runs on the RTL of commit 2fe0dec (75 in ``drain``, 36 in ``overflow``, 31 in ``reset_transfer``, 23 in ``axi`` with ``drain_end``, none in ``bank_rate``). In every other trailer only the bounds are checked, so a ``last_sequence`` one update short, or a wrong ``none_queued``, passes there as long as it keeps them.
 
 The walk timing check covers only the stretches that follow a write setting ``CTRL.enable`` after an idle block, which occur in ``bank_rate``, ``overflow`` and ``axi``. The cadence of a one-instrument schedule with deltas, and walk starts under traffic, are not held to a figure, since the interface specification gives none.
+
+The cycles that ``schedule_cut`` and ``rewalk_hold`` aim at lie inside the walker. A change of the walker's timing can move them out of the tests' offsets, and the tests then pass without meeting them, since the ports do not show them. ``owed_rewalks`` checks at the ports that three rewalks were owed at once.
+
+The checker's schedule model does not follow one order after a ``SCHEDULE`` write. In the trailer revision, with the stall of ``schedule_cut`` starting 8 or 9 cycles after the header of 111, the old walks of 108 and 109 both show after the write, 109 is aborted and rewalked, and then the new first, 108, comes. It takes the old walk of 108 for the new first and reports ``schedule order: header of 108 where 110 is next``, so those offsets are left out of the test. The owed-rewalk rule is dropped at every ``SCHEDULE`` write, setting of ``enable`` and reset, so the order of rewalks owed across one is not checked.
+
+The hold bound of 8 cycles applies only while no bank has updates of two words in flight, which traffic over many words of a group never gives. There only the bounds of 64 and 10 cycles apply.
 
 Not checked
 -----------
@@ -693,7 +733,7 @@ The following are not checked by this testbench.
 * The cycle in which a walk starts under traffic, back-pressure or register writes, or after a ``SCHEDULE`` write while walking, for which the specification gives no exact latency.
 * Sequence numbers that wrap at 2^32, which the specification forbids within one instrument.
 * Beat timing outside the stretches of the walk timing check, and the drain bounds of the specification, which the ports show only added to the walker's own setup time. There only the 40-cycle bound between snapshots is checked, and in the trailer revision's ``full`` and ``fulldrain`` runs a full book at least every 10 cycles.
-* Holds of ingest under traffic on several words of one bank, which the specification allows whenever a pending queue is full.
+* Holds of ingest under traffic on several words of one bank, which the specification allows whenever a pending queue is full, beyond the bounds of 64 and 10 cycles.
 * Test mode beyond running with both resets high, and any reset in test mode, whose timing the bypass changes.
 * In metal revision 1, the pass number of a rewalk of ``first`` that repeats both an aborted walk and a walk cut before its header. The walker keeps one pending rewalk per instrument, and the case looks unreachable, since a cut walk is not queued when its instrument already owes a rewalk, but that rests on reading the RTL and no run or proof shows it.
 * In metal revision 1, where walking resumes when ``CTRL.enable`` is set again while a header of an earlier walk has not yet left the stream. The schedule model accepts a header of ``first`` or of the next scheduled instrument there, and only a header of ``first`` starts a pass.
