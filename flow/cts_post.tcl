@@ -112,8 +112,12 @@ proc port_figures {label means} {
     }
 }
 port_figures before $port_means
-lassign [port_balance $corner $mean] tried kept
-puts "clock tree: $kept of $tried port registers moved to other leaves"
+# Rounds go on while one keeps a move, since a move changes the leaves' arrivals that the next one reads.
+for {set round 0} {$round < 3} {incr round} {
+    lassign [port_balance $corner $mean] tried kept
+    puts "clock tree: $kept of $tried port registers moved to other leaves"
+    if {$kept == 0} break
+}
 port_figures after $port_means
 
 # delay at the earlier root

@@ -2,15 +2,15 @@
 # Sign-off holds every register on a port path within 5% of the period of the registers' mean clock
 # arrival, at every corner. The tree builder balances all sinks together and leaves whole regions 30 to 40 ps
 # apart at the slow corner, so each port register further than 15 ps from the mean moves to a leaf within
-# 20 um whose registers lie nearer the mean. No leaf takes more than three moved registers, so that its own
+# 40 um whose registers lie nearer the mean. No leaf takes more than four moved registers, so that its own
 # arrival stays where it was measured. A register that ends further from the mean than before goes back to
 # its own leaf, and all go back if the port registers' spread grew. Hanging registers on the branch above
 # a leaf was tried and slowed that branch for every leaf below it. A register moves only
 # within the branch of its own clock gate, or of the free clock, since a move across a gate would change
 # when it is clocked.
 set ::balance_limit 15.0
-set ::balance_radius 20000
-set ::balance_capacity 3
+set ::balance_radius 40000
+set ::balance_capacity 4
 
 proc register_clock_iterm {inst} {
     foreach iterm [$inst getITerms] {
