@@ -37,7 +37,7 @@ SYNTH_CMD = $(SYNTH_EXE) --run-record $(1)/run.json $(SYNTH_SCRIPT)
 # mean clock arrival and the two clocks must meet at their crossing, so the tree is held to 30 ps.
 PNR_CTS_BUFFERS = BUFx12_ASAP7_75t_R
 ifeq ($(REVISION),trailer)
-PNR_CTS_BUFFERS = BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+PNR_CTS_BUFFERS = BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 endif
 PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                -buf_list {$(PNR_CTS_BUFFERS)} -max_skew 30
