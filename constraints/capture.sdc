@@ -5,7 +5,13 @@ source /opt/signoff/sdc.tcl
 # Both clocks come from the tester at 200 MHz with aligned rising edges. Chains never mix the two domains.
 create_clock -name clk -period 5000 [get_ports clk]
 create_clock -name axi_clk -period 5000 [get_ports axi_clk]
-set_clock_latency -source 0 [get_clocks {clk axi_clk}]
+
+# port alignment
+# The specification's alignment error of 10 ps at the ports is not limited to functional mode, so it enters
+# here too, and capture launches and captures the crossing paths on these clocks.
+set_clock_latency -source 0 [get_clocks clk]
+set_clock_latency -source -early -10 [get_clocks axi_clk]
+set_clock_latency -source -late 10 [get_clocks axi_clk]
 
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

@@ -6,9 +6,15 @@ create_clock -name clk -period 851 [get_ports clk]
 
 # axi_clk is the chip's divide-by-two of clk, delivered on its own port with its rising edges aligned to every
 # other clk rising edge, so the two form one synchronous family and their crossings are timed as ordinary paths.
-# The chip guarantees that alignment at the ports; it enters here as equal source latency on both clocks.
 create_clock -name axi_clk -period 1702 -waveform {0 851} [get_ports axi_clk]
-set_clock_latency -source 0 [get_clocks {clk axi_clk}]
+
+# port alignment
+# The chip aligns axi_clk to clk at the ports within 10 ps, which enters as early and late source latency on
+# axi_clk, so every crossing path carries it. The timer credits it back between axi_clk registers, but not on
+# paths from the AXI inputs, whose budgets count from a register's clock pin, so their hold carries it twice.
+set_clock_latency -source 0 [get_clocks clk]
+set_clock_latency -source -early -10 [get_clocks axi_clk]
+set_clock_latency -source -late 10 [get_clocks axi_clk]
 
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

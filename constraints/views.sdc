@@ -8,3 +8,7 @@ proc set_driving_cell {args} {}
 source constraints/func.sdc
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
+
+# The views hold no path between the two clocks, and the chip times its own clock arrival at each clock pin, so
+# the alignment error of the ports stays out of their arcs rather than being counted twice.
+set_clock_latency -source 0 [get_clocks axi_clk]
