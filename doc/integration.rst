@@ -83,7 +83,7 @@ The Liberty views give the insertion delay of each tree and the block's own arcs
 Clocks
 ------
 
-The chip must deliver ``axi_clk`` as its divide-by-two of ``clk``, with every ``axi_clk`` rising edge aligned to every other ``clk`` rising edge at the block's pins.
+The chip must deliver ``axi_clk`` as its divide-by-two of ``clk``, with every ``axi_clk`` rising edge aligned to every other ``clk`` rising edge at the block's pins within 10 ps.
 
 =============  ==========  =================================================
 clock          period      note
@@ -93,7 +93,7 @@ clock          period      note
 both, shift    5 ns        scan shift from the tester, rising edges aligned
 =============  ==========  =================================================
 
-The two clocks are one synchronous family, and the block carries no synchronizer between them. Its constraints give both clocks a source latency of 0, so they time the crossing paths with the clocks exactly aligned at the pins and budget no alignment error. An alignment error at the pins comes out of the slack of the crossing paths, so the chip must time those paths with its own error as source latency on ``axi_clk``. No run of the block has done that.
+The two clocks are one synchronous family, and the block carries no synchronizer between them. The constraints of every mode give ``clk`` a source latency of 0 and ``axi_clk`` an early source latency of -10 ps and a late one of +10 ps, so the crossing paths are timed with the two clocks up to 10 ps apart at the pins in either direction. An alignment error within 10 ps therefore needs no timing at the chip. The timer gives the paths from the AXI inputs no common-path credit for this latency, so their hold is timed with 20 ps of it, and the flow pads them for that. The timing views are written with no source latency on ``axi_clk``, because they hold no path between the two clocks and the chip times its own clock arrival at each pin.
 
 Inside the block each clock has its own tree, and the ``axi_clk`` tree is delayed at its root so that the two trees reach the crossing registers together. At the end of the ECO the launch and capture means of the crossing registers differ by 20.4 ps at most in run ``route-17`` and by 15.7 ps at most in run ``trailer-11``, at either corner and in either direction. The widest single pair of a launch and a capture register is 36.9 ps apart in ``route-17`` and 36.2 ps in ``trailer-11``.
 
