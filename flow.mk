@@ -175,10 +175,11 @@ spares-map: gds
 flow: gds picture spares-map check-floorplan views check-clock-groups
 	$(PYTHON) flow/timing_triage.py $(FLOW_DIR)/orfs/reports/asap7/snap_cycler/base/routed_paths.rpt
 
-# continuous integration: the whole flow through detailed routing and the checks on its placement
+# continuous integration: the whole flow through detailed routing and the timing ECO on the routed database,
+# and the checks on its placement
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
-flow-ci: route check-floorplan
-	$(PYTHON) flow/vt_share.py $(FLOW_RESULTS)/5_route.def
+flow-ci: eco check-floorplan
+	$(PYTHON) flow/vt_share.py $(FLOW_ECO_RESULTS)/5_route.def
 
 # checks on the placed design
 check-floorplan: spares
