@@ -40,8 +40,9 @@ check_fails = (cd $(2) && $(3)) > $(2)/run.log 2>&1; status=$$?; \
         echo "$(1) did not fail as expected on the bad input, see $(2)/run.log"; exit 1; \
     fi; echo "$(1) failed on the bad input, as it must ($(2))"
 
-.PHONY: workload-probe xcheck xcheck-rtl xcheck-netlist xcheck-bad xcheck-final scan-flush scan-flush-bad scan-flush-final \
-        crossing crossing-bad vt-share-final vt-share-bad macro-match macro-match-bad
+.PHONY: workload-probe xcheck xcheck-rtl xcheck-netlist xcheck-bad xcheck-final scan-flush scan-flush-bad scan-flush-ci \
+        scan-flush-final crossing crossing-bad check-routed check-routed-bad vt-share-final vt-share-bad macro-match \
+        macro-match-bad
 
 xcheck: xcheck-rtl xcheck-netlist
 
@@ -108,6 +109,10 @@ scan-flush-bad: scan-flush
 	@$(call check_fails,SCAN,$(SCAN_DIR)/bad,$(call sim_gate_cmd,scan_flush_tb,$(abspath tests/scan/scan_flush_tb.sv) \
 	    snap_cycler.v $(MACRO_MODELS),$(CELL_MODELS)) $$(cat ../chains.f),^SCAN chain $(SCAN_CUT_CHAIN): .* bits wrong, 1 of 16 chains)
 
+# scan flush of the last database of the CI flow
+scan-flush-ci:
+	@$(MAKE) --no-print-directory scan-flush SCAN_DB=$(FLOW_ECO_RESULTS)/5_route.odb
+
 # scan flush of the finished layout
 scan-flush-final:
 	@$(MAKE) --no-print-directory scan-flush SCAN_DB=$(FLOW_ECO_RESULTS)/6_final.odb
@@ -147,6 +152,56 @@ crossing-bad:
 	@rm -rf $(CROSSING_DIR)/bad && mkdir -p $(CROSSING_DIR)/bad
 	@$(call check_fails,CROSSING,$(CROSSING_DIR)/bad,$(call crossing_cmd,crossing_bad,$(abspath \
 	    tests/cases/crossing_axi_clk_late.sdc)),^CROSSING .* beyond)
+
+# setup and hold slack of the routed database in both sign-off modes at both corners, on its extracted wires,
+# and the DRC markers that the router left in the route and in the ECO; a miss passes only where signoff/pending
+# lists it
+ROUTED_DIR = $(CHECKS_DIR)/routed
+ROUTED_DB ?= $(FLOW_ECO_RESULTS)/5_route.odb
+ROUTED_MODES = func shift
+routed_session = $(ORFS) RUN_SCRIPT=$(CURDIR)/flow/routed_timing.tcl RUN_LOG_NAME_STEM=5_5_routed_$(1) \
+    ROUTED_DB=$(abspath $(ROUTED_DB)) ROUTED_SPEF=$(abspath $(ROUTED_DIR))/5_route.spef ROUTED_MODE=$(1) \
+    ROUTED_SDC=constraints/$(1).sdc ROUTED_REPORTS=$(abspath $(ROUTED_DIR)) $(2) run \
+    > $(ROUTED_DIR)/$(1).log 2>&1 || { tail -n 5 $(ROUTED_DIR)/$(1).log; echo "ROUTED timing of mode $(1) did not run"; exit 1; }
+routed_cmd = $(PYTHON) $(CURDIR)/flow/check_routed.py --revision $(REVISION) --modes $(ROUTED_MODES) \
+    --corners slow fast --pending $(1) --timing $(2) --drc route $(3) --drc eco $(4)
+
+# The ECO routes once more after its late hold repair, if that runs, and the newer of its two reports is its last.
+check-routed:
+	@rm -rf $(ROUTED_DIR) && mkdir -p $(ROUTED_DIR)
+	@test -s $(ROUTED_DB) || { echo "ROUTED no routed database $(ROUTED_DB)"; exit 1; }
+	@$(call routed_session,func,ROUTED_EXTRACT=1)
+	@$(call routed_session,shift,)
+	@reports=$(abspath $(FLOW_REPORTS)); logs=$(abspath $(FLOW_LOGS)); \
+	eco_drc=$$(ls -t $$reports/eco_late_drc.rpt $$reports/eco_drc.rpt 2>/dev/null | head -n 1); \
+	$(call check_run,ROUTED,$(ROUTED_DIR),$(call routed_cmd,$(CURDIR)/signoff/pending,$(ROUTED_MODES:%=%.log), \
+	    $$reports/5_route_drc.rpt $$logs/5_2_route.log,$${eco_drc:-$$reports/eco_drc.rpt} $$logs/5_4_eco.log))
+
+# the check on altered copies of the real results: a setup miss, a hold miss listed in a pending copy that also
+# holds a row under which nothing fails, a lost corner, an unparsed slack line and a router DRC marker; and on a
+# missing timing log and DRC report
+ROUTED_BAD = $(ROUTED_DIR)/bad
+check-routed-bad:
+	@test -s $(ROUTED_DIR)/func.log || { echo "ROUTED run make check-routed first"; exit 1; }
+	@rm -rf $(ROUTED_BAD) && mkdir -p $(ROUTED_BAD)
+	@sed -E -f tests/cases/routed_timing_bad.sed $(ROUTED_DIR)/func.log > $(ROUTED_BAD)/func.log
+	@cp $(ROUTED_DIR)/shift.log $(ROUTED_BAD)/shift.log
+	@cat $(FLOW_REPORTS)/5_route_drc.rpt tests/cases/routed_drc_marker.rpt > $(ROUTED_BAD)/drc.rpt
+	@sed -E 's/(Number of violations = )[0-9]+\./\11./' $(FLOW_LOGS)/5_2_route.log > $(ROUTED_BAD)/route.log
+	@sed 's/REVISION/$(REVISION)/' tests/cases/routed_pending > $(ROUTED_BAD)/pending
+	@$(call check_fails,ROUTED,$(ROUTED_BAD),$(call routed_cmd,pending,func.log shift.log,drc.rpt route.log, \
+	    $(abspath $(FLOW_REPORTS))/eco_drc.rpt $(abspath $(FLOW_LOGS))/5_4_eco.log),^ROUTED func setup slow: -[0-9.]+ ps.* not listed)
+	@for line in 'func hold fast: .*, listed as routed/$(REVISION)/func/hold/fast' 'unparsed line in func.log' \
+	    'no setup slack of mode func at fast' 'router DRC markers, route: 1, not listed' \
+	    'pending line 2 lists routed/$(REVISION)/shift/setup/slow, under which nothing fails'; do \
+	    grep -E -q "^ROUTED $$line" $(ROUTED_BAD)/run.log || { echo "ROUTED bad input: no line '$$line'"; exit 1; }; \
+	done; echo "ROUTED failed on each fault of the bad input"
+	@mkdir -p $(ROUTED_BAD)/missing && cp $(ROUTED_DIR)/func.log $(ROUTED_BAD)/missing/
+	@$(call check_fails,ROUTED,$(ROUTED_BAD)/missing,$(call routed_cmd,$(CURDIR)/signoff/pending,func.log shift.log, \
+	    $(abspath $(FLOW_REPORTS))/5_route_drc.rpt $(abspath $(FLOW_LOGS))/5_2_route.log,no_report.rpt \
+	    $(abspath $(FLOW_LOGS))/5_4_eco.log),^ROUTED no timing log shift.log)
+	@grep -q '^ROUTED no router DRC report no_report.rpt' $(ROUTED_BAD)/missing/run.log \
+	    || { echo "ROUTED passed over a missing DRC report"; exit 1; }
 
 # macros and supply pins of the trailer revision where the base revision has them; sign-off's frozen check
 # holds the signal pins and the outline
