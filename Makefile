@@ -7,6 +7,7 @@ include flow.mk
 include model/model.mk
 include murphi/model.mk
 include tests/checks.mk
+include tools/equiv.mk
 include flow/drop_note.mk
 
 SIGNOFF ?= signoff
@@ -49,12 +50,13 @@ ci-layout:
 	@mkdir -p $(CI_LOGS)
 	@$(MAKE) -j2 --no-print-directory ci-layout-base ci-layout-trailer
 
-ci-layout-base:
-	@$(call ci_job,layout_base,xcheck-rtl flow-ci check-early scan-flush REVISION=base \
-	    THREADS=$(CI_THREADS_base))
+# Each layout job runs its revision's flow through detailed routing and the timing ECO, the early sign-off on its
+# placed DEF, and then the checks on the routed database: slack in both modes at both corners with the router's
+# DRC markers, the proof of its netlist against the RTL, and the scan flush through its chains.
+CI_LAYOUT_CHECKS = xcheck-rtl flow-ci check-early check-routed equiv scan-flush-ci
 
-ci-layout-trailer:
-	@$(call ci_job,layout_trailer,xcheck-rtl flow-ci scan-flush REVISION=trailer THREADS=$(CI_THREADS_trailer))
+ci-layout-base ci-layout-trailer: ci-layout-%:
+	@$(call ci_job,layout_$*,$(CI_LAYOUT_CHECKS) REVISION=$* THREADS=$(CI_THREADS_$*))
 
 check-early: spares
 	$(SIGNOFF) run $(revision_config) -j $(THREADS) --early $(PLACED_DEF) \
