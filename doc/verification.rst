@@ -381,7 +381,7 @@ With ``+log`` the checker prints one line per accepted update (``LOG UPD``), acc
 Netlist equivalence
 -------------------
 
-The netlists are proved by the sign-off command alone. Its ``rtl`` check proves the final netlist of the layout against the RTL, and its ``equiv`` check proves it against the synthesized netlist, both with ``scan_en`` and ``test_mode`` at 0. Both passed on both final layouts (``release-1.1-base`` and ``release-1.1-trailer``). The project keeps no proof of its own, since one would repeat the first check. Scan shift is simulated on the final layouts by the scan flush (``make scan-flush-final``), and scan capture is compared by no check.
+The sign-off command's ``rtl`` check proves the final netlist of the layout against the RTL, and its ``equiv`` check proves it against the synthesized netlist, both with ``scan_en`` and ``test_mode`` at 0. Both passed on both final layouts (``release-1.1-base`` and ``release-1.1-trailer``). CI proves the last netlist of its own flow, the routed database after the timing ECO, against the RTL with the project's own proof (``make equiv``), with ``scan_en`` and ``test_mode`` held at 0 and the scan outputs left out. The clock gates that the tree step copied are joined back to their gates first, each only where its clock, enable and test enable are shown equal to its gate's, so the join hides no difference. Scan shift is simulated on the final layouts by the scan flush (``make scan-flush-final``) and on the last database of CI by ``make scan-flush-ci``, and scan capture is compared by no check.
 
 Mutation check
 --------------
