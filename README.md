@@ -84,7 +84,9 @@ The project needs the `signoff` command (the sign-off of record), OpenROAD-flow-
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: both revisions' function checks (bench, coverage, mutants), model tests, four-state reset check, both revisions' flows at full size through detailed routing side by side, early sign-off on the placed DEF, floorplan and scan-flush checks |
+| `make ci` | the test command: both revisions' function checks (bench, coverage, mutants), model tests, four-state reset check, both revisions' flows at full size through detailed routing and the timing ECO side by side, and for each revision the early sign-off on its placed DEF, the floorplan check, the routed check, the equivalence proof of the routed netlist and the scan flush of the routed database |
+| `make check-routed`, `make check-routed-bad` | setup and hold slack of the CI flow's routed database in both modes at SS and FF on its extracted wires, and the router's DRC markers of the route and the ECO, failing on any miss that `signoff/pending` does not list (rows `routed/<revision>/<mode>/<setup or hold>/<corner>` and `routed/<revision>/drc/<step>`); and the check on altered copies of those results |
+| `make equiv`, `make equiv-bad` | the proof of the CI flow's routed netlist against the RTL, which fails when undecided unless `signoff/pending` lists it as `equiv/<revision>/routed`, and the proof that must find that netlist with two bank address bits swapped to differ |
 | `make flow` | synthesis, floorplan, placement, spare cells, clock trees, routing, ECO, GDS, picture, floorplan check, hand-off views and the clock group check, in `build/flow/final/` (`build/trailer/flow/final/` for the trailer) |
 | `make signoff` | release 1.2 from a clean checkout: both revisions' base layers, the metal-only change on each and the synthesis of the patched RTL, the whole sign-off of each metal revision (`RECORD=1` records the figures, `RELEASE=1` runs the release bars), the own checks of the base layers and of the metal revisions, and the notes of the change; summary in `build/signoff/summary.txt`. `make signoff-base-layers` gives the base layers their own whole sign-offs |
 | `make handoff` | the hand-off set of one revision in `build/handoff/<revision>/`: database, GDS, netlist, SPEF per corner, SDC per mode (functional, shift, capture), abstract LEF, Liberty at SS, TT and FF, the timing report, and the drop report and voltage files per rail of the revision's sign-off run (`build/signoff/snap_cycler` or `build/signoff/snap_cycler_trailer`, or `HANDOFF_SIGNOFF_RUN=DIR`) |
