@@ -21,8 +21,8 @@ def read_pending(path):
             text = line.strip()
             if not text or text.startswith("#"):
                 continue
-            key, _, reason = text.partition(" ")
-            rows[key] = (reason.strip(), number)
+            key, *reason = text.split(None, 1)
+            rows[key] = ((reason or [""])[0].strip(), number)
     return rows
 
 
