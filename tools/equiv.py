@@ -30,9 +30,9 @@ def need(path, what):
 def pending_reason(path, key):
     with open(need(path, "pending list")) as handle:
         for line in handle:
-            name, _, reason = line.strip().partition(" ")
+            name, *reason = line.split(None, 1) or [""]
             if name == key:
-                return reason.strip() or fail(f"the row {key} of {path} gives no figure and cause")
+                return (reason or [""])[0].strip() or fail(f"the row {key} of {path} gives no figure and cause")
     return ""
 
 
