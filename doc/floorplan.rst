@@ -227,21 +227,21 @@ tie cells named after their loads, and the spare stage places beside each a tie 
 other.
 
 ==========================================  ===============================  ===============================
-figure                                      base (``route-18``)              trailer (``trailer-12``)
+figure                                      base (``route-24``)              trailer (``trailer-20``)
 ==========================================  ===============================  ===============================
-clusters                                    54                               64
-by region: band, channels 1 to 4            13, 6, 8, 10, 6                  14, 9, 9, 9, 10
-near north, south ports; pass-through bus   5, 3; 3                          6, 4; 3
-spare cells, area                           1,458, 176.4 um2                 1,728, 209.0 um2
-share of the placed cell area               1.90% of 9,288.6 um2             1.90% of 10,993.3 um2
-farthest logic cell from a spare flip-flop  27.8 um                          23.9 um
-placed utilization of the rows, without     51.4%                            60.8%
-and with spares                             52.3%                            62.0%
+clusters                                    56                               66
+by region: band, channels 1 to 4            14, 7, 7, 9, 8                   16, 9, 10, 10, 8
+near north, south ports; pass-through bus   6, 2; 3                          6, 4; 3
+spare cells, area                           1,512, 182.9 um2                 1,782, 215.6 um2
+share of the placed cell area               1.88% of 9,729.5 um2             1.91% of 11,310.3 um2
+farthest logic cell from a spare flip-flop  24.2 um                          24.9 um
+placed utilization of the rows, without     53.8%                            62.6%
+and with spares                             54.8%                            63.7%
 ==========================================  ===============================  ===============================
 
 The placed utilization counts every standard cell of the placed layout but taps over the 18,081 um2 of usable
 rows, after placement repair. The starting utilization of the outline's sizing counts the synthesized cells
-and stays 47.9% and 56.7%.
+and is 48.7% and 58.1%.
 
 Metal-only change
 -----------------

@@ -3,9 +3,7 @@ Integration notes
 
 The snapshot cycler is a flat hard block in ASAP7 for the market-data gateway chip, which carries four of them, one for each feed channel group. It takes normalized level updates and register accesses on its north edge, sends snapshots on its south edge and passes a neighbour's 576-bit order-entry bus from its west edge to its east edge. It is delivered in two revisions, the base and the trailer revision, with the same outline, pins and macro placement, so either can be placed in the same slot. The ports and registers are specified in the Interface specification, and the design in the Snapshot cycler specification. Every figure below names the run that measured it. Run ``route-17`` is the base revision's final layout and ``trailer-11`` the trailer revision's, both built by ``make flow`` at commit 4849014. The sign-off figures come from the release runs of these layouts, ``release-1.1-base`` and ``release-1.1-trailer``, which both gave SIGNOFF PASS (``make signoff RELEASE=1`` from a clean checkout of commit 8ea33fc).
 
-The base layers of release 1.2 (runs ``route-18`` and ``trailer-12``) keep the outline, pins and macro places, and add clusters of spare cells for metal-only changes and the register ``METAL_ID`` (0x01C), which reads the revision of the metal layers (Floorplan, Spare cells). The figures below stay those of release 1.1 until release 1.2 is signed off. The base revision's base layers gave SIGNOFF PASS in ``signoff-11``.
-
-Metal revision 1 (runs ``metal-01`` and ``metal-trailer-01``) is made on these base layers by a change of the metal and via layers alone (Floorplan, Metal-only change). It adds the pass number to the snapshot header and reads 1 in ``METAL_ID`` (Interface specification, Pass number). Its 24 new flip-flops stand in the ``clk`` chains, each just ahead of the flip-flop it was stitched to, so those chains grow: the base revision's longest chain holds 855 flip-flops (chain 9) and the trailer revision's 1,078 (chains 6 and 9), and the shift length of a pattern grows with them. The chain order of the metal revision is the chain description that the change writes beside its database (``scan_chains.txt``). ``make eco-handoff`` writes the hand-off set of a metal revision to ``build/handoff/metal_<revision>``.
+Release 1.2 (runs ``route-24`` and ``trailer-20``) keeps the outline, pins and macro places of release 1.1. It adds clusters of spare cells for metal-only changes and the register ``METAL_ID`` (0x01C), which reads the revision of the metal layers and reads 1 (Floorplan, Spare cells), the pass number in the snapshot header (Interface specification, Pass number), and the walker's repairs. The figures below stay those of release 1.1 until release 1.2 is signed off. The longest scan chain holds 866 flip-flops in the base revision and 1,092 in the trailer revision, and the shift length of a pattern follows them; the chain order is the chain description that the flow writes beside its database (``scan_chains.txt``).
 
 Pins
 ----
@@ -132,7 +130,7 @@ Each minimum covers the sampling of the asynchronous edge, the two synchronizer 
 Pass-through
 ------------
 
-``oe_out`` equals ``oe_in`` delayed by exactly two ``clk`` cycles, in every mode. The first stage stands in the westmost channel of the block and the second in the eastmost, and the bus crosses on M6 with repeaters in the channels between.
+``oe_out`` equals ``oe_in`` delayed by exactly two ``clk`` cycles in functional mode and through every reset; in scan shift its two stages are part of the chains. The first stage stands in the westmost channel of the block and the second in the eastmost, and the bus crosses on M6 with repeaters in the channels between.
 
 The 851 ps of each boundary path is split between the neighbour and the block.
 

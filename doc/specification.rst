@@ -389,8 +389,8 @@ die width                            249.75 um                                  
 die height                           199.80 um                                       ``floorplan-01``
 channel width                        21.94 um between bank edges, 17.94 um of rows   ``floorplan-01``
 band height                          29.62 um, 25.62 um of rows                      ``floorplan-01``
-trailer standard-cell area           10,229 um2, scan flip-flops counted             ``trailer-11``
-base standard-cell area              8,565 um2, scan flip-flops counted              ``route-17``
-trailer starting utilization         56.6% and 56.7%                                 ``trailer-11``, ``trailer-12``
-base starting utilization            47.4% and 47.9%                                 ``route-17``, ``route-18``
+trailer standard-cell area           10,229 um2 at the freeze, 10,507 um2 now          ``trailer-11``, ``trailer-20``
+base standard-cell area              8,565 um2 at the freeze, 8,813 um2 now            ``route-17``, ``route-24``
+trailer starting utilization         56.6% at the freeze, 58.1% now                  ``trailer-11``, ``trailer-20``
+base starting utilization            47.4% at the freeze, 48.7% now                  ``route-17``, ``route-24``
 ===================================  ==============================================  ===========================

@@ -51,3 +51,17 @@ signoff-15,2026-12-24,e3ffd74,sign-off (--only),23.9,0.0,7.9,,0,,72794,metal-tra
 signoff-13,2026-12-24,cdee288,sign-off (--record),24.1,0.0,7.9,,0,12125,72794,trailer-12 layout (trailer base layers of release 1.2); make signoff-revision REVISION=trailer RECORD=1; SIGNOFF PASS with 29 checks passed; port skew 27.3 ps SS; IR VDD 1.351%; 199.0 mW; 9342 s
 signoff-16,2026-12-24,1086467,sign-off (--only),,,,,0,,72794,metal-trailer-01 (snap_cycler-eco-trailer); every check but clocks sdc constrained exceptions and those of signoff-15; 20 passed; bench 16 of 16 on the patched bench; coverage 97.9/97.9; mutants 26/30 18/20; IR VDD 1.351%; 199.1 mW; 4932 s; out eco_trailer_c
 signoff-17,2026-12-25,7605cf0,sign-off (--record),30.2,0.0,9.8,,0,,64861,metal-01 (snap_cycler-eco); make signoff-eco REVISION=base RECORD=1 from a clean clone; SIGNOFF PASS with 29 checks passed; port skew 20.7 ps SS; coverage 98.2/98.3; mutants 27/30 18/20; IR VDD 1.481%; 196.7 mW; 10426 s; hand-off set built with its drop report
+route-19,2026-12-25,9dc83f6,route (flow),-0.3,-0.3,6.4,,0,,,walker repair and pass number built in; sign-off slack +4.8 ps setup +5.2 ps hold (--only slack); floorplan check failed on the trailer's utilization estimate 57.6%
+trailer-13,2026-12-25,9dc83f6,route (flow),-30.6,-589.7,7.2,,0,,,sign-off slack -23.5 ps (drain and delta-queue positions into register-file read enables; engine heads into clock-gate enables); trailer utilization 58.1%
+trailer-14,2026-12-25,9dc83f6,route (flow),17.5,0.0,7.3,,0,,,SETUP_SLACK_MARGIN 30: routed ECO from -40.5 to +25.9 ps before hold repair
+route-20,2026-12-25,9c636f5,route (flow),26.5,0.0,10.3,,0,,,10 ps alignment error on axi_clk and the setup margin
+trailer-15,2026-12-25,9c636f5,route (flow),-34.3,-156.1,10.2,,0,,,10 ps alignment error; register files clocked 384 ps against delta-queue registers at 507 ps
+route-21,2026-12-25,cc98418,route (flow),30.6,0.0,10.1,,0,,,register files 30 ps after the mean; own clock-group check failed: port registers 89.6 ps from the mean at SS (BUFx4 branches to the west and east edges)
+trailer-16,2026-12-25,cc98418,route (flow),1.8,0.0,10.5,,0,,,register files 30 ps after the mean; port registers 57.6 ps from the mean at SS
+route-22,2026-12-25,8f1c55a,route (flow),7.1,0.0,10.1,,0,,,tree without BUFx4; port registers 37.3 ps; four bank clocks up to 37.1 ps from their targets (own bound 30)
+trailer-17,2026-12-25,8f1c55a,route (flow),4.2,0.0,10.8,,0,,,tree without BUFx4; port registers 60.0 ps
+route-23,2026-12-25,c7ce60e,route (flow),5.4,0.0,10.2,,0,,,port balance within 40 um in up to three rounds; port registers 37.7 ps; bank clocks up to 36.8 ps from target
+trailer-18,2026-12-25,c7ce60e,route (flow),4.0,0.0,10.7,,0,,,port balance within 40 um in up to three rounds; port registers 49.6 ps
+route-24,2026-12-25,82a3db4,route (flow),1.9,0.0,10.3,,0,,,tree of BUFx12 alone; every own check of the tree passed (ports 35.5 ps, macros 19.1 ps); sign-off slack +17.1 ps setup +10.1 ps hold; DEF 312afcdae26d69fc; record runs/route-24.rst
+trailer-19,2026-12-25,82a3db4,route (flow),-10.0,-17.4,10.3,,0,,,tree of BUFx12 alone; port registers 72.4 ps
+trailer-20,2026-12-25,45279f8,route (flow),9.2,0.0,10.4,,0,,,tree of BUFx8 BUFx12 BUFx16f; port registers 23.5 ps, macros 21.6 ps; DEF b57f2f8879cc1df3; record runs/route-24.rst
