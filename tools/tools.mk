@@ -35,7 +35,7 @@ SYNTH_CMD = $(SYNTH_EXE) --run-record $(1)/run.json $(SYNTH_SCRIPT)
 # laypnr settings that OpenROAD lacks
 # The tree builder trades skew for slack unless -max_skew bounds it; the port registers must stay near the
 # mean clock arrival and the two clocks must meet at their crossing, so the tree is held to 30 ps.
-PNR_CTS_BUFFERS = BUFx12_ASAP7_75t_R
+PNR_CTS_BUFFERS = BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
 ifeq ($(REVISION),trailer)
 PNR_CTS_BUFFERS = BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R
 endif
