@@ -150,7 +150,8 @@ clock-groups: gds
 	$(call clock_groups_cmd,$(FLOW_REPORTS)/clock_groups.rpt)
 
 # the tree's aims on the finished layout: port registers near the mean, macros at their targets
-CLOCK_GROUPS_CHECK = $(PYTHON) flow/check_clock_groups.py --design $(DESIGN_JSON)
+CLOCK_GROUPS_CHECK = $(PYTHON) flow/check_clock_groups.py --design $(DESIGN_JSON) --pending signoff/pending \
+    --revision $(REVISION)
 check-clock-groups: clock-groups
 	$(CLOCK_GROUPS_CHECK) $(FLOW_REPORTS)/clock_groups.rpt
 

@@ -4,7 +4,9 @@
 Port registers of each clock must lie within 5% of its period of the registers' mean arrival at every
 corner, and every macro clock pin within 30 ps of its target. The flow aims nearer (flow/macro_clock.tcl), but it
 moves a macro's clock a tree level or a buffer size at a time on estimated wires, and the routed wires move it
-again by up to 30 ps."""
+again by up to 30 ps. A miss passes as listed where the pending list has a row under its key,
+clock_groups/REVISION/port_registers or clock_groups/REVISION/macro/banks or .../register_files, and a row of the
+revision under which nothing fails is a failure."""
 
 import argparse
 import json
@@ -23,7 +25,21 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--share", type=float, default=0.05, help="port skew limit as a share of the period")
     parser.add_argument("--macro-tolerance", type=float, default=30.0, help="ps from a macro's target")
+    parser.add_argument("--pending", help="pending list whose rows without a colon are the project's own")
+    parser.add_argument("--revision", default="base")
     args = parser.parse_args()
+
+    pending = {}
+    if args.pending:
+        for line in open(args.pending):
+            key, _, reason = line.strip().partition(" ")
+            if key and not key.startswith("#") and ":" not in key:
+                if not reason.strip():
+                    print(f"CLOCKS FAIL pending row {key} gives no reason")
+                    return 1
+                pending[key] = reason.strip()
+    prefix = f"clock_groups/{args.revision}/"
+    listed = set()
 
     periods = {clock["port"]: clock["period_ns"] * 1000.0 for clock in json.load(open(args.design))["clocks"]}
     groups = {}
@@ -69,7 +85,12 @@ def main():
             print(f"CLOCKS port registers {clock} {corner}: {count} within {worst:.1f} ps of the mean "
                   f"{mean:.1f} ps, limit {limit:.2f} ({state})")
             if worst > limit:
-                failures.append(f"port registers of {clock} at {corner} {worst:.1f} ps from the mean")
+                key = prefix + "port_registers"
+                if key in pending:
+                    listed.add(key)
+                    print(f"CLOCKS LISTED port registers of {clock} at {corner}, pending as {key}")
+                else:
+                    failures.append(f"port registers of {clock} at {corner} {worst:.1f} ps from the mean")
 
     if aim is None:
         failures.append("no macro clock aim in the report")
@@ -77,12 +98,20 @@ def main():
         failures.append("no macro clock pins in the report")
     for name, latency, target in macros:
         if abs(latency - target) > tolerance:
-            failures.append(f"macro clock {name} at {latency:.1f} ps, target {target:.1f} ps")
+            key = prefix + "macro/" + ("banks" if name.startswith("u_bank") else "register_files")
+            if key in pending:
+                listed.add(key)
+                print(f"CLOCKS LISTED macro clock {name} at {latency:.1f} ps, target {target:.1f} ps, pending as {key}")
+            else:
+                failures.append(f"macro clock {name} at {latency:.1f} ps, target {target:.1f} ps")
     if macros and aim is not None:
         worst = max(abs(latency - target) for _, latency, target in macros)
         print(f"CLOCKS macro clock pins: {len(macros)}, worst {worst:.1f} ps from target, tolerance {tolerance:.1f} "
               f"(the flow aims at {aim:.1f})")
 
+    for key in sorted(pending):
+        if key.startswith(prefix) and key not in listed:
+            failures.append(f"pending row {key} lists a check that passes")
     for failure in failures:
         print(f"CLOCKS FAIL {failure}")
     print("CLOCKS FAIL" if failures else "CLOCKS PASS")
