@@ -227,7 +227,7 @@ tie cells named after their loads, and the spare stage places beside each a tie 
 other.
 
 ==========================================  ===============================  ===============================
-figure                                      base (``route-24``)              trailer (``trailer-20``)
+figure                                      base (``route-23``)              trailer (``trailer-20``)
 ==========================================  ===============================  ===============================
 clusters                                    56                               66
 by region: band, channels 1 to 4            14, 7, 7, 9, 8                   16, 9, 10, 10, 8

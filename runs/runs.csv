@@ -62,6 +62,8 @@ route-22,2026-12-25,8f1c55a,route (flow),7.1,0.0,10.1,,0,,,tree without BUFx4; p
 trailer-17,2026-12-25,8f1c55a,route (flow),4.2,0.0,10.8,,0,,,tree without BUFx4; port registers 60.0 ps
 route-23,2026-12-25,c7ce60e,route (flow),5.4,0.0,10.2,,0,,,port balance within 40 um in up to three rounds; port registers 37.7 ps; bank clocks up to 36.8 ps from target
 trailer-18,2026-12-25,c7ce60e,route (flow),4.0,0.0,10.7,,0,,,port balance within 40 um in up to three rounds; port registers 49.6 ps
-route-24,2026-12-25,82a3db4,route (flow),1.9,0.0,10.3,,0,,,tree of BUFx12 alone; every own check of the tree passed (ports 35.5 ps, macros 19.1 ps); sign-off slack +17.1 ps setup +10.1 ps hold; DEF 312afcdae26d69fc; record runs/route-24.rst
+route-24,2026-12-25,82a3db4,route (flow),1.9,0.0,10.3,,0,,,tree of BUFx12 alone; every own check of the tree passed (ports 35.5 ps, macros 19.1 ps); sign-off slack +17.1 ps setup +10.1 ps hold; sign-off IR VDD 2.128% (over 2%) in a whole run stopped after it; record runs/route-23.rst
 trailer-19,2026-12-25,82a3db4,route (flow),-10.0,-17.4,10.3,,0,,,tree of BUFx12 alone; port registers 72.4 ps
-trailer-20,2026-12-25,45279f8,route (flow),9.2,0.0,10.4,,0,,,tree of BUFx8 BUFx12 BUFx16f; port registers 23.5 ps, macros 21.6 ps; DEF b57f2f8879cc1df3; record runs/route-24.rst
+trailer-20,2026-12-25,45279f8,route (flow),9.2,0.0,10.4,,0,,,tree of BUFx8 BUFx12 BUFx16f; port registers 23.5 ps, macros 21.6 ps; DEF b57f2f8879cc1df3; record runs/route-23.rst
+route-25,2026-12-25,82a3db4,route (flow),1.7,0.0,10.3,,0,,,tree of BUFx8 BUFx12 BUFx16f as the trailer's; port registers 45.2 ps from the mean at SS
+route-23,2026-12-25,e373843,route (flow),5.4,0.0,10.2,,0,,,route-23 rebuilt identically as the final base (BUFx8 BUFx12); bank clocks up to 36.8 ps from target (listed); sign-off setup +19.2 ps hold +4.8 ps IR VDD 1.375% VSS 1.051% (--only slack electrical ir); DEF cf3789bae12581df; record runs/route-23.rst
