@@ -617,7 +617,7 @@ Misses and weaknesses
 
 The following are listed misses.
 
-* The workload's goals on the RTL of commit 133324f, with the workload's uniform traffic and seeds 1 to 8 (see Sustained workload). The base revision misses ``ingest_rate`` with 0.99989 (27,046 of 27,049 updates, 3 held cycles) and ``bench_snapshot_cycles`` with 11 cycles (2 of 2,451 full books), and the trailer revision misses ``ingest_rate`` with 0.99985 (27,193 of 27,197, 4 held cycles). Each case is a bank's pending queue that took four distinct words while the walker read its group. The three goals stay open with these figures.
+* The workload's goals on the repaired walker (commit 9dc83f6 and later, sign-off runs ``signoff-19`` and ``signoff-21``), with the workload's uniform traffic and seeds 1 to 8 (see Sustained workload). The base revision misses ``ingest_rate`` with 0.99989 (27,046 of 27,049 updates, 3 held cycles) and ``bench_snapshot_cycles`` with 13 cycles (3 of 2,450 full books over 9, in seeds 3, 6 and 7), and the trailer revision misses ``ingest_rate`` with 0.99985 (27,193 of 27,197, 4 held cycles). Each case is a bank's pending queue that took four distinct words while the walker read its group. The three goals stay open with these figures.
 
 The trailer revision's mutant check, open in ``signoff-07`` with 24 of 30 caught against a bar of 26, passes since the walk timing check catches survivor 29 and the exact drain range survivor 8 (see Mutation check and Mutants on the trailer revision).
 
@@ -663,4 +663,4 @@ The following are not checked by this testbench.
 * Where walking resumes when ``CTRL.enable`` is set again while a header of an earlier walk has not yet left the stream. The schedule model accepts a header of ``first`` or of the next scheduled instrument there, and only a header of ``first`` starts a pass.
 * Whether a fourth-word run fills the pending queue and whether the last-pop meeting takes place, which depend on timing inside the block (see Mutation check).
 
-Open items are listed in the README. ``signoff/pending`` lists the three workload goals above with their figures.
+Open items are listed in the README. ``signoff/pending`` lists the three workload goals above with their figures, and two misses of own checks (the trailer's starting utilization and the base's bank clocks against the flow's bound).

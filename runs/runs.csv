@@ -67,3 +67,6 @@ trailer-19,2026-12-25,82a3db4,route (flow),-10.0,-17.4,10.3,,0,,,tree of BUFx12 
 trailer-20,2026-12-25,45279f8,route (flow),9.2,0.0,10.4,,0,,,tree of BUFx8 BUFx12 BUFx16f; port registers 23.5 ps, macros 21.6 ps; DEF b57f2f8879cc1df3; record runs/route-23.rst
 route-25,2026-12-25,82a3db4,route (flow),1.7,0.0,10.3,,0,,,tree of BUFx8 BUFx12 BUFx16f as the trailer's; port registers 45.2 ps from the mean at SS
 route-23,2026-12-25,e373843,route (flow),5.4,0.0,10.2,,0,,,route-23 rebuilt identically as the final base (BUFx8 BUFx12); bank clocks up to 36.8 ps from target (listed); sign-off setup +19.2 ps hold +4.8 ps IR VDD 1.375% VSS 1.051% (--only slack electrical ir); DEF cf3789bae12581df; record runs/route-23.rst
+signoff-18,2026-12-25,45279f8,sign-off (--record),17.1,0.0,10.1,,0,,,route-24; whole run with --record from a clean clone stopped after ir failed (VDD 2.128%, 14.9 mV at the south end of the east channel); 20 checks passed before it
+signoff-19,2026-12-25,45279f8,sign-off (--only),4.7,0.0,9.8,,0,12867,79026,trailer-20; every check but clocks sdc constrained exceptions record; 24 passed; goals open (ingest_rate listed); IR VDD 1.401%; 202.4 mW; coverage 99.6/98.9; mutants 26/30 18/20; out trailer20_a
+signoff-21,2026-12-25,e373843,sign-off (--only),19.2,0.0,4.8,,0,10591,66227,route-23; every check but clocks sdc constrained exceptions record; 23 passed; goals open (ingest_rate and bench_snapshot_cycles listed); IR VDD 1.375%; 196.7 mW; coverage 99.8/99.4; mutants 27/30 18/20; out base23_a
