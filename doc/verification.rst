@@ -164,7 +164,7 @@ The workload offers an update in every cycle, uniform over instruments and level
 
 Seed 1's phase keeps the power window, 2,486 to 13,118 ns with 12,493 updates in the base revision and 2,486 to 13,130 ns with 12,507 updates in the trailer revision. Seven shorter phases follow it under the same schedule without a pause, each with the traffic generator seeded afresh from the next seed, so that the goals are judged over eight seeds in one run. The run reports held ingest and long full books in its ``WORKLOAD`` lines and does not fail on them, because the sign-off command records neither the figures nor the activity of a failing run, and the goals then could not judge them. A goal that the figures miss stays open with its figure (see Misses and weaknesses).
 
-On the RTL of commit 133324f sign-off's bench check (``--only design,bench``) gives the following per phase. The base revision accepts 27,046 of 27,049 updates (``ingest_rate`` 0.99989) with ``snapshot_cycles`` 11 in 32,385 cycles, and the trailer revision 27,193 of 27,197 (0.99985) with ``snapshot_cycles`` 9 and ``trailer_snapshot_cycles`` 10 in 32,781 cycles.
+On the repaired walker (commit 9dc83f6 and later) sign-off's bench check (``--only design,bench``) gives the following per phase. The base revision accepts 27,046 of 27,049 updates (``ingest_rate`` 0.99989) with ``snapshot_cycles`` 13 in 32,385 cycles, and the trailer revision 27,193 of 27,197 (0.99985) with ``snapshot_cycles`` 9 and ``trailer_snapshot_cycles`` 10 in 32,781 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -202,12 +202,12 @@ On the RTL of commit 133324f sign-off's bench check (``--only design,bench``) gi
      - 9, 10
    * - 6
      - 2,072 of 2,072
-     - 1 of 229, 11
+     - 1 of 229, 13
      - 2,132 of 2,134
      - 9, 10
    * - 7
      - 2,072 of 2,072
-     - 0 of 228, 9
+     - 1 of 228, 11
      - 2,134 of 2,134
      - 9, 10
    * - 8
@@ -216,7 +216,7 @@ On the RTL of commit 133324f sign-off's bench check (``--only design,bench``) gi
      - 2,134 of 2,134
      - 9, 10
 
-A probe inside the design (``make workload-probe``, which builds the bench with Verilator and reads the bank engines and the walker) gives the cause of each case. It is no part of the sign-off bench. With ``PROBE_SEEDS=1`` it runs the same eight phases, and its cycles equal those of the bench.
+A probe inside the design (``make workload-probe``, which builds the bench with Verilator and reads the bank engines and the walker) gave the cause of each case on the RTL of commit 133324f, before the walker's repair. It is no part of the sign-off bench. With ``PROBE_SEEDS=1`` it runs the same eight phases, and its cycles equal those of the bench.
 
 .. list-table::
    :header-rows: 1

@@ -70,3 +70,4 @@ route-23,2026-12-25,e373843,route (flow),5.4,0.0,10.2,,0,,,route-23 rebuilt iden
 signoff-18,2026-12-25,45279f8,sign-off (--record),17.1,0.0,10.1,,0,,,route-24; whole run with --record from a clean clone stopped after ir failed (VDD 2.128%, 14.9 mV at the south end of the east channel); 20 checks passed before it
 signoff-19,2026-12-25,45279f8,sign-off (--only),4.7,0.0,9.8,,0,12867,79026,trailer-20; every check but clocks sdc constrained exceptions record; 24 passed; goals open (ingest_rate listed); IR VDD 1.401%; 202.4 mW; coverage 99.6/98.9; mutants 26/30 18/20; out trailer20_a
 signoff-21,2026-12-25,e373843,sign-off (--only),19.2,0.0,4.8,,0,10591,66227,route-23; every check but clocks sdc constrained exceptions record; 23 passed; goals open (ingest_rate and bench_snapshot_cycles listed); IR VDD 1.375%; 196.7 mW; coverage 99.8/99.4; mutants 27/30 18/20; out base23_a
+signoff-20,2026-12-25,45279f8,sign-off (--only),,,,,,,79026,trailer-20; clocks sdc constrained exceptions (timing audit of every port); 4 passed; port skew 24.5 ps SS 20.5 ps TT 18.4 ps FF; 78516 endpoints timed; 8761 s; out trailer20_b
