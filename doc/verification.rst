@@ -249,6 +249,8 @@ A probe inside the design (``make workload-probe``, which builds the bench with 
 
 Every case is one that the specification allows, a pending queue that took four distinct words during one walk. Each long full book had a single yield of two cycles. The trailer revision showed no long full book, since the packer's buffer hides the cycles taken from the walker while the walker runs ahead of the stream, although its engines were full in 56 cycles of the load.
 
+On the repaired walker the probe (``PROBE_SEEDS=1``) finds the same three held cycles, and each long full book stretched by yields to an engine of the walked group with four distinct words queued: one yield of two cycles for the 11-cycle books of seeds 3 (engine 7) and 7 (engine 6), and two for the 13-cycle book of instrument 97 in seed 6 (engine 6), since the walker now gives a full engine two cycles after each read.
+
 On the RTL of commit 4642925 the probe measured how often the allowed cases occur in this traffic, with seeds 1 to 40 and one load phase of about 12,500 updates each, about 500,000 updates for each revision. The base revision held ingest 21 times (32 cycles), about once in 24,000 updates, and 37 of 33,840 full books (0.11 %) took 11 to 13 cycles, about one a load phase. The trailer revision held ingest 22 times (27 cycles) and gave one long full book, that of seed 7, since the packer's buffer hides the cycles taken from the walker while the walker runs ahead of the stream. Every hold but one found a queue full with four distinct words. The other (base, seed 15) found three words and a drained delta that took the last entry, which the specification also allows, because drained deltas enter ahead of ingest. Three of the long full books (base seeds 14 and 27, trailer seed 7) contain the third cycle, which commit 36e45f8 removed (see Misses and weaknesses). From commit 36e45f8 to commit 133324f the ingest driver kept updates of one bank on different words four cycles apart, which leaves at most three words in a queue during a walk. With that spacing, seeds 1 to 40 (five runs of eight phases) gave no hold, no long full book and no cycle with a full pending queue on either revision, and every phase passed with 26,935 of 26,935 updates accepted and ``snapshot_cycles`` 9 (27,055 of 27,055, 9 and 10 in the trailer revision). The spacing is not part of the workload's traffic and was removed.
 
 Drained-pattern sweep
