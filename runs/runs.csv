@@ -71,3 +71,4 @@ signoff-18,2026-12-25,45279f8,sign-off (--record),17.1,0.0,10.1,,0,,,route-24; w
 signoff-19,2026-12-25,45279f8,sign-off (--only),4.7,0.0,9.8,,0,12867,79026,trailer-20; every check but clocks sdc constrained exceptions record; 24 passed; goals open (ingest_rate listed); IR VDD 1.401%; 202.4 mW; coverage 99.6/98.9; mutants 26/30 18/20; out trailer20_a
 signoff-21,2026-12-25,e373843,sign-off (--only),19.2,0.0,4.8,,0,10591,66227,route-23; every check but clocks sdc constrained exceptions record; 23 passed; goals open (ingest_rate and bench_snapshot_cycles listed); IR VDD 1.375%; 196.7 mW; coverage 99.8/99.4; mutants 27/30 18/20; out base23_a
 signoff-20,2026-12-25,45279f8,sign-off (--only),,,,,,,79026,trailer-20; clocks sdc constrained exceptions (timing audit of every port); 4 passed; port skew 24.5 ps SS 20.5 ps TT 18.4 ps FF; 78516 endpoints timed; 8761 s; out trailer20_b
+signoff-22,2026-12-25,e373843,sign-off (--only),,,,,,,66227,route-23; clocks sdc constrained exceptions (timing audit of every port); 4 passed; port skew 38.2 ps SS 36.8 ps TT 34.8 ps FF; clock slew 53.2 ps TT; 64008 endpoints timed; 6679 s; out base23_b
