@@ -13,6 +13,8 @@ import json
 import re
 import sys
 
+from pending import own_rows
+
 GROUP = re.compile(r"group (\S+)\s+(.+?)\s+(\S+)\s+(\d+) sinks\s+insertion\s+(-?[\d.]+) to\s+(-?[\d.]+) ps, "
                    r"mean\s+(-?[\d.]+), spread\s+(-?[\d.]+)$")
 MACRO = re.compile(r"macro clock (\S+)\s+(-?[\d.]+) ps, target\s+(-?[\d.]+)$")
@@ -29,15 +31,11 @@ def main():
     parser.add_argument("--revision", default="base")
     args = parser.parse_args()
 
-    pending = {}
-    if args.pending:
-        for line in open(args.pending):
-            key, _, reason = line.strip().partition(" ")
-            if key and not key.startswith("#") and ":" not in key:
-                if not reason.strip():
-                    print(f"CLOCKS FAIL pending row {key} gives no reason")
-                    return 1
-                pending[key] = reason.strip()
+    try:
+        pending = own_rows(args.pending) if args.pending else {}
+    except (OSError, ValueError) as error:
+        print(f"CLOCKS FAIL pending list: {error}")
+        return 1
     prefix = f"clock_groups/{args.revision}/"
     listed = set()
 

@@ -23,6 +23,7 @@ FLOW = Path(__file__).resolve().parent
 ROOT = FLOW.parent
 sys.path.insert(0, str(FLOW))
 import floorplan  # noqa: E402
+from pending import own_rows  # noqa: E402
 
 LIMIT_UTILIZATION = 0.57
 CHAINS = 16
@@ -131,18 +132,6 @@ class Checks:
                 print(f"FAIL pending row {key} lists a check that passes")
 
 
-def read_pending(path):
-    """Rows of the pending list whose key has no colon, the project's own checks."""
-    rows = {}
-    for line in Path(path).read_text().splitlines():
-        if not line.strip() or line.startswith("#"):
-            continue
-        key, _, reason = line.strip().partition(" ")
-        if ":" not in key:
-            if not reason.strip():
-                raise ValueError(f"{path}: row {key} gives no reason")
-            rows[key] = reason.strip()
-    return rows
 
 
 def check_utilization(checks, layout, netlist, settings, revision):
@@ -467,7 +456,7 @@ def main():
     settings = floorplan.load_settings()
     masters = kit_masters()
     layout = Layout(args.def_file)
-    checks = Checks(read_pending(args.pending) if args.pending else {})
+    checks = Checks(own_rows(args.pending) if args.pending else {})
     checks.expect(not layout.unplaced, f"{len(layout.unplaced)} instances are not placed")
     unknown = sorted({master for master, *_ in layout.components.values() if master not in masters})
     checks.expect(not unknown, f"masters without LEF: {unknown[:5]}")

@@ -5,25 +5,14 @@ import argparse
 import re
 import sys
 
+from pending import read_pending
+
 SLACK = re.compile(r"^ROUTED (?P<mode>\S+) (?P<check>setup|hold) (?P<corner>\S+) (?P<slack>-?\d+\.\d+) ps, "
                    r"(?P<failing>\d+) ends failing, worst (?P<end>\S+)$")
 MARKER = re.compile(r"^violation type: \S.*$")
 MARKER_DETAIL = re.compile(r"^\s+(srcs: .*|bbox = \(.*\) - \(.*\) on Layer \S+|comment: .*)$")
 ROUTER_COUNT = re.compile(r"\[INFO DRT-0199\]\s+Number of violations = (\d+)\.")
 ROUTER_DONE = re.compile(r"\[INFO DRT-0198\] Complete detail routing\.")
-
-
-# rows 'KEY REASON', keyed routed/REVISION/MODE/CHECK/CORNER or routed/REVISION/drc/STEP
-def read_pending(path):
-    rows = {}
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            text = line.strip()
-            if not text or text.startswith("#"):
-                continue
-            key, *reason = text.split(None, 1)
-            rows[key] = ((reason or [""])[0].strip(), number)
-    return rows
 
 
 def read_slacks(paths, failures):
@@ -89,6 +78,7 @@ def main():
     args = parser.parse_args()
 
     failures = []
+    # rows keyed routed/REVISION/MODE/CHECK/CORNER or routed/REVISION/drc/STEP
     try:
         pending = read_pending(args.pending)
     except OSError as error:
