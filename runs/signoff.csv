@@ -1,24 +1,24 @@
 name,figure,value
-snap_cycler,bench_cycles,32271
-snap_cycler,bench_ingest_accepted,26935
-snap_cycler,bench_ingest_cycles,26935
-snap_cycler,bench_load_end_ns,13065
+snap_cycler,bench_cycles,32385
+snap_cycler,bench_ingest_accepted,27046
+snap_cycler,bench_ingest_cycles,27049
+snap_cycler,bench_load_end_ns,13118
 snap_cycler,bench_load_start_ns,2486
-snap_cycler,bench_snapshot_cycles,9
-snap_cycler,cell_area_um2,10231
+snap_cycler,bench_snapshot_cycles,13
+snap_cycler,cell_area_um2,10590.8
 snap_cycler,core_area_um2,44824.8
 snap_cycler,die_area_um2,49900.1
 snap_cycler,excepted_endpoints,8
 snap_cycler,exceptions,5
-snap_cycler,hold_slack_ns,0.010056
-snap_cycler,ingest_rate,1
+snap_cycler,hold_slack_ns,0.004751
+snap_cycler,ingest_rate,0.999889
 snap_cycler,max_delays_ns,0.425
 snap_cycler,period_ns,0.851
-snap_cycler,power_mw,196.599
-snap_cycler,setup_slack_ns,0.03202
-snap_cycler,synth_cells,47620
-snap_cycler,timed_endpoints,62760
-snap_cycler,wire_length_um,1.04678e+06
+snap_cycler,power_mw,196.662
+snap_cycler,setup_slack_ns,0.019224
+snap_cycler,synth_cells,48171
+snap_cycler,timed_endpoints,64008
+snap_cycler,wire_length_um,1.06617e+06
 snap_cycler-eco,bench_cycles,32271
 snap_cycler-eco,bench_ingest_accepted,26935
 snap_cycler-eco,bench_ingest_cycles,26935
