@@ -40,16 +40,16 @@ snap_cycler-eco,synth_cells,46718
 snap_cycler-eco,timed_endpoints,62856
 snap_cycler-eco,wire_length_um,1.05149e+06
 snap_cycler-trailer,bench_aborts,0
-snap_cycler-trailer,bench_cycles,32639
+snap_cycler-trailer,bench_cycles,32781
 snap_cycler-trailer,bench_drain_end_in,12
 snap_cycler-trailer,bench_drain_end_out,14
 snap_cycler-trailer,bench_empty_books,0
 snap_cycler-trailer,bench_full_book_period_max,10
 snap_cycler-trailer,bench_full_book_period_x100,1000
-snap_cycler-trailer,bench_ingest_accepted,27055
-snap_cycler-trailer,bench_ingest_cycles,27055
+snap_cycler-trailer,bench_ingest_accepted,27193
+snap_cycler-trailer,bench_ingest_cycles,27197
 snap_cycler-trailer,bench_late_headers,1
-snap_cycler-trailer,bench_load_end_ns,13122
+snap_cycler-trailer,bench_load_end_ns,13130
 snap_cycler-trailer,bench_load_start_ns,2486
 snap_cycler-trailer,bench_none_queued,58
 snap_cycler-trailer,bench_owed_rewalks,0
@@ -62,17 +62,17 @@ snap_cycler-trailer,bench_trailer_ingest_cycles,99
 snap_cycler-trailer,bench_trailer_snapshot_cycles,10
 snap_cycler-trailer,bench_trailer_wait_max,1
 snap_cycler-trailer,bench_trailers,62
-snap_cycler-trailer,cell_area_um2,12124.8
+snap_cycler-trailer,cell_area_um2,12867.1
 snap_cycler-trailer,core_area_um2,44824.8
 snap_cycler-trailer,die_area_um2,49900.1
 snap_cycler-trailer,excepted_endpoints,8
 snap_cycler-trailer,exceptions,5
-snap_cycler-trailer,hold_slack_ns,0.007943
-snap_cycler-trailer,ingest_rate,1
+snap_cycler-trailer,hold_slack_ns,0.009843
+snap_cycler-trailer,ingest_rate,0.999853
 snap_cycler-trailer,max_delays_ns,0.425
 snap_cycler-trailer,period_ns,0.851
-snap_cycler-trailer,power_mw,199.04
-snap_cycler-trailer,setup_slack_ns,0.024052
-snap_cycler-trailer,synth_cells,53214
-snap_cycler-trailer,timed_endpoints,77464
-snap_cycler-trailer,wire_length_um,1.15049e+06
+snap_cycler-trailer,power_mw,202.392
+snap_cycler-trailer,setup_slack_ns,0.004741
+snap_cycler-trailer,synth_cells,56029
+snap_cycler-trailer,timed_endpoints,78516
+snap_cycler-trailer,wire_length_um,1.17778e+06
