@@ -65,7 +65,8 @@ check-early: spares
 # Every revision from a clean checkout: both layouts, the whole sign-off of each, and the own checks of each.
 # Every step runs even when an earlier one failed, so that one run reports them all. Only SIGNOFF PASS passes a
 # sign-off step. RECORD=1 makes both sign-offs renew runs/signoff.csv, and RELEASE=1 runs them under the release
-# bars, which fail any open item and compare the figures with runs/signoff.csv.
+# bars, which fail any open item and compare the figures with runs/signoff.csv. The sign-off command refuses the two
+# in one run: record first, commit runs/signoff.csv, then run the release bars.
 SIGNOFF_SUMMARY = build/signoff/summary.txt
 SIGNOFF_CHECKS = xcheck-final scan-flush-final check-floorplan crossing vt-share-final check-clock-groups
 signoff_step = $(MAKE) -j1 --no-print-directory $(2) && echo "pass  $(1)" >> $(SIGNOFF_SUMMARY) \
