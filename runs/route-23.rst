@@ -139,7 +139,8 @@ The trailer's CI job and then the whole of ``.ci/run`` passed on clean clones of
 with an empty HOME; the base's routed check there read +5.42 ps setup and +10.25 ps hold, and both routed
 netlists were proved equal to the RTL.
 
-Not run
--------
+Whole runs
+----------
 
-No run was made under ``--release``, which fails while ``signoff/pending`` lists items.
+The whole sign-off of each layout with ``--record`` (``signoff-23`` and ``signoff-24``), the release runs and the
+hand-off sets are recorded in ``runs/signoff-23.rst``.

@@ -75,3 +75,5 @@ signoff-22,2026-12-25,e373843,sign-off (--only),,,,,,,66227,route-23; clocks sdc
 synth-04,2026-12-25,17f0c0e,synthesis (by module),,,,,,,,both revisions synthesized with module boundaries kept, on the sources of route-23 and trailer-20 (pass number and repaired walker); for the drop note; not laid out
 signoff-23,2026-12-25,17f0c0e,sign-off (--record),19.2,0.0,4.8,,0,10591,66227,route-23; whole run with --record from a clean clone; SIGNOFF OPEN: 27 passed; goals open (ingest_rate 0.99989 and bench_snapshot_cycles 13; listed); 6 not applicable; IR VDD 1.375%; 196.7 mW; coverage 99.8/99.4; mutants 27/30 18/20; port skew 38.2 ps SS; 64008 endpoints timed; about 3780 s at 8 threads
 signoff-24,2026-12-25,17f0c0e,sign-off (--record),4.7,0.0,9.8,,0,12867,79026,trailer-20; whole run with --record from a clean clone; SIGNOFF OPEN: 28 passed; goals open (ingest_rate 0.99985; listed); 5 not applicable; frozen pins pin_order outline 0 changes; IR VDD 1.401%; 202.4 mW; coverage 99.6/98.9; mutants 26/30 18/20; port skew 24.5 ps SS; 78516 endpoints timed; about 4180 s at 8 threads
+signoff-25,2026-12-25,dd20337,sign-off (--release),19.2,0.0,4.8,,0,10591,66227,route-23; whole run under the release bars from a clean clone; SIGNOFF FAIL: 28 passed (record 22 of 22 figures within the record); goals failed (ingest_rate 0.99989 and bench_snapshot_cycles 13; listed but the release bars admit no open item); 5 not applicable; about 54 minutes at 8 threads
+signoff-26,2026-12-25,dd20337,sign-off (--release),4.7,0.0,9.8,,0,12867,79026,trailer-20; whole run under the release bars from a clean clone; SIGNOFF FAIL: 29 passed (record 39 of 39 figures within the record; frozen pins pin_order outline 0 changes); goals failed (ingest_rate 0.99985; listed but the release bars admit no open item); 4 not applicable; about 67 minutes at 8 threads

@@ -14,10 +14,10 @@ Release 1.2 is in progress and not signed off. Both revisions carry the pass num
 
 | layout | run | sign-off | verdict |
 |---|---|---|---|
-| base | `route-23` | `signoff-21`, every check but the timing audit of clocks, SDC, constraints and exceptions, and `signoff-22`, that audit (part runs) | not signed off: 27 checks passed over both runs, 5 not applicable; goals open (`ingest_rate`, `bench_snapshot_cycles`, listed) |
-| trailer | `trailer-20` | `signoff-19`, every check but the timing audit of clocks, SDC, constraints and exceptions, and `signoff-20`, that audit (part runs) | not signed off: 28 checks passed over both runs, 4 not applicable; goals open (`ingest_rate`, listed) |
+| base | `route-23` | `signoff-23`, whole run with `--record`; `signoff-25`, whole run under `--release` | SIGNOFF OPEN, not signed off: 27 checks passed, 6 not applicable; goals open (`ingest_rate`, `bench_snapshot_cycles`, listed). Release bars: SIGNOFF FAIL, 28 passed (the record check among them), failed only the goals |
+| trailer | `trailer-20` | `signoff-24`, whole run with `--record`; `signoff-26`, whole run under `--release` | SIGNOFF OPEN, not signed off: 28 checks passed, 5 not applicable; goals open (`ingest_rate`, listed). Release bars: SIGNOFF FAIL, 29 passed (the record check among them), failed only the goal `ingest_rate` |
 
-`signoff/pending` lists what is missed, and with it neither revision can give SIGNOFF PASS or pass the release bars: the workload's ingest rate in both revisions and the base's full-book length under the plan's traffic (the goals `ingest_rate` and `bench_snapshot_cycles`), the trailer's starting utilization, and the base's bank clocks against the flow's own bound (own checks). The release runs under `--release` are not made.
+`signoff/pending` lists what is missed, and with it neither revision can give SIGNOFF PASS or pass the release bars: the workload's ingest rate in both revisions and the base's full-book length under the plan's traffic (the goals `ingest_rate` and `bench_snapshot_cycles`), the trailer's starting utilization, and the base's bank clocks against the flow's own bound (own checks). The release runs (`signoff-25`, `signoff-26`) fail on those goals alone, since the release bars admit no open item. The runs, their excerpts and the hand-off sets are recorded in `runs/signoff-23.rst`; `runs/signoff.csv` holds the figures of `signoff-23` and `signoff-24`.
 
 **RTL freeze:** declared at commit `97ce4b7` with `LANES = 8` and the outline frozen. Since then the trailer revision's walker changed for a setup miss (commit `5ed27b2`), the bank engines and the walker for failing tests (commits `2a396d3`, `4642925`, `36e45f8`), `METAL_ID` was added (commit `2a9ec2f`), the pass number was built in (commit `133324f`) and the walker was repaired (commit `9dc83f6`, with the tests of commit `0940394` that failed before it).
 
@@ -44,7 +44,7 @@ Release 1.2 is in progress and not signed off. Both revisions carry the pass num
 | outline, pins, pin order, macro places equal to the base | equal | - | equal: sign-off's frozen check (pins, pin order, outline) and the own macro match (25 macros) |
 | placed instances (estimate) | about 80,000 | 66,227 cells with 1,512 spare cells, 5,724 taps, 25 macros (deviation, below) | 79,026 cells with 1,782 spare cells, 5,724 taps, 25 macros |
 
-Figures that depend on the macros' timing or power rest on the kit's typical-only macro views and the specification's added macro power, and are estimates. The crossing skew is the flow's own figure on the routed trees (`make crossing`); sign-off's crossing check judges the synchronizers.
+Sign-off figures in this table are those of the whole runs `signoff-23` (base) and `signoff-24` (trailer). Figures that depend on the macros' timing or power rest on the kit's typical-only macro views and the specification's added macro power, and are estimates. The crossing skew is the flow's own figure on the routed trees (`make crossing`); sign-off's crossing check judges the synchronizers.
 
 **Deviations from the estimates.** The outline was sized, as the specification asks, so that the trailer revision started at 57% of the usable rows (56.6% in `trailer-11`); the pass number and the walker's owed-rewalk bits have since taken it to 58.1%, which `signoff/pending` lists, and the outline stays frozen. The specification expected the base near 53%, but the trailer's records, trailer book and schedule registers add 19% to the base's cell area (8,813 to 10,507 um2) rather than the 7.5% that 57% against 53% assumed, so the base starts at 48.7%. The specification also sets `LANES` to bring the placed count nearest 80,000; 8 is the top of its range (4 or 8), so the base's count lies below the estimate.
 
@@ -52,14 +52,14 @@ Figures that depend on the macros' timing or power rest on the kit's typical-onl
 
 - The workload's goals are missed under the plan's traffic (uniform random updates with a hot instrument on its best levels). A bank engine's pending queue of four entries can take four distinct words while the walker holds its group for a snapshot; ingest is then held a cycle or two, or the walker yields to the engine and the snapshot takes up to 13 cycles. The specification allows both (Worst cases); meeting the goals takes a deeper pending queue, a change of the architecture that has not been made.
 - The trailer revision starts at 58.1% of the usable rows against 57%.
-- The release runs under `--release` are not made, and would fail while `signoff/pending` lists items; release 1.2 is not recorded. Neither layout has had a whole sign-off run with `--record`: each had every check in two part runs (`signoff-19` to `signoff-22`), the second of which is the timing audit of every port that takes most of a whole run's three hours, and `runs/signoff.csv` still holds the figures of the layouts of record before these (`route-18`, `trailer-12`, `metal-01`). The hand-off sets of these layouts are not built.
+- Both revisions fail the release bars (`signoff-25`, `signoff-26`) on the listed goals alone, and pass every other check there, the comparison with the record among them. Release 1.2 is not recorded. The rows of `runs/signoff.csv` named `snap_cycler-eco` are still those of the metal-only change of commit `a1f3ade` (`metal-01`), which stays outside the build.
 - The base and the trailer revision build their clock trees from different buffer sizes (BUFx8 and BUFx12 for the base; BUFx8, BUFx12 and BUFx16f for the trailer), chosen by the runs in `runs/route-23.rst`: with the trailer's list the base's port registers lay 45.2 ps from the mean, and with BUFx12 alone its static drop on `VDD` read 2.128%. Five of the base's bank clocks lie 31 to 37 ps from their targets, against the flow's own bound of 30 ps (listed in `signoff/pending`); their read paths keep over 300 ps and their hold is met.
 - No check at the ports holds where a rewalk may be aborted: the walker aborts a rewalk whose overflow comes in a cycle in which it reads none of its blocks, which the ports do not show, so the bench accepts an abort in any cycle and bounds only the hold.
 - The scan flush check counts an unused spare flip-flop as outside the chains by its name, so a spare flip-flop that a change used but did not stitch would pass it.
 - The AXI input paths' hold carries the alignment error twice in the timer (20 ps), since their budgets count from a register's clock pin; the flow pads them.
 - The equivalence proof of the routed netlist treats the reference's unknown values as free (see tools/README.rst), a weaker claim than a proof with them held; the trailer's synthesized netlist was undecided without it.
-- Scan capture, with `test_mode` high and `scan_en` low, is timed by neither sign-off mode. The hand-off times it in a mode of its own (`constraints/capture.sdc`, `make handoff`), outside the sign-off of record; the hand-off sets of `route-23` and `trailer-20` were not built for the record.
-- The note of what the trailer revision changes (`doc/trailer_changes.rst`, `make drop-note`) was generated from the sign-off reports of release 1.1 and is not regenerated for these layouts.
+- Scan capture, with `test_mode` high and `scan_en` low, is timed by neither sign-off mode. The hand-off times it in a mode of its own (`constraints/capture.sdc`, `make handoff`), outside the sign-off of record; in the hand-off sets of `route-23` and `trailer-20` it has over 3.3 ns of setup and the same hold as the functional mode.
+- The hand-off timing report is the flow's timer on the flow's own extraction, not sign-off's: for `route-23` it reads hold at FF 5 ps better than sign-off (+9.8 against +4.8 ps) and setup at SS 14 ps worse (+5.4 against +19.2 ps). Sign-off's figures, in `runs/signoff.csv` and this README, are the measure.
 - The trailer revision follows the revised feed specification. If it is not approved, the base revision ships alone; each revision's hand-off stands alone.
 
 ## Building
@@ -72,7 +72,7 @@ The project needs the `signoff` command (the sign-off of record), OpenROAD-flow-
 | `make check-routed`, `make check-routed-bad` | setup and hold slack of the CI flow's routed database in both modes at SS and FF on its extracted wires, and the router's DRC markers of the route and the ECO, failing on any miss that `signoff/pending` does not list (rows `routed/<revision>/<mode>/<setup or hold>/<corner>` and `routed/<revision>/drc/<step>`); and the check on altered copies of those results |
 | `make equiv`, `make equiv-bad` | the proof of the CI flow's routed netlist against the RTL, which fails when undecided unless `signoff/pending` lists it as `equiv/<revision>/routed`, and the proof that must find that netlist with two bank address bits swapped to differ |
 | `make flow` | synthesis, floorplan, placement, spare cells, clock trees, routing, ECO, GDS, picture, floorplan check, hand-off views and the clock group check, in `build/flow/final/` (`build/trailer/flow/final/` for the trailer) |
-| `make signoff` | both revisions from a clean checkout: both layouts, the whole sign-off of each (`RECORD=1` records the figures, `RELEASE=1` runs the release bars), and the own checks of each (four-state reset of the final netlist, scan flush, floorplan, crossing balance, SLVT share, clock groups, macro match); summary in `build/signoff/summary.txt` |
+| `make signoff` | both revisions from a clean checkout: both layouts, the whole sign-off of each (`RECORD=1` records the figures, `RELEASE=1` runs the release bars; the sign-off command takes the two only in runs of their own, the record first), and the own checks of each (four-state reset of the final netlist, scan flush, floorplan, crossing balance, SLVT share, clock groups, macro match); summary in `build/signoff/summary.txt` |
 | `make handoff` | the hand-off set of one revision in `build/handoff/<revision>/`: database, GDS, netlist, SPEF per corner, SDC per mode (functional, shift, capture), abstract LEF, Liberty at SS, TT and FF, the timing report, and the drop report and voltage files per rail of the revision's sign-off run (`build/signoff/snap_cycler` or `build/signoff/snap_cycler_trailer`, or `HANDOFF_SIGNOFF_RUN=DIR`) |
 | `make clock-groups`, `make check-clock-groups` | clock insertion and spread by group (port registers by edge, macros, clock gates, other registers) at SS and FF, and the check that holds port registers within 5% of the period and macros within 30 ps of their targets |
 | `make spares`, `make spares-map` | the spare-cell stage of the flow (clusters by reach and region, tie-off, `METAL_ID` tie pairs), and the map of the spares over the finished layout |
