@@ -17,7 +17,7 @@ Release 1.2 is in progress and not signed off. Both revisions carry the pass num
 | base | `route-23` | `signoff-23`, whole run with `--record`; `signoff-25`, whole run under `--release` | SIGNOFF OPEN, not signed off: 27 checks passed, 6 not applicable; goals open (`ingest_rate`, `bench_snapshot_cycles`, listed). Release bars: SIGNOFF FAIL, 28 passed (the record check among them), failed only the goals |
 | trailer | `trailer-20` | `signoff-24`, whole run with `--record`; `signoff-26`, whole run under `--release` | SIGNOFF OPEN, not signed off: 28 checks passed, 5 not applicable; goals open (`ingest_rate`, listed). Release bars: SIGNOFF FAIL, 29 passed (the record check among them), failed only the goal `ingest_rate` |
 
-`signoff/pending` lists what is missed, and with it neither revision can give SIGNOFF PASS or pass the release bars: the workload's ingest rate in both revisions and the base's full-book length under the plan's traffic (the goals `ingest_rate` and `bench_snapshot_cycles`), the trailer's starting utilization, and the base's bank clocks against the flow's own bound (own checks). The release runs (`signoff-25`, `signoff-26`) fail on those goals alone, since the release bars admit no open item. The runs, their excerpts and the hand-off sets are recorded in `runs/signoff-23.rst`; `runs/signoff.csv` holds the figures of `signoff-23` and `signoff-24`.
+`signoff/pending` lists what is missed, and with it neither revision can give SIGNOFF PASS or pass the release bars: the workload's ingest rate in both revisions and the base's full-book length under the plan's traffic (the goals `ingest_rate` and `bench_snapshot_cycles`), the trailer's starting utilization, and the base's bank clocks against the flow's own bound (own checks). The release runs (`signoff-25`, `signoff-26`) fail on those goals alone, since the release bars admit no open item. The records ran in a clean clone of commit `17f0c0e` and the release runs in one of commit `dd20337`, which holds both records; the runs, their excerpts and the hand-off sets are recorded in `runs/signoff-23.rst`; `runs/signoff.csv` holds the figures of `signoff-23` and `signoff-24`.
 
 **RTL freeze:** declared at commit `97ce4b7` with `LANES = 8` and the outline frozen. Since then the trailer revision's walker changed for a setup miss (commit `5ed27b2`), the bank engines and the walker for failing tests (commits `2a396d3`, `4642925`, `36e45f8`), `METAL_ID` was added (commit `2a9ec2f`), the pass number was built in (commit `133324f`) and the walker was repaired (commit `9dc83f6`, with the tests of commit `0940394` that failed before it).
 
