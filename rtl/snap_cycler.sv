@@ -185,6 +185,7 @@ module snap_cycler #(
     logic [2:0][1:0]  slot_state;
     logic [2:0][6:0]  slot_instrument;
     logic [2:0]       slot_rewalk;
+    logic [2:0]       slot_header;
     logic             freeze_pulse;
     logic [1:0]       freeze_slot;
     logic [6:0]       freeze_instrument;
@@ -227,7 +228,6 @@ module snap_cycler #(
     logic             desc_last;
     logic [1:0]       desc_rotation;
     logic [7:0]       pass_count;
-    logic             walker_reads;
 
     walk_ctrl u_walk_ctrl (
         .clk                      (clk),
@@ -242,6 +242,7 @@ module snap_cycler #(
         .slot_state               (slot_state),
         .slot_instrument          (slot_instrument),
         .slot_rewalk              (slot_rewalk),
+        .slot_header              (slot_header),
         .freeze_pulse             (freeze_pulse),
         .freeze_slot              (freeze_slot),
         .freeze_instrument        (freeze_instrument),
@@ -278,7 +279,6 @@ module snap_cycler #(
         .desc_last                (desc_last),
         .desc_rotation            (desc_rotation),
         .pass_count               (pass_count),
-        .current_read             (walker_reads),
         .walking                  (walking)
     );
 
@@ -345,6 +345,7 @@ module snap_cycler #(
         .slot_state          (slot_state),
         .slot_instrument     (slot_instrument),
         .slot_rewalk         (slot_rewalk),
+        .slot_header         (slot_header),
         .freeze_pulse        (freeze_pulse),
         .freeze_slot         (freeze_slot),
         .freeze_instrument   (freeze_instrument),
@@ -355,7 +356,6 @@ module snap_cycler #(
         .pop_count           (pop_count),
         .pop_spill           (pop_spill),
         .drain_stalled       (drain_stalled),
-        .walker_reads        (walker_reads),
         .stream_stalled      (stream_stalled),
         .sequence_write      (sequence_write),
         .sequence_instrument (sequence_instrument),

@@ -9,6 +9,7 @@ module steer (
     input  logic [2:0][1:0]  slot_state,
     input  logic [2:0][6:0]  slot_instrument,
     input  logic [2:0]       slot_rewalk,
+    input  logic [2:0]       slot_header,
     input  logic             freeze_pulse,
     input  logic [1:0]       freeze_slot,
     input  logic [6:0]       freeze_instrument,
@@ -21,7 +22,6 @@ module steer (
     input  logic             pop_spill,
     input  logic             drain_stalled,
 
-    input  logic             walker_reads,
     input  logic             stream_stalled,
 
     output logic             sequence_write,
@@ -114,6 +114,8 @@ module steer (
     logic to_memory;
     logic to_spill;
     logic spill_case;
+    logic heading;
+    logic rewalking;
     logic rewalk_hold;
     logic queue_stall;
     logic skid_full;
@@ -122,9 +124,11 @@ module steer (
     assign to_book = !frozen || (draining && count_after == 4'd0);
     assign to_memory = !to_book && count_after <= 4'd7;
     assign spill_case = !to_book && count_after == 4'd8 && !spill_after;
-    // a rewalk's overflow holds ingest only in a cycle in which the walker reads one of its blocks, so that
-    // the hold ends within the eight reads
-    assign rewalk_hold = spill_case && state == WALKING && (slot[1] ? slot_rewalk[2] : (slot[0] ? slot_rewalk[1] : slot_rewalk[0])) && walker_reads && !stream_stalled;
+    // a rewalk's overflow holds ingest from its header's cycle to its last read while the stream accepts, so that
+    // the rewalk completes
+    assign heading = slot[1] ? slot_header[2] : (slot[0] ? slot_header[1] : slot_header[0]);
+    assign rewalking = slot[1] ? slot_rewalk[2] : (slot[0] ? slot_rewalk[1] : slot_rewalk[0]);
+    assign rewalk_hold = spill_case && (state == WALKING || heading) && rewalking && !stream_stalled;
     assign to_spill = spill_case && !rewalk_hold;
     // a draining queue only grows while the drain runs, so that it always empties
     assign queue_stall = (!to_book && !to_memory && !to_spill) || (!to_book && draining && drain_stalled);

@@ -14,6 +14,7 @@ module walk_ctrl (
     output logic [2:0][1:0]  slot_state,
     output logic [2:0][6:0]  slot_instrument,
     output logic [2:0]       slot_rewalk,
+    output logic [2:0]       slot_header,
     output logic             freeze_pulse,
     output logic [1:0]       freeze_slot,
     output logic [6:0]       freeze_instrument,
@@ -54,7 +55,6 @@ module walk_ctrl (
     output logic             desc_last,
     output logic [1:0]       desc_rotation,
     output logic [7:0]       pass_count,
-    output logic             current_read,
 
     output logic             walking
 );
@@ -203,9 +203,9 @@ module walk_ctrl (
     assign read_go = current_valid && !abort_pending && current_index < 4'd8 && current_checked
                   && walk_hold[current_group] && !(|engine_busy[4*current_group +: 4]) && pack_ready;
     assign abort_go = current_valid && abort_pending && pack_ready;
-    assign current_read = read_go;
     assign last_read = read_go && current_index == 4'd7;
 
+    assign slot_header = header_go ? (3'b001 << next_slot) : 3'b000;
     assign desc_valid = header_go || read_go || abort_go;
     assign desc_kind = header_go ? KIND_HEADER : (abort_go ? KIND_ABORT : KIND_READ);
     assign desc_instrument = header_go ? next_instrument : current_instrument;

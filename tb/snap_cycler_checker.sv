@@ -60,8 +60,13 @@ module snap_cycler_checker (
   localparam int SAME_START = 14;
   // header to last data beat while the stream accepts, 1 + 8 x 3 with eight lanes
   localparam int SPAN_BOUND = 25;
-  // ingest held by a rewalk
-  localparam int REWALK_HOLD = 8;
+  // ingest held by a rewalk where no bank has two words in flight, 2 x 2 + 10, and in the trailer revision
+  // until 12 cycles after the trailer of a drain that pops two deltas a cycle
+`ifdef SNAP_CYCLER_TRAILER
+  localparam int REWALK_HOLD = 28;
+`else
+  localparam int REWALK_HOLD = 14;
+`endif
 
   localparam logic [9:0] A_ID = 10'h000;
   localparam logic [9:0] A_CTRL = 10'h001;
@@ -80,7 +85,7 @@ module snap_cycler_checker (
   bit exp_no_abort = 1'b0;
   bit exp_stall_ingest = 1'b0;
   int gap_bound = 0;
-  int hold_bound = 64;
+  int hold_bound = 66;
   bit meas_on = 1'b0;
   int meas_phase = 0;
 

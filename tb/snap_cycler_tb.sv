@@ -14,6 +14,8 @@ module snap_cycler_tb;
   localparam logic [11:0] R_PB_DATA = 12'h024;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
+  // a rewalk's hold of ingest with one instrument on eight words of one bank, 2 x 10 + 10
+  localparam int REWALK_STREAM_HOLD = 30;
 
   // clocks
   real period_ns = 0.851;
@@ -1365,7 +1367,7 @@ module snap_cycler_tb;
     traffic_off();
     wait_sent();
     cycles(100);
-    chk.hold_bound <= 64;
+    chk.hold_bound <= 66;
     quiesce();
     check_counters();
     settle(16, 19, 1);
@@ -1534,7 +1536,7 @@ module snap_cycler_tb;
     traffic_off();
     wait_sent();
     cycles(50);
-    chk.hold_bound <= 64;
+    chk.hold_bound <= 66;
 
     // slow consumer, ready one cycle in four, with a hot instrument
     set_schedule(32, 39, 1);
@@ -2223,7 +2225,7 @@ module snap_cycler_tb;
     chk.exp_no_abort <= 1'b0;
     chk.exp_stall_ingest <= 1'b0;
     chk.gap_bound <= 0;
-    chk.hold_bound <= 64;
+    chk.hold_bound <= 66;
     if (rst_n === 1'b1 || axi_rst_n === 1'b1) begin
       @(posedge clk);
       rst_n <= 1'b0;
@@ -2440,7 +2442,7 @@ module snap_cycler_tb;
     wait_sent();
     set_ready(0, 100);
     cycles(100);
-    chk.hold_bound <= 64;
+    chk.hold_bound <= 66;
     $display("rewalks of first: %0d out of turn, %0d in its place", chk.first_turn_pub - turn,
              chk.first_cut_pub - cut);
     if (chk.first_turn_pub == turn)
@@ -2610,6 +2612,91 @@ module snap_cycler_tb;
     settle(24, 24, 1);
   endtask
 
+  // rewalk under a stream that accepts
+
+  // Every update goes to 11, which is walked alone with a full book, one a cycle on the eight words of one bank
+  // in turn, so that no two in a row share a word. Its walks overflow and are aborted, and a rewalk's first
+  // read waits for the bank's pending queue. With the stream accepting, the update that would overflow the
+  // rewalk's queue holds ingest instead, so every rewalk completes.
+  task automatic run_rewalk_stream();
+    int k;
+    int n;
+    int count;
+    int aborts;
+    int headers;
+    int abort_beats;
+    int rewalks;
+    int aborted;
+    bit in_rewalk;
+    bit stop;
+    bit watch;
+    max_cycles = int'(chk.cycle) + 12000;
+    restart_run();
+    write_base(11, pick_base(11));
+    fill_book(11);
+    set_schedule(11, 11, 0);
+    set_enable(1'b1);
+    wait_complete(11, 1, 400);
+    k = urand(4);
+    chk.hold_max <= 0;
+    headers = 0;
+    abort_beats = 0;
+    rewalks = 0;
+    aborted = 0;
+    in_rewalk = 1'b0;
+    stop = 1'b0;
+    watch = 1'b1;
+    n = 0;
+    fork
+      while (!stop) begin
+        if (dir_shadow - dir_rd_pub < 4) begin
+          send(11, n % 2, bank_level(11, k, 4 * (n % 2) + (n / 2) % 4, (n / 8) % 2), 24'(n + 1), 16'(n));
+          n++;
+        end else
+          @(posedge clk);
+      end
+      begin
+        count = chk.hdr_count_pub;
+        aborts = chk.aborts_pub;
+        while (watch) begin
+          @(posedge clk);
+          if (chk.aborts_pub != aborts) begin
+            aborts = chk.aborts_pub;
+            abort_beats++;
+            if (in_rewalk)
+              aborted++;
+            in_rewalk = 1'b0;
+          end
+          if (chk.hdr_count_pub != count) begin
+            count = chk.hdr_count_pub;
+            headers++;
+            in_rewalk = (chk.hdr_instr_pub == 11) && chk.hdr_rewalk_pub;
+            if (in_rewalk)
+              rewalks++;
+          end
+        end
+      end
+      begin
+        cycles(6000);
+        stop = 1'b1;
+        wait_sent();
+        cycles(100);
+        watch = 1'b0;
+      end
+    join
+    $display("rewalk stream: bank %0d, %0d updates, %0d headers, %0d abort beats", k, n, headers, abort_beats);
+    $display("rewalk stream: %0d rewalks, %0d aborted, longest hold %0d cycles", rewalks, aborted, chk.hold_max);
+    if (rewalks < 10)
+      tb_err($sformatf("rewalk stream: %0d rewalks of 11, at least 10 expected", rewalks));
+    if (aborted > 0)
+      tb_err($sformatf("rewalk stream: %0d of %0d rewalks of 11 aborted while the stream accepts", aborted,
+                       rewalks));
+    if (chk.hold_max > REWALK_STREAM_HOLD)
+      tb_err($sformatf("rewalk stream: ingest held for %0d cycles, more than %0d", chk.hold_max,
+                       REWALK_STREAM_HOLD));
+    settle(11, 11, 1);
+  endtask
+
   // bank retire rate under a held group
 
   // The walker holds group 1 with sixteen full books (schedule 1 to 61, stride 4) while every update goes to
@@ -2737,6 +2824,7 @@ module snap_cycler_tb;
       "owed_rewalks": run_owed_rewalks();
       "schedule_cut": run_schedule_cut();
       "rewalk_hold": run_rewalk_hold();
+      "rewalk_stream": run_rewalk_stream();
       "group_retire": run_group_retire();
       default: tb_err($sformatf("unknown test %s", name));
     endcase
