@@ -310,7 +310,9 @@ From its freeze until its drain ends, each update of ``j`` is held in ``j``'s de
 
 The header counts as issued from the walk's start, cycle ``W - 5`` under Walk timing, also when it is ready later. An overflow from then until the walker reads the last block sends the header, not marked last, and an abort beat. An aborted snapshot shows its header, a prefix of its data beats (which prefix is free) and the abort beat. An overflow before the walk's start sends nothing. An overflow in or after the cycle of the last block's read leaves the snapshot complete, with no abort beat and no walk out of turn. For a walk that waits for nothing the last read falls in ``W + 3``, so it is aborted by an overflowing update accepted in ``W - 6`` to ``W + 1`` that leaves the ingest port at once. ``j`` is then drained, and walked again as described under Walk schedule unless its snapshot was complete.
 
-An update of ``j`` that would overflow during a rewalk whose header has been issued holds ingest instead, but only in a cycle in which the walker reads one of the rewalk's blocks and the stream did not stall (``snap_valid`` high and ``snap_ready`` low) in the cycle before. In any other cycle the update aborts the rewalk. Because ``snap_ready`` drives only load enables, the hold is decided on the stream's state of the cycle before, so it goes on in the first cycle of a stall. A rewalk has eight blocks, so the hold lasts at most eight cycles.
+An update of ``j`` that would overflow during a rewalk whose header has been issued holds ingest instead, up to and including the cycle in which the walker reads the rewalk's last block, unless the stream stalled (``snap_valid`` high and ``snap_ready`` low) in the cycle before. An update that finds such a stall aborts the rewalk. Because ``snap_ready`` drives only load enables, the hold is decided on the stream's state of the cycle before, so back-pressure on the stream can abort a rewalk and holds ingest for at most the first cycle of a stall. While the stream accepts, every rewalk completes.
+
+The hold covers the rewalk's wait for the bank engines of its group, which first write every update of ``j`` accepted before the freeze, and its eight reads. It lasts at most 66 cycles, and at most 14 while no bank has updates of two different words in flight (an update is in flight from its acceptance until a complete snapshot of its instrument shows it). In the trailer revision the reads can also wait while the output waits for the trailer of the snapshot before the rewalk, so there the hold may also last until the eleventh cycle after that trailer is first offered, and lasts at most 28 cycles while no bank has updates of two different words in flight. The Microarchitecture document derives these bounds (Overflow, abort and rewalk).
 
 Registers
 ---------

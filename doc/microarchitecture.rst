@@ -35,8 +35,8 @@ instrument in no slot                                        book dispatch
 slot draining, no entry left after this cycle's pops         book dispatch, behind the drained deltas
 fewer than eight entries left                                push to the delta memory
 eight entries, spill register free, no rewalk hold           push to the spill register (overflow)
-eight entries during a rewalk after its header, in a cycle   hold (rewalk hold)
-in which the walker reads one of its blocks
+eight entries during a rewalk from its header's cycle to     hold (rewalk hold)
+its last read, stream not stalled in the cycle before
 nine entries, or a draining slot whose drain waits for a     hold
 full engine
 ===========================================================  ========================================
@@ -199,6 +199,17 @@ An overflow of the next walk before its header cancels it. Nothing is sent, and 
 
 Owed rewalks are kept as one bit for each instrument, with a second bit that defers the rewalk behind the next walk without ``rewalk``. An aborted normal walk sets its instrument's bit and clears the deferral. An aborted rewalk sets the bit deferred, unless its instrument already owes a rewalk, which then serves both. The header of a walk without ``rewalk`` clears every deferral, and the header of a rewalk clears its instrument's bits. A walk cancelled before its header was never seen at the ports, so a cancelled rewalk stays owed as it was, and a cancelled normal walk is kept in a one-entry register and walked again, with the ``rewalk`` flag, in its own scheduled place, unless its instrument already owes a rewalk. Setup takes the lowest owed instrument without deferral, then that register, then the schedule pointer, so that every owed rewalk is served before the next scheduled walk starts, or after one such walk when it is deferred (Interface specification, Walk schedule). The bits take an operation in the cycle after its overflow, to keep the steer decision off their logic, and the choice among them is registered, so no setup starts in the two cycles after an operation or a header. A normal walk advances the schedule pointer, and so does the rewalk of a cancelled normal walk.
 
+Rewalk hold
+^^^^^^^^^^^
+
+The steer holds an update that would overflow a rewalk's queue while the rewalk's slot is walking, or in the cycle in which the walker issues its header, unless the packer's stall flag is set. The walker gives the bank engines no cycles while ingest is held. The hold ends in the cycle after the last read, when the slot drains and the update goes to the spill register.
+
+Let ``t0`` be the first held cycle. No update is accepted from ``t0`` until the hold ends, so only the entries in flight at ``t0`` are written ahead of the rewalk's reads. The check before the first read waits for the last update of ``j`` accepted before the freeze to be written. Let ``R`` be the number of entries that its bank retires from ``t0`` up to and including that update's entry. No next walk is set up before the rewalk's first read, so the walker holds no group until then and the bank retires an entry every two cycles, the last by ``t0 + 2 R - 1``. The check passes in the next cycle and the group is held from the cycle after. An engine of the group that started a read-modify-write in the check's cycle writes in that one, so the first read comes by ``t0 + 2 R + 2`` and the last by ``t0 + 2 R + 9``. The update is held through the last read, so the hold lasts at most ``2 R + 10`` cycles. A hold that starts after a stall, with nothing left to write, takes 10 cycles at most by the same count, because the packer has room again one cycle after its first beat leaves and the group is held one cycle later.
+
+``R`` is at most 28: the bank's four pending entries, the dispatch stage's two updates, the two pairs in the drain's stages and the nine entries (eight queued and the spill entry) of each of the two other slots. These can come first because the engine refuses dispatched updates while drained deltas for it wait. The hold therefore lasts at most 66 cycles. Where no bank has updates of two different words in flight, a bank holds at most two entries, one being written and one that takes the merges, so ``R`` is at most 2 and the hold lasts at most 14 cycles.
+
+In the trailer revision a read also needs a credit, and while the output waits for the trailer of the snapshot before the rewalk every credit can be in use. The trailer holds no credit, so when it is offered in cycle ``t`` the next beat leaves in ``t + 1`` and the packer has room from ``t + 2``. The group is held from ``t + 3``, an engine's write can take that cycle, and each read is then paid by the beat that leaves in its cycle, so the last read comes by ``t + 11``. Where no bank has updates of two different words in flight, the drains of the other two slots pop two entries a cycle into engines with room, so the last pop comes by ``t0 + 13``, the trailer is offered three cycles later (Drain length) and the hold lasts at most 28 cycles.
+
 Schedule
 ~~~~~~~~
 
@@ -324,8 +335,8 @@ R5    Forwarding of the write stage and of the write of the cycle before. The sl
 R6    Setup requires that the instrument is in no slot.
 R8    A frozen walk without header is abandoned and drained on an ``enable`` clear, a schedule write or an abort
       of the current normal walk. Abort descriptors are issued only for a walk whose header was issued.
-R9    Freeze only while the packer has room. The rewalk hold applies only in a cycle in which the walker reads one
-      of the rewalk's blocks, and an overflow otherwise aborts the rewalk.
+R9    Freeze only while the packer has room. The rewalk hold ends with the rewalk's last read, and an overflow
+      after a cycle of stall aborts the rewalk instead.
 R11   One parked register with snoop, price-base write in a cycle with an update when the register is empty.
 S1    Spill register per slot, drained from the register. Forwarding is correct by the push rule above. The drain
       takes an overflowing slot in the cycle after the overflow.

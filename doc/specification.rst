@@ -189,7 +189,7 @@ An overflow after the header has been issued and before the walker's last read e
 
 After an abort the instrument is drained to empty and unfrozen, and it is walked again with a fresh freeze and the ``rewalk`` flag, so the rewalk's header sequence covers every delta. An overflow before the header also leads to a rewalk, in the instrument's normal place. Rewalks owed after abort beats are served as the Interface specification gives (Walk schedule), so that a hot instrument never stops the schedule.
 
-An update that would overflow during a rewalk whose header has been issued holds ingest instead, but only in a cycle in which the walker reads one of the rewalk's blocks, the stream did not stall in the cycle before and no bank engine of the group is in its write cycle. Bank engines take no cycles from the walker during the hold. In any other cycle the update aborts the rewalk. Because ``snap_ready`` drives only load enables, the hold follows the stream's state of the cycle before, so back-pressure on the snapshot stream holds ingest for at most the first cycle of a stall (Interface specification, Overflow).
+An update that would overflow during a rewalk whose header has been issued holds ingest instead, up to the walker's last read of the rewalk, unless the stream stalled in the cycle before, in which case it aborts the rewalk. Bank engines take no cycles from the walker during the hold. A rewalk therefore completes while the stream accepts, and back-pressure on the snapshot stream holds ingest for at most the first cycle of a stall. The hold lasts as long as the rewalk waits for its group's engines and reads its eight blocks, which the Interface specification bounds (Overflow).
 
 Worst cases
 -----------
@@ -204,7 +204,7 @@ Drain length
    A drained delta enters its bank engine ahead of ingest but behind the entries already pending there, and the bank retires an entry in two cycles unless it holds both halves of a word. Deltas of one instrument merge by word like any update. A drain whose deltas spread over banks with free entries pops two a cycle, while a drain whose deltas hit distinct words of one full bank pops only as that bank retires entries. The Microarchitecture document derives the bound with the pipeline's own cycles (Drain, Drain length), and the Interface specification states it at the ports as a bound on the trailer's wait (Drain range).
 
 Overflow, abort and rewalk
-   An overflowed instrument costs one aborted snapshot, one drain of at most nine deltas and one rewalk. A second overflow during the rewalk holds ingest while the walker reads the rewalk's blocks, and otherwise aborts the rewalk (Interface specification, Overflow).
+   An overflowed instrument costs one aborted snapshot, one drain of at most nine deltas and one rewalk. While the stream accepts, a second overflow during the rewalk holds ingest until the rewalk's last read, so the rewalk completes. After a stall it aborts the rewalk instead (Interface specification, Overflow).
 
 Snapshot length
    A full book with 8 lanes leaves as one header and eight data beats, nine cycles a snapshot, with ingest at one update a cycle. With 4 lanes a read covers two banks and a full book takes one header and sixteen data beats. The trailer revision adds one beat. A sweep over all 128 instruments with full books takes 128 x 9 = 1,152 cycles, about 0.98 us, while the stream accepts.

@@ -44,7 +44,7 @@ Checks
    * - interface
      - checked in every run
    * - ingest
-     - ``upd_ready`` is low from the fifth ``clk`` edge after ``rst_n`` falls until 256 cycles after it rises, and high again within 288. It is never unknown once the core runs. An offered update is never held for more than 64 cycles (10 where only the rewalk rule can hold it). Where a run offers only traffic that the specification never holds, ``upd_ready`` must be high in every cycle. That traffic includes updates of a word that a full pending queue already holds, since they merge into its entry. In such a run it is also high up to the third ``clk`` edge that samples ``rst_n`` low, since no register sees the synchronized reset before it. Where no bank has updates of two different words in flight, no pending queue can fill and only a rewalk can hold ingest, so no hold lasts more than 8 cycles. An update is in flight from its acceptance until a complete snapshot of its instrument shows it, because the walker reads a bank only after its engine holds no update that the snapshot shows.
+     - ``upd_ready`` is low from the fifth ``clk`` edge after ``rst_n`` falls until 256 cycles after it rises, and high again within 288. It is never unknown once the core runs. An offered update is never held for more than 66 cycles, the longest rewalk hold (Interface specification, Overflow). Where a run offers only traffic that the specification never holds, ``upd_ready`` must be high in every cycle. That traffic includes updates of a word that a full pending queue already holds, since they merge into its entry. In such a run it is also high up to the third ``clk`` edge that samples ``rst_n`` low, since no register sees the synchronized reset before it. Where no bank has updates of two different words in flight, no pending queue can fill and only a rewalk can hold ingest, so no hold lasts more than 14 cycles (28 in the trailer revision). An update is in flight from its acceptance until a complete snapshot of its instrument shows it, because the walker reads a bank only after its engine holds no update that the snapshot shows.
    * - stream, handshake
      - ``snap_valid`` is low during the core reset and the init sweep. Once high, the beat and ``snap_valid`` hold until the beat is taken, except when the core reset cuts it, which it does after the third ``clk`` edge that samples ``rst_n`` low at the earliest. No field of a taken beat is unknown.
    * - stream, beats
@@ -135,7 +135,7 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
 Chained walker tests
 ~~~~~~~~~~~~~~~~~~~~
 
-Four directed tests are chained behind four of the runs, because the sign-off command takes twelve runs at most. Each starts from both resets at their minimum length. They hold the walker and the bank engines to the rules above where the walker owes three rewalks, meets a schedule restart and an overflow in one cycle, ends a rewalk's hold late, or gives a full engine too few cycles. On the RTL of commit 133324f all four fail in both revisions (see Misses and weaknesses).
+Five directed tests are chained behind four of the runs, because the sign-off command takes twelve runs at most. Each starts from both resets at their minimum length. They hold the walker and the bank engines to the rules above where the walker owes three rewalks, meets a schedule restart and an overflow in one cycle, ends a rewalk's hold late, aborts a rewalk that waits for its group's engines, or gives a full engine too few cycles. On the RTL of commit 133324f the first three and ``group_retire`` fail in both revisions, and on that of commit cf7b287 ``rewalk_stream`` fails in both (see Misses and weaknesses).
 
 .. list-table::
    :header-rows: 1
@@ -153,6 +153,9 @@ Four directed tests are chained behind four of the runs, because the sign-off co
    * - ``rewalk_hold``
      - ``backpressure``
      - Schedule of 24 alone with a full book and every update on its ask levels 6 and 7 in turn. First 2,000 cycles in which each offered data beat stalls the stream for 1 to 40 cycles with probability one half. Then 72 rounds in which the stream stalls for 40 cycles after a header of 24 (without ``rewalk``, then with it), takes 1 to 3 beats and stalls again for 1 to 12 cycles, which ends the stall in each cycle around the ninth update of a rewalk whose header has been sent. A rewalk must have held ingest.
+   * - ``rewalk_stream``
+     - ``backpressure``, ``rewalk_hold``
+     - Schedule of 11 alone with a full book, ``snap_ready`` high throughout, and for 6,000 cycles one update of 11 a cycle on the eight words of one bank in turn, so that no two in a row share a word. Every walk overflows, and each rewalk's first read waits for the bank's pending queue. At least 10 rewalks, none aborted, and no hold longer than 30 cycles, the bound for one instrument on one bank (at most ten entries ahead, 2 x 10 + 10).
    * - ``group_retire``
      - ``bank_rate``
      - Schedule 1 to 61, stride 4, with all sixteen books full, so that the walker reads group 1 in eight of every nine cycles. One update a cycle, each on another word of bank position 2 of group 1, from instruments 65 to 125 in turn. Over a window of 3,000 cycles an update must be offered in every cycle and at least 1,000 accepted, one for each entry that the bank retires every three cycles (Snapshot cycler specification, Worst cases), and no snapshot may take more than 25 cycles.
@@ -631,7 +634,7 @@ The trailer's drain range is held exactly only where the trailer waited for the 
 
 One check is stricter than the interface specification. The walk schedule check holds owed rewalks to one order, in which the header after an abort is the rewalk, or a prepared scheduled walk followed by the rewalk. The specification leaves the order of several owed rewalks free (Walk schedule), so a block that serves them in another order within its rules fails the check. It passes in the runs under Results.
 
-No check holds where a rewalk may be aborted. An overflowing update aborts a rewalk in a cycle in which the walker reads none of the rewalk's blocks, and holds ingest in a cycle in which it reads one after a cycle without a stall (Interface specification, Overflow). Under traffic the ports do not show in which cycles the walker reads the rewalk's blocks, so the bench accepts the abort of a rewalk in any cycle and bounds only the hold, at 10 cycles. A block that aborted a rewalk where it should hold ingest would pass.
+A rewalk's abort is judged at the ports only in ``rewalk_stream``, whose stream accepts throughout, so that every rewalk must complete. Elsewhere the bench accepts the abort of a rewalk in any cycle and bounds only the hold, because the stall that alone allows it (Interface specification, Overflow) is not tied to the rewalk's internal cycles at the ports. No run makes an update overflow a rewalk in the cycle in which the walker issues the rewalk's header, so the hold in that cycle is not exercised.
 
 The walk timing check covers only the stretches that follow a write setting ``CTRL.enable`` after an idle block, which occur in ``bank_rate``, ``overflow`` and ``axi``. The cadence of a one-instrument schedule with deltas, and walk starts under traffic, are not held to a figure, since the interface specification gives none.
 
@@ -639,7 +642,7 @@ The cycles that ``schedule_cut`` and ``rewalk_hold`` aim at lie inside the walke
 
 The checker's schedule model does not follow one order after a ``SCHEDULE`` write. In the trailer revision, with the stall of ``schedule_cut`` starting 8 or 9 cycles after the header of 111, the old walks of 108 and 109 both show after the write, 109 is aborted and rewalked, and then the new first, 108, comes. It takes the old walk of 108 for the new first and reports ``schedule order: header of 108 where 110 is next``, so those offsets are left out of the test. The owed-rewalk rule is dropped at every ``SCHEDULE`` write, setting of ``enable`` and reset, so the order of rewalks owed across one is not checked.
 
-The hold bound of 8 cycles applies only while no bank has updates of two words in flight, which traffic over many words of a group never gives. There only the bounds of 64 and 10 cycles apply.
+The rewalk hold's bound of 14 cycles (28 in the trailer revision) applies only while no bank has updates of two words in flight, which traffic over many words of a group never gives. There only the bound of 66 cycles, the 10 cycles that the ``overflow``, ``backpressure`` and ``pass_rewalk`` runs set in their one-instrument phases, which is stricter than the specification and is met, and the 30 cycles of ``rewalk_stream`` apply. The bounds of 66 and 28 cycles rest on the derivation in the Microarchitecture document (Rewalk hold), and no run aims at them. The longest rewalk holds in the bench are 11 cycles in ``rewalk_stream`` and 9 (14 in the trailer revision) in ``rewalk_hold``.
 
 Not checked
 -----------
