@@ -227,21 +227,21 @@ tie cells named after their loads, and the spare stage places beside each a tie 
 other.
 
 ==========================================  ===============================  ===============================
-figure                                      base (``route-23``)              trailer (``trailer-20``)
+figure                                      base (``route-26``)              trailer (``trailer-21``)
 ==========================================  ===============================  ===============================
 clusters                                    56                               66
-by region: band, channels 1 to 4            14, 7, 7, 9, 8                   16, 9, 10, 10, 8
+by region: band, channels 1 to 4            12, 8, 10, 8, 7                  17, 9, 11, 9, 7
 near north, south ports; pass-through bus   6, 2; 3                          6, 4; 3
 spare cells, area                           1,512, 182.9 um2                 1,782, 215.6 um2
-share of the placed cell area               1.88% of 9,729.5 um2             1.91% of 11,310.3 um2
-farthest logic cell from a spare flip-flop  24.2 um                          24.9 um
-placed utilization of the rows, without     53.8%                            62.6%
-and with spares                             54.8%                            63.7%
+share of the placed cell area               1.91% of 9,581.4 um2             1.90% of 11,345.4 um2
+farthest logic cell from a spare flip-flop  24.7 um                          25.1 um
+placed utilization of the rows, without     53.0%                            62.7%
+and with spares                             54.0%                            63.9%
 ==========================================  ===============================  ===============================
 
 The placed utilization counts every standard cell of the placed layout but taps over the 18,081 um2 of usable
 rows, after placement repair. The starting utilization of the outline's sizing counts the synthesized cells
-and is 48.7% and 58.1%.
+and is 48.9% and 58.4%.
 
 Metal-only change
 -----------------

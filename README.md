@@ -6,7 +6,7 @@ It comes in two revisions with one outline (249.75 x 199.80 um), one pin list an
 
 <img src="runs/layout.png" alt="layout" width="360">
 
-Routed base revision of run `route-23`: banks in two tiers at the north and south edges, register files in the side columns, logic in the four channels and the central band; signal wiring on M2 to M7 shown, supply straps hidden. The trailer revision's picture (`trailer-20`) is `runs/layout_trailer.png`, and the spare cells of both are mapped in `runs/spares.png` and `runs/spares_trailer.png`.
+Routed base revision of run `route-26`: banks in two tiers at the north and south edges, register files in the side columns, logic in the four channels and the central band; signal wiring on M2 to M7 shown, supply straps hidden. The trailer revision's picture (`trailer-21`) is `runs/layout_trailer.png`, and the spare cells of both are mapped in `runs/spares.png` and `runs/spares_trailer.png`.
 
 ## Status
 
