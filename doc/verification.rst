@@ -135,7 +135,7 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
 Chained walker tests
 ~~~~~~~~~~~~~~~~~~~~
 
-Five directed tests are chained behind four of the runs, because the sign-off command takes twelve runs at most. Each starts from both resets at their minimum length. They hold the walker and the bank engines to the rules above where the walker owes three rewalks, meets a schedule restart and an overflow in one cycle, ends a rewalk's hold late, aborts a rewalk that waits for its group's engines, or gives a full engine too few cycles. On the RTL of commit 133324f the first three and ``group_retire`` fail in both revisions, and on that of commit cf7b287 ``rewalk_stream`` fails in both (see Misses and weaknesses).
+Six directed tests are chained behind four of the runs, because the sign-off command takes twelve runs at most. Each starts from both resets at their minimum length. They hold the walker and the bank engines to the rules above where the walker owes three rewalks, meets a schedule restart and an overflow in one cycle, ends a rewalk's hold late, aborts a rewalk that waits for its group's engines or overflows in its header's cycle, or gives a full engine too few cycles. On the RTL of commit 133324f the first three and ``group_retire`` fail in both revisions, on that of commit cf7b287 ``rewalk_stream`` and ``rewalk_header`` fail in both, and ``rewalk_header`` also fails on a copy of commit 5be7b61 whose steer holds only after the header's cycle (see Misses and weaknesses).
 
 .. list-table::
    :header-rows: 1
@@ -156,6 +156,9 @@ Five directed tests are chained behind four of the runs, because the sign-off co
    * - ``rewalk_stream``
      - ``backpressure``, ``rewalk_hold``
      - Schedule of 11 alone with a full book, ``snap_ready`` high throughout, and for 6,000 cycles one update of 11 a cycle on the eight words of one bank in turn, so that no two in a row share a word. Every walk overflows, and each rewalk's first read waits for the bank's pending queue. At least 10 rewalks, none aborted, and no hold longer than 30 cycles, the bound for one instrument on one bank (at most ten entries ahead, 2 x 10 + 10).
+   * - ``rewalk_header``
+     - ``backpressure``, ``rewalk_hold``, ``rewalk_stream``
+     - Schedule of 26 and 30 (group 2, full books), walked afresh from a write that sets ``enable`` in each of 99 rounds. Sixteen updates of 30 on one word overflow its first walk. The stream stalls from ``a`` to ``e`` cycles after the write while nine updates on the eight words of one bank of 30 abort its rewalk, so the walk of 26 goes next, and the abort's drain keeps that bank's pending queue full while 26 is read, so the next rewalk of 30 is frozen well ahead of its header. Nine updates of 30 at one a cycle from ``d`` cycles after the write put the ninth queued update in each cycle around that header, with ``a`` of 18, 22 and 26, ``e`` of 35, 38 and 41 and ``d`` from 44 to 54. The stream accepts from the header of 26 on. Every round must show a rewalk of 30 after a header of 26, and none of them may be aborted.
    * - ``group_retire``
      - ``bank_rate``
      - Schedule 1 to 61, stride 4, with all sixteen books full, so that the walker reads group 1 in eight of every nine cycles. One update a cycle, each on another word of bank position 2 of group 1, from instruments 65 to 125 in turn. Over a window of 3,000 cycles an update must be offered in every cycle and at least 1,000 accepted, one for each entry that the bank retires every three cycles (Snapshot cycler specification, Worst cases), and no snapshot may take more than 25 cycles.
@@ -634,7 +637,7 @@ The trailer's drain range is held exactly only where the trailer waited for the 
 
 One check is stricter than the interface specification. The walk schedule check holds owed rewalks to one order, in which the header after an abort is the rewalk, or a prepared scheduled walk followed by the rewalk. The specification leaves the order of several owed rewalks free (Walk schedule), so a block that serves them in another order within its rules fails the check. It passes in the runs under Results.
 
-A rewalk's abort is judged at the ports only in ``rewalk_stream``, whose stream accepts throughout, so that every rewalk must complete. Elsewhere the bench accepts the abort of a rewalk in any cycle and bounds only the hold, because the stall that alone allows it (Interface specification, Overflow) is not tied to the rewalk's internal cycles at the ports. No run makes an update overflow a rewalk in the cycle in which the walker issues the rewalk's header, so the hold in that cycle is not exercised.
+A rewalk's abort is judged at the ports only in ``rewalk_stream`` and ``rewalk_header``, whose stream accepts throughout each judged rewalk, so that it must complete. Elsewhere the bench accepts the abort of a rewalk in any cycle and bounds only the hold, because the stall that alone allows it (Interface specification, Overflow) is not tied to the rewalk's internal cycles at the ports. ``rewalk_header`` makes the ninth update of a rewalk's queue arrive in the cycle in which the walker issues the rewalk's header in 9 of its 99 rounds in each revision, as a probe of the design's steer showed on the RTL of commit 5be7b61. The rounds that hit depend on the walker's freeze lead, the drain's pace and the yields, which the ports do not show, so a change of the walker's timing can move them out of the sweep without the test failing. With the stream accepting throughout no rewalk is frozen ahead of its header, so the test stalls the stream before the walk ahead of each rewalk.
 
 The walk timing check covers only the stretches that follow a write setting ``CTRL.enable`` after an idle block, which occur in ``bank_rate``, ``overflow`` and ``axi``. The cadence of a one-instrument schedule with deltas, and walk starts under traffic, are not held to a figure, since the interface specification gives none.
 

@@ -2697,6 +2697,119 @@ module snap_cycler_tb;
     settle(11, 11, 1);
   endtask
 
+  // rewalk header
+
+  // Schedule of 26 and 30, both in group 2 with full books, started afresh in each round. Sixteen updates of 30
+  // on one word overflow its first walk. The stream then stalls from a cycles after the write that sets enable to
+  // e cycles after it, while nine updates on the eight words of bank position 1 abort the rewalk of 30, so the
+  // walk of 26 goes next. The abort's drain keeps that bank's pending queue full while 26 is read, and the walker
+  // yields to it, so the next rewalk of 30 is frozen well ahead of its header. Nine updates of 30 at one a cycle
+  // from d cycles after the write put the ninth queued update in each cycle around that header. The stream
+  // accepts from the header of 26 on, so that rewalk must hold ingest and complete.
+  task automatic run_rewalk_header();
+    int other;
+    int j;
+    int count;
+    int aborts;
+    int rounds;
+    int rewalks;
+    int aborted;
+    bit armed;
+    bit stalled;
+    bit in_rewalk;
+    bit watch;
+    other = 26;
+    j = 30;
+    max_cycles = int'(chk.cycle) + 30000;
+    restart_run();
+    write_bases(other, j, 4);
+    fill_book(other);
+    fill_book(j);
+    set_schedule(other, j, 4);
+    chk.hold_max <= 0;
+    rounds = 0;
+    rewalks = 0;
+    aborted = 0;
+    armed = 1'b0;
+    stalled = 1'b0;
+    in_rewalk = 1'b0;
+    watch = 1'b1;
+    fork
+      // rewalks of 30 after a header of 26
+      begin
+        count = chk.hdr_count_pub;
+        aborts = chk.aborts_pub;
+        while (watch) begin
+          @(posedge clk);
+          if (snap_ready !== 1'b1)
+            stalled = 1'b1;
+          if (chk.aborts_pub != aborts) begin
+            aborts = chk.aborts_pub;
+            if (in_rewalk && !stalled)
+              aborted++;
+            else if (in_rewalk)
+              rewalks--;
+            in_rewalk = 1'b0;
+          end
+          if (chk.hdr_count_pub != count) begin
+            count = chk.hdr_count_pub;
+            if (in_rewalk && stalled)
+              rewalks--;
+            in_rewalk = armed && !stalled && chk.hdr_instr_pub == j && chk.hdr_rewalk_pub;
+            if (in_rewalk)
+              rewalks++;
+            armed = chk.hdr_instr_pub == other && !chk.hdr_rewalk_pub;
+            if (armed)
+              stalled = 1'b0;
+          end
+        end
+      end
+      // rounds over a, e and d
+      begin
+        for (int a = 18; a <= 26; a += 4)
+          for (int e = 35; e <= 41; e += 3)
+            for (int d = 44; d <= 54; d++) begin
+              set_enable(1'b1);
+              for (int k = 0; k < 16; k++)
+                send(j, 0, k % 2, 24'(1000 * d + k + 1), 16'(k));
+              fork
+                begin
+                  cycles(a);
+                  set_ready(3, 0);
+                  cycles(e - a);
+                  set_ready(0, 100);
+                end
+                begin
+                  cycles(23);
+                  for (int w = 0; w < 9; w++)
+                    send(j, (w % 8) / 4, bank_level(j, 1, w % 8, 0), 24'(2000 * d + w + 1), 16'(w));
+                end
+                begin
+                  cycles(d);
+                  for (int k = 0; k < 9; k++)
+                    send(j, 1, 0, 24'(3000 * d + k + 1), 16'(k));
+                end
+              join
+              wait_sent();
+              cycles(40);
+              set_enable(1'b0);
+              cycles(60);
+              rounds++;
+            end
+        watch = 1'b0;
+      end
+    join
+    $display("rewalk header: %0d rounds, %0d rewalks of 30 after a header of 26, %0d aborted", rounds, rewalks,
+             aborted);
+    $display("rewalk header: longest hold %0d cycles", chk.hold_max);
+    if (rewalks < rounds)
+      tb_err($sformatf("rewalk header: %0d rewalks of 30 after a header of 26 in %0d rounds", rewalks, rounds));
+    if (aborted > 0)
+      tb_err($sformatf("rewalk header: %0d of %0d rewalks of 30 aborted while the stream accepts", aborted,
+                       rewalks));
+    settle(other, j, 4);
+  endtask
+
   // bank retire rate under a held group
 
   // The walker holds group 1 with sixteen full books (schedule 1 to 61, stride 4) while every update goes to
@@ -2826,6 +2939,7 @@ module snap_cycler_tb;
       "rewalk_hold": run_rewalk_hold();
       "rewalk_stream": run_rewalk_stream();
       "group_retire": run_group_retire();
+      "rewalk_header": run_rewalk_header();
       default: tb_err($sformatf("unknown test %s", name));
     endcase
   endtask

@@ -54,7 +54,7 @@ Sign-off figures in this table are those of the whole runs `signoff-23` (base) a
 - The trailer revision starts at 58.1% of the usable rows against 57%.
 - Both revisions fail the release bars (`signoff-25`, `signoff-26`) on the listed goals alone, and pass every other check there, the comparison with the record among them. Release 1.2 is not recorded. The rows of `runs/signoff.csv` named `snap_cycler-eco` are still those of the metal-only change of commit `a1f3ade` (`metal-01`), which stays outside the build.
 - The base and the trailer revision build their clock trees from different buffer sizes (BUFx8 and BUFx12 for the base; BUFx8, BUFx12 and BUFx16f for the trailer), chosen by the runs in `runs/route-23.rst`: with the trailer's list the base's port registers lay 45.2 ps from the mean, and with BUFx12 alone its static drop on `VDD` read 2.128%. Five of the base's bank clocks lie 31 to 37 ps from their targets, against the flow's own bound of 30 ps (listed in `signoff/pending`); their read paths keep over 300 ps and their hold is met.
-- A rewalk's abort is judged at the ports only in the bench test `rewalk_stream`, whose stream accepts throughout; elsewhere the bench accepts the abort of a rewalk in any cycle and bounds only the hold. No run makes an update overflow a rewalk in the cycle of its header. The rewalk hold's bounds of 66 cycles, and 28 in the trailer revision where no bank has two words in flight, rest on the derivation in `doc/microarchitecture.rst` (Rewalk hold); no run aims at them, and the bench's longest rewalk hold is 14 cycles.
+- A rewalk's abort is judged at the ports only in the bench tests `rewalk_stream` and `rewalk_header`, whose stream accepts throughout each judged rewalk; elsewhere the bench accepts the abort of a rewalk in any cycle and bounds only the hold. The bench test `rewalk_header` overflows a rewalk in the cycle of its header in 9 of its 99 rounds, which only a probe of the design shows. The rewalk hold's bounds of 66 cycles, and 28 in the trailer revision where no bank has two words in flight, rest on the derivation in `doc/microarchitecture.rst` (Rewalk hold); no run aims at them, and the bench's longest rewalk hold is 14 cycles.
 - The scan flush check counts an unused spare flip-flop as outside the chains by its name, so a spare flip-flop that a change used but did not stitch would pass it.
 - The AXI input paths' hold carries the alignment error twice in the timer (20 ps), since their budgets count from a register's clock pin; the flow pads them.
 - The equivalence proof of the routed netlist treats the reference's unknown values as free (see tools/README.rst), a weaker claim than a proof with them held; the trailer's synthesized netlist was undecided without it.
