@@ -77,3 +77,8 @@ signoff-23,2026-12-25,17f0c0e,sign-off (--record),19.2,0.0,4.8,,0,10591,66227,ro
 signoff-24,2026-12-25,17f0c0e,sign-off (--record),4.7,0.0,9.8,,0,12867,79026,trailer-20; whole run with --record from a clean clone; SIGNOFF OPEN: 28 passed; goals open (ingest_rate 0.99985; listed); 5 not applicable; frozen pins pin_order outline 0 changes; IR VDD 1.401%; 202.4 mW; coverage 99.6/98.9; mutants 26/30 18/20; port skew 24.5 ps SS; 78516 endpoints timed; about 4180 s at 8 threads
 signoff-25,2026-12-25,dd20337,sign-off (--release),19.2,0.0,4.8,,0,10591,66227,route-23; whole run under the release bars from a clean clone; SIGNOFF FAIL: 28 passed (record 22 of 22 figures within the record); goals failed (ingest_rate 0.99989 and bench_snapshot_cycles 13; listed but the release bars admit no open item); 5 not applicable; about 54 minutes at 8 threads
 signoff-26,2026-12-25,dd20337,sign-off (--release),4.7,0.0,9.8,,0,12867,79026,trailer-20; whole run under the release bars from a clean clone; SIGNOFF FAIL: 29 passed (record 39 of 39 figures within the record; frozen pins pin_order outline 0 changes); goals failed (ingest_rate 0.99985; listed but the release bars admit no open item); 4 not applicable; about 67 minutes at 8 threads
+route-26,2026-12-25,5be7b61,route (flow),3.6,0.0,10.1,,0,,,rewalk hold repair laid out by make flow with the flow of route-23; port registers 30.8 ps; bank clocks up to 29.0 ps from target; 72648 instances without fillers (66899 standard cells with 5724 taps and 25 macros); DEF 7426708db4d530b2; record runs/signoff-27.rst
+trailer-21,2026-12-25,5be7b61,route (flow),36.5,0.0,10.7,,0,,,rewalk hold repair laid out by make flow with the flow of trailer-20; port registers 28.2 ps; macro clocks up to 18.5 ps from target; 83166 instances without fillers (77417 standard cells with 5724 taps and 25 macros); DEF b5ab348c49d10426; record runs/signoff-27.rst
+synth-05,2026-12-25,afd038b,synthesis (by module),,,,,,,,both revisions synthesized with module boundaries kept, on the sources of route-26 and trailer-21 (rewalk hold repair); for the drop note; not laid out
+signoff-27,2026-12-26,0f18a30,sign-off (--record),3.3,0.0,8.8,,0,10594,66899,route-26; whole run with --record from a clean clone; SIGNOFF OPEN: 27 passed; goals open (ingest_rate 0.99989 and bench_snapshot_cycles 13; listed); 6 not applicable; IR VDD 1.403%; 196.9 mW; coverage 99.8/99.4; mutants 27/30 18/20; port skew 33.3 ps SS; 63784 endpoints timed; about 3400 s at 8 threads; record runs/signoff-27.rst
+signoff-28,2026-12-26,0f18a30,sign-off (--record),45.0,0.0,10.1,,0,12738,77417,trailer-21; whole run with --record from a clean clone; SIGNOFF FAIL: 27 passed; failed ir (VDD 2.046% against 2% at a clock leaf buffer on a row end beside a north-tier bank); goals open (ingest_rate 0.99985; listed); 5 not applicable; frozen pins pin_order outline 0 changes; VSS 1.401%; 202.1 mW; coverage 99.6/98.9; mutants 26/30 18/20; port skew 28.8 ps SS; 78392 endpoints timed; about 4100 s at 8 threads; record runs/signoff-27.rst

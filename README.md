@@ -10,56 +10,57 @@ Routed base revision of run `route-26`: banks in two tiers at the north and sout
 
 ## Status
 
-Release 1.2 is in progress and not signed off. Both revisions carry the pass number in the snapshot header and read `METAL_ID` 1, keep spare cells and the `METAL_ID` tie pairs for later metal-only changes, and carry the repair of four walker defects: every owed rewalk is kept, a `SCHEDULE` write in the cycle of an overflow no longer skips the new `first`, a rewalk's overflow holds ingest for at most eight cycles, and a full bank engine of the walked group retires an entry every three cycles. The constraints carry the 10 ps alignment error between `clk` and `axi_clk`, and the workload runs the plan's uniform traffic. Both revisions were laid out again by `make flow` (runs `route-23` and `trailer-20`, flow of commit `e373843`, with which the trailer's layout of commit `45279f8` rebuilds unchanged; DEF sha256 prefixes `cf3789bae12581df` and `b57f2f8879cc1df3`; record `runs/route-23.rst`). Release 1.1 (`runs/release-1.1.rst`, `doc/release.rst`) is the last released version.
+Release 1.2 is in progress and not signed off. Both revisions carry the pass number in the snapshot header and read `METAL_ID` 1, keep spare cells and the `METAL_ID` tie pairs for later metal-only changes, and carry the repair of four walker defects: every owed rewalk is kept, a `SCHEDULE` write in the cycle of an overflow no longer skips the new `first`, a rewalk's overflow holds ingest until the rewalk's last read while the stream accepts, so that every rewalk completes, and a full bank engine of the walked group retires an entry every three cycles. The constraints carry the 10 ps alignment error between `clk` and `axi_clk`, and the workload runs the plan's uniform traffic. Both revisions were laid out again by `make flow` for that rewalk repair (runs `route-26` and `trailer-21`, RTL of commit `5be7b61` with the flow of `route-23` and `trailer-20`; DEF sha256 prefixes `7426708db4d530b2` and `b5ab348c49d10426`; record `runs/signoff-27.rst`). Release 1.1 (`runs/release-1.1.rst`, `doc/release.rst`) is the last released version.
 
 | layout | run | sign-off | verdict |
 |---|---|---|---|
-| base | `route-23` | `signoff-23`, whole run with `--record`; `signoff-25`, whole run under `--release` | SIGNOFF OPEN, not signed off: 27 checks passed, 6 not applicable; goals open (`ingest_rate`, `bench_snapshot_cycles`, listed). Release bars: SIGNOFF FAIL, 28 passed (the record check among them), failed only the goals |
-| trailer | `trailer-20` | `signoff-24`, whole run with `--record`; `signoff-26`, whole run under `--release` | SIGNOFF OPEN, not signed off: 28 checks passed, 5 not applicable; goals open (`ingest_rate`, listed). Release bars: SIGNOFF FAIL, 29 passed (the record check among them), failed only the goal `ingest_rate` |
+| base | `route-26` | `signoff-27`, whole run with `--record` | SIGNOFF OPEN, not signed off: 27 checks passed, 6 not applicable; goals open (`ingest_rate`, `bench_snapshot_cycles`, listed) |
+| trailer | `trailer-21` | `signoff-28`, whole run with `--record` | SIGNOFF FAIL, not signed off: static drop on `VDD` 2.046% against 2% (`ir`, not listed, see open items); 27 checks passed, 5 not applicable; goal `ingest_rate` open (listed) |
 
-`signoff/pending` lists what is missed, and with it neither revision can give SIGNOFF PASS or pass the release bars: the workload's ingest rate in both revisions and the base's full-book length under the plan's traffic (the goals `ingest_rate` and `bench_snapshot_cycles`), the trailer's starting utilization, and the base's bank clocks against the flow's own bound (own checks). The release runs (`signoff-25`, `signoff-26`) fail on those goals alone, since the release bars admit no open item. The records ran in a clean clone of commit `17f0c0e` and the release runs in one of commit `dd20337`, which holds both records; the runs, their excerpts and the hand-off sets are recorded in `runs/signoff-23.rst`; `runs/signoff.csv` holds the figures of `signoff-23` and `signoff-24`.
+`signoff/pending` lists the known misses: the workload's ingest rate in both revisions and the base's full-book length under the plan's traffic (the goals `ingest_rate` and `bench_snapshot_cycles`), and the trailer's starting utilization (own check). With them neither revision can give SIGNOFF PASS or pass the release bars, which admit no open item, and the trailer revision also fails its static drop. The release bars were not run on these layouts; on the previous ones (`signoff-25`, `signoff-26`) they failed on the listed goals alone. The records ran one after the other in a clean clone of commit `0f18a30`; the runs, their excerpts and the hand-off sets are recorded in `runs/signoff-27.rst`, and `runs/signoff.csv` holds the figures of `signoff-27` and `signoff-28`.
 
-**RTL freeze:** declared at commit `97ce4b7` with `LANES = 8` and the outline frozen. Since then the trailer revision's walker changed for a setup miss (commit `5ed27b2`), the bank engines and the walker for failing tests (commits `2a396d3`, `4642925`, `36e45f8`), `METAL_ID` was added (commit `2a9ec2f`), the pass number was built in (commit `133324f`) and the walker was repaired (commit `9dc83f6`, with the tests of commit `0940394` that failed before it).
+**RTL freeze:** declared at commit `97ce4b7` with `LANES = 8` and the outline frozen. Since then the trailer revision's walker changed for a setup miss (commit `5ed27b2`), the bank engines and the walker for failing tests (commits `2a396d3`, `4642925`, `36e45f8`), `METAL_ID` was added (commit `2a9ec2f`), the pass number was built in (commit `133324f`) and the walker was repaired (commit `9dc83f6`, with the tests of commit `0940394` that failed before it), and its rewalk hold again (commit `5be7b61`, with the tests `rewalk_stream` and `rewalk_header` that fail before it).
 
 ## Targets and results
 
-| target | specification | base (`route-23`) | trailer (`trailer-20`) |
+| target | specification | base (`route-26`) | trailer (`trailer-21`) |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 851 ps, slack >= 0 | +19.2 ps (`cfg_stride[4]` into the walker's `pointer[3]`) | +4.7 ps (`snap_ready` into a clock gate's enable) |
-| hold at every corner, both modes | slack >= 0 | +4.8 ps (FF, a bank engine's entry data into the write data of bank `g0_k2`) | +9.8 ps (FF, `upd_data[67]`) |
-| port registers within 5% of the period of the mean clock arrival | 42.55 ps | 38.2 ps SS, 36.8 ps TT, 34.8 ps FF | 24.5 ps SS, 20.5 ps TT, 18.4 ps FF |
-| clk / axi_clk crossing skew of the means (own script, flow) | within 30 ps | 14.1 ps SS, 12.9 ps FF | 12.0 ps SS, 19.0 ps FF |
+| core clock, setup at SS with 5% OCV, extracted | 851 ps, slack >= 0 | +3.3 ps (`snap_ready` into a clock gate's enable) | +45.0 ps (the drain's stage address into an engine's count) |
+| hold at every corner, both modes | slack >= 0 | +8.8 ps (FF, `oe_in[405]` into the pass-through's west stage) | +10.1 ps (FF, a scan path of the pass-through's east stage) |
+| port registers within 5% of the period of the mean clock arrival | 42.55 ps | 33.3 ps SS, 23.9 ps TT, 18.9 ps FF | 28.8 ps SS, 23.1 ps TT, 19.8 ps FF |
+| clk / axi_clk crossing skew of the means (own script, flow) | within 30 ps | 11.4 ps SS, 15.8 ps FF | 10.7 ps SS, 24.4 ps FF |
 | ingest rate in the sustained workload, plan's traffic, seeds 1 to 8 | 1 update a cycle | **missed**: 27,046 of 27,049 offered updates accepted (listed) | **missed**: 27,193 of 27,197 (listed) |
 | full-book snapshot, header to last data beat | 9 cycles (LANES = 8) | **missed**: 13 cycles, 3 of 2,450 full books over 9 (listed) | 9 cycles |
 | full-book snapshot with its trailer (trailer goal) | 10 cycles | - | 10 cycles |
 | update acceptance to bank or queue write | at most 6 cycles | 5 cycles to bank, 3 to queue; held by an assertion | same RTL path |
-| SLVT share of the final layout's cells (`make vt-share-final`) | at most 35% | 16.0% of 66,227 | 19.7% of 79,026 |
-| starting utilization of the usable rows | trailer 57%, base near 53% | 48.7% of 18,081 um2 (deviation, below) | **missed**: 58.1% (listed) |
-| spare cells (own plan, `make check-floorplan`) | about 1 to 2% of the cell area | 1,512 cells, 1.88%; placed utilization 53.8% without, 54.8% with them | 1,782 cells, 1.91%; 62.6% without, 63.7% with |
-| static IR drop per rail | 2% | VDD 1.375% (9.62 mV), VSS 1.051% | VDD 1.401% (9.81 mV), VSS 1.098% |
-| power in the workload, TT | no limit | 196.7 mW | 202.4 mW |
+| SLVT share of the final layout's cells (`make vt-share-final`) | at most 35% | 17.2% of 66,899 | 18.0% of 77,417 |
+| starting utilization of the usable rows | trailer 57%, base near 53% | 48.9% of 18,081 um2 (deviation, below) | **missed**: 58.4% (listed) |
+| spare cells (own plan, `make check-floorplan`) | about 1 to 2% of the cell area | 1,512 cells, 1.91%; placed utilization 53.0% without, 54.0% with them | 1,782 cells, 1.90%; 62.7% without, 63.9% with |
+| static IR drop per rail | 2% | VDD 1.403% (9.82 mV), VSS 1.042% | **missed**: VDD 2.046% (14.3 mV), VSS 1.401% (not listed, open items) |
+| power in the workload, TT | no limit | 196.9 mW | 202.1 mW |
 | kit DRC deck, LVS, router DRC | pass | pass, 0 router markers | pass, 0 router markers |
 | coverage, lines / branches | 90% / 90% | 99.8% / 99.4% | 99.6% / 98.9% |
 | mutants, all modules / control logic, default draw | 85% of 30 / 70% of 20 | 90% (27 of 30) / 90% (18 of 20) | 86.7% (26 of 30) / 90% (18 of 20) |
 | outline, pins, pin order, macro places equal to the base | equal | - | equal: sign-off's frozen check (pins, pin order, outline) and the own macro match (25 macros) |
-| placed instances (estimate) | about 80,000 | 66,227 cells with 1,512 spare cells, 5,724 taps, 25 macros (deviation, below) | 79,026 cells with 1,782 spare cells, 5,724 taps, 25 macros |
+| placed instances (estimate) | about 80,000 | 66,899 cells with 1,512 spare cells, 5,724 taps, 25 macros (deviation, below) | 77,417 cells with 1,782 spare cells, 5,724 taps, 25 macros |
 
-Sign-off figures in this table are those of the whole runs `signoff-23` (base) and `signoff-24` (trailer). Figures that depend on the macros' timing or power rest on the kit's typical-only macro views and the specification's added macro power, and are estimates. The crossing skew is the flow's own figure on the routed trees (`make crossing`); sign-off's crossing check judges the synchronizers.
+Sign-off figures in this table are those of the whole runs `signoff-27` (base) and `signoff-28` (trailer). Figures that depend on the macros' timing or power rest on the kit's typical-only macro views and the specification's added macro power, and are estimates. The crossing skew is the flow's own figure on the routed trees (`make crossing`); sign-off's crossing check judges the synchronizers.
 
-**Deviations from the estimates.** The outline was sized, as the specification asks, so that the trailer revision started at 57% of the usable rows (56.6% in `trailer-11`); the pass number and the walker's owed-rewalk bits have since taken it to 58.1%, which `signoff/pending` lists, and the outline stays frozen. The specification expected the base near 53%, but the trailer's records, trailer book and schedule registers add 19% to the base's cell area (8,813 to 10,507 um2) rather than the 7.5% that 57% against 53% assumed, so the base starts at 48.7%. The specification also sets `LANES` to bring the placed count nearest 80,000; 8 is the top of its range (4 or 8), so the base's count lies below the estimate.
+**Deviations from the estimates.** The outline was sized, as the specification asks, so that the trailer revision started at 57% of the usable rows (56.6% in `trailer-11`); the pass number, the walker's owed-rewalk bits and the rewalk hold have since taken it to 58.4% (`trailer-21`), which `signoff/pending` lists, and the outline stays frozen. The specification expected the base near 53%, but the trailer's records, trailer book and schedule registers add 19% to the base's cell area (8,838 to 10,553 um2) rather than the 7.5% that 57% against 53% assumed, so the base starts at 48.9% (`route-26`). The specification also sets `LANES` to bring the placed count nearest 80,000; 8 is the top of its range (4 or 8), so the base's count lies below the estimate.
 
 ## Open items
 
+- The trailer revision's layout `trailer-21` fails sign-off's static drop on `VDD`: 2.046% (14.3 mV) against 2%, at a clock leaf buffer at (199.6, 193.6) um (`signoff-28`). The row piece there begins at the east edge of a north-tier bank, and its rail first meets a `VDD` strap of M5 about 5 um further east, because the core's M5 straps stop 2 um from every macro; a clock leaf buffer and four hold buffers sit on that bare end. The base reads its worst drop at the same column (1.403%). The remedy, a strap or via stack to the rails beside the macro or a keep-out for clock and hold buffers on such row ends, changes both layouts and was not made; the miss is not listed in `signoff/pending` (`runs/signoff-27.rst`).
 - The workload's goals are missed under the plan's traffic (uniform random updates with a hot instrument on its best levels). A bank engine's pending queue of four entries can take four distinct words while the walker holds its group for a snapshot; ingest is then held a cycle or two, or the walker yields to the engine and the snapshot takes up to 13 cycles. The specification allows both (Worst cases); meeting the goals takes a deeper pending queue, a change of the architecture that has not been made.
-- The trailer revision starts at 58.1% of the usable rows against 57%.
-- Both revisions fail the release bars (`signoff-25`, `signoff-26`) on the listed goals alone, and pass every other check there, the comparison with the record among them. Release 1.2 is not recorded. The rows of `runs/signoff.csv` named `snap_cycler-eco` are still those of the metal-only change of commit `a1f3ade` (`metal-01`), which stays outside the build.
-- The base and the trailer revision build their clock trees from different buffer sizes (BUFx8 and BUFx12 for the base; BUFx8, BUFx12 and BUFx16f for the trailer), chosen by the runs in `runs/route-23.rst`: with the trailer's list the base's port registers lay 45.2 ps from the mean, and with BUFx12 alone its static drop on `VDD` read 2.128%. Five of the base's bank clocks lie 31 to 37 ps from their targets, against the flow's own bound of 30 ps (listed in `signoff/pending`); their read paths keep over 300 ps and their hold is met.
+- The trailer revision starts at 58.4% of the usable rows against 57%.
+- The release bars were not run on `route-26` and `trailer-21`. On the previous layouts both revisions failed them on the listed goals alone (`signoff-25`, `signoff-26`) and passed every other check there, the comparison with the record among them. Release 1.2 is not recorded. The rows of `runs/signoff.csv` named `snap_cycler-eco` are still those of the metal-only change of commit `a1f3ade` (`metal-01`), which stays outside the build.
+- The base and the trailer revision build their clock trees from different buffer sizes (BUFx8 and BUFx12 for the base; BUFx8, BUFx12 and BUFx16f for the trailer), chosen by the runs in `runs/route-23.rst`: with the trailer's list the base's port registers lay 45.2 ps from the mean, and with BUFx12 alone its static drop on `VDD` read 2.128%.
 - A rewalk's abort is judged at the ports only in the bench tests `rewalk_stream` and `rewalk_header`, whose stream accepts throughout each judged rewalk; elsewhere the bench accepts the abort of a rewalk in any cycle and bounds only the hold. The bench test `rewalk_header` overflows a rewalk in the cycle of its header in 9 of its 99 rounds, which only a probe of the design shows. The rewalk hold's bounds of 66 cycles, and 28 in the trailer revision where no bank has two words in flight, rest on the derivation in `doc/microarchitecture.rst` (Rewalk hold); no run aims at them, and the bench's longest rewalk hold is 14 cycles.
 - The scan flush check counts an unused spare flip-flop as outside the chains by its name, so a spare flip-flop that a change used but did not stitch would pass it.
 - The AXI input paths' hold carries the alignment error twice in the timer (20 ps), since their budgets count from a register's clock pin; the flow pads them.
 - The equivalence proof of the routed netlist treats the reference's unknown values as free (see tools/README.rst), a weaker claim than a proof with them held; the trailer's synthesized netlist was undecided without it.
-- Scan capture, with `test_mode` high and `scan_en` low, is timed by neither sign-off mode. The hand-off times it in a mode of its own (`constraints/capture.sdc`, `make handoff`), outside the sign-off of record; in the hand-off sets of `route-23` and `trailer-20` it has over 3.3 ns of setup and the same hold as the functional mode.
-- The hand-off timing report is the flow's timer on the flow's own extraction, not sign-off's: for `route-23` it reads hold at FF 5 ps better than sign-off (+9.8 against +4.8 ps) and setup at SS 14 ps worse (+5.4 against +19.2 ps). Sign-off's figures, in `runs/signoff.csv` and this README, are the measure.
+- Scan capture, with `test_mode` high and `scan_en` low, is timed by neither sign-off mode. The hand-off times it in a mode of its own (`constraints/capture.sdc`, `make handoff`), outside the sign-off of record; in the hand-off sessions of `route-26` and `trailer-21` it has over 3.4 ns of setup and the same hold as the functional mode.
+- The hand-off timing report is the flow's timer on the flow's own extraction, not sign-off's: for `route-26` it reads hold at FF 1.3 ps better than sign-off (+10.1 against +8.8 ps) and setup at SS 0.3 ps better (+3.6 against +3.3 ps). Sign-off's figures, in `runs/signoff.csv` and this README, are the measure.
 - The trailer revision follows the revised feed specification. If it is not approved, the base revision ships alone; each revision's hand-off stands alone.
 
 ## Building
