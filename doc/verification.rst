@@ -645,7 +645,7 @@ The cycles that ``schedule_cut`` and ``rewalk_hold`` aim at lie inside the walke
 
 The checker's schedule model does not follow one order after a ``SCHEDULE`` write. In the trailer revision, with the stall of ``schedule_cut`` starting 8 or 9 cycles after the header of 111, the old walks of 108 and 109 both show after the write, 109 is aborted and rewalked, and then the new first, 108, comes. It takes the old walk of 108 for the new first and reports ``schedule order: header of 108 where 110 is next``, so those offsets are left out of the test. The owed-rewalk rule is dropped at every ``SCHEDULE`` write, setting of ``enable`` and reset, so the order of rewalks owed across one is not checked.
 
-The rewalk hold's bound of 14 cycles (28 in the trailer revision) applies only while no bank has updates of two words in flight, which traffic over many words of a group never gives. There only the bound of 66 cycles, the 10 cycles that the ``overflow``, ``backpressure`` and ``pass_rewalk`` runs set in their one-instrument phases, which is stricter than the specification and is met, and the 30 cycles of ``rewalk_stream`` apply. The bounds of 66 and 28 cycles rest on the derivation in the Microarchitecture document (Rewalk hold), and no run aims at them. The longest rewalk holds in the bench are 11 cycles in ``rewalk_stream`` and 9 (14 in the trailer revision) in ``rewalk_hold``.
+The rewalk hold's bound of 14 cycles (28 in the trailer revision) applies only while no bank has updates of two words in flight, which traffic over many words of a group never gives. There only the bound of 66 cycles, the 10 cycles that the ``overflow``, ``backpressure`` and ``pass_rewalk`` runs set in their one-instrument phases, which is stricter than the specification and is met, and the 30 cycles of ``rewalk_stream`` apply. The bounds of 66 and 28 cycles rest on the derivation in the Microarchitecture document (Rewalk hold), and no run aims at them. The longest rewalk holds in the bench are 11 cycles in ``rewalk_stream`` and 9 (14 in the trailer revision) in ``rewalk_hold``. In the trailer revision the specification lets a rewalk's hold last until the eleventh cycle after the trailer of the snapshot before it, which can be later than 66 cycles, so the bench's bound of 66 cycles is stricter than the specification there.
 
 Not checked
 -----------

@@ -19,7 +19,7 @@ Release 1.2 is in progress and not signed off. Both revisions carry the pass num
 
 `signoff/pending` lists the known misses: the workload's ingest rate in both revisions and the base's full-book length under the plan's traffic (the goals `ingest_rate` and `bench_snapshot_cycles`), and the trailer's starting utilization (own check). With them neither revision can give SIGNOFF PASS or pass the release bars, which admit no open item, and the trailer revision also fails its static drop. The release bars were not run on these layouts; on the previous ones (`signoff-25`, `signoff-26`) they failed on the listed goals alone. The records ran one after the other in a clean clone of commit `0f18a30`; the runs, their excerpts and the hand-off sets are recorded in `runs/signoff-27.rst`, and `runs/signoff.csv` holds the figures of `signoff-27` and `signoff-28`.
 
-**RTL freeze:** declared at commit `97ce4b7` with `LANES = 8` and the outline frozen. Since then the trailer revision's walker changed for a setup miss (commit `5ed27b2`), the bank engines and the walker for failing tests (commits `2a396d3`, `4642925`, `36e45f8`), `METAL_ID` was added (commit `2a9ec2f`), the pass number was built in (commit `133324f`) and the walker was repaired (commit `9dc83f6`, with the tests of commit `0940394` that failed before it), and its rewalk hold again (commit `5be7b61`, with the tests `rewalk_stream` and `rewalk_header` that fail before it).
+**RTL freeze:** declared at commit `97ce4b7` with `LANES = 8` and the outline frozen. Since then the trailer revision's walker changed for a setup miss (commit `5ed27b2`), the bank engines and the walker for failing tests (commits `2a396d3`, `4642925`, `36e45f8`), `METAL_ID` was added (commit `2a9ec2f`), the pass number was built in (commit `133324f`), the walker was repaired (commit `9dc83f6`, with the tests of commit `0940394` that failed before it), and its rewalk hold was repaired again (commit `5be7b61`, with the tests `rewalk_stream` and `rewalk_header`, commits `5be7b61` and `0f18a30`, that fail before it).
 
 ## Targets and results
 
