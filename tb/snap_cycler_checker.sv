@@ -61,7 +61,7 @@ module snap_cycler_checker (
   // header to last data beat while the stream accepts, 1 + 8 x 3 with eight lanes
   localparam int SPAN_BOUND = 25;
   // ingest held by a rewalk where no bank has two words in flight, 2 x 2 + 10, and in the trailer revision
-  // until 12 cycles after the trailer of a drain that pops two deltas a cycle
+  // up to the eleventh cycle after the trailer of a drain that pops two deltas a cycle
 `ifdef SNAP_CYCLER_TRAILER
   localparam int REWALK_HOLD = 28;
 `else
