@@ -168,7 +168,8 @@ The base revision reads its worst ``VDD`` drop at the same column (1.4026% at 19
 ``trailer-20`` on the south side (1.4013% at 199.665, 8.37), so the weak point is the grid's and the trailer's
 new placement only put more current on it. The remedy is a strap or a via stack to the rails within the 2 um
 that the M5 straps leave beside a macro, or a keep-out for clock and hold buffers on such row ends; either
-changes both layouts, which then need their whole sign-off again. Neither was made in this round.
+changes both layouts, which then need their whole sign-off again. Neither was made in this round. After the run the miss was
+listed in ``signoff/pending`` under ``snap_cycler-trailer:ir:drop/VDD``; ``signoff-28`` itself ran without that row.
 
 Hand-off and drop note
 ----------------------

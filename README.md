@@ -15,9 +15,9 @@ Release 1.2 is in progress and not signed off. Both revisions carry the pass num
 | layout | run | sign-off | verdict |
 |---|---|---|---|
 | base | `route-26` | `signoff-27`, whole run with `--record` | SIGNOFF OPEN, not signed off: 27 checks passed, 6 not applicable; goals open (`ingest_rate`, `bench_snapshot_cycles`, listed) |
-| trailer | `trailer-21` | `signoff-28`, whole run with `--record` | SIGNOFF FAIL, not signed off: static drop on `VDD` 2.046% against 2% (`ir`, not listed, see open items); 27 checks passed, 5 not applicable; goal `ingest_rate` open (listed) |
+| trailer | `trailer-21` | `signoff-28`, whole run with `--record` | SIGNOFF FAIL, not signed off: static drop on `VDD` 2.046% against 2% (`ir`, listed after the run, see open items); 27 checks passed, 5 not applicable; goal `ingest_rate` open (listed) |
 
-`signoff/pending` lists the known misses: the workload's ingest rate in both revisions and the base's full-book length under the plan's traffic (the goals `ingest_rate` and `bench_snapshot_cycles`), and the trailer's starting utilization (own check). With them neither revision can give SIGNOFF PASS or pass the release bars, which admit no open item, and the trailer revision also fails its static drop. The release bars were not run on these layouts; on the previous ones (`signoff-25`, `signoff-26`) they failed on the listed goals alone. The records ran one after the other in a clean clone of commit `0f18a30`; the runs, their excerpts and the hand-off sets are recorded in `runs/signoff-27.rst`, and `runs/signoff.csv` holds the figures of `signoff-27` and `signoff-28`.
+`signoff/pending` lists the known misses: the workload's ingest rate in both revisions and the base's full-book length under the plan's traffic (the goals `ingest_rate` and `bench_snapshot_cycles`), the trailer's static drop on `VDD` (listed after `signoff-28`), and the trailer's starting utilization (own check). With them neither revision can give SIGNOFF PASS or pass the release bars, which admit no open item. The release bars were not run on these layouts; on the previous ones (`signoff-25`, `signoff-26`) they failed on the listed goals alone. The records ran one after the other in a clean clone of commit `0f18a30`; the runs, their excerpts and the hand-off sets are recorded in `runs/signoff-27.rst`, and `runs/signoff.csv` holds the figures of `signoff-27` and `signoff-28`.
 
 **RTL freeze:** declared at commit `97ce4b7` with `LANES = 8` and the outline frozen. Since then the trailer revision's walker changed for a setup miss (commit `5ed27b2`), the bank engines and the walker for failing tests (commits `2a396d3`, `4642925`, `36e45f8`), `METAL_ID` was added (commit `2a9ec2f`), the pass number was built in (commit `133324f`), the walker was repaired (commit `9dc83f6`, with the tests of commit `0940394` that failed before it), and its rewalk hold was repaired again (commit `5be7b61`, with the tests `rewalk_stream` and `rewalk_header`, commits `5be7b61` and `0f18a30`, that fail before it).
 
@@ -36,7 +36,7 @@ Release 1.2 is in progress and not signed off. Both revisions carry the pass num
 | SLVT share of the final layout's cells (`make vt-share-final`) | at most 35% | 17.2% of 66,899 | 18.0% of 77,417 |
 | starting utilization of the usable rows | trailer 57%, base near 53% | 48.9% of 18,081 um2 (deviation, below) | **missed**: 58.4% (listed) |
 | spare cells (own plan, `make check-floorplan`) | about 1 to 2% of the cell area | 1,512 cells, 1.91%; placed utilization 53.0% without, 54.0% with them | 1,782 cells, 1.90%; 62.7% without, 63.9% with |
-| static IR drop per rail | 2% | VDD 1.403% (9.82 mV), VSS 1.042% | **missed**: VDD 2.046% (14.3 mV), VSS 1.401% (not listed, open items) |
+| static IR drop per rail | 2% | VDD 1.403% (9.82 mV), VSS 1.042% | **missed**: VDD 2.046% (14.3 mV), VSS 1.401% (listed) |
 | power in the workload, TT | no limit | 196.9 mW | 202.1 mW |
 | kit DRC deck, LVS, router DRC | pass | pass, 0 router markers | pass, 0 router markers |
 | coverage, lines / branches | 90% / 90% | 99.8% / 99.4% | 99.6% / 98.9% |
@@ -50,7 +50,7 @@ Sign-off figures in this table are those of the whole runs `signoff-27` (base) a
 
 ## Open items
 
-- The trailer revision's layout `trailer-21` fails sign-off's static drop on `VDD`: 2.046% (14.3 mV) against 2%, at a clock leaf buffer at (199.6, 193.6) um (`signoff-28`). The row piece there begins at the east edge of a north-tier bank, and its rail first meets a `VDD` strap of M5 about 5 um further east, because the core's M5 straps stop 2 um from every macro; a clock leaf buffer and four hold buffers sit on that bare end. The base reads its worst drop at the same column (1.403%). The remedy, a strap or via stack to the rails beside the macro or a keep-out for clock and hold buffers on such row ends, changes both layouts and was not made; the miss is not listed in `signoff/pending` (`runs/signoff-27.rst`).
+- The trailer revision's layout `trailer-21` fails sign-off's static drop on `VDD`: 2.046% (14.3 mV) against 2%, at a clock leaf buffer at (199.6, 193.6) um (`signoff-28`). The row piece there begins at the east edge of a north-tier bank, and its rail first meets a `VDD` strap of M5 about 5 um further east, because the core's M5 straps stop 2 um from every macro; a clock leaf buffer and four hold buffers sit on that bare end. The base reads its worst drop at the same column (1.403%). The remedy, a strap or via stack to the rails beside the macro or a keep-out for clock and hold buffers on such row ends, changes both layouts and was not made; the miss is listed in `signoff/pending` since the run, so that run's verdict stays FAIL (`runs/signoff-27.rst`).
 - The workload's goals are missed under the plan's traffic (uniform random updates with a hot instrument on its best levels). A bank engine's pending queue of four entries can take four distinct words while the walker holds its group for a snapshot; ingest is then held a cycle or two, or the walker yields to the engine and the snapshot takes up to 13 cycles. The specification allows both (Worst cases); meeting the goals takes a deeper pending queue, a change of the architecture that has not been made.
 - The trailer revision starts at 58.4% of the usable rows against 57%.
 - The release bars were not run on `route-26` and `trailer-21`. On the previous layouts both revisions failed them on the listed goals alone (`signoff-25`, `signoff-26`) and passed every other check there, the comparison with the record among them. Release 1.2 is not recorded. The rows of `runs/signoff.csv` named `snap_cycler-eco` are still those of the metal-only change of commit `a1f3ade` (`metal-01`), which stays outside the build.
