@@ -133,7 +133,8 @@ module drain (
         end
     end
 
-    // next slot: one about to overflow, a full one, the current one, then the lowest
+    // next slot: a full one, the current one, the lowest, and only when no slot drains one about to
+    // overflow, so that a held overflow never keeps a draining slot from its pops
     logic [2:0] likely;
     logic [2:0] eligible;
     logic [2:0] full;
@@ -152,14 +153,14 @@ module drain (
     always_comb begin
         next_valid = 1'b1;
         next_slot = current_slot;
-        if (|likely) begin
-            next_slot = likely[0] ? 2'd0 : (likely[1] ? 2'd1 : 2'd2);
-        end else if (|full) begin
+        if (|full) begin
             next_slot = full[0] ? 2'd0 : (full[1] ? 2'd1 : 2'd2);
         end else if (current_valid && (current_slot[1] ? eligible[2] : (current_slot[0] ? eligible[1] : eligible[0]))) begin
             next_slot = current_slot;
         end else if (|eligible) begin
             next_slot = eligible[0] ? 2'd0 : (eligible[1] ? 2'd1 : 2'd2);
+        end else if (|likely) begin
+            next_slot = likely[0] ? 2'd0 : (likely[1] ? 2'd1 : 2'd2);
         end else begin
             next_valid = 1'b0;
         end
