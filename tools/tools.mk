@@ -42,3 +42,4 @@ endif
 PNR_CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                -buf_list {$(PNR_CTS_BUFFERS)} -max_skew 30
 PNR_ECO_REPAIR = $(CURDIR)/tools/eco_repair.tcl
+PNR_POST_PDN = $(CURDIR)/tools/pdn_rail_ends.tcl
