@@ -45,7 +45,8 @@ ORFS = env PROJECT_ROOT=$(CURDIR) FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) \
        FLOW_FLOORPLAN_DIR=$(abspath $(FLOW_FLOORPLAN_DIR)) \
        $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(abspath $(FLOW_DIR)/orfs) NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) \
-       DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_ARGS='$(PNR_CTS_ARGS)' ECO_REPAIR_TCL=$(PNR_ECO_REPAIR)
+       DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_ARGS='$(PNR_CTS_ARGS)' ECO_REPAIR_TCL=$(PNR_ECO_REPAIR) \
+       POST_PDN_TCL=$(PNR_POST_PDN)
 FLOW_SETTINGS = --set THREADS=$(THREADS) DONT_USE='$(FLOW_DONT_USE)' CTS='$(PNR_CTS_ARGS)'
 write_def = FLOW_DB=$(1) $(PNR_EXE) -exit -no_init flow/write_def.tcl
 
@@ -85,7 +86,7 @@ floorplan: synth
 	@mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS)
 	@$(STAMP) $(FLOW_STAMPS)/floorplan --in $(FLOW_NETLIST) flow/floorplan.py flow/floorplan.json \
 	    $(wildcard flow/bank_map.json flow/regfile_map.json) flow/config.mk flow/footprint.tcl flow/scan_swap.tcl flow/tapcell.tcl \
-	    flow/pdn.tcl constraints/func.sdc $(FLOW_SETTINGS) --out $(FLOW_RESULTS)/2_floorplan.odb -- \
+	    flow/pdn.tcl $(PNR_POST_PDN) constraints/func.sdc $(FLOW_SETTINGS) --out $(FLOW_RESULTS)/2_floorplan.odb -- \
 	    sh -c "$(PYTHON) flow/floorplan.py generate --netlist $(FLOW_NETLIST) --out $(FLOW_FLOORPLAN_DIR) \
 	           && cp $(FLOW_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v && cp constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc \
 	           && $(ORFS) do-1_synth do-floorplan && $(call write_def,$(FLOW_RESULTS)/2_floorplan)"
