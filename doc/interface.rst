@@ -381,7 +381,7 @@ The AXI4-Lite slave has a 12-bit byte address and 32-bit registers at word addre
 
 Bits not listed read as 0. Each bit of ``METAL_ID`` is set by a tie cell beside which the layout holds a tie cell of the other kind, so that a later change of the metal and via layers alone can switch it. A snapshot or an abort is counted within two ``clk`` cycles after its last beat is taken. The counters and ``STATUS`` belong to the core and follow the core reset. ``CTRL``, ``SCHEDULE`` and ``PB_INDEX`` belong to the register domain and follow ``axi_rst_n``.
 
-A write to ``PB_DATA`` is handed to the core and answered once the core has stored the price base, with OKAY. The core stores it within 64 ``clk`` cycles. If it cannot (the sequence memory's write port was busy for the whole time), the write is answered with SLVERR and the price base is unchanged, so that software can retry. A write or read of ``PB_DATA`` while the core is in reset or its init sweep is answered with SLVERR, and the price base is unchanged or the data is 0. Price bases are not set by any reset, so software must write the price base of every instrument before it is walked. A walk uses one price base for its header and every record, the one stored before the cycle in which it reads the base, two cycles before its freeze or earlier when the freeze waits for room in the packer (Content of a snapshot). At the ports, a write of the instrument's base is used when its OKAY response is first presented in cycle ``W - 8`` or earlier for a walk that follows the walk of another instrument, or in ``W - 5`` or earlier for the first walk after the write that sets ``CTRL.enable`` or the next walk of the same instrument (Walk timing). It is missed when the response comes later, and the cut moves one cycle earlier for every cycle that the freeze comes earlier. Before the header's first offer the window in which a stored base is missed is longer by every cycle that the header is offered after ``W``, one for each beat held in the packer ahead of it.
+A write to ``PB_DATA`` is handed to the core and answered once the core has stored the price base, with OKAY. The core stores it within 64 ``clk`` cycles. If it cannot (every cycle of the wait took the sequence memory's write port for an update, or met a read of the address of the sequence write parked ahead of it), the write is answered with SLVERR and the price base is unchanged, so that software can retry. A write or read of ``PB_DATA`` while the core is in reset or its init sweep is answered with SLVERR, and the price base is unchanged or the data is 0. Price bases are not set by any reset, so software must write the price base of every instrument before it is walked. A walk uses one price base for its header and every record, the one stored before the cycle in which it reads the base, two cycles before its freeze or earlier when the freeze waits for room in the packer (Content of a snapshot). At the ports, a write of the instrument's base is used when its OKAY response is first presented in cycle ``W - 8`` or earlier for a walk that follows the walk of another instrument, or in ``W - 5`` or earlier for the first walk after the write that sets ``CTRL.enable`` or the next walk of the same instrument (Walk timing). It is missed when the response comes later, and the cut moves one cycle earlier for every cycle that the freeze comes earlier. Before the header's first offer the window in which a stored base is missed is longer by every cycle that the header is offered after ``W``, one for each beat held in the packer ahead of it.
 
 Resets
 ------

@@ -159,7 +159,7 @@ The steer decision resolves in one cycle, because back-to-back updates of one in
 Sequence memory port
 ~~~~~~~~~~~~~~~~~~~~
 
-The steer stage writes the sequence number of every accepted update, book-bound or queue-bound, into the sequence memory. A price-base write from the register domain takes the write port and parks the displaced sequence write in a one-entry register, which every reader of the memory snoops. The parked write goes in at the next cycle without an accepted update, or is dropped when a later update of the same instrument supersedes it.
+The steer stage writes the sequence number of every accepted update, book-bound or queue-bound, into the sequence memory. A price-base write from the register domain takes the write port and parks the displaced sequence write in a one-entry register, which every reader of the memory snoops. The parked write goes in at the next cycle without an accepted update in which its address is not read, or is dropped when a later update of the same instrument supersedes it.
 
 The register file defines no read of an address that is written in the same cycle, so the memory is never read at an address that is being written. A sequence write that meets a read of its own address is parked, and the snoop serves the reader. If the register already holds a write of another instrument, that write goes in during the same cycle, because the port is then free. A price-base write that meets a read of its own address waits one cycle.
 
