@@ -83,7 +83,7 @@ A read-modify-write starts only while the walker does not hold the group, and th
 Drain
 -----
 
-The drain serves one slot in a cycle and pops up to two entries of it. It chooses the slot for the next cycle in this order: a frozen or walking slot whose instrument is at the port with eight entries and a free spill register (the overflow that is about to happen), a draining slot with eight or nine entries, the slot it already serves, and then the lowest-numbered draining slot. It reads the next two positions of the chosen slot one cycle ahead, so the pops of a cycle use data that is already present. The data of a position comes from the first of these that holds it.
+The drain serves one slot in a cycle and pops up to two entries of it. It chooses the slot for the next cycle in this order: a draining slot with eight or nine entries, the slot it already serves, and then the lowest-numbered draining slot. When no slot is draining it takes a frozen or walking slot whose instrument is at the port with eight entries and a free spill register, so that an overflow that is about to happen pops in the next cycle. Such a slot never comes ahead of a draining one, because the rewalk hold can keep its update at the port for many cycles. It reads the next two positions of the chosen slot one cycle ahead, so the pops of a cycle use data that is already present. The data of a position comes from the first of these that holds it.
 
 =============================================  ===============================================
 source                                         reason
@@ -339,7 +339,8 @@ R9    Freeze only while the packer has room. The rewalk hold ends with the rewal
       after a cycle of stall aborts the rewalk instead.
 R11   One parked register with snoop, price-base write in a cycle with an update when the register is empty.
 S1    Spill register per slot, drained from the register. Forwarding is correct by the push rule above. The drain
-      takes an overflowing slot in the cycle after the overflow.
+      pops an overflowing slot from the cycle after the overflow when no other slot is draining, and otherwise
+      counts it as a full slot from that cycle.
 S2    Check of the dispatch stage, the drain buffer and the engines of the group before the group hold. The drain
       also waits for the dispatch stage when a walk is dropped or aborted before its reads.
 S3    No read of an address being written. A colliding sequence write is parked, the parked write goes in when it
