@@ -144,9 +144,9 @@ Power grid
 
 The macros block M1 to M4, and signals use M2 to M7. The grid is written in ``flow/pdn.tcl``.
 
-======================  ======  ==========  ==========  ==================================================
+======================  ======  ==========  ==========  =========================================================
 layer                   role    width (um)  pitch (um)  joins
-======================  ======  ==========  ==========  ==================================================
+======================  ======  ==========  ==========  =========================================================
 M1, M2                  rails   0.018       0.54        every row
 M5                      straps  0.12        5.4         the M2 rails, through a stack of vias
 M6                      straps  0.288       10.8        M5 where they cross, under the M8 straps
@@ -155,7 +155,8 @@ M8                      mesh    1.6         10.8        M7
 M9                      mesh    1.6         10.8        M8; its straps are the block's supply pins
 M5 over macros          straps  0.12        2.7         the macros' M4 supply pins, and M6 above
 M7 over register files  straps  0.544       2.7         M6 below and M8 above
-======================  ======  ==========  ==========  ==================================================
+M5 at rail ends         straps  0.12        one pair    the M2 rails of a row end beside a macro, and M6 above
+======================  ======  ==========  ==========  =========================================================
 
 The pitch is that of one net's straps, and VDD and VSS alternate within it. The deck allows M6 no wider than
 640 nm across its direction, so M5 cannot join the 1.6 um M8 straps through a plain via stack. The M6 and M7
@@ -166,6 +167,13 @@ narrow columns at the east and west edges, where the core's M7 straps alone left
 register file's M5 straps and the mesh, and the east column dropped 2.1% (run ``route-05``). Their own M7
 straps at 2.7 um brought the worst drop back to the standard cells. The M6 and M7 straps take about 7% and
 12% of those layers' tracks.
+
+The keep-out leaves the rows that end beside a macro with rails that run up to 5 um past the last core strap,
+fed from one side only. On such a row end beside a north-tier bank the trailer revision dropped 2.046% on VDD
+(run ``signoff-28``), and the base read its worst drop at the same place (1.403%, ``signoff-27``). The grid
+step therefore adds a short M5 strap pair over every row end where a rail runs on over half a pitch (2.7 um)
+past its last strap, joined to the rails and to the M6 straps like the core's (the hook is named in
+``tools/README.rst``). In both revisions that gives nine pairs, beside eight banks and one register file.
 
 The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report. Before that
 report ``flow/final_pre.tcl`` sets them to the extraction rules' 8.4e-3 and 8.9e-3 ohm per square.
