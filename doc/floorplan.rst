@@ -235,21 +235,21 @@ tie cells named after their loads, and the spare stage places beside each a tie 
 other.
 
 ==========================================  ===============================  ===============================
-figure                                      base (``route-26``)              trailer (``trailer-21``)
+figure                                      base (``route-27``)              trailer (``trailer-22``)
 ==========================================  ===============================  ===============================
 clusters                                    56                               66
-by region: band, channels 1 to 4            12, 8, 10, 8, 7                  17, 9, 11, 9, 7
+by region: band, channels 1 to 4            12, 7, 10, 8, 8                  17, 9, 8, 9, 10
 near north, south ports; pass-through bus   6, 2; 3                          6, 4; 3
 spare cells, area                           1,512, 182.9 um2                 1,782, 215.6 um2
-share of the placed cell area               1.91% of 9,581.4 um2             1.90% of 11,345.4 um2
-farthest logic cell from a spare flip-flop  24.7 um                          25.1 um
-placed utilization of the rows, without     53.0%                            62.7%
-and with spares                             54.0%                            63.9%
+share of the placed cell area               1.91% of 9,584.4 um2             1.89% of 11,409.5 um2
+farthest logic cell from a spare flip-flop  27.4 um                          25.8 um
+placed utilization of the rows, without     53.0%                            63.1%
+and with spares                             54.0%                            64.3%
 ==========================================  ===============================  ===============================
 
 The placed utilization counts every standard cell of the placed layout but taps over the 18,081 um2 of usable
 rows, after placement repair. The starting utilization of the outline's sizing counts the synthesized cells
-and is 48.9% and 58.4%.
+and is 48.9% and 58.3%.
 
 Metal-only change
 -----------------

@@ -389,8 +389,8 @@ die width                            249.75 um                                  
 die height                           199.80 um                                       ``floorplan-01``
 channel width                        21.94 um between bank edges, 17.94 um of rows   ``floorplan-01``
 band height                          29.62 um, 25.62 um of rows                      ``floorplan-01``
-trailer standard-cell area           10,229 um2 at the freeze, 10,553 um2 now        ``trailer-11``, ``trailer-21``
-base standard-cell area              8,565 um2 at the freeze, 8,838 um2 now          ``route-17``, ``route-26``
-trailer starting utilization         56.6% at the freeze, 58.4% now                  ``trailer-11``, ``trailer-21``
-base starting utilization            47.4% at the freeze, 48.9% now                  ``route-17``, ``route-26``
+trailer standard-cell area           10,229 um2 at the freeze, 10,540 um2 now        ``trailer-11``, ``trailer-22``
+base standard-cell area              8,565 um2 at the freeze, 8,838 um2 now          ``route-17``, ``route-27``
+trailer starting utilization         56.6% at the freeze, 58.3% now                  ``trailer-11``, ``trailer-22``
+base starting utilization            47.4% at the freeze, 48.9% now                  ``route-17``, ``route-27``
 ===================================  ==============================================  ===========================
