@@ -67,7 +67,7 @@
       "+test=schedule+pass_schedule+schedule_cut +seed=7",
       "+test=resets+pass_core_reset+pass_axi_reset +seed=8",
       "+test=reset_transfer +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=backpressure+rewalk_hold+rewalk_stream+rewalk_header +seed=10",
+      "+test=backpressure+rewalk_hold+rewalk_stream+rewalk_header+rewalk_drain +seed=10",
       "+test=review +seed=11",
       "+test=axi +seed=12"
     ]

@@ -69,7 +69,7 @@
       "+test=schedule+pass_schedule+schedule_cut +seed=7 +trailer=overflow",
       "+test=resets+pass_core_reset+pass_axi_reset +seed=8 +trailer=onebank",
       "+test=reset_transfer +seed=9 +verilator+rand+reset+2 +verilator+seed+9 +trailer=single",
-      "+test=backpressure+rewalk_hold+rewalk_stream+rewalk_header +seed=10 +trailer=workload +trailer_seed=1",
+      "+test=backpressure+rewalk_hold+rewalk_stream+rewalk_header+rewalk_drain +seed=10 +trailer=workload +trailer_seed=1",
       "+test=review +seed=11",
       "+test=axi +seed=12 +trailer=drain_end"
     ]

@@ -2810,6 +2810,122 @@ module snap_cycler_tb;
     settle(other, j, 4);
   endtask
 
+  // rewalk behind a slow drain
+
+  // Schedule of 98 and 102 (group 2, full books), walked afresh from a write that sets enable in each of 16
+  // rounds. From d cycles after the header of 98, with d from 0 to 15, 200 updates follow at one a cycle, each of
+  // 98 or 102 in one fixed order, update n on side n mod 2 and word (n >> 1) mod 4 of bank position 3. The drain
+  // of 102 pops slowly into that bank's full pending queue while the walk of 98 aborts, and its rewalk follows
+  // with the update that would overflow it held at the port. In the trailer revision the rewalk's reads also wait
+  // for the trailer of 102. The drain must go on popping 102, so that the trailer, the rewalk and ingest all move
+  // on, and every rewalk must complete.
+  task automatic run_rewalk_drain();
+    // a random order, bit n set for 102, kept because it hung 10 of the 16 rounds in the trailer revision
+    // on a drain that served a slot about to overflow ahead of a draining slot
+    logic [199:0] order;
+    int first;
+    int other;
+    int j;
+    int count;
+    int aborts;
+    int rounds;
+    int rewalks;
+    int aborted;
+    int hung;
+    int stuck;
+    int start;
+    bit seen;
+    bit in_rewalk;
+    bit watch;
+    order = 200'hb9e0ff60cf_bd956c21d2_c32c810fd4_e9334a55b5_3621878caa;
+    first = 98;
+    other = 102;
+    max_cycles = int'(chk.cycle) + 30000;
+    restart_run();
+    write_bases(first, other, 4);
+    fill_book(first);
+    fill_book(other);
+    set_schedule(first, other, 4);
+    chk.hold_max <= 0;
+    rounds = 0;
+    rewalks = 0;
+    aborted = 0;
+    hung = 0;
+    in_rewalk = 1'b0;
+    watch = 1'b1;
+    fork
+      begin
+        count = chk.hdr_count_pub;
+        aborts = chk.aborts_pub;
+        while (watch) begin
+          @(posedge clk);
+          // the abort count starts again from 0 at a core reset
+          if (chk.aborts_pub != aborts) begin
+            if (in_rewalk && chk.aborts_pub > aborts)
+              aborted++;
+            aborts = chk.aborts_pub;
+            in_rewalk = 1'b0;
+          end
+          if (chk.hdr_count_pub != count) begin
+            count = chk.hdr_count_pub;
+            in_rewalk = chk.hdr_rewalk_pub;
+            if (in_rewalk)
+              rewalks++;
+          end
+        end
+      end
+      begin
+        for (int d = 0; d < 16; d++) begin
+          set_enable(1'b1);
+          wait_header(first, 400, seen);
+          if (!seen)
+            tb_err($sformatf("rewalk drain: round %0d, no header of %0d within 400 cycles", d, first));
+          cycles(d);
+          start = dir_shadow;
+          for (int n = 0; n < 200; n++) begin
+            j = order[n] ? other : first;
+            send(j, n % 2, bank_level(j, 3, 4 * (n % 2) + (n >> 1) % 4, 0), 24'(n + 1), 16'(n));
+          end
+
+          // hang watchdog, far beyond the hold bound of 66 cycles
+          stuck = 0;
+          while (dir_rd_pub != dir_shadow && stuck < 400) begin
+            @(posedge clk);
+            if (upd_valid === 1'b1 && upd_ready !== 1'b1 && snap_valid !== 1'b1)
+              stuck++;
+            else
+              stuck = 0;
+          end
+          if (stuck == 400) begin
+            hung++;
+            tb_err($sformatf("rewalk drain: round %0d hangs, ingest held and no beat offered for 400 cycles after %0d of 200 updates",
+                             d, dir_rd_pub - start));
+            // both resets clear the hang, so that the next round starts as the others do
+            rst_n <= 1'b0;
+            axi_rst_n <= 1'b0;
+            start_run(8, 8);
+            wait_sent();
+            write_bases(first, other, 4);
+            fill_book(first);
+            fill_book(other);
+            set_schedule(first, other, 4);
+          end
+          set_enable(1'b0);
+          cycles(100);
+          rounds++;
+        end
+        watch = 1'b0;
+      end
+    join
+    $display("rewalk drain: %0d rounds, %0d hung, %0d rewalks, %0d aborted, longest hold %0d cycles", rounds, hung,
+             rewalks, aborted, chk.hold_max);
+    if (rewalks < rounds)
+      tb_err($sformatf("rewalk drain: %0d rewalks in %0d rounds, at least one a round expected", rewalks, rounds));
+    if (aborted > 0)
+      tb_err($sformatf("rewalk drain: %0d of %0d rewalks aborted while the stream accepts", aborted, rewalks));
+    settle(first, other, 4);
+  endtask
+
   // bank retire rate under a held group
 
   // The walker holds group 1 with sixteen full books (schedule 1 to 61, stride 4) while every update goes to
@@ -2940,6 +3056,7 @@ module snap_cycler_tb;
       "rewalk_stream": run_rewalk_stream();
       "group_retire": run_group_retire();
       "rewalk_header": run_rewalk_header();
+      "rewalk_drain": run_rewalk_drain();
       default: tb_err($sformatf("unknown test %s", name));
     endcase
   endtask
