@@ -135,7 +135,7 @@ Every run also settles: it stops the traffic, walks its instruments again and ch
 Chained walker tests
 ~~~~~~~~~~~~~~~~~~~~
 
-Six directed tests are chained behind four of the runs, because the sign-off command takes twelve runs at most. Each starts from both resets at their minimum length. They hold the walker and the bank engines to the rules above where the walker owes three rewalks, meets a schedule restart and an overflow in one cycle, ends a rewalk's hold late, aborts a rewalk that waits for its group's engines or overflows in its header's cycle, or gives a full engine too few cycles. On the RTL of commit 133324f the first three and ``group_retire`` fail in both revisions, on that of commit cf7b287 ``rewalk_stream`` and ``rewalk_header`` fail in both, and ``rewalk_header`` also fails on a copy of commit 5be7b61 whose steer holds only after the header's cycle (see Misses and weaknesses).
+Seven directed tests are chained behind four of the runs, because the sign-off command takes twelve runs at most. Each starts from both resets at their minimum length. They hold the walker, the drain and the bank engines to the rules above where the walker owes three rewalks, meets a schedule restart and an overflow in one cycle, ends a rewalk's hold late, aborts a rewalk that waits for its group's engines or overflows in its header's cycle, leaves a draining queue unpopped while a rewalk's overflow waits at the port, or gives a full engine too few cycles. On the RTL of commit 133324f the first three and ``group_retire`` fail in both revisions, on that of commit cf7b287 ``rewalk_stream`` and ``rewalk_header`` fail in both, ``rewalk_header`` also fails on a copy of commit 5be7b61 whose steer holds only after the header's cycle, and on the RTL of commit dde5d9e ``rewalk_drain`` fails in the trailer revision (see Misses and weaknesses).
 
 .. list-table::
    :header-rows: 1
@@ -159,6 +159,9 @@ Six directed tests are chained behind four of the runs, because the sign-off com
    * - ``rewalk_header``
      - ``backpressure``, ``rewalk_hold``, ``rewalk_stream``
      - Schedule of 26 and 30 (group 2, full books), walked afresh from a write that sets ``enable`` in each of 99 rounds. Sixteen updates of 30 on one word overflow its first walk. The stream stalls from ``a`` to ``e`` cycles after the write while nine updates on the eight words of one bank of 30 abort its rewalk, so the walk of 26 goes next, and the abort's drain keeps that bank's pending queue full while 26 is read, so the next rewalk of 30 is frozen well ahead of its header. Nine updates of 30 at one a cycle from ``d`` cycles after the write put the ninth queued update in each cycle around that header, with ``a`` of 18, 22 and 26, ``e`` of 35, 38 and 41 and ``d`` from 44 to 54. The stream accepts from the header of 26 on. Every round must show a rewalk of 30 after a header of 26, and none of them may be aborted.
+   * - ``rewalk_drain``
+     - ``backpressure``, ``rewalk_hold``, ``rewalk_stream``, ``rewalk_header``
+     - Schedule of 98 and 102 (group 2, full books), walked afresh from a write that sets ``enable`` in each of 16 rounds, with ``snap_ready`` high throughout. From ``d`` cycles after the header of 98, with ``d`` from 0 to 15, 200 updates follow at one a cycle, each of 98 or 102 in one fixed order (99 of them of 102), update ``n`` on side ``n`` mod 2 and word ``(n >> 1)`` mod 4 of bank position 3, so that both instruments keep overflowing. The drain of 102 then pops slowly into that bank's full pending queue while a walk of 98 aborts, and the rewalk of 98 that follows holds its overflowing update at the port, in the trailer revision also while its reads wait for the trailer of 102. A round in which ingest is held and no beat is offered for 400 cycles fails as a hang, and both resets then clear it before the next round. At least one rewalk a round, and none aborted.
    * - ``group_retire``
      - ``bank_rate``
      - Schedule 1 to 61, stride 4, with all sixteen books full, so that the walker reads group 1 in eight of every nine cycles. One update a cycle, each on another word of bank position 2 of group 1, from instruments 65 to 125 in turn. Over a window of 3,000 cycles an update must be offered in every cycle and at least 1,000 accepted, one for each entry that the bank retires every three cycles (Snapshot cycler specification, Worst cases), and no snapshot may take more than 25 cycles.
@@ -637,15 +640,17 @@ The trailer's drain range is held exactly only where the trailer waited for the 
 
 One check is stricter than the interface specification. The walk schedule check holds owed rewalks to one order, in which the header after an abort is the rewalk, or a prepared scheduled walk followed by the rewalk. The specification leaves the order of several owed rewalks free (Walk schedule), so a block that serves them in another order within its rules fails the check. It passes in the runs under Results.
 
-A rewalk's abort is judged at the ports only in ``rewalk_stream`` and ``rewalk_header``, whose stream accepts throughout each judged rewalk, so that it must complete. Elsewhere the bench accepts the abort of a rewalk in any cycle and bounds only the hold, because the stall that alone allows it (Interface specification, Overflow) is not tied to the rewalk's internal cycles at the ports. ``rewalk_header`` makes the ninth update of a rewalk's queue arrive in the cycle in which the walker issues the rewalk's header in 9 of its 99 rounds in each revision, as a probe of the design's steer showed on the RTL of commit 5be7b61. The rounds that hit depend on the walker's freeze lead, the drain's pace and the yields, which the ports do not show, so a change of the walker's timing can move them out of the sweep without the test failing. With the stream accepting throughout no rewalk is frozen ahead of its header, so the test stalls the stream before the walk ahead of each rewalk.
+A rewalk's abort is judged at the ports only in ``rewalk_stream``, ``rewalk_header`` and ``rewalk_drain``, whose stream accepts throughout each judged rewalk, so that it must complete. Elsewhere the bench accepts the abort of a rewalk in any cycle and bounds only the hold, because the stall that alone allows it (Interface specification, Overflow) is not tied to the rewalk's internal cycles at the ports. ``rewalk_header`` makes the ninth update of a rewalk's queue arrive in the cycle in which the walker issues the rewalk's header in 9 of its 99 rounds in each revision, as a probe of the design's steer showed on the RTL of commit 5be7b61. The rounds that hit depend on the walker's freeze lead, the drain's pace and the yields, which the ports do not show, so a change of the walker's timing can move them out of the sweep without the test failing. With the stream accepting throughout no rewalk is frozen ahead of its header, so the test stalls the stream before the walk ahead of each rewalk.
 
 The walk timing check covers only the stretches that follow a write setting ``CTRL.enable`` after an idle block, which occur in ``bank_rate``, ``overflow`` and ``axi``. The cadence of a one-instrument schedule with deltas, and walk starts under traffic, are not held to a figure, since the interface specification gives none.
+
+``rewalk_drain`` sends one order of updates, drawn at random among the orders tried on the drain's old choice, which served a slot about to overflow ahead of a draining slot, and kept because it hangs that choice in most rounds. Built by Verilator on the RTL of commit dde5d9e, the trailer revision hangs in 10 of its 16 rounds (``d`` of 2 to 5, 9 to 11 and 13 to 15), each after 184 of the 200 updates, with the message ``rewalk drain: round 2 hangs, ingest held and no beat offered for 400 cycles after 184 of 200 updates``, and the base revision passes with 71 rewalks, none aborted and ingest held for at most 27 cycles. On the RTL of commit 60a2cdf sign-off's bench check (``--only bench``) passes 16 of 16 items in each revision, and there the test gives 72 rewalks, none aborted and ingest held for at most 27 cycles in both, and the tenth run takes 51,702 cycles in the trailer revision and 51,421 in the base (42,554 and 42,299 without the test). The state that the test aims at lies inside the drain and the walker: the drain's pace into a full bank, the walker's yields and the trailer's wait decide whether a slot about to overflow meets a draining slot with deltas left. A probe of the drain on the RTL of commit 60a2cdf saw that meeting in 15 of the 16 rounds, for 1 to 4 cycles each, in both revisions. A change of the drain's or the walker's timing can move the order away from it, and the test then passes without meeting it, since the ports do not show it.
 
 The cycles that ``schedule_cut`` and ``rewalk_hold`` aim at lie inside the walker. A change of the walker's timing can move them out of the tests' offsets, and the tests then pass without meeting them, since the ports do not show them. ``owed_rewalks`` checks at the ports that three rewalks were owed at once.
 
 The checker's schedule model does not follow one order after a ``SCHEDULE`` write. In the trailer revision, with the stall of ``schedule_cut`` starting 8 or 9 cycles after the header of 111, the old walks of 108 and 109 both show after the write, 109 is aborted and rewalked, and then the new first, 108, comes. It takes the old walk of 108 for the new first and reports ``schedule order: header of 108 where 110 is next``, so those offsets are left out of the test. The owed-rewalk rule is dropped at every ``SCHEDULE`` write, setting of ``enable`` and reset, so the order of rewalks owed across one is not checked.
 
-The rewalk hold's bound of 14 cycles (28 in the trailer revision) applies only while no bank has updates of two words in flight, which traffic over many words of a group never gives. There only the bound of 66 cycles, the 10 cycles that the ``overflow``, ``backpressure`` and ``pass_rewalk`` runs set in their one-instrument phases, which is stricter than the specification and is met, and the 30 cycles of ``rewalk_stream`` apply. The bounds of 66 and 28 cycles rest on the derivation in the Microarchitecture document (Rewalk hold), and no run aims at them. The longest rewalk holds in the bench are 11 cycles in ``rewalk_stream`` and 9 (14 in the trailer revision) in ``rewalk_hold``. In the trailer revision the specification lets a rewalk's hold last until the eleventh cycle after the trailer of the snapshot before it, which can be later than 66 cycles, so the bench's bound of 66 cycles is stricter than the specification there.
+The rewalk hold's bound of 14 cycles (28 in the trailer revision) applies only while no bank has updates of two words in flight, which traffic over many words of a group never gives. There only the bound of 66 cycles, the 10 cycles that the ``overflow``, ``backpressure`` and ``pass_rewalk`` runs set in their one-instrument phases, which is stricter than the specification and is met, and the 30 cycles of ``rewalk_stream`` apply. The bounds of 66 and 28 cycles rest on the derivation in the Microarchitecture document (Rewalk hold), and no run aims at them. The longest rewalk holds in the bench are 11 cycles in ``rewalk_stream`` and 9 (14 in the trailer revision) in ``rewalk_hold``, and ingest is held for at most 27 cycles in ``rewalk_drain`` in both revisions, where updates of several words of one bank are in flight. In the trailer revision the specification lets a rewalk's hold last until the eleventh cycle after the trailer of the snapshot before it, which can be later than 66 cycles, so the bench's bound of 66 cycles is stricter than the specification there.
 
 Not checked
 -----------
