@@ -2820,8 +2820,8 @@ module snap_cycler_tb;
   // for the trailer of 102. The drain must go on popping 102, so that the trailer, the rewalk and ingest all move
   // on, and every rewalk must complete.
   task automatic run_rewalk_drain();
-    // a random order, bit n set for 102, kept because it hung 10 of the 16 rounds in the trailer revision
-    // on a drain that served a slot about to overflow ahead of a draining slot
+    // a random order, bit n set for 102, kept because it brings a held overflow of 98 and a draining slot
+    // of 102 together in most rounds
     logic [199:0] order;
     int first;
     int other;
