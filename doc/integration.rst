@@ -3,7 +3,7 @@ Integration notes
 
 The snapshot cycler is a flat hard block in ASAP7 for the market-data gateway chip, which carries four of them, one for each feed channel group. It takes normalized level updates and register accesses on its north edge, sends snapshots on its south edge and passes a neighbour's 576-bit order-entry bus from its west edge to its east edge. It is delivered in two revisions, the base and the trailer revision, with the same outline, pins and macro placement, so either can be placed in the same slot. The ports and registers are specified in the Interface specification, and the design in the Snapshot cycler specification. Every figure below names the run that measured it. Run ``route-17`` is the base revision's final layout and ``trailer-11`` the trailer revision's, both built by ``make flow`` at commit 4849014. The sign-off figures come from the release runs of these layouts, ``release-1.1-base`` and ``release-1.1-trailer``, which both gave SIGNOFF PASS (``make signoff RELEASE=1`` from a clean checkout of commit 8ea33fc).
 
-Release 1.2 (runs ``route-26`` and ``trailer-21``) keeps the outline, pins and macro places of release 1.1. It adds clusters of spare cells for metal-only changes and the register ``METAL_ID`` (0x01C), which reads the revision of the metal layers and reads 1 (Floorplan, Spare cells), the pass number in the snapshot header (Interface specification, Pass number), and the walker's repairs. The figures below stay those of release 1.1 until release 1.2 is signed off. The longest scan chain holds 866 flip-flops in the base revision and 1,092 in the trailer revision, and the shift length of a pattern follows them; the chain order is the chain description that the flow writes beside its database (``scan_chains.txt``).
+Release 1.2 (runs ``route-27`` and ``trailer-22``) keeps the outline, pins and macro places of release 1.1. It adds clusters of spare cells for metal-only changes and the register ``METAL_ID`` (0x01C), which reads the revision of the metal layers and reads 1 (Floorplan, Spare cells), the pass number in the snapshot header (Interface specification, Pass number), and the walker's repairs. The figures below stay those of release 1.1 until release 1.2 is signed off. The longest scan chain holds 866 flip-flops in the base revision and 1,092 in the trailer revision, and the shift length of a pattern follows them; the chain order is the chain description that the flow writes beside its database (``scan_chains.txt``).
 
 Pins
 ----
