@@ -5,20 +5,20 @@ snap_cycler,bench_ingest_cycles,27049
 snap_cycler,bench_load_end_ns,13118
 snap_cycler,bench_load_start_ns,2486
 snap_cycler,bench_snapshot_cycles,13
-snap_cycler,cell_area_um2,10593.6
+snap_cycler,cell_area_um2,10612.9
 snap_cycler,core_area_um2,44824.8
 snap_cycler,die_area_um2,49900.1
 snap_cycler,excepted_endpoints,8
 snap_cycler,exceptions,5
-snap_cycler,hold_slack_ns,0.008768
+snap_cycler,hold_slack_ns,0.004458
 snap_cycler,ingest_rate,0.999889
 snap_cycler,max_delays_ns,0.425
 snap_cycler,period_ns,0.851
-snap_cycler,power_mw,196.906
-snap_cycler,setup_slack_ns,0.003328
-snap_cycler,synth_cells,48767
-snap_cycler,timed_endpoints,63784
-snap_cycler,wire_length_um,1.08431e+06
+snap_cycler,power_mw,197.694
+snap_cycler,setup_slack_ns,0.027148
+snap_cycler,synth_cells,48833
+snap_cycler,timed_endpoints,63566
+snap_cycler,wire_length_um,1.09558e+06
 snap_cycler-eco,bench_cycles,32271
 snap_cycler-eco,bench_ingest_accepted,26935
 snap_cycler-eco,bench_ingest_cycles,26935
@@ -62,17 +62,17 @@ snap_cycler-trailer,bench_trailer_ingest_cycles,99
 snap_cycler-trailer,bench_trailer_snapshot_cycles,10
 snap_cycler-trailer,bench_trailer_wait_max,1
 snap_cycler-trailer,bench_trailers,62
-snap_cycler-trailer,cell_area_um2,12738.1
+snap_cycler-trailer,cell_area_um2,12919.6
 snap_cycler-trailer,core_area_um2,44824.8
 snap_cycler-trailer,die_area_um2,49900.1
 snap_cycler-trailer,excepted_endpoints,8
 snap_cycler-trailer,exceptions,5
-snap_cycler-trailer,hold_slack_ns,0.010113
+snap_cycler-trailer,hold_slack_ns,0.00827
 snap_cycler-trailer,ingest_rate,0.999853
 snap_cycler-trailer,max_delays_ns,0.425
 snap_cycler-trailer,period_ns,0.851
-snap_cycler-trailer,power_mw,202.052
-snap_cycler-trailer,setup_slack_ns,0.044986
-snap_cycler-trailer,synth_cells,56741
-snap_cycler-trailer,timed_endpoints,78392
-snap_cycler-trailer,wire_length_um,1.15986e+06
+snap_cycler-trailer,power_mw,202.096
+snap_cycler-trailer,setup_slack_ns,0.008626
+snap_cycler-trailer,synth_cells,56609
+snap_cycler-trailer,timed_endpoints,78470
+snap_cycler-trailer,wire_length_um,1.15378e+06
