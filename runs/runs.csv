@@ -82,3 +82,8 @@ trailer-21,2026-12-25,5be7b61,route (flow),36.5,0.0,10.7,,0,,,rewalk hold repair
 synth-05,2026-12-25,afd038b,synthesis (by module),,,,,,,,both revisions synthesized with module boundaries kept, on the sources of route-26 and trailer-21 (rewalk hold repair); for the drop note; not laid out
 signoff-27,2026-12-26,0f18a30,sign-off (--record),3.3,0.0,8.8,,0,10594,66899,route-26; whole run with --record from a clean clone; SIGNOFF OPEN: 27 passed; goals open (ingest_rate 0.99989 and bench_snapshot_cycles 13; listed); 6 not applicable; IR VDD 1.403%; 196.9 mW; coverage 99.8/99.4; mutants 27/30 18/20; port skew 33.3 ps SS; 63784 endpoints timed; about 3400 s at 8 threads; record runs/signoff-27.rst
 signoff-28,2026-12-26,0f18a30,sign-off (--record),45.0,0.0,10.1,,0,12738,77417,trailer-21; whole run with --record from a clean clone; SIGNOFF FAIL: 27 passed; failed ir (VDD 2.046% against 2% at a clock leaf buffer on a row end beside a north-tier bank); goals open (ingest_rate 0.99985; listed); 5 not applicable; frozen pins pin_order outline 0 changes; VSS 1.401%; 202.1 mW; coverage 99.6/98.9; mutants 26/30 18/20; port skew 28.8 ps SS; 78392 endpoints timed; about 4100 s at 8 threads; record runs/signoff-27.rst
+route-27,2026-12-26,a6a780d,route (flow),20.0,0.0,10.5,,0,,,drain choice repair (commit 60a2cdf) and rail-end straps of the power grid laid out by make flow with the flow of route-26; port registers 33.7 ps; bank clocks up to 30.1 ps from target (u_bank_g3_k2; listed); 73006 instances without fillers (67257 standard cells with 5724 taps and 25 macros); DEF 8dde52acb03ba4cb; sign-off slack alone +27.1 ps setup and +4.5 ps hold; ir alone VDD 1.136% VSS 0.816%; record runs/signoff-29.rst
+trailer-22,2026-12-26,a6a780d,route (flow),1.4,0.0,10.2,,0,,,drain choice repair and rail-end straps laid out by make flow with the flow of trailer-21; port registers 29.7 ps; macro clocks up to 22.9 ps from target; 84784 instances without fillers (79035 standard cells with 5724 taps and 25 macros); DEF 67f495b2b14f00a2; sign-off slack alone +8.6 ps setup and +8.3 ps hold; ir alone VDD 1.106% VSS 0.993%; record runs/signoff-29.rst
+synth-06,2026-12-26,5a7b627,synthesis (by module),,,,,,,,both revisions synthesized with module boundaries kept at 8 threads, on the sources of route-27 and trailer-22 (drain choice repair); for the drop note; not laid out
+signoff-29,2026-12-26,0373909,sign-off (--record),27.1,0.0,4.5,,0,10613,67257,route-27; whole run with --record from a clean clone; SIGNOFF OPEN: 27 passed; goals open (ingest_rate 0.99989 and bench_snapshot_cycles 13; listed); 6 not applicable; IR VDD 1.136% VSS 0.816%; 197.7 mW; coverage 99.8/99.4; mutants 27/30 18/20; record runs/signoff-29.rst
+signoff-30,2026-12-26,0373909,sign-off (--record),8.6,0.0,8.3,,0,12920,79035,trailer-22; whole run with --record from a clean clone; SIGNOFF OPEN: 28 passed; goals open (ingest_rate 0.99985; listed); 5 not applicable; IR VDD 1.106% VSS 0.993%; 202.1 mW; coverage 99.8/99.25; mutants 26/30 18/20; frozen 0 changes; record runs/signoff-29.rst
