@@ -180,7 +180,7 @@ The drop report of each hand-off set (``snap_cycler_ir.rpt``) gives sign-off's d
 
 The hand-off sets of release 1.1 and earlier carry the flow's own analysis at the timer's default activity instead, one corner in each session. It read 2.01% on ``VDD`` at FF for ``trailer-11``, above the 2% that sign-off meets with the workload's currents, and is no measure of the limit.
 
-The hand-off set of ``route-26``, which is not released, carries the drop report of its whole sign-off run ``signoff-27``: 1.403% (9.82 mV) on ``VDD`` and 1.042% on ``VSS``. The set of ``trailer-21`` stops at its drop report, because the ``ir`` check of ``signoff-28`` failed with 2.046% (14.3 mV) on ``VDD``. Its layout, netlist, SDC, SPEF, Liberty and timing sessions are written.
+The hand-off sets of ``route-27`` and ``trailer-22``, which are not released, carry the drop reports of their whole sign-off runs: 1.136% (7.95 mV) on ``VDD`` and 0.816% on ``VSS`` in ``signoff-29``, and 1.106% (7.74 mV) and 0.993% in ``signoff-30``. The worst points lie on clock buffers inside the regular grid, since the grid's rail-end straps feed the rows that end beside a macro (Floorplan, Power grid).
 
 Differences between the revisions
 ---------------------------------

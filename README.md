@@ -6,61 +6,61 @@ It comes in two revisions with one outline (249.75 x 199.80 um), one pin list an
 
 <img src="runs/layout.png" alt="layout" width="360">
 
-Routed base revision of run `route-26`: banks in two tiers at the north and south edges, register files in the side columns, logic in the four channels and the central band; signal wiring on M2 to M7 shown, supply straps hidden. The trailer revision's picture (`trailer-21`) is `runs/layout_trailer.png`, and the spare cells of both are mapped in `runs/spares.png` and `runs/spares_trailer.png`.
+Routed base revision of run `route-27`: banks in two tiers at the north and south edges, register files in the side columns, logic in the four channels and the central band; signal wiring on M2 to M7 shown, supply straps hidden. The trailer revision's picture (`trailer-22`) is `runs/layout_trailer.png`, and the spare cells of both are mapped in `runs/spares.png` and `runs/spares_trailer.png`.
 
 ## Status
 
-Release 1.2 is in progress and not signed off. Both revisions carry the pass number in the snapshot header and read `METAL_ID` 1, keep spare cells and the `METAL_ID` tie pairs for later metal-only changes, and carry the repair of four walker defects: every owed rewalk is kept, a `SCHEDULE` write in the cycle of an overflow no longer skips the new `first`, a rewalk's overflow holds ingest until the rewalk's last read while the stream accepts, so that every rewalk completes, and a full bank engine of the walked group retires an entry every three cycles. The constraints carry the 10 ps alignment error between `clk` and `axi_clk`, and the workload runs the plan's uniform traffic. Both revisions were laid out again by `make flow` for that rewalk repair (runs `route-26` and `trailer-21`, RTL of commit `5be7b61` with the flow of `route-23` and `trailer-20`; DEF sha256 prefixes `7426708db4d530b2` and `b5ab348c49d10426`; record `runs/signoff-27.rst`). Release 1.1 (`runs/release-1.1.rst`, `doc/release.rst`) is the last released version.
+Release 1.2 is in progress and not signed off. Both revisions carry the pass number in the snapshot header and read `METAL_ID` 1, keep spare cells and the `METAL_ID` tie pairs for later metal-only changes, and carry the repair of four walker defects: every owed rewalk is kept, a `SCHEDULE` write in the cycle of an overflow no longer skips the new `first`, a rewalk's overflow holds ingest until the rewalk's last read while the stream accepts, so that every rewalk completes, the drain keeps serving a draining slot while such an overflow waits, and a full bank engine of the walked group retires an entry every three cycles. The constraints carry the 10 ps alignment error between `clk` and `axi_clk`, and the workload runs the plan's uniform traffic. The power grid adds short straps on the rail ends beside the macros (Floorplan, Power grid). Both revisions were laid out again by `make flow` for the drain repair and those straps (runs `route-27` and `trailer-22`, RTL of commit `60a2cdf`; DEF sha256 prefixes `8dde52acb03ba4cb` and `67f495b2b14f00a2`; record `runs/signoff-29.rst`). Release 1.1 (`runs/release-1.1.rst`, `doc/release.rst`) is the last released version.
 
 | layout | run | sign-off | verdict |
 |---|---|---|---|
-| base | `route-26` | `signoff-27`, whole run with `--record` | SIGNOFF OPEN, not signed off: 27 checks passed, 6 not applicable; goals open (`ingest_rate`, `bench_snapshot_cycles`, listed) |
-| trailer | `trailer-21` | `signoff-28`, whole run with `--record` | SIGNOFF FAIL, not signed off: static drop on `VDD` 2.046% against 2% (`ir`, listed after the run, see open items); 27 checks passed, 5 not applicable; goal `ingest_rate` open (listed) |
+| base | `route-27` | `signoff-29`, whole run with `--record` | SIGNOFF OPEN, not signed off: 27 checks passed, 6 not applicable; goals open (`ingest_rate`, `bench_snapshot_cycles`, listed) |
+| trailer | `trailer-22` | `signoff-30`, whole run with `--record` | SIGNOFF OPEN, not signed off: 28 checks passed, 5 not applicable; goal `ingest_rate` open (listed) |
 
-`signoff/pending` lists the known misses: the workload's ingest rate in both revisions and the base's full-book length under the plan's traffic (the goals `ingest_rate` and `bench_snapshot_cycles`), the trailer's static drop on `VDD` (listed after `signoff-28`), and the trailer's starting utilization (own check). With them neither revision can give SIGNOFF PASS or pass the release bars, which admit no open item. The release bars were not run on these layouts; on the previous ones (`signoff-25`, `signoff-26`) they failed on the listed goals alone. The records ran one after the other in a clean clone of commit `0f18a30`; the runs, their excerpts and the hand-off sets are recorded in `runs/signoff-27.rst`, and `runs/signoff.csv` holds the figures of `signoff-27` and `signoff-28`.
+`signoff/pending` lists the known misses: the workload's ingest rate in both revisions and the base's full-book length under the plan's traffic (the goals `ingest_rate` and `bench_snapshot_cycles`), and two of the project's own checks, the trailer's starting utilization and one bank clock of the base 30.1 ps from its target against the flow's own bound of 30 ps. With the goals open neither revision can give SIGNOFF PASS or pass the release bars, which admit no open item. The release bars were not run on these layouts; on earlier ones (`signoff-25`, `signoff-26`) they failed on the listed goals alone. The records ran one after the other in a clean clone of commit `0373909`; the runs, their excerpts and the hand-off sets are recorded in `runs/signoff-29.rst`, and `runs/signoff.csv` holds the figures of `signoff-29` and `signoff-30`.
 
-**RTL freeze:** declared at commit `97ce4b7` with `LANES = 8` and the outline frozen. Since then the trailer revision's walker changed for a setup miss (commit `5ed27b2`), the bank engines and the walker for failing tests (commits `2a396d3`, `4642925`, `36e45f8`), `METAL_ID` was added (commit `2a9ec2f`), the pass number was built in (commit `133324f`), the walker was repaired (commit `9dc83f6`, with the tests of commit `0940394` that failed before it), and its rewalk hold was repaired again (commit `5be7b61`, with the tests `rewalk_stream` and `rewalk_header`, commits `5be7b61` and `0f18a30`, that fail before it).
+**RTL freeze:** declared at commit `97ce4b7` with `LANES = 8` and the outline frozen. Since then the trailer revision's walker changed for a setup miss (commit `5ed27b2`), the bank engines and the walker for failing tests (commits `2a396d3`, `4642925`, `36e45f8`), `METAL_ID` was added (commit `2a9ec2f`), the pass number was built in (commit `133324f`), the walker was repaired (commit `9dc83f6`, with the tests of commit `0940394` that failed before it), its rewalk hold was repaired again (commit `5be7b61`, with the tests `rewalk_stream` and `rewalk_header`, commits `5be7b61` and `0f18a30`, that fail before it), and the drain's choice of slot was repaired (commit `60a2cdf`, with the test `rewalk_drain`, commit `72776b7`, that hangs the trailer revision before it).
 
 ## Targets and results
 
-| target | specification | base (`route-26`) | trailer (`trailer-21`) |
+| target | specification | base (`route-27`) | trailer (`trailer-22`) |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV, extracted | 851 ps, slack >= 0 | +3.3 ps (`snap_ready` into a clock gate's enable) | +45.0 ps (the drain's stage address into an engine's count) |
-| hold at every corner, both modes | slack >= 0 | +8.8 ps (FF, `oe_in[405]` into the pass-through's west stage) | +10.1 ps (FF, a scan path of the pass-through's east stage) |
-| port registers within 5% of the period of the mean clock arrival | 42.55 ps | 33.3 ps SS, 23.9 ps TT, 18.9 ps FF | 28.8 ps SS, 23.1 ps TT, 19.8 ps FF |
-| clk / axi_clk crossing skew of the means (own script, flow) | within 30 ps | 11.4 ps SS, 15.8 ps FF | 10.7 ps SS, 24.4 ps FF |
+| core clock, setup at SS with 5% OCV, extracted | 851 ps, slack >= 0 | +27.1 ps (`snap_ready` into a clock gate's enable) | +8.6 ps (the delta queue's write position into a register file's read enable) |
+| hold at every corner, both modes | slack >= 0 | +4.5 ps (SS, `scan_in[12]` into the scan input of a pass-through east stage) | +8.3 ps (FF, a scan path from the pass-through's east stage into a bank engine) |
+| port registers within 5% of the period of the mean clock arrival | 42.55 ps | 38.0 ps SS, 24.2 ps TT, 20.1 ps FF | 30.7 ps SS, 28.6 ps TT, 26.7 ps FF |
+| clk / axi_clk crossing skew of the means (own script, flow) | within 30 ps | 3.5 ps SS, 10.1 ps FF | 2.3 ps SS, 19.5 ps FF |
 | ingest rate in the sustained workload, plan's traffic, seeds 1 to 8 | 1 update a cycle | **missed**: 27,046 of 27,049 offered updates accepted (listed) | **missed**: 27,193 of 27,197 (listed) |
 | full-book snapshot, header to last data beat | 9 cycles (LANES = 8) | **missed**: 13 cycles, 3 of 2,450 full books over 9 (listed) | 9 cycles |
 | full-book snapshot with its trailer (trailer goal) | 10 cycles | - | 10 cycles |
 | update acceptance to bank or queue write | at most 6 cycles | 5 cycles to bank, 3 to queue; held by an assertion | same RTL path |
-| SLVT share of the final layout's cells (`make vt-share-final`) | at most 35% | 17.2% of 66,899 | 18.0% of 77,417 |
-| starting utilization of the usable rows | trailer 57%, base near 53% | 48.9% of 18,081 um2 (deviation, below) | **missed**: 58.4% (listed) |
-| spare cells (own plan, `make check-floorplan`) | about 1 to 2% of the cell area | 1,512 cells, 1.91%; placed utilization 53.0% without, 54.0% with them | 1,782 cells, 1.90%; 62.7% without, 63.9% with |
-| static IR drop per rail | 2% | VDD 1.403% (9.82 mV), VSS 1.042% | **missed**: VDD 2.046% (14.3 mV), VSS 1.401% (listed) |
-| power in the workload, TT | no limit | 196.9 mW | 202.1 mW |
+| SLVT share of the final layout's cells (`make vt-share-final`) | at most 35% | 19.0% of 67,257 | 18.4% of 79,035 |
+| starting utilization of the usable rows | trailer 57%, base near 53% | 48.9% of 18,081 um2 (deviation, below) | **missed**: 58.3% (listed) |
+| spare cells (own plan, `make check-floorplan`) | about 1 to 2% of the cell area | 1,512 cells, 1.91%; placed utilization 53.0% without, 54.0% with them | 1,782 cells, 1.89%; 63.1% without, 64.3% with |
+| static IR drop per rail | 2% | VDD 1.136% (7.95 mV), VSS 0.816% | VDD 1.106% (7.74 mV), VSS 0.993% |
+| power in the workload, TT | no limit | 197.7 mW | 202.1 mW |
 | kit DRC deck, LVS, router DRC | pass | pass, 0 router markers | pass, 0 router markers |
-| coverage, lines / branches | 90% / 90% | 99.8% / 99.4% | 99.6% / 98.9% |
+| coverage, lines / branches | 90% / 90% | 99.8% / 99.4% | 99.8% / 99.25% |
 | mutants, all modules / control logic, default draw | 85% of 30 / 70% of 20 | 90% (27 of 30) / 90% (18 of 20) | 86.7% (26 of 30) / 90% (18 of 20) |
 | outline, pins, pin order, macro places equal to the base | equal | - | equal: sign-off's frozen check (pins, pin order, outline) and the own macro match (25 macros) |
-| placed instances (estimate) | about 80,000 | 66,899 cells with 1,512 spare cells, 5,724 taps, 25 macros (deviation, below) | 77,417 cells with 1,782 spare cells, 5,724 taps, 25 macros |
+| placed instances (estimate) | about 80,000 | 67,257 cells with 1,512 spare cells, 5,724 taps, 25 macros (deviation, below) | 79,035 cells with 1,782 spare cells, 5,724 taps, 25 macros |
 
-Sign-off figures in this table are those of the whole runs `signoff-27` (base) and `signoff-28` (trailer). Figures that depend on the macros' timing or power rest on the kit's typical-only macro views and the specification's added macro power, and are estimates. The crossing skew is the flow's own figure on the routed trees (`make crossing`); sign-off's crossing check judges the synchronizers.
+Sign-off figures in this table are those of the whole runs `signoff-29` (base) and `signoff-30` (trailer). Figures that depend on the macros' timing or power rest on the kit's typical-only macro views and the specification's added macro power, and are estimates. The crossing skew is the flow's own figure on the routed trees (`make crossing`); sign-off's crossing check judges the synchronizers.
 
-**Deviations from the estimates.** The outline was sized, as the specification asks, so that the trailer revision started at 57% of the usable rows (56.6% in `trailer-11`); the pass number, the walker's owed-rewalk bits and the rewalk hold have since taken it to 58.4% (`trailer-21`), which `signoff/pending` lists, and the outline stays frozen. The specification expected the base near 53%, but the trailer's records, trailer book and schedule registers add 19% to the base's cell area (8,838 to 10,553 um2) rather than the 7.5% that 57% against 53% assumed, so the base starts at 48.9% (`route-26`). The specification also sets `LANES` to bring the placed count nearest 80,000; 8 is the top of its range (4 or 8), so the base's count lies below the estimate.
+**Deviations from the estimates.** The outline was sized, as the specification asks, so that the trailer revision started at 57% of the usable rows (56.6% in `trailer-11`); the pass number, the walker's owed-rewalk bits and the rewalk hold have since taken it to 58.3% (`trailer-22`), which `signoff/pending` lists, and the outline stays frozen. The specification expected the base near 53%, but the trailer's records, trailer book and schedule registers add 19% to the base's cell area (8,838 to 10,540 um2) rather than the 7.5% that 57% against 53% assumed, so the base starts at 48.9% (`route-27`). The specification also sets `LANES` to bring the placed count nearest 80,000; 8 is the top of its range (4 or 8), so the base's count lies below the estimate.
 
 ## Open items
 
-- The trailer revision's layout `trailer-21` fails sign-off's static drop on `VDD`: 2.046% (14.3 mV) against 2%, at a clock leaf buffer at (199.6, 193.6) um (`signoff-28`). The row piece there begins at the east edge of a north-tier bank, and its rail first meets a `VDD` strap of M5 about 5 um further east, because the core's M5 straps stop 2 um from every macro; a clock leaf buffer and four hold buffers sit on that bare end. The base reads its worst drop at the same column (1.403%). The remedy, a strap or via stack to the rails beside the macro or a keep-out for clock and hold buffers on such row ends, changes both layouts and was not made; the miss is listed in `signoff/pending` since the run, so that run's verdict stays FAIL (`runs/signoff-27.rst`).
 - The workload's goals are missed under the plan's traffic (uniform random updates with a hot instrument on its best levels). A bank engine's pending queue of four entries can take four distinct words while the walker holds its group for a snapshot; ingest is then held a cycle or two, or the walker yields to the engine and the snapshot takes up to 13 cycles. The specification allows both (Worst cases); meeting the goals takes a deeper pending queue, a change of the architecture that has not been made.
-- The trailer revision starts at 58.4% of the usable rows against 57%.
-- The release bars were not run on `route-26` and `trailer-21`. On the previous layouts both revisions failed them on the listed goals alone (`signoff-25`, `signoff-26`) and passed every other check there, the comparison with the record among them. Release 1.2 is not recorded. The rows of `runs/signoff.csv` named `snap_cycler-eco` are still those of the metal-only change of commit `a1f3ade` (`metal-01`), which stays outside the build.
+- The trailer revision starts at 58.3% of the usable rows against 57%.
+- One bank clock of the base, `u_bank_g3_k2`, lies 30.1 ps from its target (427.5 against 397.4 ps at SS) in `route-27`, over the flow's own bound of 30 ps, and is listed in `signoff/pending`; the other 33 macro clocks are within it, and sign-off's timing of the layout passes. Bringing it within would take a new tree in both revisions.
+- The release bars were not run on `route-27` and `trailer-22`. On earlier layouts both revisions failed them on the listed goals alone (`signoff-25`, `signoff-26`) and passed every other check there, the comparison with the record among them. Release 1.2 is not recorded. The rows of `runs/signoff.csv` named `snap_cycler-eco` are still those of the metal-only change of commit `a1f3ade` (`metal-01`), which stays outside the build.
 - The base and the trailer revision build their clock trees from different buffer sizes (BUFx8 and BUFx12 for the base; BUFx8, BUFx12 and BUFx16f for the trailer), chosen by the runs in `runs/route-23.rst`: with the trailer's list the base's port registers lay 45.2 ps from the mean, and with BUFx12 alone its static drop on `VDD` read 2.128%.
-- A rewalk's abort is judged at the ports only in the bench tests `rewalk_stream` and `rewalk_header`, whose stream accepts throughout each judged rewalk; elsewhere the bench accepts the abort of a rewalk in any cycle and bounds only the hold. The bench test `rewalk_header` overflows a rewalk in the cycle of its header in 9 of its 99 rounds, which only a probe of the design shows. The rewalk hold's bounds of 66 cycles, and 28 in the trailer revision where no bank has two words in flight, rest on the derivation in `doc/microarchitecture.rst` (Rewalk hold); no run aims at them, and the bench's longest rewalk hold is 14 cycles.
+- A rewalk's abort is judged at the ports only in the bench tests `rewalk_stream`, `rewalk_header` and `rewalk_drain`, whose stream accepts throughout each judged rewalk; elsewhere the bench accepts the abort of a rewalk in any cycle and bounds only the hold. The bench test `rewalk_header` overflows a rewalk in the cycle of its header in 9 of its 99 rounds, which only a probe of the design shows. The rewalk hold's bounds of 66 cycles, and 28 in the trailer revision where no bank has two words in flight, rest on the derivation in `doc/microarchitecture.rst` (Rewalk hold); no run aims at them. The bench's longest rewalk hold is 14 cycles where no bank has two words in flight, and ingest is held for at most 27 cycles in `rewalk_drain`. That test sends one fixed order of updates, which brings a held overflow and a draining slot together in 15 of its 16 rounds by a probe of the drain; the ports do not show that state.
 - The scan flush check counts an unused spare flip-flop as outside the chains by its name, so a spare flip-flop that a change used but did not stitch would pass it.
 - The AXI input paths' hold carries the alignment error twice in the timer (20 ps), since their budgets count from a register's clock pin; the flow pads them.
 - The equivalence proof of the routed netlist treats the reference's unknown values as free (see tools/README.rst), a weaker claim than a proof with them held; the trailer's synthesized netlist was undecided without it.
-- Scan capture, with `test_mode` high and `scan_en` low, is timed by neither sign-off mode. The hand-off times it in a mode of its own (`constraints/capture.sdc`, `make handoff`), outside the sign-off of record; in the hand-off sessions of `route-26` and `trailer-21` it has over 3.4 ns of setup and the same hold as the functional mode.
-- The hand-off timing report is the flow's timer on the flow's own extraction, not sign-off's: for `route-26` it reads hold at FF 1.3 ps better than sign-off (+10.1 against +8.8 ps) and setup at SS 0.3 ps better (+3.6 against +3.3 ps). Sign-off's figures, in `runs/signoff.csv` and this README, are the measure.
+- Scan capture, with `test_mode` high and `scan_en` low, is timed by neither sign-off mode. The hand-off times it in a mode of its own (`constraints/capture.sdc`, `make handoff`), outside the sign-off of record; in the hand-off sessions of `route-27` and `trailer-22` it has over 3.4 ns of setup and the same hold as the functional mode.
+- The hand-off timing report is the flow's timer on the flow's own extraction, not sign-off's: for `route-27` it reads hold at SS 6.1 ps better than sign-off (+10.6 against +4.5 ps) and setup at SS 7.1 ps worse (+20.0 against +27.1 ps), and for `trailer-22` setup 7.2 ps worse (+1.4 against +8.6 ps). Sign-off's figures, in `runs/signoff.csv` and this README, are the measure.
 - The trailer revision follows the revised feed specification. If it is not approved, the base revision ships alone; each revision's hand-off stands alone.
 
 ## Building
