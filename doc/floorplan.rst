@@ -173,7 +173,9 @@ fed from one side only. On such a row end beside a north-tier bank the trailer r
 (run ``signoff-28``), and the base read its worst drop at the same place (1.403%, ``signoff-27``). The grid
 step therefore adds a short M5 strap pair over every row end where a rail runs on over half a pitch (2.7 um)
 past its last strap, joined to the rails and to the M6 straps like the core's (the hook is named in
-``tools/README.rst``). In both revisions that gives nine pairs, beside eight banks and one register file.
+``tools/README.rst``). In both revisions that gives nine pairs, beside eight banks and one register file. With them
+the worst drop on VDD is 1.136% in the base and 1.106% in the trailer revision, inside the regular grid (runs
+``signoff-29`` and ``signoff-30``).
 
 The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report. Before that
 report ``flow/final_pre.tcl`` sets them to the extraction rules' 8.4e-3 and 8.9e-3 ohm per square.
