@@ -2697,6 +2697,14 @@ module snap_cycler_tb;
     settle(11, 11, 1);
   endtask
 
+  // two instruments of one group with full books, scheduled alone
+  task automatic full_pair(input int first, input int last);
+    write_bases(first, last, 4);
+    fill_book(first);
+    fill_book(last);
+    set_schedule(first, last, 4);
+  endtask
+
   // rewalk header
 
   // Schedule of 26 and 30, both in group 2 with full books, started afresh in each round. Sixteen updates of 30
@@ -2722,10 +2730,7 @@ module snap_cycler_tb;
     j = 30;
     max_cycles = int'(chk.cycle) + 30000;
     restart_run();
-    write_bases(other, j, 4);
-    fill_book(other);
-    fill_book(j);
-    set_schedule(other, j, 4);
+    full_pair(other, j);
     chk.hold_max <= 0;
     rounds = 0;
     rewalks = 0;
@@ -2842,10 +2847,7 @@ module snap_cycler_tb;
     other = 102;
     max_cycles = int'(chk.cycle) + 30000;
     restart_run();
-    write_bases(first, other, 4);
-    fill_book(first);
-    fill_book(other);
-    set_schedule(first, other, 4);
+    full_pair(first, other);
     chk.hold_max <= 0;
     rounds = 0;
     rewalks = 0;
@@ -2905,10 +2907,7 @@ module snap_cycler_tb;
             axi_rst_n <= 1'b0;
             start_run(8, 8);
             wait_sent();
-            write_bases(first, other, 4);
-            fill_book(first);
-            fill_book(other);
-            set_schedule(first, other, 4);
+            full_pair(first, other);
           end
           set_enable(1'b0);
           cycles(100);
